@@ -1,0 +1,461 @@
+Interface specification
+=======================
+
+The object location directory cache (ODC) translates an object handle and an
+offset into a physical location. You send it lookups from the tile's
+load-store unit (LSU) on the north edge. It answers from a 4-way, 256-set
+directory, follows forwarding entries when an object has moved, and fetches
+missing entries from memory over the network on the south edge. The network
+also brings remote lookups, invalidations and migration updates from other
+tiles. A register ring on the west and east edges carries configuration and
+counters.
+
+This document states what you see at the ports and in the registers, fully
+enough to build a testbench from it. The pipeline, the floorplan and the
+clocking are in the specification.
+
+Ports
+-----
+
+=====================  ====  =====  ========  ===========================================
+Port                   Dir   Width  Clock     Use
+=====================  ====  =====  ========  ===========================================
+``clk``                in    1      --        Main clock, 1.111 ns
+``ring_clk``           in    1      --        Ring clock, 10 ns, asynchronous to ``clk``
+``rst_n``              in    1      async     Reset of the ``clk`` domain, active low
+``ring_rst_n``         in    1      async     Reset of the ``ring_clk`` domain, active low
+``lsu_req_valid``      in    1      clk       Request valid
+``lsu_req_ready``      out   1      clk       Request ready
+``lsu_req_data``       in    116    clk       Request, see `Requests`_
+``lsu_rsp_valid``      out   1      clk       Response valid
+``lsu_rsp_ready``      in    1      clk       Response ready
+``lsu_rsp_data``       out   72     clk       Response, see `Responses`_
+``net_rx_valid``       in    1      clk       Receive flit valid
+``net_rx_vc``          in    1      clk       Receive virtual channel
+``net_rx_flit``        in    128    clk       Receive flit
+``net_rx_credit``      out   2      clk       One pulse returns one receive buffer of that channel
+``net_tx_valid``       out   1      clk       Transmit flit valid
+``net_tx_vc``          out   1      clk       Transmit virtual channel
+``net_tx_flit``        out   128    clk       Transmit flit
+``net_tx_credit``      in    2      clk       One pulse gives one transmit credit on that channel
+``ring_in_valid``      in    1      ring_clk  Ring word valid
+``ring_in_data``       in    48     ring_clk  Ring word
+``ring_out_valid``     out   1      ring_clk  Ring word valid, to the next block
+``ring_out_data``      out   48     ring_clk  Ring word, to the next block
+``scan_en``            in    1      --        Scan shift enable, 0 in functional mode
+``test_mode``          in    1      --        Test mode, 0 in functional mode
+``scan_in``            in    8      --        Scan chain inputs
+``scan_out``           out   8      --        Scan chain outputs
+=====================  ====  =====  ========  ===========================================
+
+Every output is defined in every cycle after reset. A data output is zero
+while its valid is low. Every output of the north and south edges leaves a
+register.
+
+Lookups
+-------
+
+Requests
+~~~~~~~~
+
+A request is taken in a cycle in which ``lsu_req_valid`` and ``lsu_req_ready``
+are both high. That cycle is cycle 0 of the lookup.
+
+==========  ===========  ===================================================
+Bits        Field        Meaning
+==========  ===========  ===================================================
+[55:0]      handle       Object handle. ``handle[7:0]`` is the set index and
+                         ``handle[55:8]`` the tag.
+[103:56]    offset       Byte offset within the object
+[111:104]   id           Request id, returned in the response
+[115:112]   mask         Rights that the access needs, one bit each
+==========  ===========  ===================================================
+
+The block does not check ids. Keep the id of each outstanding lookup unique,
+because responses can leave in any order.
+
+Responses
+~~~~~~~~~
+
+A response leaves in a cycle in which ``lsu_rsp_valid`` and ``lsu_rsp_ready``
+are both high. ``lsu_rsp_ready`` may be low for any number of cycles.
+
+==========  ===========  ===================================================
+Bits        Field        Meaning
+==========  ===========  ===================================================
+[7:0]       id           The request's id
+[11:8]      status       See the status table
+[59:12]     address      Physical address, base plus offset, when status is
+                         OK, else zero
+[71:60]     home         Home node of the object when status is OK, else zero
+==========  ===========  ===================================================
+
+======  ==========  ========================================================
+Code    Name        Meaning
+======  ==========  ========================================================
+0       OK          The entry was found and the access is allowed
+1       MISS        A remote lookup found no entry (never sent to the LSU)
+2       BOUNDS      ``offset`` is not below the entry's limit
+3       RIGHTS      ``mask`` asks for a right that the entry does not grant
+4       HOP_LIMIT   A forwarding entry was met after the hop limit was reached
+5       NO_OBJECT   The stub fetched from memory is not valid
+======  ==========  ========================================================
+
+Address arithmetic is modulo 2\ :sup:`48`. Bounds is checked before rights,
+so an access that breaks both gets BOUNDS.
+
+Directory entries
+~~~~~~~~~~~~~~~~~
+
+A directory entry is three 64-bit words. The same layout is used in memory,
+where the home node keeps the authoritative stub of every handle, and in the
+fill messages that bring a stub to the block.
+
+=========  ===========  ===================================================
+Word       Bits         Field
+=========  ===========  ===================================================
+tag        [47:0]       Tag, ``handle[55:8]``
+tag        [48]         Valid
+tag        [49]         Forward: the entry forwards to a successor handle
+tag        [51:50]      Reserved, 0
+tag        [63:52]      Epoch
+location   [47:0]       Object base (entry that does not forward)
+location   [59:48]      Home node (entry that does not forward)
+location   [55:0]       Successor handle (forwarding entry)
+bounds     [47:0]       Limit: an access is in bounds when offset < limit
+bounds     [51:48]      Rights granted
+=========  ===========  ===================================================
+
+Bits not listed are written as received and never read.
+
+How a lookup is answered
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The block looks the handle up in its set. Exactly one of these follows.
+
+#. The entry is valid and does not forward. The response is BOUNDS if
+   ``offset`` is not below the limit, else RIGHTS if ``mask & ~rights`` is not
+   zero, else OK with ``address = base + offset`` and the entry's home node.
+#. The entry forwards. If the access has already taken as many hops as the
+   hop limit (``HOP_LIMIT`` register), the response is HOP_LIMIT. Otherwise
+   the access takes a hop: it looks up the successor handle in the same way,
+   with the original offset and mask.
+#. No way holds the handle. The block sends a stub fetch for the current
+   handle (``STUB_FETCH``) and waits for the fill. The fill is written into
+   the directory, and the access continues with the fill's entry as in the
+   two cases above. A fill whose tag word is not valid gives NO_OBJECT and is
+   not written.
+
+A hop limit of 0 forbids every hop. The largest hop limit is 8, so an access
+answers after at most eight hops.
+
+Latency and throughput
+~~~~~~~~~~~~~~~~~~~~~~
+
+These hold when nothing else competes for the directory (no network
+message, replay or fill in the same cycles) and ``lsu_rsp_ready`` is high.
+
+* A lookup that hits without a hop has ``lsu_rsp_valid`` high in cycle 5.
+* Each forwarding hop adds exactly 2 cycles.
+* While such lookups arrive in every cycle, ``lsu_req_ready`` stays high and
+  one response leaves in every cycle: the block sustains 1,000 lookups per
+  1,000 cycles.
+* A response can leave in every cycle in which ``lsu_rsp_ready`` is high and
+  a response is waiting. ``lsu_rsp_ready`` acts in the cycle in which it is
+  high; it is not registered.
+
+A miss takes as long as its fetch. ``lsu_req_ready`` goes low only in reset,
+until the directory sweep and the configuration are done (see `Resets`_), and
+while the block cannot take another lookup: all in-flight entries that LSU
+lookups may use are taken, or all response places are reserved.
+
+Capacity
+~~~~~~~~
+
+=============================  =================================================
+Resource                       Size
+=============================  =================================================
+In-flight table                ``IFT_ENTRIES`` entries (32 in this revision)
+Entries open to LSU lookups    ``IFT_ENTRIES`` - 2; the last two serve channel 0
+Response queue                 8 places, each reserved when its lookup issues
+Receive buffers                4 flits on each virtual channel
+=============================  =================================================
+
+Network interface
+-----------------
+
+Channels and credits
+~~~~~~~~~~~~~~~~~~~~
+
+The network has two virtual channels. Channel 0 carries requests: stub
+fetches going out, and remote lookups, invalidations and migration updates
+coming in. Channel 1 carries responses: fills coming in, and remote lookup
+responses and acknowledgements going out. The block always sinks channel 1,
+so requests never block responses.
+
+Transfers are credit based in both directions.
+
+* Receive. You may send a flit on channel ``v`` (``net_rx_valid`` high with
+  ``net_rx_vc = v``) only while you hold a credit for it. The block returns a
+  credit by a one-cycle pulse on ``net_rx_credit[v]`` when it frees the
+  buffer. After its reset and the directory sweep, the block returns its
+  initial 4 credits of each channel, one pulse per cycle on both bits
+  together, for 4 consecutive cycles.
+* Transmit. The block starts with no transmit credit after ``rst_n``. Each
+  pulse on ``net_tx_credit[v]`` gives it one credit on channel ``v``; it holds
+  at most 15. It sends a flit on channel ``v`` only with a credit.
+
+Both sides reset their credit counters with ``rst_n``, and each returns its
+initial credits a fixed time after its own reset ends. The network partner
+must return its initial transmit credits at least 16 ``clk`` cycles after its
+reset ends. The releases of the two resets may differ by up to 3 cycles.
+
+Messages
+~~~~~~~~
+
+The message type is in ``flit[3:0]``. Node numbers are 12 bits. Unlisted
+bits are zero when sent and ignored when received.
+
+=====  ================  ====  ====  =====================================================
+Type   Message           VC    Dir   Fields
+=====  ================  ====  ====  =====================================================
+1      REMOTE_LOOKUP     0     in    source [15:4], id [23:16], handle [79:24]
+2      INVALIDATE        0     in    source [15:4], handle [71:16]
+3      MIGRATE           0     in    source [15:4], handle [71:16], successor [127:72]
+5      STUB_FETCH        0     out   destination [15:4], entry [21:16], generation [22],
+                                     reset number [26:23], handle [83:28]
+6      FILL, first flit  1     in    entry [21:16], generation [22], reset number [26:23],
+                                     tag word [127:64]
+--     FILL, second      1     in    location word [63:0], bounds word [127:64]
+7      REMOTE_RSP        1     out   destination [15:4], id [23:16], status [27:24],
+                                     base [75:28], home [87:76]
+8      ACK               1     out   destination [15:4], acknowledged type [19:16],
+                                     handle [75:20]
+=====  ================  ====  ====  =====================================================
+
+The two flits of a fill follow each other on channel 1 with no other channel 1
+flit between them. Channel 0 flits may come between them. A flit of an
+unknown type is dropped, and its buffer returned.
+
+Stub fetches and fills
+~~~~~~~~~~~~~~~~~~~~~~
+
+A STUB_FETCH goes to the node in the ``STUB_NODE`` register. The memory answers
+with the handle's stub in a FILL that echoes the fetch's entry, generation and
+reset number. The block writes a fill only if its entry still waits on that
+generation and its reset number is the current one. Any other fill is dropped,
+and its buffers are returned. A fill never waits for a directory slot or a
+transmit credit before its buffers are freed.
+
+Lookups of a handle that already has a fetch outstanding wait for that fetch's
+fill, so the block never has two live fetches of one handle. A fetch can be
+sent while channel 1 is blocked, and lookups that hit go on while channel 0
+has no credit.
+
+Remote lookups
+~~~~~~~~~~~~~~
+
+A REMOTE_LOOKUP is looked up like an LSU lookup with offset 0 and mask 0, and
+follows forwarding entries under the same hop limit. It is answered with a
+REMOTE_RSP to its source: status OK with the entry's base and home node,
+HOP_LIMIT, or MISS when a handle on the chain is absent. A remote lookup never
+fetches. It waits at the head of channel 0 until a channel 1 transmit place
+and one of the two entries kept for channel 0 are free.
+
+Invalidations and migration updates
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+An INVALIDATE makes the handle's entry invalid, if the block holds it. A
+MIGRATE turns the handle's entry, if the block holds it, into a forwarding
+entry to the successor handle, with the epoch set to the ``EPOCH`` register.
+Neither writes anything when the handle is absent. Each is answered by an ACK
+to its source, with the acknowledged message's type and handle. Channel 0
+messages are taken in arrival order, so two messages on one handle are
+applied and acknowledged in that order.
+
+The home node must write the new stub into memory before it sends the
+INVALIDATE or MIGRATE, and must treat the change as done only when the ACK
+arrives.
+
+Register ring
+-------------
+
+The ring is a pipeline in the ``ring_clk`` domain with no backpressure. Each
+block on the chain passes every word east one ``ring_clk`` cycle after it
+entered, so ``ring_out_valid`` and ``ring_out_data`` in cycle *n* + 1 come from
+``ring_in_valid`` and ``ring_in_data`` in cycle *n*, changed only as below.
+
+=========  ==========  =========================================================
+Bits       Field       Meaning
+=========  ==========  =========================================================
+[47:40]    position    Blocks still to pass before the addressed one
+[39:38]    op          0 read, 1 write, 2 read data, 3 write done
+[37:32]    register    Register address
+[31:0]     data        Write data, or read data on the way back
+=========  ==========  =========================================================
+
+A word with op 0 or 1 and position 0 is for this block. A read becomes op 2
+with the register's value in ``data``. A write updates the register and
+becomes op 3 with its data unchanged. A word with op 0 or 1 and another
+position leaves with the position one less. Words with op 2 or 3 pass
+unchanged.
+
+==========  ===============  ======  ===========  ==========================================
+Address     Register         Access  Reset        Contents
+==========  ===============  ======  ===========  ==========================================
+0x00        ID               R       0x0DC00001   Block identifier
+0x01        HOP_LIMIT        R/W     8            [3:0] hop limit; values above 8 act as 8
+0x02        EPOCH            R/W     0            [11:0] migration epoch
+0x03        STUB_NODE        R/W     0            [11:0] node that answers stub fetches
+0x04        STATUS           R       --           [0] configuration applied, [1] stale
+                                                  forward seen (0 in the base revision),
+                                                  [7:4] reset number
+0x08        LOOKUPS          R       0            LSU requests taken
+0x09        REMOTE_LOOKUPS   R       0            REMOTE_LOOKUP messages taken
+0x0A        HITS             R       0            Responses with status OK, LSU and remote
+0x0B        HOPS             R       0            Forwarding hops taken
+0x0C        FILLS            R       0            Fills written into the directory
+0x0D        FAULTS           R       0            Responses with status 2 to 5
+0x0E        INVALIDATIONS    R       0            ACK messages sent
+0x0F        REPLAYS          R       0            Accesses restarted from their request
+==========  ===============  ======  ===========  ==========================================
+
+Other addresses read 0. Writes to read-only registers and to other
+addresses are ignored, but still come back as op 3. Only the bits listed are
+stored; the others read 0.
+
+HOP_LIMIT, EPOCH and STUB_NODE reset with ``ring_rst_n``. The counters are
+32 bits, wrap, and live in the ``clk`` domain, where ``rst_n`` clears them. A
+read returns a copy in the ring domain that is at most 32 ``ring_clk`` cycles
+old, so no read waits for the ``clk`` domain.
+
+Configuration in the ``clk`` domain
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ``clk`` domain works from its own copy of HOP_LIMIT, EPOCH, STUB_NODE and
+the reset number. The ring side sends these as one configuration word after
+each write to one of them and after either reset ends. A write takes effect
+in the ``clk`` domain at most 16 ``ring_clk`` cycles after its word leaves
+``ring_out``. STATUS[0] reads 1 when the ``clk`` domain has acknowledged the
+latest configuration word, so you can poll it after a write.
+
+The ``clk`` domain accepts no lookup and returns no initial credit after
+``rst_n`` until a configuration word has arrived. A ``ring_rst_n`` alone does
+not stop it: it goes on with its copy until the reset values arrive.
+
+Ordering
+--------
+
+The table gives the outcome wherever two requests can meet on one handle,
+set, in-flight entry or resource. "Order free" means that either order can be
+seen and both are correct.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Requests that meet
+     - Outcome
+   * - Two lookups of one handle (LSU or remote)
+     - Order free. Each is answered from the directory as it stands when it
+       reads it.
+   * - A lookup misses while a live fetch of its handle is outstanding
+     - The lookup waits for that fetch's fill. One fetch is sent.
+   * - A lookup and an INVALIDATE or MIGRATE of a handle on the lookup's chain
+     - If the lookup's response is committed before the change is written,
+       it carries the old location and leaves ``lsu_rsp`` (or channel 1)
+       before the ACK. Otherwise the lookup is restarted from its request and
+       answers from the changed directory. No response that leaves after an
+       ACK carries a location that the acknowledged change removed.
+   * - A lookup that has taken a hop, and any INVALIDATE or MIGRATE
+     - The lookup restarts from its request, whatever handle the message
+       names, because the message may change an earlier handle of its chain.
+   * - A fill and an INVALIDATE or MIGRATE of its handle
+     - If the message is taken before the fill is written, the fetch is
+       stale: its fill is dropped, and the waiting lookups restart from their
+       requests and fetch again. If the fill is written first, the message
+       acts on the filled entry.
+   * - A fill and a lookup waiting on another fetch with the same entry
+     - The generation and reset number tell them apart. Only the fill of the
+       fetch that the entry waits on is written.
+   * - Two INVALIDATE or MIGRATE messages
+     - Applied and acknowledged in channel 0 arrival order.
+   * - Two fills into one set
+     - Each takes the way that already holds its handle, else the lowest
+       invalid way, else the way named by a 2-bit round-robin counter, which
+       advances at each replacement. A handle is never held in two ways.
+   * - An ACK and responses committed before its write
+     - The ACK leaves channel 1 only after those LSU responses have left
+       ``lsu_rsp``. REMOTE_RSP and ACK messages leave channel 1 in the order
+       in which they were committed.
+   * - A STUB_FETCH and a REMOTE_RSP or ACK
+     - Order free. The channels are independent.
+   * - Requests from the LSU and from channel 0 in one cycle
+     - Order free. The block takes them in turn, and neither starves the
+       other.
+
+A lookup can be restarted only by a change that is taken while it is in
+flight, so it is restarted at most once for each INVALIDATE or MIGRATE taken
+during its life. A lookup whose directory read was overtaken by a write to
+its set is also read again; you see this only as extra latency.
+
+Resets
+------
+
+``rst_n`` resets the ``clk`` domain and ``ring_rst_n`` the ``ring_clk``
+domain. Both are active low and asynchronous at the port, and each passes a
+synchronizer of its own, so the block acts on a release two or three cycles
+of its clock later. Either can be asserted alone, at any time, or both
+together.
+
+=============  =================================================
+Reset          Minimum length
+=============  =================================================
+``rst_n``      48 ``clk`` cycles (53 ns, longer than 5 ``ring_clk`` cycles)
+``ring_rst_n`` 5 ``ring_clk`` cycles (50 ns)
+=============  =================================================
+
+No port accepts a transfer while the logic behind it is in reset.
+``lsu_req_ready``, ``lsu_rsp_valid``, ``net_tx_valid`` and ``net_rx_credit``
+are low from the cycle after ``rst_n`` falls until the end of the reset's
+sweep. Ring words are neither acted on nor passed while ``ring_rst_n`` is low,
+and ``ring_out_valid`` is low.
+
+A reset of the ``clk`` domain alone drops every lookup in flight without a
+response, empties the response queue, the receive buffers and every message
+not yet sent, clears the credit counters and the counters of the register
+ring, and then sweeps the directory invalid, writing all four ways of each of
+the 256 sets (256 cycles). After the sweep, and once a configuration word has
+arrived, ``lsu_req_ready`` rises and the initial receive credits are returned.
+This takes at most 400 ``clk`` cycles after ``rst_n`` rises while
+``ring_rst_n`` is high. The ring registers keep their values.
+
+A reset of the ``ring_clk`` domain alone returns HOP_LIMIT, EPOCH and
+STUB_NODE to their reset values. Lookups in flight go on, and the ``clk``
+domain takes the reset values when their configuration word arrives after the
+reset ends.
+
+The reset number in STATUS[7:4] advances by one at each reset of the ``clk``
+domain and is cleared only when both resets are asserted together. Fetches
+carry it, so a fill that was requested before a ``clk`` reset is dropped after
+it. Before you reset both domains together, the network must hold no fill for
+this block.
+
+Scan and test
+-------------
+
+=============  =============================================================
+Port           Use
+=============  =============================================================
+``test_mode``  1 in every test mode. Hold it at 0 in functional mode.
+``scan_en``    1 shifts the chains and enables every gated clock. Hold it at 0
+               in functional mode.
+``scan_in``    Inputs of chains 0 to 7
+``scan_out``   Outputs of chains 0 to 7
+=============  =============================================================
+
+Chains 0 to 6 hold the ``clk`` domain and chain 7 the ``ring_clk`` domain.
+Shift runs both clocks at 10 ns. The scan flop has only an inverted output,
+so a chain may invert the data that it shifts; the chain lengths and
+inversions are listed with the netlist. In the RTL, ``scan_out`` is tied low,
+since the chains are stitched in the layout.
