@@ -1,0 +1,81 @@
+// Directory way compare
+
+module odc_way
+  import odc_pkg::*;
+(
+  input  logic                     clk,
+
+  // read data of this way's macros
+  input  logic [WORD_BITS-1:0]     tag_read,
+  input  logic [WORD_BITS-1:0]     location_read,
+  input  logic [WORD_BITS-1:0]     bounds_read,
+
+  // fill data, used in place of the read data on a fill pass into this way
+  input  logic [WORD_BITS-1:0]     fill_tag,
+  input  logic [WORD_BITS-1:0]     fill_location,
+  input  logic [WORD_BITS-1:0]     fill_bounds,
+
+  // operation in R
+  input  logic                     read_valid,
+  input  logic                     fill_pass,
+  input  logic                     fill_here,
+  input  logic [TAG_BITS-1:0]      tag,
+  input  logic [OFFSET_BITS-1:0]   offset,
+  input  logic [MASK_BITS-1:0]     mask,
+
+  // migration epoch from the clk-side configuration
+  input  logic [EPOCH_BITS-1:0]    config_epoch,
+
+  // registered results for S
+  output logic                     holds_q,
+  output logic                     hit_q,
+  output logic                     forward_q,
+  output logic                     vacant_q,
+  output logic                     bounds_ok_q,
+  output logic                     rights_ok_q,
+  output logic [59:0]              location_q,
+  output logic [SET_BITS-1:0]      successor_set_q,
+  output logic [EPOCH_BITS-1:0]    epoch_q
+);
+
+  // The reserved bits of the words are never read, and the entry's epoch is
+  // read only by the stale-forward revision.
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [WORD_BITS-1:0]  tag_word;
+  logic [WORD_BITS-1:0]  location_word;
+  logic [WORD_BITS-1:0]  bounds_word;
+  logic [EPOCH_BITS-1:0] entry_epoch;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic                  masked;
+  logic                  holds;
+  logic                  forward;
+
+  // Choose read or fill data
+  assign tag_word = fill_here ? fill_tag : tag_read;
+  assign location_word = fill_here ? fill_location : location_read;
+  assign bounds_word = fill_here ? fill_bounds : bounds_read;
+
+  // Hide the other ways on a fill pass
+  assign masked = fill_pass & ~fill_here;
+
+  // Compare tag and state
+  assign holds = read_valid & ~masked & tag_word[TAG_VALID] & (tag_word[TAG_BITS-1:0] == tag);
+  assign forward = tag_word[TAG_FORWARD];
+
+  // Decode the epoch for the stale-forward compare against epoch_q
+  assign entry_epoch = tag_word[WORD_BITS-1:TAG_EPOCH_LOW];
+
+  // Register the way's results beside the way
+  always_ff @(posedge clk) begin
+    holds_q <= holds;
+    hit_q <= holds & ~forward;
+    forward_q <= holds & forward;
+    vacant_q <= read_valid & ~masked & ~tag_word[TAG_VALID];
+    bounds_ok_q <= offset < bounds_word[ADDRESS_BITS-1:0];
+    rights_ok_q <= (mask & ~bounds_word[BOUNDS_RIGHTS_LOW+MASK_BITS-1:BOUNDS_RIGHTS_LOW]) == '0;
+    location_q <= location_word[59:0];
+    successor_set_q <= location_word[SET_BITS-1:0];
+    epoch_q <= config_epoch;
+  end
+
+endmodule
