@@ -144,7 +144,8 @@ The block looks the handle up in its set. Exactly one of these follows.
    handle (``STUB_FETCH``) and waits for the fill. The fill is written into
    the directory, and the access continues with the fill's entry as in the
    two cases above. A fill whose tag word is not valid gives NO_OBJECT and is
-   not written.
+   not written. A valid fill whose tag is not the fetched handle's is
+   written, and the access gives NO_OBJECT.
 
 A hop limit of 0 forbids every hop. The largest hop limit is 8, so an access
 answers after at most eight hops.
@@ -166,8 +167,10 @@ message, replay or fill in the same cycles) and ``lsu_rsp_ready`` is high.
 
 A miss takes as long as its fetch. ``lsu_req_ready`` goes low only in reset,
 until the directory sweep and the configuration are done (see `Resets`_), and
-while the block cannot take another lookup: all in-flight entries that LSU
-lookups may use are taken, or all response places are reserved.
+while the block cannot take another lookup: no response place is free, or
+too few of the in-flight entries that LSU lookups may use are free.
+``lsu_req_ready`` is registered, so it falls while up to two such entries are
+still free, and a request taken in its last ready cycle always finds one.
 
 Capacity
 ~~~~~~~~
@@ -197,8 +200,9 @@ Transfers are credit based in both directions.
 
 * Receive. You may send a flit on channel ``v`` (``net_rx_valid`` high with
   ``net_rx_vc = v``) only while you hold a credit for it. The block returns a
-  credit by a one-cycle pulse on ``net_rx_credit[v]`` when it frees the
-  buffer. After its reset and the directory sweep, the block returns its
+  credit by a one-cycle pulse on ``net_rx_credit[v]`` in a cycle after it frees
+  the buffer, one pulse for each buffer. A fill frees its two buffers at once,
+  and their pulses follow in two consecutive cycles. After its reset and the directory sweep, the block returns its
   initial 4 credits of each channel, one pulse per cycle on both bits
   together, for 4 consecutive cycles.
 * Transmit. The block starts with no transmit credit after ``rst_n``. Each
@@ -255,8 +259,8 @@ has no credit.
 Remote lookups
 ~~~~~~~~~~~~~~
 
-A REMOTE_LOOKUP is looked up like an LSU lookup with offset 0 and mask 0, and
-follows forwarding entries under the same hop limit. It is answered with a
+A REMOTE_LOOKUP is looked up like an LSU lookup, without the bounds and
+rights check, and follows forwarding entries under the same hop limit. It is answered with a
 REMOTE_RSP to its source: status OK with the entry's base and home node,
 HOP_LIMIT, or MISS when a handle on the chain is absent. A remote lookup never
 fetches. It waits at the head of channel 0 until a channel 1 transmit place
@@ -415,11 +419,14 @@ Reset          Minimum length
 ``ring_rst_n`` 5 ``ring_clk`` cycles (50 ns)
 =============  =================================================
 
-No port accepts a transfer while the logic behind it is in reset.
-``lsu_req_ready``, ``lsu_rsp_valid``, ``net_tx_valid`` and ``net_rx_credit``
-are low from the cycle after ``rst_n`` falls until the end of the reset's
-sweep. Ring words are neither acted on nor passed while ``ring_rst_n`` is low,
-and ``ring_out_valid`` is low.
+No port accepts a transfer while the logic behind it is in reset. The
+reset reaches the logic through its synchronizer, so ``lsu_req_ready``,
+``lsu_rsp_valid``, ``net_tx_valid`` and ``net_rx_credit`` are low from the third
+``clk`` cycle after ``rst_n`` falls until the end of the reset's sweep. From the
+third ``ring_clk`` cycle after ``ring_rst_n`` falls until it has risen again and
+passed the synchronizer, ring words are neither acted on nor passed, and
+``ring_out_valid`` is low. Do not send a transfer in the cycles between the
+fall of a reset and these outputs going low: it may be dropped.
 
 A reset of the ``clk`` domain alone drops every lookup in flight without a
 response, empties the response queue, the receive buffers and every message
