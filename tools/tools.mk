@@ -1,0 +1,25 @@
+# Tool calls
+
+# Versions, which enter every stage stamp
+TOOL_VERSIONS := $(shell gatesyn --version 2>/dev/null; laypnr --version 2>/dev/null; eqcheck --version 2>/dev/null)
+
+THREADS := 8
+
+# Synthesis: $(call synthesize,OUT_DIR,SDC,RTL_FILES)
+# A constraint that the synthesis tool could not apply stops the step.
+synthesize = gatesyn tools/synth.tcl $(1) $(2) $(3) > $(1)/synth.log 2>&1 \
+	|| { tail -20 $(1)/synth.log; exit 1; }; \
+	if grep 'SDC-002' $(1)/synth.log; then echo "synthesis: a constraint was not applied"; exit 1; fi; \
+	grep 'FLOW-040' $(1)/synth.log
+
+# Router script: $(call route,SCRIPT,IN_DB,OUT_DB,LOG)
+route = STAGE_IN=$(2) STAGE_OUT=$(3) STAGE_REPORTS=$(dir $(3))reports \
+	laypnr -exit -no_init -threads $(THREADS) $(1) > $(4) 2>&1 \
+	|| { grep -v '^read \|ODB-0227\|ODB-0394' $(4) | tail -20; exit 1; }
+
+# Router check on a database: $(call route_check,SCRIPT,DB,LOG)
+route_check = CHECK_DB=$(2) laypnr -exit -no_init -threads $(THREADS) $(1) > $(3) 2>&1; \
+	status=$$?; grep '^check:' $(3); exit $$status
+
+# Equivalence with the RTL: $(call prove,WORK_DIR,NETLIST,STAGES_DIR,RTL_FILES)
+prove = tools/eqcheck/run.sh $(1) $(2) $(3) $(4)
