@@ -1,0 +1,6 @@
+# odc
+
+.DEFAULT_GOAL := flow
+
+include tools/tools.mk
+include flow/flow.mk
