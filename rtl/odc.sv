@@ -3,7 +3,7 @@
 module odc
   import odc_pkg::*;
 #(
-  parameter int IFT_ENTRIES = 32
+  parameter int IFT_ENTRIES = 48
 ) (
   // clocks and resets
   input  logic                       clk,
