@@ -1,0 +1,42 @@
+Runs
+====
+
+Every run that decided something has a record beside this table. Figures are
+at the slow corner (SS) in functional mode. Before the clock tree, clocks are
+ideal, and the placement figures include scan flops, clock gates, derates and
+uncertainty. Area is the total of standard cells and the twelve macros (8,427
+um2).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - synth-size
+     - f2f67a8
+     - synthesis at 32, 40 and 48 entries
+     - --
+     - --
+     - not run
+     - --
+     - --
+     - 15,707 at 48
+     - `Cell count and IFT_ENTRIES <synth_size.rst>`_
+   * - place-48
+     - c75375b
+     - detailed placement
+     - +68.0
+     - 0
+     - not run
+     - not run
+     - not run
+     - 17,515
+     - `First placement at full size <place_48.rst>`_
