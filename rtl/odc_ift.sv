@@ -385,7 +385,6 @@ module odc_ift
   logic                  read_fetch;
   logic                  read_replay;
   logic [ENTRY_BITS-1:0] read_entry;
-  logic [INDEX_BITS-1:0] read_index;
   logic                  read_remote;
   logic                  read_remote_slot;
   request_t              read_request;
@@ -407,7 +406,37 @@ module odc_ift
   end
 
   assign read_remote = read_entry >= ENTRY_BITS'(LSU_ENTRIES);
-  assign read_index = read_entry[INDEX_BITS-1:0];
+
+  // Read the entry's fields by decoding, so that no read passes the table's end
+  logic [REQUEST_BITS-1:0] read_stored;
+  logic                    read_restart;
+  logic [HANDLE_BITS-1:0]  read_handle;
+  logic [HOP_BITS-1:0]     read_hops;
+  logic [1:0]              read_fill_way;
+  logic                    read_generation;
+
+  always_comb begin
+    read_stored = '0;
+    read_restart = 1'b0;
+    read_handle = '0;
+    read_hops = '0;
+    read_fill_way = '0;
+    read_generation = 1'b0;
+    for (int entry = 0; entry < LSU_ENTRIES; entry++) begin
+      if (read_entry == ENTRY_BITS'(entry)) begin
+        read_stored = lsu_request_q[entry];
+      end
+    end
+    for (int entry = 0; entry < IFT_ENTRIES; entry++) begin
+      if (read_entry == ENTRY_BITS'(entry)) begin
+        read_restart = restart_q[entry];
+        read_handle = handle_q[entry];
+        read_hops = hops_q[entry];
+        read_fill_way = fill_way_q[entry];
+        read_generation = generation_q[entry];
+      end
+    end
+  end
 
   assign read_remote_slot = read_entry != ENTRY_BITS'(LSU_ENTRIES);
 
@@ -418,10 +447,10 @@ module odc_ift
       read_request.id = remote_id_q[read_remote_slot];
       read_request.node = remote_node_q[read_remote_slot];
     end else begin
-      read_request.handle = lsu_request_q[read_index][55:0];
-      read_request.offset = lsu_request_q[read_index][103:56];
-      read_request.id = lsu_request_q[read_index][111:104];
-      read_request.mask = lsu_request_q[read_index][115:112];
+      read_request.handle = read_stored[55:0];
+      read_request.offset = read_stored[103:56];
+      read_request.id = read_stored[111:104];
+      read_request.mask = read_stored[115:112];
     end
   end
 
@@ -429,20 +458,20 @@ module odc_ift
     read_access = '0;
     read_access.kind = read_remote ? KIND_REMOTE : KIND_LOOKUP;
     read_access.entry = read_entry;
-    read_access.handle = restart_q[read_index] ? read_request.handle : handle_q[read_index];
-    read_access.hops = restart_q[read_index] ? '0 : hops_q[read_index];
+    read_access.handle = read_restart ? read_request.handle : read_handle;
+    read_access.hops = read_restart ? '0 : read_hops;
     read_access.offset = read_request.offset;
     read_access.mask = read_request.mask;
     read_access.id = read_request.id;
     read_access.node = read_request.node;
     read_access.fill = read_fill;
-    read_access.fill_way = fill_way_q[read_index];
+    read_access.fill_way = read_fill_way;
   end
 
   assign fetch_valid = read_fetch;
   assign fetch_entry = fetch_pick[ENTRY_BITS-1:0];
-  assign fetch_generation = generation_q[read_index];
-  assign fetch_handle = handle_q[read_index];
+  assign fetch_generation = read_generation;
+  assign fetch_handle = read_handle;
 
   // Stage register, loaded in every cycle in which the read port serves it
   logic stage_clock;
@@ -456,7 +485,7 @@ module odc_ift
 
   always_ff @(posedge stage_clock) begin
     stage_access <= read_access;
-    stage_restart <= restart_q[read_index] & read_replay;
+    stage_restart <= read_restart & read_replay;
   end
 
   always_ff @(posedge clk) begin
@@ -475,7 +504,14 @@ module odc_ift
     end
   end
 
-  assign stage_blocked = match_q[stage_access.entry[INDEX_BITS-1:0]];
+  always_comb begin
+    stage_blocked = 1'b0;
+    for (int entry = 0; entry < IFT_ENTRIES; entry++) begin
+      if (stage_access.entry == ENTRY_BITS'(entry)) begin
+        stage_blocked = match_q[entry];
+      end
+    end
+  end
 
   // Judge the fill held by the chase unit
   logic                  fill_in_range;
@@ -484,8 +520,35 @@ module odc_ift
   assign fill_index = fill_entry[INDEX_BITS-1:0];
 
   assign fill_in_range = fill_entry < ENTRY_BITS'(IFT_ENTRIES);
-  assign fill_expected = fill_held & fill_in_range & busy_q[fill_index] & (state_q[fill_index] == STATE_FETCH) & sent_q[fill_index] & (generation_q[fill_index] == fill_generation) & ~match_q[fill_index];
-  assign fill_stale = fill_held & fill_in_range & stale_q[fill_index][fill_generation];
-  assign fill_blocked = fill_held & fill_in_range & match_q[fill_index];
+  // Select the entry's flags by decoding, so that no read passes the table's end
+  logic fill_busy;
+  logic fill_waiting;
+  logic fill_sent;
+  logic fill_same_generation;
+  logic fill_stale_generation;
+  logic fill_match;
+
+  always_comb begin
+    fill_busy = 1'b0;
+    fill_waiting = 1'b0;
+    fill_sent = 1'b0;
+    fill_same_generation = 1'b0;
+    fill_stale_generation = 1'b0;
+    fill_match = 1'b0;
+    for (int entry = 0; entry < IFT_ENTRIES; entry++) begin
+      if (fill_index == INDEX_BITS'(entry)) begin
+        fill_busy = busy_q[entry];
+        fill_waiting = state_q[entry] == STATE_FETCH;
+        fill_sent = sent_q[entry];
+        fill_same_generation = generation_q[entry] == fill_generation;
+        fill_stale_generation = stale_q[entry][fill_generation];
+        fill_match = match_q[entry];
+      end
+    end
+  end
+
+  assign fill_expected = fill_held & fill_in_range & fill_busy & fill_waiting & fill_sent & fill_same_generation & ~fill_match;
+  assign fill_stale = fill_held & fill_in_range & fill_stale_generation;
+  assign fill_blocked = fill_held & fill_in_range & fill_match;
 
 endmodule

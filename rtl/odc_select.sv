@@ -94,7 +94,14 @@ module odc_select
   endfunction
 
   function automatic logic marked(input logic [IFT_ENTRIES-1:0] match, input logic [INDEX_BITS-1:0] entry);
-    return match[entry];
+    logic found;
+    found = 1'b0;
+    for (int index = 0; index < IFT_ENTRIES; index++) begin
+      if (entry == INDEX_BITS'(index)) begin
+        found = match[index];
+      end
+    end
+    return found;
   endfunction
 
   function automatic logic is_lookup(input logic [1:0] kind);
