@@ -1,0 +1,192 @@
+=============
+Design review
+=============
+
+Reviewers who had no part in the plan read the requirements and the plan and
+worked concrete cases through it by hand, which gave findings R1 to R12, and a
+second review of the plan gave four more cases, S1 to S4.
+
+The fixes below are part of the *Object location directory cache
+specification*. A run marked planned does not exist yet. The message model and
+the pipeline model are the protocol's two Murphi models, which ``make model``
+runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 8 28 20 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - R1
+     - An invalidation of H reads its set while H is absent. An older fetch's
+       fill of H lands in the next slot, and because the invalidation was
+       compared only at its write, a replayed access hits that stale entry.
+     - high
+     - The invalidation is compared with the table in its issue cycle, using
+       the message's handle. The registered match blocks fills, hops and
+       commits from the next cycle.
+     - ``+test=fills`` (a fill in each cycle around an invalidation of the same
+       handle), pipeline model
+     - planned
+   * - R2
+     - A hit on H commits while ``lsu_rsp_ready`` stays low. The invalidation
+       of H is written and acknowledged, and the old location leaves the port
+       after the acknowledgement.
+     - high
+     - The acknowledgement waits until every response committed before the
+       write has left ``lsu_rsp``.
+     - ``+test=invalidate`` (responses backed up across an invalidation),
+       message model
+     - planned
+   * - R3
+     - A fetch is made stale and its access replays. The replay, or another
+       lookup, merges onto the stale fetch and waits for a fill that is
+       dropped, or takes the old fill as the answer to a new fetch.
+     - high
+     - Fetches carry entry index and generation. Merging skips stale fetches, a
+       fill is written only for the generation its entry waits on, and a stale
+       entry stays busy until its fill is dropped.
+     - ``+test=fills`` (invalidations during outstanding and merged fetches),
+       pipeline model
+     - planned
+   * - R4
+     - Reserving a channel 0 place at issue ties the two channels together. Two
+       tiles deadlock with fills stuck behind remote lookups, and a stalled
+       channel 0 stops even hits.
+     - high
+     - Only a lookup's response place is reserved at issue. A miss marks its
+       entry and the chase unit sends the fetch when credit allows, without a
+       slot. Fills are always taken, and a remote lookup that misses answers
+       MISS.
+     - ``+test=credits`` (channel 0 credit withheld for 300 cycles while hits
+       stream), message model
+     - planned
+   * - R5
+     - The kit's SRAM model ORs writes. An invalidation cannot clear a valid
+       bit, and power-up contents give unknown hits. The macros also keep their
+       contents through ``rst_n``, and a stale entry survives a reset that
+       dropped its pending invalidation.
+     - high
+     - ``odc_sram`` is simulated with the project's overwriting model, and the
+       directory is swept invalid after ``rst_n`` (256 cycles) before any port
+       accepts a transfer.
+     - ``+test=resets`` (a reset holding a pending invalidation, from a random
+       start state)
+     - planned
+   * - R6
+     - The partner leaves reset a cycle after the block and misses its first
+       credit pulses. Credits leak until a two-flit fill stalls channel 1.
+     - high
+     - Both sides reset their credits to zero. The block returns its credits
+       after the sweep and the partner at least 16 cycles after its release,
+       more than the 3-cycle release difference.
+     - ``+test=credits`` (partner release skewed by 0 to 3 cycles)
+     - planned
+   * - R7
+     - After a ``clk`` reset alone the ``clk`` copies hold defaults while the
+       ring still reads hop limit 4 and epoch 7, so a five-hop chain completes.
+       A ring reset alone can also take a word in reset as a write.
+     - high
+     - The configuration crosses as one word with a valid bit that a ring reset
+       clears, and toggles are ignored while it is low. The word is sent again
+       after either reset, and the ``clk`` side takes no lookup until it has
+       one.
+     - ``+test=ring`` (each reset alone after a configuration write, then a
+       chain longer than the hop limit)
+     - planned
+   * - R8
+     - In the ECO revision a forwarding stub fetched from memory is still older
+       than the migration epoch. It is fetched again without end, and its fill
+       can land in a second way.
+     - medium
+     - The epoch check is masked on the fill pass, and a miss fills into the
+       way that already holds its handle. The base revision chooses the fill
+       way the same way.
+     - The ECO bench's stale-forward run, with the ECO applied (a stale stub in
+       memory)
+     - planned
+   * - R9
+     - The in-flight table needs about 3,200 µm² at 32 entries and 4,800 µm² at
+       48, more than a 45 µm central region holds. The placer then spreads both
+       loops.
+     - high
+     - The central region is widened to at least 70 µm. Handles, state and
+       comparators stay there, and the stored original requests go into the
+       bands over the inner ways.
+     - Placement run, with the table's placement density and the invalidation
+       path's length reported
+     - planned
+   * - R10
+     - Gated port registers on separate taps arrive about 90 ps apart, and
+       sign-off holds port registers within 56 ps (5% of the period) of their
+       mean arrival.
+     - high
+     - Port registers are not clock gated and sit on matched branches, with a
+       tap under each pin field.
+     - Port skew at SS and FF after the tree, in sign-off's clocks check
+     - planned
+   * - R11
+     - A 25 fF SRAM clock pin on a flop leaf gives slew well over the 60 ps
+       limit.
+     - medium
+     - Each macro gets a separate BUFx12f leaf buffer at the flop leaves'
+       depth.
+     - Clock slew at the twelve macro clock pins after the tree, by the
+       project's clock slew script
+     - planned
+   * - R12
+     - With ``lsu_rsp_ready`` registered, a response leaves only every other
+       cycle and throughput falls to about 500 lookups per 1,000 cycles.
+     - medium
+     - ``lsu_rsp_ready`` drives the response pop and the output register's load
+       directly, within its 636 ps inside the block.
+     - ``+test=workload`` (``FIGURE lookups_per_kcycle`` and the window with
+       ``lsu_rsp_ready`` toggling), and port timing of ``lsu_rsp_ready`` in
+       sign-off
+     - planned
+   * - S1
+     - A forwards to B and the access waits for B's fill. A migration update of
+       A does not match, since only current handles are compared, and the
+       access answers with B's location after the acknowledgement.
+     - high
+     - Each invalidation or migration update also marks all accesses that have
+       hopped, and those restart from their original request.
+     - ``+test=invalidate`` (an access that has hopped when an earlier handle
+       of its chain is updated), pipeline model
+     - planned
+   * - S2
+     - Two tiles deadlock through the shared in-flight table. LSU misses fill
+       both tables, their fetches wait for channel 0 credit, and channel 0 is
+       full of remote lookups waiting for entries.
+     - high
+     - The last two entries are kept for channel 0 operations, which LSU
+       lookups never take. Remote lookups then depend only on channel 1.
+     - ``+test=full`` (the kept entries, remote lookups and stub fetches on
+       channel 0 under a full table), message model
+     - planned
+   * - S3
+     - A fill requested before a ``clk`` reset arrives after it, while the same
+       entry and generation wait again, and is written as the answer to a new
+       fetch after an invalidation was acknowledged.
+     - high
+     - A 4-bit reset number, kept in the ring domain and advanced at each
+       ``clk`` reset, is carried by fetches and fills, and fills with another
+       number are dropped. Resetting both domains together requires an empty
+       network.
+     - ``+test=resets`` (a fill requested before a ``clk`` reset arriving after
+       it), message model
+     - planned
+   * - S4
+     - In the ECO revision, with every response place taken, the fill's access
+       waits and is issued again as an ordinary read with the epoch check
+       active. The old stub is then fetched again without end.
+     - medium
+     - The fill's access always runs through R and S and takes its hop, even
+       without a response place, and only then waits at its current handle.
+     - The ECO bench's stale-forward run with every response place taken,
+       ``+test=full`` for the base revision, and the message model
+     - planned

@@ -1,0 +1,705 @@
+=============================================
+Object location directory cache specification
+=============================================
+
+The object location directory cache (``odc``) translates an object handle and
+offset from a tile's load-store unit (LSU) into a physical address and the
+object's home node. Each of the chip's 64 tiles carries one instance, between
+the LSU on its north edge and the network interface on its south edge. The
+block is one flat ASAP7 level, ``odc``, clocked at 900 MHz, with about 50,000
+cells and twelve 256x64 SRAM macros.
+
+The directory is 4-way set associative with 256 sets, indexed by the low 8 bits
+of the handle. An entry either describes an object (base, home node, bounds and
+rights) or forwards to the handle that the object moved to. A lookup that hits
+an object entry checks the offset against the bounds and the access mask
+against the rights, and answers with base plus offset and the home node. A
+lookup that hits a forwarding entry looks up the successor handle, which is a
+hop, up to the hop limit set over the register ring. A lookup that misses
+fetches the handle's stub from memory over the network, writes it into the
+directory (a fill) and goes on with it. The network also brings remote lookups
+from other tiles, which do not fetch, and invalidations and migration updates,
+which remove an entry or turn it into a forwarding entry and are acknowledged
+to their sender.
+
+What you see at the ports and in the registers, including the field layouts and
+message formats, is given in the *Interface specification* and is not repeated
+here. Two revisions are built from one frozen database, the base revision and
+the stale-forward ECO revision described at the end.
+
+Pipeline
+========
+
+A directory operation passes the four stages I, R, S and F in turn, and each
+stage holds one operation. The directory has one slot per cycle, which is the
+cycle in which the macros are addressed. Cycle 0 is the cycle in which
+``lsu_req_valid`` and ``lsu_req_ready`` are both high.
+
+.. list-table:: A hit without contention
+   :header-rows: 1
+   :widths: 8 14 78
+
+   * - Cycle
+     - Stage
+     - Work
+   * - 0
+     -
+     - The request is taken into the LSU skid buffer at the north edge.
+   * - 1
+     - I, issue
+     - The slot arbiter picks the operation, allocates or reuses its in-flight
+       entry, and drives set index, chip enable and write enable to all twelve
+       macros.
+   * - 2
+     - R, read
+     - The macros return the set. Each way compares tag, state and epoch,
+       checks bounds and rights, and registers its flags, its successor set
+       index and the fields that S needs beside the way.
+   * - 3
+     - S, select
+     - One-hot way select and the decision: hit, forward, miss or fault. A
+       forward drives its successor's set index to the macros in this same
+       cycle, which is the issue of the next hop.
+   * - 4
+     - F, format
+     - Base plus offset and the status are formed, and the response is
+       committed to the response queue at the end of the cycle.
+   * - 5
+     -
+     - ``lsu_rsp_valid`` is high.
+
+A hop adds one R and one S. The forwarding loop is therefore R to S to R, two
+cycles a hop. A hit after *n* hops responds in cycle 5 + 2\ *n*.
+
+======================  ===  ===  ===  ===  ===  ===  =====
+Cycle                   1    2    3    4    5    6    7
+======================  ===  ===  ===  ===  ===  ===  =====
+Handle H0 (forwards)    I    R    S
+Handle H1 (hits)                  I    R    S    F    valid
+======================  ===  ===  ===  ===  ===  ===  =====
+
+Slots
+-----
+
+An operation in S that needs a second directory access takes the slot of that
+same cycle. This is a hop, or the write of an invalidation or migration update.
+Only one operation can therefore be in S, and the hop slot cannot be lost. In
+any other cycle the slot arbiter gives the slot, in this order of priority, to
+
+#. the directory sweep after ``rst_n``, while it runs,
+#. a fill whose two flits have both arrived,
+#. the oldest replay that has its response place,
+#. channel 0 (remote lookups, invalidations and migration updates, in arrival
+   order) and LSU lookups, taken in turn when both wait.
+
+No stage stalls. A lookup is issued only with its response place reserved,
+which is a response queue place (8 places) for an LSU lookup and a channel 1
+transmit place for a remote lookup. An invalidation or migration update
+reserves a channel 1 transmit place for its acknowledgement. F therefore does
+not wait. When all lookups hit and ``lsu_rsp_ready`` is high, a response place
+is held from cycle 1 to cycle 5. Five places then carry one lookup per cycle,
+and the other three absorb hops and fills.
+
+Misses and fills
+----------------
+
+A miss needs no transmit place. It releases its response place, marks its entry
+fetch pending and records the way that the fill will use, chosen from the set
+as the miss read it. ``odc_chase`` sends the stub fetch from the table when
+channel 0 has credit, in the order in which the misses were decided, and uses
+no slot. The fill way is the way that already holds the handle, else the lowest
+invalid way, else the way given by a 2-bit round-robin counter that advances at
+each replacement.
+
+Once both flits of a fill are in the receive buffer, the fill takes the first
+slot that S leaves free, and its buffers are freed without waiting for anything
+else. A dropped fill needs no slot. In its slot the fill writes the three
+macros of the recorded way, unless its tag word is not valid. The waiting
+access then runs through R and S with the fill data in place of the read data,
+and a fill that is not valid ends it with NO_OBJECT. The access takes its hop
+in S if the entry forwards, even without a response place. If it must respond
+and has no response place, it waits at its current handle and is issued again
+later. Accesses that merged onto the same fetch are replayed from their current
+handle and hit the new entry.
+
+Remote lookups take the same path with offset 0 and mask 0. A remote lookup
+that misses is answered with MISS and fetches nothing.
+
+Units
+=====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 57 25
+
+   * - Unit
+     - Function
+     - Placed in
+   * - ``odc_intake``
+     - LSU skid buffer (2 requests), network receive buffers (4 flits on each
+       channel) and message decode, and the slot arbiter
+     - north and south bands of the centre, under the pin fields, and the
+       centre
+   * - ``odc_ift``
+     - In-flight table of ``IFT_ENTRIES`` entries: original request, current
+       handle, hop count and state of each access, the two compare ports and
+       the replay queue
+     - centre, with the stored original requests in the bands over the inner
+       ways
+   * - ``odc_dir``
+     - The twelve ``odc_sram`` instances, address and write-data distribution,
+       read-data capture
+     - macro row
+   * - ``odc_way`` (four)
+     - Tag, state and epoch compare and the bounds and rights check of one way,
+       with that way's registered flags and successor index
+     - bands above and below the way
+   * - ``odc_select``
+     - Way select, the hit, forward, miss or fault decision, successor index
+       for the next hop, response formation (base plus offset)
+     - centre
+   * - ``odc_chase``
+     - Hop counting against the hop limit, stub fetch requests, fill handling
+     - centre
+   * - ``odc_netif``
+     - Transmit formatting, transmit credit counters on each virtual channel,
+       receive credit return
+     - south band of the centre
+   * - ``odc_ring``
+     - Ring node, configuration, hop limit, migration epoch, status, counter
+       copies, and the crossing to ``clk``
+     - west end
+   * - ``odc_sram``, ``odc_clock_gate``, ``odc_sync``, ``odc_reset_sync``
+     - Wrappers of the SRAM macro, the clock gate (ICGx1), the two-flop
+       synchronizer and the reset synchronizer
+     - with their users
+
+``odc_way``, ``odc_select``, ``odc_chase`` and ``odc_ift`` hold the two loops
+that cannot take another stage, and their timing is met by structure. Each way
+registers a precomputed successor index (the low 8 bits of the successor
+handle) and one-hot flags in R, and S then only selects 8 bits and drives them
+to the macros. The invalidation match vector is registered, and gates issue and
+commit from the next cycle.
+
+Memories
+========
+
+Each way has three ``fakeram_256x64`` macros, all addressed with the same set
+index. The words they hold are laid out in the *Interface specification*,
+section Directory entries.
+
+============  ===========================================================
+Macro         Contents
+============  ===========================================================
+tag           handle tag, valid and forward bits, epoch
+location      object base and home node, or the successor handle
+bounds        limit and rights
+============  ===========================================================
+
+A lookup slot reads all twelve macros, and a write goes only to macros of the
+addressed way. The macro drives unknown data after a cycle in which ``ce_in``
+was low. Read data is therefore used only in R, the cycle after the read.
+
+``odc_sram`` is the only place where ``fakeram_256x64`` is instantiated.
+Synthesis and layout use the kit's LEF and Liberty unchanged. The kit's Verilog
+model ORs each write into the old word, which would keep an invalid entry
+valid. RTL and netlist simulation therefore use the project's own model of
+``fakeram_256x64`` instead. It overwrites the addressed word, returns the old
+word during a write, and otherwise behaves as the kit's model does (unknown
+read data after a cycle without ``ce_in``, and the whole array unknown after an
+unknown address or write enable).
+
+The macros have no reset. After ``rst_n`` the directory is swept. In each of
+256 cycles one set is written with a zero word in all twelve macros, which is
+an invalid entry and leaves no unknown data to reach the way logic. No port
+accepts a transfer until the sweep has ended.
+
+Invalidations and ordering
+==========================
+
+The outcome of each pair of requests that can meet on one handle, set, entry or
+resource is given in the *Interface specification*, section Ordering. The rules
+below are how the pipeline gives those outcomes.
+
+*Compare at issue.* An invalidation or migration update is compared, in the
+cycle in which it issues, with the current handle of every in-flight access,
+including those in R, S and F, using the handle from the message. In the same
+compare it also marks each access whose hop count is above 0, because the
+message may change an earlier handle of that access's chain. The match vector
+is registered at the end of the cycle. From the next cycle on a marked access
+cannot commit a response, issue a hop or write a fill, and it restarts from its
+original request with its hop count at 0.
+
+*Write in S.* The invalidation or migration update reads its set in its issue
+slot and writes it in the slot of its S stage, two cycles later. An access that
+reads the set after the write sees the new entry. When the handle is absent
+nothing is written. In S the operation drives the second compare port and marks
+matches again, by handle and by hop count, which catches accesses that issued
+or hopped in the two cycles between.
+
+*Merged misses.* A miss in S uses the second compare port to look for a live
+(not stale) fetch outstanding on its handle. If there is one it waits for that
+fill. This keeps a handle from being fetched twice or filled into two ways.
+
+*Stale reads.* An operation in S whose set was written by another operation
+after its read has used stale data. It is replayed from its current handle,
+because a hop's slot cannot be delayed.
+
+*Fetches and fills.* Each stub fetch carries its entry index, a generation bit
+and the reset number. A fetch whose entry is marked becomes stale, and its fill
+is dropped. Accesses that wait on a stale fetch are replayed from their
+original requests too. The entry and generation of a stale fetch stay busy
+until its fill has returned and been dropped. A fill is written only when its
+entry still waits on that generation and its reset number is the current one.
+
+*Acknowledgements.* An invalidation's or migration update's acknowledgement is
+committed to the channel 1 transmit queue in S, together with its write. It
+leaves only after every LSU response committed before the write has left
+``lsu_rsp``. Remote lookup responses and acknowledgements leave channel 1 in
+commit order.
+
+*Entries kept for channel 0.* The last two in-flight entries are kept for
+remote lookups, which use no other entry, and LSU lookups never take them.
+Invalidations and migration updates hold no entry, since they end in S and wait
+for their acknowledgement in the transmit queue. A remote lookup therefore
+needs only a kept entry and a channel 1 place, and channel 1 always drains. LSU
+misses can fill all other entries while their fetches wait for channel 0
+credit, and remote lookups from another tile still complete, which frees that
+tile's channel 0.
+
+An access is restarted from its request at most once for each invalidation or
+migration update issued during its life. A stale-read replay needs a directory
+write that landed between the access's read and its select. Stale-read replays
+therefore stop while no fills or channel 0 messages arrive.
+
+Clocks, resets and modes
+========================
+
+Clocks
+------
+
+=============  ========  =============================================================
+Clock          Period    Source
+=============  ========  =============================================================
+``clk``        1.111 ns  DDR5-7200 controller clock at a 1:4 ratio (900 MHz)
+``ring_clk``   10.0 ns   Register ring clock, asynchronous to ``clk``
+=============  ========  =============================================================
+
+``clk`` enters at the west edge. A trunk of large buffers on M6 and M7 carries
+it to the centre of the block. From there a balanced tree reaches taps spaced
+along the north and south bands, with one tap under each pin field, and each
+tap feeds a local tree built by the tree builder. ``ring_clk`` has a small tree
+in the west end.
+
+Port registers are not clock gated. They sit on branches matched to the rest of
+the tree, because sign-off holds the registers on port paths within 5% of the
+period (56 ps) of the ports' mean arrival, at SS and at FF. Registers that load
+rarely, such as the in-flight table's entries, are gated through
+``odc_clock_gate``, whose test enable is ``scan_en``.
+
+The macros' clock pins are taken off the tree builder's view and hung on the
+register tree afterwards. Each macro gets a separate leaf buffer (BUFx12f) at
+the depth of the flop leaves, placed at the north end of its channel beside the
+clock pin. The reason is worked out under `Clock-pin load`_. The constraints
+limit clock slew to 60 ps. A project script reads the slew at each pin of both
+trees on the final layout, at each corner and mode, and fails where one is
+over.
+
+Crossings
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 13 13 40
+
+   * - Signal
+     - From
+     - To
+     - Scheme
+   * - Configuration word (hop limit, epoch, stub node, reset number, valid)
+     - ring_clk
+     - clk
+     - Held data, toggle through ``odc_sync``, toggle returned when applied
+   * - Counter copies (8 x 32 bits)
+     - clk
+     - ring_clk
+     - Held snapshot, toggle through ``odc_sync``, refreshed continuously
+   * - ``clk`` domain in reset
+     - clk
+     - ring_clk
+     - Level through ``odc_sync``
+   * - ``ring_clk`` domain in reset
+     - ring_clk
+     - clk
+     - Level through ``odc_sync``
+   * - ``rst_n``
+     - port
+     - clk
+     - ``odc_reset_sync``
+   * - ``ring_rst_n``
+     - port
+     - ring_clk
+     - ``odc_reset_sync``
+
+Each side treats the crossing as idle while the other side is in reset. A ring
+reset clears the configuration's valid bit, and a toggle is ignored while that
+bit is low. After either reset the ring side sends the word again.
+
+Resets
+------
+
+Every flip-flop has a synchronous reset or none, because the ASAP7 scan flop
+has no asynchronous reset. Both reset ports are asynchronous and active low,
+and each passes a separate ``odc_reset_sync``, which takes two or three cycles
+of its clock to pass an edge. Both clocks must run while a reset is asserted.
+
+``ring_rst_n`` must be held at least 5 ``ring_clk`` cycles (50 ns). Up to three
+cycles pass before the synchronizer asserts the internal reset, which must then
+last at least two cycles. The first clears the ring node and the ring side of
+the crossing. The second gives the ``clk`` side, which sees the ring reset
+through ``odc_sync`` within three ``clk`` cycles, time to treat the crossing as
+idle.
+
+``rst_n`` must be held at least 48 ``clk`` cycles (53.3 ns). The ``clk`` domain
+alone would need far less, since its registers clear in one cycle of internal
+reset. The ring domain must also see the ``clk`` reset, through ``odc_sync``,
+to advance the reset number and send the configuration again, and that takes
+the same 5 ``ring_clk`` cycles as above (50 ns, or 45 ``clk`` cycles). The
+three further cycles cover the ``clk`` synchronizer.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Reset
+     - What it does
+   * - ``rst_n`` alone
+     - Drops all in-flight accesses and queued responses, clears both credit
+       counters, the counters and the in-flight table, and clears the ``clk``
+       side's configuration. The directory is then swept (256 cycles). Once the
+       sweep has ended and a configuration word has arrived, the block returns
+       4 receive credits on each channel and raises ``lsu_req_ready``. The ring
+       registers keep their values.
+   * - ``ring_rst_n`` alone
+     - Returns the ring registers to their defaults and drops ring words.
+       In-flight accesses continue, and the ``clk`` side keeps its copy of the
+       configuration until the defaults arrive.
+   * - Both together
+     - Everything above, and the reset number is cleared to 0.
+
+The reset number is a 4-bit count kept in the ring domain. It advances once for
+each ``clk`` domain reset, is cleared only when both resets are asserted
+together, and is sent with the configuration word. Fetches carry it, and a fill
+that carries another number is dropped with its buffers returned. This stops a
+fill that was requested before a ``clk`` reset from answering a new fetch of
+the same entry and generation afterwards. Two limits follow. A reset of both
+domains together requires an empty network, because the number returns to 0. A
+fill must not stay in the network across 16 resets of the ``clk`` domain,
+because the number wraps.
+
+Modes
+-----
+
+==========  ======================================  =============================
+Mode        Case analysis                           Clocks
+==========  ======================================  =============================
+``func``    ``scan_en`` = 0, ``test_mode`` = 0      ``clk`` 1.111 ns, ``ring_clk`` 10 ns
+``shift``   ``test_mode`` = 1, ``scan_en`` free     both 10 ns
+==========  ======================================  =============================
+
+``scan_en`` is left free in ``shift`` so that its buffer tree is timed. With
+``test_mode`` high each ``odc_reset_sync`` passes its port through, so the
+tester controls both internal resets.
+
+Scan
+====
+
+The block has eight scan chains, all shifted at 100 MHz. Chains 0 to 6 hold the
+``clk`` domain and chain 7 the ``ring_clk`` domain. No chain mixes clocks. Each
+chain runs from ``scan_in[i]`` to ``scan_out[i]`` on the west edge. Flops are
+swapped to scan flops after the floorplan and stitched by location after a
+first global placement. The macros are not scanned.
+
+At the first estimate of 9,500 scan flops, of which about 400 are in the ring
+domain (the ring node, its registers, the counter copies and the crossing),
+chains 0 to 6 carry about 1,300 flops each and take 13 µs to load at 100 MHz.
+Chain 7 is shorter. The real lengths come with the netlist.
+
+Floorplan
+=========
+
+The die is four times as long as it is high, with its long edges north and
+south. The core is the die less a margin of 1.08 µm on each side. Utilization
+is the standard-cell area after scan insertion plus the macro area, over the
+core area, and is 52% at the floorplan.
+
+The first estimate is 7,000 µm² of cells (9,500 scan flops at 0.365 µm² and
+about 40,000 other cells) and 8,427 µm² of macros (12 x 16.72 x 42.0 µm). The
+first synthesis replaces these estimates, and the flow sizes the die from the
+synthesized netlist with the same rule.
+
+===================================  =================
+Item                                 At the estimate
+===================================  =================
+core area, (7,000 + 8,427) / 0.52    29,667 µm²
+die, 4:1                             349.9 x 87.5 µm
+core, die less 2 x 1.08 µm           347.8 x 85.3 µm
+===================================  =================
+
+Macro row
+---------
+
+The twelve macros form one row along the middle of the height, a west group
+(ways 0 and 1) and an east group (ways 2 and 3), with the central region
+between them. A way's three macros are adjacent, with its tag macro on the
+centre side. The macros alternate between orientations FN (MY) and N from the
+west, and the pin edges of each pair face one shared channel. The pins lie on
+M4 along the 42 µm edge, and the clock pin is at the north end of that edge in
+both orientations. Macros use M1 to M4 only, and M5 to M7 cross them. The row
+is placed on a 2.16 µm grid so that the macro pins stay on M4 tracks.
+
+================================  ==============================================
+Along the core length             µm
+================================  ==============================================
+ring region at the west end       10.0
+12 macros at 16.72 µm             200.6
+6 channels at 10.0 µm             60.0
+central region                    the rest, 77.2 at the estimate
+total                             347.8
+================================  ==============================================
+
+The central region must stay at least 70 µm wide (see `In-flight table area`_).
+That holds while the core is at least 340.6 µm long, which needs about 6,400
+µm² of cells after scan at 52%. If the first synthesis gives less, the macro
+row sets the die length and utilization falls below 52%.
+
+Bands and central region
+------------------------
+
+Above and below the macro row lie the north and south bands, each about 22 µm
+high (20.6 and 22.7 µm with the row on its grid).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Region
+     - Contents
+   * - North band
+     - LSU skid buffer and response queue under the north pins, way logic above
+       each way
+   * - South band
+     - Network receive buffers, decode, transmit and credits under the south
+       pins, way logic below each way
+   * - Central region
+     - Slot arbiter, the in-flight table's handles, state and comparators,
+       select, format and chase control
+   * - Bands over the inner ways (ways 1 and 2)
+     - The in-flight table's stored original requests, read only on replay
+       through a register in the centre
+   * - West end
+     - Ring node and registers, crossing, reset synchronizers, clock entry,
+       scan ports
+
+Pin fields
+----------
+
+The north and south pins are centred over the central region, because the
+request, response and network paths all start or end there. West pins carry
+clocks, resets, ring in and scan, and east pins ring out. The order within each
+edge is the committed file ``flow/pin_order.txt``, which the pin script reads.
+
+======  =========  =====  ======================  ==================
+Edge    Layer      Pins   Pitch                   Field length
+======  =========  =====  ======================  ==================
+north   M5         192    0.384 µm (8 tracks)     73.7 µm
+south   M5         264    0.288 µm (6 tracks)     76.0 µm
+west    M4         71     0.576 µm (12 tracks)    40.9 µm
+east    M4         49     0.576 µm (12 tracks)    28.2 µm
+======  =========  =====  ======================  ==================
+
+Both long-edge fields fit within the 77 µm central region at the estimate. A
+central region narrower than 76 µm lets the south field overhang the inner
+channels, which costs only some wire.
+
+Power grid
+----------
+
+=========  ===============================  ========================================
+Layer      Shape                            Use
+=========  ===============================  ========================================
+M1, M2     rails along each row, 0.54 µm    standard-cell supply
+M5         straps, 5.4 µm pitch             joins rails to M6
+M5         straps over each macro, 2.16 µm  joins the macro's M4 supply stripes to M6
+M6         straps, 5.4 µm pitch             core grid
+M8, M9     straps 1.6 µm wide, 21.6 µm      block supply, power pins on M9
+=========  ===============================  ========================================
+
+Signals use M1 to M7 only. The M9 straps run north to south over the whole
+block. Each macro thus has straps directly above it, and its current comes down
+a short stack to its M4 stripes.
+
+Budgets
+=======
+
+Size and cell mix
+-----------------
+
+The block has about 50,000 cells (signoff's ``logic_cells``). ``IFT_ENTRIES``
+was 32 at the first synthesis, which gave 33,420 logic cells. 40 entries gave
+41,172 and 48 gave 45,727, so ``IFT_ENTRIES`` is 48, the nearest within the
+accepted 24 to 48 (run record "Cell count and IFT_ENTRIES"). SLVT cells are at most 25% of all cells, LVT is unrestricted, and
+flops and clock buffers are LVT. Before the RTL is frozen, placed timing at SS
+with scan flops, clock gates, derates and uncertainty in must be within about
+5% of the period (56 ps).
+
+Period
+------
+
+``clk`` is timed at 1,111 ps at SS (0.63 V, 100 C) with 35 ps of setup
+uncertainty and a 5% derate on cells and wires, and hold also at FF (0.77 V, 0
+C) with 8 ps. The macros have a typical-only view (0.7 V, 25 C) and take a 10%
+derate. Figures below that involve the macros are estimates for that reason. A
+stage has 1,076 ps once the uncertainty is taken off.
+
+Stage budgets
+-------------
+
+.. list-table:: R stage, macro clock to the way's flag registers
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Item
+     - ps
+   * - Macro clock to data, 218 ps in the typical view plus 10%
+     - 240
+   * - 48-bit tag compare or bounds compare, about 250 ps plus 5%
+     - 263
+   * - Setup of the flag register (SDFHx1 at SS)
+     - 30
+   * - Left for wire from the macro pins, the fill-data select, the flag logic
+       and clock skew
+     - 543
+   * - Total
+     - 1,076
+
+The base revision must keep at least 60 ps of slack in R, since the
+stale-forward ECO adds its epoch compare there.
+
+.. list-table:: S stage, way flags to macro address
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Item
+     - ps
+   * - Clock to output of the way's flag register at SS
+     - 90
+   * - Way select, slot multiplexer, and about 150 µm of wire each way with the
+       address fanned out to twelve macros
+     - 931
+   * - Macro address setup, 50 ps in the typical view plus 10%
+     - 55
+   * - Total
+     - 1,076
+
+The invalidation compare has the same 1,076 ps less clock to output and setup
+(about 950 ps) for the broadcast of the 56-bit handle to about 36 comparators
+(52 at 48 entries) and the compare itself, on each of the two compare ports.
+The registered match vector then gates issue and commit in the next cycle.
+
+Port budgets
+------------
+
+The outside paths take the delays below. A port path inside the block has the
+period less the outside delay and the setup uncertainty.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Ports
+     - Outside
+     - Inside
+   * - North (``lsu_*``)
+     - 440 ps
+     - 1,111 - 440 - 35 = 636 ps
+   * - South (``net_*``)
+     - 500 ps
+     - 1,111 - 500 - 35 = 576 ps
+   * - Ring (``ring_in_*``, ``ring_out_*``)
+     - 4.0 ns
+     - 10,000 - 4,000 - 35 = 5,965 ps
+   * - Scan, in ``shift``
+     - 4.0 ns
+     - 5,965 ps
+
+Outputs leave registers, and north and south inputs go straight into registers,
+with two exceptions. ``lsu_rsp_ready`` drives the response queue's pop and the
+output register's load directly, within its 636 ps, so that a response can
+leave in any cycle in which it is high. The credit inputs ``net_tx_credit``
+drive the transmit credit counters, within 576 ps. Because the outside minimum
+delay is 0, each input register must also hold against its clock insertion
+delay plus 8 ps at FF, and the taps under the pin fields keep that delay short.
+
+In-flight table area
+--------------------
+
+An entry holds the original request (116 bits), the current handle (56), the
+hop count (4) and about 4 bits of state, or about 180 bits. At 32 entries that
+is 5,760 flops, 2,100 µm² as SDFHx1, and about 3,200 µm² with the two compare
+ports, the entry write logic and the replay read-out. At 48 entries it is about
+4,800 µm².
+
+A central region 45 µm wide has 3,840 µm² (45 x 85.3 µm). The table alone would
+fill 83% of it, and the placer would spread the comparators and stretch both
+loops. At 70 µm the region has 5,970 µm². The stored original requests (3,712
+flops, about 1,350 µm²) are read only on replay and go into the bands over the
+inner ways. That leaves about 1,850 µm² of the table in the centre, 31% of it,
+beside the arbiter, select, format and chase logic and the buffers under the
+pin fields. The placement run must report the table's density and the length of
+the invalidation path.
+
+Clock-pin load
+--------------
+
+Each macro clock pin is 25 fF, as much as 54 flop clock pins (0.46 fF each on
+SDFHx1), and the twelve together are 300 fF. A typical flop leaf, a BUFx4 with
+a dozen flops and its wire (about 11 fF), has about 40 ps of slew at SS. Adding
+one macro pin to it (about 36 fF) gives about 110 ps, well over the 60 ps
+limit. A BUFx12f driving one macro and its wire (about 30 fF) gives about 37
+ps, and the same buffer driving a facing pair (about 55 fF) about 63 ps. Each
+macro therefore gets a separate BUFx12f, at the flop leaves' depth so that the
+macro launches R and captures S with the same insertion delay as the way flops.
+
+IR drop
+-------
+
+The static drop must stay within 3% of the supply on each of VDD and VSS,
+measured from the M9 pins at the typical corner, or 21 mV at 0.7 V. Each macro
+is taken at 4 mW, which is 5.7 mA. The macro row draws about 69 mA in a strip
+42 µm high along the middle of the block. The logic's share comes from the
+workload run's power on the final netlist. This limit is the block's share. The
+drop in the chip's grid down to the M9 pins adds to it.
+
+Stale-forward revision
+======================
+
+The ECO revision follows a forwarding entry only if its epoch is not older than
+the ring's migration epoch. An older forwarding entry is treated as a miss, its
+stub is fetched from memory, and the sticky bit STATUS[1] is set. The compare
+sits in R beside the tag compare, and each hop still takes two cycles.
+
+The base revision is built for this change. It carries the epoch field in the
+tag word, brings the ``clk`` copy of the migration epoch to each way, keeps
+STATUS[1] reading 0, and already fills into the way that holds the handle. A
+stale-forward miss thus replaces its entry. On the fill's pass the epoch check
+is masked, because a stub fetched from memory is authoritative. Without that
+mask an old stub would be fetched again without end. The fill pass always takes
+its hop before it waits for a response place. A pass that is issued again then
+starts at the successor and not at the old stub.
+
+The ECO adds at most 300 cells, and its new flops join existing clock leaves
+and scan chains. The clock tree, macro placement and pins stay as they are. It
+is applied as a script on the frozen database, with its RTL change as a patch
+that the build applies to a copy, is proved equivalent to the changed RTL, and
+is signed off again to the same limits.
