@@ -108,6 +108,7 @@ module odc
   logic [HANDLE_BITS-1:0]       change_handle;
   logic                         rsp_reserve;
   logic                         ch1_reserve;
+  logic                         fill_write;
   logic                         fill_write_now;
   logic [SET_BITS-1:0]          fill_write_set;
   logic                         last_write_valid;
@@ -163,7 +164,9 @@ module odc
   logic [ENTRY_BITS-1:0]           s_entry;
   logic                            s_miss;
   logic                            s_requeue;
-  logic [1:0]                      s_fill_way;
+  logic                            s_fill_holds;
+  logic [WAYS-1:0]                 s_fill_ways;
+  logic [WAYS-1:0]                 s_vacate_ways;
   logic                            f_free;
   logic [ENTRY_BITS-1:0]           f_entry;
   logic                            rsp_place_free;
@@ -185,11 +188,14 @@ module odc
   logic                            fetch_request;
   logic                            fetch_send_valid;
   logic [FLIT_BITS-1:0]            fetch_flit;
+  logic                            fetch_credit;
   logic                            fetch_sent;
   logic                            ch1_place_free;
 
   // Counter events
   logic [COUNTERS-1:0]             count_event;
+
+  assign count_event[COUNT_FILLS] = fill_write;
 
   odc_intake u_intake (
     .clk                (clk),
@@ -259,6 +265,7 @@ module odc
     .change_handle      (change_handle),
     .rsp_reserve        (rsp_reserve),
     .ch1_reserve        (ch1_reserve),
+    .fill_write         (fill_write),
     .fill_write_now     (fill_write_now),
     .fill_write_set     (fill_write_set),
     .last_write_valid   (last_write_valid),
@@ -267,7 +274,6 @@ module odc
     .sweep_done         (sweep_done),
     .count_lookup       (count_event[COUNT_LOOKUPS]),
     .count_remote       (count_event[COUNT_REMOTE_LOOKUPS]),
-    .count_fill         (count_event[COUNT_FILLS]),
     .count_replay       (count_event[COUNT_REPLAYS])
   );
 
@@ -298,11 +304,14 @@ module odc
     .s_entry            (s_entry),
     .s_miss             (s_miss),
     .s_requeue          (s_requeue),
-    .s_fill_way         (s_fill_way),
+    .s_fill_holds       (s_fill_holds),
+    .s_fill_ways        (s_fill_ways),
+    .s_vacate_ways      (s_vacate_ways),
     .f_free             (f_free),
     .f_entry            (f_entry),
     .fill_held          (fill_held),
     .fill_request       (fill_request),
+    .fill_write         (fill_write),
     .fill_entry         (fill_entry),
     .fill_generation    (fill_generation),
     .fetch_request      (fetch_request),
@@ -411,7 +420,9 @@ module odc
     .s_entry           (s_entry),
     .s_miss            (s_miss),
     .s_requeue         (s_requeue),
-    .s_fill_way        (s_fill_way),
+    .s_fill_holds      (s_fill_holds),
+    .s_fill_ways       (s_fill_ways),
+    .s_vacate_ways     (s_vacate_ways),
     .f_free            (f_free),
     .f_entry           (f_entry),
     .rsp_reserve       (rsp_reserve),
@@ -462,6 +473,7 @@ module odc
     .fetch_handle     (fetch_handle),
     .fetch_send_valid (fetch_send_valid),
     .fetch_flit       (fetch_flit),
+    .fetch_credit     (fetch_credit),
     .fetch_sent       (fetch_sent)
   );
 
@@ -480,6 +492,7 @@ module odc
     .initial_credit_open (sweep_done & config_valid),
     .fetch_send_valid    (fetch_send_valid),
     .fetch_flit          (fetch_flit),
+    .fetch_credit        (fetch_credit),
     .fetch_sent          (fetch_sent),
     .ch1_reserve         (ch1_reserve),
     .ch1_release         (ch1_release),

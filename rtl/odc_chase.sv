@@ -50,6 +50,7 @@ module odc_chase
   // stub fetch to channel 0
   output logic                           fetch_send_valid,
   output logic [FLIT_BITS-1:0]           fetch_flit,
+  input  logic                           fetch_credit,
   input  logic                           fetch_sent
 );
 
@@ -129,7 +130,10 @@ module odc_chase
   logic [HANDLE_BITS-1:0] fetch_handle_q;
   logic                   fetch_clock;
 
-  assign fetch_request = ~fetch_held_q;
+  // Read a fetch from the table only with a channel 0 credit in hand. A
+  // fetch held here for want of credit would still leave after a change had
+  // made it stale, and after that change's acknowledgement.
+  assign fetch_request = ~fetch_held_q & fetch_credit;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin

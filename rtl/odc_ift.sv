@@ -37,7 +37,9 @@ module odc_ift
   input  logic [ENTRY_BITS-1:0]           s_entry,
   input  logic                            s_miss,
   input  logic                            s_requeue,
-  input  logic [1:0]                      s_fill_way,
+  input  logic                            s_fill_holds,
+  input  logic [WAYS-1:0]                 s_fill_ways,
+  input  logic [WAYS-1:0]                 s_vacate_ways,
 
   // response committed in F
   input  logic                            f_free,
@@ -46,6 +48,7 @@ module odc_ift
   // chase unit
   input  logic                            fill_held,
   input  logic                            fill_request,
+  input  logic                            fill_write,
   input  logic [ENTRY_BITS-1:0]           fill_entry,
   input  logic                            fill_generation,
   input  logic                            fetch_request,
@@ -100,7 +103,8 @@ module odc_ift
   logic [IFT_ENTRIES-1:0]                   sent_q;
   logic [IFT_ENTRIES-1:0]                   generation_q;
   logic [IFT_ENTRIES-1:0][1:0]              stale_q;
-  logic [IFT_ENTRIES-1:0][1:0]              fill_way_q;
+  logic [IFT_ENTRIES-1:0]                   fill_holds_q;
+  logic [IFT_ENTRIES-1:0][WAYS-1:0]         fill_ways_q;
   logic [IFT_ENTRIES-1:0][ENTRY_BITS-1:0]   wait_q;
 
   // Current handle and hop count, in the centre
@@ -243,12 +247,52 @@ module odc_ift
     end
   end
 
-  // Merge target and fill way of a miss
+  // Tag writes that change which ways of a set are vacant
+  logic                  vacate_write;
+  logic                  way_write;
+  logic [SET_BITS-1:0]   way_write_set;
+  logic [WAYS-1:0]       fill_way_one_hot;
+  logic [WAYS-1:0]       way_write_ways;
+
+  assign vacate_write = s_vacate_ways != '0;
+  assign way_write = vacate_write | fill_write;
+  assign fill_way_one_hot = WAYS'(1) << stage_access.fill_way;
+  assign way_write_set = vacate_write ? s_handle[SET_BITS-1:0] : stage_access.handle[SET_BITS-1:0];
+  assign way_write_ways = vacate_write ? s_vacate_ways : fill_way_one_hot;
+
+  // Merge target and fill ways of a miss. The vacant ways follow every
+  // later tag write to the set, so that two fills into one set never take
+  // the same way. A miss that found its handle keeps that way.
   always_ff @(posedge clk) begin
     for (int entry = 0; entry < IFT_ENTRIES; entry++) begin
       if (s_here[entry] && s_miss) begin
         wait_q[entry] <= merge_pick[ENTRY_BITS-1:0];
-        fill_way_q[entry] <= s_fill_way;
+        fill_holds_q[entry] <= s_fill_holds;
+        fill_ways_q[entry] <= s_fill_ways;
+      end else if (way_write && !fill_holds_q[entry] && handle_q[entry][SET_BITS-1:0] == way_write_set) begin
+        if (vacate_write) begin
+          fill_ways_q[entry] <= fill_ways_q[entry] | way_write_ways;
+        end else begin
+          fill_ways_q[entry] <= fill_ways_q[entry] & ~way_write_ways;
+        end
+      end
+    end
+  end
+
+  // Form each entry's fill way beside the entry, so that the read port
+  // only selects it
+  logic [1:0]                  replace_q;
+  logic [IFT_ENTRIES-1:0][1:0] fill_way;
+  logic [IFT_ENTRIES-1:0]      fill_replace;
+
+  always_comb begin
+    for (int entry = 0; entry < IFT_ENTRIES; entry++) begin
+      fill_replace[entry] = fill_ways_q[entry] == '0;
+      fill_way[entry] = replace_q;
+      for (int way = WAYS - 1; way >= 0; way--) begin
+        if (fill_ways_q[entry][way]) begin
+          fill_way[entry] = 2'(way);
+        end
       end
     end
   end
@@ -413,6 +457,7 @@ module odc_ift
   logic [HANDLE_BITS-1:0]  read_handle;
   logic [HOP_BITS-1:0]     read_hops;
   logic [1:0]              read_fill_way;
+  logic                    read_replace;
   logic                    read_generation;
 
   always_comb begin
@@ -421,6 +466,7 @@ module odc_ift
     read_handle = '0;
     read_hops = '0;
     read_fill_way = '0;
+    read_replace = 1'b0;
     read_generation = 1'b0;
     for (int entry = 0; entry < LSU_ENTRIES; entry++) begin
       if (read_entry == ENTRY_BITS'(entry)) begin
@@ -432,7 +478,8 @@ module odc_ift
         read_restart = restart_q[entry];
         read_handle = handle_q[entry];
         read_hops = hops_q[entry];
-        read_fill_way = fill_way_q[entry];
+        read_fill_way = fill_way[entry];
+        read_replace = fill_replace[entry];
         read_generation = generation_q[entry];
       end
     end
@@ -483,9 +530,21 @@ module odc_ift
     .GCLK (stage_clock)
   );
 
+  logic stage_replace_q;
+
   always_ff @(posedge stage_clock) begin
     stage_access <= read_access;
     stage_restart <= read_restart & read_replay;
+    stage_replace_q <= read_replace & read_fill;
+  end
+
+  // Advance the replacement counter when a fill replaces a valid entry
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      replace_q <= '0;
+    end else if (fill_write && stage_replace_q) begin
+      replace_q <= replace_q + 1'b1;
+    end
   end
 
   always_ff @(posedge clk) begin

@@ -97,7 +97,8 @@ module odc_intake
   output logic                         rsp_reserve,
   output logic                         ch1_reserve,
 
-  // directory writes, for the stale-read check in S
+  // directory writes, for the stale-read check in S and the fill ways
+  output logic                         fill_write,
   output logic                         fill_write_now,
   output logic [SET_BITS-1:0]          fill_write_set,
   output logic                         last_write_valid,
@@ -111,7 +112,6 @@ module odc_intake
   // counter events
   output logic                         count_lookup,
   output logic                         count_remote,
-  output logic                         count_fill,
   output logic                         count_replay
 );
 
@@ -228,6 +228,7 @@ module odc_intake
 
   // Slot grants
   logic change_last_q;
+  logic change_write_last_q;
   logic turn_ch0_q;
   logic slot_open;
   logic fill_ready;
@@ -314,8 +315,10 @@ module odc_intake
   assign slot_open = sweep_done & ~s_take;
 
   // A change blocks fills and changes in the next slot, so that nothing
-  // writes between its read and its own write two slots later.
-  assign fill_ready = stage_valid & stage_access.fill & ~stage_blocked & ~change_last_q;
+  // writes between its read and its own write two slots later. Its write
+  // blocks fills in the next slot too, because the fill way staged in the
+  // same cycle does not yet know of the way that an invalidation freed.
+  assign fill_ready = stage_valid & stage_access.fill & ~stage_blocked & ~change_last_q & ~change_write_last_q;
   assign replay_ready = stage_valid & ~stage_access.fill & ~stage_blocked & ((stage_access.kind == KIND_REMOTE) ? ch1_place_free : rsp_place_free);
   assign ch0_ready = config_valid & ((ch0_lookup & remote_free & ch1_place_free) | (ch0_change & ch1_place_free & ~change_last_q));
   assign lsu_ready = port_valid & rsp_place_free;
@@ -333,6 +336,7 @@ module odc_intake
     if (!reset_n) begin
       turn_ch0_q <= 1'b0;
       change_last_q <= 1'b0;
+      change_write_last_q <= 1'b0;
     end else begin
       if (grant_ch0) begin
         turn_ch0_q <= 1'b0;
@@ -340,6 +344,7 @@ module odc_intake
         turn_ch0_q <= 1'b1;
       end
       change_last_q <= grant_ch0 & ch0_change;
+      change_write_last_q <= s_take & s_write;
     end
   end
 
@@ -443,6 +448,7 @@ module odc_intake
 
   // Track writes for the stale-read check. A fill that writes nothing still
   // ends its fetch, so a miss in S must not merge onto it in the same cycle.
+  assign fill_write = fill_writes;
   assign fill_write_now = grant_fill;
   assign fill_write_set = stage_access.handle[SET_BITS-1:0];
 
@@ -482,7 +488,6 @@ module odc_intake
 
   assign count_lookup = port_valid;
   assign count_remote = grant_ch0 & ch0_lookup;
-  assign count_fill = fill_writes;
   assign count_replay = grant_replay & stage_restart;
 
 endmodule

@@ -23,6 +23,7 @@ module odc_netif
   // stub fetch on channel 0
   input  logic                   fetch_send_valid,
   input  logic [FLIT_BITS-1:0]   fetch_flit,
+  output logic                   fetch_credit,
   output logic                   fetch_sent,
 
   // channel 1 messages, in commit order
@@ -143,6 +144,7 @@ module odc_netif
     end
   end
 
+  assign fetch_credit = credit_q[0] != '0;
   assign fetch_sent = send[0];
   assign count_ack = send[1] & (head_payload[3:0] == MESSAGE_ACK);
 

@@ -52,7 +52,9 @@ module odc_select
   output logic [ENTRY_BITS-1:0]            s_entry,
   output logic                             s_miss,
   output logic                             s_requeue,
-  output logic [1:0]                       s_fill_way,
+  output logic                             s_fill_holds,
+  output logic [WAYS-1:0]                  s_fill_ways,
+  output logic [WAYS-1:0]                  s_vacate_ways,
   output logic                             f_free,
   output logic [ENTRY_BITS-1:0]            f_entry,
 
@@ -81,17 +83,6 @@ module odc_select
   localparam int QUEUE_DEPTH = 7;
   localparam int PLACES = QUEUE_DEPTH + 1;
   localparam int INDEX_BITS = $clog2(IFT_ENTRIES);
-
-  function automatic logic [1:0] way_index(input logic [WAYS-1:0] one_hot);
-    logic [1:0] index;
-    index = '0;
-    for (int way = 0; way < WAYS; way++) begin
-      if (one_hot[way]) begin
-        index = 2'(way);
-      end
-    end
-    return index;
-  endfunction
 
   function automatic logic marked(input logic [IFT_ENTRIES-1:0] match, input logic [INDEX_BITS-1:0] entry);
     logic found;
@@ -238,42 +229,18 @@ module odc_select
     hop_access.fill = 1'b0;
   end
 
-  // Fill way: the way that holds the handle, else the lowest vacant way,
-  // else the replacement counter
-  logic [1:0] replace_q;
-  logic       replace_used;
-
-  always_comb begin
-    replace_used = 1'b0;
-    if (any_holds) begin
-      s_fill_way = way_index(way_holds);
-    end else if (way_vacant[0]) begin
-      s_fill_way = 2'd0;
-    end else if (way_vacant[1]) begin
-      s_fill_way = 2'd1;
-    end else if (way_vacant[2]) begin
-      s_fill_way = 2'd2;
-    end else if (way_vacant[3]) begin
-      s_fill_way = 2'd3;
-    end else begin
-      s_fill_way = replace_q;
-      replace_used = lsu_miss;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!reset_n) begin
-      replace_q <= '0;
-    end else if (replace_used) begin
-      replace_q <= replace_q + 1'b1;
-    end
-  end
-
   assign s_handle = s_access_q.handle;
   assign s_entry = s_access_q.entry;
   assign s_miss = lsu_miss;
   assign s_requeue = requeue_stale | wait_place;
   assign s_event = lsu_miss | requeue_stale | wait_place;
+
+  // Ways that a miss may fill
+  assign s_fill_holds = any_holds;
+  assign s_fill_ways = any_holds ? way_holds : way_vacant;
+
+  // An invalidation frees the way that holds its handle
+  assign s_vacate_ways = (s_change && s_access_q.kind == KIND_INVALIDATE) ? way_holds : '0;
 
   // F registers
   logic                      f_valid_q;
