@@ -144,8 +144,10 @@ The block looks the handle up in its set. Exactly one of these follows.
    handle (``STUB_FETCH``) and waits for the fill. The fill is written into
    the directory, and the access continues with the fill's entry as in the
    two cases above. A fill whose tag word is not valid gives NO_OBJECT and is
-   not written. A valid fill whose tag is not the fetched handle's is
-   written, and the access gives NO_OBJECT.
+   not written. A valid fill whose tag is not the fetched handle's breaks the
+   memory's side of the protocol. The block writes it and the access gives
+   NO_OBJECT, and if that other tag is already held in the set, the set then
+   holds it twice.
 
 A hop limit of 0 forbids every hop. The largest hop limit is 8, so an access
 answers after at most eight hops.
@@ -178,7 +180,7 @@ Capacity
 =============================  =================================================
 Resource                       Size
 =============================  =================================================
-In-flight table                ``IFT_ENTRIES`` entries (32 in this revision)
+In-flight table                ``IFT_ENTRIES`` entries (48 in this revision)
 Entries open to LSU lookups    ``IFT_ENTRIES`` - 2; the last two serve channel 0
 Response queue                 8 places, each reserved when its lookup issues
 Receive buffers                4 flits on each virtual channel
@@ -254,7 +256,8 @@ transmit credit before its buffers are freed.
 Lookups of a handle that already has a fetch outstanding wait for that fetch's
 fill, so the block never has two live fetches of one handle. A fetch can be
 sent while channel 1 is blocked, and lookups that hit go on while channel 0
-has no credit.
+has no credit. Fetches that wait for channel 0 credit leave in an order of the
+block's choosing, not in the order of their misses.
 
 Remote lookups
 ~~~~~~~~~~~~~~
@@ -317,7 +320,7 @@ Address     Register         Access  Reset        Contents
 0x08        LOOKUPS          R       0            LSU requests taken
 0x09        REMOTE_LOOKUPS   R       0            REMOTE_LOOKUP messages taken
 0x0A        HITS             R       0            Responses with status OK, LSU and remote
-0x0B        HOPS             R       0            Forwarding hops taken
+0x0B        HOPS             R       0            Forwarding hops taken, repeats after a restart included
 0x0C        FILLS            R       0            Fills written into the directory
 0x0D        FAULTS           R       0            Responses with status 2 to 5
 0x0E        INVALIDATIONS    R       0            ACK messages sent
@@ -374,6 +377,13 @@ seen and both are correct.
    * - A lookup that has taken a hop, and any INVALIDATE or MIGRATE
      - The lookup restarts from its request, whatever handle the message
        names, because the message may change an earlier handle of its chain.
+   * - A fetch and an INVALIDATE or MIGRATE of its handle
+     - A change is applied when the block takes it from its receive buffer,
+       which can be some cycles after it arrived. A fetch sent before that is
+       made stale, and the lookups that waited on it fetch again, so a second
+       fetch of one handle can follow any change taken while the first is out.
+       A stale fetch never leaves after the ACK of the change that made it
+       stale.
    * - A fill and an INVALIDATE or MIGRATE of its handle
      - If the message is taken before the fill is written, the fetch is
        stale: its fill is dropped, and the waiting lookups restart from their
@@ -426,7 +436,10 @@ reset reaches the logic through its synchronizer, so ``lsu_req_ready``,
 third ``ring_clk`` cycle after ``ring_rst_n`` falls until it has risen again and
 passed the synchronizer, ring words are neither acted on nor passed, and
 ``ring_out_valid`` is low. Do not send a transfer in the cycles between the
-fall of a reset and these outputs going low: it may be dropped.
+fall of a reset and these outputs going low: it may be dropped. Flits may
+still leave ``net_tx`` in the two cycles after ``rst_n`` falls. The network
+partner, which ``rst_n`` also resets, drops them and returns no credit for
+them, and returns no credit before its initial credits.
 
 A reset of the ``clk`` domain alone drops every lookup in flight without a
 response, empties the response queue, the receive buffers and every message

@@ -104,12 +104,14 @@ Misses and fills
 ----------------
 
 A miss needs no transmit place. It releases its response place, marks its entry
-fetch pending and records the way that the fill will use, chosen from the set
-as the miss read it. ``odc_chase`` sends the stub fetch from the table when
-channel 0 has credit, in the order in which the misses were decided, and uses
-no slot. The fill way is the way that already holds the handle, else the lowest
-invalid way, else the way given by a 2-bit round-robin counter that advances at
-each replacement.
+fetch pending, and keeps the ways that its read found vacant. Every later tag
+write to the set updates that record. ``odc_chase`` reads a pending fetch from
+the table only while channel 0 has a credit, taking the pending entries in
+turn, and uses no slot. The fill way is decided at the fill: the way that
+already holds the handle, else the lowest way still vacant, else the way given
+by a 2-bit round-robin counter that advances only when a fill replaces a valid
+entry. A fill waits for the slot after an invalidation's or migration update's
+write, so that it sees a way that the write has just freed.
 
 Once both flits of a fill are in the receive buffer, the fill takes the first
 slot that S leaves free, and its buffers are freed without waiting for anything
