@@ -23,3 +23,10 @@ route_check = CHECK_DB=$(2) laypnr -exit -no_init -threads $(THREADS) $(1) > $(3
 
 # Equivalence with the RTL: $(call prove,WORK_DIR,NETLIST,STAGES_DIR,RTL_FILES)
 prove = tools/eqcheck/run.sh $(1) $(2) $(3) $(4)
+
+# Four-state simulation: $(call simulate,FILE_LIST,TOP,PLUSARGS,LOG)
+simulate = poppy sim --threads 1 --build-threads $(THREADS) -f $(1) --top $(2) $(3) > $(4) 2>&1
+
+# Four-state simulation from a random start of one module's registers:
+# $(call simulate_random_start,FILE_LIST,TOP,MODULE,SEED,PLUSARGS,LOG)
+simulate_random_start = poppy sim --threads 1 --build-threads $(THREADS) -f $(1) --top $(2) --two-state=random:$(4) --two-state-module $(3) $(5) > $(6) 2>&1
