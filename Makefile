@@ -4,6 +4,7 @@
 
 include tools/tools.mk
 include flow/flow.mk
+include tb/bench.mk
 
 SIGNOFF_CONFIG := signoff/odc.toml
 CI := build/ci

@@ -1,0 +1,3635 @@
+// ODC top-level testbench
+
+`timescale 1ns / 1ps
+
+module odc_tb;
+
+  import odc_model::*;
+
+  // ------------------------------------------------------------------
+  // Ports
+  // ------------------------------------------------------------------
+
+  logic         clk;
+  logic         ring_clk;
+  logic         rst_n;
+  logic         ring_rst_n;
+  logic         lsu_req_valid;
+  logic         lsu_req_ready;
+  logic [115:0] lsu_req_data;
+  logic         lsu_rsp_valid;
+  logic         lsu_rsp_ready;
+  logic [71:0]  lsu_rsp_data;
+  logic         net_rx_valid;
+  logic         net_rx_vc;
+  logic [127:0] net_rx_flit;
+  logic [1:0]   net_rx_credit;
+  logic         net_tx_valid;
+  logic         net_tx_vc;
+  logic [127:0] net_tx_flit;
+  logic [1:0]   net_tx_credit;
+  logic         ring_in_valid;
+  logic [47:0]  ring_in_data;
+  logic         ring_out_valid;
+  logic [47:0]  ring_out_data;
+  logic         scan_en;
+  logic         test_mode;
+  logic [7:0]   scan_in;
+  logic [7:0]   scan_out;
+
+  odc dut (
+    .clk            (clk),
+    .ring_clk       (ring_clk),
+    .rst_n          (rst_n),
+    .ring_rst_n     (ring_rst_n),
+    .lsu_req_valid  (lsu_req_valid),
+    .lsu_req_ready  (lsu_req_ready),
+    .lsu_req_data   (lsu_req_data),
+    .lsu_rsp_valid  (lsu_rsp_valid),
+    .lsu_rsp_ready  (lsu_rsp_ready),
+    .lsu_rsp_data   (lsu_rsp_data),
+    .net_rx_valid   (net_rx_valid),
+    .net_rx_vc      (net_rx_vc),
+    .net_rx_flit    (net_rx_flit),
+    .net_rx_credit  (net_rx_credit),
+    .net_tx_valid   (net_tx_valid),
+    .net_tx_vc      (net_tx_vc),
+    .net_tx_flit    (net_tx_flit),
+    .net_tx_credit  (net_tx_credit),
+    .ring_in_valid  (ring_in_valid),
+    .ring_in_data   (ring_in_data),
+    .ring_out_valid (ring_out_valid),
+    .ring_out_data  (ring_out_data),
+    .scan_en        (scan_en),
+    .test_mode      (test_mode),
+    .scan_in        (scan_in),
+    .scan_out       (scan_out)
+  );
+
+  // ------------------------------------------------------------------
+  // Figures of the specification
+  // ------------------------------------------------------------------
+
+  localparam int IFT_ENTRIES        = 48;
+  localparam int LSU_ENTRIES        = IFT_ENTRIES - 2;
+  localparam int SKID_DEPTH         = 2;
+  localparam int RESPONSE_PLACES    = 8;
+  localparam int RX_BUFFERS         = 4;
+  localparam int TX_CREDIT_MAX      = 15;
+  localparam int RST_MIN_CYCLES     = 48;
+  localparam int RING_RST_MIN       = 5;
+  localparam int READY_AFTER_RESET  = 400;
+  localparam int PARTNER_CREDIT_GAP = 16;
+  localparam int HIT_LATENCY        = 5;
+  localparam int CONFIG_RING_CYCLES = 16;
+  localparam int COPY_RING_CYCLES   = 32;
+
+  // bench timing, in ps
+  localparam longint CLK_START_PS   = 2000;
+  localparam longint RING_PERIOD_PS = 10000;
+  localparam longint RING_START_PS  = 3217;
+  localparam longint RING_STEP_PS   = 3000;
+  localparam longint RING_ACT_PS    = 1000;
+
+  localparam longint NOT_YET = 64'h7fff_ffff_ffff;
+
+  localparam int TRACE_DEPTH = 16384;
+  localparam int TRACE_WIDTH = 296;
+  localparam string TRACE_FILE = "tests/cases/workload_trace.hex";
+
+  // ------------------------------------------------------------------
+  // Run control and reporting
+  // ------------------------------------------------------------------
+
+  string  test_name;
+  int     seed;
+  real    period_ns;
+  longint clk_period_ps;
+  longint clk_high_ps;
+  longint clk_edge_ps;
+  longint ring_edge_ps_now;
+  bit     record_trace;
+  bit     debug_ports;
+  int     error_count;
+  longint cycle;
+  longint ring_cycle;
+  longint watchdog_limit;
+  bit     finished;
+
+  // Pseudo-random numbers of the bench's own, so that a run repeats
+  // exactly whatever the simulator does with $urandom.
+  logic [63:0] random_state;
+  logic [63:0] ring_random_state;
+
+  // ------------------------------------------------------------------
+  // Reset state
+  // ------------------------------------------------------------------
+
+  bit     rst_previous;
+  longint rst_fall_cycle;
+  longint rst_rise_cycle;
+  bit     ring_reset_overlap;
+  int     clk_resets;
+  bit     partner_in_reset;
+  int     partner_skew;
+  longint partner_release_cycle;
+  bit     ready_seen_since_reset;
+  bit     credits_seen_since_reset;
+  bit     ready_bound_applies;
+  bit     judge_outputs;
+  logic [3:0] reset_number;
+
+  bit     ring_rst_previous;
+  longint ring_fall_cycle;
+  longint ring_rise_cycle;
+  bit     ring_judge;
+
+  // junk driven into ports while they are in reset
+  bit     junk_in_reset;
+
+  // ------------------------------------------------------------------
+  // Ring registers as this bench expects them
+  // ------------------------------------------------------------------
+
+  logic [3:0]  ring_hop_limit;
+  logic [11:0] ring_epoch;
+  logic [11:0] ring_stub_node;
+
+  // the configuration that the clk domain works from
+  logic [3:0]  cfg_hop_limit;
+  logic [11:0] cfg_epoch;
+  logic [11:0] cfg_stub_node;
+
+  // while a new configuration crosses, fetches may use either stub node
+  bit          config_changing;
+
+  // ------------------------------------------------------------------
+  // Reference model and counters
+  // ------------------------------------------------------------------
+
+  reference_model model;
+
+  longint count_lookups;
+  longint count_remote;
+  longint count_hits;
+  longint count_hops;
+  longint count_hops_most;
+  longint count_fills;
+  longint count_faults;
+  longint count_acks;
+
+  // ------------------------------------------------------------------
+  // LSU agent
+  // ------------------------------------------------------------------
+
+  typedef struct {
+    handle_t    handle;
+    address_t   offset;
+    logic [3:0] mask;
+    bit         timed;
+    bit         hit;
+    bit         expect_no_object;
+  } lookup_t;
+
+  typedef enum int {READY_HIGH, READY_TOGGLE, READY_RANDOM, READY_LOW} ready_mode_t;
+
+  lookup_t     lsu_queue[$];
+  bit          lsu_presenting;
+  lookup_t     lsu_current;
+  logic [7:0]  lsu_current_id;
+  bit          id_busy[256];
+  lookup_t     id_lookup[256];
+  longint      id_accepted[256];
+  int          lsu_in_flight;
+  int          next_id;
+  int          lsu_gap_percent;
+  ready_mode_t rsp_ready_mode;
+  int          rsp_ready_percent;
+  bit          rsp_toggle;
+  bit          garbage_inputs;
+  bit          check_r12;
+  longint      lsu_accepts;
+  longint      lsu_responses;
+  longint      r12_sent;
+  int          latency_worst;
+  longint      ready_first_cycle;
+
+  // ------------------------------------------------------------------
+  // Network partner
+  // ------------------------------------------------------------------
+
+  typedef enum int {ITEM_PLAIN, ITEM_LOOKUP, ITEM_CHANGE, ITEM_FILL_FIRST, ITEM_FILL_SECOND} item_kind_t;
+
+  typedef struct {
+    logic [127:0] flit;
+    item_kind_t   kind;
+    int           key;
+    handle_t      handle;
+    logic [3:0]   reset_number;
+    bit           valid_stub;
+    longint       not_before;
+  } rx_item_t;
+
+  typedef struct {
+    handle_t    handle;
+    handle_t    tag_handle;
+    logic [5:0] entry;
+    logic       generation;
+    logic [3:0] reset_number;
+    stub_t      stub;
+    longint     seen;
+    longint     due;
+    bit         held;
+    int         resets;
+  } fetch_t;
+
+  typedef struct {
+    handle_t handle;
+    longint  begun;
+    bit      in_block;
+  } remote_t;
+
+  typedef struct {
+    logic [3:0] kind;
+    node_t      source;
+    handle_t    handle;
+    int         version;
+    longint     sent;
+  } change_t;
+
+  rx_item_t rx_queue0[$];
+  rx_item_t rx_queue1[$];
+  int       rx_credit[2];
+  int       rx_initial_pulses;
+  bit       rx_initial_done;
+  int       rx_send_percent;
+  int       rx_prefer;
+  bit       fill_second_pending;
+
+  int       tx_capacity[2];
+  int       tx_block_credit[2];
+  int       tx_owed[2];
+  longint   tx_return_due0[$];
+  longint   tx_return_due1[$];
+  bit       tx_withhold[2];
+  int       tx_return_min;
+  int       tx_return_max;
+  bit       tx_initial_pending;
+  longint   tx_sent[2];
+
+  fetch_t   fetches[$];
+  int       fetches_of_handle[handle_t];
+  handle_t  fill_alias[handle_t];
+  bit       hold_fills;
+  int       fill_delay_min;
+  int       fill_delay_max;
+  longint   fetch_count;
+  longint   last_change_sent;
+  longint   last_ack_cycle;
+  bit       entry_range_reported;
+  bit       unknown_reported[9];
+
+  remote_t  remote_lookups[int];
+  int       remote_serial;
+  change_t  changes_in_block[$];
+  change_t  change_records[$];
+  node_t    home_node;
+
+  // ------------------------------------------------------------------
+  // Ring master
+  // ------------------------------------------------------------------
+
+  logic [47:0] ring_queue[$];
+  logic [47:0] ring_answers[$];
+  bit          ring_previous_valid;
+  logic [47:0] ring_previous_word;
+  bit          ring_previous_in_reset;
+  bit          ring_previous_steady;
+  int          ring_gap_percent;
+
+  // ------------------------------------------------------------------
+  // Trace
+  // ------------------------------------------------------------------
+
+  logic [TRACE_WIDTH-1:0] trace_memory[TRACE_DEPTH];
+  int                     trace_lines;
+  bit                     trace_compare;
+  longint                 trace_start;
+  logic [31:0]            input_checksum;
+  int                     trace_mismatches;
+  bit                     trace_short_reported;
+
+  // ------------------------------------------------------------------
+  // Handles and objects
+  // ------------------------------------------------------------------
+
+  int handle_serial;
+
+  // ------------------------------------------------------------------
+  // Clock domain agents, one step a cycle
+  // ------------------------------------------------------------------
+
+  logic         s_req_ready;
+  logic         s_rsp_valid;
+  logic [71:0]  s_rsp_data;
+  logic [1:0]   s_rx_credit;
+  logic         s_tx_valid;
+  logic         s_tx_vc;
+  logic [127:0] s_tx_flit;
+  logic         s_ring_valid;
+  logic [47:0]  s_ring_data;
+  logic         r_ring_valid;
+  logic [47:0]  r_ring_data;
+
+  // ------------------------------------------------------------------
+  // Test helpers
+  // ------------------------------------------------------------------
+
+  handle_t pool[$];
+
+  // The tasks and functions live in one class, so that the simulator
+  // compiles each of them once instead of copying it into every caller.
+  class odc_bench;
+
+    // ------------------------------------------------------------------
+    // Run control and reporting
+    // ------------------------------------------------------------------
+
+    function automatic void fail(string text);
+      error_count++;
+      if (error_count <= 80)
+        $display("ERROR cycle %0d ring %0d: %s", cycle, ring_cycle, text);
+      if (error_count == 80)
+        $display("ERROR further errors are counted but not printed");
+    endfunction
+
+    function automatic void phase(string text);
+      $display("PHASE %-34s cycle %0d", text, cycle);
+    endfunction
+
+    function automatic void note(string text);
+      $display("NOTE  %s", text);
+    endfunction
+
+    function automatic logic [63:0] random64();
+      random_state = random_state ^ (random_state << 13);
+      random_state = random_state ^ (random_state >> 7);
+      random_state = random_state ^ (random_state << 17);
+      return random_state;
+    endfunction
+
+    // Two draws in a fixed order; simulators order the operands of a
+    // concatenation differently.
+    function automatic logic [127:0] random128();
+      logic [63:0] high;
+      logic [63:0] low;
+      high = random64();
+      low = random64();
+      return {high, low};
+    endfunction
+
+    // The ring agent draws from a stream of its own.
+    function automatic logic [63:0] ring_random64();
+      ring_random_state = ring_random_state ^ (ring_random_state << 13);
+      ring_random_state = ring_random_state ^ (ring_random_state >> 7);
+      ring_random_state = ring_random_state ^ (ring_random_state << 17);
+      return ring_random_state;
+    endfunction
+
+    function automatic int random_range(int low, int high);
+      if (high <= low)
+        return low;
+      return low + int'(random64() % 64'(high - low + 1));
+    endfunction
+
+    function automatic bit chance(int percent);
+      return random_range(0, 99) < percent;
+    endfunction
+
+    // ------------------------------------------------------------------
+    // Time in ps
+    // ------------------------------------------------------------------
+
+    task automatic wait_ps(longint delay);
+      if (delay > 0)
+        #(real'(delay) / 1000.0);
+    endtask
+
+    function automatic bit near_clk_edge(longint time_ps);
+      longint offset;
+      if (time_ps < CLK_START_PS - 4)
+        return 1'b0;
+      offset = (time_ps - CLK_START_PS + 4 * clk_period_ps) % clk_period_ps;
+      if (offset <= 3 || offset >= clk_period_ps - 3)
+        return 1'b1;
+      return offset >= clk_high_ps - 3 && offset <= clk_high_ps + 3;
+    endfunction
+
+    // Ring edges are moved by a few ps where they would meet a clk edge, so
+    // that no simulator has to order two clocks in one time step.
+    function automatic longint ring_edge_ps(longint index);
+      longint edge_time;
+      edge_time = RING_START_PS + index * RING_PERIOD_PS;
+      while (near_clk_edge(edge_time) || near_clk_edge(edge_time + RING_PERIOD_PS / 2))
+        edge_time += 7;
+      return edge_time;
+    endfunction
+
+    function automatic bit near_ring_edge(longint time_ps);
+      longint index;
+      index = (time_ps - RING_START_PS) / RING_PERIOD_PS;
+      for (longint candidate = index - 1; candidate <= index + 1; candidate++) begin
+        longint edge_time;
+        if (candidate < 0)
+          continue;
+        edge_time = ring_edge_ps(candidate);
+        if ((time_ps >= edge_time - 3 && time_ps <= edge_time + 3)
+            || (time_ps >= edge_time + RING_PERIOD_PS / 2 - 3 && time_ps <= edge_time + RING_PERIOD_PS / 2 + 3))
+          return 1'b1;
+      end
+      return 1'b0;
+    endfunction
+
+    function automatic longint clear_of_ring(longint time_ps);
+      while (near_ring_edge(time_ps))
+        time_ps += 11;
+      return time_ps;
+    endfunction
+
+    // Ring-domain actions keep clear of clk edges and of the clk-domain
+    // action points, so that no two bench processes run in one time step.
+    function automatic bit near_clk_action(longint time_ps);
+      longint offset;
+      if (time_ps < CLK_START_PS)
+        return 1'b0;
+      offset = (time_ps - CLK_START_PS) % clk_period_ps;
+      return (offset >= clk_period_ps / 10 - 3 && offset <= clk_period_ps / 10 + 40)
+             || (offset >= (clk_period_ps * 3) / 10 - 3 && offset <= (clk_period_ps * 3) / 10 + 40);
+    endfunction
+
+    function automatic longint clear_of_clk(longint time_ps);
+      while (near_clk_edge(time_ps) || near_clk_action(time_ps))
+        time_ps += 11;
+      return time_ps;
+    endfunction
+
+    // The generators keep the time of their latest rising edge, so that
+    // no time is read back from the simulator, whose rounding differs.
+    task automatic run_clk();
+      clk = 1'b0;
+      clk_edge_ps = CLK_START_PS;
+      wait_ps(CLK_START_PS);
+      forever begin
+        clk = 1'b1;
+        wait_ps(clk_high_ps);
+        clk = 1'b0;
+        wait_ps(clk_period_ps - clk_high_ps);
+        clk_edge_ps += clk_period_ps;
+      end
+    endtask
+
+    task automatic run_ring_clk();
+      longint index;
+      longint time_ps;
+      ring_clk = 1'b0;
+      index = 0;
+      time_ps = 0;
+      forever begin
+        ring_edge_ps_now = ring_edge_ps(index);
+        wait_ps(ring_edge_ps_now - time_ps);
+        ring_clk = 1'b1;
+        wait_ps(RING_PERIOD_PS / 2);
+        ring_clk = 1'b0;
+        time_ps = ring_edge_ps_now + RING_PERIOD_PS / 2;
+        index++;
+      end
+    endtask
+
+    // Test actions happen early in a clk cycle, the bench's agents later in it.
+    task automatic next_cycle(int count = 1);
+      longint target;
+      repeat (count) @(posedge clk);
+      target = clear_of_ring(clk_edge_ps + clk_period_ps / 10);
+      wait_ps(target - clk_edge_ps);
+    endtask
+
+    task automatic next_ring_cycle(int count = 1);
+      longint target;
+      repeat (count) @(posedge ring_clk);
+      target = clear_of_clk(ring_edge_ps_now + RING_ACT_PS);
+      wait_ps(target - ring_edge_ps_now);
+    endtask
+
+    // ------------------------------------------------------------------
+    // Ring registers as this bench expects them
+    // ------------------------------------------------------------------
+
+    function automatic int effective_hop_limit(logic [3:0] value);
+      return value > 4'd8 ? 8 : int'(value);
+    endfunction
+
+    // ------------------------------------------------------------------
+    // Handles and objects
+    // ------------------------------------------------------------------
+
+    function automatic handle_t fresh_handle(int set);
+      logic [63:0] bits;
+      handle_serial++;
+      bits = random64();
+      return {bits[15:0], 32'(handle_serial), 8'(set)};
+    endfunction
+
+    function automatic stub_t random_object(address_t limit, logic [3:0] rights);
+      logic [63:0] bits;
+      bits = random64();
+      return object_stub(bits[47:0], bits[59:48], limit, rights);
+    endfunction
+
+    function automatic handle_t new_object(int set, address_t limit = 48'h0000_0100_0000, logic [3:0] rights = 4'hF);
+      handle_t handle;
+      handle = fresh_handle(set);
+      void'(model.write_stub(handle, random_object(limit, rights), cycle));
+      return handle;
+    endfunction
+
+    // Build a chain of hops forwarding entries ending at an object. Each
+    // handle gets its own set, from first_set on.
+    function automatic handle_t new_chain(int hops, int first_set);
+      handle_t next;
+      next = new_object((first_set + hops) % 256);
+      for (int hop = hops - 1; hop >= 0; hop--) begin
+        handle_t handle;
+        handle = fresh_handle((first_set + hop) % 256);
+        void'(model.write_stub(handle, forward_stub(next, ring_epoch), cycle));
+        next = handle;
+      end
+      return next;
+    endfunction
+
+    // Follow memory to the object that a handle leads to.
+    function automatic stub_t final_stub(handle_t handle);
+      stub_t stub;
+      for (int hop = 0; hop < 16; hop++) begin
+        stub = model.current_stub(handle);
+        if (!stub.valid || !stub.forward)
+          return stub;
+        handle = stub.successor;
+      end
+      return stub;
+    endfunction
+
+    function automatic lookup_t good_lookup(handle_t handle, bit timed = 1'b0);
+      lookup_t lookup;
+      stub_t   stub;
+      stub = final_stub(handle);
+      lookup.handle = handle;
+      lookup.offset = '0;
+      if (stub.limit != 0)
+        lookup.offset = address_t'(random64() % 64'(stub.limit));
+      lookup.mask = stub.rights & random64();
+      lookup.timed = timed;
+      lookup.hit = timed;
+      lookup.expect_no_object = 1'b0;
+      return lookup;
+    endfunction
+
+    function automatic lookup_t make_lookup(handle_t handle, address_t offset, logic [3:0] mask, bit timed = 1'b0);
+      lookup_t lookup;
+      lookup.handle = handle;
+      lookup.offset = offset;
+      lookup.mask = mask;
+      lookup.timed = timed;
+      lookup.hit = timed;
+      lookup.expect_no_object = 1'b0;
+      return lookup;
+    endfunction
+
+    function automatic void lsu_send(lookup_t lookup);
+      lsu_queue.push_back(lookup);
+    endfunction
+
+    // ------------------------------------------------------------------
+    // Network messages from remote nodes and the home
+    // ------------------------------------------------------------------
+
+    function automatic rx_item_t plain_item(logic [127:0] flit, longint not_before = 0);
+      rx_item_t item;
+      item.flit = flit;
+      item.kind = ITEM_PLAIN;
+      item.key = 0;
+      item.handle = '0;
+      item.reset_number = '0;
+      item.valid_stub = 1'b0;
+      item.not_before = not_before;
+      return item;
+    endfunction
+
+    // Random values in the unlisted bits first to last, which the block
+    // must ignore.
+    function automatic logic [127:0] noisy(logic [127:0] flit, int first, int last);
+      logic [127:0] noise;
+      if (!garbage_inputs)
+        return flit;
+      noise = random128();
+      for (int bit_index = first; bit_index <= last; bit_index++)
+        flit[bit_index] = noise[bit_index];
+      return flit;
+    endfunction
+
+    function automatic void remote_lookup(handle_t handle, longint not_before = 0);
+      rx_item_t item;
+      node_t    source;
+      logic [7:0] id;
+      int       key;
+      do begin
+        remote_serial++;
+        source = 12'h100 + 12'(remote_serial % 5);
+        id = 8'(remote_serial * 7);
+        key = int'({source, id});
+      end while (remote_lookups.exists(key));
+      remote_lookups[key].handle = handle;
+      remote_lookups[key].begun = cycle;
+      remote_lookups[key].in_block = 1'b0;
+      item = plain_item(noisy(remote_lookup_flit(source, id, handle), 80, 127), not_before);
+      item.kind = ITEM_LOOKUP;
+      item.key = key;
+      item.handle = handle;
+      rx_queue0.push_back(item);
+    endfunction
+
+    // The home writes the new stub first, then sends the change.
+    function automatic void send_change(logic [3:0] kind, handle_t handle, handle_t successor, int version,
+                                       longint not_before);
+      rx_item_t item;
+      change_t  change;
+      change.kind = kind;
+      change.version = version;
+      change.source = home_node;
+      change.handle = handle;
+      change.sent = cycle;
+      change_records.push_back(change);
+      item = plain_item(migrate_flit(home_node, handle, successor), not_before);
+      if (kind == MSG_INVALIDATE) begin
+        model.invalidate_issued(handle, cycle);
+        item.flit = noisy(invalidate_flit(home_node, handle), 72, 127);
+      end
+      item.kind = ITEM_CHANGE;
+      item.key = change_records.size() - 1;
+      item.handle = handle;
+      rx_queue0.push_back(item);
+    endfunction
+
+    function automatic void invalidate(handle_t handle, stub_t new_stub, longint not_before = 0);
+      send_change(MSG_INVALIDATE, handle, '0, model.write_stub(handle, new_stub, cycle), not_before);
+    endfunction
+
+    function automatic void move_object(handle_t handle, longint not_before = 0);
+      stub_t stub;
+      stub_t moved;
+      moved = random_object(48'h0000_0100_0000, 4'hF);
+      stub = model.current_stub(handle);
+      if (stub.valid && !stub.forward)
+        stub.base = moved.base;
+      if (!stub.valid || stub.forward)
+        stub = moved;
+      invalidate(handle, stub, not_before);
+    endfunction
+
+    function automatic void migrate(handle_t handle, handle_t successor, longint not_before = 0);
+      send_change(MSG_MIGRATE, handle, successor, model.write_stub(handle, forward_stub(successor, ring_epoch), cycle),
+                  not_before);
+    endfunction
+
+    function automatic int find_fetch(handle_t handle);
+      foreach (fetches[index])
+        if (fetches[index].handle == handle)
+          return index;
+      return -1;
+    endfunction
+
+    function automatic void release_fetch(int index, longint at_cycle);
+      fetches[index].held = 1'b0;
+      fetches[index].due = at_cycle;
+    endfunction
+
+    function automatic void release_all_fetches();
+      foreach (fetches[index])
+        if (fetches[index].held)
+          release_fetch(index, cycle + random_range(fill_delay_min, fill_delay_max));
+    endfunction
+
+    function automatic void queue_fill(fetch_t fetch, bit noise_bits);
+      rx_item_t   first;
+      rx_item_t   second;
+      logic [63:0] location;
+      logic [63:0] bounds;
+      location = location_word(fetch.stub);
+      bounds = bounds_word(fetch.stub);
+      if (noise_bits) begin
+        logic [63:0] bits;
+        bits = random64();
+        if (fetch.stub.forward)
+          location[63:56] = bits[7:0];
+        else
+          location[63:60] = bits[3:0];
+        bounds[63:52] = bits[19:8];
+      end
+      first = plain_item(noisy(fill_first_flit(fetch.entry, fetch.generation, fetch.reset_number,
+                                               tag_word(fetch.tag_handle, fetch.stub)), 27, 63));
+      first.kind = ITEM_FILL_FIRST;
+      first.handle = fetch.tag_handle;
+      first.reset_number = fetch.reset_number;
+      first.valid_stub = fetch.stub.valid;
+      second = plain_item({bounds, location});
+      second.kind = ITEM_FILL_SECOND;
+      second.handle = fetch.handle;
+      rx_queue1.push_back(first);
+      rx_queue1.push_back(second);
+    endfunction
+
+    // A fill that names no waiting fetch, to be dropped by the block.
+    function automatic void forged_fill(logic [5:0] entry, logic generation, logic [3:0] number, handle_t handle,
+                                        stub_t stub);
+      rx_queue1.push_back(plain_item(fill_first_flit(entry, generation, number, tag_word(handle, stub))));
+      rx_queue1.push_back(plain_item({bounds_word(stub), location_word(stub)}));
+    endfunction
+
+    // ------------------------------------------------------------------
+    // Clock domain agents, one step a cycle
+    // ------------------------------------------------------------------
+
+    function automatic void sample_outputs();
+      s_req_ready = lsu_req_ready;
+      s_rsp_valid = lsu_rsp_valid;
+      s_rsp_data = lsu_rsp_data;
+      s_rx_credit = net_rx_credit;
+      s_tx_valid = net_tx_valid;
+      s_tx_vc = net_tx_vc;
+      s_tx_flit = net_tx_flit;
+      s_ring_valid = ring_out_valid;
+      s_ring_data = ring_out_data;
+    endfunction
+
+    // Reset edges as the clk step sees them.
+    function automatic void track_clk_reset();
+      if (!rst_n && rst_previous) begin
+        rst_fall_cycle = cycle;
+        ring_reset_overlap = !ring_rst_n;
+        clk_reset_begins();
+      end
+      if (!rst_n && !ring_rst_n)
+        ring_reset_overlap = 1'b1;
+      if (rst_n && !rst_previous) begin
+        rst_rise_cycle = cycle;
+        ready_seen_since_reset = 1'b0;
+        credits_seen_since_reset = 1'b0;
+        ready_bound_applies = ring_rst_n;
+        if (trace_start == NOT_YET)
+          trace_start = cycle;
+        if (ring_reset_overlap)
+          reset_number = 4'd0;
+        else
+          reset_number = reset_number + 4'd1;
+      end
+      if (partner_in_reset && cycle >= partner_release_cycle) begin
+        partner_in_reset = 1'b0;
+        tx_initial_pending = 1'b1;
+      end
+      rst_previous = rst_n;
+    endfunction
+
+    function automatic void clk_reset_begins();
+      int keys[$];
+      clk_resets++;
+      partner_in_reset = 1'b1;
+      partner_release_cycle = NOT_YET;
+      model.clk_reset(cycle);
+
+      // drop everything the block held
+      foreach (id_busy[id])
+        id_busy[id] = 1'b0;
+      lsu_in_flight = 0;
+      foreach (remote_lookups[key])
+        if (remote_lookups[key].in_block)
+          keys.push_back(key);
+      foreach (keys[index])
+        remote_lookups.delete(keys[index]);
+      changes_in_block.delete();
+
+      // the partner's counters and buffers
+      rx_credit[0] = 0;
+      rx_credit[1] = 0;
+      rx_initial_pulses = 0;
+      rx_initial_done = 1'b0;
+      if (fill_second_pending && rx_queue1.size() > 0 && rx_queue1[0].kind == ITEM_FILL_SECOND)
+        void'(rx_queue1.pop_front());
+      fill_second_pending = 1'b0;
+      tx_block_credit[0] = 0;
+      tx_block_credit[1] = 0;
+      tx_owed[0] = 0;
+      tx_owed[1] = 0;
+      tx_return_due0.delete();
+      tx_return_due1.delete();
+      tx_initial_pending = 1'b0;
+
+      count_lookups = 0;
+      count_remote = 0;
+      count_hits = 0;
+      count_hops = 0;
+      count_hops_most = 0;
+      count_fills = 0;
+      count_faults = 0;
+      count_acks = 0;
+    endfunction
+
+    // An unknown output after reset is reported once for each port.
+    function automatic void report_unknown(int port, string name, bit unknown, logic valid);
+      if (!unknown || unknown_reported[port])
+        return;
+      unknown_reported[port] = 1'b1;
+      fail($sformatf("unknown value on %s after reset (its valid is %b); reported once", name, valid));
+    endfunction
+
+    // The cycles from the fall of rst_n until the outputs are quiet
+    function automatic bit reset_settling();
+      return !rst_n && cycle < rst_fall_cycle + 3;
+    endfunction
+
+    function automatic void check_clk_outputs();
+      if (!judge_outputs)
+        return;
+      report_unknown(0, "lsu_req_ready", $isunknown(s_req_ready), 1'b1);
+      report_unknown(1, "lsu_rsp_valid", $isunknown(s_rsp_valid), 1'b1);
+      report_unknown(2, "lsu_rsp_data", $isunknown(s_rsp_data), s_rsp_valid);
+      report_unknown(3, "net_rx_credit", $isunknown(s_rx_credit), 1'b1);
+      report_unknown(4, "net_tx_valid", $isunknown(s_tx_valid), 1'b1);
+      report_unknown(5, "net_tx_vc", $isunknown(s_tx_vc), s_tx_valid);
+      report_unknown(6, "net_tx_flit", $isunknown(s_tx_flit), s_tx_valid);
+      if (!s_rsp_valid && s_rsp_data != '0)
+        fail($sformatf("lsu_rsp_data %h while lsu_rsp_valid is low", s_rsp_data));
+      if (!s_tx_valid && (s_tx_flit != '0 || s_tx_vc != 1'b0))
+        fail($sformatf("net_tx_flit %h net_tx_vc %b while net_tx_valid is low", s_tx_flit, s_tx_vc));
+
+      // nothing is accepted or sent from the third cycle after rst_n falls
+      if (!rst_n && cycle >= rst_fall_cycle + 3) begin
+        if (s_req_ready)
+          fail("lsu_req_ready high while rst_n is low");
+        if (s_rsp_valid)
+          fail("lsu_rsp_valid high while rst_n is low");
+        if (s_tx_valid)
+          fail("net_tx_valid high while rst_n is low");
+        if (s_rx_credit != 2'b00)
+          fail("net_rx_credit pulse while rst_n is low");
+      end
+      if (rst_n && !ready_seen_since_reset) begin
+        if (s_rsp_valid)
+          fail("lsu_rsp_valid high after reset before lsu_req_ready rose");
+        if (s_tx_valid)
+          fail("net_tx_valid high after reset before lsu_req_ready rose");
+      end
+
+      // the block is back within the stated time while the ring runs
+      if (!ring_rst_n)
+        ready_bound_applies = 1'b0;
+      if (ready_bound_applies && rst_n && cycle == rst_rise_cycle + READY_AFTER_RESET + 1) begin
+        if (!ready_seen_since_reset)
+          fail($sformatf("lsu_req_ready not high %0d cycles after rst_n rose", READY_AFTER_RESET));
+        if (!credits_seen_since_reset)
+          fail($sformatf("no initial receive credits %0d cycles after rst_n rose", READY_AFTER_RESET));
+      end
+    endfunction
+
+    // Flits from the block
+    function automatic void receive_tx_flit();
+      int channel;
+      if (!s_tx_valid)
+        return;
+      channel = int'(s_tx_vc);
+      tx_sent[channel]++;
+      // a partner in reset drops what arrives
+      if (partner_in_reset) begin
+        if (cycle >= rst_fall_cycle + 3)
+          fail("flit sent while the network partner is in reset");
+        return;
+      end
+      if (tx_block_credit[channel] <= 0)
+        fail($sformatf("flit on channel %0d without a transmit credit", channel));
+      else
+        tx_block_credit[channel]--;
+      if (channel == 0)
+        tx_return_due0.push_back(cycle + random_range(tx_return_min, tx_return_max));
+      else
+        tx_return_due1.push_back(cycle + random_range(tx_return_min, tx_return_max));
+
+      case (s_tx_flit[3:0])
+        MSG_STUB_FETCH: begin
+          if (channel != 0)
+            fail("STUB_FETCH on channel 1");
+          receive_fetch(s_tx_flit);
+        end
+        MSG_REMOTE_RSP: begin
+          if (channel != 1)
+            fail("REMOTE_RSP on channel 0");
+          receive_remote_response(s_tx_flit);
+        end
+        MSG_ACK: begin
+          if (channel != 1)
+            fail("ACK on channel 0");
+          receive_ack(s_tx_flit);
+        end
+        default:
+          fail($sformatf("flit of unknown type %0d: %h", s_tx_flit[3:0], s_tx_flit));
+      endcase
+    endfunction
+
+    function automatic void receive_fetch(logic [127:0] flit);
+      fetch_t fetch;
+      fetch.handle = flit[83:28];
+      fetch.entry = flit[21:16];
+      fetch.generation = flit[22];
+      fetch.reset_number = flit[26:23];
+      fetch.seen = cycle;
+      fetch.resets = clk_resets;
+      fetch_count++;
+      if (flit[127:84] != '0 || flit[27] != 1'b0)
+        fail($sformatf("STUB_FETCH with unlisted bits set: %h", flit));
+      if (flit[15:4] != cfg_stub_node && !(config_changing && flit[15:4] == ring_stub_node))
+        fail($sformatf("STUB_FETCH to node %h, STUB_NODE is %h", flit[15:4], cfg_stub_node));
+      if (fetch.reset_number != reset_number)
+        fail($sformatf("STUB_FETCH carries reset number %0d, expected %0d", fetch.reset_number, reset_number));
+      if (int'(fetch.entry) >= LSU_ENTRIES && !entry_range_reported) begin
+        fail($sformatf("STUB_FETCH from entry %0d, but LSU lookups may use only entries 0 to %0d (IFT_ENTRIES %0d); reported once",
+                       fetch.entry, LSU_ENTRIES - 1, IFT_ENTRIES));
+        entry_range_reported = 1'b1;
+      end
+
+      // an entry and generation stay busy until the fill has come back
+      foreach (fetches[index])
+        if (fetches[index].entry == fetch.entry && fetches[index].generation == fetch.generation
+            && fetches[index].reset_number == fetch.reset_number)
+          fail($sformatf("STUB_FETCH reuses entry %0d generation %0d before its fill came back",
+                         fetch.entry, fetch.generation));
+      foreach (rx_queue1[index])
+        if (rx_queue1[index].kind == ITEM_FILL_FIRST && rx_queue1[index].flit[21:16] == fetch.entry
+            && rx_queue1[index].flit[22] == fetch.generation && rx_queue1[index].reset_number == fetch.reset_number)
+          fail($sformatf("STUB_FETCH reuses entry %0d generation %0d before its fill came back",
+                         fetch.entry, fetch.generation));
+
+      // one live fetch of a handle at a time, unless a change taken since
+      // the first fetch may have made it stale
+      foreach (fetches[index])
+        if (fetches[index].handle == fetch.handle && fetches[index].resets == clk_resets
+            && fetches[index].seen > last_change_sent && fetches[index].seen > last_ack_cycle
+            && changes_in_block.size() == 0)
+          fail($sformatf("second STUB_FETCH of handle %h while the first is outstanding", fetch.handle));
+
+      // the home may answer with another handle's stub and tag
+      model.fetch_seen(fetch.handle);
+      if (fetches_of_handle.exists(fetch.handle))
+        fetches_of_handle[fetch.handle]++;
+      else
+        fetches_of_handle[fetch.handle] = 1;
+      fetch.tag_handle = fill_alias.exists(fetch.handle) ? fill_alias[fetch.handle] : fetch.handle;
+      fetch.stub = model.current_stub(fetch.tag_handle);
+      fetch.held = hold_fills;
+      fetch.due = cycle + random_range(fill_delay_min, fill_delay_max);
+      fetches.push_back(fetch);
+    endfunction
+
+    function automatic void receive_remote_response(logic [127:0] flit);
+      int         key;
+      logic [3:0] status;
+      address_t   base;
+      node_t      home;
+      key = int'({flit[15:4], flit[23:16]});
+      status = flit[27:24];
+      base = flit[75:28];
+      home = flit[87:76];
+      if (flit[127:88] != '0)
+        fail($sformatf("REMOTE_RSP with unlisted bits set: %h", flit));
+      if (!remote_lookups.exists(key) || !remote_lookups[key].in_block) begin
+        fail($sformatf("REMOTE_RSP to node %h id %h that no lookup is waiting for", flit[15:4], flit[23:16]));
+        return;
+      end
+      if (!model.check_answer(remote_lookups[key].handle, '0, 4'h0, 1'b1, remote_lookups[key].begun, cycle,
+                              status, base, home))
+        fail($sformatf("REMOTE_RSP for handle %h: status %0d base %h home %h, expected %s",
+                       remote_lookups[key].handle, status, base, home, model.expected_text));
+      else
+        count_answer(status);
+      remote_lookups.delete(key);
+    endfunction
+
+    function automatic void receive_ack(logic [127:0] flit);
+      change_t change;
+      int      position;
+      if (flit[127:76] != '0)
+        fail($sformatf("ACK with unlisted bits set: %h", flit));
+
+      // ACKs leave in channel 0 arrival order; an ACK out of order is
+      // reported and still retires the change it names
+      position = -1;
+      foreach (changes_in_block[index])
+        if (position < 0 && flit[15:4] == changes_in_block[index].source && flit[19:16] == changes_in_block[index].kind
+            && flit[75:20] == changes_in_block[index].handle)
+          position = index;
+      if (position < 0) begin
+        fail($sformatf("ACK to %h type %0d handle %h that no change is waiting for", flit[15:4], flit[19:16],
+                       flit[75:20]));
+        return;
+      end
+      if (position > 0)
+        fail($sformatf("ACK of type %0d handle %h overtook %0d earlier changes (first: type %0d handle %h)",
+                       flit[19:16], flit[75:20], position, changes_in_block[0].kind, changes_in_block[0].handle));
+      change = changes_in_block[position];
+      changes_in_block.delete(position);
+      model.acknowledged(change.handle, change.kind, change.version, cycle);
+      last_ack_cycle = cycle;
+      count_acks++;
+    endfunction
+
+    function automatic void count_answer(logic [3:0] status);
+      if (status == STATUS_OK)
+        count_hits++;
+      if (status >= STATUS_BOUNDS && status <= STATUS_NO_OBJECT)
+        count_faults++;
+      count_hops += model.matched_hops;
+      count_hops_most += model.matched_hops_most;
+    endfunction
+
+    // Receive credits from the block
+    function automatic void count_rx_credits();
+      if (s_rx_credit == 2'b00 || partner_in_reset)
+        return;
+      if (!credits_seen_since_reset && rst_n)
+        credits_seen_since_reset = 1'b1;
+      if (!rx_initial_done) begin
+        if (s_rx_credit != 2'b11) begin
+          fail($sformatf("initial receive credit pulse %b, expected both channels together", s_rx_credit));
+          rx_initial_done = 1'b1;
+        end
+        rx_initial_pulses++;
+        if (rx_initial_pulses == RX_BUFFERS)
+          rx_initial_done = 1'b1;
+      end
+      for (int channel = 0; channel < 2; channel++)
+        if (s_rx_credit[channel]) begin
+          rx_credit[channel]++;
+          if (rx_credit[channel] > RX_BUFFERS)
+            fail($sformatf("receive credits on channel %0d exceed the %0d buffers", channel, RX_BUFFERS));
+        end
+    endfunction
+
+    function automatic void check_initial_credit_run();
+      if (!rx_initial_done && rx_initial_pulses > 0 && s_rx_credit == 2'b00 && !partner_in_reset) begin
+        fail($sformatf("initial receive credits stopped after %0d cycles, expected %0d consecutive",
+                       rx_initial_pulses, RX_BUFFERS));
+        rx_initial_done = 1'b1;
+      end
+    endfunction
+
+    // LSU responses
+    function automatic void answer_lsu_response();
+      bit ready;
+      ready = 1'b0;
+      if (rsp_ready_mode == READY_HIGH)
+        ready = 1'b1;
+      if (rsp_ready_mode == READY_TOGGLE)
+        ready = rsp_toggle;
+      if (rsp_ready_mode == READY_RANDOM)
+        ready = chance(rsp_ready_percent);
+      rsp_toggle = !rsp_toggle;
+      if (!rst_n)
+        ready = 1'b0;
+      lsu_rsp_ready = ready;
+
+      // a waiting response leaves in every cycle in which ready is high
+      if (check_r12 && ready && !s_rsp_valid)
+        foreach (id_busy[id])
+          if (id_busy[id] && id_lookup[id].hit && id_accepted[id] + HIT_LATENCY <= cycle) begin
+            fail($sformatf("lsu_rsp_ready high and the response of id %0d (taken in cycle %0d) waits, but no response leaves",
+                           id, id_accepted[id]));
+            break;
+          end
+
+      if (s_rsp_valid && ready)
+        take_lsu_response(s_rsp_data);
+    endfunction
+
+    function automatic void take_lsu_response(logic [71:0] data);
+      logic [7:0] id;
+      logic [3:0] status;
+      address_t   address;
+      node_t      home;
+      lookup_t    lookup;
+      int         latency;
+      id = data[7:0];
+      status = data[11:8];
+      address = data[59:12];
+      home = data[71:60];
+      lsu_responses++;
+      if (check_r12)
+        r12_sent++;
+      if (!id_busy[id]) begin
+        fail($sformatf("LSU response with id %0d that no lookup is waiting for: %h", id, data));
+        return;
+      end
+      lookup = id_lookup[id];
+      latency = int'(cycle - id_accepted[id]);
+      if (lookup.expect_no_object) begin
+        if (status != STATUS_NO_OBJECT || address != '0 || home != '0)
+          fail($sformatf("LSU response id %0d handle %h filled with another handle's tag: status %0d address %h home %h, expected NO_OBJECT",
+                         id, lookup.handle, status, address, home));
+        else
+          count_faults++;
+      end else if (!model.check_answer(lookup.handle, lookup.offset, lookup.mask, 1'b0, id_accepted[id], cycle, status, address,
+                              home)) begin
+        fail($sformatf("LSU response id %0d handle %h offset %h mask %h: status %0d address %h home %h, expected %s (stub in memory %h)",
+                       id, lookup.handle, lookup.offset, lookup.mask, status, address, home, model.expected_text,
+                       model.current_stub(lookup.handle)));
+        if (debug_ports)
+          $display("VERSIONS%s", model.describe_versions(lookup.handle));
+      end else begin
+        count_answer(status);
+        if (lookup.timed && latency != HIT_LATENCY + 2 * model.matched_hops)
+          fail($sformatf("lookup id %0d of handle %h with %0d hops answered in cycle %0d, expected cycle %0d",
+                         id, lookup.handle, model.matched_hops, latency, HIT_LATENCY + 2 * model.matched_hops));
+        if (lookup.timed && latency > latency_worst)
+          latency_worst = latency;
+      end
+      id_busy[id] = 1'b0;
+      lsu_in_flight--;
+    endfunction
+
+    // LSU requests
+    function automatic void present_lsu_request();
+      if (s_req_ready && rst_n && !ready_seen_since_reset) begin
+        ready_seen_since_reset = 1'b1;
+        ready_first_cycle = cycle;
+      end
+
+      if (!lsu_presenting && lsu_queue.size() > 0 && !chance(lsu_gap_percent)) begin
+        int id;
+        id = -1;
+        for (int step = 0; step < 256; step++)
+          if (!id_busy[(next_id + step) % 256]) begin
+            id = (next_id + step) % 256;
+            break;
+          end
+        if (id >= 0) begin
+          lsu_current = lsu_queue.pop_front();
+          lsu_current_id = 8'(id);
+          next_id = (id + 1) % 256;
+          lsu_presenting = 1'b1;
+        end
+      end
+
+      lsu_req_valid = lsu_presenting && !reset_settling();
+      lsu_req_data = '0;
+      if (garbage_inputs && !lsu_req_valid)
+        lsu_req_data = 116'(random128());
+      if (lsu_req_valid)
+        lsu_req_data = lsu_request(lsu_current.handle, lsu_current.offset, lsu_current_id, lsu_current.mask);
+
+      // a request taken in a cycle that ends in reset is lost
+      if (lsu_req_valid && s_req_ready && rst_n) begin
+        id_busy[lsu_current_id] = 1'b1;
+        id_lookup[lsu_current_id] = lsu_current;
+        id_accepted[lsu_current_id] = cycle;
+        lsu_in_flight++;
+        lsu_accepts++;
+        count_lookups++;
+        lsu_presenting = 1'b0;
+      end
+    endfunction
+
+    // Fills that are due join channel 1
+    function automatic void release_fills();
+      int index;
+      index = 0;
+      while (index < fetches.size()) begin
+        if (!fetches[index].held && fetches[index].due <= cycle) begin
+          queue_fill(fetches[index], garbage_inputs);
+          fetches.delete(index);
+        end else begin
+          index++;
+        end
+      end
+    endfunction
+
+    function automatic bit can_send(int channel);
+      if (channel == 0)
+        return rx_queue0.size() > 0 && rx_credit[0] > 0 && rx_queue0[0].not_before <= cycle;
+      return rx_queue1.size() > 0 && rx_credit[1] > 0 && rx_queue1[0].not_before <= cycle;
+    endfunction
+
+    // Flits into the block
+    function automatic void send_rx_flit();
+      int       channel;
+      rx_item_t item;
+      bit       ready0;
+      bit       ready1;
+      net_rx_valid = 1'b0;
+      net_rx_vc = 1'b0;
+      net_rx_flit = '0;
+      if (garbage_inputs)
+        net_rx_flit = random128();
+
+      if (!rst_n && junk_in_reset && !reset_settling()) begin
+        net_rx_valid = 1'b1;
+        net_rx_vc = cycle[0];
+        net_rx_flit = cycle[0] ? fill_first_flit(6'd0, 1'b0, reset_number, '1)
+                               : remote_lookup_flit(12'hFFF, 8'hEE, '1);
+        return;
+      end
+      if (partner_in_reset || !rst_n)
+        return;
+
+      ready0 = can_send(0);
+      ready1 = can_send(1);
+      if (!ready0 && !ready1)
+        return;
+      if (fill_second_pending && ready1) begin
+        channel = (ready0 && rx_prefer == 0) ? 0 : 1;
+      end else if (ready0 && ready1) begin
+        channel = rx_prefer;
+        if (rx_prefer > 1)
+          channel = random_range(0, 1);
+      end else begin
+        channel = ready0 ? 0 : 1;
+      end
+      if (!chance(rx_send_percent))
+        return;
+
+      if (channel == 0)
+        item = rx_queue0.pop_front();
+      if (channel == 1)
+        item = rx_queue1.pop_front();
+      rx_credit[channel]--;
+      net_rx_valid = 1'b1;
+      net_rx_vc = channel[0];
+      net_rx_flit = item.flit;
+
+      case (item.kind)
+        ITEM_LOOKUP: begin
+          remote_lookups[item.key].in_block = 1'b1;
+          remote_lookups[item.key].begun = cycle;
+          count_remote++;
+        end
+        ITEM_CHANGE: begin
+          changes_in_block.push_back(change_records[item.key]);
+          last_change_sent = cycle;
+        end
+        ITEM_FILL_FIRST: begin
+          fill_second_pending = 1'b1;
+          model.fill_sent(item.handle, cycle);
+          if (item.valid_stub && item.reset_number == reset_number)
+            count_fills++;
+        end
+        ITEM_FILL_SECOND:
+          fill_second_pending = 1'b0;
+        default: begin
+          if (channel == 1 && item.flit[3:0] == MSG_FILL)
+            fill_second_pending = 1'b1;
+          else if (channel == 1)
+            fill_second_pending = 1'b0;
+        end
+      endcase
+    endfunction
+
+    // Transmit credits to the block
+    function automatic void return_tx_credits();
+      net_tx_credit = 2'b00;
+      if (partner_in_reset || !rst_n)
+        return;
+      if (tx_initial_pending && cycle >= partner_release_cycle + PARTNER_CREDIT_GAP) begin
+        tx_owed[0] += tx_capacity[0];
+        tx_owed[1] += tx_capacity[1];
+        tx_initial_pending = 1'b0;
+      end
+      while (tx_return_due0.size() > 0 && tx_return_due0[0] <= cycle) begin
+        void'(tx_return_due0.pop_front());
+        tx_owed[0]++;
+      end
+      while (tx_return_due1.size() > 0 && tx_return_due1[0] <= cycle) begin
+        void'(tx_return_due1.pop_front());
+        tx_owed[1]++;
+      end
+      for (int channel = 0; channel < 2; channel++)
+        if (tx_owed[channel] > 0 && !tx_withhold[channel]) begin
+          net_tx_credit[channel] = 1'b1;
+          tx_owed[channel]--;
+          tx_block_credit[channel]++;
+        end
+    endfunction
+
+    // One trace line a cycle from the end of the first reset.
+    function automatic void trace_cycle();
+      logic [TRACE_WIDTH-1:0] line;
+      logic [511:0]           inputs;
+      logic [31:0]            fold;
+      longint                 index;
+      if (cycle < trace_start)
+        return;
+      inputs = {lsu_req_valid, lsu_req_data, lsu_rsp_ready, net_rx_valid, net_rx_vc, net_rx_flit, net_tx_credit,
+                rst_n, ring_rst_n, ring_in_valid, ring_in_data};
+      fold = '0;
+      for (int word = 0; word < 16; word++)
+        fold = fold ^ inputs[word*32 +: 32];
+      input_checksum = {input_checksum[30:0], input_checksum[31]} ^ fold;
+      line = {4'hA, input_checksum, 5'b0, s_req_ready, s_rsp_valid, s_rsp_data, s_rx_credit, s_tx_valid, s_tx_vc,
+              s_tx_flit, s_ring_valid, s_ring_data};
+      if (record_trace)
+        $display("TRACE %h", line);
+      if (!trace_compare)
+        return;
+
+      index = cycle - trace_start;
+      if (index >= trace_lines) begin
+        if (!trace_short_reported)
+          fail($sformatf("the recorded trace ends after %0d cycles, shorter than the run", trace_lines));
+        trace_short_reported = 1'b1;
+        return;
+      end
+      if (line !== trace_memory[index]) begin
+        logic [TRACE_WIDTH-1:0] expected;
+        expected = trace_memory[index];
+        trace_mismatches++;
+        if (trace_mismatches <= 8) begin
+          if (expected[291:260] != line[291:260])
+            fail($sformatf("trace cycle %0d: the bench's inputs differ from the recording (checksum %h, recorded %h)",
+                           index, line[291:260], expected[291:260]));
+          if (expected[254] != line[254])
+            fail($sformatf("trace cycle %0d: lsu_req_ready %b, recorded %b", index, line[254], expected[254]));
+          if (expected[253:181] != line[253:181])
+            fail($sformatf("trace cycle %0d: lsu_rsp_valid/data %b/%h, recorded %b/%h", index, line[253],
+                           line[252:181], expected[253], expected[252:181]));
+          if (expected[180:179] != line[180:179])
+            fail($sformatf("trace cycle %0d: net_rx_credit %b, recorded %b", index, line[180:179], expected[180:179]));
+          if (expected[178:49] != line[178:49])
+            fail($sformatf("trace cycle %0d: net_tx_valid/vc/flit %b/%b/%h, recorded %b/%b/%h", index, line[178],
+                           line[177], line[176:49], expected[178], expected[177], expected[176:49]));
+          if (expected[48:0] != line[48:0])
+            fail($sformatf("trace cycle %0d: ring_out_valid/data %b/%h, recorded %b/%h", index, line[48],
+                           line[47:0], expected[48], expected[47:0]));
+        end
+      end
+    endfunction
+
+    function automatic void clk_step();
+      cycle++;
+      sample_outputs();
+      if (debug_ports)
+        $display("PORTS %0d req %b%b rsp %b%b tx %b%0d:%0d credit_in %b rx %b%0d:%0d credit_out %b rst %b",
+                 cycle, lsu_req_valid, s_req_ready, s_rsp_valid, lsu_rsp_ready, s_tx_valid, s_tx_vc, s_tx_flit[3:0],
+                 net_tx_credit, net_rx_valid, net_rx_vc, net_rx_flit[3:0], s_rx_credit, rst_n);
+      track_clk_reset();
+      if (cycle >= 6)
+        judge_outputs = 1'b1;
+
+      // outputs before the reset has acted are not looked at
+      if (!judge_outputs) begin
+        s_req_ready = 1'b0;
+        s_rsp_valid = 1'b0;
+        s_rx_credit = 2'b00;
+        s_tx_valid = 1'b0;
+      end
+      check_clk_outputs();
+
+      // after an unknown has been reported, the agents read it as 0
+      s_req_ready = s_req_ready === 1'b1;
+      s_rsp_valid = s_rsp_valid === 1'b1;
+      s_rx_credit = {s_rx_credit[1] === 1'b1, s_rx_credit[0] === 1'b1};
+      s_tx_valid = s_tx_valid === 1'b1;
+      s_tx_vc = s_tx_vc === 1'b1;
+      receive_tx_flit();
+      check_initial_credit_run();
+      count_rx_credits();
+      answer_lsu_response();
+      present_lsu_request();
+      release_fills();
+      send_rx_flit();
+      return_tx_credits();
+      scan_en = 1'b0;
+      test_mode = 1'b0;
+      scan_in = '0;
+      trace_cycle();
+      if (cycle >= watchdog_limit && !finished) begin
+        fail($sformatf("watchdog: the run did not finish within %0d cycles", watchdog_limit));
+        finish_run();
+      end
+    endfunction
+
+    task automatic run_clk_agents();
+      forever begin
+        longint target;
+        @(posedge clk);
+        target = clear_of_ring(clk_edge_ps + (clk_period_ps * 3) / 10);
+        wait_ps(target - clk_edge_ps);
+        clk_step();
+      end
+    endtask
+
+    // ------------------------------------------------------------------
+    // Ring domain agent
+    // ------------------------------------------------------------------
+
+    function automatic logic [31:0] known_register(logic [5:0] register_address, output bit known);
+      known = 1'b1;
+      case (register_address)
+        REG_ID:        return BLOCK_ID;
+        REG_HOP_LIMIT: return {28'h0, ring_hop_limit};
+        REG_EPOCH:     return {20'h0, ring_epoch};
+        REG_STUB_NODE: return {20'h0, ring_stub_node};
+        REG_STATUS, REG_LOOKUPS, REG_REMOTE_LOOKUPS, REG_HITS, REG_HOPS, REG_FILLS, REG_FAULTS, REG_INVALIDATIONS,
+        REG_REPLAYS: begin
+          known = 1'b0;
+          return '0;
+        end
+        default:       return '0;
+      endcase
+    endfunction
+
+    function automatic void ring_write_effect(logic [5:0] register_address, logic [31:0] data);
+      config_changing = 1'b1;
+      case (register_address)
+        REG_HOP_LIMIT: ring_hop_limit = data[3:0];
+        REG_EPOCH:     ring_epoch = data[11:0];
+        REG_STUB_NODE: ring_stub_node = data[11:0];
+        default: ;
+      endcase
+    endfunction
+
+    function automatic void check_ring_word(logic [47:0] word_in, logic [47:0] word_out);
+      logic [7:0]  position;
+      logic [1:0]  op;
+      logic [5:0]  register_address;
+      logic [31:0] data;
+      logic [47:0] expected;
+      bit          known;
+      position = word_in[47:40];
+      op = word_in[39:38];
+      register_address = word_in[37:32];
+      data = word_in[31:0];
+      expected = word_in;
+      if (op == RING_READ || op == RING_WRITE) begin
+        if (position != 8'd0) begin
+          expected[47:40] = position - 8'd1;
+        end else if (op == RING_WRITE) begin
+          expected[39:38] = RING_WRITE_DONE;
+          ring_write_effect(register_address, data);
+        end else begin
+          expected[39:38] = RING_READ_DATA;
+          expected[31:0] = known_register(register_address, known);
+          if (!known)
+            expected[31:0] = word_out[31:0];
+        end
+      end
+      if (word_out != expected)
+        fail($sformatf("ring word %h left as %h, expected %h", word_in, word_out, expected));
+    endfunction
+
+    function automatic void ring_step();
+      bit steady;
+      bit settling;
+      bit gap;
+      ring_cycle++;
+      r_ring_valid = ring_out_valid;
+      r_ring_data = ring_out_data;
+
+      if (!ring_rst_n && ring_rst_previous)
+        ring_fall_cycle = ring_cycle;
+      if (ring_rst_n && !ring_rst_previous)
+        ring_rise_cycle = ring_cycle;
+      ring_rst_previous = ring_rst_n;
+      if (ring_cycle >= 6)
+        ring_judge = 1'b1;
+      if (!ring_judge)
+        r_ring_valid = 1'b0;
+      if (ring_judge)
+        report_unknown(7, "ring_out_valid", $isunknown(r_ring_valid), 1'b1);
+      r_ring_valid = r_ring_valid === 1'b1;
+      steady = ring_rst_n && ring_cycle >= ring_rise_cycle + 4;
+
+      if (ring_judge) begin
+        report_unknown(8, "ring_out_data", $isunknown(r_ring_data), r_ring_valid);
+        if (!r_ring_valid && r_ring_data != '0)
+          fail($sformatf("ring_out_data %h while ring_out_valid is low", r_ring_data));
+        if (r_ring_valid && !ring_rst_n && ring_cycle >= ring_fall_cycle + 3)
+          fail("ring_out_valid high from the third cycle after ring_rst_n fell");
+      end
+
+      // every word leaves one cycle after it entered, changed as specified
+      if (ring_judge) begin
+        if (ring_previous_valid && !ring_previous_in_reset) begin
+          if (r_ring_valid)
+            check_ring_word(ring_previous_word, r_ring_data);
+          else if (ring_previous_steady)
+            fail($sformatf("ring word %h was lost", ring_previous_word));
+        end else if (r_ring_valid) begin
+          fail($sformatf("ring word %h left, but the word before it entered in reset or none did", r_ring_data));
+        end
+      end
+      if (r_ring_valid)
+        ring_answers.push_back(r_ring_data);
+
+      // registers return to their reset values once the reset has arrived
+      if (!ring_rst_n && ring_cycle >= ring_fall_cycle + 2) begin
+        config_changing = 1'b1;
+        ring_hop_limit = 4'd8;
+        ring_epoch = '0;
+        ring_stub_node = '0;
+      end
+
+      // next word, none while the reset settles; each draw and pop stands
+      // alone, because Verilator merges the arms of an if-else into one
+      // expression and evaluates the calls of both
+      ring_in_valid = 1'b0;
+      ring_in_data = '0;
+      settling = !ring_rst_n && ring_cycle < ring_fall_cycle + 3;
+      gap = 1'b0;
+      if (!settling && ring_queue.size() > 0 && ring_gap_percent > 0)
+        gap = ring_random64() % 100 < 64'(ring_gap_percent);
+      if (!settling && ring_queue.size() > 0 && !gap)
+        ring_in_valid = 1'b1;
+      if (ring_in_valid)
+        ring_in_data = ring_queue.pop_front();
+      if (!ring_in_valid && !settling && garbage_inputs)
+        ring_in_data = 48'(ring_random64());
+      if (!ring_rst_n && junk_in_reset && ring_cycle >= ring_fall_cycle + 3) begin
+        ring_in_valid = 1'b1;
+        ring_in_data = ring_word(8'd0, RING_WRITE, REG_HOP_LIMIT, 32'h3);
+      end
+      ring_previous_valid = ring_in_valid;
+      ring_previous_word = ring_in_data;
+      ring_previous_in_reset = !ring_rst_n && ring_cycle >= ring_fall_cycle + 2;
+      ring_previous_steady = steady;
+    endfunction
+
+    task automatic run_ring_agent();
+      forever begin
+        longint target;
+        @(posedge ring_clk);
+        target = clear_of_clk(ring_edge_ps_now + RING_STEP_PS);
+        wait_ps(target - ring_edge_ps_now);
+        ring_step();
+      end
+    endtask
+
+    // ------------------------------------------------------------------
+    // Ring tasks
+    // ------------------------------------------------------------------
+
+    task automatic ring_transaction(logic [47:0] word, output logic [47:0] answer, output bit answered);
+      int waited;
+      next_ring_cycle();
+      ring_answers.delete();
+      ring_queue.push_back(word);
+      answered = 1'b0;
+      answer = '0;
+      waited = 0;
+      while (ring_answers.size() == 0 && waited < 40) begin
+        next_ring_cycle();
+        waited++;
+      end
+      if (ring_answers.size() > 0) begin
+        answer = ring_answers.pop_front();
+        answered = 1'b1;
+      end
+    endtask
+
+    task automatic ring_read(logic [5:0] register_address, output logic [31:0] data);
+      logic [47:0] answer;
+      bit          answered;
+      ring_transaction(ring_word(8'd0, RING_READ, register_address, 32'h0), answer, answered);
+      data = answer[31:0];
+      if (!answered)
+        fail($sformatf("no answer to a ring read of register %h", register_address));
+    endtask
+
+    task automatic ring_write(logic [5:0] register_address, logic [31:0] data);
+      logic [47:0] answer;
+      bit          answered;
+      ring_transaction(ring_word(8'd0, RING_WRITE, register_address, data), answer, answered);
+      if (!answered)
+        fail($sformatf("no answer to a ring write of register %h", register_address));
+    endtask
+
+    // Wait until the clk domain has applied the latest configuration word.
+    task automatic wait_configuration(string reason);
+      logic [31:0] status;
+      int          polls;
+      polls = 0;
+      do begin
+        ring_read(REG_STATUS, status);
+        polls++;
+      end while (!status[0] && polls < 20);
+      if (!status[0])
+        fail($sformatf("STATUS[0] still 0 after %0s", reason));
+      if (status[1])
+        fail("STATUS[1] (stale forward) is 1 in the base revision");
+      if (status[7:4] != reset_number)
+        fail($sformatf("STATUS reset number %0d, expected %0d", status[7:4], reset_number));
+      if (status[31:8] != '0 || status[3:2] != '0)
+        fail($sformatf("STATUS %h has bits set that are not listed", status));
+      cfg_hop_limit = ring_hop_limit;
+      cfg_epoch = ring_epoch;
+      cfg_stub_node = ring_stub_node;
+      config_changing = 1'b0;
+      model.hop_limit = effective_hop_limit(cfg_hop_limit);
+    endtask
+
+    task automatic configure(logic [5:0] register_address, logic [31:0] data);
+      ring_write(register_address, data);
+      wait_configuration($sformatf("a write of register %h", register_address));
+    endtask
+
+    task automatic check_counters(string label, bit exact_hops, bit exact_fills, int replays_at_least = 0);
+      logic [31:0] value;
+      next_ring_cycle(COPY_RING_CYCLES + 8);
+      ring_read(REG_LOOKUPS, value);
+      if (value != 32'(count_lookups))
+        fail($sformatf("%s: LOOKUPS reads %0d, expected %0d", label, value, count_lookups));
+      ring_read(REG_REMOTE_LOOKUPS, value);
+      if (value != 32'(count_remote))
+        fail($sformatf("%s: REMOTE_LOOKUPS reads %0d, expected %0d", label, value, count_remote));
+      ring_read(REG_HITS, value);
+      if (value != 32'(count_hits))
+        fail($sformatf("%s: HITS reads %0d, expected %0d", label, value, count_hits));
+      ring_read(REG_FAULTS, value);
+      if (value != 32'(count_faults))
+        fail($sformatf("%s: FAULTS reads %0d, expected %0d", label, value, count_faults));
+      ring_read(REG_INVALIDATIONS, value);
+      if (value != 32'(count_acks))
+        fail($sformatf("%s: INVALIDATIONS reads %0d, expected %0d", label, value, count_acks));
+      ring_read(REG_HOPS, value);
+      if (exact_hops && (value < 32'(count_hops) || value > 32'(count_hops_most)))
+        fail($sformatf("%s: HOPS reads %0d, expected %0d to %0d", label, value, count_hops, count_hops_most));
+      if (!exact_hops && value < 32'(count_hops))
+        fail($sformatf("%s: HOPS reads %0d, fewer than the %0d hops answered", label, value, count_hops));
+      ring_read(REG_FILLS, value);
+      if (exact_fills && value != 32'(count_fills))
+        fail($sformatf("%s: FILLS reads %0d, expected %0d", label, value, count_fills));
+      if (!exact_fills && value > 32'(count_fills))
+        fail($sformatf("%s: FILLS reads %0d, more than the %0d fills sent", label, value, count_fills));
+      ring_read(REG_REPLAYS, value);
+      if (value < 32'(replays_at_least))
+        fail($sformatf("%s: REPLAYS reads %0d, expected at least %0d", label, value, replays_at_least));
+      if (exact_hops && replays_at_least == 0 && value != 0)
+        fail($sformatf("%s: REPLAYS reads %0d where nothing could restart", label, value));
+    endtask
+
+    // ------------------------------------------------------------------
+    // Waiting
+    // ------------------------------------------------------------------
+
+    function automatic bit network_idle();
+      return rx_queue0.size() == 0 && rx_queue1.size() == 0 && fetches.size() == 0 && remote_lookups.size() == 0
+             && changes_in_block.size() == 0;
+    endfunction
+
+    function automatic bit lsu_idle();
+      return lsu_queue.size() == 0 && !lsu_presenting && lsu_in_flight == 0;
+    endfunction
+
+    function automatic void report_outstanding(string label);
+      int shown;
+      shown = 0;
+      foreach (id_busy[id])
+        if (id_busy[id] && shown < 6) begin
+          fail($sformatf("%s: lookup id %0d of handle %h taken in cycle %0d has no response", label, id,
+                         id_lookup[id].handle, id_accepted[id]));
+          shown++;
+        end
+      foreach (remote_lookups[key])
+        if (shown < 10) begin
+          fail($sformatf("%s: remote lookup of handle %h (%s) has no response", label, remote_lookups[key].handle,
+                         remote_lookups[key].in_block ? "in the block" : "not yet sent"));
+          shown++;
+        end
+      foreach (changes_in_block[index])
+        if (shown < 14) begin
+          fail($sformatf("%s: change of type %0d of handle %h has no ACK", label, changes_in_block[index].kind,
+                         changes_in_block[index].handle));
+          shown++;
+        end
+      if (lsu_queue.size() > 0 || lsu_presenting)
+        fail($sformatf("%s: %0d LSU requests not taken", label, lsu_queue.size() + lsu_presenting));
+      if (fetches.size() > 0)
+        fail($sformatf("%s: %0d fetches held", label, fetches.size()));
+      abandon_outstanding();
+      if (rx_queue0.size() + rx_queue1.size() > 0)
+        fail($sformatf("%s: %0d flits not sent (credits %0d %0d)", label, rx_queue0.size() + rx_queue1.size(),
+                       rx_credit[0], rx_credit[1]));
+    endfunction
+
+    // Forget what the block never answered, so that later phases can run.
+    function automatic void abandon_outstanding();
+      int keys[$];
+      foreach (id_busy[id])
+        id_busy[id] = 1'b0;
+      lsu_in_flight = 0;
+      lsu_queue.delete();
+      lsu_presenting = 1'b0;
+      foreach (remote_lookups[key])
+        if (remote_lookups[key].in_block)
+          keys.push_back(key);
+      foreach (keys[index])
+        remote_lookups.delete(keys[index]);
+      foreach (changes_in_block[index])
+        model.acknowledged(changes_in_block[index].handle, changes_in_block[index].kind,
+                           changes_in_block[index].version, cycle);
+      changes_in_block.delete();
+      hold_fills = 1'b0;
+      release_all_fetches();
+    endfunction
+
+    task automatic wait_lsu_idle(string label, int limit = 3000);
+      int waited;
+      waited = 0;
+      while (!lsu_idle() && waited < limit) begin
+        next_cycle();
+        waited++;
+      end
+      if (!lsu_idle())
+        report_outstanding($sformatf("%s, after %0d cycles", label, limit));
+    endtask
+
+    task automatic wait_idle(string label, int limit = 4000);
+      int waited;
+      waited = 0;
+      while (!(lsu_idle() && network_idle()) && waited < limit) begin
+        next_cycle();
+        waited++;
+      end
+      if (!(lsu_idle() && network_idle()))
+        report_outstanding($sformatf("%s, after %0d cycles", label, limit));
+      next_cycle(4);
+    endtask
+
+    // Wait until every buffer and credit is back home.
+    task automatic check_credits_home(string label);
+      int waited;
+      waited = 0;
+      while ((rx_credit[0] != RX_BUFFERS || rx_credit[1] != RX_BUFFERS) && waited < 200) begin
+        next_cycle();
+        waited++;
+      end
+      if (rx_credit[0] != RX_BUFFERS || rx_credit[1] != RX_BUFFERS)
+        fail($sformatf("%s: receive credits %0d and %0d when idle, expected %0d each", label, rx_credit[0],
+                       rx_credit[1], RX_BUFFERS));
+    endtask
+
+    // ------------------------------------------------------------------
+    // Resets
+    // ------------------------------------------------------------------
+
+    task automatic wait_lsu_ready(string label);
+      int waited;
+      waited = 0;
+      while (!ready_seen_since_reset && waited < READY_AFTER_RESET + 40) begin
+        next_cycle();
+        waited++;
+      end
+      if (!ready_seen_since_reset)
+        fail($sformatf("%s: lsu_req_ready never rose after reset", label));
+      while (!rx_initial_done && waited < READY_AFTER_RESET + 60) begin
+        next_cycle();
+        waited++;
+      end
+      if (!rx_initial_done)
+        fail($sformatf("%s: initial receive credits never came", label));
+    endtask
+
+    // rst_n alone, asserted early in a clk cycle. The network partner leaves
+    // its own reset skew cycles after the block's release.
+    task automatic pulse_clk_reset(int length, int skew = 0);
+      next_cycle();
+      rst_n = 1'b0;
+      next_cycle(length - 4);
+      partner_skew = skew;
+      partner_release_cycle = cycle + 1 + 4 + skew;
+      next_cycle(4);
+      rst_n = 1'b1;
+    endtask
+
+    // ring_rst_n alone; ring words are sent again once the release has
+    // passed the synchronizer.
+    task automatic pulse_ring_reset(int length);
+      next_ring_cycle();
+      ring_rst_n = 1'b0;
+      next_ring_cycle(length);
+      ring_rst_n = 1'b1;
+      next_ring_cycle(4);
+    endtask
+
+    task automatic clk_reset(string label, int length = RST_MIN_CYCLES, int skew = 0);
+      pulse_clk_reset(length, skew);
+      wait_lsu_ready(label);
+      wait_configuration(label);
+    endtask
+
+    task automatic ring_reset(string label, int length = RING_RST_MIN);
+      pulse_ring_reset(length);
+      wait_configuration(label);
+    endtask
+
+    // Both resets together: the network must hold no fill for the block.
+    task automatic both_resets(string label, int clk_length = RST_MIN_CYCLES, int ring_length = RING_RST_MIN);
+      fork
+        pulse_clk_reset(clk_length);
+        pulse_ring_reset(ring_length);
+      join
+      wait_lsu_ready(label);
+      wait_configuration(label);
+    endtask
+
+    // Power-up: both resets from time 0 at their minimum lengths, with a
+    // lookup, a ring write and flits offered while they are asserted.
+    task automatic power_up();
+      phase("power-up reset");
+      junk_in_reset = 1'b1;
+      lsu_send(make_lookup(new_object(1), 48'h10, 4'h1));
+      fork
+        begin
+          next_ring_cycle(RING_RST_MIN);
+          ring_rst_n = 1'b1;
+        end
+        begin
+          next_cycle(RST_MIN_CYCLES - 4);
+          partner_release_cycle = cycle + 1 + 4;
+          next_cycle(4);
+          rst_n = 1'b1;
+        end
+      join
+      junk_in_reset = 1'b0;
+      wait_lsu_ready("power-up");
+      if (lsu_presenting || lsu_queue.size() != 0)
+        fail("the lookup offered in reset was not taken in the first ready cycle");
+      wait_configuration("power-up");
+      read_expect(REG_HOP_LIMIT, 32'd8, "after a write offered in reset");
+      wait_idle("power-up");
+    endtask
+
+    // ------------------------------------------------------------------
+    // Finish
+    // ------------------------------------------------------------------
+
+    function automatic void finish_run();
+      finished = 1'b1;
+      $display("SUMMARY test %s: %0d cycles, %0d lookups, %0d fetches, %0d errors", test_name, cycle, lsu_accepts,
+               fetch_count, error_count);
+      if (error_count == 0)
+        $display("BENCH PASS");
+      else
+        $display("BENCH FAIL");
+      $finish;
+    endfunction
+
+    // ------------------------------------------------------------------
+    // Test helpers
+    // ------------------------------------------------------------------
+
+    // Objects in sets of their own, looked up once so that they are cached.
+    task automatic build_pool(int count, int first_set, string label);
+      for (int index = 0; index < count; index++) begin
+        handle_t handle;
+        handle = new_object((first_set + index) % 256);
+        pool.push_back(handle);
+        lsu_send(good_lookup(handle));
+      end
+      wait_idle(label);
+    endtask
+
+    function automatic handle_t pick(handle_t handles[$]);
+      return handles[random_range(0, handles.size() - 1)];
+    endfunction
+
+    function automatic bit change_outstanding(handle_t handle);
+      foreach (changes_in_block[index])
+        if (changes_in_block[index].handle == handle)
+          return 1'b1;
+      foreach (rx_queue0[index])
+        if (rx_queue0[index].kind == ITEM_CHANGE && rx_queue0[index].handle == handle)
+          return 1'b1;
+      return 1'b0;
+    endfunction
+
+    task automatic wait_for_fetch(handle_t handle, output int index);
+      int waited;
+      waited = 0;
+      index = find_fetch(handle);
+      while (index < 0 && waited < 300) begin
+        next_cycle();
+        waited++;
+        index = find_fetch(handle);
+      end
+      if (index < 0)
+        fail($sformatf("no STUB_FETCH of handle %h", handle));
+    endtask
+
+    task automatic wait_for_ack(int limit = 400);
+      int waited;
+      waited = 0;
+      while ((changes_in_block.size() > 0 || rx_queue0.size() > 0) && waited < limit) begin
+        next_cycle();
+        waited++;
+      end
+    endtask
+
+    function automatic int fetches_of(handle_t handle);
+      int count;
+      count = 0;
+      foreach (fetches[index])
+        if (fetches[index].handle == handle)
+          count++;
+      return count;
+    endfunction
+
+    // The block has work queued for a channel, so it must not sit on a
+    // credit for long.
+    task automatic check_credits_used(int channel, string label);
+      int idle_run;
+      next_cycle(20);
+      idle_run = 0;
+      for (int step = 0; step < 60; step++) begin
+        next_cycle();
+        idle_run = tx_block_credit[channel] > 0 ? idle_run + 1 : 0;
+        if (idle_run == 10) begin
+          fail($sformatf("%s: the block holds %0d credits on channel %0d for 10 cycles with messages waiting", label,
+                         tx_block_credit[channel], channel));
+          break;
+        end
+      end
+    endtask
+
+    // ------------------------------------------------------------------
+    // Sustained workload
+    // ------------------------------------------------------------------
+
+    task automatic load_trace();
+      for (int index = 0; index < TRACE_DEPTH; index++)
+        trace_memory[index] = '0;
+      $readmemh(TRACE_FILE, trace_memory);
+      trace_lines = 0;
+      while (trace_lines < TRACE_DEPTH && trace_memory[trace_lines][TRACE_WIDTH-1 -: 4] == 4'hA)
+        trace_lines++;
+      if (trace_lines == 0)
+        fail($sformatf("%s is missing or empty: record it with tests/record_trace.sh", TRACE_FILE));
+      else
+        note($sformatf("trace of %0d cycles read from %s", trace_lines, TRACE_FILE));
+      trace_compare = 1'b1;
+    endtask
+
+    task automatic test_workload();
+      handle_t chains[$];
+      handle_t hits[$];
+      longint  first;
+      longint  figure;
+      watchdog_limit = 12000;
+      if (!record_trace)
+        load_trace();
+      power_up();
+
+      phase("warm-up: misses and fills");
+      fill_delay_min = 6;
+      fill_delay_max = 40;
+      build_pool(48, 16, "warm-up");
+      hits = pool;
+      for (int index = 0; index < 8; index++) begin
+        chains.push_back(new_chain(1 + index % 3, 80 + index * 4));
+        lsu_send(good_lookup(chains[index]));
+      end
+      wait_idle("warm-up chains");
+
+      phase("back-to-back hits");
+      for (int index = 0; index < 1100; index++)
+        lsu_send(good_lookup(hits[index % hits.size()], 1'b1));
+      next_cycle(40);
+      first = lsu_accepts;
+      next_cycle(1000);
+      figure = lsu_accepts - first;
+      $display("FIGURE lookups_per_kcycle %0d", figure);
+      if (figure < 1000)
+        fail($sformatf("%0d lookups taken in 1000 cycles of back-to-back hits, expected 1000", figure));
+      wait_lsu_idle("back-to-back hits");
+      if (latency_worst > HIT_LATENCY)
+        fail($sformatf("worst hit latency %0d cycles", latency_worst));
+
+      phase("back-to-back hits, lsu_rsp_ready toggling");
+      rsp_ready_mode = READY_TOGGLE;
+      check_r12 = 1'b1;
+      r12_sent = 0;
+      for (int index = 0; index < 400; index++) begin
+        lookup_t lookup;
+        lookup = good_lookup(hits[index % hits.size()]);
+        lookup.hit = 1'b1;
+        lsu_send(lookup);
+      end
+      first = cycle;
+      wait_lsu_idle("lsu_rsp_ready toggling");
+      note($sformatf("%0d responses in %0d cycles with lsu_rsp_ready high every other cycle", r12_sent,
+                     cycle - first));
+      check_r12 = 1'b0;
+      rsp_ready_mode = READY_HIGH;
+
+      phase("mixed traffic");
+      garbage_inputs = 1'b1;
+      rsp_ready_mode = READY_RANDOM;
+      rsp_ready_percent = 80;
+      rx_send_percent = 80;
+      for (int step = 0; step < 2600; step++) begin
+        int choice;
+        choice = random_range(0, 999);
+        if (choice < 560) begin
+          lsu_send(good_lookup(pick(hits)));
+        end else if (choice < 640) begin
+          lsu_send(good_lookup(pick(chains)));
+        end else if (choice < 680) begin
+          handle_t handle;
+          handle = new_object(random_range(0, 255));
+          hits.push_back(handle);
+          lsu_send(good_lookup(handle));
+        end else if (choice < 700) begin
+          lsu_send(make_lookup(pick(hits), 48'hFFFF_FFFF_FFFF, 4'h1));
+        end else if (choice < 730) begin
+          remote_lookup(pick(hits));
+        end else if (choice < 738) begin
+          handle_t handle;
+          handle = pick(hits);
+          if (!change_outstanding(handle))
+            move_object(handle);
+        end else if (choice < 742) begin
+          handle_t handle;
+          handle = pick(hits);
+          if (!change_outstanding(handle))
+            migrate(handle, new_object(random_range(0, 255)));
+        end
+        if (lsu_queue.size() > 6)
+          next_cycle(2);
+        else
+          next_cycle();
+      end
+      wait_idle("mixed traffic");
+      garbage_inputs = 1'b0;
+      rsp_ready_mode = READY_HIGH;
+      rx_send_percent = 100;
+
+      phase("hop latency");
+      next_cycle(20);
+      foreach (chains[index]) begin
+        lsu_send(good_lookup(chains[index], 1'b1));
+        wait_lsu_idle("hop latency");
+        next_cycle(4);
+      end
+
+      phase("counters");
+      check_counters("workload", 1'b0, 1'b0);
+    endtask
+
+    // ------------------------------------------------------------------
+    // Forwarding chains and the hop limit
+    // ------------------------------------------------------------------
+
+    task automatic lookup_chains(handle_t chains[$], bit timed, string label);
+      foreach (chains[index]) begin
+        lsu_send(good_lookup(chains[index], timed));
+        wait_lsu_idle(label);
+        next_cycle(2);
+      end
+    endtask
+
+    task automatic test_hops();
+      handle_t     chains[$];
+      handle_t     handle;
+      handle_t     other;
+      logic [31:0] value;
+      int          limits[$];
+      watchdog_limit = 30000;
+      power_up();
+
+      phase("chains of 0 to 9 hops, first lookup");
+      for (int hops = 0; hops <= 9; hops++)
+        chains.push_back(new_chain(hops, 10 + hops * 12));
+      lookup_chains(chains, 1'b0, "first lookups");
+
+      phase("chains of 0 to 9 hops, cached");
+      lookup_chains(chains, 1'b1, "cached lookups");
+
+      phase("remote lookups of chains");
+      foreach (chains[index]) begin
+        remote_lookup(chains[index]);
+        wait_idle("remote lookups");
+      end
+      remote_lookup(new_chain(3, 200));
+      wait_idle("remote lookup of an absent chain");
+      check_counters("chains", 1'b1, 1'b1);
+
+      phase("hop limit over the ring");
+      limits = '{0, 1, 3, 5, 7, 9, 15, 2, 8};
+      foreach (limits[index]) begin
+        configure(REG_HOP_LIMIT, 32'(limits[index]));
+        ring_read(REG_HOP_LIMIT, value);
+        if (value != 32'(limits[index]))
+          fail($sformatf("HOP_LIMIT reads %0d after a write of %0d", value, limits[index]));
+        lookup_chains(chains, 1'b1, $sformatf("hop limit %0d", limits[index]));
+        remote_lookup(chains[limits[index] > 8 ? 9 : limits[index]]);
+        remote_lookup(chains[limits[index] > 7 ? 9 : limits[index] + 1]);
+        wait_idle("remote lookups at a hop limit");
+      end
+
+      phase("hop limit in force 16 ring cycles after its write");
+      foreach (limits[index]) begin
+        if (index > 3)
+          break;
+        ring_write(REG_HOP_LIMIT, 32'(limits[index] + 1));
+        next_ring_cycle(CONFIG_RING_CYCLES);
+        model.hop_limit = effective_hop_limit(4'(limits[index] + 1));
+        lsu_send(good_lookup(chains[limits[index] + 2], 1'b1));
+        wait_lsu_idle("hop limit 16 ring cycles after its write");
+        lsu_send(good_lookup(chains[limits[index] + 1], 1'b1));
+        wait_lsu_idle("hop limit 16 ring cycles after its write");
+        wait_configuration("a write of HOP_LIMIT");
+      end
+      configure(REG_HOP_LIMIT, 32'd8);
+
+      phase("loops and dead ends");
+      handle = fresh_handle(140);
+      other = fresh_handle(141);
+      void'(model.write_stub(handle, forward_stub(other, ring_epoch), cycle));
+      void'(model.write_stub(other, forward_stub(handle, ring_epoch), cycle));
+      lsu_send(good_lookup(handle));
+      wait_lsu_idle("two-handle loop");
+      lsu_send(good_lookup(handle, 1'b1));
+      wait_lsu_idle("two-handle loop, cached");
+      handle = fresh_handle(142);
+      void'(model.write_stub(handle, forward_stub(handle, ring_epoch), cycle));
+      lsu_send(good_lookup(handle));
+      wait_lsu_idle("self loop");
+      lsu_send(good_lookup(handle, 1'b1));
+      remote_lookup(handle);
+      wait_idle("self loop, cached");
+      handle = fresh_handle(143);
+      void'(model.write_stub(handle, forward_stub(fresh_handle(144), ring_epoch), cycle));
+      lsu_send(good_lookup(handle));
+      wait_lsu_idle("forward to no object");
+      remote_lookup(handle);
+      wait_idle("remote lookup to no object");
+
+      phase("chain within one set");
+      other = new_object(150);
+      handle = fresh_handle(150);
+      void'(model.write_stub(handle, forward_stub(other, ring_epoch), cycle));
+      other = handle;
+      handle = fresh_handle(150);
+      void'(model.write_stub(handle, forward_stub(other, ring_epoch), cycle));
+      lsu_send(good_lookup(handle));
+      wait_lsu_idle("chain within one set");
+      lsu_send(good_lookup(handle, 1'b1));
+      wait_lsu_idle("chain within one set, cached");
+      check_counters("loops", 1'b1, 1'b1);
+
+      phase("chains back to back");
+      for (int index = 0; index < 120; index++)
+        lsu_send(good_lookup(chains[random_range(0, 9)]));
+      for (int index = 0; index < 12; index++)
+        remote_lookup(chains[random_range(0, 9)]);
+      wait_idle("chains back to back");
+      rsp_ready_mode = READY_RANDOM;
+      rsp_ready_percent = 40;
+      for (int index = 0; index < 80; index++)
+        lsu_send(good_lookup(chains[random_range(0, 9)]));
+      wait_idle("chains with lsu_rsp_ready random");
+      rsp_ready_mode = READY_HIGH;
+      check_counters("chains back to back", 1'b1, 1'b1);
+    endtask
+
+    // ------------------------------------------------------------------
+    // Misses and fills
+    // ------------------------------------------------------------------
+
+    // A fill of the old stub arrives offset cycles from the change of its
+    // handle, while the lookup that fetched it waits.
+    task automatic fill_around_change(int offset, bit use_migrate);
+      handle_t handle;
+      int      index;
+      longint  change_cycle;
+      handle = new_object(random_range(0, 255));
+      hold_fills = 1'b1;
+      lsu_send(good_lookup(handle));
+      wait_for_fetch(handle, index);
+      hold_fills = 1'b0;
+      if (index < 0)
+        return;
+      change_cycle = cycle + 6;
+      if (use_migrate)
+        migrate(handle, new_object(random_range(0, 255)), change_cycle);
+      else
+        move_object(handle, change_cycle);
+      release_fetch(index, change_cycle + offset);
+      wait_idle($sformatf("fill %0d cycles from a change", offset));
+      lsu_send(good_lookup(handle));
+      remote_lookup(handle);
+      wait_idle("lookup after the change");
+    endtask
+
+    task automatic test_fills();
+      handle_t handle;
+      handle_t other;
+      handle_t shared;
+      handle_t handles[$];
+      int      index;
+      longint  fetches_before;
+      stub_t   stub;
+      watchdog_limit = 40000;
+      power_up();
+      configure(REG_STUB_NODE, 32'h0000_05C3);
+
+      phase("misses with varied fill delays");
+      fill_delay_min = 1;
+      fill_delay_max = 80;
+      for (int count = 0; count < 24; count++) begin
+        handle = new_object(count * 9 % 256);
+        lsu_send(good_lookup(handle));
+        if (count % 3 == 0)
+          lsu_send(good_lookup(handle));
+      end
+      wait_idle("misses");
+      fill_delay_min = 8;
+      fill_delay_max = 30;
+      check_counters("misses", 1'b1, 1'b1);
+
+      phase("merged misses");
+      handle = new_object(33);
+      hold_fills = 1'b1;
+      for (int count = 0; count < 6; count++)
+        lsu_send(good_lookup(handle));
+      lsu_send(make_lookup(handle, 48'hFFFF_FFFF_FFFF, 4'h0));
+      next_cycle(40);
+      if (fetches_of(handle) != 1)
+        fail($sformatf("%0d fetches of one handle for seven merged misses", fetches_of(handle)));
+      remote_lookup(handle);
+      next_cycle(30);
+      hold_fills = 1'b0;
+      release_all_fetches();
+      wait_idle("merged misses");
+      shared = new_object(34);
+      handle = fresh_handle(35);
+      other = fresh_handle(36);
+      void'(model.write_stub(handle, forward_stub(shared, ring_epoch), cycle));
+      void'(model.write_stub(other, forward_stub(shared, ring_epoch), cycle));
+      hold_fills = 1'b1;
+      lsu_send(good_lookup(handle));
+      lsu_send(good_lookup(other));
+      next_cycle(30);
+      release_all_fetches();
+      next_cycle(80);
+      if (fetches_of(shared) != 1)
+        fail($sformatf("%0d fetches of a handle that two chains share, expected 1", fetches_of(shared)));
+      hold_fills = 1'b0;
+      release_all_fetches();
+      wait_idle("merged misses on a shared successor");
+
+      phase("stub not valid");
+      handle = fresh_handle(40);
+      lsu_send(good_lookup(handle));
+      wait_idle("no object");
+      fetches_before = fetch_count;
+      lsu_send(good_lookup(handle));
+      wait_idle("no object again");
+      if (fetch_count != fetches_before + 1)
+        fail("a stub that is not valid was written into the directory");
+      handle = fresh_handle(41);
+      void'(model.write_stub(handle, forward_stub(fresh_handle(42), ring_epoch), cycle));
+      lsu_send(good_lookup(handle));
+      remote_lookup(handle);
+      wait_idle("forward to no object");
+      check_counters("no object", 1'b1, 1'b1);
+
+      phase("fill with the tag of another handle");
+      handle = new_object(44);
+      other = handle ^ (56'h1 << 30);
+      void'(model.write_stub(other, random_object(48'h1000_0000, 4'hF), cycle));
+      fill_alias[handle] = other;
+      begin
+        lookup_t lookup;
+        lookup = good_lookup(handle);
+        lookup.expect_no_object = 1'b1;
+        lsu_send(lookup);
+      end
+      wait_idle("fill with another tag");
+      fill_alias.delete(handle);
+      lsu_send(good_lookup(other));
+      wait_idle("lookup of the handle whose tag came back");
+      lsu_send(good_lookup(handle));
+      wait_idle("lookup after a fill with another tag");
+
+      phase("fill in each cycle around an invalidation");
+      for (int offset = -6; offset <= 8; offset++)
+        fill_around_change(offset, 1'b0);
+      phase("fill in each cycle around a migration");
+      for (int offset = -4; offset <= 6; offset++)
+        fill_around_change(offset, 1'b1);
+
+      phase("invalidations during outstanding fetches");
+      for (int order = 0; order < 4; order++) begin
+        handle = new_object(60 + order);
+        hold_fills = 1'b1;
+        for (int count = 0; count < 3; count++)
+          lsu_send(good_lookup(handle));
+        wait_for_fetch(handle, index);
+        move_object(handle);
+        if (order >= 2)
+          move_object(handle);
+        wait_for_ack();
+        next_cycle(20);
+        if (fetches.size() < 2)
+          fail("no new fetch after the fetch in flight was made stale");
+        foreach (fetches[candidate])
+          if ((candidate == index) == (order % 2 == 0))
+            release_fetch(candidate, cycle);
+          else
+            release_fetch(candidate, cycle + 10);
+        hold_fills = 1'b0;
+        wait_idle("invalidation during a fetch");
+        lsu_send(good_lookup(handle));
+        wait_idle("lookup after a stale fill");
+      end
+
+      phase("fills that no fetch waits for");
+      handle = new_object(70);
+      hold_fills = 1'b1;
+      lsu_send(good_lookup(handle));
+      wait_for_fetch(handle, index);
+      if (index >= 0) begin
+        stub = random_object(48'h100, 4'hF);
+        forged_fill(fetches[index].entry, !fetches[index].generation, fetches[index].reset_number, handle, stub);
+        forged_fill(fetches[index].entry, fetches[index].generation, fetches[index].reset_number + 4'd1, handle, stub);
+        forged_fill(6'((int'(fetches[index].entry) + 5) % LSU_ENTRIES), 1'b0, reset_number, fresh_handle(71), stub);
+        next_cycle(40);
+        release_fetch(index, cycle);
+      end
+      hold_fills = 1'b0;
+      wait_idle("forged fills");
+      for (int kind = 0; kind < 16; kind++) begin
+        if (kind == 6)
+          continue;
+        if (kind > 3)
+          rx_queue0.push_back(plain_item({random64(), 56'h0, 4'h0, 4'(kind)}));
+        rx_queue1.push_back(plain_item({random64(), 56'h0, 4'h0, 4'(kind)}));
+      end
+      wait_idle("unknown flit types");
+      check_credits_home("unknown flit types");
+
+      phase("fill flits apart");
+      rx_prefer = 0;
+      rx_send_percent = 50;
+      for (int count = 0; count < 12; count++) begin
+        handle = new_object(80 + count);
+        lsu_send(good_lookup(handle));
+        handles.push_back(handle);
+        remote_lookup(handle);
+        remote_lookup(pick(handles));
+      end
+      wait_idle("fill flits apart");
+      rx_prefer = 2;
+      rx_send_percent = 100;
+
+      phase("misses of two handles in one set");
+      for (int round = 0; round < 3; round++) begin
+        handles.delete();
+        for (int count = 0; count < 2 + round; count++)
+          handles.push_back(new_object(170 + round));
+        hold_fills = round == 2;
+        foreach (handles[position])
+          lsu_send(good_lookup(handles[position]));
+        next_cycle(40);
+        hold_fills = 1'b0;
+        release_all_fetches();
+        wait_idle("misses in one set");
+        foreach (handles[position])
+          remote_lookup(handles[position]);
+        wait_idle("remote lookups after misses in one set");
+      end
+      handles.delete();
+
+      phase("fills into the set of streaming hits");
+      handle = new_object(190);
+      lsu_send(good_lookup(handle));
+      wait_idle("cache the streamed handle");
+      handles.delete();
+      hold_fills = 1'b1;
+      for (int count = 0; count < 3; count++) begin
+        handles.push_back(new_object(190));
+        lsu_send(good_lookup(handles[count]));
+      end
+      next_cycle(30);
+      for (int count = 0; count < 80; count++)
+        lsu_send(good_lookup(handle));
+      next_cycle(6);
+      foreach (fetches[position])
+        release_fetch(position, cycle + 4 * position);
+      hold_fills = 1'b0;
+      wait_idle("fills into the set of streaming hits");
+      if (fetches_of_handle[handle] != 1)
+        fail($sformatf("handle %h, cached in a set that never held more than 4 handles, was fetched %0d times",
+                       handle, fetches_of_handle[handle]));
+      handles.delete();
+
+      phase("replacement in one set");
+      handles.delete();
+      for (int count = 0; count < 7; count++)
+        handles.push_back(new_object(119));
+      for (int round = 0; round < 3; round++)
+        foreach (handles[position]) begin
+          lsu_send(good_lookup(handles[position]));
+          wait_lsu_idle("replacement");
+        end
+      for (int count = 0; count < 24; count++)
+        lsu_send(good_lookup(handles[random_range(0, 6)]));
+      remote_lookup(handles[0]);
+      wait_idle("replacement in one set");
+
+      phase("tags that differ in one bit");
+      handle = new_object(153);
+      lsu_send(good_lookup(handle));
+      wait_idle("tag aliases");
+      for (int bit_index = 8; bit_index < 56; bit_index += 5) begin
+        other = handle ^ (56'h1 << bit_index);
+        void'(model.write_stub(other, random_object(48'h1000_0000, 4'hF), cycle));
+        lsu_send(good_lookup(other));
+        lsu_send(good_lookup(handle));
+        wait_idle("tag aliases");
+      end
+      check_counters("fills", 1'b0, 1'b0, 4);
+    endtask
+
+    // ------------------------------------------------------------------
+    // Invalidations and migration updates
+    // ------------------------------------------------------------------
+
+    task automatic test_invalidate();
+      handle_t target;
+      handle_t chain_head;
+      handle_t middle;
+      handle_t handles[$];
+      int      index;
+      watchdog_limit = 40000;
+      power_up();
+      configure(REG_EPOCH, 32'h0000_0123);
+
+      phase("invalidation against every stage");
+      for (int offset = -3; offset <= 9; offset++) begin
+        target = new_object(random_range(0, 255));
+        lsu_send(good_lookup(target));
+        wait_idle("cache the target");
+        lsu_send(good_lookup(target));
+        move_object(target, cycle + 1 + offset);
+        wait_idle($sformatf("invalidation %0d cycles after a lookup", offset));
+        lsu_send(good_lookup(target));
+        wait_idle("lookup after the invalidation");
+      end
+
+      phase("migration against every stage");
+      for (int offset = -3; offset <= 9; offset++) begin
+        target = new_object(random_range(0, 255));
+        lsu_send(good_lookup(target));
+        wait_idle("cache the target");
+        lsu_send(good_lookup(target));
+        lsu_send(good_lookup(target));
+        migrate(target, new_object(random_range(0, 255)), cycle + 1 + offset);
+        wait_idle($sformatf("migration %0d cycles after a lookup", offset));
+        lsu_send(good_lookup(target));
+        remote_lookup(target);
+        wait_idle("lookup after the migration");
+      end
+
+      phase("changes against accesses waiting for a fill");
+      for (int round = 0; round < 4; round++) begin
+        target = new_object(90 + round);
+        hold_fills = 1'b1;
+        lsu_send(good_lookup(target));
+        lsu_send(good_lookup(target));
+        wait_for_fetch(target, index);
+        if (round == 0)
+          move_object(target);
+        else if (round == 1)
+          migrate(target, new_object(95));
+        else if (round == 2)
+          invalidate(target, '0);
+        else
+          move_object(new_object(90 + round));
+        wait_for_ack();
+        next_cycle(10);
+        hold_fills = 1'b0;
+        release_all_fetches();
+        wait_idle("change while waiting for a fill");
+      end
+
+      phase("hopped access, earlier handle changed");
+      for (int offset = 0; offset <= 10; offset++) begin
+        chain_head = new_chain(3, 100 + offset * 4);
+        lsu_send(good_lookup(chain_head));
+        wait_idle("cache the chain");
+        lsu_send(good_lookup(chain_head));
+        if (offset % 2 == 0) begin
+          migrate(chain_head, new_chain(1, 150 + offset * 2), cycle + 1 + offset);
+        end else begin
+          middle = model.current_stub(chain_head).successor;
+          move_object(model.current_stub(middle).successor, cycle + 1 + offset);
+        end
+        wait_idle($sformatf("change %0d cycles after a chain lookup", offset));
+        lsu_send(good_lookup(chain_head));
+        wait_idle("lookup after the chain change");
+      end
+
+      phase("unrelated change restarts a hopped access");
+      chain_head = new_chain(8, 180);
+      lsu_send(good_lookup(chain_head));
+      wait_idle("cache an 8-hop chain");
+      target = new_object(200);
+      lsu_send(good_lookup(target));
+      wait_idle("cache an unrelated object");
+      lsu_send(good_lookup(chain_head));
+      move_object(target, cycle + 9);
+      wait_idle("unrelated change during 8 hops");
+      check_counters("restart", 1'b0, 1'b0, 1);
+
+      phase("responses backed up across an invalidation");
+      for (int round = 0; round < 3; round++) begin
+        target = new_object(210 + round);
+        lsu_send(good_lookup(target));
+        wait_idle("cache the target");
+        rsp_ready_mode = READY_LOW;
+        for (int count = 0; count < RESPONSE_PLACES + SKID_DEPTH + 2; count++)
+          lsu_send(good_lookup(target));
+        next_cycle(20);
+        if (round == 1)
+          migrate(target, new_object(220));
+        else
+          move_object(target);
+        next_cycle(100);
+        if (changes_in_block.size() == 0 && rx_queue0.size() == 0)
+          fail("ACK left while responses committed before the change still wait at lsu_rsp");
+        if (round == 2) begin
+          rsp_ready_mode = READY_TOGGLE;
+          next_cycle(6);
+        end
+        rsp_ready_mode = READY_HIGH;
+        wait_idle("responses backed up");
+        lsu_send(good_lookup(target));
+        wait_idle("lookup after backed-up responses");
+      end
+
+      phase("acknowledgement order");
+      handles.delete();
+      for (int count = 0; count < 8; count++) begin
+        handles.push_back(new_object(230 + count));
+        lsu_send(good_lookup(handles[count]));
+      end
+      wait_idle("cache for ACK order");
+      for (int count = 0; count < 8; count++) begin
+        move_object(handles[count]);
+        if (count % 3 == 0)
+          migrate(handles[count], new_object(240));
+        lsu_send(good_lookup(handles[(count + 3) % 8]));
+      end
+      wait_idle("ACK order");
+      foreach (handles[position])
+        lsu_send(good_lookup(handles[position]));
+      wait_idle("lookups after ACK order");
+
+      phase("changes of absent handles");
+      target = new_object(245);
+      move_object(target);
+      middle = new_object(246);
+      migrate(middle, new_object(247));
+      wait_idle("changes of absent handles");
+      lsu_send(good_lookup(target));
+      wait_idle("lookup after a change of an absent handle");
+
+      phase("changes against random traffic");
+      handles.delete();
+      for (int count = 0; count < 16; count++) begin
+        handles.push_back(new_object(count * 16 + 3));
+        lsu_send(good_lookup(handles[count]));
+      end
+      wait_idle("cache for random changes");
+      rsp_ready_mode = READY_RANDOM;
+      rsp_ready_percent = 60;
+      for (int step = 0; step < 1500; step++) begin
+        int choice;
+        choice = random_range(0, 99);
+        if (choice < 60)
+          lsu_send(good_lookup(pick(handles)));
+        else if (choice < 66)
+          remote_lookup(pick(handles));
+        else if (choice < 70) begin
+          target = pick(handles);
+          if (!change_outstanding(target)) begin
+            if (chance(50))
+              move_object(target);
+            else
+              migrate(target, new_object(random_range(0, 255)));
+          end
+        end
+        next_cycle(lsu_queue.size() > 4 ? 3 : 1);
+      end
+      rsp_ready_mode = READY_HIGH;
+      wait_idle("changes against random traffic");
+      check_counters("invalidate", 1'b0, 1'b0, 1);
+    endtask
+
+    // ------------------------------------------------------------------
+    // Bounds and rights
+    // ------------------------------------------------------------------
+
+    task automatic test_faults();
+      handle_t     handle;
+      handle_t     chain_head;
+      address_t    limits[$];
+      address_t    offsets[$];
+      logic [3:0]  rights[$];
+      stub_t       stub;
+      watchdog_limit = 30000;
+      power_up();
+
+      phase("bounds");
+      limits = '{48'h0, 48'h1, 48'h2, 48'h1000, 48'h8000_0000_0000, 48'hFFFF_FFFF_FFFF};
+      foreach (limits[position]) begin
+        handle = new_object(position + 3, limits[position], 4'hF);
+        lsu_send(make_lookup(handle, 48'h0, 4'h0));
+        wait_idle("bounds, first lookup");
+        // Each offset is cast to its width: Verilator keeps the carry of an
+        // element of an assignment pattern.
+        offsets.delete();
+        offsets.push_back(48'h0);
+        offsets.push_back(address_t'(limits[position] - 48'h1));
+        offsets.push_back(limits[position]);
+        offsets.push_back(address_t'(limits[position] + 48'h1));
+        offsets.push_back(48'hFFFF_FFFF_FFFF);
+        offsets.push_back(48'h8000_0000_0000);
+        offsets.push_back(address_t'(limits[position] ^ 48'h1));
+        foreach (offsets[choice])
+          lsu_send(make_lookup(handle, offsets[choice], 4'h0, 1'b1));
+        wait_idle("bounds");
+        remote_lookup(handle);
+        wait_idle("bounds, remote lookup");
+      end
+
+      phase("rights");
+      rights = '{4'h0, 4'h1, 4'h2, 4'h4, 4'h8, 4'h3, 4'h5, 4'hA, 4'h6, 4'h9, 4'hC, 4'h7, 4'hB, 4'hD, 4'hE, 4'hF};
+      foreach (rights[position]) begin
+        handle = new_object(20 + position, 48'h1000, rights[position]);
+        lsu_send(make_lookup(handle, 48'h0, 4'h0));
+        wait_idle("rights, first lookup");
+        for (int mask = 0; mask < 16; mask++)
+          lsu_send(make_lookup(handle, address_t'(mask * 16), 4'(mask), 1'b1));
+        wait_idle("rights");
+        remote_lookup(handle);
+        wait_idle("rights, remote lookup");
+      end
+
+      phase("bounds and rights together");
+      handle = new_object(40, 48'h100, 4'h5);
+      lsu_send(make_lookup(handle, 48'h0, 4'h0));
+      wait_idle("both faults, first lookup");
+      lsu_send(make_lookup(handle, 48'h100, 4'h2, 1'b1));
+      lsu_send(make_lookup(handle, 48'h1FF, 4'hA, 1'b1));
+      lsu_send(make_lookup(handle, 48'hFF, 4'hA, 1'b1));
+      lsu_send(make_lookup(handle, 48'hFF, 4'h5, 1'b1));
+      wait_idle("both faults");
+
+      phase("faults after hops");
+      chain_head = new_chain(3, 50);
+      stub = final_stub(chain_head);
+      lsu_send(make_lookup(chain_head, 48'h0, 4'h0));
+      wait_idle("faults after hops, first lookup");
+      lsu_send(make_lookup(chain_head, stub.limit, 4'h0, 1'b1));
+      wait_idle("bounds fault after hops");
+      lsu_send(make_lookup(chain_head, stub.limit - 48'h1, stub.rights, 1'b1));
+      wait_idle("hit after hops");
+      lsu_send(make_lookup(chain_head, 48'h0, ~stub.rights | 4'h1, 1'b1));
+      wait_idle("rights fault after hops");
+
+      phase("address arithmetic");
+      handle = fresh_handle(60);
+      void'(model.write_stub(handle, object_stub(48'hFFFF_FFFF_FFF0, 12'hFFF, 48'hFFFF_FFFF_FFFF, 4'hF), cycle));
+      lsu_send(make_lookup(handle, 48'h0, 4'h0));
+      wait_idle("address arithmetic, first lookup");
+      offsets = '{48'h0, 48'hF, 48'h10, 48'h20, 48'h5555_5555_5555, 48'hFFFF_FFFF_FFFE, 48'h8000_0000_0001};
+      foreach (offsets[choice])
+        lsu_send(make_lookup(handle, offsets[choice], 4'hF, 1'b1));
+      wait_idle("address arithmetic");
+      for (int bit_index = 0; bit_index < 48; bit_index += 3) begin
+        handle = fresh_handle(61 + bit_index);
+        void'(model.write_stub(handle, object_stub(48'h1 << bit_index, 12'h1 << (bit_index % 12), 48'hFFFF_FFFF_FFFF, 4'hF),
+                         cycle));
+        lsu_send(make_lookup(handle, 48'h1 << bit_index, 4'hF));
+        lsu_send(make_lookup(handle, (48'h1 << bit_index) - 48'h1, 4'hF));
+        remote_lookup(handle);
+      end
+      wait_idle("address bits");
+
+      phase("no object");
+      for (int count = 0; count < 4; count++)
+        lsu_send(make_lookup(fresh_handle(120 + count), 48'h0, 4'h0));
+      wait_idle("no object");
+      check_counters("faults", 1'b1, 1'b1);
+    endtask
+
+    // ------------------------------------------------------------------
+    // Credits
+    // ------------------------------------------------------------------
+
+    task automatic credit_exercise(string label);
+      handle_t handles[$];
+      for (int count = 0; count < 12; count++) begin
+        handles.push_back(new_object(random_range(0, 255)));
+        lsu_send(good_lookup(handles[count]));
+      end
+      for (int count = 0; count < 10; count++)
+        remote_lookup(pick(handles));
+      wait_idle(label);
+      for (int count = 0; count < 4; count++)
+        move_object(handles[count]);
+      for (int count = 0; count < 30; count++)
+        lsu_send(good_lookup(pick(handles)));
+      wait_idle(label);
+      check_credits_home(label);
+    endtask
+
+    task automatic test_credits();
+      handle_t hits[$];
+      handle_t misses[$];
+      longint  first;
+      watchdog_limit = 40000;
+      power_up();
+      build_pool(24, 40, "cache for credits");
+      hits = pool;
+
+      phase("channel 0 credit withheld, hits stream");
+      tx_withhold[0] = 1'b1;
+      hold_fills = 1'b1;
+      for (int count = 0; count < 7; count++) begin
+        misses.push_back(new_object(100 + count));
+        lsu_send(good_lookup(misses[count]));
+      end
+      next_cycle(60);
+      if (tx_block_credit[0] != 0)
+        fail($sformatf("the block keeps %0d channel 0 credits with fetches waiting", tx_block_credit[0]));
+      first = lsu_accepts;
+      for (int count = 0; count < 300; count++)
+        lsu_send(good_lookup(hits[count % hits.size()], 1'b1));
+      next_cycle(300);
+      if (lsu_accepts - first < 295)
+        fail($sformatf("only %0d hits taken in 300 cycles while channel 0 had no credit", lsu_accepts - first));
+      next_cycle(20);
+      foreach (id_busy[id])
+        if (id_busy[id] && id_lookup[id].timed) begin
+          fail($sformatf("hit id %0d not answered while channel 0 had no credit", id));
+          break;
+        end
+      for (int count = 0; count < 6; count++)
+        remote_lookup(pick(hits));
+      move_object(hits[0]);
+      next_cycle(100);
+      if (remote_lookups.size() != 0)
+        fail("remote lookups not answered while channel 0 transmit credit is withheld");
+      tx_withhold[0] = 1'b0;
+      hold_fills = 1'b0;
+      release_all_fetches();
+      wait_idle("channel 0 credit returned");
+
+      phase("channel 1 credits exhausted");
+      tx_withhold[1] = 1'b1;
+      for (int count = 0; count < 8; count++)
+        remote_lookup(pick(hits));
+      move_object(hits[1]);
+      move_object(hits[2]);
+      check_credits_used(1, "channel 1 withheld");
+      first = lsu_accepts;
+      for (int count = 0; count < 100; count++)
+        lsu_send(good_lookup(hits[3 + count % 20], 1'b1));
+      wait_lsu_idle("hits while channel 1 is blocked", 300);
+      tx_withhold[1] = 1'b0;
+      wait_idle("channel 1 credits returned");
+      check_credits_home("after channel 1 exhaustion");
+
+      phase("channel 0 credits exhausted by a fetch storm");
+      tx_return_min = 20;
+      tx_return_max = 60;
+      for (int count = 0; count < 24; count++)
+        lsu_send(good_lookup(new_object(150 + count)));
+      next_cycle(30);
+      check_credits_used(0, "fetch storm");
+      wait_idle("fetch storm");
+      tx_return_min = 1;
+      tx_return_max = 4;
+
+      phase("small and large partner buffers");
+      tx_capacity[0] = 1;
+      tx_capacity[1] = 1;
+      clk_reset("partner buffers of one flit");
+      credit_exercise("partner buffers of one flit");
+      tx_capacity[0] = TX_CREDIT_MAX;
+      tx_capacity[1] = TX_CREDIT_MAX;
+      clk_reset("partner buffers of 15 flits");
+      credit_exercise("partner buffers of 15 flits");
+      tx_capacity[0] = 3;
+      tx_capacity[1] = 5;
+
+      phase("partner reset release skewed");
+      for (int skew = -3; skew <= 3; skew++) begin
+        for (int count = 0; count < 6; count++)
+          lsu_send(good_lookup(new_object(random_range(0, 255))));
+        next_cycle(5 + skew + 3);
+        clk_reset($sformatf("partner release skewed by %0d cycles", skew), RST_MIN_CYCLES, skew);
+        tx_withhold[1] = 1'b1;
+        for (int count = 0; count < tx_capacity[1] + 2; count++)
+          remote_lookup(new_object(random_range(0, 255)));
+        check_credits_used(1, $sformatf("skew %0d, channel 1", skew));
+        tx_withhold[1] = 1'b0;
+        tx_withhold[0] = 1'b1;
+        hold_fills = 1'b1;
+        for (int count = 0; count < tx_capacity[0] + 2; count++)
+          lsu_send(good_lookup(new_object(random_range(0, 255))));
+        check_credits_used(0, $sformatf("skew %0d, channel 0", skew));
+        tx_withhold[0] = 1'b0;
+        hold_fills = 1'b0;
+        release_all_fetches();
+        wait_idle($sformatf("skew %0d", skew));
+        check_credits_home($sformatf("skew %0d", skew));
+      end
+      check_counters("credits", 1'b0, 1'b0);
+    endtask
+
+    // ------------------------------------------------------------------
+    // Full in-flight table
+    // ------------------------------------------------------------------
+
+    task automatic test_full();
+      handle_t hits[$];
+      handle_t misses[$];
+      longint  first;
+      int      taken;
+      watchdog_limit = 30000;
+      power_up();
+      build_pool(16, 200, "cache for the full table");
+      hits = pool;
+
+      phase("in-flight table full");
+      hold_fills = 1'b1;
+      tx_withhold[0] = 1'b1;
+      first = lsu_accepts;
+      for (int count = 0; count < LSU_ENTRIES + 10; count++) begin
+        misses.push_back(new_object(count));
+        lsu_send(good_lookup(misses[count]));
+      end
+      next_cycle(120);
+      taken = int'(lsu_accepts - first);
+      note($sformatf("%0d misses taken with their fetches held", taken));
+      if (taken < LSU_ENTRIES - 2 || taken > LSU_ENTRIES)
+        fail($sformatf("%0d misses taken before lsu_req_ready stayed low, expected %0d to %0d", taken,
+                       LSU_ENTRIES - 2, LSU_ENTRIES));
+      if (lsu_req_ready)
+        fail("lsu_req_ready high with every in-flight entry taken");
+
+      phase("remote lookups and changes under a full table");
+      for (int count = 0; count < 10; count++)
+        remote_lookup(hits[count]);
+      remote_lookup(misses[0]);
+      move_object(hits[12]);
+      next_cycle(150);
+      if (remote_lookups.size() != 0)
+        fail($sformatf("%0d remote lookups not answered under a full table", remote_lookups.size()));
+      if (changes_in_block.size() != 0)
+        fail("INVALIDATE not acknowledged under a full table");
+
+      phase("stub fetches under a full table");
+      tx_withhold[0] = 1'b0;
+      for (int count = 0; count < 8; count++)
+        remote_lookup(hits[count]);
+      next_cycle(100);
+      release_all_fetches();
+      hold_fills = 1'b0;
+      wait_idle("full table drained");
+
+      phase("response places all reserved");
+      rsp_ready_mode = READY_LOW;
+      first = lsu_accepts;
+      for (int count = 0; count < 20; count++)
+        lsu_send(good_lookup(hits[count % 12]));
+      next_cycle(60);
+      taken = int'(lsu_accepts - first);
+      note($sformatf("%0d hits taken with lsu_rsp_ready low", taken));
+      if (taken < RESPONSE_PLACES - 2 || taken > RESPONSE_PLACES + SKID_DEPTH)
+        fail($sformatf("%0d hits taken with lsu_rsp_ready low, expected %0d to %0d", taken, RESPONSE_PLACES - 2,
+                       RESPONSE_PLACES + SKID_DEPTH));
+      for (int count = 0; count < 4; count++)
+        remote_lookup(hits[count]);
+      next_cycle(60);
+      if (remote_lookups.size() != 0)
+        fail("remote lookups wait behind LSU responses");
+      rsp_ready_mode = READY_HIGH;
+      wait_idle("response places");
+
+      phase("fills with no response place");
+      hold_fills = 1'b1;
+      misses.delete();
+      for (int count = 0; count < 12; count++) begin
+        misses.push_back(new_chain(count % 3, 60 + count * 4));
+        lsu_send(good_lookup(misses[count]));
+      end
+      next_cycle(60);
+      rsp_ready_mode = READY_LOW;
+      for (int count = 0; count < 12; count++)
+        lsu_send(good_lookup(hits[count]));
+      next_cycle(30);
+      hold_fills = 1'b0;
+      release_all_fetches();
+      next_cycle(150);
+      rsp_ready_mode = READY_RANDOM;
+      rsp_ready_percent = 30;
+      wait_idle("fills with no response place");
+      rsp_ready_mode = READY_HIGH;
+
+      phase("full table with channel 1 blocked");
+      hold_fills = 1'b1;
+      tx_withhold[1] = 1'b1;
+      for (int count = 0; count < LSU_ENTRIES + 4; count++)
+        lsu_send(good_lookup(new_object(count + 100)));
+      for (int count = 0; count < 8; count++)
+        remote_lookup(hits[count]);
+      next_cycle(100);
+      hold_fills = 1'b0;
+      release_all_fetches();
+      next_cycle(100);
+      tx_withhold[1] = 1'b0;
+      wait_idle("full table with channel 1 blocked");
+      check_counters("full", 1'b0, 1'b0);
+    endtask
+
+    // ------------------------------------------------------------------
+    // Register ring
+    // ------------------------------------------------------------------
+
+    task automatic read_expect(logic [5:0] register_address, logic [31:0] expected, string label);
+      logic [31:0] value;
+      ring_read(register_address, value);
+      if (value != expected)
+        fail($sformatf("%s: register %h reads %h, expected %h", label, register_address, value, expected));
+    endtask
+
+    task automatic pass_word(logic [47:0] word);
+      logic [47:0] answer;
+      bit          answered;
+      ring_transaction(word, answer, answered);
+      if (!answered)
+        fail($sformatf("ring word %h did not come out", word));
+    endtask
+
+    // A ring word offered in the first ring cycle after the reset ends is
+    // either acted on and passed, or lost, never half done.
+    task automatic ring_reset_then_word(logic [47:0] word);
+      next_ring_cycle();
+      ring_rst_n = 1'b0;
+      next_ring_cycle(RING_RST_MIN);
+      ring_queue.push_back(word);
+      ring_rst_n = 1'b1;
+      next_ring_cycle(3);
+      if (ring_answers.size() == 0)
+        note($sformatf("ring word %h in the first cycle after ring_rst_n rose was lost", word));
+      wait_configuration("ring reset");
+    endtask
+
+    // Draws one at a time, in a fixed order.
+    function automatic logic [47:0] random_ring_word(int most_position, int most_op, int most_register,
+                                                     bit with_data);
+      logic [7:0]  position;
+      logic [1:0]  op;
+      logic [5:0]  register_address;
+      logic [31:0] data;
+      position = 8'(random_range(0, most_position));
+      op = 2'(random_range(0, most_op));
+      register_address = 6'(random_range(0, most_register));
+      data = '0;
+      if (with_data)
+        data = 32'(random64());
+      return ring_word(position, op, register_address, data);
+    endfunction
+
+    task automatic test_ring();
+      handle_t     chain_long;
+      handle_t     chain_short;
+      logic [3:0]  number_before;
+      int          registers[$];
+      watchdog_limit = 40000;
+      power_up();
+
+      phase("identity and reset values");
+      read_expect(REG_ID, BLOCK_ID, "reset");
+      read_expect(REG_HOP_LIMIT, 32'd8, "reset");
+      read_expect(REG_EPOCH, 32'd0, "reset");
+      read_expect(REG_STUB_NODE, 32'd0, "reset");
+      read_expect(REG_STATUS, 32'h0000_0001, "reset");
+
+      phase("register writes");
+      for (int value_index = 0; value_index < 16; value_index++) begin
+        ring_write(REG_HOP_LIMIT, {28'hABCDEF0, 4'(value_index)});
+        read_expect(REG_HOP_LIMIT, 32'(value_index), "HOP_LIMIT");
+      end
+      registers = '{REG_EPOCH, REG_STUB_NODE};
+      foreach (registers[position]) begin
+        ring_write(6'(registers[position]), 32'hFFFF_FFFF);
+        read_expect(6'(registers[position]), 32'h0000_0FFF, "all ones");
+        ring_write(6'(registers[position]), 32'h5555_5A5A);
+        read_expect(6'(registers[position]), 32'h0000_0A5A, "pattern");
+        ring_write(6'(registers[position]), 32'h0000_05A5);
+        read_expect(6'(registers[position]), 32'h0000_05A5, "pattern");
+      end
+      configure(REG_HOP_LIMIT, 32'd8);
+      configure(REG_EPOCH, 32'd0);
+      configure(REG_STUB_NODE, 32'd0);
+
+      phase("read-only and unlisted addresses");
+      registers = '{REG_ID, REG_STATUS, REG_LOOKUPS, REG_HITS, REG_REPLAYS};
+      foreach (registers[position])
+        ring_write(6'(registers[position]), 32'h1234_5678);
+      read_expect(REG_ID, BLOCK_ID, "write to ID");
+      read_expect(REG_LOOKUPS, 32'(count_lookups), "write to LOOKUPS");
+      registers = '{5, 6, 7, 16, 17, 31, 32, 48, 63};
+      foreach (registers[position]) begin
+        ring_write(6'(registers[position]), 32'hFFFF_FFFF);
+        read_expect(6'(registers[position]), 32'h0, "unlisted address");
+      end
+      read_expect(REG_HOP_LIMIT, 32'd8, "after unlisted writes");
+
+      phase("position field");
+      for (int position = 1; position < 256; position = position * 2 + 1) begin
+        pass_word(ring_word(8'(position), RING_WRITE, REG_HOP_LIMIT, 32'h2));
+        pass_word(ring_word(8'(position), RING_READ, REG_ID, 32'hDEAD_BEEF));
+      end
+      for (int op = 2; op < 4; op++) begin
+        pass_word(ring_word(8'd0, 2'(op), REG_HOP_LIMIT, 32'h3));
+        pass_word(ring_word(8'd9, 2'(op), REG_EPOCH, 32'h7));
+      end
+      read_expect(REG_HOP_LIMIT, 32'd8, "after words for other blocks");
+
+      phase("back-to-back ring words");
+      for (int count = 0; count < 60; count++)
+        ring_queue.push_back(random_ring_word(3, 3, 15, 1'b1));
+      next_ring_cycle(70);
+      garbage_inputs = 1'b1;
+      ring_gap_percent = 50;
+      for (int count = 0; count < 40; count++)
+        ring_queue.push_back(random_ring_word(1, 0, 15, 1'b0));
+      next_ring_cycle(100);
+      ring_gap_percent = 0;
+      garbage_inputs = 1'b0;
+      configure(REG_HOP_LIMIT, 32'd8);
+      configure(REG_EPOCH, 32'd0);
+      configure(REG_STUB_NODE, 32'd0);
+
+      phase("counters");
+      build_pool(10, 30, "counter traffic");
+      for (int count = 0; count < 40; count++)
+        lsu_send(good_lookup(pick(pool)));
+      lsu_send(make_lookup(pool[0], 48'hFFFF_FFFF_FFFF, 4'h0));
+      lsu_send(make_lookup(fresh_handle(50), 48'h0, 4'h0));
+      remote_lookup(pool[1]);
+      remote_lookup(fresh_handle(51));
+      chain_short = new_chain(2, 60);
+      lsu_send(good_lookup(chain_short));
+      wait_idle("counter traffic");
+      check_counters("counters", 1'b1, 1'b1);
+      move_object(pool[2]);
+      migrate(pool[3], new_object(70));
+      wait_idle("counter changes");
+      check_counters("counters after changes", 1'b0, 1'b1);
+
+      phase("clk reset after a configuration write");
+      configure(REG_HOP_LIMIT, 32'd4);
+      configure(REG_EPOCH, 32'd7);
+      configure(REG_STUB_NODE, 32'h0AB);
+      clk_reset("clk reset after configuration");
+      read_expect(REG_HOP_LIMIT, 32'd4, "after clk reset");
+      check_counters("after clk reset", 1'b1, 1'b1);
+      chain_long = new_chain(5, 80);
+      chain_short = new_chain(4, 90);
+      lsu_send(good_lookup(chain_long));
+      lsu_send(good_lookup(chain_short));
+      wait_idle("chain longer than the hop limit after clk reset");
+
+      phase("ring reset after a configuration write");
+      configure(REG_HOP_LIMIT, 32'd3);
+      configure(REG_STUB_NODE, 32'h0CD);
+      ring_reset("ring reset after configuration");
+      read_expect(REG_HOP_LIMIT, 32'd8, "after ring reset");
+      read_expect(REG_STUB_NODE, 32'd0, "after ring reset");
+      read_expect(REG_EPOCH, 32'd0, "after ring reset");
+      chain_long = new_chain(9, 100);
+      chain_short = new_chain(5, 115);
+      lsu_send(good_lookup(chain_long));
+      lsu_send(good_lookup(chain_short));
+      wait_idle("chains after ring reset");
+
+      phase("ring word in the first cycle after ring reset");
+      ring_reset_then_word(ring_word(8'd0, RING_WRITE, REG_HOP_LIMIT, 32'd6));
+      read_expect(REG_HOP_LIMIT, 32'(ring_hop_limit), "first word after ring reset");
+      ring_reset_then_word(ring_word(8'd0, RING_READ, REG_ID, 32'd0));
+      configure(REG_HOP_LIMIT, 32'd8);
+
+      phase("reset number");
+      number_before = reset_number;
+      for (int count = 1; count <= 3; count++) begin
+        clk_reset($sformatf("clk reset %0d", count));
+        read_expect(REG_STATUS, {24'h0, number_before + 4'(count), 4'h1}, "reset number");
+      end
+      ring_reset("ring reset keeps the reset number");
+      read_expect(REG_STATUS, {24'h0, number_before + 4'd3, 4'h1}, "reset number after ring reset");
+      both_resets("both resets");
+      read_expect(REG_STATUS, 32'h0000_0001, "reset number after both resets");
+      lsu_send(good_lookup(new_chain(2, 120)));
+      wait_idle("lookup after both resets");
+    endtask
+
+    // ------------------------------------------------------------------
+    // Resets
+    // ------------------------------------------------------------------
+
+    // Mixed traffic queued at once, so that a reset finds it in flight.
+    task automatic queue_traffic(handle_t handles[$], int lookups);
+      for (int count = 0; count < lookups; count++) begin
+        if (chance(15))
+          lsu_send(good_lookup(new_object(random_range(0, 255))));
+        else
+          lsu_send(good_lookup(pick(handles)));
+        if (chance(10))
+          remote_lookup(pick(handles));
+      end
+      if (!change_outstanding(handles[0]))
+        move_object(handles[0]);
+    endtask
+
+    task automatic test_resets();
+      handle_t     chains[$];
+      handle_t     target;
+      handle_t     hits[$];
+      int          index;
+      int          value;
+      watchdog_limit = 50000;
+      power_up();
+      build_pool(20, 10, "cache for resets");
+      hits = pool;
+
+      phase("clk reset in mid-traffic");
+      queue_traffic(hits, 60);
+      next_cycle(30);
+      lsu_send(good_lookup(hits[5]));
+      remote_lookup(hits[6]);
+      clk_reset("clk reset in mid-traffic");
+      wait_idle("traffic after a clk reset");
+      check_counters("after a clk reset in mid-traffic", 1'b0, 1'b0);
+
+      phase("ring reset in mid-traffic");
+      configure(REG_HOP_LIMIT, 32'd6);
+      chains.push_back(new_chain(2, 120));
+      chains.push_back(new_chain(3, 130));
+      lsu_send(good_lookup(chains[0]));
+      lsu_send(good_lookup(chains[1]));
+      wait_idle("cache chains");
+      for (int count = 0; count < 80; count++)
+        if (count % 4 == 0)
+          lsu_send(good_lookup(chains[count % 2]));
+        else
+          lsu_send(good_lookup(pick(hits)));
+      for (int count = 0; count < 6; count++)
+        remote_lookup(pick(hits));
+      next_cycle(10);
+      junk_in_reset = 1'b1;
+      next_ring_cycle();
+      ring_rst_n = 1'b0;
+      next_ring_cycle(RING_RST_MIN);
+      ring_rst_n = 1'b1;
+      lsu_send(good_lookup(pick(hits)));
+      junk_in_reset = 1'b0;
+      next_ring_cycle(4);
+      wait_idle("lookups across a ring reset");
+      wait_configuration("ring reset in mid-traffic");
+      read_expect(REG_HOP_LIMIT, 32'd8, "after ring reset with junk words");
+      ring_reset_then_word(ring_word(8'd0, RING_READ, REG_ID, 32'd0));
+
+      phase("both resets at minimum length");
+      wait_idle("before both resets");
+      lsu_send(good_lookup(hits[0]));
+      both_resets("both resets");
+      read_expect(REG_STATUS, 32'h0000_0001, "after both resets");
+      wait_idle("after both resets");
+
+      phase("resets from a random state");
+      garbage_inputs = 1'b1;
+      rsp_ready_mode = READY_RANDOM;
+      rsp_ready_percent = 50;
+      queue_traffic(hits, 80);
+      next_cycle(random_range(10, 60));
+      clk_reset("clk reset from a random state", RST_MIN_CYCLES + random_range(0, 20));
+      queue_traffic(hits, 80);
+      next_cycle(random_range(10, 60));
+      ring_reset("ring reset from a random state", RING_RST_MIN + random_range(0, 3));
+      wait_idle("before both resets from a random state");
+      queue_traffic(hits, 40);
+      wait_fetches_done();
+      both_resets("both resets from a random state");
+      wait_idle("after resets from a random state");
+      rsp_ready_mode = READY_HIGH;
+      garbage_inputs = 1'b0;
+      check_counters("after resets from a random state", 1'b0, 1'b0);
+
+      phase("clk reset across the configuration crossing");
+      chains.delete();
+      for (int hops = 0; hops <= 6; hops++)
+        chains.push_back(new_chain(hops, 150 + hops * 8));
+      for (int offset = -6; offset <= 48; offset += 3) begin
+        value = 2 + (offset + 6) / 3 % 3;
+        fork
+          begin
+            logic [47:0] answer;
+            bit          answered;
+            ring_transaction(ring_word(8'd0, RING_WRITE, REG_HOP_LIMIT, 32'(value)), answer, answered);
+          end
+          begin
+            next_cycle(offset + 6);
+            pulse_clk_reset(RST_MIN_CYCLES);
+          end
+        join
+        wait_lsu_ready("clk reset across the crossing");
+        wait_configuration($sformatf("clk reset %0d cycles into a configuration write", offset));
+        if (cfg_hop_limit != 4'(value))
+          fail("the ring lost a write during a clk reset");
+        lsu_send(good_lookup(chains[value + 1]));
+        wait_idle($sformatf("hop limit %0d after a clk reset", value));
+      end
+      check_counters("after clk resets across the crossing", 1'b0, 1'b0);
+
+      phase("ring reset across the configuration crossing");
+      for (int offset = 0; offset <= 8; offset++) begin
+        configure(REG_HOP_LIMIT, 32'd3);
+        next_ring_cycle();
+        ring_queue.push_back(ring_word(8'd0, RING_WRITE, REG_HOP_LIMIT, 32'd5));
+        next_ring_cycle(offset);
+        ring_rst_n = 1'b0;
+        next_ring_cycle(RING_RST_MIN);
+        ring_rst_n = 1'b1;
+        next_ring_cycle(4);
+        wait_configuration($sformatf("ring reset %0d cycles into a configuration write", offset));
+        lsu_send(good_lookup(chains[6]));
+        wait_idle($sformatf("hop limit after a ring reset at offset %0d", offset));
+      end
+
+      phase("reset holding a pending invalidation");
+      configure(REG_HOP_LIMIT, 32'd8);
+      for (int round = 0; round < 3; round++) begin
+        target = new_object(220 + round);
+        lsu_send(good_lookup(target));
+        wait_idle("cache the target");
+        if (round == 0) begin
+          tx_withhold[1] = 1'b1;
+          for (int count = 0; count < tx_capacity[1] + 1; count++)
+            remote_lookup(pick(hits));
+          next_cycle(30);
+          move_object(target);
+        end else begin
+          rsp_ready_mode = READY_LOW;
+          for (int count = 0; count < 6; count++)
+            lsu_send(good_lookup(target));
+          next_cycle(20);
+          move_object(target);
+        end
+        next_cycle(round == 2 ? 3 : 40);
+        tx_withhold[1] = 1'b0;
+        rsp_ready_mode = READY_HIGH;
+        clk_reset("reset with a pending invalidation");
+        lsu_send(good_lookup(target));
+        remote_lookup(target);
+        wait_idle("lookup after a reset dropped an invalidation");
+      end
+
+      phase("fill requested before a clk reset");
+      for (int round = 0; round < 2; round++) begin
+        int old_index;
+        target = new_object(230 + round);
+        hold_fills = 1'b1;
+        lsu_send(good_lookup(target));
+        wait_for_fetch(target, old_index);
+        move_object(target, cycle + 200);
+        clk_reset("reset with a fill in the network");
+        lsu_send(good_lookup(target));
+        next_cycle(40);
+        foreach (fetches[candidate])
+          if (candidate == old_index)
+            release_fetch(candidate, cycle + 2 * round);
+          else
+            release_fetch(candidate, cycle + 12 - 6 * round);
+        hold_fills = 1'b0;
+        wait_idle("fill from before the reset");
+        lsu_send(good_lookup(target));
+        wait_idle("lookup after the old fill");
+      end
+    endtask
+
+    task automatic wait_fetches_done();
+      int waited;
+      waited = 0;
+      while ((fetches.size() > 0 || rx_queue1.size() > 0) && waited < 2000) begin
+        next_cycle();
+        waited++;
+      end
+    endtask
+
+    // ------------------------------------------------------------------
+    // Constrained-random traffic
+    // ------------------------------------------------------------------
+
+    task automatic test_random();
+      handle_t hits[$];
+      handle_t chains[$];
+      handle_t handle;
+      int      reset_step;
+      int      ring_reset_step;
+      int      set;
+      int      hops;
+      int      length;
+      address_t offset;
+      watchdog_limit = 30000;
+      power_up();
+      configure(REG_STUB_NODE, 32'(random_range(1, 4095)));
+      build_pool(32, random_range(0, 255), "cache for random traffic");
+      hits = pool;
+      for (int count = 0; count < 8; count++) begin
+        hops = random_range(1, 4);
+        chains.push_back(new_chain(hops, random_range(0, 255)));
+        lsu_send(good_lookup(chains[count]));
+      end
+      wait_idle("cache chains for random traffic");
+
+      phase("constrained-random traffic");
+      garbage_inputs = 1'b1;
+      reset_step = random_range(2000, 4000);
+      ring_reset_step = random_range(4500, 6000);
+      for (int step = 0; step < 7000; step++) begin
+        int choice;
+
+        // conditions change every few hundred cycles
+        if (step % 400 == 0) begin
+          rsp_ready_mode = ready_mode_t'(random_range(0, 2));
+          rsp_ready_percent = random_range(20, 95);
+          rx_send_percent = random_range(40, 100);
+          rx_prefer = random_range(0, 2);
+          lsu_gap_percent = random_range(0, 40);
+          fill_delay_min = random_range(1, 20);
+          fill_delay_max = fill_delay_min + random_range(0, 60);
+          tx_return_min = random_range(1, 10);
+          tx_return_max = tx_return_min + random_range(0, 30);
+          hold_fills = chance(20);
+          if (!hold_fills)
+            release_all_fetches();
+        end
+        if (step == reset_step) begin
+          hold_fills = 1'b0;
+          release_all_fetches();
+          length = RST_MIN_CYCLES + random_range(0, 30);
+          clk_reset("random clk reset", length, random_range(-3, 3));
+        end
+        if (step == ring_reset_step)
+          ring_reset("random ring reset", RING_RST_MIN + random_range(0, 4));
+
+        choice = random_range(0, 999);
+        if (choice < 450) begin
+          lsu_send(good_lookup(pick(hits)));
+        end else if (choice < 530) begin
+          lsu_send(good_lookup(pick(chains)));
+        end else if (choice < 570) begin
+          set = random_range(0, 255);
+          if (chance(30))
+            set = int'(hits[0][7:0]);
+          handle = new_object(set);
+          hits.push_back(handle);
+          lsu_send(good_lookup(handle));
+        end else if (choice < 590) begin
+          handle = pick(hits);
+          offset = address_t'(random64());
+          lsu_send(make_lookup(handle, offset, 4'(random64())));
+        end else if (choice < 600) begin
+          lsu_send(make_lookup(fresh_handle(random_range(0, 255)), '0, '0));
+        end else if (choice < 640) begin
+          if (chance(50))
+            remote_lookup(pick(hits));
+          else
+            remote_lookup(pick(chains));
+        end else if (choice < 652) begin
+          handle = pick(hits);
+          if (!change_outstanding(handle))
+            move_object(handle);
+        end else if (choice < 660) begin
+          handle = pick(hits);
+          if (!change_outstanding(handle)) begin
+            if (chance(50))
+              migrate(handle, pick(chains));
+            else
+              migrate(handle, new_object(random_range(0, 255)));
+          end
+        end else if (choice < 664) begin
+          handle = pick(chains);
+          if (!change_outstanding(handle) && chance(50))
+            hops = random_range(1, 3);
+            migrate(handle, new_chain(hops, random_range(0, 255)));
+        end
+        if (lsu_queue.size() > 8)
+          next_cycle(4);
+        else
+          next_cycle();
+      end
+      hold_fills = 1'b0;
+      release_all_fetches();
+      rsp_ready_mode = READY_HIGH;
+      lsu_gap_percent = 0;
+      wait_idle("random traffic", 6000);
+      garbage_inputs = 1'b0;
+      check_counters("random", 1'b0, 1'b0);
+    endtask
+
+  endclass
+
+  odc_bench bench;
+
+  // ------------------------------------------------------------------
+  // Start
+  // ------------------------------------------------------------------
+
+  initial begin
+    // ports idle, both resets asserted
+    rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    lsu_req_valid = 1'b0;
+    lsu_req_data = '0;
+    lsu_rsp_ready = 1'b0;
+    net_rx_valid = 1'b0;
+    net_rx_vc = 1'b0;
+    net_rx_flit = '0;
+    net_tx_credit = 2'b00;
+    ring_in_valid = 1'b0;
+    ring_in_data = '0;
+    scan_en = 1'b0;
+    test_mode = 1'b0;
+    scan_in = '0;
+
+    // plusargs
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 1.111;
+    record_trace = $test$plusargs("record_trace");
+    debug_ports = $test$plusargs("debug_ports");
+    clk_period_ps = $rtoi(period_ns * 1000.0 + 0.5);
+    clk_high_ps = clk_period_ps / 2;
+    clk_edge_ps = 0;
+    ring_edge_ps_now = 0;
+
+    // bench state
+    error_count = 0;
+    cycle = 0;
+    ring_cycle = 0;
+    watchdog_limit = 60000;
+    finished = 1'b0;
+    random_state = 64'h9E37_79B9_7F4A_7C15 ^ (64'(seed) * 64'hD1B5_4A32_D192_ED03);
+    ring_random_state = 64'h2545_F491_4F6C_DD1D ^ (64'(seed) * 64'h9E37_79B9_7F4A_7C15);
+    model = new();
+    bench = new();
+    void'(bench.random64());
+    rst_previous = 1'b0;
+    rst_fall_cycle = 0;
+    rst_rise_cycle = NOT_YET;
+    ring_reset_overlap = 1'b1;
+    clk_resets = 0;
+    partner_in_reset = 1'b1;
+    partner_skew = 0;
+    partner_release_cycle = NOT_YET;
+    ready_seen_since_reset = 1'b0;
+    credits_seen_since_reset = 1'b0;
+    ready_bound_applies = 1'b0;
+    judge_outputs = 1'b0;
+    reset_number = 4'hF;
+    ring_rst_previous = 1'b0;
+    ring_fall_cycle = 0;
+    ring_rise_cycle = NOT_YET;
+    ring_judge = 1'b0;
+    junk_in_reset = 1'b0;
+    ring_hop_limit = 4'd8;
+    ring_epoch = '0;
+    ring_stub_node = '0;
+    cfg_hop_limit = 4'd8;
+    cfg_epoch = '0;
+    cfg_stub_node = '0;
+    config_changing = 1'b0;
+    count_lookups = 0;
+    count_remote = 0;
+    count_hits = 0;
+    count_hops = 0;
+    count_hops_most = 0;
+    count_fills = 0;
+    count_faults = 0;
+    count_acks = 0;
+    lsu_presenting = 1'b0;
+    lsu_current = '{default: '0};
+    lsu_current_id = '0;
+    foreach (id_busy[id]) begin
+      id_busy[id] = 1'b0;
+      id_accepted[id] = 0;
+      id_lookup[id] = '{default: '0};
+    end
+    lsu_in_flight = 0;
+    next_id = 0;
+    lsu_gap_percent = 0;
+    rsp_ready_mode = READY_HIGH;
+    rsp_ready_percent = 100;
+    rsp_toggle = 1'b0;
+    garbage_inputs = 1'b0;
+    check_r12 = 1'b0;
+    lsu_accepts = 0;
+    lsu_responses = 0;
+    r12_sent = 0;
+    latency_worst = 0;
+    ready_first_cycle = 0;
+    rx_credit[0] = 0;
+    rx_credit[1] = 0;
+    rx_initial_pulses = 0;
+    rx_initial_done = 1'b0;
+    rx_send_percent = 100;
+    rx_prefer = 2;
+    fill_second_pending = 1'b0;
+    tx_capacity[0] = 4;
+    tx_capacity[1] = 4;
+    tx_block_credit[0] = 0;
+    tx_block_credit[1] = 0;
+    tx_owed[0] = 0;
+    tx_owed[1] = 0;
+    tx_withhold[0] = 1'b0;
+    tx_withhold[1] = 1'b0;
+    tx_return_min = 1;
+    tx_return_max = 4;
+    tx_initial_pending = 1'b0;
+    tx_sent[0] = 0;
+    tx_sent[1] = 0;
+    hold_fills = 1'b0;
+    fill_delay_min = 8;
+    fill_delay_max = 30;
+    fetch_count = 0;
+    last_change_sent = 0;
+    last_ack_cycle = 0;
+    entry_range_reported = 1'b0;
+    foreach (unknown_reported[port])
+      unknown_reported[port] = 1'b0;
+    remote_serial = 0;
+    home_node = 12'h2A5;
+    ring_previous_valid = 1'b0;
+    ring_previous_word = '0;
+    ring_previous_in_reset = 1'b1;
+    ring_previous_steady = 1'b0;
+    ring_gap_percent = 0;
+    trace_lines = 0;
+    trace_compare = 1'b0;
+    trace_start = NOT_YET;
+    input_checksum = '0;
+    trace_mismatches = 0;
+    trace_short_reported = 1'b0;
+    handle_serial = 0;
+
+    $display("PHASE start test %s seed %0d clk %0d ps", test_name, seed, clk_period_ps);
+    fork
+      bench.run_clk();
+      bench.run_ring_clk();
+      bench.run_clk_agents();
+      bench.run_ring_agent();
+    join_none
+
+    case (test_name)
+      "workload":   bench.test_workload();
+      "hops":       bench.test_hops();
+      "fills":      bench.test_fills();
+      "invalidate": bench.test_invalidate();
+      "faults":     bench.test_faults();
+      "credits":    bench.test_credits();
+      "full":       bench.test_full();
+      "ring":       bench.test_ring();
+      "resets":     bench.test_resets();
+      "random":     bench.test_random();
+      default:      bench.fail($sformatf("unknown test %s", test_name));
+    endcase
+    bench.next_cycle(8);
+    bench.finish_run();
+  end
+
+endmodule
