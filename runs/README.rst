@@ -40,3 +40,23 @@ um2).
      - not run
      - 17,515
      - `First placement at full size <place_48.rst>`_
+   * - place-52f
+     - 52f6c8d
+     - detailed placement
+     - +58.2
+     - 0
+     - not run
+     - not run
+     - not run
+     - 17,702
+     - `First passing bench <bench_first_pass.rst>`_
+   * - bench-12a
+     - 12a0d85
+     - sign-off of design and bench
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - `First passing bench <bench_first_pass.rst>`_
