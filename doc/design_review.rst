@@ -7,9 +7,10 @@ worked concrete cases through it by hand, which gave findings R1 to R12, and a
 second review of the plan gave four more cases, S1 to S4.
 
 The fixes below are part of the *Object location directory cache
-specification*. A run marked planned does not exist yet. The message model and
+specification*. A run marked planned does not exist yet, and "passes" names the
+commit at which sign-off's bench check passed every run. The message model and
 the pipeline model are the protocol's two Murphi models, which ``make model``
-runs.
+runs. Their results are in the protocol models document.
 
 .. list-table::
    :header-rows: 1
@@ -31,7 +32,7 @@ runs.
        commits from the next cycle.
      - ``+test=fills`` (a fill in each cycle around an invalidation of the same
        handle), pipeline model
-     - planned
+     - passes (bench, commit 12a0d85)
    * - R2
      - A hit on H commits while ``lsu_rsp_ready`` stays low. The invalidation
        of H is written and acknowledged, and the old location leaves the port
@@ -41,7 +42,7 @@ runs.
        write has left ``lsu_rsp``.
      - ``+test=invalidate`` (responses backed up across an invalidation),
        message model
-     - planned
+     - passes (bench, commit 12a0d85)
    * - R3
      - A fetch is made stale and its access replays. The replay, or another
        lookup, merges onto the stale fetch and waits for a fill that is
@@ -52,7 +53,7 @@ runs.
        entry stays busy until its fill is dropped.
      - ``+test=fills`` (invalidations during outstanding and merged fetches),
        pipeline model
-     - planned
+     - passes (bench, commit 12a0d85)
    * - R4
      - Reserving a channel 0 place at issue ties the two channels together. Two
        tiles deadlock with fills stuck behind remote lookups, and a stalled
@@ -64,7 +65,7 @@ runs.
        MISS.
      - ``+test=credits`` (channel 0 credit withheld for 300 cycles while hits
        stream), message model
-     - planned
+     - passes (bench, commit 12a0d85)
    * - R5
      - The kit's SRAM model ORs writes. An invalidation cannot clear a valid
        bit, and power-up contents give unknown hits. The macros also keep their
@@ -76,7 +77,7 @@ runs.
        accepts a transfer.
      - ``+test=resets`` (a reset holding a pending invalidation, from a random
        start state)
-     - planned
+     - passes (bench, commit 12a0d85)
    * - R6
      - The partner leaves reset a cycle after the block and misses its first
        credit pulses. Credits leak until a two-flit fill stalls channel 1.
@@ -85,7 +86,7 @@ runs.
        after the sweep and the partner at least 16 cycles after its release,
        more than the 3-cycle release difference.
      - ``+test=credits`` (partner release skewed by 0 to 3 cycles)
-     - planned
+     - passes (bench, commit 12a0d85)
    * - R7
      - After a ``clk`` reset alone the ``clk`` copies hold defaults while the
        ring still reads hop limit 4 and epoch 7, so a five-hop chain completes.
@@ -97,7 +98,7 @@ runs.
        one.
      - ``+test=ring`` (each reset alone after a configuration write, then a
        chain longer than the hop limit)
-     - planned
+     - passes (bench, commit 12a0d85)
    * - R8
      - In the ECO revision a forwarding stub fetched from memory is still older
        than the migration epoch. It is fetched again without end, and its fill
@@ -147,7 +148,7 @@ runs.
      - ``+test=workload`` (``FIGURE lookups_per_kcycle`` and the window with
        ``lsu_rsp_ready`` toggling), and port timing of ``lsu_rsp_ready`` in
        sign-off
-     - planned
+     - passes (bench, commit 12a0d85)
    * - S1
      - A forwards to B and the access waits for B's fill. A migration update of
        A does not match, since only current handles are compared, and the
@@ -157,7 +158,7 @@ runs.
        hopped, and those restart from their original request.
      - ``+test=invalidate`` (an access that has hopped when an earlier handle
        of its chain is updated), pipeline model
-     - planned
+     - passes (bench, commit 12a0d85)
    * - S2
      - Two tiles deadlock through the shared in-flight table. LSU misses fill
        both tables, their fetches wait for channel 0 credit, and channel 0 is
@@ -167,7 +168,7 @@ runs.
        lookups never take. Remote lookups then depend only on channel 1.
      - ``+test=full`` (the kept entries, remote lookups and stub fetches on
        channel 0 under a full table), message model
-     - planned
+     - passes (bench, commit 12a0d85)
    * - S3
      - A fill requested before a ``clk`` reset arrives after it, while the same
        entry and generation wait again, and is written as the answer to a new
@@ -179,7 +180,7 @@ runs.
        network.
      - ``+test=resets`` (a fill requested before a ``clk`` reset arriving after
        it), message model
-     - planned
+     - passes (bench, commit 12a0d85)
    * - S4
      - In the ECO revision, with every response place taken, the fill's access
        waits and is issued again as an ordinary read with the epoch check
