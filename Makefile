@@ -5,6 +5,7 @@
 include tools/tools.mk
 include flow/flow.mk
 include tb/bench.mk
+include model/model.mk
 
 SIGNOFF_CONFIG := signoff/odc.toml
 CI := build/ci

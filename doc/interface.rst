@@ -448,7 +448,10 @@ ring, and then sweeps the directory invalid, writing all four ways of each of
 the 256 sets (256 cycles). After the sweep, and once a configuration word has
 arrived, ``lsu_req_ready`` rises and the initial receive credits are returned.
 This takes at most 400 ``clk`` cycles after ``rst_n`` rises while
-``ring_rst_n`` is high. The ring registers keep their values.
+``ring_rst_n`` is high. The ring registers keep their values. An INVALIDATE or
+MIGRATE that the block has taken but not yet acknowledged is lost with its ACK,
+and so is a REMOTE_LOOKUP with its REMOTE_RSP, so a home node must have no
+change outstanding to a tile whose ``clk`` domain it resets.
 
 A reset of the ``ring_clk`` domain alone returns HOP_LIMIT, EPOCH and
 STUB_NODE to their reset values. Lookups in flight go on, and the ``clk``

@@ -1,0 +1,532 @@
+Protocol models
+===============
+
+The ordering and replay rules of the object location directory cache are
+checked with two Murphi models. The models were written at the same time as the
+RTL of ``odc_ift``, ``odc_select`` and ``odc_chase``, not before it, and the
+places where the RTL differs from them are listed under `Against the RTL`_. The message model treats the block of each tile
+as one unit that takes one message at a time, and checks what the load-store
+units, the blocks, the network and the home memory exchange. The pipeline model
+steps one block cycle by cycle through the stages I, R, S and F, with its
+in-flight table, its response places and one set of the directory. Both are
+explicit-state models checked by rumur, each at the smallest size at which
+requests collide.
+
+Every rule that the models found necessary is a constant named ``RULE_...`` at
+the top of its model. With all of them true the models pass. Each one set false
+brings back the counterexample that it closes, and ``make model-counterexamples``
+checks that it does.
+
+Running the models
+------------------
+
+The models need rumur (``apt-get install rumur``). The make targets install
+nothing, and stop with a message when rumur is missing.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Target
+     - What it does
+   * - ``make model``
+     - Generates the C verifier of each model with rumur (4 threads), compiles
+       it with ``cc -O2 -mcx16`` and runs it with a time-out of 300 s. It fails
+       on any error, deadlock, liveness violation, crash or time-out, and on a
+       log without a state count.
+   * - ``make model-counterexamples``
+     - Switches off each rule in turn (one verifier thread, so the traces
+       repeat), and fails unless the model then reports the error that the rule
+       closes.
+
+Everything is built in ``build/model/``. The log of each run is
+``build/model/NAME.log``, and the counterexample runs leave their models, logs
+and traces in ``build/model/counterexamples/``. Neither target runs in CI.
+
+Message model
+-------------
+
+``model/odc_messages.m`` holds two tiles and one home memory on a network with
+two virtual channels.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Part
+     - What the model holds
+   * - Load-store unit
+     - Lookups of handle A or B, at most two per tile in a run. It takes a
+       response whenever it likes, or holds it.
+   * - Core
+     - Remote lookups to the other tile, sent through the network interface
+       of its own tile, and their responses.
+   * - Block
+     - A directory of one entry per handle, two in-flight entries of which the
+       last is reserved for channel-0 operations, the generation bit and stale
+       flags of each entry, the reset number, one LSU response place, and a
+       channel-1 transmit queue of two places in commit order. It takes a
+       lookup, a remote lookup, an update or a fill in one step.
+   * - Network interface
+     - A transmit credit and a partner buffer of one message for each channel.
+       Each receive buffer holds one message. A fill is one message.
+   * - Network
+     - One in-order queue of two messages for each channel, shared by all
+       nodes. Channel 0 stalls at its head when the destination's buffer is
+       full. Every channel-1 receiver always drains.
+   * - Home memory
+     - The stubs of A and B. It migrates A to B (A becomes a forwarding stub
+       and B an object), then relocates B. For each it changes memory first,
+       sends the update to both tiles and waits for both acknowledgements. It
+       answers a stub fetch from memory as it is when the fetch arrives.
+
+The start state picks one of two traffic mixes. In the updates mix tile 0 takes
+two LSU lookups, tile 1's core sends one remote lookup to tile 0, the home
+makes both updates, and tile 0's clk domain can be reset once. In the channel-0
+mix both tiles take two LSU lookups, tile 1's core sends two remote lookups to
+tile 0, and the home makes no update.
+
+A message that a state does not expect is an error: a fill that no entry waits
+for, a remote response or acknowledgement that nobody waits for, and any
+message on the wrong channel or at the wrong node.
+
+The model leaves out the pipeline and its timing, flits and the four-flit
+buffers, bounds and rights faults, merging of misses (a tile has one LSU entry),
+updates from more than one home, a ring reset, the credit return delay after a
+reset, and a reset while a request to the tile is outstanding (see decision 12
+below). The directory has one entry per handle, so ownership is checked only in
+the pipeline model.
+
+Pipeline model
+--------------
+
+``model/odc_pipeline.m`` steps one block. Each firing of the rule ``clock`` is
+one clk cycle, with the LSU request, ``lsu_rsp_ready`` and the replacement
+choice as inputs. The network, the home memory and the ring act between cycles,
+so they can take any number of cycles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Part
+     - What the model holds
+   * - Directory
+     - One set of two ways. Handles A, B and C all fall into it.
+   * - Stages
+     - I (the slot arbiter), R, S and F, one operation each. An operation in S
+       that hops or writes takes the slot of its own cycle.
+   * - In-flight table
+     - Two entries with original and current handle, hop count, response
+       place, fetch state, generation bit, fill way and the entry that a merged
+       access waits on, plus the stale flag and handle of each generation.
+   * - Compare ports
+     - The issue compare of an update against every current handle and every
+       access that has hopped, registered for the next cycle. The S compare of
+       a miss against live fetches.
+   * - Response places
+     - One place, reserved at issue, released by a miss, and held by a
+       committed response until ``lsu_rsp_ready``.
+   * - Channels
+     - One channel-0 credit for stub fetches, returned at any time. Fills come
+       back in order into a receive buffer of two fills.
+   * - Home and ring
+     - Memory holds A forwarding to B, and objects B and C. The home makes one
+       update per run: A migrates to C, B migrates to C, or B is relocated. The
+       ring can raise the migration epoch once, and the clk domain can be reset
+       once.
+
+The hop limit is 1, so a lookup of A after B has migrated to C ends in a
+hop-limit fault. The epoch check of the stale-forward ECO revision is always
+in. The base revision is the same model with the epoch never raised, so both
+revisions are covered by one run.
+
+The model leaves out remote lookups and the reserved entries, the channel-1
+transmit credit (an acknowledgement always leaves), a second update in a run,
+other sets and the other two ways, the 256-cycle sweep (a reset is one step), a
+ring reset, bounds and rights, and out-of-order answers from memory. The LSU
+makes at most two lookups in a run.
+
+Properties
+----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Property
+     - Message model
+     - Pipeline model
+   * - Ownership: a handle is never in two ways of a set
+     - holds by construction (one entry per handle)
+     - invariant over the two ways, and every line must hold a stub that its
+       handle had in memory
+   * - Data: no access completes with a location older than the last
+       acknowledged update of any handle on its chain
+     - checked when a response leaves ``lsu_rsp`` or a remote response leaves
+       channel 1
+     - checked when a response leaves ``lsu_rsp``
+   * - Order: an acknowledgement never leaves before a response committed
+       before its write
+     - checked against the LSU response. Remote responses share the channel-1
+       queue with acknowledgements, in commit order.
+     - checked when the acknowledgement leaves
+   * - Deadlock freedom
+     - no state without a move, and every state can reach a state with no
+       access, remote lookup or update in flight
+     - every state can reach a state with no access, request or update in
+       flight
+   * - Fetch without end
+     - an access never fetches the same handle twice between restarts
+     - an access never fetches a handle again while it still finds the line
+       that it filled itself
+
+A chain's versions are ghost fields. Each stub in memory carries a version, each
+access records the version of every stub it used, and the home records the
+version that each tile acknowledged.
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 15 15 15 35
+
+   * - Model
+     - States
+     - Rules fired
+     - Time
+     - Remark
+   * - ``odc_messages``
+     - 1,084,289
+     - 3,849,022
+     - 24 to 32 s
+     - state of 572 bits, about 5 s of search and the rest for the liveness
+       property
+   * - ``odc_pipeline``
+     - 830,391
+     - 14,701,853
+     - 99 to 143 s
+     - state of 302 bits, about 22 s of search and the rest for the liveness
+       property
+
+The times are wall clock for the verifier alone on the 15-core build machine,
+with 4 threads, over several runs while other work shared the machine. Each
+verifier takes a further 11 to 15 s to compile. The state counts repeat exactly
+from run to run.
+
+Both models were cut down to stay under the time-out. The message model, first
+run with both tiles under LSU and remote traffic and every update at once, was
+stopped at 62 million states after 300 s, so its traffic was split into the two
+mixes. Before the reset and the migration of B were added, the pipeline model
+took 1.4 million states and 299 s with three LSU lookups per run, and 1.0
+million states and 189 s with two updates per run, so it was cut to two
+lookups and one update.
+
+Decisions
+---------
+
+The models needed the following decisions. They belong in the interface
+specification.
+
+1. Updates (``INVALIDATE`` and ``MIGRATE``) take no in-flight entry. A block
+   takes an update from its channel-0 buffer only when a channel-1 transmit
+   place is free for the acknowledgement.
+2. An update is never replayed. Its write covers the whole line, tag word
+   included, in the way where its read found the handle, and nothing is written
+   when the handle was absent. The issue compare makes this safe, because no
+   fill of the handle can be written between the read and the write.
+3. The acknowledgement waits for every LSU response in the response queue at
+   the end of the write cycle. A response committed in the cycle of the write
+   counts as committed before it.
+4. The replay of an operation whose set was written after its read applies to
+   lookup passes in S (first issue, reissue and hop). A write in the slot of the
+   S cycle itself (a fill granted in that cycle) counts. The replayed lookup is
+   reissued at its current handle and hop count, and keeps its response place.
+   A fill pass is never replayed for this, because it uses the fill data.
+5. The merge compare in S reads the in-flight table as registered at the start
+   of the cycle, and matches live fetches only. A merged access records the
+   owner's entry. It is reissued when the owner's fill is written, and replayed
+   from its original request when the owner's fetch turns stale.
+6. A marked access keeps its in-flight entry and its response place, if it has
+   one, and waits to be reissued from its original request. A new fetch from an
+   entry takes the generation that has no stale fetch outstanding, and waits
+   while both have one.
+7. The slot goes, in this order, to the S-stage hop or update write, a live fill
+   at the head of the channel-1 buffer, an update from channel 0, the waiting
+   access in the lowest entry, and a new LSU lookup. A fill that is stale or
+   carries another reset number is dropped at the head of the buffer without a
+   slot, one per cycle.
+8. A fill pass reserves a response place at its slot when one is free. Without
+   one it still runs and takes its hop, and waits at its current handle only
+   when it must respond.
+9. A miss fills into the way that holds its handle, else an invalid way, else
+   the replacement choice. The fill is written into that way even if another
+   handle was written there since the miss.
+10. The chase unit sends at most one stub fetch per cycle.
+11. A remote lookup needs a free in-flight entry (reserved ones included) and a
+    channel-1 transmit place at issue, and never fetches.
+12. A clk reset of one tile alone loses every update and remote lookup that the
+    block holds, and every acknowledgement and remote response that it has not
+    sent. The runtime must therefore have no update, remote lookup or
+    acknowledgement of that tile outstanding when it resets the tile. Stub
+    fetches may be outstanding, because the reset number drops their fills.
+13. A fill with the current reset number that matches neither a waiting entry
+    nor a stale fetch is dropped and its buffers returned. The protocol never
+    produces one, so the testbench reports it as an error.
+
+Against the RTL
+---------------
+
+The RTL was compared with these decisions by reading. It follows them except
+in three places, where the interface specification states what the RTL does.
+The models do not check these three rules of the RTL.
+
+* Fill way (decision 9). The RTL decides the way at the fill, from the ways
+  that the miss found vacant and that later tag writes left vacant, because
+  deciding at the miss let two misses in one set fill the same way (the
+  testbench's fills run). The pipeline model, with one waiting miss in its set,
+  cannot show that case.
+* Slot order (decision 7). The RTL gives the slot to a waiting access before
+  an update or a new lookup, and takes channel 0 and the LSU in turn.
+* Remote lookups (decision 11). The RTL gives a remote lookup only one of the
+  two entries kept for channel 0, never an LSU entry.
+
+The models do not give a numeric bound on repeated replays. The liveness
+property shows only that every access can still finish. With a replacement
+choice that always evicts the line that a waiting access is about to read, the
+access fetches again after each eviction, so the bound depends on the
+replacement policy.
+
+Counterexamples
+---------------
+
+Each counterexample below is what rumur reports with the named rule switched
+off. The search is breadth first, so a safety counterexample is a shortest one.
+The liveness counterexample (P4) is the path to the first state found that can
+no longer finish. A, B and C are handles, and X and Y are accesses.
+
+M1. ``RULE_RESERVED_ENTRIES`` in the message model (updates mix, 8 steps)
+   The LSU of tile 0 looks up A twice, and both misses take an in-flight entry.
+   A remote lookup from tile 1 fills the channel-0 buffer of tile 0 and waits
+   for an entry. The home migrates A and sends ``MIGRATE`` to both tiles, which
+   fills the shared channel-0 queue with the one for tile 0 at its head. The
+   stub fetch of tile 0 cannot leave the partner buffer, so no fill comes. The rule that
+   fixed it keeps the last entries for channel-0 operations.
+
+M2. ``RULE_RESERVED_ENTRIES`` with ``HOME_UPDATES`` false (channel-0 mix, 11 steps)
+   Both tiles take both entries with misses on A. The core of tile 1 sends two
+   remote lookups to tile 0. The first waits in the buffer of tile 0 for an
+   entry, and the second heads the shared channel-0 queue with the first stub
+   fetch of tile 0 behind it. The other fetches wait in the partner buffers. Neither tile gets a fill, so both tiles deadlock. Fixed by the same
+   rule.
+
+M3. ``RULE_ACK_AFTER_RESPONSES`` in the message model (11 steps)
+   Tile 0 fills A and commits the response to its LSU, which holds it. The home
+   migrates A, and tile 0 rewrites A and queues the acknowledgement, which
+   leaves while the response with the old location of A is still queued. Fixed by
+   the acknowledgement's wait for earlier responses.
+
+M4. ``RULE_RESET_NUMBER`` in the message model (9 steps)
+   Tile 0 sends a stub fetch for A from entry 0, generation 0, and the home
+   answers. The clk domain of tile 0 is reset. A lookup of B then takes entry
+   0, generation 0 and fetches. The old fill of A arrives, matches entry 0,
+   generation 0, and is taken as the fill of B. Fixed by dropping fills with another
+   reset number.
+
+P1. ``RULE_ISSUE_COMPARE`` in the pipeline model, comparing at the write instead (16 steps)
+   X misses on B and fetches, and memory answers with B's old stub. The home
+   migrates B to C. The ``MIGRATE`` issues and reads the set with B absent.
+   The old fill of B is written in the slot of the S cycle of the update, which
+   writes nothing, because its read found no B. The compare at the write kills
+   the fill pass of X and replays X. The acknowledgement leaves, and X hits the
+   old line of B and completes with it. Fixed by the compare at issue, whose
+   registered match marks the fetch of X stale, so the fill is dropped.
+
+P2. ``RULE_ACK_AFTER_RESPONSES`` in the pipeline model (13 steps)
+   X fills B and commits its response in the S cycle of a ``MIGRATE`` of A.
+   ``lsu_rsp_ready`` stays low, and the acknowledgement leaves in the next cycle
+   ahead of the response. Fixed by the same rule as M3.
+
+P3. ``RULE_GENERATION`` in the pipeline model (18 steps)
+   X misses on B and fetches (F1), and memory answers with B's old stub. A
+   ``MIGRATE`` of B marks X and F1 stale. X replays, misses and sends F2, and the
+   acknowledgement leaves. The old fill of F1 arrives, matches the entry of X
+   and completes X with the old stub of B. Fixed by the generation bit.
+
+P4. ``RULE_MERGE_LIVE_ONLY`` in the pipeline model (liveness, 27 steps)
+   X looks up A, hops to C and fetches C. A ``MIGRATE`` of A marks X, which has
+   hopped, and the fetch of C turns stale. X replays, misses on C again and
+   merges onto its own stale fetch. The stale fill is dropped, and X waits
+   forever.
+   Fixed by matching live fetches only in the S compare.
+
+P5. ``RULE_MARK_HOPPED`` in the pipeline model (21 steps)
+   X fills A (forwarding to B), hops to B and fetches B. A ``MIGRATE`` of A to C
+   issues, and X, whose current handle is B, is not marked. The update rewrites
+   A and is acknowledged. The fill of B completes X with the old forwarding stub
+   of A.
+   Fixed by marking every access that has hopped.
+
+P6. ``RULE_FILL_TAKES_HOP`` in the pipeline model (ECO behaviour, 16 steps)
+   X misses on A and fetches. Y looks up B and holds the only response place.
+   The fill of A (forwarding to B, epoch 0) is written, but X has no place, so it
+   waits at A without its hop. The ring raises the migration epoch to 1. X is
+   reissued, finds A older than the epoch and fetches A again, which it can do
+   without end while the places stay taken. Fixed by letting the fill's access
+   always take its hop.
+
+P7. ``RULE_SET_WRITTEN_REPLAY`` in the pipeline model (13 steps)
+   X misses on B and fetches. Y looks up B one cycle later and reads the set
+   without B. B's fill is written while Y is in R. In S, Y decides from its old
+   read, and the fetch of X is no longer outstanding, so Y fetches B again. The
+   second fill puts B in the other way. Fixed by replaying Y.
+
+P8. ``RULE_RESET_NUMBER`` in the pipeline model (12 steps)
+   The same as M4, cycle by cycle. A fill of A from before the reset matches
+   the entry and generation of a later lookup of B.
+
+With every rule in force, neither model reports an error.
+
+Collision cases
+---------------
+
+These are the collisions that the plan and the design review single out, and
+where the models show each one handled.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 20 35
+
+   * - Case
+     - Model
+     - Result
+   * - 1: a fill from an older fetch lands right after an invalidation has read
+       the set
+     - pipeline
+     - handled by the issue compare, fails without it (P1)
+   * - 2: a hit commits, ``lsu_rsp_ready`` stays low, an invalidation of the
+       handle writes
+     - both
+     - handled by the acknowledgement's wait (M3, P2)
+   * - 3: a fetch turns stale and its access replays
+     - pipeline
+     - handled by the generation bit and the live-only merge (P3, P4)
+   * - 4: channel-0 credit withheld, and two tiles with full tables
+     - both
+     - hits and fills do not wait for channel-0 credit in the pipeline model.
+       The deadlock is closed by the reserved entries (M1, M2).
+   * - 5: an access at B after a hop from A, and A migrates to C
+     - pipeline
+     - handled by marking hopped accesses (P5)
+   * - 6: a fill from before a clk reset meets the same entry and generation
+     - both
+     - handled by the reset number (M4, P8)
+   * - 7: an old forwarding stub in the ECO revision with every response place
+       taken
+     - pipeline
+     - handled by the fill's access taking its hop (P6)
+   * - 8: an operation in S whose set was written after its read
+     - pipeline
+     - handled by the replay (P7), with the update exempt (decision 2)
+
+Tests for the testbench
+-----------------------
+
+Each case and counterexample becomes a test of the top-level testbench. The
+testbench plays the network partner and the home memory. Location L0 is the old
+stub of a handle and L1 the new one, and a response with a location means status
+OK with address base plus offset. Unless a test says otherwise, ``lsu_rsp_ready``
+is high, channel-0 and channel-1 credits are returned at once, and the hop
+limit is 8.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 14 37 37
+
+   * - Test
+     - Covers
+     - Stimulus
+     - Expected at the ports
+   * - T1
+     - case 1, P1
+     - Look up H with H absent, and hold the ``STUB_FETCH`` that leaves. Send
+       ``INVALIDATE`` of H, then the fill of that fetch with L0, its first flit
+       k cycles after the last flit of the invalidation is taken, in one run
+       for each k from 0 to 6. Answer any later fetch of H with L1.
+     - An ``ACK`` of H leaves on channel 1. Every response with L0 leaves
+       ``lsu_rsp`` before the ``ACK`` leaves ``net_tx``. Every lookup of H
+       accepted after the ``ACK`` returns L1.
+   * - T2
+     - case 2, M3, P2
+     - Fill H with L0. Hold ``lsu_rsp_ready`` low, look up H, then send
+       ``INVALIDATE`` of H. Raise ``lsu_rsp_ready`` after 100 cycles. Repeat
+       with a ``REMOTE_LOOKUP`` of H in place of the LSU lookup, and with
+       ``MIGRATE`` in place of ``INVALIDATE``.
+     - No ``ACK`` leaves while the response with L0 is held. The response
+       leaves first and the ``ACK`` after it. The ``REMOTE_RSP`` with L0 leaves
+       channel 1 before the ``ACK``.
+   * - T3
+     - case 3, P3
+     - Look up H with H absent, and hold the first ``STUB_FETCH`` (F1). Send
+       ``INVALIDATE`` of H. When the second ``STUB_FETCH`` of H (F2) has left,
+       return F1's fill with L0 and then F2's fill with L1.
+     - F2 carries the other generation than F1. F1's fill returns two channel-1
+       credits and gives no response. The lookup returns L1.
+   * - T4
+     - case 3, P4
+     - Look up H with H absent, and hold the first ``STUB_FETCH`` (F1). Send
+       ``INVALIDATE`` of H, then look up H again. Return every later fetch of
+       H with L1, but hold F1's fill until both lookups have responded. Repeat
+       with a lookup of A that forwards to H, and with ``MIGRATE`` of A to the
+       same successor H in place of the ``INVALIDATE``.
+     - Both lookups return L1 while F1's fill is still held. F1's fill, returned
+       last, gives no response.
+   * - T5
+     - case 4, M1, M2
+     - Withhold ``net_tx_credit[0]`` for 300 cycles. Meanwhile issue one hit
+       per cycle, and return the fills of fetches sent before the credit ran
+       out. Then, with channel-0 credit still withheld, make ``IFT_ENTRIES``
+       minus 2 lookups miss and send four ``REMOTE_LOOKUP`` messages.
+     - One hit response leaves per cycle throughout. Every returned fill is
+       written, so a later lookup of its handle hits. Each remote lookup is
+       answered on channel 1 (OK or MISS) and gives a pulse on
+       ``net_rx_credit[0]``, while no stub fetch can leave.
+   * - T6
+     - case 5, P5
+     - Fill A forwarding to B, with B absent. Look up A and hold the fetch of
+       B. Send ``MIGRATE`` of A to C, then return B's fill with its location.
+       Answer the fetch of C with C's location.
+     - The ``ACK`` of A leaves. The lookup returns C's location, never B's,
+       and its last fetch is of C.
+   * - T7
+     - case 6, M4, P8
+     - As the first lookup after a reset, look up A with A absent, and hold its
+       ``STUB_FETCH`` (entry e, generation g, reset number n). Assert ``rst_n``
+       for 48 cycles. After the sweep and the credit exchange, look up B as the
+       first lookup again, and check that its fetch carries entry e and
+       generation g. Return A's old fill, then B's fill.
+     - B's fetch carries reset number n+1, and ``STATUS[7:4]`` reads n+1. A's
+       old fill returns its two credits and changes nothing. The lookup of B
+       returns B's location.
+   * - T8
+     - case 7, P6
+     - ECO revision. Memory holds A forwarding to B with epoch 0. Fill A into
+       the directory, then write ``EPOCH`` to 1. Look up A, which misses on the
+       old forwarding entry and fetches A. Take every response place with hits
+       on other handles while ``lsu_rsp_ready`` is low, then return the fill
+       of A with the same stub. Raise ``lsu_rsp_ready`` after 100 cycles.
+     - Exactly one ``STUB_FETCH`` of A leaves after the ``EPOCH`` write. The
+       next fetch, if any, is of B. The lookup returns the location of B, and
+       ``STATUS[1]`` reads 1.
+   * - T9
+     - case 8, P7
+     - Look up H with H absent, and issue a second lookup of H k cycles before
+       the fill arrives, in one run for each k from 0 to 4. Repeat with a
+       lookup of H issued 1 and 2 cycles after ``INVALIDATE`` of H is taken.
+     - Exactly one ``STUB_FETCH`` of H leaves in each run, and both lookups
+       return the filled location. With the invalidation, every response with
+       the old location leaves before the ``ACK``.
+
+Any fill that matches neither a waiting entry nor a stale fetch, with the
+current reset number, is a testbench error in every test (decision 13).

@@ -1,0 +1,878 @@
+-- ODC pipeline model
+
+const
+  ENTRY_COUNT: 2;
+  WAY_COUNT: 2;
+  PLACE_COUNT: 1;
+  HOP_LIMIT: 1;
+  LSU_LOOKUPS: 2;
+  STUB_DEPTH: 4;
+  FILL_BUFFER: 2;
+
+  -- Each rule below, set false, brings back the counterexample that it closes.
+  RULE_ISSUE_COMPARE: true;
+  RULE_MARK_HOPPED: true;
+  RULE_GENERATION: true;
+  RULE_MERGE_LIVE_ONLY: true;
+  RULE_SET_WRITTEN_REPLAY: true;
+  RULE_FILL_TAKES_HOP: true;
+  RULE_ACK_AFTER_RESPONSES: true;
+  RULE_RESET_NUMBER: true;
+
+type
+  Handle: enum { A, B, C };
+  Way: 0..WAY_COUNT-1;
+  Entry: 0..ENTRY_COUNT-1;
+  Version: 0..1;
+  Epoch: 0..1;
+  Generation: 0..1;
+  ResetNumber: 0..1;
+  Hops: 0..HOP_LIMIT;
+  Status: enum { OK, HOP_FAULT, NO_OBJECT };
+  StubKind: enum { NONE, OBJECT, FORWARD };
+
+  Stub: record
+    kind: StubKind;
+    successor: Handle;
+    epoch: Epoch;
+    version: Version;
+  end;
+
+  Line: record
+    tag: Handle;
+    stub: Stub;
+  end;
+
+  -- stub version seen at each handle of a chain (ghost)
+  Versions: array [Handle] of Version;
+
+  Found: record
+    hit: boolean;
+    way: Way;
+    stub: Stub;
+  end;
+
+  UpdateKind: enum { INVALIDATE, MIGRATE };
+  Update: record
+    kind: UpdateKind;
+    handle: Handle;
+    successor: Handle;
+    version: Version;
+  end;
+
+  OpKind: enum { EMPTY, LOOKUP, FILL_PASS, UPDATE };
+  Op: record
+    kind: OpKind;
+    entry: Entry;
+    written: boolean;
+    found: Found;
+    status: Status;
+  end;
+
+  AccessState: enum { IDLE, BUSY, WAIT_ISSUE, FETCH, MERGED };
+  FetchState: enum { PENDING, SENT };
+  Access: record
+    state: AccessState;
+    original: Handle;
+    current: Handle;
+    hops: Hops;
+    place: boolean;
+    fetch: FetchState;
+    generation: Generation;
+    fill_way: Way;
+    owner: Entry;
+    used: Versions;
+    fetched: array [Handle] of boolean;
+  end;
+
+  StaleFetch: record
+    busy: boolean;
+    handle: Handle;
+  end;
+
+  StubIndex: 0..STUB_DEPTH-1;
+  StubRequest: record
+    entry: Entry;
+    generation: Generation;
+    reset_number: ResetNumber;
+    handle: Handle;
+    stub: Stub;
+  end;
+
+  PlaceIndex: 0..PLACE_COUNT-1;
+  Response: record
+    status: Status;
+    used: Versions;
+    before_ack: boolean;
+  end;
+
+  HomeState: enum { HOME_IDLE, IN_NETWORK, ARRIVED, ISSUED, WRITTEN };
+
+var
+  ring_epoch: Epoch;
+
+  directory: array [Way] of Line;
+  stage_r: Op;
+  stage_s: Op;
+  stage_f: Op;
+  ift: array [Entry] of Access;
+  stale: array [Entry] of array [Generation] of StaleFetch;
+  request: Handle;
+  lsu_left: 0..LSU_LOOKUPS;
+  credit: 0..1;
+  reset_number: ResetNumber;
+  resets_left: 0..1;
+
+  responses: array [PlaceIndex] of Response;
+  response_count: 0..PLACE_COUNT;
+
+  -- Stub fetches are kept in order. The first answered ones have their fills on
+  -- the way, and the first arrived ones sit in the receive buffer.
+  stubs: array [StubIndex] of StubRequest;
+  stub_count: 0..STUB_DEPTH;
+  answered: 0..STUB_DEPTH;
+  arrived: 0..FILL_BUFFER;
+
+  memory: array [Handle] of Stub;
+  home: HomeState;
+  update: Update;
+  ack_wait: 0..PLACE_COUNT;
+  updates_left: 0..1;
+  acked: Versions;
+
+-- Directory
+
+function lookup(h: Handle): Found;
+var f: Found;
+begin
+  undefine f;
+  f.hit := false;
+  for w: Way do
+    if directory[w].stub.kind != NONE then
+      if directory[w].tag = h then
+        f.hit := true;
+        f.way := w;
+        f.stub := directory[w].stub;
+      end;
+    end;
+  end;
+  return f;
+end;
+
+procedure write_line(w: Way; h: Handle; s: Stub);
+begin
+  if s.kind = NONE then
+    undefine directory[w];
+    directory[w].stub.kind := NONE;
+  else
+    directory[w].tag := h;
+    directory[w].stub := s;
+  end;
+end;
+
+function invalid_way_exists(): boolean;
+begin
+  return exists w: Way do directory[w].stub.kind = NONE end;
+end;
+
+function first_invalid_way(): Way;
+begin
+  for w: Way do
+    if directory[w].stub.kind = NONE then
+      return w;
+    end;
+  end;
+  error "no invalid way";
+end;
+
+-- In-flight table
+
+function places_free(): 0..PLACE_COUNT;
+var n: 0..PLACE_COUNT + ENTRY_COUNT;
+begin
+  n := response_count;
+  for e: Entry do
+    if ift[e].state != IDLE then
+      if ift[e].place then
+        n := n + 1;
+      end;
+    end;
+  end;
+  assert n <= PLACE_COUNT "response places overbooked";
+  return PLACE_COUNT - n;
+end;
+
+function entry_free(e: Entry): boolean;
+begin
+  return ift[e].state = IDLE & !stale[e][0].busy & !stale[e][1].busy;
+end;
+
+procedure free_entry(e: Entry);
+begin
+  undefine ift[e];
+  ift[e].state := IDLE;
+end;
+
+procedure clear_stale(e: Entry; g: Generation);
+begin
+  undefine stale[e][g];
+  stale[e][g].busy := false;
+end;
+
+function older(used: Versions): boolean;
+begin
+  for h: Handle do
+    if !isundefined(used[h]) then
+      if used[h] < acked[h] then
+        return true;
+      end;
+    end;
+  end;
+  return false;
+end;
+
+function make_lookup(e: Entry; h: Handle): Op;
+var o: Op;
+begin
+  undefine o;
+  o.kind := LOOKUP;
+  o.entry := e;
+  o.written := false;
+  o.found := lookup(h);
+  return o;
+end;
+
+function empty_op(): Op;
+var o: Op;
+begin
+  undefine o;
+  o.kind := EMPTY;
+  return o;
+end;
+
+-- Restart an access from its original request.
+procedure restart(e: Entry);
+begin
+  alias a: ift[e] do
+    if a.state = FETCH then
+      if a.fetch = SENT then
+        stale[e][a.generation].busy := true;
+        stale[e][a.generation].handle := a.current;
+      end;
+    end;
+    a.state := WAIT_ISSUE;
+    a.current := a.original;
+    a.hops := 0;
+    undefine a.fetch;
+    undefine a.generation;
+    undefine a.fill_way;
+    undefine a.owner;
+    undefine a.used;
+    for h: Handle do
+      a.fetched[h] := false;
+    end;
+  end;
+end;
+
+function waits_on(e: Entry; owner: Entry): boolean;
+begin
+  if ift[e].state = MERGED then
+    return ift[e].owner = owner;
+  end;
+  return false;
+end;
+
+-- Mark every access on the handle or past its first hop.
+procedure mark(h: Handle);
+var matched: array [Entry] of boolean;
+begin
+  for e: Entry do
+    matched[e] := false;
+    if ift[e].state != IDLE then
+      if ift[e].current = h | (RULE_MARK_HOPPED & ift[e].hops > 0) then
+        matched[e] := true;
+      end;
+    end;
+  end;
+
+  -- waiters on a fetch that turns stale replay with it
+  for e: Entry do
+    if ift[e].state = MERGED then
+      if matched[ift[e].owner] & ift[ift[e].owner].state = FETCH then
+        matched[e] := true;
+      end;
+    end;
+  end;
+
+  for e: Entry do
+    if matched[e] then
+      if ift[e].state = BUSY then
+        if stage_r.kind != EMPTY & stage_r.kind != UPDATE then
+          if stage_r.entry = e then stage_r := empty_op(); end;
+        end;
+        if stage_s.kind != EMPTY & stage_s.kind != UPDATE then
+          if stage_s.entry = e then stage_s := empty_op(); end;
+        end;
+        if stage_f.kind != EMPTY then
+          if stage_f.entry = e then stage_f := empty_op(); end;
+        end;
+      end;
+      restart(e);
+    end;
+  end;
+end;
+
+-- Start state
+
+-- Clear the clk domain. The sweep of the directory is taken as one step.
+procedure reset_clk_domain();
+begin
+  for w: Way do
+    undefine directory[w];
+    directory[w].stub.kind := NONE;
+  end;
+  stage_r := empty_op();
+  stage_s := empty_op();
+  stage_f := empty_op();
+  for e: Entry do
+    free_entry(e);
+    clear_stale(e, 0);
+    clear_stale(e, 1);
+  end;
+  undefine request;
+  credit := 1;
+  undefine responses;
+  response_count := 0;
+end;
+
+startstate
+begin
+    ring_epoch := 0;
+    reset_clk_domain();
+    reset_number := 0;
+    resets_left := 1;
+    lsu_left := LSU_LOOKUPS;
+    undefine stubs;
+    stub_count := 0;
+    answered := 0;
+    arrived := 0;
+
+    undefine memory;
+    memory[A].kind := FORWARD;
+    memory[A].successor := B;
+    memory[A].epoch := 0;
+    memory[A].version := 0;
+    memory[B].kind := OBJECT;
+    memory[B].version := 0;
+    memory[C].kind := OBJECT;
+    memory[C].version := 0;
+    home := HOME_IDLE;
+    undefine update;
+    ack_wait := 0;
+    updates_left := 1;
+    for h: Handle do
+      acked[h] := 0;
+    end;
+end;
+
+-- Clock cycle
+
+procedure pop_stub();
+begin
+  for i: StubIndex do
+    if i < STUB_DEPTH - 1 then
+      stubs[i] := stubs[i + 1];
+    end;
+  end;
+  undefine stubs[STUB_DEPTH - 1];
+  stub_count := stub_count - 1;
+  answered := answered - 1;
+  arrived := arrived - 1;
+end;
+
+function fill_live(f: StubRequest): boolean;
+begin
+  if RULE_RESET_NUMBER & f.reset_number != reset_number then
+    return false;
+  end;
+  if ift[f.entry].state = FETCH then
+    if ift[f.entry].fetch = SENT then
+      return !RULE_GENERATION | ift[f.entry].generation = f.generation;
+    end;
+  end;
+  return false;
+end;
+
+function handle_of(i: 1..3): Handle;
+begin
+  switch i
+  case 1: return A;
+  case 2: return B;
+  else return C;
+  end;
+end;
+
+ruleset presented: 0..3; ready: boolean; victim: Way do
+  rule "clock"
+    true
+  ==>
+  var
+    registered: array [Entry] of Access;
+    skid_empty: boolean;
+    mark_pending: boolean;
+    slot_taken: boolean;
+    slot_write: boolean;
+    s_hop: boolean;
+    s_write: boolean;
+    update_issued: boolean;
+    new_r: Op;
+    new_s: Op;
+    new_f: Op;
+    e: Entry;
+    f: StubRequest;
+    o: Op;
+    g: Generation;
+    done: boolean;
+  begin
+    registered := ift;
+    skid_empty := isundefined(request);
+    mark_pending := false;
+    new_r := empty_op();
+    new_f := empty_op();
+    slot_taken := false;
+    slot_write := false;
+    s_hop := false;
+    s_write := false;
+    update_issued := false;
+
+    -- send the acknowledgement
+    if home = WRITTEN & (!RULE_ACK_AFTER_RESPONSES | ack_wait = 0) then
+      for i: PlaceIndex do
+        if i < response_count then
+          assert !responses[i].before_ack "acknowledgement ahead of an earlier response";
+        end;
+      end;
+      acked[update.handle] := update.version;
+      home := HOME_IDLE;
+      undefine update;
+    end;
+
+    -- pop the response port
+    if ready & response_count > 0 then
+      assert !older(responses[0].used) "response older than an acknowledged update";
+      for i: PlaceIndex do
+        if i < PLACE_COUNT - 1 then
+          responses[i] := responses[i + 1];
+        end;
+      end;
+      undefine responses[PLACE_COUNT - 1];
+      response_count := response_count - 1;
+      if home = WRITTEN & ack_wait > 0 then
+        ack_wait := ack_wait - 1;
+      end;
+    end;
+
+    -- drop a stale fill without a slot
+    if arrived > 0 then
+      f := stubs[0];
+      if !fill_live(f) then
+        if RULE_RESET_NUMBER & f.reset_number != reset_number then
+          pop_stub();
+        elsif stale[f.entry][f.generation].busy then
+          clear_stale(f.entry, f.generation);
+          pop_stub();
+        elsif RULE_GENERATION & RULE_RESET_NUMBER then
+          error "fill that no entry waits for";
+        else
+          pop_stub();
+        end;
+      end;
+    end;
+
+    -- check whether S takes the slot
+    o := stage_s;
+    if o.kind = LOOKUP | o.kind = FILL_PASS then
+      if !(o.kind = LOOKUP & RULE_SET_WRITTEN_REPLAY & o.written) & o.found.hit then
+        if o.found.stub.kind = FORWARD & ift[o.entry].hops < HOP_LIMIT then
+          s_hop := !(o.kind = LOOKUP & o.found.stub.epoch < ring_epoch);
+        end;
+      end;
+    elsif o.kind = UPDATE then
+      s_write := o.found.hit;
+    end;
+
+    if s_hop | s_write then
+      slot_taken := true;
+      slot_write := s_write;
+    end;
+
+    -- arbitrate the slot in priority order
+    if !slot_taken & arrived > 0 then
+      f := stubs[0];
+      if fill_live(f) then
+        e := f.entry;
+        assert f.handle = ift[e].current "fill for another handle";
+        write_line(ift[e].fill_way, f.handle, f.stub);
+        slot_taken := true;
+        slot_write := true;
+        for m: Entry do
+          if waits_on(m, e) then
+            ift[m].state := WAIT_ISSUE;
+            undefine ift[m].owner;
+          end;
+        end;
+        if !RULE_FILL_TAKES_HOP & places_free() = 0 then
+          ift[e].state := WAIT_ISSUE;
+          ift[e].place := false;
+        else
+          ift[e].place := places_free() > 0;
+          ift[e].state := BUSY;
+          undefine new_r;
+          new_r.kind := FILL_PASS;
+          new_r.entry := e;
+          new_r.written := false;
+          new_r.found.hit := true;
+          new_r.found.way := ift[e].fill_way;
+          new_r.found.stub := f.stub;
+        end;
+        undefine ift[e].fetch;
+        undefine ift[e].generation;
+        undefine ift[e].fill_way;
+        pop_stub();
+      end;
+    end;
+
+    if !slot_taken & home = ARRIVED then
+      undefine new_r;
+      new_r.kind := UPDATE;
+      new_r.written := false;
+      new_r.found := lookup(update.handle);
+      home := ISSUED;
+      slot_taken := true;
+      update_issued := true;
+    end;
+
+    if !slot_taken then
+      done := false;
+      for m: Entry do
+        if !done & ift[m].state = WAIT_ISSUE then
+          if ift[m].place | places_free() > 0 then
+            ift[m].place := true;
+            ift[m].state := BUSY;
+            new_r := make_lookup(m, ift[m].current);
+            slot_taken := true;
+            done := true;
+          end;
+        end;
+      end;
+    end;
+
+    if !slot_taken & !isundefined(request) & places_free() > 0 then
+      done := false;
+      for m: Entry do
+        if !done & entry_free(m) then
+          ift[m].state := BUSY;
+          ift[m].original := request;
+          ift[m].current := request;
+          ift[m].hops := 0;
+          ift[m].place := true;
+          for h: Handle do
+            ift[m].fetched[h] := false;
+          end;
+          new_r := make_lookup(m, request);
+          undefine request;
+          slot_taken := true;
+          done := true;
+        end;
+      end;
+    end;
+
+    -- a write in this slot makes the reads in R and S stale
+    if slot_write then
+      if stage_r.kind != EMPTY then
+        stage_r.written := true;
+      end;
+      if !s_write & stage_s.kind != EMPTY then
+        stage_s.written := true;
+      end;
+    end;
+
+    -- commit the F stage
+    if stage_f.kind != EMPTY then
+      e := stage_f.entry;
+      assert response_count < PLACE_COUNT "response queue overflow";
+      responses[response_count].status := stage_f.status;
+      responses[response_count].used := ift[e].used;
+      responses[response_count].before_ack := false;
+      response_count := response_count + 1;
+      free_entry(e);
+    end;
+
+    -- decide in S
+    o := stage_s;
+    if o.kind = LOOKUP | o.kind = FILL_PASS then
+      e := o.entry;
+      alias a: ift[e] do
+        if o.kind = LOOKUP & RULE_SET_WRITTEN_REPLAY & o.written then
+          a.state := WAIT_ISSUE;
+        elsif s_hop then
+          a.used[a.current] := o.found.stub.version;
+          a.current := o.found.stub.successor;
+          a.hops := a.hops + 1;
+          new_r := make_lookup(e, a.current);
+        elsif o.found.hit
+              & !(o.found.stub.kind = FORWARD & a.hops < HOP_LIMIT) then
+          if !a.place then
+            a.state := WAIT_ISSUE;
+          else
+            a.used[a.current] := o.found.stub.version;
+            undefine new_f;
+            new_f.kind := LOOKUP;
+            new_f.entry := e;
+            new_f.written := false;
+            switch o.found.stub.kind
+            case OBJECT:
+              new_f.status := OK;
+            case FORWARD:
+              new_f.status := HOP_FAULT;
+            case NONE:
+              new_f.status := NO_OBJECT;
+            end;
+          end;
+        else
+          -- miss, or a forwarding entry older than the migration epoch
+          -- The merge compare reads the table as registered at the start of the cycle.
+          a.place := false;
+          done := false;
+          for m: Entry do
+            if !done & m != e & registered[m].state = FETCH then
+              if registered[m].current = a.current then
+                a.state := MERGED;
+                a.owner := m;
+                done := true;
+              end;
+            end;
+          end;
+          if !RULE_MERGE_LIVE_ONLY then
+            for m: Entry do
+              for k: Generation do
+                if !done & stale[m][k].busy then
+                  if stale[m][k].handle = a.current then
+                    a.state := MERGED;
+                    a.owner := m;
+                    done := true;
+                  end;
+                end;
+              end;
+            end;
+          end;
+          if !done then
+            -- A line that this access filled itself and still finds is never fetched again.
+            assert !(o.found.hit & a.fetched[a.current]) "stub fetched again without a change";
+            a.fetched[a.current] := true;
+            a.state := FETCH;
+            a.fetch := PENDING;
+            if o.found.hit then
+              a.fill_way := o.found.way;
+            elsif invalid_way_exists() then
+              a.fill_way := first_invalid_way();
+            else
+              a.fill_way := victim;
+            end;
+          end;
+        end;
+      end;
+    elsif o.kind = UPDATE then
+      -- An update is never replayed. The compare at issue keeps its handle out of
+      -- every other way until the write, and the write covers the whole line.
+      if s_write then
+        if update.kind = INVALIDATE then
+          undefine directory[o.found.way];
+          directory[o.found.way].stub.kind := NONE;
+        else
+          directory[o.found.way].tag := update.handle;
+          directory[o.found.way].stub.kind := FORWARD;
+          directory[o.found.way].stub.successor := update.successor;
+          directory[o.found.way].stub.epoch := ring_epoch;
+          directory[o.found.way].stub.version := update.version;
+        end;
+      end;
+      mark_pending := !RULE_ISSUE_COMPARE;
+      home := WRITTEN;
+      ack_wait := response_count;
+      for i: PlaceIndex do
+        if i < response_count then
+          responses[i].before_ack := true;
+        end;
+      end;
+    end;
+
+    -- advance the stages
+    new_s := stage_r;
+    stage_f := new_f;
+    stage_s := new_s;
+    stage_r := new_r;
+
+    -- apply the issue compare, registered for the next cycle
+    if (update_issued & RULE_ISSUE_COMPARE) | mark_pending then
+      mark(update.handle);
+    end;
+
+    -- send one stub fetch from the table
+    done := false;
+    for m: Entry do
+      if !done & ift[m].state = FETCH & credit > 0 then
+        if ift[m].fetch = PENDING & (!stale[m][0].busy | !stale[m][1].busy) then
+          if stale[m][0].busy then g := 1; else g := 0; end;
+          assert stub_count < STUB_DEPTH "too many stub fetches outstanding";
+          stubs[stub_count].entry := m;
+          stubs[stub_count].generation := g;
+          stubs[stub_count].reset_number := reset_number;
+          stubs[stub_count].handle := ift[m].current;
+          stub_count := stub_count + 1;
+          ift[m].fetch := SENT;
+          ift[m].generation := g;
+          credit := credit - 1;
+          done := true;
+        end;
+      end;
+    end;
+
+    -- load the request into the skid register
+    if presented > 0 & skid_empty & lsu_left > 0 then
+      request := handle_of(presented);
+      lsu_left := lsu_left - 1;
+    end;
+  end;
+end;
+
+-- Network and home memory
+
+rule "memory answers a stub fetch"
+  answered < stub_count
+==>
+begin
+  stubs[answered].stub := memory[stubs[answered].handle];
+  answered := answered + 1;
+end;
+
+rule "fill reaches the receive buffer"
+  arrived < answered & arrived < FILL_BUFFER
+==>
+begin
+  arrived := arrived + 1;
+end;
+
+rule "channel 0 credit returns"
+  credit = 0
+==>
+begin
+  credit := 1;
+end;
+
+rule "home migrates A to C"
+  home = HOME_IDLE & updates_left > 0
+==>
+begin
+  memory[A].successor := C;
+  memory[A].epoch := ring_epoch;
+  memory[A].version := 1;
+  updates_left := 0;
+  update.kind := MIGRATE;
+  update.handle := A;
+  update.successor := C;
+  update.version := 1;
+  home := IN_NETWORK;
+end;
+
+rule "home migrates B to C"
+  home = HOME_IDLE & updates_left > 0
+==>
+begin
+  memory[B].kind := FORWARD;
+  memory[B].successor := C;
+  memory[B].epoch := ring_epoch;
+  memory[B].version := 1;
+  updates_left := 0;
+  update.kind := MIGRATE;
+  update.handle := B;
+  update.successor := C;
+  update.version := 1;
+  home := IN_NETWORK;
+end;
+
+rule "home relocates B"
+  home = HOME_IDLE & updates_left > 0
+==>
+begin
+  memory[B].version := 1;
+  updates_left := 0;
+  update.kind := INVALIDATE;
+  update.handle := B;
+  update.version := 1;
+  home := IN_NETWORK;
+end;
+
+rule "update reaches the receive buffer"
+  home = IN_NETWORK
+==>
+begin
+  home := ARRIVED;
+end;
+
+rule "clk reset"
+  home = HOME_IDLE & resets_left > 0
+==>
+begin
+  reset_clk_domain();
+  reset_number := (reset_number + 1) % 2;
+  resets_left := 0;
+end;
+
+rule "ring advances migration epoch"
+  ring_epoch = 0
+==>
+begin
+  ring_epoch := 1;
+end;
+
+-- Properties
+
+-- Every line must hold a stub that its handle had in memory at that version.
+-- Version 1 is the stub that the one update of a run left in memory.
+function genuine(l: Line): boolean;
+begin
+  if l.stub.version = 1 then
+    if l.stub.kind != memory[l.tag].kind | l.stub.version != memory[l.tag].version then
+      return false;
+    end;
+    return l.stub.kind != FORWARD | l.stub.successor = memory[l.tag].successor;
+  end;
+  switch l.tag
+  case A:
+    return l.stub.kind = FORWARD & l.stub.successor = B;
+  else
+    return l.stub.kind = OBJECT;
+  end;
+end;
+
+invariant "every line holds a stub from memory"
+  forall w: Way do
+    directory[w].stub.kind != NONE -> genuine(directory[w])
+  end;
+
+invariant "a handle is in one way at most"
+  forall v: Way do forall w: Way do
+    (v < w & directory[v].stub.kind != NONE & directory[w].stub.kind != NONE)
+    -> directory[v].tag != directory[w].tag
+  end end;
+
+function quiet(): boolean;
+begin
+  return home = HOME_IDLE
+       & isundefined(request)
+       & forall e: Entry do ift[e].state = IDLE end;
+end;
+
+liveness "every access and update finishes"
+  quiet();
