@@ -80,8 +80,10 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
 
 # Asynchronous resets
-set_input_delay {*}$clk_outside 0 [get_ports rst_n]
-set_input_delay {*}$ring_outside 0 [get_ports ring_rst_n]
+# The resets are asynchronous, so they count from the ideal clock edge and not from the
+# mean arrival at the registers, whose latency the bound below would otherwise carry.
+set_input_delay -clock clk 0 [get_ports rst_n]
+set_input_delay -clock ring_clk 0 [get_ports ring_rst_n]
 # Both resets enter through two-stage synchronizers, so only a bound of less than one clk
 # period is kept. It also covers the paths through the test bypass, which the timer can't
 # rule out where synthesis has merged the bypass multiplexer into other gates.

@@ -77,8 +77,10 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
 
 # Asynchronous resets
-set_input_delay {*}$clk_outside 0 [get_ports rst_n]
-set_input_delay {*}$ring_outside 0 [get_ports ring_rst_n]
+# The resets are asynchronous, so they count from the ideal clock edge and not from the
+# mean arrival at the registers, whose latency the bound below would otherwise carry.
+set_input_delay -clock clk 0 [get_ports rst_n]
+set_input_delay -clock ring_clk 0 [get_ports ring_rst_n]
 # In test mode the bypass carries each reset port straight to its registers. The tester
 # changes a reset only between shifts, so it gets the scan ports' 4 ns.
 set_max_delay -ignore_clock_latency 4000 -from [get_ports {rst_n ring_rst_n}]
