@@ -1,0 +1,85 @@
+# odc global routing
+
+source flow/load.tcl
+source flow/settings/cts.tcl
+source flow/settings/route.tcl
+source flow/clock_tree.tcl
+set_thread_count $route_threads
+set reports $::env(STAGE_REPORTS)
+
+# Add the fast corner
+foreach lib $::env(FAST_LIBS) {
+    read_liberty $lib
+}
+set sram_libs [lsearch -all -inline -glob $::env(KIT_LIBS) *$sram_master*]
+define_scene slow -liberty $::env(KIT_LIBS)
+define_scene fast -liberty [concat $::env(FAST_LIBS) $sram_libs]
+
+# Time the ports against the built tree
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+
+# Route, stopping on any overflow
+set_routing_layers -signal $signal_layers -clock $clock_layers
+foreach {layer adjustment} $layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -congestion_report_file $reports/congestion.rpt -verbose
+
+# Repair the clock slews that these routes give, before and after the repairs of timing,
+# whose cells move the clock buffers
+set hand_built {}
+set clock_roots [list [[$block findBTerm $main_clock] getNet] [[$block findBTerm $ring_clock] getNet]]
+repair_clock_slews $clock_roots
+foreach name $hand_built {
+    set_dont_touch [get_cells $name]
+}
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 1 > $reports/groute_wns_before.rpt
+report_worst_slack -min -digits 1 > $reports/groute_hold_before.rpt
+report_tns -max -digits 1 > $reports/groute_tns_before.rpt
+
+# Repair on the routes' wires, then route the changed nets again
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $groute_setup_margin
+unset_dont_use $hold_cells
+repair_timing -hold -hold_margin $groute_hold_margin -max_buffer_percent $hold_buffer_percent
+set_dont_use $router_dont_use
+detailed_placement
+check_placement
+global_route -end_incremental -congestion_report_file $reports/congestion_repaired.rpt
+
+# Repair the clock slews again, and route the cells that the repairs add
+repair_clock_slews $clock_roots
+global_route -start_incremental
+detailed_placement
+check_placement
+global_route -end_incremental
+foreach name $hand_built {
+    set_dont_touch [get_cells $name]
+}
+
+# Check what the stage leaves
+global_connect
+check_supplies $block
+check_constraints
+puts "Route: [check_antennas] antenna violations on the global routes"
+
+# Report timing, load limits and utilization
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 1 > $reports/groute_wns.rpt
+report_worst_slack -min -digits 1 > $reports/groute_hold.rpt
+report_tns -max -digits 1 > $reports/groute_tns.rpt
+report_checks -path_delay max -group_path_count 10 -format full_clock -fields {slew capacitance fanout} > $reports/groute_paths.rpt
+report_checks -path_delay min -group_path_count 10 -format full_clock -fields {slew capacitance fanout} > $reports/groute_hold_paths.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/groute_limits.rpt
+report_design_area > $reports/groute_area.rpt
+foreach report {groute_wns_before groute_tns_before groute_hold_before groute_wns groute_tns groute_hold groute_area} {
+    set channel [open $reports/$report.rpt]
+    puts "Route: $report [string trim [read $channel]]"
+    close $channel
+}
+
+write_db $::env(STAGE_OUT)
+write_def [file rootname $::env(STAGE_OUT)].def

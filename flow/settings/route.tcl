@@ -1,0 +1,29 @@
+# Routing settings
+
+set route_threads 4
+set signal_layers M2-M7
+set clock_layers M6-M7
+set bottom_layer M2
+set top_layer M7
+
+# Global routing, and repair on its wires in ps
+set layer_adjustments {}
+set groute_setup_margin 5
+set groute_hold_margin 5
+
+# Detailed routing, from a setup slack on the global routes in ps
+set least_route_slack -25
+set route_iterations 40
+
+# Finishing
+set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+
+# Repairs on the routed database, in ps
+set eco_setup_margin 10
+set eco_hold_margin 4
+set eco_least_hold 2
+set eco_rounds 3
+
+# Hand-off
+set physical_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
+    FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R TAPCELL_ASAP7_75t_L}
