@@ -4,6 +4,7 @@
 
 include tools/tools.mk
 include flow/flow.mk
+include flow/route.mk
 include tb/bench.mk
 include model/model.mk
 
