@@ -324,6 +324,7 @@ module odc_tb;
   // ------------------------------------------------------------------
 
   int handle_serial;
+  bit scatter_handles;
 
   // ------------------------------------------------------------------
   // Clock domain agents, one step a cycle
@@ -532,11 +533,18 @@ module odc_tb;
     // Handles and objects
     // ------------------------------------------------------------------
 
+    // The serial number keeps handles unique. Every run but the recorded
+    // workload scatters it over the tag by an odd multiplier, which keeps
+    // it unique and sets high tag bits that a plain count never reaches.
     function automatic handle_t fresh_handle(int set);
       logic [63:0] bits;
+      logic [31:0] serial;
       handle_serial++;
       bits = random64();
-      return {bits[15:0], 32'(handle_serial), 8'(set)};
+      serial = 32'(handle_serial);
+      if (scatter_handles)
+        serial = serial * 32'h9E37_79B1;
+      return {bits[15:0], serial, 8'(set)};
     endfunction
 
     function automatic stub_t random_object(address_t limit, logic [3:0] rights);
@@ -1937,6 +1945,26 @@ module odc_tb;
       end
     endtask
 
+    // Wait for the lookups of one handle, or of its whole set, and for the
+    // changes in flight, while the fetches of others stay held. Their own
+    // fetches are answered 30 cycles late, to let a second fetch from the
+    // same entry show before the fill.
+    task automatic finish_lookups(handle_t handle, int others, string label, bit whole_set = 1'b0);
+      int waited;
+      waited = 0;
+      while ((lsu_in_flight > others || lsu_queue.size() > 0 || lsu_presenting || changes_in_block.size() > 0
+              || rx_queue0.size() > 0) && waited < 600) begin
+        foreach (fetches[index])
+          if ((fetches[index].handle == handle || (whole_set && fetches[index].handle[7:0] == handle[7:0]))
+              && fetches[index].held && cycle >= fetches[index].seen + 30)
+            release_fetch(index, cycle);
+        next_cycle();
+        waited++;
+      end
+      if (waited >= 600)
+        report_outstanding($sformatf("%s, after 600 cycles", label));
+    endtask
+
     function automatic int fetches_of(handle_t handle);
       int count;
       count = 0;
@@ -2244,6 +2272,59 @@ module odc_tb;
       watchdog_limit = 40000;
       power_up();
       configure(REG_STUB_NODE, 32'h0000_05C3);
+
+      // Misses wait on a set whose other ways are cached, and their fills
+      // must leave every handle of the set cached. The fills are answered
+      // in reverse order.
+      phase("waiting fills into the vacant ways of a set");
+      for (int cached = 0; cached < 4; cached++) begin
+        handles.delete();
+        for (int count = 0; count < 4; count++) begin
+          handles.push_back(new_object(176 + cached));
+          if (count < cached) begin
+            lsu_send(good_lookup(handles[count]));
+            wait_idle("cache part of the set");
+          end
+        end
+        hold_fills = 1'b1;
+        for (int count = cached; count < 4; count++)
+          lsu_send(good_lookup(handles[count]));
+        next_cycle(40);
+        hold_fills = 1'b0;
+        foreach (fetches[position])
+          release_fetch(position, cycle + 8 * (fetches.size() - position));
+        wait_idle("fills into the vacant ways");
+        foreach (handles[position])
+          lsu_send(good_lookup(handles[position], 1'b1));
+        wait_idle("every handle of the set cached");
+      end
+
+      // A miss waits on a full set while an INVALIDATE frees one way. A
+      // fill into another set comes first.
+      phase("waiting fill into a way that an invalidation freed");
+      for (int freed = 3; freed >= 0; freed--) begin
+        handles.delete();
+        for (int count = 0; count < 4; count++) begin
+          handles.push_back(new_object(180 + freed));
+          lsu_send(good_lookup(handles[count]));
+          wait_idle("fill the set");
+        end
+        lsu_send(good_lookup(new_object(184 + freed)));
+        wait_idle("a fill into another set");
+        other = new_object(180 + freed);
+        hold_fills = 1'b1;
+        lsu_send(good_lookup(other));
+        wait_for_fetch(other, index);
+        move_object(handles[freed]);
+        wait_for_ack();
+        hold_fills = 1'b0;
+        release_all_fetches();
+        wait_idle("fill after a way was freed");
+        handles[freed] = other;
+        foreach (handles[position])
+          lsu_send(good_lookup(handles[position], 1'b1));
+        wait_idle("set after a way was freed");
+      end
 
       phase("misses with varied fill delays");
       fill_delay_min = 1;
@@ -2647,6 +2728,7 @@ module odc_tb;
     task automatic test_faults();
       handle_t     handle;
       handle_t     chain_head;
+      handle_t     handles[$];
       address_t    limits[$];
       address_t    offsets[$];
       logic [3:0]  rights[$];
@@ -2730,6 +2812,36 @@ module odc_tb;
         remote_lookup(handle);
       end
       wait_idle("address bits");
+
+      // Four objects share each set, so that their fills take all four
+      // ways, and every way holds each of the two bit patterns once.
+      phase("bounds, rights and location in every way");
+      for (int round = 0; round < 2; round++) begin
+        handles.delete();
+        for (int way = 0; way < 4; way++) begin
+          bit odd;
+          odd = (way + round) % 2 == 1;
+          handle = fresh_handle(240 + round);
+          void'(model.write_stub(handle, object_stub(odd ? 48'h5555_5555_5555 : 48'hAAAA_AAAA_AAAA,
+                                                     odd ? 12'h555 : 12'hAAA,
+                                                     odd ? 48'hAAAA_AAAA_AAAA : 48'h5555_5555_5555,
+                                                     odd ? 4'hA : 4'h5), cycle));
+          handles.push_back(handle);
+          lsu_send(make_lookup(handle, 48'h0, 4'h0));
+          wait_idle("fill one way of the set");
+        end
+        foreach (handles[position]) begin
+          stub = model.current_stub(handles[position]);
+          lsu_send(make_lookup(handles[position], address_t'(stub.limit - 48'h1), stub.rights, 1'b1));
+          lsu_send(make_lookup(handles[position], stub.limit, 4'h0, 1'b1));
+          for (int mask = 1; mask < 16; mask++)
+            lsu_send(make_lookup(handles[position], address_t'(mask), 4'(mask), 1'b1));
+        end
+        wait_idle("bounds, rights and location in every way");
+        foreach (handles[position])
+          remote_lookup(handles[position]);
+        wait_idle("remote lookups in every way");
+      end
 
       phase("no object");
       for (int count = 0; count < 4; count++)
@@ -2836,6 +2948,30 @@ module odc_tb;
       tx_capacity[1] = TX_CREDIT_MAX;
       clk_reset("partner buffers of 15 flits");
       credit_exercise("partner buffers of 15 flits");
+
+      // Every credit return is held back. The block must then spend exactly
+      // the 15 credits that it holds on each channel.
+      phase("all 15 credits spent");
+      tx_withhold[0] = 1'b1;
+      tx_withhold[1] = 1'b1;
+      hold_fills = 1'b1;
+      for (int count = 0; count < TX_CREDIT_MAX + 3; count++) begin
+        lsu_send(good_lookup(new_object(random_range(0, 255))));
+        remote_lookup(pick(hits));
+      end
+      next_cycle(150);
+      if (lsu_in_flight <= fetches.size())
+        fail("every miss has fetched with 15 channel 0 credits");
+      if (remote_lookups.size() == 0)
+        fail("every remote lookup was answered with 15 channel 1 credits");
+      check_credits_used(0, "15 credits held, channel 0");
+      check_credits_used(1, "15 credits held, channel 1");
+      tx_withhold[0] = 1'b0;
+      tx_withhold[1] = 1'b0;
+      hold_fills = 1'b0;
+      release_all_fetches();
+      wait_idle("all 15 credits spent");
+      check_credits_home("all 15 credits spent");
       tx_capacity[0] = 3;
       tx_capacity[1] = 5;
 
@@ -2873,7 +3009,10 @@ module odc_tb;
       handle_t misses[$];
       longint  first;
       int      taken;
-      watchdog_limit = 30000;
+      int      index;
+      int      rank;
+      handle_t handles[$];
+      watchdog_limit = 60000;
       power_up();
       build_pool(16, 200, "cache for the full table");
       hits = pool;
@@ -2967,6 +3106,68 @@ module odc_tb;
       next_cycle(100);
       tx_withhold[1] = 1'b0;
       wait_idle("full table with channel 1 blocked");
+
+      // The rounds below run at every occupancy of the table. One more entry
+      // is held each round, up to the last occupancy at which a request is
+      // always taken. First a lookup of an absent handle meets an INVALIDATE
+      // of that handle in each cycle around its issue, and then a fill meets
+      // one in each cycle around it.
+      phase("changes, fills and full sets, table filling");
+      hold_fills = 1'b1;
+      for (int occupied = 0; occupied <= LSU_ENTRIES - 3; occupied++) begin
+        for (int offset = 0; offset < 5; offset++) begin
+          handle_t target;
+          target = new_object(random_range(0, 149));
+          lsu_send(good_lookup(hits[offset]));
+          move_object(target);
+          next_cycle(offset);
+          lsu_send(good_lookup(target));
+          finish_lookups(target, occupied, $sformatf("lookup meeting a change, %0d entries held, offset %0d",
+                                                     occupied, offset));
+        end
+        for (int offset = -3; offset <= 3; offset++) begin
+          handle_t target;
+          longint  change_cycle;
+          target = new_object(random_range(0, 149));
+          lsu_send(good_lookup(target));
+          wait_for_fetch(target, index);
+          change_cycle = cycle + 6;
+          move_object(target, change_cycle);
+          if (index >= 0)
+            release_fetch(index, change_cycle + offset);
+          finish_lookups(target, occupied, $sformatf("fill meeting a change, %0d entries held, offset %0d",
+                                                     occupied, offset));
+        end
+
+        // Three misses wait on a set whose fourth way is cached, and their
+        // fills, answered in reverse order, must leave all four cached.
+        handles.delete();
+        for (int count = 0; count < 4; count++)
+          handles.push_back(new_object(150 + occupied));
+        lsu_send(good_lookup(handles[0]));
+        finish_lookups(handles[0], occupied, "cache one way of the set");
+        for (int count = 1; count < 4; count++)
+          lsu_send(good_lookup(handles[count]));
+        next_cycle(40);
+        rank = 0;
+        foreach (fetches[position])
+          if (fetches[position].handle != handles[0] && fetches[position].handle[7:0] == handles[0][7:0]) begin
+            release_fetch(position, cycle + 24 - 8 * rank);
+            rank++;
+          end
+        finish_lookups(handles[1], occupied, $sformatf("fills into a set, %0d entries held", occupied), 1'b1);
+        foreach (handles[position])
+          lsu_send(good_lookup(handles[position], 1'b1));
+        finish_lookups(handles[0], occupied, $sformatf("lookups of a full set, %0d entries held", occupied));
+
+        // hold one more entry
+        misses.push_back(new_object(random_range(0, 149)));
+        lsu_send(good_lookup(misses[misses.size() - 1]));
+        wait_for_fetch(misses[misses.size() - 1], index);
+      end
+      hold_fills = 1'b0;
+      release_all_fetches();
+      wait_idle("lookups meeting a change");
       check_counters("full", 1'b0, 1'b0);
     endtask
 
@@ -3606,6 +3807,7 @@ module odc_tb;
     trace_mismatches = 0;
     trace_short_reported = 1'b0;
     handle_serial = 0;
+    scatter_handles = test_name != "workload";
 
     $display("PHASE start test %s seed %0d clk %0d ps", test_name, seed, clk_period_ps);
     fork
