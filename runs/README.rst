@@ -60,3 +60,13 @@ um2).
      - --
      - --
      - `First passing bench <bench_first_pass.rst>`_
+   * - route-71a
+     - 71a1826
+     - ECO stage on the routed layout, GDS
+     - +24.9
+     - 0
+     - +7.1 (FF)
+     - 0
+     - 0
+     - 19,878
+     - `First routed layout <route_first.rst>`_
