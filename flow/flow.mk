@@ -1,5 +1,8 @@
 # Layout flow through detailed placement
 
+# The flow scripts install with the machine image
+FLOW_HOME ?= /opt/orfs/flow
+
 FLOW := build/flow
 RTL_DIR ?= rtl
 RTL := $(sort $(wildcard $(RTL_DIR)/*.sv))

@@ -1,9 +1,15 @@
 include = "signoff/odc.limits.toml"
 design = "design.json"
 
+# Layout folders, which a run may point elsewhere with -D
+[vars]
+synthesis = "build/flow/synth/odc.v"
+layout = "build/route"
+
 [files]
-synth = "build/flow/synth/odc.v"
-def = "build/flow/5_placed.def"
+synth = "$synthesis"
+def = "$layout/10_eco.def"
+gds = "$layout/10_eco.gds"
 
 [[mode]]
 name = "func"
