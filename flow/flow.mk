@@ -1,6 +1,6 @@
 # Layout flow through detailed placement
 
-# The flow scripts install with the machine image
+# Kit platforms, where the environment does not name them
 FLOW_HOME ?= /opt/orfs/flow
 
 FLOW := build/flow
