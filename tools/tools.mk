@@ -30,3 +30,9 @@ simulate = poppy sim --threads 1 --build-threads $(THREADS) -f $(1) --top $(2) $
 # Four-state simulation from a random start of one module's registers:
 # $(call simulate_random_start,FILE_LIST,TOP,MODULE,SEED,PLUSARGS,LOG)
 simulate_random_start = poppy sim --threads 1 --build-threads $(THREADS) -f $(1) --top $(2) --two-state=random:$(4) --two-state-module $(3) $(5) > $(6) 2>&1
+
+# Own sign-off checks
+
+# Netlist simulation in four states, with the cell models' path delays and timing checks off:
+# $(call simulate_netlist,FILE_LIST,TOP,PLUSARGS,LOG)
+simulate_netlist = poppy sim --threads 1 --build-threads $(THREADS) -nospecify -f $(1) --top $(2) $(3) > $(4) 2>&1
