@@ -1,0 +1,106 @@
+# Sign-off of the final layout
+
+OWNCHECK := build/owncheck
+SIGNOFF_OUT := build/signoff/odc
+FINAL_DB := $(ROUTE)/10_eco.odb
+FINAL_NETLIST := $(ROUTE)/10_eco.v
+SCAN_REPORT := $(FLOW)/logs/5_place.log
+SIM_TIMEOUT := 1200
+SIGNOFF_CORES := 8
+
+# The kit ships simulation models of its RVT cells alone, so the simulation copy of a netlist
+# takes each LVT and SLVT cell as the RVT cell of the same function, and leaves out the fill
+# and tap cells. The SRAM is the project's model, because the kit's ORs each write.
+SIM_MODELS := $(sort $(wildcard $(KIT)/verilog/stdcell/asap7sc7p5t_*_RVT_*.v)) models/fakeram_256x64.sv
+sim_netlist = sed -E -e '/^ *(FILLER|TAPCELL)[A-Za-z0-9_]* [^ ]+ \(\);$$/d' \
+	-e 's/^( *[A-Za-z0-9]+_ASAP7_75t_)(L|SL) /\1R /' $(1) > $(2) \
+	&& ! grep -q '^ *[A-Za-z0-9]*_ASAP7_75t_[LS]' $(2) \
+	|| { echo "$(3): cannot make the simulation copy of $(1)"; exit 1; }
+
+# Parts of make signoff: the layout stages first, then every check
+SIGNOFF_BUILD := place eco
+SIGNOFF_CHECKS := check cells equiv handoff clock-checks layout-image signoff-run \
+	scan-shift four-state table-placement final-cells
+
+.PHONY: signoff signoff-run scan-shift four-state table-placement final-cells
+
+# Run every part to its end, so that one failure does not hide another. Once a layout
+# stage fails no check runs, because it would judge an older layout.
+signoff:
+	@passed=0; failed=0; failures=""; built=yes; \
+	for part in $(SIGNOFF_BUILD) $(SIGNOFF_CHECKS); do \
+		if [ $$built = no ]; then \
+			echo "signoff: $$part not run, since the layout did not build"; \
+		else \
+			echo "signoff: make $$part"; \
+			start=$$(date +%s); \
+			if $(MAKE) --no-print-directory $$part; then \
+				passed=$$((passed + 1)); \
+				echo "signoff: $$part passed in $$(( $$(date +%s) - start )) s"; \
+				continue; \
+			fi; \
+			echo "signoff: $$part FAILED after $$(( $$(date +%s) - start )) s"; \
+			case " $(SIGNOFF_BUILD) " in *" $$part "*) built=no;; esac; \
+		fi; \
+		failed=$$((failed + 1)); \
+		failures="$$failures $$part"; \
+	done; \
+	if [ $$failed != 0 ]; then echo "signoff: failed parts:$$failures"; fi; \
+	echo "signoff: $$passed passed, $$failed failed"; \
+	test $$failed = 0
+
+# Whole run of the sign-off command. Only SIGNOFF PASS passes here, since an open
+# item on the pending list is still a miss.
+signoff-run:
+	@mkdir -p $(OWNCHECK)
+	@rm -f $(OWNCHECK)/signoff_run.status
+	@echo "signoff: signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)"
+	@{ signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT); echo $$? > $(OWNCHECK)/signoff_run.status; } 2>&1 \
+		| tee $(OWNCHECK)/signoff_run.log
+	@status=$$(cat $(OWNCHECK)/signoff_run.status); verdict=$$(tail -n 1 $(OWNCHECK)/signoff_run.log); \
+		case "$$status $$verdict" in \
+			"0 SIGNOFF PASS"*) ;; \
+			*) echo "signoff: the whole run did not pass, exit status $$status"; exit 1;; \
+		esac
+
+# Shift a pattern through every scan chain of the final netlist, with the lengths and
+# inversions traced on the final database and held to the stitching's report
+scan-shift:
+	@rm -rf $(OWNCHECK)/scan && mkdir -p $(OWNCHECK)/scan
+	@echo "scan_shift: tracing the chains of $(FINAL_DB)"
+	@test -f $(FINAL_DB) || { echo "scan_shift: FAIL, no database $(FINAL_DB)"; exit 1; }
+	@( SCAN_REPORT=$(SCAN_REPORT) SCAN_ARGUMENTS=$(OWNCHECK)/scan/chains.args \
+		$(call route_check,scripts/scan_shift.tcl,$(FINAL_DB),$(OWNCHECK)/scan/trace.log) ) \
+		|| { grep '^Error' $(OWNCHECK)/scan/trace.log; echo "scan_shift: FAIL, see $(OWNCHECK)/scan/trace.log"; exit 1; }
+	@echo "scan_shift: shifting every chain of $(FINAL_NETLIST)"
+	@$(call sim_netlist,$(FINAL_NETLIST),$(OWNCHECK)/scan/odc.v,scan_shift)
+	@printf '%s\n' $(SIM_MODELS) $(OWNCHECK)/scan/odc.v tests/scan/scan_shift_tb.sv > $(OWNCHECK)/scan/files.f
+	@timeout $(SIM_TIMEOUT) $(call simulate_netlist,$(OWNCHECK)/scan/files.f,scan_shift_tb,$$(cat $(OWNCHECK)/scan/chains.args),$(OWNCHECK)/scan/shift.log); \
+		status=$$?; grep -E '^(scan_shift|ERROR)' $(OWNCHECK)/scan/shift.log; \
+		if [ $$status != 0 ] || grep -q 'BENCH FAIL' $(OWNCHECK)/scan/shift.log || ! grep -qx 'BENCH PASS' $(OWNCHECK)/scan/shift.log; then \
+			echo "scan_shift: FAIL, simulator status $$status, see $(OWNCHECK)/scan/shift.log"; exit 1; fi
+	@echo "scan_shift: PASS"
+
+# Reset the final netlist from unknown states and watch its control outputs
+four-state:
+	@rm -rf $(OWNCHECK)/four_state && mkdir -p $(OWNCHECK)/four_state
+	@echo "four_state: both resets and a few lookups on $(FINAL_NETLIST)"
+	@test -f $(FINAL_NETLIST) || { echo "four_state: FAIL, no netlist $(FINAL_NETLIST)"; exit 1; }
+	@$(call sim_netlist,$(FINAL_NETLIST),$(OWNCHECK)/four_state/odc.v,four_state)
+	@printf '%s\n' $(SIM_MODELS) $(OWNCHECK)/four_state/odc.v tests/four_state/four_state_tb.sv > $(OWNCHECK)/four_state/files.f
+	@timeout $(SIM_TIMEOUT) $(call simulate_netlist,$(OWNCHECK)/four_state/files.f,four_state_tb,,$(OWNCHECK)/four_state/sim.log); \
+		scripts/four_state.sh $(OWNCHECK)/four_state/sim.log $$?
+
+# Density of the in-flight table and its invalidation paths, at the slow corner
+table-placement:
+	@rm -rf $(OWNCHECK)/table && mkdir -p $(OWNCHECK)/table
+	@echo "table_placement: in-flight table of $(FINAL_DB)"
+	@test -f $(FINAL_DB) || { echo "table_placement: FAIL, no database $(FINAL_DB)"; exit 1; }
+	@( CHECK_CORNER=slow CHECK_SDC=$(FUNC_SDC) CHECK_LOG=$(OWNCHECK)/table/table.log \
+		$(call route_check,scripts/table_placement.tcl,$(FINAL_DB),$(OWNCHECK)/table/table.log) ) \
+		|| { grep '^Error' $(OWNCHECK)/table/table.log; echo "table_placement: FAIL, see $(OWNCHECK)/table/table.log"; exit 1; }
+	@echo "table_placement: PASS"
+
+# Cell count and SLVT share of the final netlist
+final-cells:
+	@python3 scripts/cell_mix.py $(FINAL_NETLIST)
