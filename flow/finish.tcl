@@ -30,6 +30,18 @@ puts "Final: [regexp -all -line {^violation type} [read $channel]] router violat
 close $channel
 puts "Final: [check_antennas] antenna violations"
 
+# Rename cells that share their name with a net, as the hand-built clock buffers do
+# with their outputs. A netlist reader cannot hold a cell and a wire of one name.
+set renamed 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$block findNet $name] ne "NULL"} {
+        $inst rename ${name}_cell
+        incr renamed
+    }
+}
+puts "Final: $renamed cells renamed apart from their nets"
+
 # Write the layout before extraction, which drops the router's patches
 write_db $::env(STAGE_OUT)
 write_def [file rootname $::env(STAGE_OUT)].def
