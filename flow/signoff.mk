@@ -19,7 +19,7 @@ sim_netlist = sed -E -e '/^ *(FILLER|TAPCELL)[A-Za-z0-9_]* [^ ]+ \(\);$$/d' \
 
 # Parts of make signoff: the layout stages first, then every check
 SIGNOFF_BUILD := place eco
-SIGNOFF_CHECKS := check cells equiv handoff clock-checks layout-image signoff-run \
+SIGNOFF_CHECKS := check cells equiv handoff clock-checks layout-image signoff-run netlist-bench \
 	scan-shift four-state table-placement final-cells
 
 .PHONY: signoff signoff-run scan-shift four-state table-placement final-cells
@@ -104,3 +104,31 @@ table-placement:
 # Cell count and SLVT share of the final netlist
 final-cells:
 	@python3 scripts/cell_mix.py $(FINAL_NETLIST)
+
+# Every bench run on the synthesized and the final netlists in the four-state simulator.
+# The sign-off command's gate simulation clocks the gated registers a step late in its
+# simulator, so this stands in for it (signoff/pending).
+BENCH_RUNS := workload hops fills invalidate faults credits full ring resets random1 random2
+NETLIST_BENCH := $(OWNCHECK)/netlist_bench
+
+# $(call netlist_run,NETLIST_NAME,RUN)
+netlist_run = log=$(NETLIST_BENCH)/$(1).$(2).log; \
+	timeout $(SIM_TIMEOUT) $(call simulate_netlist,$(NETLIST_BENCH)/$(1).f,odc_tb,$(TB_ARGS_$(2)) $(TB_PERIOD),$$log); \
+	status=$$?; \
+	if [ $$status = 0 ] && ! grep -q 'BENCH FAIL' $$log && grep -qx 'BENCH PASS' $$log; then \
+		echo "netlist_bench: $(1) $(2) passed"; \
+	else \
+		echo "netlist_bench: $(1) $(2) FAILED, status $$status, see $$log"; failed=$$((failed + 1)); \
+	fi;
+
+netlist-bench:
+	@rm -rf $(NETLIST_BENCH) && mkdir -p $(NETLIST_BENCH)
+	@test -f $(FLOW)/synth/odc.v || { echo "netlist_bench: FAIL, no netlist $(FLOW)/synth/odc.v"; exit 1; }
+	@test -f $(FINAL_NETLIST) || { echo "netlist_bench: FAIL, no netlist $(FINAL_NETLIST)"; exit 1; }
+	@$(call sim_netlist,$(FLOW)/synth/odc.v,$(NETLIST_BENCH)/synth.v,netlist_bench)
+	@$(call sim_netlist,$(FINAL_NETLIST),$(NETLIST_BENCH)/final.v,netlist_bench)
+	@printf '%s\n' $(SIM_MODELS) $(NETLIST_BENCH)/synth.v tb/odc_model.sv tb/odc_tb.sv > $(NETLIST_BENCH)/synth.f
+	@printf '%s\n' $(SIM_MODELS) $(NETLIST_BENCH)/final.v tb/odc_model.sv tb/odc_tb.sv > $(NETLIST_BENCH)/final.f
+	@failed=0; \
+	$(foreach netlist,synth final,$(foreach run,$(BENCH_RUNS),$(call netlist_run,$(netlist),$(run)))) \
+	if [ $$failed = 0 ]; then echo "netlist_bench: PASS"; else echo "netlist_bench: FAIL, $$failed runs"; exit 1; fi
