@@ -12,14 +12,14 @@ include model/model.mk
 SIGNOFF_CONFIG := signoff/odc.toml
 CI := build/ci
 
-# Continuous integration: sources, bench and mutants by sign-off, the flow
+# Continuous integration: sources, bench, coverage and mutants by sign-off, the flow
 # through placement with its checks and equivalence, and the early sign-off
 .PHONY: ci ci-function ci-mutants ci-early
 ci:
 	@scripts/ci_steps.sh
 
 ci-function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(CI)/function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(CI)/function
 
 # The default draw of mutants fails before any mutant is on, by a fault of the
 # sign-off command (signoff/pending), so the draw of seed 2 must pass instead.
