@@ -528,5 +528,91 @@ limit is 8.
        return the filled location. With the invalidation, every response with
        the old location leaves before the ``ACK``.
 
-Any fill that matches neither a waiting entry nor a stale fetch, with the
-current reset number, is a testbench error in every test (decision 13).
+Where each test runs
+~~~~~~~~~~~~~~~~~~~~
+
+The table names the run (``+test=RUN``) and the phase, as the run prints it,
+in which each test runs. In every phase the reference model checks each
+response against memory, so a response that leaves after the ``ACK`` of a
+change can never carry a location that the change removed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 14 78
+
+   * - Test
+     - Run
+     - Phase
+   * - T1
+     - ``fills``
+     - "fill in each cycle around an invalidation", and the same around a
+       migration
+   * - T1
+     - ``full``
+     - "changes, fills and full sets, table filling", at every occupancy of the
+       table
+   * - T2
+     - ``invalidate``
+     - "responses backed up across an invalidation"
+   * - T3
+     - ``fills``
+     - "invalidations during outstanding fetches", last round
+   * - T4
+     - ``fills``
+     - "lookups beside a stale fetch"
+   * - T5
+     - ``credits``
+     - "channel 0 credit withheld, hits stream"
+   * - T5
+     - ``full``
+     - "in-flight table full" and "remote lookups and changes under a full
+       table"
+   * - T6
+     - ``invalidate``
+     - "fetch after a hop, first handle migrated"
+   * - T7
+     - ``resets``
+     - "old fill meets its entry after a clk reset"
+   * - T8
+     - ``full``
+     - "hop after an epoch write, places taken", base revision only
+   * - T9
+     - ``fills``
+     - "second lookup in each cycle around a fill" and "lookup in each cycle
+       around an invalidation"
+
+The phases differ from the table of tests in these ways:
+
+* T1. The fill is released from 6 cycles before to 8 cycles after the
+  ``INVALIDATE`` flit. The block takes one flit per cycle, so at k = 0 the
+  testbench sends either flit first.
+* T2. ``lsu_rsp_ready`` does not hold a ``REMOTE_RSP``, so the rounds with a
+  ``REMOTE_LOOKUP`` withhold channel-1 credit for 100 cycles instead, with two
+  remote responses queued behind the block's last credits. When the ``ACK``
+  leaves, every remote lookup sent before the change must have been answered.
+* T3. One lookup waits on the fetch, so that the second fetch comes from its
+  entry. The rounds before it merge three lookups onto one fetch.
+* T5. The hits that run while the fills come back are not timed, because the
+  fills take directory slots. The lookups of the filled handles are timed. The
+  ``full`` run sends 11 remote lookups and an ``INVALIDATE`` to the full table
+  and checks that all 4 channel-0 receive credits are back.
+* T7. A and B share a set, so that a wrongly written old fill shows as a hit
+  on A. The phase fails when the two fetches do not share entry and
+  generation, since it then no longer tests the case.
+* T8. The base revision has no epoch check. The phase caches A forwarding to
+  B, drops B from the directory and writes ``EPOCH``. The fill of B then finds
+  every response place taken. It checks that no fetch of A follows the write,
+  that the lookup returns the location of B, and that ``STATUS[1]`` reads 0.
+  The expected results of T8 hold only in the ECO revision and are not
+  checked here.
+* T9. The fill is written some cycles after its first flit arrives, so the
+  second lookup is sent from 4 cycles before to 8 cycles after that flit. With
+  the invalidation, the lookup of the cached handle is sent from 4 cycles
+  before to 8 cycles after the ``INVALIDATE`` flit. A lookup answered after
+  the ``ACK`` must have sent exactly one fetch, and no lookup may send two.
+
+The testbench, as the home memory, never sends a fill that matches neither a
+waiting entry nor a stale fetch with the current reset number (decision 13).
+The one exception is the phase "fills that no fetch waits for" of the ``fills``
+run, which forges such fills to check that the block drops them and returns
+their buffers.

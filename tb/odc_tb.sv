@@ -147,6 +147,9 @@ module odc_tb;
   // junk driven into ports while they are in reset
   bit     junk_in_reset;
 
+  // test_mode as driven, high only around the test-mode reset
+  bit     test_mode_level;
+
   // ------------------------------------------------------------------
   // Ring registers as this bench expects them
   // ------------------------------------------------------------------
@@ -210,6 +213,7 @@ module odc_tb;
   bit          check_r12;
   longint      lsu_accepts;
   longint      lsu_responses;
+  longint      last_response_cycle;
   longint      r12_sent;
   int          latency_worst;
   longint      ready_first_cycle;
@@ -1136,6 +1140,7 @@ module odc_tb;
       address = data[59:12];
       home = data[71:60];
       lsu_responses++;
+      last_response_cycle = cycle;
       if (check_r12)
         r12_sent++;
       if (!id_busy[id]) begin
@@ -1419,7 +1424,7 @@ module odc_tb;
       send_rx_flit();
       return_tx_credits();
       scan_en = 1'b0;
-      test_mode = 1'b0;
+      test_mode = test_mode_level;
       scan_in = '0;
       trace_cycle();
       if (cycle >= watchdog_limit && !finished) begin
@@ -1974,6 +1979,54 @@ module odc_tb;
       return count;
     endfunction
 
+    function automatic int times_fetched(handle_t handle);
+      return fetches_of_handle.exists(handle) ? fetches_of_handle[handle] : 0;
+    endfunction
+
+    function automatic int fetch_seen_at(handle_t handle, longint seen);
+      foreach (fetches[index])
+        if (fetches[index].handle == handle && fetches[index].seen == seen)
+          return index;
+      return -1;
+    endfunction
+
+    // Send one held fill that no entry waits on. It must return its two
+    // buffers and answer no lookup.
+    task automatic expect_fill_dropped(int index, string label);
+      longint responses;
+      int     waited;
+      if (index < 0) begin
+        fail($sformatf("%s: the fill to drop is not held", label));
+        return;
+      end
+      responses = lsu_responses;
+      release_fetch(index, cycle);
+      next_cycle(2);
+      waited = 0;
+      while ((rx_queue1.size() > 0 || rx_credit[1] != RX_BUFFERS) && waited < 100) begin
+        next_cycle();
+        waited++;
+      end
+      next_cycle(10);
+      if (rx_credit[1] != RX_BUFFERS)
+        fail($sformatf("%s: %0d of %0d channel 1 receive credits back", label, rx_credit[1], RX_BUFFERS));
+      if (lsu_responses != responses)
+        fail($sformatf("%s: %0d LSU responses left after the dropped fill", label, lsu_responses - responses));
+    endtask
+
+    // Wait until only count LSU lookups are left in the block.
+    task automatic wait_in_flight(int count, string label, int limit = 300);
+      int waited;
+      waited = 0;
+      while ((lsu_in_flight > count || lsu_queue.size() > 0 || lsu_presenting) && waited < limit) begin
+        next_cycle();
+        waited++;
+      end
+      if (lsu_in_flight > count || lsu_queue.size() > 0 || lsu_presenting)
+        fail($sformatf("%s: %0d lookups still wait after %0d cycles, expected %0d", label,
+                       lsu_in_flight + lsu_queue.size() + lsu_presenting, limit, count));
+    endtask
+
     // The block has work queued for a channel, so it must not sit on a
     // credit for long.
     task automatic check_credits_used(int channel, string label);
@@ -2437,6 +2490,140 @@ module odc_tb;
         wait_idle("lookup after a stale fill");
       end
 
+      // One lookup alone, so that its second fetch comes from its own entry.
+      // The stale fill goes first and must answer nothing.
+      handle = new_object(64);
+      hold_fills = 1'b1;
+      lsu_send(good_lookup(handle));
+      wait_for_fetch(handle, index);
+      if (index >= 0) begin
+        fetch_t stale;
+        int     waited;
+        stale = fetches[index];
+        move_object(handle);
+        wait_for_ack();
+        waited = 0;
+        while (fetches_of(handle) < 2 && waited < 100) begin
+          next_cycle();
+          waited++;
+        end
+        foreach (fetches[position])
+          if (fetches[position].handle == handle && fetches[position].seen != stale.seen
+              && fetches[position].generation == stale.generation)
+            fail($sformatf("second STUB_FETCH of handle %h carries generation %0d, as the stale first one (entry %0d, then %0d)",
+                           handle, stale.generation, stale.entry, fetches[position].entry));
+        if (fetches_of(handle) < 2)
+          fail($sformatf("no second STUB_FETCH of handle %h after the first was made stale", handle));
+        expect_fill_dropped(fetch_seen_at(handle, stale.seen), "stale fill ahead of the live one");
+      end
+      hold_fills = 1'b0;
+      release_all_fetches();
+      wait_idle("live fill after the stale one");
+
+      // A lookup after the change must not wait for the stale fetch. Its
+      // fill is held until every lookup has answered.
+      phase("lookups beside a stale fetch");
+      for (int variant = 0; variant < 3; variant++) begin
+        handle_t first;
+        fetch_t  stale;
+        int      waited;
+        shared = new_object(208 + variant * 2);
+        first = shared;
+        if (variant > 0) begin
+          first = fresh_handle(209 + variant * 2);
+          void'(model.write_stub(first, forward_stub(shared, ring_epoch), cycle));
+          lsu_send(good_lookup(first));
+          wait_idle("cache the forwarding entry");
+          move_object(shared);
+          wait_idle("drop its successor from the directory");
+        end
+        hold_fills = 1'b1;
+        lsu_send(good_lookup(first));
+        wait_for_fetch(shared, index);
+        if (index < 0) begin
+          hold_fills = 1'b0;
+          release_all_fetches();
+          wait_idle("lookup without a fetch");
+          continue;
+        end
+        stale = fetches[index];
+        if (variant == 2)
+          migrate(first, shared);
+        else
+          move_object(shared);
+        wait_for_ack();
+        lsu_send(good_lookup(first));
+
+        // answer every fetch but the stale one
+        waited = 0;
+        while (!lsu_idle() && waited < 400) begin
+          foreach (fetches[position])
+            if (fetches[position].held && fetches[position].seen != stale.seen)
+              release_fetch(position, cycle);
+          next_cycle();
+          waited++;
+        end
+        if (!lsu_idle())
+          fail($sformatf("lookups of handle %h still wait for the fill of a stale fetch (variant %0d)", first, variant));
+        expect_fill_dropped(fetch_seen_at(shared, stale.seen), "stale fill returned last");
+        hold_fills = 1'b0;
+        release_all_fetches();
+        wait_idle("stale fill returned last");
+      end
+
+      // Exactly one fetch for two lookups, whatever the cycle of the second
+      // one against the fill's first flit.
+      phase("second lookup in each cycle around a fill");
+      for (int offset = -4; offset <= 8; offset++) begin
+        handle = new_object(196 + offset);
+        hold_fills = 1'b1;
+        lsu_send(good_lookup(handle));
+        wait_for_fetch(handle, index);
+        next_cycle(10);
+        if (index >= 0)
+          release_fetch(index, cycle + 1 + (offset < 0 ? -offset : 0));
+        if (offset > 0)
+          next_cycle(offset);
+        lsu_send(good_lookup(handle));
+        hold_fills = 1'b0;
+        wait_idle($sformatf("second lookup %0d cycles from the fill", offset));
+        if (times_fetched(handle) != 1)
+          fail($sformatf("%0d STUB_FETCH messages of handle %h for a second lookup %0d cycles from the fill",
+                         times_fetched(handle), handle, offset));
+      end
+
+      // A lookup in each cycle around an INVALIDATE of its cached handle.
+      // One that answers after the ACK has missed, and fetches once.
+      phase("lookup in each cycle around an invalidation");
+      begin
+        int missed;
+        missed = 0;
+        for (int offset = -4; offset <= 8; offset++) begin
+          int fetched;
+          handle = new_object(228 + offset);
+          lsu_send(good_lookup(handle));
+          wait_idle("cache the handle");
+          fetched = times_fetched(handle);
+          if (offset < 0) begin
+            lsu_send(good_lookup(handle));
+            next_cycle(-offset);
+            move_object(handle);
+          end else begin
+            move_object(handle);
+            next_cycle(offset);
+            lsu_send(good_lookup(handle));
+          end
+          wait_idle($sformatf("lookup %0d cycles from an invalidation", offset));
+          fetched = times_fetched(handle) - fetched;
+          if (fetched > 1 || (last_response_cycle > last_ack_cycle && fetched != 1))
+            fail($sformatf("%0d STUB_FETCH messages of handle %h for a lookup %0d cycles from its invalidation, answered in cycle %0d, ACK in cycle %0d",
+                           fetched, handle, offset, last_response_cycle, last_ack_cycle));
+          if (fetched == 1)
+            missed++;
+        end
+        note($sformatf("%0d of 13 lookups around an invalidation read the changed directory", missed));
+      end
+
       phase("fills that no fetch waits for");
       handle = new_object(70);
       hold_fills = 1'b1;
@@ -2636,6 +2823,48 @@ module odc_tb;
       wait_idle("unrelated change during 8 hops");
       check_counters("restart", 1'b0, 1'b0, 1);
 
+      // The lookup has hopped from A to B and waits for B's fill when A
+      // migrates to C. B's fill comes after the ACK.
+      phase("fetch after a hop, first handle migrated");
+      for (int round = 0; round < 2; round++) begin
+        handle_t moved_to;
+        int      fetched;
+        chain_head = new_chain(1, 248 + round * 3);
+        middle = model.current_stub(chain_head).successor;
+        lsu_send(good_lookup(chain_head));
+        wait_idle("cache the chain");
+        move_object(middle);
+        wait_idle("drop the successor from the directory");
+        hold_fills = 1'b1;
+        lsu_send(good_lookup(chain_head));
+        wait_for_fetch(middle, index);
+        fetched = times_fetched(middle);
+        moved_to = new_object(250 + round * 3);
+        migrate(chain_head, moved_to);
+        wait_for_ack();
+        if (changes_in_block.size() != 0 || lsu_in_flight != 1)
+          fail("no ACK of the migrated first handle while its hopped lookup waited for a fill");
+
+        // the second round answers the fetch of C only after B's fill
+        if (round == 1) begin
+          int successor_index;
+          wait_for_fetch(moved_to, successor_index);
+          if (successor_index >= 0)
+            release_fetch(successor_index, cycle + 12);
+        end
+        index = find_fetch(middle);
+        if (index >= 0)
+          release_fetch(index, cycle);
+        hold_fills = 1'b0;
+        release_all_fetches();
+        wait_idle("lookup after its first handle migrated");
+        if (times_fetched(middle) != fetched)
+          fail($sformatf("%0d more STUB_FETCH messages of the old successor after the migration",
+                         times_fetched(middle) - fetched));
+        if (times_fetched(moved_to) != 1)
+          fail($sformatf("%0d STUB_FETCH messages of the new successor, expected 1", times_fetched(moved_to)));
+      end
+
       phase("responses backed up across an invalidation");
       for (int round = 0; round < 3; round++) begin
         target = new_object(210 + round);
@@ -2660,6 +2889,40 @@ module odc_tb;
         wait_idle("responses backed up");
         lsu_send(good_lookup(target));
         wait_idle("lookup after backed-up responses");
+      end
+
+      // Remote responses wait in the transmit queue for channel 1 credit,
+      // and the ACK of a later change must leave behind them.
+      for (int round = 0; round < 2; round++) begin
+        int remotes;
+        int waited;
+        target = new_object(214 + round);
+        lsu_send(good_lookup(target));
+        wait_idle("cache the target");
+        tx_withhold[1] = 1'b1;
+        remotes = tx_block_credit[1] + 2;
+        for (int count = 0; count < remotes; count++)
+          remote_lookup(target);
+        next_cycle(30);
+        if (round == 1)
+          migrate(target, new_object(221));
+        else
+          move_object(target);
+        next_cycle(100);
+        if (remote_lookups.size() == 0)
+          fail("no remote response waits for channel 1 credit behind the change");
+        tx_withhold[1] = 1'b0;
+        waited = 0;
+        while ((changes_in_block.size() > 0 || rx_queue0.size() > 0) && waited < 200) begin
+          next_cycle();
+          waited++;
+        end
+        if (remote_lookups.size() != 0)
+          fail($sformatf("ACK left channel 1 ahead of %0d remote responses committed before the change",
+                         remote_lookups.size()));
+        wait_idle("remote responses backed up");
+        remote_lookup(target);
+        wait_idle("remote lookup after backed-up remote responses");
       end
 
       phase("acknowledgement order");
@@ -2874,6 +3137,7 @@ module odc_tb;
     task automatic test_credits();
       handle_t hits[$];
       handle_t misses[$];
+      handle_t returned[$];
       longint  first;
       watchdog_limit = 40000;
       power_up();
@@ -2902,6 +3166,21 @@ module odc_tb;
           fail($sformatf("hit id %0d not answered while channel 0 had no credit", id));
           break;
         end
+
+      // The fetches that left before the credit ran out are answered while
+      // hits go on, and their handles must then hit.
+      returned.delete();
+      foreach (fetches[index])
+        returned.push_back(fetches[index].handle);
+      if (returned.size() == 0)
+        fail("no STUB_FETCH left before channel 0 credit ran out");
+      release_all_fetches();
+      for (int count = 0; count < 100; count++)
+        lsu_send(good_lookup(hits[count % hits.size()]));
+      wait_in_flight(misses.size() - returned.size(), "fills returned while channel 0 is withheld");
+      foreach (returned[index])
+        lsu_send(good_lookup(returned[index], 1'b1));
+      wait_in_flight(misses.size() - returned.size(), "lookups of filled handles while channel 0 is withheld");
       for (int count = 0; count < 6; count++)
         remote_lookup(pick(hits));
       move_object(hits[0]);
@@ -3044,6 +3323,9 @@ module odc_tb;
         fail($sformatf("%0d remote lookups not answered under a full table", remote_lookups.size()));
       if (changes_in_block.size() != 0)
         fail("INVALIDATE not acknowledged under a full table");
+      if (rx_credit[0] != RX_BUFFERS)
+        fail($sformatf("%0d of %0d channel 0 receive credits back after the remote lookups under a full table",
+                       rx_credit[0], RX_BUFFERS));
 
       phase("stub fetches under a full table");
       tx_withhold[0] = 1'b0;
@@ -3092,6 +3374,42 @@ module odc_tb;
       rsp_ready_percent = 30;
       wait_idle("fills with no response place");
       rsp_ready_mode = READY_HIGH;
+
+      // A cached forwarding entry whose successor misses, after an EPOCH
+      // write, with every response place taken when the fill comes. The
+      // base revision ignores the epoch, so no fetch of the first handle.
+      phase("hop after an epoch write, places taken");
+      begin
+        handle_t     chain;
+        handle_t     successor;
+        int          fetched;
+        logic [31:0] status;
+        chain = new_chain(1, 240);
+        successor = model.current_stub(chain).successor;
+        lsu_send(good_lookup(chain));
+        wait_idle("cache the forwarding entry");
+        move_object(successor);
+        wait_idle("drop its successor from the directory");
+        configure(REG_EPOCH, 32'h1);
+        fetched = times_fetched(chain);
+        hold_fills = 1'b1;
+        lsu_send(good_lookup(chain));
+        wait_for_fetch(successor, index);
+        rsp_ready_mode = READY_LOW;
+        for (int count = 0; count < RESPONSE_PLACES + SKID_DEPTH + 2; count++)
+          lsu_send(good_lookup(hits[count % 12]));
+        next_cycle(40);
+        hold_fills = 1'b0;
+        release_all_fetches();
+        next_cycle(100);
+        rsp_ready_mode = READY_HIGH;
+        wait_idle("hop after an epoch write");
+        if (times_fetched(chain) != fetched)
+          fail("STUB_FETCH of a cached forwarding entry after an EPOCH write in the base revision");
+        ring_read(REG_STATUS, status);
+        if (status[1])
+          fail("STATUS[1] (stale forward) is 1 in the base revision");
+      end
 
       phase("full table with channel 1 blocked");
       hold_fills = 1'b1;
@@ -3537,6 +3855,78 @@ module odc_tb;
         lsu_send(good_lookup(target));
         wait_idle("lookup after the old fill");
       end
+
+      // The first lookups after two resets fetch from one entry and
+      // generation, so that only the reset number tells their fills apart.
+      // Both handles share a set, where a wrongly written old fill shows.
+      phase("old fill meets its entry after a clk reset");
+      begin
+        fetch_t      old_fetch;
+        handle_t     second;
+        int          fetched;
+        logic [31:0] status;
+        clk_reset("reset before the first lookup");
+        target = new_object(238);
+        second = new_object(238);
+        hold_fills = 1'b1;
+        lsu_send(good_lookup(target));
+        wait_for_fetch(target, index);
+        if (index >= 0) begin
+          old_fetch = fetches[index];
+          clk_reset("reset with the first lookup's fetch out");
+          lsu_send(good_lookup(second));
+          wait_for_fetch(second, index);
+        end
+        if (index >= 0) begin
+          if (fetches[index].entry != old_fetch.entry || fetches[index].generation != old_fetch.generation)
+            fail($sformatf("first fetches after two resets came from entry %0d generation %0d and entry %0d generation %0d; the test needs them equal",
+                           old_fetch.entry, old_fetch.generation, fetches[index].entry, fetches[index].generation));
+          if (fetches[index].reset_number != old_fetch.reset_number + 4'd1)
+            fail($sformatf("STUB_FETCH after a clk reset carries reset number %0d, the one before it %0d",
+                           fetches[index].reset_number, old_fetch.reset_number));
+          ring_read(REG_STATUS, status);
+          if (status[7:4] != fetches[index].reset_number)
+            fail($sformatf("STATUS reset number %0d, the fetch carries %0d", status[7:4], fetches[index].reset_number));
+          expect_fill_dropped(fetch_seen_at(target, old_fetch.seen), "fill from before the reset");
+        end
+        hold_fills = 1'b0;
+        release_all_fetches();
+        wait_idle("lookup after an old fill met its entry");
+        fetched = times_fetched(target);
+        lsu_send(good_lookup(target));
+        wait_idle("lookup of the handle whose old fill was dropped");
+        if (times_fetched(target) != fetched + 1)
+          fail("a fill from before the clk reset was written into the directory");
+      end
+
+      // With test_mode high the reset passes no synchronizer, so it acts at
+      // the first clk edge. test_mode falls once rst_n has been high for
+      // longer than the synchronizer.
+      phase("clk reset in test mode");
+      begin
+        bit ready_before;
+        wait_idle("before the reset in test mode");
+        test_mode_level = 1'b1;
+        next_cycle(4);
+        ready_before = s_req_ready;
+        rst_n = 1'b0;
+        next_cycle(2);
+        if (!ready_before)
+          fail("lsu_req_ready low before the reset in test mode");
+        if (s_req_ready)
+          fail("lsu_req_ready high in the cycle after rst_n fell in test mode");
+        next_cycle(RST_MIN_CYCLES - 6);
+        partner_release_cycle = cycle + 1 + 4;
+        next_cycle(4);
+        rst_n = 1'b1;
+        next_cycle(4);
+        test_mode_level = 1'b0;
+        wait_lsu_ready("reset in test mode");
+        wait_configuration("reset in test mode");
+        lsu_send(good_lookup(hits[0]));
+        remote_lookup(hits[1]);
+        wait_idle("lookups after a reset in test mode");
+      end
     endtask
 
     task automatic wait_fetches_done();
@@ -3728,6 +4118,7 @@ module odc_tb;
     ring_rise_cycle = NOT_YET;
     ring_judge = 1'b0;
     junk_in_reset = 1'b0;
+    test_mode_level = 1'b0;
     ring_hop_limit = 4'd8;
     ring_epoch = '0;
     ring_stub_node = '0;
@@ -3761,6 +4152,7 @@ module odc_tb;
     check_r12 = 1'b0;
     lsu_accepts = 0;
     lsu_responses = 0;
+    last_response_cycle = 0;
     r12_sent = 0;
     latency_worst = 0;
     ready_first_cycle = 0;
