@@ -60,3 +60,38 @@ name = "scan_*"
 modes = ["func"]
 input_ns = [0.0, 4.0]
 output_ns = [0.0, 4.0]
+
+# Crossings between clk and ring_clk, and the asynchronous reset inputs
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.applied_toggle_q", "u_ring.config_toggle_q", "u_ring.config_valid", "u_ring.copy_toggle_q", "u_ring.snapshot_toggle_q"]
+reason = "the configuration, acknowledgement and counter handshakes are toggles or levels, each through its own odc_sync"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_reset_sync.u_sync.second_q", "u_ring_reset_sync.u_sync.second_q"]
+reason = "each domain sees the other's synchronized reset only through an odc_sync of its own"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.snapshot_q"]
+to = ["u_ring.copy_q"]
+reason = "the counter snapshot is held while its toggle crosses, and the ring side copies it only once that toggle has arrived"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.hop_limit_q", "u_ring.epoch_q", "u_ring.stub_node_q", "u_ring.reset_number_q", "u_ring.word_valid_q"]
+to = ["u_ring.config_hop_limit", "u_ring.config_epoch", "u_ring.config_stub_node", "u_ring.config_reset_number", "u_ring.applied_toggle_q", "u_ring.config_valid", "u_ring.u_config_gate.u_cell.ENA"]
+reason = "the configuration word and its valid bit are held in the ring domain while the configuration toggle crosses, and the clk side takes them only once that toggle has arrived"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["rst_n", "ring_rst_n"]
+reason = "outside pins, each through its own odc_reset_sync"
+
+[[crossing]]
+scheme = "other"
+modes = ["shift"]
+from = ["rst_n", "ring_rst_n"]
+reason = "in test mode the bypass of each odc_reset_sync carries its port to the registers, and the tester changes a reset only between shifts"
