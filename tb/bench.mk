@@ -4,8 +4,9 @@ TB_BUILD   := build/tb
 TB_RTL     := $(wildcard rtl/odc_pkg.sv) $(filter-out rtl/odc_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 TB_SOURCES := models/fakeram_256x64.sv $(TB_RTL) tb/odc_model.sv tb/odc_tb.sv
 
-# The clock gate wrapper instantiates a kit cell, read from the kit in place
-TB_CELLS   := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+# The wrappers instantiate kit cells, whose models are read from the kit in place
+TB_CELLS   := $(addprefix $(FLOW_HOME)/platforms/asap7/verilog/stdcell/,asap7sc7p5t_SEQ_RVT_TT_220101.v \
+	asap7sc7p5t_AO_RVT_TT_201020.v asap7sc7p5t_INVBUF_RVT_TT_201020.v)
 TB_THREADS := 8
 
 # Runs, as signoff runs them, each with the period appended last
