@@ -9,13 +9,16 @@ RTL := $(sort $(wildcard $(RTL_DIR)/*.sv))
 FUNC_SDC := constraints/func.sdc
 SHIFT_SDC := constraints/shift.sdc
 
-# Kit views at the slow corner, the SRAM last
+# Kit views at the slow corner, the SRAM last. The RVT libraries serve only the
+# cells that the RTL instantiates, since no stage may pick an RVT cell itself.
 KIT := $(FLOW_HOME)/platforms/asap7
 KIT_LIB_DIR := $(KIT)/lib/NLDM
 export PLATFORM_DIR := $(KIT)
 export KIT_LIBS := $(foreach vt,LVT SLVT,$(foreach group,AO INVBUF OA SIMPLE,$(wildcard $(KIT_LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib.gz))) \
 	$(KIT_LIB_DIR)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib \
 	$(KIT_LIB_DIR)/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib \
+	$(KIT_LIB_DIR)/asap7sc7p5t_AO_RVT_SS_nldm_211120.lib.gz \
+	$(KIT_LIB_DIR)/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz \
 	$(KIT_LIB_DIR)/fakeram_256x64.lib
 export KIT_LEFS := $(KIT)/lef/asap7_tech_1x_201209.lef \
 	$(foreach vt,L SL R,$(KIT)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
