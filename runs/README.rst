@@ -70,3 +70,23 @@ um2).
      - 0
      - 19,878
      - `First routed layout <route_first.rst>`_
+   * - full1
+     - 71a1826 (layout), be5eee1 (configuration)
+     - whole sign-off, audit unfinished
+     - functional setup met at SS, TT, FF
+     - 0 (functional)
+     - -6.5 (FF, functional)
+     - 0
+     - 156 markers in 2 rules
+     - 19,878
+     - `First whole sign-off <signoff_first.rst>`_
+   * - route-0b6
+     - 0b6a656
+     - ECO stage on the routed layout, GDS
+     - +13.3
+     - 0
+     - +7.3 (FF)
+     - 0
+     - 0
+     - 19,995
+     - `First whole sign-off <signoff_first.rst>`_ (crossings and structure, run cross3)
