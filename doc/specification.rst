@@ -705,3 +705,13 @@ and scan chains. The clock tree, macro placement and pins stay as they are. It
 is applied as a script on the frozen database, with its RTL change as a patch
 that the build applies to a copy, is proved equivalent to the changed RTL, and
 is signed off again to the same limits.
+
+RTL freeze
+==========
+
+The RTL is frozen at commit 6d7b9b9. Its last change built the reset
+synchronizers' test-mode bypass from kit cells, after sign-off's crossings
+check found the raw reset ports reaching registers through the bypass that
+synthesis had merged. From this commit on, an RTL change needs a reason from a
+report, a review or a failing test, cited in its commit, and must match the
+recorded workload trace in every cycle.

@@ -14,37 +14,51 @@ one flat level in ASAP7 at 900 MHz.
 
 ## Targets and results
 
-The design is **not signed off**. No whole run of the sign-off command has been
-made yet, so every layout figure below is the flow's own report. Each figure
-names its run in [runs/](runs/README.rst) and the commit that gave it.
+The design is **not signed off**. One whole sign-off run has been made (run
+full1, on the layout of commit 71a1826), and its misses stand in
+[signoff/pending](signoff/pending). The RTL is frozen at commit 6d7b9b9. Each
+figure names its run in [runs/](runs/README.rst) and the commit that gave it.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Clock `clk`, setup | 900 MHz (1.111 ns) at SS, 5% OCV, 35 ps uncertainty | +58.2 ps placed (ideal clock); +24.9 ps routed, flow's extraction | place-52f, 52f6c8d; route-71a, 71a1826 |
-| Hold | met at FF, 8 ps uncertainty | +7.1 ps routed, flow's extraction | route-71a, 71a1826 |
-| Size | about 50,000 cells | 46,164 logic cells synthesized | place-52f, 52f6c8d |
+| Clock `clk`, setup | 900 MHz (1.111 ns) at SS, 5% OCV, 35 ps uncertainty | met at SS, TT and FF in sign-off (worst path +218.5 ps, a reset bound); flow's own figure +13.3 ps | full1, 71a1826; route-0b6, 0b6a656 |
+| Hold | met at FF, 8 ps uncertainty | -6.5 ps at FF on 20 scan paths in sign-off; flow's own figure +7.3 ps | full1, 71a1826; route-0b6, 0b6a656 |
+| Shift mode, 100 MHz | met | -4.48 ns setup from `scan_en`, which has no buffer tree | full1, 71a1826 |
+| Size | about 50,000 cells | 46,164 logic cells (sign-off's size check) | full1, 71a1826 |
 | In-flight table | 24 to 48 entries, nearest the size | 48 | synth-size, c75375b |
-| Throughput | 1,000 lookups per 1,000 cycles | 1,000 (`bench_lookups_per_kcycle`) | bench-12a, 12a0d85 |
-| Hit latency | 5 cycles, plus 2 per hop | checked in every timed lookup of the bench | bench-12a, 12a0d85 |
-| Restructuring | cycle trace equal to the first passing RTL | trace recorded at 52f6c8d and compared in every later bench run | bench-12a |
-| SLVT share | at most 25% of cells | 6.0% synthesized, 11.5% placed | place-52f, 52f6c8d |
-| Starting utilization | 52% | 51.9% at the floorplan, 61% routed | place-48, route-71a |
+| Throughput | 1,000 lookups per 1,000 cycles | 1,000 (`bench_lookups_per_kcycle`) | full1 bench |
+| Hit latency | 5 cycles, plus 2 per hop | checked in every timed lookup of the bench | full1 bench |
+| Restructuring | cycle trace equal to the first passing RTL | trace recorded at 52f6c8d, matched by every later RTL | full1 bench |
+| Coverage | 90% of lines and branches | 100% and 100% | full1 |
+| Mutants | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 (seed-2 draw; the default draw fails with no mutant on, pending) | CI, 4d4e83f |
+| SLVT share | at most 25% of cells | 6.9% of the final cells | own check, 71a1826 |
+| Starting utilization | 52% | 51.9% at the floorplan, 61% routed | place-48; route-0b6 |
 | Outline | 4:1, long edges north and south | 366.12 x 91.53 um die | place-48, c75375b |
-| Signal layers | M1 to M7, M8 and M9 power | floorplan check passes; router on M1 to M7 | route-71a, 71a1826 |
-| Port register skew | 5% of the period of their mean | 10.8 ps at SS, 12.0 ps at FF | route-71a, 71a1826 |
-| Clock slew | 60 ps | 53.3 ps at SS, SRAM pins 26.2 ps | route-71a, 71a1826 |
-| Static IR drop | at most 3% per rail, 4 mW a macro | not run | -- |
+| Signal layers | M1 to M7, M8 and M9 power | routing check passes | full1 |
+| DRC, LVS | no class of error beyond a stock block's | LVS passes; DRC fails 2 rules, 156 markers | full1 |
+| Port register skew | 5% of the period of their mean | 10.8 ps at SS, 12.0 ps at FF (own script) | route-71a |
+| Clock slew | 60 ps | 53.3 ps at SS, SRAM pins 26.2 ps (own scripts) | route-71a |
+| Static IR drop | at most 3% per rail, 4 mW a macro | not measured: sign-off's power and ir checks fail in their simulator (pending) | full1 |
 
 ## What is open
 
-- A whole sign-off run of the routed layout, with its pending list.
-- About 16,000 hold buffers on scan paths between clock gates, and 96.7 ps of
-  clock skew at SS (see the routed run's record).
-- Coverage in integration, and RTL freeze.
-- The stale-forward ECO revision and the hand-off of both revisions.
+- The misses in [signoff/pending](signoff/pending): hold on scan paths, the
+  `scan_en` tree and port buffers, two DRC rules at the clock's band wires,
+  the scan chains that end on flops without reset, and the in-flight table's
+  placement (review finding R9).
+- Sign-off's gate simulation, power and ir checks fail in their own simulator
+  on the gated registers, while both netlists pass every bench run in the
+  four-state simulator (`make netlist-bench`). These are listed as faults of
+  the command, and IR drop is not yet measured by an own check.
 - The sign-off command's default mutant draw fails before any mutant is on,
-  which `signoff/pending` lists as a fault of the command. Integration runs the
-  draw of seed 2 in its place, which catches 27 of 30 and 19 of 20.
+  which is listed as a fault of the command. Integration runs the draw of
+  seed 2 in its place.
+- The whole sign-off has not yet run on the layout of the frozen RTL, and its
+  timing audit (clocks, sdc, constrained, exceptions) did not finish in run
+  full1.
+- About 16,000 hold buffers on scan paths between clock gates, and 96.7 ps of
+  clock skew at SS.
+- The stale-forward ECO revision and the hand-off of both revisions.
 - The RTL of the in-flight table, select and chase units was written at the
   same time as the protocol models, not after them. Three rules of the RTL are
   not model-checked (the protocol models document lists them).
@@ -56,6 +70,7 @@ names its run in [runs/](runs/README.rst) and the commit that gave it.
 | `make ci` | The integration test: sign-off of the sources, bench and mutants, the flow through placement with its checks, equivalence of the placed netlist with the RTL, and the early sign-off on the placed DEF |
 | `make flow` | Synthesis, floorplan, pins, power grid, scan, placement, checks, cell mix and equivalence |
 | `make eco handoff clock-checks` | Clock tree, routing, finishing, the ECO stage, the hand-off views and the clock checks |
+| `make signoff` | Rebuilds the layout, runs the whole sign-off and every own check (scan shift, four-state, netlist bench, table placement, clock checks), and ends with a tally |
 | `make model` | The protocol models, run outside integration |
 | `make tb` | The testbench runs in the simulator, outside sign-off |
 
