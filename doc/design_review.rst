@@ -129,7 +129,7 @@ runs. Their results are in the protocol models document.
      - Port registers are not clock gated and sit on matched branches, with a
        tap under each pin field.
      - Port skew at SS and FF after the tree, in sign-off's clocks check
-     - passes (own port skew script: 10.8 ps at SS, 12.0 ps at FF, layout of 71a1826); sign-off clocks check not yet judged
+     - passes (sign-off's clocks check, run full1, and the own port skew script: 10.8 ps at SS, 12.0 ps at FF, layout of 71a1826)
    * - R11
      - A 25 fF SRAM clock pin on a flop leaf gives slew well over the 60 ps
        limit.

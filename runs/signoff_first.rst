@@ -3,9 +3,7 @@ First whole sign-off
 
 ``signoff run signoff/odc.toml`` ran whole once (run full1), on a copy of the
 routed layout of commit 71a1826 with the configuration of commit be5eee1, at
-``-j 8``. Its timing audit of the SDC had not ended after 55 minutes, so the
-clocks, sdc, constrained, exceptions, goals and record checks are not in this
-record. The checks that stopped on the layout's names (below) ran again on the
+``-j 8``, in 71 minutes (most of it the SDC audit of the timing checks). The checks that stopped on the layout's names (below) ran again on the
 same layout with the clashing cells renamed (run full1b), and crossings and
 structure ran on the layout of commit 0b6a656 (run cross3).
 
@@ -25,6 +23,12 @@ Verdicts
    PASS  macros       7 of 7 items passed
    PASS  routing      6 of 6 items passed
    PASS  corners      11 of 11 items passed
+   PASS  constrained  19 of 19 items passed
+   PASS  clocks       16 of 16 items passed     (port registers near their mean, clock slew)
+   PASS  exceptions   3 of 3 items passed
+   PASS  sdc          21 of 21 items passed
+   PASS  goals        1 of 1 items passed       (bench_lookups_per_kcycle 1000)
+   ERROR record       runs/signoff.csv has no row for odc: run once with --record, and commit it
    OPEN  mutants      0 of 1 items passed       (pending, fault of the command)
    FAIL  electrical   12 of 13 items passed
            fail port_buffers: 2 ports meet logic with no buffer or pad between: ring_in_data[0], scan_en
@@ -83,5 +87,6 @@ Causes and fixes
   hold misses by up to 6.5 ps on scan paths. Both are open, and so are the two
   DRC rules where the clock's band wires run wide on M6.
 
-Not run or not judged: clocks, sdc, constrained, exceptions, goals and record
-(audit not finished), and the whole run on the layout of 0b6a656.
+The verdict was SIGNOFF FAIL: 16 passed, 12 failed, mutants open. Not run:
+the whole run on the layout of the frozen RTL (0b6a656), and a run with
+``--record``, so runs/signoff.csv does not exist yet.

@@ -36,7 +36,7 @@ figure names its run in [runs/](runs/README.rst) and the commit that gave it.
 | Outline | 4:1, long edges north and south | 366.12 x 91.53 um die | place-48, c75375b |
 | Signal layers | M1 to M7, M8 and M9 power | routing check passes | full1 |
 | DRC, LVS | no class of error beyond a stock block's | LVS passes; DRC fails 2 rules, 156 markers | full1 |
-| Port register skew | 5% of the period of their mean | 10.8 ps at SS, 12.0 ps at FF (own script) | route-71a |
+| Port register skew | 5% of the period of their mean | sign-off's clocks check passes; 10.8 ps at SS, 12.0 ps at FF (own script) | full1; route-71a |
 | Clock slew | 60 ps | 53.3 ps at SS, SRAM pins 26.2 ps (own scripts) | route-71a |
 | Static IR drop | at most 3% per rail, 4 mW a macro | not measured: sign-off's power and ir checks fail in their simulator (pending) | full1 |
 
@@ -53,9 +53,9 @@ figure names its run in [runs/](runs/README.rst) and the commit that gave it.
 - The sign-off command's default mutant draw fails before any mutant is on,
   which is listed as a fault of the command. Integration runs the draw of
   seed 2 in its place.
-- The whole sign-off has not yet run on the layout of the frozen RTL, and its
-  timing audit (clocks, sdc, constrained, exceptions) did not finish in run
-  full1.
+- The whole sign-off has not yet run on the layout of the frozen RTL, and no
+  run has been recorded in runs/signoff.csv (run full1 ended in SIGNOFF FAIL:
+  16 checks passed, 12 failed).
 - About 16,000 hold buffers on scan paths between clock gates, and 96.7 ps of
   clock skew at SS.
 - The stale-forward ECO revision and the hand-off of both revisions.
