@@ -36,3 +36,10 @@ simulate_random_start = poppy sim --threads 1 --build-threads $(THREADS) -f $(1)
 # Netlist simulation in four states, with the cell models' path delays and timing checks off:
 # $(call simulate_netlist,FILE_LIST,TOP,PLUSARGS,LOG)
 simulate_netlist = poppy sim --threads 1 --build-threads $(THREADS) -nospecify -f $(1) --top $(2) $(3) > $(4) 2>&1
+
+# Workload activity
+
+# Netlist simulation in four states that writes the switching activity of one scope as SAIF:
+# $(call simulate_activity,FILE_LIST,TOP,PLUSARGS,SCOPE,SAIF,LOG)
+simulate_activity = poppy sim --threads 1 --build-threads $(THREADS) -nospecify -f $(1) --top $(2) $(3) \
+	--activity $(5) --activity-scope $(4) > $(6) 2>&1
