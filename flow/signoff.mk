@@ -20,7 +20,7 @@ sim_netlist = sed -E -e '/^ *(FILLER|TAPCELL)[A-Za-z0-9_]* [^ ]+ \(\);$$/d' \
 # Parts of make signoff: the layout stages first, then every check
 SIGNOFF_BUILD := place eco
 SIGNOFF_CHECKS := check cells equiv handoff clock-checks layout-image signoff-run netlist-bench \
-	scan-shift four-state table-placement final-cells
+	scan-shift four-state table-placement power-check final-cells
 
 .PHONY: signoff signoff-run scan-shift four-state table-placement final-cells
 
@@ -132,3 +132,41 @@ netlist-bench:
 	@failed=0; \
 	$(foreach netlist,synth final,$(foreach run,$(BENCH_RUNS),$(call netlist_run,$(netlist),$(run)))) \
 	if [ $$failed = 0 ]; then echo "netlist_bench: PASS"; else echo "netlist_bench: FAIL, $$failed runs"; exit 1; fi
+
+# Power of the final layout on the workload's activity, and the static drop on each rail at
+# the typical corner. This stands in for the sign-off command's power and ir checks, whose
+# simulation of the final netlist fails on the gated registers (signoff/pending).
+POWER_CHECK := $(OWNCHECK)/power
+POWER_DEF := $(ROUTE)/10_eco.def
+POWER_SAIF_SCOPE := odc_tb/dut
+POWER_SUPPLY_V := 0.7
+POWER_IR_LIMIT_PCT := $(shell sed -n 's/^ir_drop_pct *= *//p' signoff/odc.limits.toml)
+POWER_MACRO_MW := $(shell sed -n 's/^macro_mw\.fakeram_256x64 *= *//p' signoff/odc.limits.toml)
+
+.PHONY: power-check
+power-check: private THREADS := 4
+power-check:
+	@rm -rf $(POWER_CHECK) && mkdir -p $(POWER_CHECK)
+	@test -n "$(POWER_IR_LIMIT_PCT)" && test -n "$(POWER_MACRO_MW)" \
+		|| { echo "power_check: FAIL, no drop limit or SRAM power in signoff/odc.limits.toml"; exit 1; }
+	@test -f $(FINAL_NETLIST) || { echo "power_check: FAIL, no netlist $(FINAL_NETLIST)"; exit 1; }
+	@test -f $(POWER_DEF) || { echo "power_check: FAIL, no layout $(POWER_DEF)"; exit 1; }
+	@echo "power_check: workload on $(FINAL_NETLIST)"
+	@$(call sim_netlist,$(FINAL_NETLIST),$(POWER_CHECK)/odc.v,power_check)
+	@printf '%s\n' $(SIM_MODELS) $(POWER_CHECK)/odc.v tb/odc_model.sv tb/odc_tb.sv > $(POWER_CHECK)/files.f
+	@timeout $(SIM_TIMEOUT) $(call simulate_activity,$(POWER_CHECK)/files.f,odc_tb,$(TB_ARGS_workload) $(TB_PERIOD),$(subst /,.,$(POWER_SAIF_SCOPE)),$(POWER_CHECK)/workload.saif,$(POWER_CHECK)/workload.log); \
+		status=$$?; grep -E '^(SUMMARY|BENCH)' $(POWER_CHECK)/workload.log; \
+		if [ $$status != 0 ] || grep -q 'BENCH FAIL' $(POWER_CHECK)/workload.log || ! grep -qx 'BENCH PASS' $(POWER_CHECK)/workload.log \
+			|| ! test -s $(POWER_CHECK)/workload.saif; then \
+			echo "power_check: FAIL, the workload did not pass or wrote no activity, status $$status"; exit 1; fi
+	@echo "power_check: power and static drop of $(POWER_DEF) at the typical corner"
+	@POWER_OUT=$(POWER_CHECK) POWER_DEF=$(POWER_DEF) POWER_SDC=$(FUNC_SDC) POWER_LIBS="$(TYPICAL_LIBS) $(SRAM_LIBS)" \
+		POWER_SAIF=$(POWER_CHECK)/workload.saif POWER_SAIF_SCOPE=$(POWER_SAIF_SCOPE) POWER_RCX_RULES=$(KIT)/rcx_patterns.rules \
+		POWER_SUPPLY_V=$(POWER_SUPPLY_V) POWER_MACRO_MW=$(POWER_MACRO_MW) POWER_IR_LIMIT_PCT=$(POWER_IR_LIMIT_PCT) \
+		POWER_THREADS=$(THREADS) timeout 3600 openroad -exit -no_init -no_splash -threads $(THREADS) \
+		scripts/power_check.tcl > $(POWER_CHECK)/power.log 2>&1; \
+		status=$$?; grep '^power_check:' $(POWER_CHECK)/power.log; \
+		if [ $$status != 0 ] || ! grep -qx 'power_check: done' $(POWER_CHECK)/power.log; then \
+			grep -E '^(\[ERROR|Error)' $(POWER_CHECK)/power.log | head -5; \
+			echo "power_check: FAIL, status $$status, see $(POWER_CHECK)/power.log"; exit 1; fi
+	@echo "power_check: PASS"

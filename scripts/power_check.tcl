@@ -1,0 +1,220 @@
+# Power and static IR drop
+
+set out $::env(POWER_OUT)
+set supply_volts $::env(POWER_SUPPLY_V)
+set macro_mw $::env(POWER_MACRO_MW)
+set limit_pct $::env(POWER_IR_LIMIT_PCT)
+set_thread_count $::env(POWER_THREADS)
+
+# Check the inputs
+foreach file [concat $::env(KIT_LEFS) $::env(POWER_LIBS) \
+        [list $::env(POWER_DEF) $::env(POWER_SDC) $::env(POWER_SAIF) $::env(POWER_RCX_RULES)]] {
+    if {![file exists $file]} {
+        error "power_check: no file $file"
+    }
+}
+
+# Read the kit at the typical corner
+foreach lef $::env(KIT_LEFS) {
+    read_lef $lef
+}
+foreach lib $::env(POWER_LIBS) {
+    read_liberty $lib
+}
+
+# Read the final layout
+puts "power_check: reading $::env(POWER_DEF)"
+read_def $::env(POWER_DEF)
+read_sdc $::env(POWER_SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set block [ord::get_db_block]
+
+# Require block pins on M9 for each rail. Without them the solver feeds the whole
+# top layer, so a lost pin would pass unseen.
+foreach net {VDD VSS} {
+    set pin_shapes 0
+    foreach bterm [[$block findNet $net] getBTerms] {
+        foreach bpin [$bterm getBPins] {
+            foreach box [$bpin getBoxes] {
+                if {[[$box getTechLayer] getName] eq "M9"} {
+                    incr pin_shapes
+                }
+            }
+        }
+    }
+    if {$pin_shapes == 0} {
+        error "power_check: $net has no block pin on M9"
+    }
+    puts "power_check: $net fed at $pin_shapes M9 pin shapes"
+}
+
+# Check that every logic cell has a timing view
+set unmapped {}
+foreach master [lsort -unique [lmap inst [$block getInsts] {[$inst getMaster] getName}]] {
+    if {[regexp {^(FILLER|TAPCELL|DECAP)} $master]} {
+        continue
+    }
+    if {[llength [get_lib_cells -quiet */$master]] == 0} {
+        lappend unmapped $master
+    }
+}
+if {[llength $unmapped] > 0} {
+    error "power_check: no Liberty view of [join $unmapped {, }]"
+}
+
+# Extract the routed wires
+puts "power_check: extracting parasitics"
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(POWER_RCX_RULES)
+write_spef $out/odc.spef
+read_spef $out/odc.spef
+
+# Annotate the workload's activity. The simulator's SAIF holds the nets of the block
+# alone, which read_saif matches to no cell pin, so each net's toggles go to every pin on it.
+puts "power_check: reading activity $::env(POWER_SAIF)"
+set scope [split $::env(POWER_SAIF_SCOPE) /]
+set stack {}
+set duration 0
+set timescale 1e-12
+set activity [dict create]
+set stream [open $::env(POWER_SAIF)]
+while {[gets $stream line] >= 0} {
+    set line [string trim $line]
+    if {[regexp {^\(TIMESCALE 1 (s|ms|us|ns|ps|fs)\)$} $line -> unit]} {
+        set timescale [dict get {s 1 ms 1e-3 us 1e-6 ns 1e-9 ps 1e-12 fs 1e-15} $unit]
+    } elseif {[regexp {^\(DURATION ([0-9]+)\)$} $line -> duration]} {
+    } elseif {[regexp {^\(INSTANCE (\S+)$} $line -> name]} {
+        lappend stack $name
+    } elseif {$line eq "(NET"} {
+        lappend stack NET
+    } elseif {$line eq ")"} {
+        set stack [lrange $stack 0 end-1]
+    } elseif {[regexp {^\((\S+) \(T0 [0-9]+\) \(T1 ([0-9]+)\) \(TX [0-9]+\) \(TC ([0-9]+)\)\)$} $line -> net high toggles]} {
+        if {$stack eq [concat $scope NET]} {
+            dict set activity [string map {\\ ""} $net] [list $toggles $high]
+        }
+    } elseif {[string match {(*} $line]} {
+    } else {
+        error "power_check: unparsed SAIF line: $line"
+    }
+}
+close $stream
+if {$duration == 0 || [dict size $activity] == 0} {
+    error "power_check: no nets or duration under $::env(POWER_SAIF_SCOPE) in $::env(POWER_SAIF)"
+}
+set seconds [expr {$duration * $timescale}]
+set pins 0
+set annotated 0
+foreach net [get_nets *] {
+    set name [string map {\\ ""} [get_full_name $net]]
+    set net_pins [get_pins -quiet -of_objects $net]
+    incr pins [llength $net_pins]
+    if {![dict exists $activity $name]} {
+        continue
+    }
+    lassign [dict get $activity $name] toggles high
+    foreach pin $net_pins {
+        sta::set_power_pin_activity $pin [expr {$toggles / $seconds}] [expr {double($high) / $duration}]
+        incr annotated
+    }
+}
+set annotated_pct [expr {$pins > 0 ? 100.0 * $annotated / $pins : 0.0}]
+puts [format "power_check: %d of %d pins annotated (%.1f%%) from %d nets over %.0f ns" \
+    $annotated $pins $annotated_pct [dict size $activity] [expr {$seconds * 1e9}]]
+if {$annotated_pct < 95.0} {
+    error "power_check: activity on fewer than 95% of the pins"
+}
+
+# Report power by group
+report_power > $out/power.rpt
+set scene [sta::cmd_scene]
+set groups {total sequential combinational clock macro pad}
+set figures [sta::design_power $scene]
+if {[llength $figures] != 4 * [llength $groups]} {
+    error "power_check: unexpected power figures: $figures"
+}
+set summary [open $out/summary.txt w]
+foreach group $groups {
+    lassign [lrange $figures 0 3] internal switching leakage total
+    set figures [lrange $figures 4 end]
+    set group_mw($group) [expr {$total * 1e3}]
+    if {$group eq "total"} {
+        foreach kind {internal switching leakage} {
+            puts $summary [format "%s_power_mw %.4f" $kind [expr {[set $kind] * 1e3}]]
+        }
+    }
+    puts $summary [format "%s_power_mw %.4f" $group $group_mw($group)]
+}
+
+# Take each SRAM at the specified figure in place of its Liberty view, whose power
+# is a placeholder
+set sram_insts {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] eq "BLOCK"} {
+        lappend sram_insts [$inst getName]
+    }
+}
+if {[llength $sram_insts] == 0} {
+    error "power_check: no SRAM instance in the layout"
+}
+set sram_mw [expr {[llength $sram_insts] * $macro_mw}]
+set block_mw [expr {$group_mw(total) - $group_mw(macro) + $sram_mw}]
+puts $summary [format "macros %d" [llength $sram_insts]]
+puts $summary [format "macro_specified_mw %.4f" $sram_mw]
+puts $summary [format "block_power_mw %.4f" $block_mw]
+puts [format "power_check: logic %.2f mW (sequential %.2f, combinational %.2f, clock %.2f), SRAMs %d x %.1f mW, %.2f mW in all" \
+    [expr {$group_mw(total) - $group_mw(macro)}] $group_mw(sequential) $group_mw(combinational) $group_mw(clock) \
+    [llength $sram_insts] $macro_mw $block_mw]
+puts [format "power_check: the SRAMs' Liberty views alone give %.2f mW" $group_mw(macro)]
+foreach inst $sram_insts {
+    set_pdnsim_inst_power -inst $inst -power [expr {$macro_mw * 1e-3}]
+}
+
+# Give M8 and M9 the resistance that the platform leaves out, from the extraction rules
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
+
+# Solve each rail from its M9 block pins
+set failed 0
+foreach {net volts} [list VDD $supply_volts VSS 0.0] {
+    puts "power_check: static drop on $net"
+    set_pdnsim_net_voltage -net $net -voltage $volts
+    analyze_power_grid -net $net -voltage_file $out/$net.voltage.csv -error_file $out/$net.error.txt
+    set worst_volts $volts
+    set nodes 0
+    set stream [open $out/$net.voltage.csv]
+    gets $stream
+    while {[gets $stream line] >= 0} {
+        set node_volts [lindex [split $line ,] end]
+        if {![string is double -strict [string trim $node_volts]]} {
+            error "power_check: unparsed line in $out/$net.voltage.csv: $line"
+        }
+        set drop [expr {abs($node_volts - $volts)}]
+        if {$drop > abs($worst_volts - $volts)} {
+            set worst_volts $node_volts
+        }
+        incr nodes
+    }
+    close $stream
+    if {$nodes == 0} {
+        error "power_check: no nodes in $out/$net.voltage.csv"
+    }
+    set drop_mv [expr {abs($worst_volts - $volts) * 1e3}]
+    set drop_pct [expr {$drop_mv / ($supply_volts * 1e3) * 100.0}]
+    puts $summary [format "ir_drop_mv.%s %.3f" $net $drop_mv]
+    puts $summary [format "ir_drop_pct.%s %.3f" $net $drop_pct]
+    set verdict PASS
+    if {$drop_pct > $limit_pct} {
+        set verdict FAIL
+        incr failed
+    }
+    puts [format "power_check: %s worst drop %.2f mV, %.3f%% of %.2f V, limit %s%%, %s over %d nodes" \
+        $net $drop_mv $drop_pct $supply_volts $limit_pct $verdict $nodes]
+}
+close $summary
+
+if {$failed > 0} {
+    puts "power_check: FAIL, $failed rails over the limit"
+    exit 1
+}
+puts "power_check: done"

@@ -38,7 +38,8 @@ figure names its run in [runs/](runs/README.rst) and the commit that gave it.
 | DRC, LVS | no class of error beyond a stock block's | LVS passes; DRC fails 2 rules, 156 markers | full1 |
 | Port register skew | 5% of the period of their mean | sign-off's clocks check passes; 10.8 ps at SS, 12.0 ps at FF (own script) | full1; route-71a |
 | Clock slew | 60 ps | 53.3 ps at SS, SRAM pins 26.2 ps (own scripts) | route-71a |
-| Static IR drop | at most 3% per rail, 4 mW a macro | not measured: sign-off's power and ir checks fail in their simulator (pending) | full1 |
+| Power | -- | 61.5 mW at TT on the workload (own check: 13.5 mW of logic, 12 macros at 4 mW) | own power check, 0b6a656 |
+| Static IR drop | at most 3% per rail, 4 mW a macro | **7.42% on VDD, 8.59% on VSS** (own check; sign-off's power and ir checks fail in their simulator, pending) | own power check, 0b6a656 |
 
 ## What is open
 
@@ -49,7 +50,8 @@ figure names its run in [runs/](runs/README.rst) and the commit that gave it.
 - Sign-off's gate simulation, power and ir checks fail in their own simulator
   on the gated registers, while both netlists pass every bench run in the
   four-state simulator (`make netlist-bench`). These are listed as faults of
-  the command, and IR drop is not yet measured by an own check.
+  the command. The own power check stands in, and shows the static IR drop
+  at 7.42% and 8.59%, well over the 3% limit, across the macro strip.
 - The sign-off command's default mutant draw fails before any mutant is on,
   which is listed as a fault of the command. Integration runs the draw of
   seed 2 in its place.
@@ -70,7 +72,7 @@ figure names its run in [runs/](runs/README.rst) and the commit that gave it.
 | `make ci` | The integration test: sign-off of the sources, bench and mutants, the flow through placement with its checks, equivalence of the placed netlist with the RTL, and the early sign-off on the placed DEF |
 | `make flow` | Synthesis, floorplan, pins, power grid, scan, placement, checks, cell mix and equivalence |
 | `make eco handoff clock-checks` | Clock tree, routing, finishing, the ECO stage, the hand-off views and the clock checks |
-| `make signoff` | Rebuilds the layout, runs the whole sign-off and every own check (scan shift, four-state, netlist bench, table placement, clock checks), and ends with a tally |
+| `make signoff` | Rebuilds the layout, runs the whole sign-off and every own check (scan shift, four-state, netlist bench, table placement, power and IR drop, clock checks), and ends with a tally |
 | `make model` | The protocol models, run outside integration |
 | `make tb` | The testbench runs in the simulator, outside sign-off |
 
