@@ -38,8 +38,8 @@ figure names its run in [runs/](runs/README.rst) and the commit that gave it.
 | DRC, LVS | no class of error beyond a stock block's | LVS passes; DRC fails 2 rules, 156 markers | full1 |
 | Port register skew | 5% of the period of their mean | sign-off's clocks check passes; 10.8 ps at SS, 12.0 ps at FF (own script) | full1; route-71a |
 | Clock slew | 60 ps | 53.3 ps at SS, SRAM pins 26.2 ps (own scripts) | route-71a |
-| Power | -- | 61.5 mW at TT on the workload (own check: 13.5 mW of logic, 12 macros at 4 mW) | own power check, 0b6a656 |
-| Static IR drop | at most 3% per rail, 4 mW a macro | **7.42% on VDD, 8.59% on VSS** (own check; sign-off's power and ir checks fail in their simulator, pending) | own power check, 0b6a656 |
+| Power | -- | 61.5 mW at TT on the workload (own check: 13.5 mW of logic, 12 macros at 4 mW) | own power check, 0b6a656 with scan-stitching work under way |
+| Static IR drop | at most 3% per rail, 4 mW a macro | **7.42% on VDD, 8.59% on VSS** (own check; sign-off's power and ir checks fail in their simulator, pending) | own power check, 0b6a656 with scan-stitching work under way |
 
 ## What is open
 
