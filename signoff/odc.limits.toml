@@ -80,3 +80,16 @@ load_ff = 4.0
 [[goal]]
 figure = "bench_lookups_per_kcycle"
 min = 1000
+
+# outline fixed at RTL freeze: 8,469 um2 of cells after the scan swap and
+# 8,427 um2 of macros at 52% give a 363.96 x 89.37 um core and a
+# 366.12 x 91.53 um die, four times as long as it is high
+[[goal]]
+figure = "die_area_um2"
+max = 33520
+
+[[goal]]
+figure = "die_aspect"
+value = "die_width_um / die_height_um"
+min = 3.95
+max = 4.05
