@@ -186,7 +186,9 @@ proc repair_clock_slews {roots} {
                 incr changed
                 continue
             }
-            if {$worst <= $split_slew} {
+            # Leave a single load alone: a buffer ahead of it behind a clock gate, which
+            # cannot be sized, only starts a chain of buffers that grows each round.
+            if {$worst <= $split_slew || [llength [loads_of $net]] < 2} {
                 continue
             }
             set places [lmap iterm [loads_of $net] { list $iterm {*}[lrange [$iterm getAvgXY] 1 2] }]

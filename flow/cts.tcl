@@ -144,6 +144,25 @@ foreach band {north south} {
 }
 puts "Clock: [llength $taps] taps in [expr {[llength $west_columns] + [llength $east_columns] + 1}] columns"
 
+# Move each clock gate to the middle of the registers behind it, so that its tree starts
+# among them rather than beside the logic of its enable
+set moved 0
+foreach inst [$block getInsts] {
+    if {[clock_role $inst] ne "gate"} {
+        continue
+    }
+    set points [lmap iterm [clock_sinks [output_of $inst]] { lrange [$iterm getAvgXY] 1 2 }]
+    if {![llength $points]} {
+        continue
+    }
+    set x [expr {[tcl::mathop::+ {*}[lmap point $points { lindex $point 0 }]] / [llength $points]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap point $points { lindex $point 1 }]] / [llength $points]}]
+    $inst setLocation [expr {$x - [[$inst getMaster] getWidth] / 2}] $y
+    incr moved
+}
+detailed_placement
+puts "Clock: $moved clock gates moved among their registers"
+
 # Hang each register and clock gate on its nearest tap, then move the sinks of a tap
 # that would drive only a few onto the nearest larger one, since so small a tree ends
 # far earlier than the others and would need a long delay chain
@@ -268,6 +287,19 @@ foreach depth $depths {
     }
     clock_tree_synthesis -clk_nets $nets -buf_list $tree_buffers -root_buf $gated_root_buffer \
         -distance_between_buffers $tree_wire_limit
+
+    # move each gate beside the root buffer of its tree before the trees above are built,
+    # since a gate (ICGx1) drives no more than a short wire
+    foreach name $nets {
+        set loads [loads_of [$block findNet $name]]
+        if {[llength $loads] != 1 || [clock_role [[lindex $loads 0] getInst]] ne "buffer"} {
+            continue
+        }
+        set gate [driver_of [$block findNet $name]]
+        lassign [[[lindex $loads 0] getInst] getLocation] x y
+        $gate setLocation [expr {$x - [[$gate getMaster] getWidth]}] $y
+    }
+    detailed_placement
 }
 clock_tree_synthesis -clk_nets [concat [lmap net $tap_nets { $net getName }] [$ring_root getName]] \
     -buf_list $tree_buffers -distance_between_buffers $tree_wire_limit
@@ -325,6 +357,14 @@ global_connect
 # Balance the taps: delay buffers ahead of each tap that ends early, as many as fit in its
 # lag, so that no tap overtakes the latest one. The delay of one buffer is measured after
 # the first round.
+proc delay_ahead {inst} {
+    set input [[$inst findITerm A] getNet]
+    lassign [$inst getLocation] x y
+    set name clk_delay_[llength [lsearch -all -glob $::hand_built clk_delay_*]]
+    [$inst findITerm A] disconnect
+    [$inst findITerm A] connect [add_clock_buffer $::delay_buffer $name $x $y $input]
+    return $name
+}
 proc tap_means {tap_nets} {
     estimate_parasitics -placement
     set means {}
@@ -343,11 +383,7 @@ for {set round 1} {$round <= $balance_rounds} {incr round} {
         set count [expr {int(($late - $balance_tolerance / 2) / ($delay_step eq "" ? $delay_guess : $delay_step))}]
         set tap [$block findInst [$net getName]]
         for {set i 0} {$i < $count} {incr i} {
-            set input [[$tap findITerm A] getNet]
-            lassign [$tap getLocation] x y
-            set name clk_delay_[llength [lsearch -all -glob $hand_built clk_delay_*]]
-            [$tap findITerm A] disconnect
-            [$tap findITerm A] connect [add_clock_buffer $delay_buffer $name $x $y $input]
+            delay_ahead $tap
         }
         incr added $count
     }
@@ -390,10 +426,7 @@ foreach net $tap_nets {
     }
     set tap [$block findInst [$net getName]]
     set input [[$tap findITerm A] getNet]
-    lassign [$tap getLocation] x y
-    set name clk_delay_[llength [lsearch -all -glob $hand_built clk_delay_*]]
-    [$tap findITerm A] disconnect
-    [$tap findITerm A] connect [add_clock_buffer $delay_buffer $name $x $y $input]
+    set name [delay_ahead $tap]
     set trimmed [try_sizes [$block findInst $name] $trim_buffer_sizes $net $target $balance_tolerance $tree_slew_aim]
     if {abs($trimmed) >= abs($late)} {
         [$tap findITerm A] disconnect
@@ -411,6 +444,20 @@ set means [tap_means $tap_nets]
 foreach net $tap_nets {
     puts [format "Clock: %s, %s, ends at %.1f ps" [$net getName] [[[$block findInst [$net getName]] getMaster] getName] [dict get $means [$net getName]]]
 }
+
+# Delay each SRAM leaf to the taps' end as well. An SRAM whose tap has no register leaf
+# hangs on the tap itself, a gate and a gated tree ahead of the registers.
+set sram_nets [lmap name [lsearch -all -inline -glob $hand_built clk_sram_*] { $block findNet $name }]
+set means [tap_means $sram_nets]
+set step [expr {$delay_step eq "" ? $delay_guess : $delay_step}]
+foreach net $sram_nets {
+    set count [expr {int(($target - [dict get $means [$net getName]] - $balance_tolerance / 2) / $step)}]
+    for {set i 0} {$i < $count} {incr i} {
+        delay_ahead [$block findInst [$net getName]]
+    }
+}
+set means [tap_means $sram_nets]
+puts [format "Clock: SRAM leaves end %.1f to %.1f ps" [tcl::mathfunc::min {*}[dict values $means]] [tcl::mathfunc::max {*}[dict values $means]]]
 puts [format "Clock: %d delay buffers" [llength [lsearch -all -glob $hand_built clk_delay_*]]]
 detailed_placement
 global_connect

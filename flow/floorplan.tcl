@@ -122,5 +122,11 @@ foreach inst $row {
 tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \
     -halo_width_x $macro_halo -halo_width_y $macro_halo
 
+# Mark the west ring region, which the placement fills with the ring node
+set ring_region [odb::dbRegion_create $block $ring_region_name]
+odb::dbBox_create $ring_region [expr {round($m * $dbu)}] [expr {round($m * $dbu)}] \
+    [expr {round(($m + $ring_width - $macro_halo) * $dbu)}] [expr {round(($die_height - $m) * $dbu)}]
+puts [format "Floorplan: ring region %.1f x %.1f um" [expr {$ring_width - $macro_halo}] $core_height]
+
 check_macros $block
 write_db $::env(STAGE_OUT)

@@ -29,15 +29,67 @@ for {set chain 0} {$chain < $clk_chains} {incr chain} {
 }
 dict set groups $ring_chain $ring_flops
 
-# Order each chain east along its upper half and back west along its lower half,
-# so that it starts and ends at the west edge
+# Order each chain gate by gate, since a scan hop between two gated branches fails hold by
+# the derate on their unshared part and takes hold buffers. The flops of one clock gate
+# follow each other along the band, and a gap wider than the setting starts a new piece,
+# so that a gate spread along the band costs a hop rather than a long wire. Pieces in the
+# upper half of the band run out and the others back, so that the chain starts and ends
+# at its west or south end. The ring chain's band is upright, in the ring region.
+set gap [expr {round($scan_gate_gap * $dbu)}]
 set tie_nets {}
 foreach {chain members} $groups {
-    set members [lsort -integer -index 2 $members]
-    set half [expr {[llength $members] / 2}]
-    set outward [lsort -integer -index 1 [lrange $members $half end]]
-    set homeward [lsort -integer -decreasing -index 1 [lrange $members 0 [expr {$half - 1}]]]
-    set order [lmap member [concat $outward $homeward] { lindex $member 0 }]
+    set xs [lmap member $members { lindex $member 1 }]
+    set ys [lmap member $members { lindex $member 2 }]
+    if {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]} {
+        set along 1
+        set across 2
+    } else {
+        set along 2
+        set across 1
+    }
+    set middle [lindex [lsort -integer [lmap member $members { lindex $member $across }]] [expr {[llength $members] / 2}]]
+
+    # sort the flops by clock gate, and cut each gate's flops at wide gaps
+    set gates {}
+    foreach member $members {
+        set inst [lindex $member 0]
+        lassign [net_source [[$inst findITerm CLK] getNet] 0] kind source
+        if {$kind eq "cell"} {
+            dict lappend gates [$source getName] $member
+        } else {
+            dict lappend gates [expr {[lindex $member $across] >= $middle ? "ungated upper" : "ungated lower"}] $member
+        }
+    }
+    set pieces {}
+    dict for {key flops} $gates {
+        set piece {}
+        foreach member [lsort -integer -index $along $flops] {
+            if {[llength $piece] && [lindex $member $along] - [lindex $piece end $along] > $gap} {
+                lappend pieces $key $piece
+                set piece {}
+            }
+            lappend piece $member
+        }
+        lappend pieces $key $piece
+    }
+
+    # run the upper pieces out and the lower ones back
+    set outward {}
+    set homeward {}
+    foreach {key piece} $pieces {
+        set count [llength $piece]
+        set centre [expr {[tcl::mathop::+ {*}[lmap member $piece { lindex $member $along }]] / double($count)}]
+        set side [expr {[tcl::mathop::+ {*}[lmap member $piece { lindex $member $across }]] / double($count)}]
+        if {$key eq "ungated upper" || ($key ne "ungated lower" && $side >= $middle)} {
+            lappend outward [list $centre $piece]
+        } else {
+            lappend homeward [list $centre [lreverse $piece]]
+        }
+    }
+    set order {}
+    foreach entry [concat [lsort -real -index 0 $outward] [lsort -real -decreasing -index 0 $homeward]] {
+        lappend order {*}[lmap member [lindex $entry 1] { lindex $member 0 }]
+    }
 
     # move a first stage away from the end of the chain
     set end [llength $order]
@@ -78,7 +130,7 @@ foreach {chain members} $groups {
     }
     lappend tie_nets [[$driver findITerm A] getNet]
     [$driver findITerm A] connect $net
-    puts "Scan: chain $chain on [dict get $domain $last], [llength $order] flops, ends at [$last getName]"
+    puts "Scan: chain $chain on [dict get $domain $last], [llength $order] flops in [expr {[llength $pieces] / 2}] pieces, ends at [$last getName]"
 }
 
 # Remove the ties that held the scan outputs low

@@ -90,3 +90,23 @@ um2).
      - 0
      - 19,995
      - `First whole sign-off <signoff_first.rst>`_ (crossings and structure, run cross3)
+   * - scan-order
+     - uncommitted
+     - global route, five orders of the chains
+     - +6.3
+     - 0
+     - +7.6
+     - 0
+     - not run
+     - 18,903
+     - `Scan chains in clock-gate order <scan_order.rst>`_
+   * - route-ring
+     - uncommitted
+     - ECO stage on the routed layout, GDS
+     - +32.5
+     - 0
+     - +4.4 (FF)
+     - 0
+     - 0
+     - 18,787
+     - `Ring region and gate-ordered chains, routed <route_ring.rst>`_

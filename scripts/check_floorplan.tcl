@@ -119,6 +119,7 @@ judge [expr {[llength $misplaced] == 0}] "[llength $misplaced] pins off their ed
 set domain [scan_flop_clocks $block $scan_clocks]
 set first [find_first_stages $domain $asynchronous_inputs]
 set chained 0
+set clk_lengths {}
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
     set bterm [$block findBTerm "scan_out\[$chain\]"]
     if {$bterm eq "NULL"} {
@@ -142,8 +143,38 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
         judge [expr {$last ni $first}] "chain $chain ends at [$last getName], no synchronizer's first stage"
     }
     incr chained $length
+    if {$chain != $ring_chain} {
+        lappend clk_lengths $length
+    }
 }
+set shortest [tcl::mathfunc::min {*}$clk_lengths]
+set longest [tcl::mathfunc::max {*}$clk_lengths]
+judge [expr {$longest - $shortest <= 1}] "clk chains of $shortest to $longest flops"
 judge [expr {$chained == [dict size $domain]}] "$chained of [dict size $domain] scan flops in chains"
+
+# Ring region, west of the first macro
+set ring_east [[[lindex $row 0 0] getBBox] xMin]
+set ring_cells 0
+set outside {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set member [expr {[dict exists $domain $inst] && [dict get $domain $inst] eq $ring_clock}]
+    foreach pattern $ring_region_cells {
+        if {[string match $pattern $name]} {
+            set member 1
+        }
+    }
+    if {!$member} {
+        continue
+    }
+    incr ring_cells
+    set box [$inst getBBox]
+    if {[$box xMin] < [$core xMin] || [$box xMax] > $ring_east || [$box yMin] < [$core yMin] || [$box yMax] > [$core yMax]} {
+        lappend outside $name
+    }
+}
+judge [expr {$ring_cells > 0 && [llength $outside] == 0}] \
+    "$ring_cells ring node, ring_clk and reset synchronizer cells, [llength $outside] outside the ring region [lrange $outside 0 2]"
 
 # Routing layers
 set tech [[ord::get_db] getTech]

@@ -4,6 +4,7 @@ set target_utilization 0.52
 set die_aspect 4.0
 set core_margin 1.08
 set ring_width 10.0
+set ring_region_name ring
 set channel_width 10.0
 set least_centre_width 60.0
 set macro_halo 1.0
