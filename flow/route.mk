@@ -137,3 +137,13 @@ $(ROUTE)/images/odc.png: scripts/layout_image.tcl $(ROUTE)/10_eco.odb
 		openroad -exit -no_init -no_splash scripts/layout_image.tcl > $(ROUTE)/logs/image.log 2>&1 \
 		|| { tail -5 $(ROUTE)/logs/image.log; exit 1; }
 	@grep '^image:' $(ROUTE)/logs/image.log
+
+# Placement by unit, with macros and regions outlined, and the clock trees
+layout-image: $(ROUTE)/images/odc_placement.png
+$(ROUTE)/images/odc_placement.png: scripts/layout_dump.tcl scripts/layout_pictures.py $(ROUTE)/10_eco.odb
+	@mkdir -p $(ROUTE)/images
+	@DUMP_DEF=$(ROUTE)/10_eco.def DUMP_FILE=$(ROUTE)/images/layout.dump DUMP_CLOCKS="clk ring_clk" \
+		openroad -exit -no_init -no_splash scripts/layout_dump.tcl > $(ROUTE)/logs/dump.log 2>&1 \
+		|| { tail -5 $(ROUTE)/logs/dump.log; exit 1; }
+	@grep '^dump:' $(ROUTE)/logs/dump.log
+	@python3 scripts/layout_pictures.py $(ROUTE)/images/layout.dump $@ $(ROUTE)/images/odc_clock.png
