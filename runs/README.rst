@@ -91,7 +91,7 @@ um2).
      - 19,995
      - `First whole sign-off <signoff_first.rst>`_ (crossings and structure, run cross3)
    * - scan-order
-     - uncommitted
+     - d741b1c
      - global route, five orders of the chains
      - +6.3
      - 0
@@ -101,7 +101,7 @@ um2).
      - 18,903
      - `Scan chains in clock-gate order <scan_order.rst>`_
    * - route-ring
-     - uncommitted
+     - d741b1c
      - ECO stage on the routed layout, GDS
      - +32.5
      - 0
