@@ -26,17 +26,16 @@ foreach inst [$block getInsts] {
 }
 puts [format "Floorplan: %.0f um2 of cells after scan, %.0f um2 of macros" $cell_area $macro_area]
 
-# Size the die at the target utilization, four times as long as it is high
+# Take the outline fixed at RTL freeze, on whole rows and sites
 set site [[[ord::get_db] findMaster $tap_master] getSite]
 set row_height [expr {[$site getHeight] / double($dbu)}]
 set site_width [expr {[$site getWidth] / double($dbu)}]
-set core_area [expr {($cell_area + $macro_area) / $target_utilization}]
-# Solve (a h - 2 m) (h - 2 m) = core area for the die height h, at aspect a and margin m
 set m $core_margin
-set a $die_aspect
-set die_height [expr {((2 * $a + 2) * $m + sqrt(pow((2 * $a + 2) * $m, 2) - 4 * $a * (4 * $m * $m - $core_area))) / (2 * $a)}]
-set die_height [expr {round($die_height / $row_height) * $row_height}]
-set die_width [expr {round($a * $die_height / $site_width) * $site_width}]
+foreach {length pitch} [list $die_height $row_height [expr {$die_height - 2 * $m}] $row_height $die_width $site_width] {
+    if {abs($length / $pitch - round($length / $pitch)) > 1e-6} {
+        error "floorplan: $length um is not a whole number of $pitch um steps"
+    }
+}
 set core_width [expr {$die_width - 2 * $m}]
 set core_height [expr {$die_height - 2 * $m}]
 initialize_floorplan -die_area [list 0 0 $die_width $die_height] \

@@ -27,6 +27,8 @@ set die [$block getDieArea]
 set core [$block getCoreArea]
 set aspect [expr {double([$die dx]) / [$die dy]}]
 judge [expr {abs($aspect - $die_aspect) < 0.01 * $die_aspect}] [format "die %.2f x %.2f um, aspect %.3f (%.1f)" [um [$die dx]] [um [$die dy]] $aspect $die_aspect]
+judge [expr {abs([um [$die dx]] - $die_width) < 0.001 && abs([um [$die dy]] - $die_height) < 0.001}] \
+    [format "die outline %.3f x %.3f um (%.2f x %.2f um fixed at RTL freeze)" [um [$die dx]] [um [$die dy]] $die_width $die_height]
 
 # Utilization
 set cell_area 0.0

@@ -3,6 +3,10 @@
 set target_utilization 0.52
 set die_aspect 4.0
 set core_margin 1.08
+
+# Outline fixed at RTL freeze, from 8,469 um2 of cells after scan at 52%
+set die_width 366.12
+set die_height 91.53
 set ring_width 10.0
 set ring_region_name ring
 set channel_width 10.0
