@@ -437,8 +437,12 @@ core area, and is 52% at the floorplan.
 
 The first estimate is 7,000 µm² of cells (9,500 scan flops at 0.365 µm² and
 about 40,000 other cells) and 8,427 µm² of macros (12 x 16.72 x 42.0 µm). The
-first synthesis replaces these estimates, and the flow sizes the die from the
-synthesized netlist with the same rule.
+first synthesis replaced these estimates, and the flow sized the die from the
+synthesized netlist with the same rule until the RTL freeze. The outline was
+then fixed at 366.12 x 91.53 µm (33,511 µm², core 363.96 x 89.37 µm), from
+8,469 µm² of cells after scan and 8,427 µm² of macros at 52%. The flow now takes
+that outline, and utilization follows the netlist (52.4% at the floorplan with
+8,627 µm² of cells, run log of the floorplan stage at commit 2beb7dc).
 
 ===================================  =================
 Item                                 At the estimate
