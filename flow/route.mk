@@ -15,19 +15,17 @@ groute_inputs := flow/global_route.tcl flow/clock_tree.tcl flow/settings/cts.tcl
 droute_inputs := flow/route.tcl $(route_stage_inputs)
 finish_inputs := flow/finish.tcl $(route_stage_inputs)
 eco_inputs := flow/eco.tcl flow/settings/cts.tcl $(route_stage_inputs)
-handoff_inputs := flow/handoff.tcl flow/settings/kit.tcl flow/settings/route.tcl $(FUNC_SDC)
+handoff_inputs := flow/handoff.tcl flow/settings/kit.tcl flow/settings/route.tcl $(FUNC_SDC) $(SHIFT_SDC)
 gds_inputs := $(KIT)/KLayout/asap7.lyt $(KIT_GDS)
 clock_check_inputs := scripts/clock_latency.tcl scripts/clock_slew.tcl scripts/port_skew.tcl scripts/sram_clock_slew.tcl \
 	scripts/check_load.tcl flow/settings/kit.tcl flow/settings/cts.tcl $(FUNC_SDC) $(SHIFT_SDC)
 
 # Each run takes four threads, since other runs share the machine. The setting is private,
 # so that the placement stages that these depend on keep their own.
-ROUTE_STAGES := $(foreach stage,6_cts 7_groute 8_route 9_final 10_eco,$(ROUTE)/$(stage).odb) \
-	$(ROUTE)/handoff/odc.lef $(ROUTE)/checks/clock.ok
+ROUTE_STAGES := $(foreach stage,6_cts 7_groute 8_route 9_final 10_eco,$(ROUTE)/$(stage).odb) $(ROUTE)/checks/clock.ok
 $(ROUTE_STAGES): private THREADS := 4
-$(ROUTE)/handoff/odc_%.lib: private THREADS := 4
 
-.PHONY: cts groute route finish eco handoff clock-checks layout-image
+.PHONY: cts groute route finish eco handoff handoff-eco clock-checks layout-image
 
 $(ROUTE)/stamps/%.sha: FORCE
 	@$(STAMP) $@ "$(TOOL_VERSIONS) $(KIT_LIBS) $(FAST_LIBS) $(KIT_LEFS)" $($*_inputs)
@@ -80,38 +78,69 @@ $(ROUTE)/klayout.lyt: $(ROUTE)/stamps/gds.sha
 	@mkdir -p $(ROUTE)
 	sed 's|<lef-files>.*</lef-files>|$(foreach lef,$(KIT_LEFS),<lef-files>$(lef)</lef-files>)|' $(KIT)/KLayout/asap7.lyt > $@
 
+# $(call stream_gds,DEF,GDS,LOG)
+stream_gds = rm -f $(2); GDS_ALLOW_EMPTY='fakeram.*' QT_QPA_PLATFORM=offscreen klayout -zz -rd design_name=odc \
+	-rd in_def=$(abspath $(1)) -rd in_files="$(KIT_GDS)" -rd seal_file="" -rd out_file=$(abspath $(2)) \
+	-rd tech_file=$(abspath $(ROUTE)/klayout.lyt) -rd layer_map="" \
+	-r $(FLOW_HOME)/util/def2stream.py > $(3) 2>&1 || { tail -20 $(3); exit 1; }; \
+	if grep -i 'warn\|error' $(3) | grep -v -e 'DEF UNITS does not match reader DBU' -e 'Matches GDS_ALLOW_EMPTY'; then \
+		echo "route: the GDS merge warned"; rm -f $(2); exit 1; fi
+
 $(ROUTE)/%.gds: $(ROUTE)/%.odb $(ROUTE)/klayout.lyt
 	@echo "route: GDS of $*"
-	@rm -f $@
-	@cd $(ROUTE) && GDS_ALLOW_EMPTY='fakeram.*' QT_QPA_PLATFORM=offscreen klayout -zz -rd design_name=odc \
-		-rd in_def=$*.def -rd in_files="$(KIT_GDS)" -rd seal_file="" -rd out_file=$*.gds \
-		-rd tech_file=klayout.lyt -rd layer_map="" \
-		-r $(FLOW_HOME)/util/def2stream.py > logs/$*_gds.log 2>&1 || { tail -20 logs/$*_gds.log; exit 1; }
-	@if grep -i 'warn\|error' $(ROUTE)/logs/$*_gds.log | grep -v -e 'DEF UNITS does not match reader DBU' -e 'Matches GDS_ALLOW_EMPTY'; then \
-		echo "route: the GDS merge warned"; rm -f $@; exit 1; fi
+	@$(call stream_gds,$(ROUTE)/$*.def,$@,$(ROUTE)/logs/$*_gds.log)
 
-# Hand-off views of the final layout: abstract, netlist, parasitics and constraints, and a
-# timing model for each corner, each written in a session of its own from constraints
-# without the ports' driving cell, which the top gives
-HANDOFF := $(ROUTE)/handoff
+# Hand-off views of each revision's final layout. The ECO revision has its views once its
+# database is there, by the same rules.
+ECO_ROUTE := build/eco_route
+HANDOFF_REVISIONS := $(ROUTE) $(if $(wildcard $(ECO_ROUTE)/10_eco.odb),$(ECO_ROUTE))
 HANDOFF_CORNERS := slow typical fast
-handoff: $(HANDOFF)/odc.lef $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/odc_$(corner).lib)
+handoff_views = $(addprefix $(1)/handoff/,odc.gds odc.lef odc.v odc_pins.txt odc_func.sdc odc_shift.sdc \
+	$(foreach corner,$(HANDOFF_CORNERS),odc_$(corner).lib odc_$(corner).spef))
+handoff_sessions := $(foreach view,odc.lef odc_shift.sdc $(foreach corner,$(HANDOFF_CORNERS),odc_$(corner).lib),%/handoff/$(view))
+$(handoff_sessions): private THREADS := 4
 
-$(HANDOFF)/func.sdc: $(FUNC_SDC)
-	@mkdir -p $(HANDOFF)
-	grep -v '^ *set_driving_cell' $< > $@
+handoff: $(foreach revision,$(HANDOFF_REVISIONS),$(call handoff_views,$(revision)))
+	@echo "handoff: views of $(strip $(HANDOFF_REVISIONS))"
+	@test -f $(ECO_ROUTE)/10_eco.odb || echo "handoff: no $(ECO_ROUTE)/10_eco.odb, so the ECO revision has no views yet"
 
-$(HANDOFF)/odc.lef: $(ROUTE)/stamps/handoff.sha $(ROUTE)/10_eco.odb $(HANDOFF)/func.sdc
-	@echo "route: hand-off abstract, netlist, parasitics and constraints"
-	@HANDOFF_VIEW=layout HANDOFF_DIR=$(HANDOFF) HANDOFF_SDC=$(HANDOFF)/func.sdc \
-		$(call route,flow/handoff.tcl,$(ROUTE)/10_eco.odb,$@,$(ROUTE)/logs/handoff_layout.log)
-	@grep '^Handoff:' $(ROUTE)/logs/handoff_layout.log
+handoff-eco: $(call handoff_views,$(ECO_ROUTE))
 
-$(HANDOFF)/odc_%.lib: $(ROUTE)/stamps/handoff.sha $(ROUTE)/10_eco.odb $(HANDOFF)/func.sdc
-	@echo "route: hand-off timing model at the $* corner"
-	@HANDOFF_VIEW=$* HANDOFF_DIR=$(HANDOFF) HANDOFF_SDC=$(HANDOFF)/func.sdc \
-		$(call route,flow/handoff.tcl,$(ROUTE)/10_eco.odb,$@,$(ROUTE)/logs/handoff_$*.log)
-	@grep '^Handoff:' $(ROUTE)/logs/handoff_$*.log
+%/stamps/handoff.sha: FORCE
+	@$(STAMP) $@ "$(TOOL_VERSIONS) $(KIT_LIBS) $(FAST_LIBS) $(KIT_LEFS)" $(handoff_inputs)
+
+.SECONDARY: $(foreach revision,$(ROUTE) $(ECO_ROUTE),$(revision)/stamps/handoff.sha)
+
+# Layout from the DEF that the last stage writes beside its database
+%/handoff/odc.gds: %/10_eco.odb $(ROUTE)/klayout.lyt
+	@echo "route: hand-off GDS of $*"
+	@mkdir -p $*/handoff $*/logs
+	@$(call stream_gds,$*/10_eco.def,$@,$*/logs/handoff_gds.log)
+
+# Remove the views of a failed session, since a session writes them one by one and may stop between them.
+# $(call handoff_session,VIEW,SDC,REVISION,FILES)
+handoff_session = mkdir -p $(3)/handoff $(3)/logs; \
+	( HANDOFF_VIEW=$(1) HANDOFF_DIR=$(3)/handoff HANDOFF_SDC=$(2) \
+		$(call route,flow/handoff.tcl,$(3)/10_eco.odb,$(firstword $(4)),$(3)/logs/handoff_$(1).log) ) \
+	|| { rm -f $(4); exit 1; }; \
+	grep '^Handoff:' $(3)/logs/handoff_$(1).log
+
+%/handoff/odc.lef %/handoff/odc.v %/handoff/odc_func.sdc %/handoff/odc_pins.txt: %/stamps/handoff.sha %/10_eco.odb \
+		%/handoff/odc_slow.spef
+	@echo "route: hand-off abstract, netlist, functional constraints and pin order of $*"
+	@$(call handoff_session,layout,$(FUNC_SDC),$*,$(addprefix $*/handoff/,odc.lef odc.v odc_func.sdc odc_pins.txt))
+
+%/handoff/odc_shift.sdc: %/stamps/handoff.sha %/10_eco.odb %/handoff/odc_slow.spef
+	@echo "route: hand-off shift constraints of $*"
+	@$(call handoff_session,shift,$(SHIFT_SDC),$*,$@)
+
+# Timing model and parasitics of each corner, each in a session of its own
+define handoff_corner
+%/handoff/odc_$(1).lib %/handoff/odc_$(1).spef: %/stamps/handoff.sha %/10_eco.odb
+	@echo "route: hand-off timing model and parasitics of $$* at the $(1) corner"
+	@$$(call handoff_session,$(1),$(FUNC_SDC),$$*,$$*/handoff/odc_$(1).lib $$*/handoff/odc_$(1).spef)
+endef
+$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_corner,$(corner))))
 
 # Checks of the clock trees on the final layout, at each corner and mode they concern
 CLOCK_CHECKS := $(foreach corner,slow typical fast,clock_latency:$(corner):$(FUNC_SDC) sram_clock_slew:$(corner):$(FUNC_SDC) \
