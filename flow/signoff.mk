@@ -19,10 +19,10 @@ sim_netlist = sed -E -e '/^ *(FILLER|TAPCELL)[A-Za-z0-9_]* [^ ]+ \(\);$$/d' \
 
 # Parts of make signoff: the layout stages first, then every check
 SIGNOFF_BUILD := place eco
-SIGNOFF_CHECKS := check cells equiv handoff clock-checks layout-image signoff-run netlist-bench \
+SIGNOFF_CHECKS := check cells equiv handoff handoff-check clock-checks layout-image signoff-run netlist-bench \
 	scan-shift four-state table-placement power-check final-cells
 
-.PHONY: signoff signoff-run scan-shift four-state table-placement final-cells
+.PHONY: signoff signoff-run handoff-check scan-shift four-state table-placement final-cells
 
 # Run every part to its end, so that one failure does not hide another. Once a layout
 # stage fails no check runs, because it would judge an older layout.
@@ -62,6 +62,14 @@ signoff-run:
 			"0 SIGNOFF PASS"*) ;; \
 			*) echo "signoff: the whole run did not pass, exit status $$status"; exit 1;; \
 		esac
+
+# Pins of each revision's hand-off views, and the same check on copies of the base views
+# with one pin renamed or one view emptied, each of which it must fail
+HANDOFF_CHECK := $(OWNCHECK)/handoff
+handoff-check: $(foreach revision,$(HANDOFF_REVISIONS),$(call handoff_views,$(revision)))
+	@rm -rf $(HANDOFF_CHECK) && mkdir -p $(HANDOFF_CHECK)
+	@python3 scripts/check_views.py --source flow/pin_order.txt --rename-test $(HANDOFF_CHECK) \
+		$(addsuffix /handoff,$(HANDOFF_REVISIONS))
 
 # Shift a pattern through every scan chain of the final netlist, with the lengths and
 # inversions traced on the final database and held to the stitching's report
