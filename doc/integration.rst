@@ -13,8 +13,8 @@ Outline and pins
 ================
 
 The outline is four times as long as it is high, and the long edges abut the
-two neighbours. At the first estimate the die is 349.9 x 87.5 µm. The LEF that
-you are handed carries the real size.
+two neighbours. The LEF abstract carries the size, 367.2 x 91.8 µm in the base
+revision's views.
 
 ======  ==================================================  =====  =====
 Edge    Ports                                               Layer  Pins
@@ -28,15 +28,19 @@ east    ``ring_out_*``                                      M4     49
 ======  ==================================================  =====  =====
 
 The north and south pins are centred over the block's central region, near the
-middle of the long edges. The order of the pins along each edge is the
-committed file ``flow/pin_order.txt``, which is part of the hand-off. You can
-order the neighbours' pins to match it.
+middle of the long edges. The order of the pins along each edge is the pin
+order file of the hand-off, and you can order the neighbours' pins to match it.
 
 Signals use M1 to M7. M8 and M9 carry the block's power straps, and the power
-pins are the M9 straps. The block holds its static IR drop to 3% of the supply
-on each rail, measured from those pins, with 4 mW for each SRAM macro. The drop
-in the chip's grid down to the M9 pins adds to it and must come out of the
-chip's budget.
+pins are the M9 straps. Each rail has 17 straps, 1.6 µm wide on a 21.6 µm
+pitch, which run from y = 1.071 µm to 90.729 µm. The first ``VDD`` strap
+starts at x = 7.88 µm, and each ``VSS`` strap lies 3.6 µm west of a ``VDD``
+strap. Your M9 straps must land on these.
+
+The block's own static IR drop is held to 3% of the supply on each rail,
+measured from those pins. The drop is an estimate, because each SRAM macro is
+taken at an assumed 4 mW. The drop in the chip's grid down to the M9 pins adds
+to it and must come out of the chip's budget.
 
 The block's timing assumes that the paths outside it take at most 440 ps at the
 north edge, 500 ps at the south edge and 4.0 ns on the ring ports, and that
@@ -122,22 +126,93 @@ with the netlist.
 Hand-off
 ========
 
-``make handoff`` builds all views of both revisions from a clean checkout, into
-``build/handoff/base/`` and ``build/handoff/eco/``.
+``make handoff`` builds the views of each revision from its final layout, the
+base revision's into ``build/route/handoff/`` and the ECO revision's into
+``build/eco_route/handoff/``. Every view carries the block's name, ``odc``.
 
-=====================  =================================================================
-View                   Contents
-=====================  =================================================================
-GDS                    The block's layout. The kit has no layout for ``fakeram_256x64``,
-                       so the twelve macros are empty cells of that name.
-LEF                    Abstract with pins, obstructions and the M9 power pins
-Liberty                Timing model for the top, at SS (0.63 V, 100 C) and FF (0.77 V,
-                       0 C). Paths through the macros rest on their typical-only view and
-                       are estimates.
-Netlist                Verilog of the final layout
-SPEF                   Parasitics at maximum RC (with SS) and minimum RC (with FF)
-SDC                    Constraints for the ``func`` and ``shift`` modes
-=====================  =================================================================
+======================  ================================================================
+File                    Contents
+======================  ================================================================
+``odc.gds``             Layout. The kit has no layout for ``fakeram_256x64``, so the
+                        twelve macros are empty cells of that name, to be replaced by
+                        the memory's own layout when the chip is merged.
+``odc.lef``             Abstract with the size, the signal pins on their edges, the
+                        supply pins on M9, and obstructions over the whole die on M1 to M8
+``odc.v``               Netlist of the final layout, without fill and tap cells
+``odc_slow.lib``        Timing model at SS (0.63 V, 100 C)
+``odc_typical.lib``     Timing model at TT (0.70 V, 25 C)
+``odc_fast.lib``        Timing model at FF (0.77 V, 0 C)
+``odc_slow.spef``,      Parasitics that each model was written from
+``odc_typical.spef``,
+``odc_fast.spef``
+``odc_func.sdc``        Constraints of the functional mode
+``odc_shift.sdc``       Constraints of the scan shift mode
+``odc_pins.txt``        Pin order along each edge, read from the layout
+======================  ================================================================
+
+The pin order file has one line per port or bus, made of the edge and the name.
+A bus is written ``name[first:last]`` and runs from its first bit to its last.
+North and south pins run west to east, and west and east pins south to north.
+It equals the committed ``flow/pin_order.txt``, which placed the pins.
+
+Before you use the views, run ``make handoff-check``, which also runs in
+``make signoff``. It fails unless every view is there and not empty, and the
+netlist's ports, the LEF pins, the pins of each Liberty model, the ports of
+each SPEF, the GDS labels and the pin order file agree on every name and
+direction. It also holds the LEF pins and GDS labels to the edges and order of
+the pin order file, and the clocks of both constraint files to the clock pins
+of the models.
+
+Timing models
+-------------
+
+Use the models at the top in place of the block's netlist. Each corner was
+written in a session of its own, from the routed layout and its extracted
+parasitics, with the functional constraints. The ports' driving cell was left
+out, so your own drivers set the input slews. The models give each clock's
+insertion delay (``min_clock_tree_path`` and ``max_clock_tree_path``), and you
+balance the top's clock tree against it. The area in the models is that of
+the block's cells and macros (18,487 µm²), and the outline is in the LEF.
+
+Two limits of the models must be kept in mind.
+
+* The models leave out path exceptions with ``-to``. In the functional mode
+  the block does not check setup to ``scan_out``, but the models time it as an
+  ordinary output, so you can set the same false path at the top.
+* The models are of the functional mode only. To time scan shift, use the
+  netlist with the SPEF of a corner and ``odc_shift.sdc``.
+
+The SRAM macro has a typical view only, which the block takes at every corner
+with a derate of 10%. No port's arc passes through an SRAM, so the setup,
+hold and clock-to-output arcs of the models do not rest on it. Paths inside the
+block do, and the figures below that rest on it are marked as estimates.
+
+======  =========  ========  =======================  =========================  ==============
+Corner  Setup      Hold      Through the SRAMs,       Minimum period of ``clk``  Minimum period
+        slack      slack     setup and hold slack                                of ``ring_clk``
+                             (estimate)
+======  =========  ========  =======================  =========================  ==============
+SS      32.5 ps    23.6 ps   35.4 ps and 57.7 ps      1078.5 ps (estimate)       787.3 ps
+TT      212.1 ps   14.1 ps   245.1 ps and 30.4 ps     865.9 ps                   566.9 ps
+FF      304.7 ps   4.4 ps    343.8 ps and 6.7 ps      767.2 ps                   448.1 ps
+======  =========  ========  =======================  =========================  ==============
+
+The slacks are the block's own, without the ports' drivers, from ``make
+handoff`` on the base revision, and the minimum periods are read from its
+models. The minimum period of ``clk`` at SS is an estimate, because the worst
+path through an SRAM has only 2.9 ps more slack than the worst path of the
+block. At TT and FF the paths through the SRAMs have 33 ps and 39 ps more.
+
+Netlist, parasitics and constraints
+-----------------------------------
+
+Use the netlist with the SPEF and constraints to time the block flat in the
+chip, or to simulate it. The kit has one set of extraction rules, so the three
+SPEF files hold the same parasitics. The constraint files are written out from
+the block's own, as the layout was timed. Each input delay counts from the
+mean clock arrival at the block's registers, which the file names as a
+reference register's clock pin. They contain the block's assumptions about its
+neighbours, which are given under Outline and pins.
 
 If you simulate the netlist, use the project's model of ``fakeram_256x64`` and
 not the kit's. The kit's model ORs each write into the old word, and the block
@@ -153,3 +228,7 @@ revision. Both have the same outline, pins, macro placement and clock tree, so
 either fits the same place in the tile. The ECO adds at most 300 cells and sets
 STATUS[1] when it meets a stale forwarding entry. In the base revision that bit
 reads 0.
+
+The ECO revision's views are built by the same rules once its final layout
+exists, and ``make handoff-eco`` builds them alone. Until then ``make handoff``
+builds the base revision's views and says that the ECO revision has none.
