@@ -482,3 +482,82 @@ Shift runs both clocks at 10 ns. The scan flop has only an inverted output,
 so a chain may invert the data that it shifts; the chain lengths and
 inversions are listed with the netlist. In the RTL, ``scan_out`` is tied low,
 since the chains are stitched in the layout.
+
+Stale-forward revision
+----------------------
+
+The stale-forward (ECO) revision lets a home node retire old forwarding entries
+across all tiles by raising EPOCH, instead of sending a MIGRATE for each
+handle. It follows a forwarding entry only while the entry's epoch is not older
+than EPOCH. Everything above holds for it, except as this section states. The
+base revision ignores the epoch of an entry.
+
+Older epochs
+~~~~~~~~~~~~
+
+The epoch is the 12-bit field in bits [63:52] of the tag word, and EPOCH is
+compared as the ``clk`` domain holds it. With *e* the entry's epoch and *E* the
+migration epoch, the entry is older when (*E* − *e*) mod 4096 lies between 1
+and 2048. An entry with the same epoch, or up to 2047 ahead of EPOCH, is
+current. With EPOCH at 0x010, for example, entries of epoch 0x00F and 0x810
+are older, and entries of epoch 0x010, 0x011 and 0x80F are current.
+
+A write to EPOCH takes effect in the ``clk`` domain as any configuration write
+does, so a lookup in flight during the write may compare with either value.
+Write the new stubs to memory before you raise EPOCH past the old entries'
+epochs.
+
+Lookups that meet an older entry
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A forwarding entry that is older than EPOCH is treated as if no way held the
+handle (case 3 of `How a lookup is answered`_).
+
+* An LSU lookup sends a STUB_FETCH for the handle. The fill is written into the
+  way that held the old entry, and the lookup goes on with the fill's entry as
+  in cases 1 and 2. A fetched stub is followed whatever its epoch, and is
+  fetched once for each time a lookup meets the old entry in the directory.
+* A remote lookup answers MISS, as at an absent handle.
+* Either sets STATUS[1].
+
+The hop limit applies as before. A stale entry met at the hop limit is fetched
+too, and the lookup answers HOP_LIMIT if the fetched stub forwards. A chain of
+stale entries therefore takes one fetch for each hop. A hop from a fetched stub
+is taken even while no response place is free, so the lookup does not fetch
+the same stub again. A stub left in memory with an older epoch is fetched
+again by every later lookup that meets it in the directory.
+
+Each stale entry adds a fetch and a fill to the lookup's latency. FILLS counts
+the fill and HOPS the hop from the fetched stub. Lookups that meet no older
+forwarding entry behave exactly as in the base revision, cycle for cycle.
+
+Status register
+~~~~~~~~~~~~~~~
+
+==========  ========  ======  ===========  ============================================
+Address     Register  Access  Reset        Contents
+==========  ========  ======  ===========  ============================================
+0x04        STATUS    R/W1C   --           [0] configuration applied, [1] stale forward
+                                           seen, [7:4] reset number
+==========  ========  ======  ===========  ============================================
+
+A write to STATUS with bit 1 set clears STATUS[1]. The other bits of a write
+to STATUS are ignored, and the write comes back as op 3 as before. In the base
+revision STATUS[1] reads 0 and such a write has no effect.
+
+=============================================  ===================================
+Event                                          STATUS[1]
+=============================================  ===================================
+A lookup meets an older forwarding entry       Set, at most 10 ``ring_clk`` cycles
+                                               later
+Ring write to STATUS with data[1] = 1          Cleared
+Both in the same ``ring_clk`` cycle            Set
+``ring_rst_n``                                 Cleared to 0
+``rst_n`` alone                                Kept
+=============================================  ===================================
+
+A lookup that ``rst_n`` drops may or may not set STATUS[1]. After a
+``ring_rst_n`` alone, lookups still in flight compare with the old EPOCH until
+the reset values reach the ``clk`` domain, so the bit can be set again just
+after the reset. Read the bit after the traffic that you want it to cover, and
+clear it before the next.

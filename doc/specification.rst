@@ -689,7 +689,9 @@ Stale-forward revision
 The ECO revision follows a forwarding entry only if its epoch is not older than
 the ring's migration epoch. An older forwarding entry is treated as a miss, its
 stub is fetched from memory, and the sticky bit STATUS[1] is set. The compare
-sits in R beside the tag compare, and each hop still takes two cycles.
+sits in R beside the tag compare, and each hop still takes two cycles. How
+"older" is defined, and what you see at the ports and in STATUS, is given in
+the *Interface specification*, section Stale-forward revision.
 
 The base revision is built for this change. It carries the epoch field in the
 tag word, brings the ``clk`` copy of the migration epoch to each way, keeps
@@ -699,6 +701,87 @@ is masked, because a stub fetched from memory is authoritative. Without that
 mask an old stub would be fetched again without end. The fill pass always takes
 its hop before it waits for a response place. A pass that is issued again then
 starts at the successor and not at the old stub.
+
+Epoch compare in R
+------------------
+
+Each way already registers the ``clk`` copy of the migration epoch beside
+itself (``epoch_q``), for the epoch that a migration writes. In R the way
+subtracts that register from the 12-bit epoch field of the tag word and takes
+the sign bit of the difference. The entry is stale when it forwards, the sign
+bit is set and the operation is not a fill pass. A stale entry clears only the
+way's forward flag. Its holds flag stays set, so S sees a way that holds the
+handle with neither a hit nor a forward.
+
+The sign bit of a 12-bit subtractor is a shallower path than the 48-bit tag
+compare, which starts at the same macro outputs and ends at the same flag
+registers. The layout must still confirm that R keeps the 60 ps of setup slack
+that the base revision reserved, because the compare shares the fill-data
+select and the wire from the macro pins with the tag compare.
+
+Decision in S
+-------------
+
+S needs no new decision. A way that holds the handle with neither flag set
+gives no hit and no forward, so the operation takes the miss path. An LSU
+lookup marks its entry fetch pending and records the holding way as its fill
+way, and a remote lookup answers MISS. ``odc_select`` registers "miss with a
+holding way" as the stale-forward event, which the base revision can never
+raise, since each holding way there sets exactly one of the two flags.
+
+A stale entry met at the hop limit is fetched as well, and the fill pass then
+answers HOP_LIMIT if the stub forwards. The fetched stub's hop counts toward
+the limit like any other, so a chain of stale entries takes one fetch per hop
+and ends at the limit.
+
+Sticky bit and crossing
+-----------------------
+
+STATUS[1] is a ``ring_clk`` register in ``odc_ring``. The event crosses from
+``clk`` as a toggle with an acknowledgement.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 14 42
+
+   * - Signal
+     - From
+     - To
+     - Scheme
+   * - Stale-forward toggle
+     - clk
+     - ring_clk
+     - Toggle through ``odc_sync``, one event per toggle
+   * - Its acknowledgement
+     - ring_clk
+     - clk
+     - Level through ``odc_sync``, equal to the toggle when idle
+
+The ``clk`` side flips the toggle only while the acknowledgement equals it. An
+event that meets a toggle still in flight is held in one pending flop and sent
+after it, so that two toggles never cancel before the ring side has sampled
+them. Further events while one is pending add nothing, because the bit is
+sticky. The ring side sets the bit when the synchronized toggle differs from
+the acknowledgement register, which follows the synchronized toggle in every
+cycle.
+
+``rst_n`` clears the toggle and the pending flop. The ring side takes no event
+while it sees the ``clk`` domain in reset, so the toggle's return to 0 is not
+taken as one. The ``clk`` reset reaches the ring side through its ``odc_sync``
+no later than the toggle does, since the toggle is cleared one ``clk`` cycle
+after the internal reset asserts. The acknowledgement register has no reset, so
+neither reset can leave it apart from the toggle. ``ring_rst_n`` clears the
+bit. An event takes at most 10 ``ring_clk`` cycles to reach the bit.
+
+Size
+----
+
+The change adds the 12-bit compare and one gate in each of the four ways, and
+nine flops with their logic. Five are in the ``clk`` domain (the event flop in
+``odc_select``, the pending flop, the toggle and the acknowledgement's two
+synchronizer flops) and four in the ``ring_clk`` domain (the toggle's two
+synchronizer flops, the acknowledgement and the bit), with the decode of a
+write to STATUS.
 
 The ECO adds at most 300 cells, and its new flops join existing clock leaves
 and scan chains. The clock tree, macro placement and pins stay as they are. It
