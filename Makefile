@@ -8,6 +8,7 @@ include flow/route.mk
 include flow/signoff.mk
 include tb/bench.mk
 include model/model.mk
+include eco/eco.mk
 
 SIGNOFF_CONFIG := signoff/odc.toml
 CI := build/ci
