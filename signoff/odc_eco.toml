@@ -1,0 +1,115 @@
+include = "signoff/odc.limits.toml"
+design = "eco/design.json"
+
+# Synthesis and layout of the stale-forward revision, which a run may point
+# elsewhere with -D
+[vars]
+synthesis = "build/eco/synth/odc.v"
+layout = "build/eco_route"
+
+[files]
+synth = "$synthesis"
+def = "$layout/final.def"
+gds = "$layout/final.gds"
+
+# The revision is an ECO on the base revision's final layout
+[frozen]
+start = "build/route/10_eco.def"
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
+except = ["u_select.stale_forward*", "u_ring.stale_*", "u_ring.u_stale_sync.*", "u_ring.u_stale_ack_sync.*"]
+reason = "the stale-forward event flop, the crossing's toggle, pending and acknowledgement flops, their synchronizers and STATUS[1] are new registers that join existing clock leaves"
+
+[[goal]]
+figure = "eco_cells"
+value = "cells_added + cells_moved"
+max = 300
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# SRAM: the kit's views, and the project's overwriting model in simulation
+[[macro]]
+name = "fakeram_256x64"
+model = ["models/fakeram_256x64.sv"]
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the scan flops are swapped after the floorplan and the chains are stitched after global placement"
+
+# Port budgets in shift mode, where the locked limits name only the scan ports
+[[timing.port]]
+name = "lsu_*"
+modes = ["shift"]
+input_ns = [0.0, 0.44]
+output_ns = [0.0, 0.44]
+
+[[timing.port]]
+name = "net_*"
+modes = ["shift"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = "ring_in_*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = "ring_out_*"
+modes = ["shift"]
+output_ns = [0.0, 4.0]
+
+# Scan ports in functional mode
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+# Crossings between clk and ring_clk, and the asynchronous reset inputs
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.applied_toggle_q", "u_ring.config_toggle_q", "u_ring.config_valid", "u_ring.copy_toggle_q", "u_ring.snapshot_toggle_q"]
+reason = "the configuration, acknowledgement and counter handshakes are toggles or levels, each through its own odc_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.stale_toggle_q", "u_ring.stale_ack_q"]
+reason = "the stale-forward event is a toggle, and its acknowledgement a level, each through its own odc_sync"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_reset_sync.u_sync.second_q", "u_ring_reset_sync.u_sync.second_q"]
+reason = "each domain sees the other's synchronized reset only through an odc_sync of its own"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.snapshot_q"]
+to = ["u_ring.copy_q"]
+reason = "the counter snapshot is held while its toggle crosses, and the ring side copies it only once that toggle has arrived"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.hop_limit_q", "u_ring.epoch_q", "u_ring.stub_node_q", "u_ring.reset_number_q", "u_ring.word_valid_q"]
+to = ["u_ring.config_hop_limit", "u_ring.config_epoch", "u_ring.config_stub_node", "u_ring.config_reset_number", "u_ring.applied_toggle_q", "u_ring.config_valid", "u_ring.u_config_gate.u_cell.ENA"]
+reason = "the configuration word and its valid bit are held in the ring domain while the configuration toggle crosses, and the clk side takes them only once that toggle has arrived"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["rst_n", "ring_rst_n"]
+reason = "outside pins, each through its own odc_reset_sync"
+
+[[crossing]]
+scheme = "other"
+modes = ["shift"]
+from = ["rst_n", "ring_rst_n"]
+reason = "in test mode the bypass of each odc_reset_sync carries its port to the registers, and the tester changes a reset only between shifts"
