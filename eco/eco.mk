@@ -38,7 +38,11 @@ $(ECO)/synth/odc.v: $(ECO)/sources.done $(FUNC_SDC) tools/synth.tcl tools/tools.
 	@rm -rf $(ECO)/synth && mkdir -p $(ECO)/synth
 	@$(call synthesize,$(ECO)/synth,$(FUNC_SDC),$(ECO_RTL))
 
-# Cell increase of the patched netlist over the base netlist, against the budget
+# Cell increase of the patched netlist over the base netlist, against the budget.
+# Resynthesis of the whole block remaps hundreds of cells for any change (one
+# added register read in STATUS moved the count by -708), so a failure here
+# is not conclusive, and the frozen layout's goal on cells_added and
+# cells_moved decides.
 eco-cells: $(ECO)/synth/odc.v $(NETLIST)
 	@python3 scripts/eco_cells.py $(NETLIST) $(ECO)/synth/odc.v $(ECO_CELL_BUDGET)
 
