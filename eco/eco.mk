@@ -11,11 +11,6 @@ ECO_CONFIG := signoff/odc_eco.toml
 ECO_RUNS := $(TB_RUNS) stale
 TB_ARGS_stale := +test=stale
 
-# Largest synthesized cell increase that the ECO may bring
-ECO_CELL_BUDGET := 300
-
-.PHONY: eco-sources eco-synth eco-cells eco-tb eco-function eco-mutants
-
 # Apply each patch to fresh copies, after a dry run, so that a patch that no
 # longer applies exactly stops the build
 eco-sources: $(ECO)/sources.done
@@ -37,14 +32,6 @@ $(ECO)/synth/odc.v: $(ECO)/sources.done $(FUNC_SDC) tools/synth.tcl tools/tools.
 	@echo "eco: synthesis of the patched RTL"
 	@rm -rf $(ECO)/synth && mkdir -p $(ECO)/synth
 	@$(call synthesize,$(ECO)/synth,$(FUNC_SDC),$(ECO_RTL))
-
-# Cell increase of the patched netlist over the base netlist, against the budget.
-# Resynthesis of the whole block remaps hundreds of cells for any change (one
-# added register read in STATUS moved the count by -708), so a failure here
-# is not conclusive, and the frozen layout's goal on cells_added and
-# cells_moved decides.
-eco-cells: $(ECO)/synth/odc.v $(NETLIST)
-	@python3 scripts/eco_cells.py $(NETLIST) $(ECO)/synth/odc.v $(ECO_CELL_BUDGET)
 
 # Bench of the ECO revision, built and run as signoff runs it
 ECO_TB_BUILD := $(ECO)/tb_build

@@ -9,8 +9,8 @@ layout = "build/eco_route"
 
 [files]
 synth = "$synthesis"
-def = "$layout/final.def"
-gds = "$layout/final.gds"
+def = "$layout/10_eco.def"
+gds = "$layout/10_eco.gds"
 
 # The revision is an ECO on the base revision's final layout
 [frozen]
