@@ -110,3 +110,23 @@ um2).
      - 0
      - 18,787
      - `Ring region and gate-ordered chains, routed <route_ring.rst>`_
+   * - handoff
+     - 8cba1aa (views), d741b1c (layout)
+     - hand-off views of the base revision, pin check
+     - +32.5
+     - 0
+     - +4.4 (FF)
+     - --
+     - --
+     - 18,787
+     - `Hand-off views of both revisions <handoff.rst>`_
+   * - gatesim-trace
+     - d741b1c
+     - sign-off gatesim and its failing run traced
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - `Gate simulation in sign-off <gate_simulation.rst>`_
