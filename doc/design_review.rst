@@ -109,7 +109,9 @@ runs. Their results are in the protocol models document.
        way the same way.
      - The ECO bench's stale-forward run, with the ECO applied (a stale stub in
        memory)
-     - planned
+     - passes on the ECO revision's RTL (``+test=stale``, sign-off bench of
+       signoff/odc_eco.toml, 16 of 16 items, run eco-function at commit
+       080b0d8); the run fails with the fill pass's epoch mask removed
    * - R9
      - The in-flight table needs about 3,200 µm² at 32 entries and 4,800 µm² at
        48, more than a 45 µm central region holds. The placer then spreads both
@@ -190,4 +192,5 @@ runs. Their results are in the protocol models document.
        without a response place, and only then waits at its current handle.
      - The ECO bench's stale-forward run with every response place taken,
        ``+test=full`` for the base revision, and the message model
-     - planned
+     - passes on the ECO revision's RTL (``+test=stale`` under full response
+       back-pressure, and ``+test=full``, run eco-function at commit 080b0d8)
