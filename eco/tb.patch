@@ -86,7 +86,7 @@ diff -ruN a/tb/odc_tb.sv b/tb/odc_tb.sv
    // ------------------------------------------------------------------
    // Reference model and counters
    // ------------------------------------------------------------------
-@@ -1639,8 +1642,8 @@
+@@ -1607,8 +1610,8 @@
        end while (!status[0] && polls < 20);
        if (!status[0])
          fail($sformatf("STATUS[0] still 0 after %0s", reason));
@@ -97,7 +97,7 @@ diff -ruN a/tb/odc_tb.sv b/tb/odc_tb.sv
        if (status[7:4] != reset_number)
          fail($sformatf("STATUS reset number %0d, expected %0d", status[7:4], reset_number));
        if (status[31:8] != '0 || status[3:2] != '0)
-@@ -1650,6 +1653,7 @@
+@@ -1618,6 +1621,7 @@
        cfg_stub_node = ring_stub_node;
        config_changing = 1'b0;
        model.hop_limit = effective_hop_limit(cfg_hop_limit);
@@ -105,7 +105,7 @@ diff -ruN a/tb/odc_tb.sv b/tb/odc_tb.sv
      endtask
  
      task automatic configure(logic [5:0] register_address, logic [31:0] data);
-@@ -3375,9 +3379,9 @@
+@@ -3343,9 +3347,9 @@
        wait_idle("fills with no response place");
        rsp_ready_mode = READY_HIGH;
  
@@ -118,7 +118,7 @@ diff -ruN a/tb/odc_tb.sv b/tb/odc_tb.sv
        phase("hop after an epoch write, places taken");
        begin
          handle_t     chain;
-@@ -3391,10 +3395,11 @@
+@@ -3359,10 +3363,11 @@
          move_object(successor);
          wait_idle("drop its successor from the directory");
          configure(REG_EPOCH, 32'h1);
@@ -131,7 +131,7 @@ diff -ruN a/tb/odc_tb.sv b/tb/odc_tb.sv
          rsp_ready_mode = READY_LOW;
          for (int count = 0; count < RESPONSE_PLACES + SKID_DEPTH + 2; count++)
            lsu_send(good_lookup(hits[count % 12]));
-@@ -3404,11 +3409,16 @@
+@@ -3372,11 +3377,16 @@
          next_cycle(100);
          rsp_ready_mode = READY_HIGH;
          wait_idle("hop after an epoch write");
@@ -152,7 +152,7 @@ diff -ruN a/tb/odc_tb.sv b/tb/odc_tb.sv
        end
  
        phase("full table with channel 1 blocked");
-@@ -4050,6 +4060,222 @@
+@@ -4018,6 +4028,222 @@
        check_counters("random", 1'b0, 1'b0);
      endtask
  
@@ -375,7 +375,7 @@ diff -ruN a/tb/odc_tb.sv b/tb/odc_tb.sv
    endclass
  
    odc_bench bench;
-@@ -4126,6 +4352,7 @@
+@@ -4129,6 +4355,7 @@
      cfg_epoch = '0;
      cfg_stub_node = '0;
      config_changing = 1'b0;
@@ -383,7 +383,7 @@ diff -ruN a/tb/odc_tb.sv b/tb/odc_tb.sv
      count_lookups = 0;
      count_remote = 0;
      count_hits = 0;
-@@ -4220,6 +4447,7 @@
+@@ -4223,6 +4450,7 @@
        "ring":       bench.test_ring();
        "resets":     bench.test_resets();
        "random":     bench.test_random();

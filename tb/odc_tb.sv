@@ -478,38 +478,6 @@ module odc_tb;
       return time_ps;
     endfunction
 
-    // The generators keep the time of their latest rising edge, so that
-    // no time is read back from the simulator, whose rounding differs.
-    task automatic run_clk();
-      clk = 1'b0;
-      clk_edge_ps = CLK_START_PS;
-      wait_ps(CLK_START_PS);
-      forever begin
-        clk = 1'b1;
-        wait_ps(clk_high_ps);
-        clk = 1'b0;
-        wait_ps(clk_period_ps - clk_high_ps);
-        clk_edge_ps += clk_period_ps;
-      end
-    endtask
-
-    task automatic run_ring_clk();
-      longint index;
-      longint time_ps;
-      ring_clk = 1'b0;
-      index = 0;
-      time_ps = 0;
-      forever begin
-        ring_edge_ps_now = ring_edge_ps(index);
-        wait_ps(ring_edge_ps_now - time_ps);
-        ring_clk = 1'b1;
-        wait_ps(RING_PERIOD_PS / 2);
-        ring_clk = 1'b0;
-        time_ps = ring_edge_ps_now + RING_PERIOD_PS / 2;
-        index++;
-      end
-    endtask
-
     // Test actions happen early in a clk cycle, the bench's agents later in it.
     task automatic next_cycle(int count = 1);
       longint target;
@@ -4054,6 +4022,41 @@ module odc_tb;
 
   odc_bench bench;
 
+  // Drive the clocks from module tasks, because the simulator misses writes
+  // made by class methods when it orders the logic that reads them. Each
+  // generator keeps the time of its latest rising edge, so that no time is
+  // read back from the simulator, whose rounding differs.
+  task automatic drive_clk();
+    clk = 1'b0;
+    clk_edge_ps = CLK_START_PS;
+    #(real'(CLK_START_PS) / 1000.0);
+    forever begin
+      clk = 1'b1;
+      #(real'(clk_high_ps) / 1000.0);
+      clk = 1'b0;
+      #(real'(clk_period_ps - clk_high_ps) / 1000.0);
+      clk_edge_ps += clk_period_ps;
+    end
+  endtask
+
+  task automatic drive_ring_clk();
+    longint index;
+    longint time_ps;
+    ring_clk = 1'b0;
+    index = 0;
+    time_ps = 0;
+    forever begin
+      ring_edge_ps_now = bench.ring_edge_ps(index);
+      if (ring_edge_ps_now > time_ps)
+        #(real'(ring_edge_ps_now - time_ps) / 1000.0);
+      ring_clk = 1'b1;
+      #(real'(RING_PERIOD_PS / 2) / 1000.0);
+      ring_clk = 1'b0;
+      time_ps = ring_edge_ps_now + RING_PERIOD_PS / 2;
+      index++;
+    end
+  endtask
+
   // ------------------------------------------------------------------
   // Start
   // ------------------------------------------------------------------
@@ -4203,8 +4206,8 @@ module odc_tb;
 
     $display("PHASE start test %s seed %0d clk %0d ps", test_name, seed, clk_period_ps);
     fork
-      bench.run_clk();
-      bench.run_ring_clk();
+      drive_clk();
+      drive_ring_clk();
       bench.run_clk_agents();
       bench.run_ring_agent();
     join_none
