@@ -9,6 +9,7 @@ include flow/signoff.mk
 include tb/bench.mk
 include model/model.mk
 include eco/eco.mk
+include flow/eco_revision.mk
 
 SIGNOFF_CONFIG := signoff/odc.toml
 CI := build/ci

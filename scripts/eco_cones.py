@@ -376,16 +376,23 @@ def clock_source(net):
     return net
 
 
+# A unit without old registers on that clock, such as a new synchronizer, takes its
+# parent unit's
 candidates = {}
 for name, eco_instance, master, d, qn, gate, unit in flops:
     wanted = gate if gate else eco_cells[eco_instance][1]["CLK"]
     members = []
-    for source, (instance, *_ ) in base_registers.items():
-        if source.startswith(unit + ".") and instance in layout_cells:
-            if clock_source(layout_cells[instance][1]["CLK"]) == wanted:
-                members.append(instance)
+    scope = unit
+    while not members:
+        for source, (instance, *_ ) in base_registers.items():
+            if (not scope or source.startswith(scope + ".")) and instance in layout_cells:
+                if clock_source(layout_cells[instance][1]["CLK"]) == wanted:
+                    members.append(instance)
+        if not scope:
+            break
+        scope = scope.rsplit(".", 1)[0] if "." in scope else ""
     if not members:
-        fail(f"new register {name} has no register of unit {unit} on clock {wanted} to sit beside")
+        fail(f"new register {name} has no register on clock {wanted} to sit beside")
     candidates[name] = members
 
 

@@ -1,0 +1,465 @@
+# odc ECO revision on the routed database
+
+source flow/load.tcl
+source flow/settings/cts.tcl
+source flow/settings/route.tcl
+source flow/settings/scan.tcl
+set_thread_count $route_threads
+set reports $::env(STAGE_REPORTS)
+set rules $::env(PLATFORM_DIR)/rcx_patterns.rules
+set db [ord::get_db]
+
+# Add the fast corner
+foreach lib $::env(FAST_LIBS) {
+    read_liberty $lib
+}
+set sram_libs [lsearch -all -inline -glob $::env(KIT_LIBS) *$sram_master*]
+define_scene slow -liberty $::env(KIT_LIBS)
+define_scene fast -liberty [concat $::env(FAST_LIBS) $sram_libs]
+
+# Time the ports against the built tree
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+
+# Time on extracted wires and count what fails
+proc measure {name} {
+    extract_parasitics -ext_model_file $::rules
+    write_spef $::reports/$name.spef
+    read_spef $::reports/$name.spef
+    file delete $::reports/$name.spef
+    set limits [with_output_to_variable text { report_check_types -max_slew -max_capacitance -max_fanout -violators }]
+    set failures [list [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]] \
+        [regexp -all -line {VIOLATED} $text]]
+    puts [format "Eco: %s, setup %.1f ps, hold %.1f ps, %d load limit violations" $name {*}$failures]
+    return $failures
+}
+
+# Note each net's pins and each cell's place and size
+proc layout_state {block} {
+    set state {}
+    foreach net [$block getNets] {
+        dict set state net:[$net getName] [lsort [lmap iterm [$net getITerms] { $iterm getName / }]]
+    }
+    foreach inst [$block getInsts] {
+        dict set state inst:[$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+    }
+    return $state
+}
+
+# Names in the patch are as the netlist writes them, without the escapes of the database
+proc find_net {name} {
+    set net [$::block findNet $name]
+    if {$net eq "NULL"} {
+        set net [$::block findNet [string map {[ \\[ ] \\]} $name]]
+    }
+    if {$net eq "NULL"} {
+        error "eco: no net $name in the database"
+    }
+    return $net
+}
+
+proc find_inst {name} {
+    set inst [$::block findInst $name]
+    if {$inst eq "NULL"} {
+        error "eco: no cell $name in the database"
+    }
+    return $inst
+}
+
+proc patch_net {reference} {
+    lassign $reference kind name
+    if {$kind eq "db"} {
+        return [find_net $name]
+    }
+    return [dict get $::new_nets $name]
+}
+
+measure eco_revision_before
+report_worst_slack -max -digits 1 > $reports/eco_revision_before_wns.rpt
+report_worst_slack -min -digits 1 > $reports/eco_revision_before_hold.rpt
+
+# Find each scan flop's chain, walking back from the scan outputs before any edit
+set chain_of {}
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+    set net [[$block findBTerm "scan_out\[$chain\]"] getNet]
+    set seen {}
+    while {$net ne "NULL" && ![dict exists $seen $net]} {
+        dict set seen $net 1
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            }
+        }
+        if {$driver eq ""} {
+            break
+        }
+        set inst [$driver getInst]
+        if {[[$driver getMTerm] getName] eq "QN"} {
+            dict set chain_of [$inst getName] $chain
+            set net [[$inst findITerm SI] getNet]
+        } else {
+            set net [[$inst findITerm A] getNet]
+        }
+    }
+}
+puts "Eco: [dict size $chain_of] scan flops traced in $scan_chains chains"
+
+remove_fillers
+set old [layout_state $block]
+global_route -start_incremental
+
+# Create the patch's nets
+source $::env(ECO_PATCH)
+set new_nets {}
+foreach cell $eco_cells {
+    foreach connection [lindex $cell 3] {
+        lassign $connection pin kind name
+        if {$kind eq "new" && ![dict exists $new_nets $name]} {
+            dict set new_nets $name [odb::dbNet_create $block $name]
+        }
+    }
+}
+foreach entry [concat $eco_endpoints $eco_flops] {
+    foreach reference [lrange $entry 3 4] {
+        lassign $reference kind name
+        if {$kind eq "new" && ![dict exists $new_nets $name]} {
+            dict set new_nets $name [odb::dbNet_create $block $name]
+        }
+    }
+}
+
+# Create the copied cells, connected to the existing and the new nets
+set added {}
+foreach cell $eco_cells {
+    lassign $cell name master_name source connections
+    set master [$db findMaster $master_name]
+    if {$master eq "NULL"} {
+        error "eco: no master $master_name"
+    }
+    set inst [odb::dbInst_create $block $master $name]
+    foreach connection $connections {
+        lassign $connection pin kind net_name
+        [$inst findITerm $pin] connect [patch_net [list $kind $net_name]]
+    }
+    lappend added $inst
+}
+
+# Reconnect each changed register's input to its new cone, keeping the old driver to sweep
+set sweep {}
+set cone_ends {}
+foreach endpoint $eco_endpoints {
+    lassign $endpoint kind name inst_name pin reference
+    lappend cone_ends [[find_inst $inst_name] getName]/$pin
+    set iterm [[find_inst $inst_name] findITerm $pin]
+    set old_net [$iterm getNet]
+    $iterm disconnect
+    $iterm connect [patch_net $reference]
+    lappend sweep $old_net
+    puts "Eco: $kind $name now takes [lindex $reference 1] at $pin"
+}
+
+# Place each new cell at the middle of the cells it connects to, in passes outward
+proc place_near {inst} {
+    set xs {}
+    set ys {}
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
+            continue
+        }
+        foreach other [$net getITerms] {
+            set neighbour [$other getInst]
+            if {$neighbour ne $inst && [$neighbour getPlacementStatus] ne "NONE"} {
+                lassign [$neighbour getLocation] x y
+                lappend xs $x
+                lappend ys $y
+            }
+        }
+    }
+    if {![llength $xs]} {
+        return 0
+    }
+    $inst setLocation [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}] \
+        [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+    $inst setPlacementStatus PLACED
+    return 1
+}
+
+# New registers: scan flops on the clock leaf of a neighbour in their unit, stitched in
+# just ahead of it in its chain, so that the chain keeps its last flop
+set chain_growth {}
+foreach flop $eco_flops {
+    lassign $flop name source master_name d_reference qn_reference candidates
+    set inst [odb::dbInst_create $block [$db findMaster $master_name] $source]
+    [$inst findITerm D] connect [patch_net $d_reference]
+    if {[lindex $qn_reference 0] ne "none"} {
+        [$inst findITerm QN] connect [patch_net $qn_reference]
+    } else {
+        [$inst findITerm QN] connect [odb::dbNet_create $block ${name}_eco_scan]
+    }
+    place_near $inst
+    lassign [$inst getLocation] x y
+    set best ""
+    set best_distance 0
+    foreach candidate $candidates {
+        set other [find_inst $candidate]
+        if {![dict exists $chain_of [$other getName]]} {
+            continue
+        }
+        lassign [$other getLocation] other_x other_y
+        set distance [expr {abs($other_x - $x) + abs($other_y - $y)}]
+        if {$best eq "" || $distance < $best_distance} {
+            set best $other
+            set best_distance $distance
+        }
+    }
+    if {$best eq ""} {
+        error "eco: no chained register beside which $name can sit"
+    }
+    foreach pin {CLK SE} {
+        [$inst findITerm $pin] connect [[$best findITerm $pin] getNet]
+    }
+    set scan_in [$best findITerm SI]
+    [$inst findITerm SI] connect [$scan_in getNet]
+    $scan_in disconnect
+    $scan_in connect [[$inst findITerm QN] getNet]
+    $inst setLocation {*}[$best getLocation]
+    $inst setPlacementStatus PLACED
+    lappend cone_ends [$inst getName]/D [$inst getName]/SI [$best getName]/SI
+    set chain [dict get $chain_of [$best getName]]
+    dict incr chain_growth $chain
+    lappend added $inst
+    puts "Eco: new register $name beside [$best getName] on clock net [[[$best findITerm CLK] getNet] getName], in chain $chain"
+}
+set unplaced $added
+while {[llength $unplaced]} {
+    set left {}
+    foreach inst $unplaced {
+        if {[$inst getPlacementStatus] eq "NONE" && ![place_near $inst]} {
+            lappend left $inst
+        }
+    }
+    if {[llength $left] == [llength $unplaced]} {
+        error "eco: [llength $left] new cells connect to nothing placed"
+    }
+    set unplaced $left
+}
+
+# Remove the logic left without loads, gate by gate
+set removed 0
+while {[llength $sweep]} {
+    set net [lindex $sweep 0]
+    set sweep [lrange $sweep 1 end]
+    if {[$net getSigType] in {POWER GROUND CLOCK} || [llength [$net getBTerms]]} {
+        continue
+    }
+    set loads [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+    if {[llength $loads]} {
+        continue
+    }
+    set drivers [lmap iterm [$net getITerms] { expr {[$iterm isOutputSignal] ? $iterm : [continue]} }]
+    foreach driver $drivers {
+        set inst [$driver getInst]
+        set master [$inst getMaster]
+        if {[$master isSequential] || [$master isBlock] || [$inst isDoNotTouch]} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            set input [$iterm getNet]
+            if {$input ne "NULL" && [$iterm isInputSignal]} {
+                lappend sweep $input
+            }
+        }
+        odb::dbInst_destroy $inst
+        incr removed
+    }
+    if {![llength [$net getITerms]]} {
+        odb::dbNet_destroy $net
+    }
+}
+puts "Eco: [llength $added] cells added, $removed cells removed as dead"
+
+# Take the wires off the given nets, and route them again
+proc reroute {names} {
+    foreach name $names {
+        set net [$::block findNet $name]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    detailed_route -bottom_routing_layer $::bottom_layer -top_routing_layer $::top_layer \
+        -output_drc $::reports/eco_revision_drc.rpt -verbose 1
+}
+
+# Repair in rounds on the extracted wires, each ending with the touched nets routed again.
+# Every other endpoint met these margins on the base layout, so only the new cones take
+# repairs. Hold repair runs just under zero margin, because at any margin it also pads
+# several hundred endpoints across the block that meet hold narrowly; the new cones' own
+# endpoints then get delay cells up to the margin, one load pin at a time.
+set base_state $old
+set all_rerouted {}
+set round 0
+while 1 {
+    incr round
+    if {$round > 1} {
+        remove_fillers
+        set old [layout_state $block]
+        global_route -start_incremental
+    }
+    repair_design
+    repair_timing -setup -setup_margin $eco_setup_margin
+    unset_dont_use $hold_cells
+    repair_timing -hold -hold_margin -0.1 -max_buffer_percent $hold_buffer_percent
+    for {set pass 1} {$pass <= 4} {incr pass} {
+        set short {}
+        foreach pin $cone_ends {
+            if {[get_property [get_pins $pin] slack_min] < $eco_hold_margin} {
+                lappend short $pin
+            }
+        }
+        if {![llength $short]} {
+            break
+        }
+        foreach pin $short {
+            insert_buffer -buffer_cell [lindex $hold_cells 0] -load_pins [get_pins $pin] -buffer_name eco_hold -net_name eco_hold_net
+        }
+        puts "Eco: delay cells ahead of [llength $short] cone endpoints, pass $pass"
+    }
+    set_dont_use $router_dont_use
+    foreach pin $cone_ends {
+        puts [format "Eco: round %d, cone endpoint %s, setup %.1f ps, hold %.1f ps" $round $pin \
+            [get_property [get_pins $pin] slack_max] [get_property [get_pins $pin] slack_min]]
+    }
+
+    # move only new and resized cells
+    set settled {}
+    foreach inst [$block getInsts] {
+        if {[dict exists $old inst:[$inst getName]] && [$inst getPlacementStatus] eq "PLACED"
+            && [dict get $old inst:[$inst getName]] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
+            $inst setPlacementStatus LOCKED
+            lappend settled $inst
+        }
+    }
+    detailed_placement
+    foreach inst $settled {
+        $inst setPlacementStatus PLACED
+    }
+    check_placement
+    global_route -end_incremental
+
+    # route again every net whose pins changed or moved
+    set touched {}
+    dict for {key value} [layout_state $block] {
+        if {[dict exists $old $key] && [dict get $old $key] eq $value} {
+            continue
+        }
+        if {[string match net:* $key]} {
+            dict set touched [string range $key 4 end] 1
+            continue
+        }
+        foreach iterm [[$block findInst [string range $key 5 end]] getITerms] {
+            if {[$iterm getNet] ne "NULL"} {
+                dict set touched [[$iterm getNet] getName] 1
+            }
+        }
+    }
+    set rerouted [lsort [lmap name [dict keys $touched] { expr {$name in {VDD VSS} ? [continue] : $name} }]]
+    foreach name $rerouted {
+        dict set all_rerouted $name 1
+    }
+    puts "Eco: round $round routes [llength $rerouted] nets again"
+    reroute $rerouted
+
+    # repair antennas that the new wires break, and route again
+    for {set pass 1} {$pass <= 3} {incr pass} {
+        set antennas [check_antennas]
+        puts "Eco: $antennas antenna violations after routing pass $pass"
+        if {!$antennas} {
+            break
+        }
+        repair_antennas
+        detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
+            -output_drc $reports/eco_revision_drc.rpt -verbose 1
+    }
+
+    # fill, connect the supplies and check
+    filler_placement $fill_cells
+    global_connect
+    check_placement
+    check_supplies $block
+    drt::check_drc -output_file $reports/eco_revision_final_drc.rpt
+    set channel [open $reports/eco_revision_final_drc.rpt]
+    set router_violations [regexp -all -line {^violation type} [read $channel]]
+    close $channel
+    puts "Eco: round $round leaves $router_violations router violations"
+
+    # write the layout before extraction, which drops the router's patches
+    write_db $::env(STAGE_OUT)
+    write_def [file rootname $::env(STAGE_OUT)].def
+    write_verilog [file rootname $::env(STAGE_OUT)].v
+    set failures [measure eco_revision_round_$round]
+    if {!([lindex $failures 0] < 0 || [lindex $failures 1] < $eco_least_hold || [lindex $failures 2] || $router_violations)} {
+        break
+    }
+    if {$round >= $eco_rounds} {
+        puts "Eco: violations are left after $eco_rounds rounds"
+        break
+    }
+}
+
+# Count what the patch and the repairs added, moved and removed, leaving out the fill
+set state [layout_state $block]
+set counts [dict create added 0 moved 0 resized 0 removed 0]
+dict for {key value} $base_state {
+    if {[string match inst:* $key]} {
+        if {![dict exists $state $key]} {
+            dict incr counts removed
+        } elseif {[lindex [dict get $state $key] 1] ne [lindex $value 1]} {
+            dict incr counts resized
+        } elseif {[lindex [dict get $state $key] 0] ne [lindex $value 0]} {
+            dict incr counts moved
+            puts "Eco: moved [string range $key 5 end]"
+        }
+    }
+}
+dict for {key value} $state {
+    if {[string match inst:* $key] && ![dict exists $base_state $key] && ![string match FILLER* [lindex $value 1]]} {
+        dict incr counts added
+    }
+}
+puts "Eco: cells [dict get $counts added] added, [dict get $counts moved] moved, [dict get $counts resized] resized,\
+    [dict get $counts removed] removed, [dict size $all_rerouted] nets routed again"
+set channel [open $reports/eco_revision_nets.txt w]
+puts $channel [join [lsort [dict keys $all_rerouted]] \n]
+close $channel
+
+# Scan report with the new flops counted in their chains
+set channel [open $::env(SCAN_REPORT)]
+set lines {}
+while {[gets $channel line] >= 0} {
+    if {[regexp {^Scan: chain ([0-9]+) on (\S+), ([0-9]+) flops(.*)$} $line -> chain clock length rest]} {
+        if {[dict exists $chain_growth $chain]} {
+            incr length [dict get $chain_growth $chain]
+        }
+        lappend lines "Scan: chain $chain on $clock, $length flops$rest"
+    }
+}
+close $channel
+set channel [open $::env(ECO_SCAN_REPORT) w]
+puts $channel [join $lines \n]
+close $channel
+puts "Eco: scan report [join $lines {; }]"
+
+# Report timing on the extracted wires of the last round
+report_worst_slack -max -digits 1 > $reports/eco_revision_wns.rpt
+report_worst_slack -min -digits 1 > $reports/eco_revision_hold.rpt
+report_tns -max -digits 1 > $reports/eco_revision_tns.rpt
+report_checks -path_delay max -group_path_count 10 -format full_clock -fields {slew capacitance fanout} > $reports/eco_revision_paths.rpt
+report_checks -path_delay min -group_path_count 10 -format full_clock -fields {slew capacitance fanout} > $reports/eco_revision_hold_paths.rpt
+report_design_area > $reports/eco_revision_area.rpt
+foreach report {eco_revision_wns eco_revision_tns eco_revision_hold eco_revision_area} {
+    set channel [open $reports/$report.rpt]
+    puts "Eco: $report [string trim [read $channel]]"
+    close $channel
+}
