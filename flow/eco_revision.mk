@@ -38,7 +38,7 @@ $(ECO_WORK)/patch.tcl: scripts/eco_cones.py $(ECO_WORK)/registers/changed_regist
 		--lib $(KIT_LIBS) --out $@
 
 # Patch, repair, route and fill on a copy of the base layout
-eco-layout: $(ECO_ROUTE)/10_eco.gds $(ECO_WORK)/equiv/pass
+eco-layout: $(ECO_ROUTE)/10_eco.gds $(ECO_ROUTE)/final.def $(ECO_ROUTE)/final.gds $(ECO_WORK)/equiv/pass
 $(ECO_ROUTE)/10_eco.odb: $(ECO_ROUTE)/stamps/eco_revision.sha $(ROUTE)/10_eco.odb $(ECO_WORK)/patch.tcl
 	@echo "eco: patch and routing on $(ROUTE)/10_eco.odb"
 	@mkdir -p $(ECO_ROUTE)/logs $(ECO_ROUTE)/reports
@@ -60,6 +60,10 @@ $(ECO_ROUTE)/%.gds: $(ECO_ROUTE)/%.odb $(ECO_ROUTE)/klayout.lyt
 		-r $(FLOW_HOME)/util/def2stream.py > logs/$*_gds.log 2>&1 || { tail -20 logs/$*_gds.log; exit 1; }
 	@if grep -i 'warn\|error' $(ECO_ROUTE)/logs/$*_gds.log | grep -v -e 'DEF UNITS does not match reader DBU' -e 'Matches GDS_ALLOW_EMPTY'; then \
 		echo "eco: the GDS merge warned"; rm -f $@; exit 1; fi
+
+# The sign-off configuration of the revision reads the layout as final.def and final.gds
+$(ECO_ROUTE)/final.%: $(ECO_ROUTE)/10_eco.%
+	ln -f $< $@
 
 # Equivalence of the patched netlist with the changed RTL
 eco-equiv: $(ECO_WORK)/equiv/pass

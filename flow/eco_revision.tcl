@@ -293,8 +293,10 @@ proc reroute {names} {
 }
 
 # Repair in rounds on the extracted wires, each ending with the touched nets routed again.
-# Every other endpoint met these margins on the base layout, so only the new cones take
-# repairs. Hold repair runs just under zero margin, because at any margin it also pads
+# The first round routes the patch as placed, since repairs on the estimates of its new
+# nets added five times the buffers that the extracted wires then needed. Every other
+# endpoint met these margins on the base layout, so only the new cones take repairs.
+# Resized cells keep their footprint, so that no old cell moves. Hold repair runs just under zero margin, because at any margin it also pads
 # several hundred endpoints across the block that meet hold narrowly; the new cones' own
 # endpoints then get delay cells up to the margin, one load pin at a time.
 set base_state $old
@@ -306,37 +308,35 @@ while 1 {
         remove_fillers
         set old [layout_state $block]
         global_route -start_incremental
-    }
-    repair_design
-    repair_timing -setup -setup_margin $eco_setup_margin
-    unset_dont_use $hold_cells
-    repair_timing -hold -hold_margin -0.1 -max_buffer_percent $hold_buffer_percent
-    for {set pass 1} {$pass <= 4} {incr pass} {
-        set short {}
-        foreach pin $cone_ends {
-            if {[get_property [get_pins $pin] slack_min] < $eco_hold_margin} {
-                lappend short $pin
+        repair_design
+        repair_timing -setup -setup_margin $eco_setup_margin -match_cell_footprint -skip_gate_cloning -skip_cell_moves
+        unset_dont_use $hold_cells
+        repair_timing -hold -hold_margin -0.1 -max_buffer_percent $hold_buffer_percent -match_cell_footprint
+        for {set pass 1} {$pass <= 4} {incr pass} {
+            set short {}
+            foreach pin $cone_ends {
+                if {[get_property [get_pins $pin] slack_min] < $eco_hold_margin} {
+                    lappend short $pin
+                }
             }
+            if {![llength $short]} {
+                break
+            }
+            foreach pin $short {
+                insert_buffer -buffer_cell [lindex $hold_cells 0] -load_pins [get_pins $pin] -buffer_name eco_hold -net_name eco_hold_net
+            }
+            puts "Eco: delay cells ahead of [llength $short] cone endpoints, pass $pass"
         }
-        if {![llength $short]} {
-            break
-        }
-        foreach pin $short {
-            insert_buffer -buffer_cell [lindex $hold_cells 0] -load_pins [get_pins $pin] -buffer_name eco_hold -net_name eco_hold_net
-        }
-        puts "Eco: delay cells ahead of [llength $short] cone endpoints, pass $pass"
-    }
-    set_dont_use $router_dont_use
-    foreach pin $cone_ends {
-        puts [format "Eco: round %d, cone endpoint %s, setup %.1f ps, hold %.1f ps" $round $pin \
-            [get_property [get_pins $pin] slack_max] [get_property [get_pins $pin] slack_min]]
+        set_dont_use $router_dont_use
     }
 
-    # move only new and resized cells
+    # move only new cells and cells that grew
     set settled {}
     foreach inst [$block getInsts] {
-        if {[dict exists $old inst:[$inst getName]] && [$inst getPlacementStatus] eq "PLACED"
-            && [dict get $old inst:[$inst getName]] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
+        set key inst:[$inst getName]
+        if {[dict exists $old $key] && [$inst getPlacementStatus] eq "PLACED"
+            && [lindex [dict get $old $key] 0] eq [$inst getLocation]
+            && [[$db findMaster [lindex [dict get $old $key] 1]] getWidth] == [[$inst getMaster] getWidth]} {
             $inst setPlacementStatus LOCKED
             lappend settled $inst
         }
@@ -399,7 +399,13 @@ while 1 {
     write_def [file rootname $::env(STAGE_OUT)].def
     write_verilog [file rootname $::env(STAGE_OUT)].v
     set failures [measure eco_revision_round_$round]
-    if {!([lindex $failures 0] < 0 || [lindex $failures 1] < $eco_least_hold || [lindex $failures 2] || $router_violations)} {
+    set cone_hold [tcl::mathfunc::min {*}[lmap pin $cone_ends { get_property [get_pins $pin] slack_min }]]
+    foreach pin $cone_ends {
+        puts [format "Eco: round %d, cone endpoint %s, setup %.1f ps, hold %.1f ps" $round $pin \
+            [get_property [get_pins $pin] slack_max] [get_property [get_pins $pin] slack_min]]
+    }
+    if {!([lindex $failures 0] < 0 || [lindex $failures 1] < $eco_least_hold || [lindex $failures 2] || $router_violations
+          || $cone_hold < $eco_hold_margin)} {
         break
     }
     if {$round >= $eco_rounds} {

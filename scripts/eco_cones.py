@@ -311,6 +311,12 @@ def net_reference(net):
     signal = map_net(net)
     if signal is not None:
         return f"db {signal}"
+    # a buffer of the new netlist is left out
+    if net in eco_drivers and net not in new_nets:
+        instance, pin = eco_drivers[net]
+        master, pins = eco_cells[instance]
+        if is_buffer(master) and instance not in new_flops:
+            return net_reference(pins["A"])
     if net not in new_nets:
         new_nets[net] = f"eco_net_{len(new_nets) + 1}"
     if net in eco_drivers:
@@ -418,7 +424,6 @@ with open(args.out, "w") as handle:
         handle.write(f"    {{{quote(name)} {quote(eco_instance)} {master} {{{d_reference}}} {{{qn_reference}}} {{{members}}}}}\n")
     handle.write("}\n")
 
-reused = sum(1 for net in new_nets) 
 print(f"eco_cones: {len(changed)} changed and {len(new)} new registers, {len(outputs)} changed cell pins")
 print(f"eco_cones: {len(order)} cells copied, {len(new_nets)} new nets, "
       f"{sum(1 for value in mapped.values() if value is not None)} nets found in the layout")
