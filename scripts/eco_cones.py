@@ -253,6 +253,22 @@ base_register_source = {instance: source for source, (instance, *_) in base_regi
 layout_values = simulate(layout_cells, layout_drivers, layout_ports, base_register_source)
 eco_values = simulate(eco_cells, eco_drivers, eco_ports, eco_register_source)
 
+# Nets of the changed netlist that a new register reaches through logic can match no
+# layout net, however rarely they differ from one. A read-back mux, for one, differs
+# from the old one only at its own address, which random values seldom hit.
+follows_new = set()
+front = [eco_cells[eco_registers[name][0]][1]["QN"] for name in new]
+while front:
+    net = front.pop()
+    if net in follows_new:
+        continue
+    follows_new.add(net)
+    for instance, pin in eco_loads.get(net, []):
+        master, pins = eco_cells[instance]
+        if not is_register(master):
+            front.extend(output for output_pin, output in pins.items() if is_output(output_pin))
+print(f"eco_cones: {len(follows_new)} nets of the changed netlist follow a new register", flush=True)
+
 # Layout nets by value, the net ahead of any buffers first. A value that is nearly
 # constant matches many unrelated nets, so such nets are copied, never reused.
 def balanced(value):
@@ -293,7 +309,7 @@ def map_net(net):
         elif is_named(instance) and instance in layout_cells and function(layout_cells[instance][0]) == function(master):
             # a cell that the RTL instantiates by name, such as a macro or a clock gate
             result = layout_cells[instance][1].get(pin)
-        elif net in eco_values:
+        elif net in eco_values and net not in follows_new:
             result = by_value.get(eco_values[net])
     mapped[net] = result
     return result
