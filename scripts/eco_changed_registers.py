@@ -187,26 +187,28 @@ with open(os.path.join(args.out, "cut.json"), "w") as handle:
     json.dump({"modules": {"gold": base, "gate": eco}}, handle)
 
 # Prove the rest, with every register cut
-run_yosys(f"""read_json {args.out}/cut.json
+proof = f"""read_json {args.out}/cut.json
 opt_clean
 equiv_make gold gate equiv
 hierarchy -top equiv
 equiv_simple
 equiv_induct
 tee -o {args.out}/equiv_status.txt equiv_status
-""", "equiv")
+"""
 unproven = set()
-with open(os.path.join(args.out, "equiv_status.txt")) as handle:
-    status = handle.read()
-summary = re.search(r"Found (\d+) \$equiv cells in equiv:\s+Of those cells (\d+) are proven and (\d+) are unproven", status)
-if not summary:
-    sys.exit("changed_registers: no summary in the equiv_status output")
-for line in status.splitlines():
-    match = re.match(r"\s*Unproven \$equiv \S+: \\?(\S+) \\?(\S+)", line)
-    if match:
-        unproven.add(re.sub(r"_gold$", "", match.group(1)))
-if len(unproven) != int(summary.group(3)):
-    sys.exit(f"changed_registers: read {len(unproven)} unproven outputs, equiv_status counts {summary.group(3)}")
+if suspects:
+    run_yosys(proof, "equiv")
+    with open(os.path.join(args.out, "equiv_status.txt")) as handle:
+        status = handle.read()
+    summary = re.search(r"Found (\d+) \$equiv cells in equiv:\s+Of those cells (\d+) are proven and (\d+) are unproven", status)
+    if not summary:
+        sys.exit("changed_registers: no summary in the equiv_status output")
+    for line in status.splitlines():
+        match = re.match(r"\s*Unproven \$equiv \S+: \\?(\S+) \\?(\S+)", line)
+        if match:
+            unproven.add(re.sub(r"_gold$", "", match.group(1)))
+    if len(unproven) != int(summary.group(3)):
+        sys.exit(f"changed_registers: read {len(unproven)} unproven outputs, equiv_status counts {summary.group(3)}")
 
 
 print(f"changed_registers: {len(base_registers)} and {len(eco_registers)} register bits, {len(base_hashes)} outputs compared")
@@ -231,7 +233,7 @@ with open(os.path.join(args.out, "changed_registers.txt"), "w") as handle:
         handle.write(f"removed {name}\n")
     for name in other_outputs:
         handle.write(f"output {name}\n")
-print(f"changed_registers: {summary.group(1)} outputs compared, {summary.group(2)} proven equal, {summary.group(3)} not")
+print(f"changed_registers: {len(suspects)} outputs proved, {len(suspects) - len(unproven)} equal, {len(unproven)} not")
 for name in changed_registers:
     print(f"changed_registers: changed {name}")
 for name in new_registers:
