@@ -27,7 +27,7 @@ proc measure {name} {
     write_spef $::reports/$name.spef
     read_spef $::reports/$name.spef
     file delete $::reports/$name.spef
-    set limits [with_output_to_variable text { report_check_types -max_slew -max_capacitance -max_fanout -violators }]
+    with_output_to_variable text { report_check_types -max_slew -max_capacitance -max_fanout -violators }
     set failures [list [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]] \
         [regexp -all -line {VIOLATED} $text]]
     puts [format "Eco: %s, setup %.1f ps, hold %.1f ps, %d load limit violations" $name {*}$failures]
@@ -421,9 +421,12 @@ dict for {key value} $base_state {
     if {[string match inst:* $key]} {
         if {![dict exists $state $key]} {
             dict incr counts removed
-        } elseif {[lindex [dict get $state $key] 1] ne [lindex $value 1]} {
+            continue
+        }
+        if {[lindex [dict get $state $key] 1] ne [lindex $value 1]} {
             dict incr counts resized
-        } elseif {[lindex [dict get $state $key] 0] ne [lindex $value 0]} {
+        }
+        if {[lindex [dict get $state $key] 0] ne [lindex $value 0]} {
             dict incr counts moved
             puts "Eco: moved [string range $key 5 end]"
         }
