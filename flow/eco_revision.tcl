@@ -1,6 +1,8 @@
 # odc ECO revision on the routed database
 
 source flow/load.tcl
+source flow/settings/floorplan.tcl
+source flow/settings/place.tcl
 source flow/settings/cts.tcl
 source flow/settings/route.tcl
 source flow/settings/scan.tcl
@@ -8,6 +10,9 @@ set_thread_count $route_threads
 set reports $::env(STAGE_REPORTS)
 set rules $::env(PLATFORM_DIR)/rcx_patterns.rules
 set db [ord::get_db]
+
+# Net span in um above which a copied gate gets a drive of 4, and of 2 above half of it
+set eco_long_net 60.0
 
 # Add the fast corner
 foreach lib $::env(FAST_LIBS) {
@@ -159,31 +164,35 @@ foreach endpoint $eco_endpoints {
     puts "Eco: $kind $name now takes [lindex $reference 1] at $pin"
 }
 
-# Place each new cell at the middle of the cells it connects to, in passes outward
+# Place each new cell at the middle of the cells it connects to, in passes outward.
+# Nets of many pins, such as the ring's epoch fanned out to the four ways, are left
+# out where the cell has others, since their middle lies far from any of their loads.
 proc place_near {inst} {
-    set xs {}
-    set ys {}
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
-            continue
-        }
-        foreach other [$net getITerms] {
-            set neighbour [$other getInst]
-            if {$neighbour ne $inst && [$neighbour getPlacementStatus] ne "NONE"} {
-                lassign [$neighbour getLocation] x y
-                lappend xs $x
-                lappend ys $y
+    foreach limit {12 1000000} {
+        set xs {}
+        set ys {}
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK} || [llength [$net getITerms]] > $limit} {
+                continue
+            }
+            foreach other [$net getITerms] {
+                set neighbour [$other getInst]
+                if {$neighbour ne $inst && [$neighbour getPlacementStatus] ne "NONE"} {
+                    lassign [$neighbour getLocation] x y
+                    lappend xs $x
+                    lappend ys $y
+                }
             }
         }
+        if {[llength $xs]} {
+            $inst setLocation [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}] \
+                [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+            $inst setPlacementStatus PLACED
+            return 1
+        }
     }
-    if {![llength $xs]} {
-        return 0
-    }
-    $inst setLocation [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}] \
-        [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
-    $inst setPlacementStatus PLACED
-    return 1
+    return 0
 }
 
 # New registers: scan flops on the clock leaf of a neighbour in their unit, stitched in
@@ -245,6 +254,107 @@ while {[llength $unplaced]} {
     }
     set unplaced $left
 }
+
+# Give each copied gate that drives a long net a stronger size of its function, from
+# the sizes the layout already uses. Synthesis sized them for short wires, and the
+# repairs would rather buffer those nets, at one added cell each.
+set sizes {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[regexp {^(.*?)x(p?)([0-9]+)(p[0-9]+)?f?_ASAP7_75t_(L|SL|R)$} [$master getName] -> function fraction whole part vt]} {
+        set drive [expr {$fraction ne "" ? 0.5 : $whole + ($part ne "" ? 0.5 : 0)}]
+        dict set sizes $function/$vt [$master getName] $drive
+    }
+}
+set resized_new 0
+foreach inst $added {
+    set name [[$inst getMaster] getName]
+    if {[$inst getPlacementStatus] eq "NONE" || [[$inst getMaster] isSequential]
+        || ![regexp {^(.*?)x(p?)([0-9]+)(p[0-9]+)?f?_ASAP7_75t_(L|SL|R)$} $name -> function fraction whole part vt]} {
+        continue
+    }
+    set drive [expr {$fraction ne "" ? 0.5 : $whole + ($part ne "" ? 0.5 : 0)}]
+    set output [$inst getFirstOutput]
+    if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+        continue
+    }
+    set xs {}
+    set ys {}
+    foreach iterm [[$output getNet] getITerms] {
+        lassign [[$iterm getInst] getLocation] x y
+        lappend xs $x
+        lappend ys $y
+    }
+    set span [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($dbu)}]
+    set wanted [expr {$span > $eco_long_net ? 4 : ($span > $eco_long_net / 2.0 ? 2 : 0)}]
+    if {$wanted <= $drive} {
+        continue
+    }
+    set best ""
+    set best_drive $drive
+    dict for {candidate candidate_drive} [dict get $sizes $function/$vt] {
+        if {$candidate_drive > $best_drive && $candidate_drive <= $wanted} {
+            set best $candidate
+            set best_drive $candidate_drive
+        }
+    }
+    if {$best ne ""} {
+        $inst swapMaster [$db findMaster $best]
+        incr resized_new
+    }
+}
+puts "Eco: $resized_new copied gates given a stronger size for their long nets"
+
+# New cells of the ring node join the ring region, where placement fenced every ring
+# cell, and copied gates follow where most of the cells they connect to lie there
+set ring_group [$block findGroup $ring_region_name]
+set ring_box [lindex [[$block findRegion $ring_region_name] getBoundaries] 0]
+proc in_ring {inst} {
+    set group [$inst getGroup]
+    expr {$group ne "NULL" && [$group getName] eq $::ring_region_name}
+}
+foreach inst $added {
+    foreach pattern $ring_region_cells {
+        if {[string match $pattern [$inst getName]]} {
+            $ring_group addInst $inst
+            break
+        }
+    }
+}
+for {set pass 0} {$pass < 3} {incr pass} {
+    foreach inst $added {
+        if {[in_ring $inst]} {
+            continue
+        }
+        set inside 0
+        set total 0
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
+                continue
+            }
+            foreach other [$net getITerms] {
+                if {[$other getInst] ne $inst} {
+                    incr total
+                    incr inside [in_ring [$other getInst]]
+                }
+            }
+        }
+        if {2 * $inside > $total} {
+            $ring_group addInst $inst
+        }
+    }
+}
+set ring_added 0
+foreach inst $added {
+    if {[in_ring $inst]} {
+        lassign [$inst getLocation] x y
+        set width [[$inst getMaster] getWidth]
+        $inst setLocation [expr {max([$ring_box xMin], min($x, [$ring_box xMax] - $width))}] $y
+        incr ring_added
+    }
+}
+puts "Eco: $ring_added new cells in the $ring_region_name region"
 
 # Remove the logic left without loads, gate by gate
 set removed 0
@@ -308,7 +418,7 @@ while 1 {
         remove_fillers
         set old [layout_state $block]
         global_route -start_incremental
-        repair_design
+        repair_design -match_cell_footprint
         repair_timing -setup -setup_margin $eco_setup_margin -match_cell_footprint -skip_gate_cloning -skip_cell_moves
         unset_dont_use $hold_cells
         repair_timing -hold -hold_margin -0.1 -max_buffer_percent $hold_buffer_percent -match_cell_footprint
