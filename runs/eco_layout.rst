@@ -1,0 +1,189 @@
+Stale-forward ECO on the routed base layout
+===========================================
+
+The ECO revision's layout is made from the base revision's final database
+(``build/route/10_eco.odb``, main d741b1c) by ``make eco-layout``, which runs
+``flow/eco_revision.tcl`` on a copy of it. The RTL change is the stale-forward
+patch of the ECO sources (``make eco-synth``). No tool computes the patch: the
+changed registers are found on the RTL, and their fan-in cones are copied from
+the synthesized netlist of the patched RTL.
+
+How the patch is made
+---------------------
+
+``scripts/eco_changed_registers.py`` elaborates both RTL copies flat in Yosys,
+cuts every register and instantiated cell into an input and an output, and
+compares each output's cone. Cones with equal structural hashes are equal; the
+rest go to ``equiv_simple`` and ``equiv_induct``. A SAT proof of all 15,416
+outputs took over 30 minutes before it was stopped, and the hashes leave about
+50 of them. It printed:
+
+.. code-block:: text
+
+   changed_registers: 15364 of 15416 outputs have equal cones, 52 go to the proof
+   changed_registers: 52 outputs proved, 47 equal, 5 not
+   changed_registers: 5 changed, 9 new, 0 removed registers, 0 other changed outputs
+
+.. list-table:: Registers that the patch changes or adds
+   :header-rows: 1
+
+   * - Register
+     - Kind
+     - Clock, and the register it sits beside
+   * - ``g_way[0..3].u_way.forward_q``
+     - changed
+     - unchanged
+   * - ``u_ring.ring_out_data[1]``
+     - changed
+     - unchanged
+   * - ``u_select.stale_forward``
+     - new
+     - clk, beside ``u_select.f_node_q[0]`` (chain 0)
+   * - ``u_ring.stale_pending_q``, ``stale_toggle_q``
+     - new
+     - clk, beside ``u_ring.config_valid`` (chain 0)
+   * - ``u_ring.u_stale_ack_sync.first_q``, ``second_q``
+     - new
+     - clk, beside ``u_ring.config_valid`` (chain 0)
+   * - ``u_ring.stale_ack_q``, ``stale_seen_q``
+     - new
+     - ring_clk, beside ``u_ring.hop_limit_q[0]`` (chain 7)
+   * - ``u_ring.u_stale_sync.first_q``, ``second_q``
+     - new
+     - ring_clk, beside ``u_ring.hop_limit_q[0]`` (chain 7)
+
+``scripts/eco_cones.py`` then walks each changed register's D input back
+through the new netlist. A net stops the walk where a register, a port or a
+macro pin of the same name drives it, or where a net of the base layout carries
+the same value on 2,560 random patterns shared by both netlists (five biases,
+nearly constant values excluded). Everything else is copied as new cells. The
+simulation only proposes these matches; the equivalence check below proves the
+result. A net that a new register reaches through logic is never matched,
+however rarely it differs from an old one: the first patch wired
+``u_ring.ring_out_data[1]`` to an old read-back net that differs only at the
+STATUS address, which eqcheck left undecided (exit 2) and a second simulation
+with another seed showed. Of the cones, 344 nets were found in the layout and
+274 cells copied.
+
+Every new register is a scan flop of the kind that the swap gives
+(``SDFHx1``). It joins the clock leaf net and scan enable net of a register of
+its unit on the same clock gate or free clock, the nearest one to the cells it
+connects to, and is stitched into that register's chain just ahead of it, so
+that no chain changes its last flop. The chain lengths then go into
+``build/eco_route/scan.rpt``, which ``make eco-scan-shift`` hands to the scan
+shift test.
+
+Repairs and routing
+-------------------
+
+The new cells are placed at the middle of the cells they connect to, leaving
+out nets of more than 12 pins, whose middle lies far from any of their loads
+(the ring's epoch reaches all four ways). Copied gates that drive a net longer
+than 30 um get a drive of 2, and longer than 60 um a drive of 4, from the sizes
+the layout already uses. The ring node's new registers, and copied gates that
+connect mostly to the ring region, join the ring region, as every ring cell
+did at placement (13 cells).
+
+Repairs run in rounds on extracted wires, as the base ECO stage does. The first
+round routes the patch as placed: in an earlier run, repairs on the estimates
+of the new nets inserted 28 buffers, where the extracted wires then needed 2.
+Hold repair runs just under zero margin. At any margin it padded 481 endpoints
+across the block that meet hold narrowly: on a trial patch of three registers
+that took 487 hold buffers and 23 ps of setup slack. The new cones' own
+endpoints are then held to the 4 ps margin by delay cells, one load pin at a
+time. Every cell of the base layout is locked
+around detailed placement unless a repair made it wider.
+
+Results
+-------
+
+The figures below are from ``make eco-layout`` at commit 88b49cb and the
+sign-off run ``signoff run signoff/odc_eco.toml --only frozen,equiv,rtl,goals
+--out build/so-ecolayout -j 4`` on it. Timing is the ECO stage's own report on
+extracted wires, setup at SS and hold at FF with both corners loaded.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Base (``build/route/10_eco.odb``)
+     - ECO revision
+   * - Setup WNS / TNS
+     - +32.5 ps / 0
+     - +10.1 ps / 0
+   * - Hold WNS
+     - +4.4 ps
+     - +4.6 ps
+   * - Load limit, router and antenna violations
+     - 0, 0, 0
+     - 0, 0, 0
+   * - Area and utilization
+     - 18,787 um2, 57%
+     - 18,824 um2, 58%
+   * - Cells added (copied, new registers, buffers, delay cells)
+     - --
+     - 291 (274, 9, 7, 1)
+   * - Cells moved, resized, removed
+     - --
+     - 6, 20, 13
+   * - Nets routed again (ECO stage, sign-off's count)
+     - --
+     - 691, 2,638
+   * - ``eco_cells`` (added and moved, at most 300)
+     - --
+     - 297
+
+The first routing round left setup at -725.6 ps and 100 load limit misses on
+the new nets. The second round inserted 7 buffers and resized 36 cells, and
+met every check. Of the buffers, 2 sit behind copied full adders, 1 on the QN
+net of ``g_way[3].u_way.epoch_q[9]``, which now also feeds the epoch compare,
+and 4 on other old nets that gained new loads. The worst setup path after
+it, ``u_intake.r_access[2]`` to ``g_way[3].u_way.bounds_ok_q`` (+10.1 ps),
+holds no new cell: setup repair stops at its 10 ps margin, and the base
+layout's worst path had +32.5 ps. The worst hold path is the base layout's scan
+hop from ``u_ift.g_lsu_request[8]`` to ``[43]`` (+4.6 ps). Of the new cones'
+own endpoints, the worst setup is ``g_way[3].u_way.forward_q`` (+13.6 ps), and
+the worst hold is ``u_ring.ring_out_data[1]`` (+14.5 ps).
+
+The six moved cells are old cells that repairs made wider, which the legalizer
+then shifted. The sign-off run counts them as moved, and the stage's own count
+does too.
+
+.. code-block:: text
+
+   PASS  equiv        6 of 6 items passed, 225 s
+   PASS  rtl          6 of 6 items passed, 452 s
+   PASS  frozen       6 of 6 items passed, 470 s
+           note: clock_tree: frozen.except allows 9 changes
+   ERROR goals        1 of 4 items passed, 0 s
+   figures: eco_cells=297
+
+``eco_cells`` passes. The other three goals need figures from the bench and
+size checks, which that ``--only`` list leaves out. ``make eco-equiv`` proves
+the stage's netlist equal to the patched RTL (eqcheck, exit 0), and
+``make eco-scan-shift`` shifts all eight chains with the lengths of
+``build/eco_route/scan.rpt`` (chain 0 at 1,970 flops and chain 7 at 355, five
+and four more than before). With the base report the trace fails on exactly
+those two chains.
+
+The floorplan check (``scripts/check_floorplan.tcl`` on
+``build/eco_route/10_eco.odb``) finds all 930 ring cells in the ring region.
+It fails two items: the clk chains now hold 1,965 to 1,970 flops, where it
+allows a spread of one, since all five new clk registers joined chain 0; and
+utilization, which counts the fill and fails on the base revision's final
+database too.
+
+What was not checked
+--------------------
+
+* Only frozen, equiv, rtl and goals of the revision's sign-off ran. Timing,
+  clocks, crossings, DRC, LVS, antenna, power and the bench were not run on the
+  ECO layout, nor were ``make clock-checks`` and the netlist bench. The new
+  synchronizers ``u_ring.u_stale_sync`` and ``u_ring.u_stale_ack_sync`` are
+  therefore unchecked by the crossings check.
+* The reuse of layout nets rests on random simulation, and only eqcheck and
+  sign-off's equiv prove the result. Each new patch needs both.
+* ``eco_cells`` leaves three cells of the 300. A larger RTL change will not fit
+  without sharing more logic with the base layout.
+* The new registers join the chain of the register they sit beside, with no
+  regard to chain length.
