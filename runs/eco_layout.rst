@@ -173,12 +173,35 @@ allows a spread of one, since all five new clk registers joined chain 0; and
 utilization, which counts the fill and fails on the base revision's final
 database too.
 
+The clock checks of ``make clock-checks`` (the same scripts and corners, run
+by hand on ``build/eco_route/10_eco.odb``) all passed. The base figures are
+from ``make clock-checks`` on the base layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure at SS
+     - Base
+     - ECO revision
+   * - clk insertion at the registers, skew
+     - 491 to 588 ps, 96.8 ps
+     - 493 to 590 ps, 96.5 ps
+   * - ring_clk skew
+     - 12.4 ps
+     - 13.7 ps
+   * - Worst clock tree slew (limit 60 ps)
+     - 55.3 ps
+     - 55.3 ps
+   * - Port registers from their mean (limit 55.6 ps)
+     - 15.9 ps
+     - 15.3 ps
+
 What was not checked
 --------------------
 
-* Only frozen, equiv, rtl and goals of the revision's sign-off ran. Timing,
-  clocks, crossings, DRC, LVS, antenna, power and the bench were not run on the
-  ECO layout, nor were ``make clock-checks`` and the netlist bench. The new
+* Only frozen, equiv, rtl and goals of the revision's sign-off ran. Its
+  timing, clocks, crossings, DRC, LVS, antenna, power and bench checks were not
+  run on the ECO layout, nor were the netlist bench and the power check. The new
   synchronizers ``u_ring.u_stale_sync`` and ``u_ring.u_stale_ack_sync`` are
   therefore unchecked by the crossings check.
 * The reuse of layout nets rests on random simulation, and only eqcheck and
