@@ -61,7 +61,7 @@ simulation only proposes these matches; the equivalence check below proves the
 result. A net that a new register reaches through logic is never matched,
 however rarely it differs from an old one: the first patch wired
 ``u_ring.ring_out_data[1]`` to an old read-back net that differs only at the
-STATUS address, which eqcheck left undecided (exit 2) and a second simulation
+STATUS address, which the equivalence checker left undecided (exit 2) and a second simulation
 with another seed showed. Of the cones, 344 nets were found in the layout and
 274 cells copied.
 
@@ -160,7 +160,7 @@ does too.
 
 ``eco_cells`` passes. The other three goals need figures from the bench and
 size checks, which that ``--only`` list leaves out. ``make eco-equiv`` proves
-the stage's netlist equal to the patched RTL (eqcheck, exit 0), and
+the stage's netlist equal to the patched RTL (equivalence checker, exit 0), and
 ``make eco-scan-shift`` shifts all eight chains with the lengths of
 ``build/eco_route/scan.rpt`` (chain 0 at 1,970 flops and chain 7 at 355, five
 and four more than before). With the base report the trace fails on exactly
@@ -204,7 +204,7 @@ What was not checked
   run on the ECO layout, nor were the netlist bench and the power check. The new
   synchronizers ``u_ring.u_stale_sync`` and ``u_ring.u_stale_ack_sync`` are
   therefore unchecked by the crossings check.
-* The reuse of layout nets rests on random simulation, and only eqcheck and
+* The reuse of layout nets rests on random simulation, and only the equivalence checker and
   sign-off's equiv prove the result. Each new patch needs both.
 * ``eco_cells`` leaves three cells of the 300. A larger RTL change will not fit
   without sharing more logic with the base layout.
