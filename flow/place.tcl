@@ -35,17 +35,48 @@ dict for {gate registers} $ring_gates {
 }
 puts "Place: [dict size $ring_gates] clock gates of the $ring_region_name region kept with their registers"
 
-# Place for timing with ideal clocks
+# Place for timing with ideal clocks. The scan enable net is left whole for its own tree.
+set_dont_touch [get_nets scan_en]
 global_placement -timing_driven -density $place_density
 
 # Stitch the scan chains by clock gate and location
 source flow/scan_stitch.tcl
 
-# Buffer the ports and the scan enable tree
+# Build the scan enable tree, which the functional constraints hold at 0
+source flow/scan_enable.tcl
+
+# Buffer the ports. buffer_ports leaves out inputs under case analysis, and those get a
+# buffer of their own here.
 estimate_parasitics -placement
 buffer_ports
-# The scan enable is held at 0 in the functional mode, so its net is buffered only when asked.
-repair_design -case_ports
+set clock_ports {}
+foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+        lappend clock_ports [get_full_name $source]
+    }
+}
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] in {POWER GROUND} || [$bterm getName] in $clock_ports} {
+        continue
+    }
+    set loads [lmap iterm [[$bterm getNet] getITerms] { [[$iterm getInst] getMaster] getName }]
+    if {[llength $loads] != 1 || ![string match BUF* [lindex $loads 0]]} {
+        set name [string map {[ _ ] {}} [$bterm getName]]
+        insert_buffer -net [get_nets -of_objects [get_ports [$bterm getName]]] -buffer_cell $port_buffer_cell \
+            -buffer_name ${name}_input -net_name ${name}_buffered
+        incr port_buffers
+    }
+}
+puts "Place: $port_buffers input ports buffered apart from buffer_ports"
+
+# Keep each input's buffer at its port, so that later hold repair pads behind it
+foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] eq "INPUT" && [$bterm getSigType] ni {POWER GROUND} && [$bterm getName] ni $clock_ports} {
+        set_dont_touch [get_nets -of_objects [get_ports [$bterm getName]]]
+    }
+}
+repair_design
 
 # Repair setup and legalize
 repair_timing -setup -setup_margin $setup_margin

@@ -152,6 +152,47 @@ set longest [tcl::mathfunc::max {*}$clk_lengths]
 judge [expr {$longest - $shortest <= 1}] "clk chains of $shortest to $longest flops"
 judge [expr {$chained == [dict size $domain]}] "$chained of [dict size $domain] scan flops in chains"
 
+# Scan enable tree: every enable pin behind buffers alone, each leaf within the fanout
+set port_net [[$block findBTerm scan_en] getNet]
+set pending [list $port_net 0]
+set enable_pins 0
+set depths {}
+set widest 0
+set strays {}
+while {[llength $pending]} {
+    lassign [lrange $pending end-1 end] net depth
+    set pending [lrange $pending 0 end-2]
+    set loads 0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match BUF* $master]} {
+            lappend pending [[$inst findITerm Y] getNet] [expr {$depth + 1}]
+        } elseif {[$iterm getMTerm] ne "NULL" && [[$iterm getMTerm] getName] eq "SE"} {
+            incr enable_pins
+            incr loads
+            dict set depths $depth 1
+        } else {
+            lappend strays "[$inst getName]/[[$iterm getMTerm] getName]"
+        }
+    }
+    set widest [expr {max($widest, $loads)}]
+}
+set scan_cells 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] findMTerm SE] ne "NULL"} {
+        incr scan_cells
+    }
+}
+set depths [lsort -integer [dict keys $depths]]
+judge [expr {$enable_pins == $scan_cells && [llength $strays] == 0}] \
+    "scan_en reaches $enable_pins of $scan_cells scan enable pins through buffers alone, and [llength $strays] other pins [lrange $strays 0 2]"
+judge [expr {[llength $depths] && [lindex $depths 0] >= 3 && $widest <= $scan_enable_fanout}] \
+    "scan_en tree $depths buffers deep (at least 3: root, trunk and leaf), at most $widest enable pins on a net ($scan_enable_fanout)"
+
 # Ring region, west of the first macro
 set ring_east [[[lindex $row 0 0] getBBox] xMin]
 set ring_cells 0

@@ -4,6 +4,8 @@ set signal_layers M2-M7
 set clock_layers M4-M7
 set place_density 0.62
 set setup_margin 0
+set port_buffer_cell BUFx3_ASAP7_75t_SL
 
 # Cells of the west ring region: the ring node and the reset synchronizers
 set ring_region_cells {u_ring.* u_reset_sync.* u_ring_reset_sync.*}
+
