@@ -8,6 +8,46 @@ set flops [dict keys $domain]
 set first_stages [find_first_stages $domain $asynchronous_inputs]
 puts "Scan: [llength $flops] scan flops, [llength $first_stages] first stages of synchronizers"
 
+# Find the flops whose data their own clock's internal reset forces. A flop that the
+# other clock's reset forces is a synchronizer's first stage.
+set reset_flops {}
+dict for {clock pin} $reset_pins {
+    set_case_analysis 0 [get_pins $pin]
+    dict for {inst flop_clock} $domain {
+        if {$flop_clock eq $clock && [sta::pin_sim_logic_value [get_pins [$inst getName]/D]] in {0 1}} {
+            dict set reset_flops $inst 1
+        }
+    }
+    unset_case_analysis [get_pins $pin]
+}
+
+# Leave out the flops that feed another clock's synchronizer, since a scan output
+# would add a load to the crossing
+dict for {inst clock} $domain {
+    if {![dict exists $reset_flops $inst]} {
+        continue
+    }
+    set pending [list [[$inst findITerm QN] getNet]]
+    while {[llength $pending]} {
+        set net [lindex $pending end]
+        set pending [lrange $pending 0 end-1]
+        foreach iterm [$net getITerms] {
+            set load [$iterm getInst]
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            if {[regexp {^(BUF|INV|HB)} [[$load getMaster] getName]]} {
+                lappend pending [[$load findITerm Y] getNet]
+            } elseif {[dict exists $domain $load] && [dict get $domain $load] ne $clock} {
+                dict unset reset_flops $inst
+                set pending {}
+                break
+            }
+        }
+    }
+}
+puts "Scan: [dict size $reset_flops] scan flops set by their own clock's reset and feeding no crossing"
+
 # Share the flops out: chains of clk by height, the ring chain on its own
 set clk_chains [expr {$scan_chains - 1}]
 set clk_flops {}
@@ -28,6 +68,50 @@ for {set chain 0} {$chain < $clk_chains} {incr chain} {
     dict set groups $chain [lrange $clk_flops $first $last]
 }
 dict set groups $ring_chain $ring_flops
+
+# Give each clk chain without a flop that reset sets the one nearest its west end from
+# another chain that has several, in exchange for the chain's own flop nearest to it
+proc reset_members {members} {
+    set found {}
+    foreach member $members {
+        if {[dict exists $::reset_flops [lindex $member 0]]} {
+            lappend found $member
+        }
+    }
+    return $found
+}
+for {set chain 0} {$chain < $clk_chains} {incr chain} {
+    set members [dict get $groups $chain]
+    if {[llength [reset_members $members]]} {
+        continue
+    }
+    set west [tcl::mathfunc::min {*}[lmap member $members { lindex $member 1 }]]
+    set height [lindex [lsort -integer [lmap member $members { lindex $member 2 }]] [expr {[llength $members] / 2}]]
+    set best {}
+    for {set donor 0} {$donor < $clk_chains} {incr donor} {
+        set candidates [reset_members [dict get $groups $donor]]
+        if {$donor == $chain || [llength $candidates] < 2} {
+            continue
+        }
+        foreach candidate $candidates {
+            set distance [expr {abs([lindex $candidate 1] - $west) + abs([lindex $candidate 2] - $height)}]
+            if {$best eq "" || $distance < [lindex $best 0]} {
+                set best [list $distance $donor $candidate]
+            }
+        }
+    }
+    if {$best eq ""} {
+        error "scan: no flop that reset sets can be given to chain $chain"
+    }
+    lassign $best distance donor given
+    set taken [lindex [lsort -integer -index 0 [lmap member $members {
+        list [expr {abs([lindex $member 1] - [lindex $given 1]) + abs([lindex $member 2] - [lindex $given 2])}] $member
+    }]] 0 1]
+    set donor_members [dict get $groups $donor]
+    dict set groups $donor [lreplace $donor_members [lsearch -exact $donor_members $given] [lsearch -exact $donor_members $given] $taken]
+    dict set groups $chain [lreplace $members [lsearch -exact $members $taken] [lsearch -exact $members $taken] $given]
+    puts "Scan: chain $chain takes [[lindex $given 0] getName] from chain $donor for [[lindex $taken 0] getName]"
+}
 
 # Order each chain gate by gate, since a scan hop between two gated branches fails hold by
 # the derate on their unshared part and takes hold buffers. The flops of one clock gate
@@ -91,13 +175,14 @@ foreach {chain members} $groups {
         lappend order {*}[lmap member [lindex $entry 1] { lindex $member 0 }]
     }
 
-    # move a first stage away from the end of the chain
+    # end the chain on the flop nearest its end that reset sets, so that the scan output
+    # is known after reset in functional mode. A synchronizer's first stage is never one.
     set end [llength $order]
-    while {$end > 0 && [lindex $order [expr {$end - 1}]] in $first_stages} {
+    while {$end > 0 && (![dict exists $reset_flops [lindex $order [expr {$end - 1}]]] || [lindex $order [expr {$end - 1}]] in $first_stages)} {
         incr end -1
     }
     if {$end == 0} {
-        error "scan: chain $chain holds only first stages of synchronizers"
+        error "scan: chain $chain holds no flop that reset sets"
     }
     set last [lindex $order [expr {$end - 1}]]
     set order [concat [lreplace $order [expr {$end - 1}] [expr {$end - 1}]] [list $last]]

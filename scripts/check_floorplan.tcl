@@ -4,6 +4,9 @@ foreach stage {kit floorplan pins scan place} {
     source flow/settings/$stage.tcl
 }
 source flow/trace.tcl
+foreach lib $::env(KIT_LIBS) {
+    read_liberty $lib
+}
 read_db $::env(CHECK_DB)
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
@@ -141,6 +144,11 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     judge [expr {$clocks eq $wanted}] "chain $chain clocked by $clocks ($wanted)"
     if {$length > 0} {
         judge [expr {$last ni $first}] "chain $chain ends at [$last getName], no synchronizer's first stage"
+        set reset_pin [get_pins [dict get $reset_pins $wanted]]
+        set_case_analysis 0 $reset_pin
+        set value [sta::pin_sim_logic_value [get_pins [$last getName]/D]]
+        unset_case_analysis $reset_pin
+        judge [expr {$value in {0 1}}] "chain $chain ends on a register that its clock's reset sets to $value"
     }
     incr chained $length
     if {$chain != $ring_chain} {
