@@ -35,6 +35,150 @@ dict for {gate registers} $ring_gates {
 }
 puts "Place: [dict size $ring_gates] clock gates of the $ring_region_name region kept with their registers"
 
+# Find each way's macros in the macro row
+set ways {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        if {![regexp -nocase -- $way_pattern [$inst getName] -> way]} {
+            error "place: no way in the macro name [$inst getName]"
+        }
+        dict lappend ways $way [$inst getBBox]
+    }
+}
+set row_low [[lindex [dict get $ways 0] 0] yMin]
+set row_high [[lindex [dict get $ways 0] 0] yMax]
+set halo [expr {round($macro_halo * $dbu)}]
+
+# Mark each cell with the bits of the loads that its output reaches, from a list of
+# nets and bits, stopping at registers and macros
+proc mark_cones {starts} {
+    set marks {}
+    foreach {net bit} $starts {
+        set pending [list $net]
+        while {[llength $pending]} {
+            set net [lindex $pending end]
+            set pending [lrange $pending 0 end-1]
+            if {$net eq "NULL"} {
+                continue
+            }
+            foreach driver [$net getITerms] {
+                if {![$driver isOutputSignal]} {
+                    continue
+                }
+                set cell [$driver getInst]
+                if {[[$cell getMaster] isSequential] || [[$cell getMaster] isBlock]} {
+                    continue
+                }
+                set old [expr {[dict exists $marks $cell] ? [dict get $marks $cell] : 0}]
+                if {$old & $bit} {
+                    continue
+                }
+                dict set marks $cell [expr {$old | $bit}]
+                foreach input [$cell getITerms] {
+                    if {[$input isInputSignal]} {
+                        lappend pending [$input getNet]
+                    }
+                }
+            }
+        }
+    }
+    return $marks
+}
+
+# Label the registers of each guided way with a bit of its own, and all other registers
+# with bit 1
+set way_bits {}
+foreach way $guided_ways {
+    dict set way_bits $way [expr {2 << $way}]
+}
+set labels {}
+set members {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || ![$master isSequential]} {
+        continue
+    }
+    set name [string map {\\ {}} [$inst getName]]
+    if {[$inst getGroup] eq "NULL" && [regexp {^g_way\[([0-9]+)\]\.u_way\.} $name -> way] && [dict exists $way_bits $way]} {
+        dict set labels $inst [dict get $way_bits $way]
+        dict lappend members way_$way $inst
+    } else {
+        dict set labels $inst 1
+    }
+}
+
+# Logic outside any group that feeds only one guided way's registers, by way. Macro
+# inputs and output ports count as other loads.
+proc way_logic {labels way_bits} {
+    set starts {}
+    dict for {inst bit} $labels {
+        foreach pin {D ENA} {
+            set iterm [$inst findITerm $pin]
+            if {$iterm ne "NULL"} {
+                lappend starts [$iterm getNet] $bit
+            }
+        }
+    }
+    foreach inst [$::block getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            foreach iterm [$inst getITerms] {
+                if {[$iterm isInputSignal]} {
+                    lappend starts [$iterm getNet] 1
+                }
+            }
+        }
+    }
+    foreach bterm [$::block getBTerms] {
+        if {[$bterm getIoType] eq "OUTPUT"} {
+            lappend starts [$bterm getNet] 1
+        }
+    }
+    set logic {}
+    dict for {inst bits} [mark_cones $starts] {
+        if {[$inst getGroup] ne "NULL"} {
+            continue
+        }
+        dict for {way bit} $way_bits {
+            if {$bits == $bit} {
+                dict lappend logic way_$way $inst
+            }
+        }
+    }
+    return $logic
+}
+dict for {name cells} [way_logic $labels $way_bits] {
+    dict lappend members $name {*}$cells
+}
+
+# Fence each guided way's compare and bounds logic beside its macros: a strip along each
+# band over the way, and the pin channel between its own macros
+set band [expr {round($way_strip * $dbu)}]
+foreach way $guided_ways {
+    set macros [lsort -integer -index 0 [lmap box [dict get $ways $way] { list [$box xMin] [$box xMax] }]]
+    set low [lindex $macros 0 0]
+    set high [lindex $macros end 1]
+    set boxes [list [list $low [expr {$row_high + $halo}] $high [expr {$row_high + $halo + $band}]] \
+        [list $low [expr {$row_low - $halo - $band}] $high [expr {$row_low - $halo}]]]
+    for {set index 1} {$index < [llength $macros]} {incr index} {
+        set west [lindex $macros [expr {$index - 1}] 1]
+        set east [lindex $macros $index 0]
+        if {$east - $west > 2 * $halo} {
+            lappend boxes [list [expr {$west + $halo}] $row_low [expr {$east - $halo}] $row_high]
+        }
+    }
+    set region [odb::dbRegion_create $block way_$way]
+    $region setRegionType EXCLUSIVE
+    foreach box $boxes {
+        odb::dbBox_create $region {*}$box
+    }
+    set group [odb::dbGroup_create $region way_$way]
+    foreach inst [dict get $members way_$way] {
+        $group addInst $inst
+    }
+    puts [format "Place: %d cells of way %d fenced beside its macros, %s um" [llength [dict get $members way_$way]] $way \
+        [join [lmap box $boxes { format "%.1f %.1f %.1f %.1f" {*}[lmap value $box { expr {$value / double($dbu)} }] }] ", "]]
+}
+
 # Place for timing with ideal clocks. The scan enable net is left whole for its own tree.
 set_dont_touch [get_nets scan_en]
 global_placement -timing_driven -density $place_density
@@ -78,8 +222,17 @@ foreach bterm [$block getBTerms] {
 }
 repair_design
 
-# Repair setup and legalize
+# Repair setup, take the new buffers into the way that they alone feed, and legalize
 repair_timing -setup -setup_margin $setup_margin
+set joined 0
+dict for {name cells} [way_logic $labels $way_bits] {
+    set group [$block findGroup $name]
+    foreach inst $cells {
+        $group addInst $inst
+        incr joined
+    }
+}
+puts "Place: $joined cells from placement and repair joined the way regions"
 detailed_placement
 check_placement
 
@@ -94,6 +247,29 @@ report_worst_slack -max -digits 1 > $reports/wns.rpt
 report_tns -max -digits 1 > $reports/tns.rpt
 report_checks -path_delay max -group_path_count 10 -format full_clock -fields {slew capacitance fanout} > $reports/paths.rpt
 report_design_area > $reports/area.rpt
+
+# Report the worst setup path of the table's and the ways' path groups
+proc report_group {channel title args} {
+    set path [lindex [find_timing_paths -path_delay max {*}$args -sort_by_slack] 0]
+    if {$path eq ""} {
+        error "place: no timed path $title"
+    }
+    set line [format "%-40s %8.1f ps  %s to %s" $title [get_property $path slack] \
+        [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+    puts $channel $line
+    puts "Place: $line"
+}
+set channel [open $reports/groups.rpt w]
+set macro_cells [get_cells -filter "ref_name == $sram_master" *]
+report_group $channel "invalidation compare into u_ift.match_q" -to [get_pins -of_objects [get_cells u_ift.match_q*] -filter "name == D"]
+report_group $channel "hop, into the macro addresses" -to [get_pins -of_objects $macro_cells -filter "name =~ addr_in*"]
+foreach way {0 1 2 3} {
+    set way_macros [get_cells "u_dir.g_way\\\[$way\\\].*"]
+    set way_registers [get_cells "g_way\\\[$way\\\].u_way.*"]
+    report_group $channel "way $way, macros to its registers" -from $way_macros -to $way_registers
+    report_group $channel "way $way, from its registers" -from $way_registers
+}
+close $channel
 
 write_db $::env(STAGE_OUT)
 write_def [file rootname $::env(STAGE_OUT)].def

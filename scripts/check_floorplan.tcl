@@ -201,6 +201,31 @@ judge [expr {$enable_pins == $scan_cells && [llength $strays] == 0}] \
 judge [expr {[llength $depths] && [lindex $depths 0] >= 3 && $widest <= $scan_enable_fanout}] \
     "scan_en tree $depths buffers deep (at least 3: root, trunk and leaf), at most $widest enable pins on a net ($scan_enable_fanout)"
 
+# Guided ways, each group inside its boxes
+foreach name [lmap way $guided_ways { string cat way_ $way }] {
+    set group [$block findGroup $name]
+    if {$group eq "NULL"} {
+        judge 0 "no $name region"
+        continue
+    }
+    set boxes [[$group getRegion] getBoundaries]
+    set outside 0
+    foreach inst [$group getInsts] {
+        set box [$inst getBBox]
+        set inside 0
+        foreach region_box $boxes {
+            if {[$box xMin] >= [$region_box xMin] && [$box xMax] <= [$region_box xMax] &&
+                [$box yMin] >= [$region_box yMin] && [$box yMax] <= [$region_box yMax]} {
+                set inside 1
+            }
+        }
+        if {!$inside} {
+            incr outside
+        }
+    }
+    judge [expr {[llength [$group getInsts]] > 0 && $outside == 0}] "$name region holds [llength [$group getInsts]] cells, $outside outside its [llength $boxes] boxes"
+}
+
 # Ring region, west of the first macro
 set ring_east [[[lindex $row 0 0] getBBox] xMin]
 set ring_cells 0

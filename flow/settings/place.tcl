@@ -9,3 +9,7 @@ set port_buffer_cell BUFx3_ASAP7_75t_SL
 # Cells of the west ring region: the ring node and the reset synchronizers
 set ring_region_cells {u_ring.* u_reset_sync.* u_ring_reset_sync.*}
 
+# Ways whose compare and bounds logic is held beside their own macros, in a strip of
+# this height in um along each band and in the way's own pin channel
+set guided_ways {0 3}
+set way_strip 5.0
