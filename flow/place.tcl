@@ -85,12 +85,13 @@ proc mark_cones {starts} {
     return $marks
 }
 
-# Label the registers of each guided way with a bit of its own, and all other registers
-# with bit 1
-set way_bits {}
+# Label the registers of each guided way and the table's stored requests with a bit of
+# their own, and all other registers with bit 1
+set group_bits {}
 foreach way $guided_ways {
-    dict set way_bits $way [expr {2 << $way}]
+    dict set group_bits way_$way [expr {2 << $way}]
 }
+dict set group_bits requests 1024
 set labels {}
 set members {}
 foreach inst [$block getInsts] {
@@ -99,17 +100,25 @@ foreach inst [$block getInsts] {
         continue
     }
     set name [string map {\\ {}} [$inst getName]]
-    if {[$inst getGroup] eq "NULL" && [regexp {^g_way\[([0-9]+)\]\.u_way\.} $name -> way] && [dict exists $way_bits $way]} {
-        dict set labels $inst [dict get $way_bits $way]
-        dict lappend members way_$way $inst
-    } else {
+    set group ""
+    if {[$inst getGroup] eq "NULL"} {
+        if {[regexp {^g_way\[([0-9]+)\]\.u_way\.} $name -> way] && [dict exists $group_bits way_$way]} {
+            set group way_$way
+        } elseif {[regexp $request_registers $name]} {
+            set group requests
+        }
+    }
+    if {$group eq ""} {
         dict set labels $inst 1
+    } else {
+        dict set labels $inst [dict get $group_bits $group]
+        dict lappend members $group $inst
     }
 }
 
-# Logic outside any group that feeds only one guided way's registers, by way. Macro
-# inputs and output ports count as other loads.
-proc way_logic {labels way_bits} {
+# Logic outside any group that feeds only one labelled group's registers, by group.
+# Macro inputs and output ports count as other loads.
+proc group_logic {labels group_bits} {
     set starts {}
     dict for {inst bit} $labels {
         foreach pin {D ENA} {
@@ -138,15 +147,15 @@ proc way_logic {labels way_bits} {
         if {[$inst getGroup] ne "NULL"} {
             continue
         }
-        dict for {way bit} $way_bits {
+        dict for {name bit} $group_bits {
             if {$bits == $bit} {
-                dict lappend logic way_$way $inst
+                dict lappend logic $name $inst
             }
         }
     }
     return $logic
 }
-dict for {name cells} [way_logic $labels $way_bits] {
+dict for {name cells} [group_logic $labels $group_bits] {
     dict lappend members $name {*}$cells
 }
 
@@ -182,6 +191,29 @@ foreach way $guided_ways {
 # Place for timing with ideal clocks. The scan enable net is left whole for its own tree.
 set_dont_touch [get_nets scan_en]
 global_placement -timing_driven -density $place_density
+
+# Pull the stored requests that the placer spread beyond the inner ways back to their
+# edge. A fence would shut the way logic and port logic out of the bands, and the
+# replay read-out in the centre keeps nearly all of them within reach anyway.
+set pull_margin [expr {round($request_margin * $dbu)}]
+set inner_low [expr {[lindex [lsort -integer [lmap box [dict get $ways [lindex $west_ways end]] { $box xMin }]] 0] + $pull_margin}]
+set inner_high [expr {[lindex [lsort -integer [lmap box [dict get $ways [lindex $east_ways 0]] { $box xMax }]] end] - $pull_margin}]
+set pulled 0
+foreach inst [dict get $members requests] {
+    lassign [$inst getLocation] x y
+    set width [[$inst getMaster] getWidth]
+    set height [[$inst getMaster] getHeight]
+    if {$x >= $inner_low && $x + $width <= $inner_high} {
+        continue
+    }
+    set x [expr {min(max($x, $inner_low), $inner_high - $width)}]
+    if {$y + $height > $row_low - $halo && $y < $row_high + $halo} {
+        set y [expr {$y - $row_low < $row_high - $y ? $row_low - $halo - $height : $row_high + $halo}]
+    }
+    $inst setLocation $x $y
+    incr pulled
+}
+puts "Place: $pulled of [llength [dict get $members requests]] stored request cells pulled back over the inner ways"
 
 # Stitch the scan chains by clock gate and location
 source flow/scan_stitch.tcl
@@ -225,8 +257,11 @@ repair_design
 # Repair setup, take the new buffers into the way that they alone feed, and legalize
 repair_timing -setup -setup_margin $setup_margin
 set joined 0
-dict for {name cells} [way_logic $labels $way_bits] {
+dict for {name cells} [group_logic $labels $group_bits] {
     set group [$block findGroup $name]
+    if {$group eq "NULL"} {
+        continue
+    }
     foreach inst $cells {
         $group addInst $inst
         incr joined

@@ -13,3 +13,8 @@ set ring_region_cells {u_ring.* u_reset_sync.* u_ring_reset_sync.*}
 # this height in um along each band and in the way's own pin channel
 set guided_ways {0 3}
 set way_strip 5.0
+
+# Registers of the table's stored requests, which placement keeps over the inner ways,
+# at least this many um inside their outer edges
+set request_registers {^u_ift\.g_(lsu|remote)_request\[}
+set request_margin 10.0
