@@ -427,6 +427,44 @@ domain (the ring node, its registers, the counter copies and the crossing),
 chains 0 to 6 carry about 1,300 flops each and take 13 µs to load at 100 MHz.
 Chain 7 is shorter. The real lengths come with the netlist.
 
+Chain ends
+----------
+
+Each scan output shows the last flop of its chain in functional mode too, so
+that flop must be known once the resets have acted. Every chain therefore ends
+on a flop whose data its own clock's internal reset forces. The stitcher finds
+these flops by holding the output of each ``odc_reset_sync`` low and reading
+which data pins become constant. A flop that only the other clock's reset
+forces is the first stage of a synchronizer and never ends a chain, nor does a
+flop that feeds another clock's synchronizer, whose crossing the scan output
+would load. Where a
+chain holds no such flop, it exchanges one with the chain that has one nearest
+its west end, so that no chain changes length. What the chains shift is
+unchanged, since only the order within a chain moves.
+
+Scan enable tree
+----------------
+
+``scan_en`` reaches every scan flop and every clock gate's test enable, about
+14,200 pins. In ``func`` it is held at 0 by case analysis, so no repair step
+sees its net, and the flow builds its tree itself after stitching:
+
+=========  ===========  ======================================================
+Level      Cell         Placement
+=========  ===========  ======================================================
+root       BUFx4        west edge, beside the port
+trunk      BUFx12f      one for each 30 µm, along each side of the macro row,
+                        each driving the next segment and its own leaves
+leaf       BUFx4        middle of at most 24 enable pins within a 12 µm bin
+=========  ===========  ======================================================
+
+Leaves above the middle of the macro row hang on the north trunk and the others
+on the south one. The tree is marked so that later repairs leave it, and it is
+timed only in ``shift``, against the 4.0 ns port budget in a 10 ns period. Every
+other input port, ``test_mode`` included, meets a buffer of its own, and the
+net between each input port and its buffer is kept whole, so that hold repair
+pads behind the buffer.
+
 Floorplan
 =========
 
@@ -502,6 +540,28 @@ high (20.6 and 22.7 µm with the row on its grid).
    * - West end
      - Ring node and registers, crossing, reset synchronizers, clock entry,
        scan ports
+
+Placement holds three groups of cells in exclusive regions. The ring node and
+both reset synchronizers fill the ring region at the west end. The registers
+of way 0 and way 3, with the logic whose loads are only those registers, go
+into a 5 µm strip along each side of the way's macros and into the pin channel
+between its own macros, so that each outer way's read data reach its compare
+and bounds logic without crossing the block. Buffers that placement adds to
+such logic join the region. Ways 1 and 2 lie beside the central region and are
+not fenced.
+
+The stored original requests are not fenced either, since a fence over the
+inner ways would shut the way logic and the port logic out of those bands.
+After global placement, any of their cells that lie beyond the inner ways are
+moved back to 10 µm inside the outer edge of way 1 or way 2, and out of the
+macro row, before legalization.
+
+The in-flight table is not fenced. Every region tried for its handles, state
+and comparators within the central region left about a third of the die over
+routing capacity at the clock tree stage, because the table's write buses,
+compare ports and read-out multiplexers span all 48 entries (see the run record
+*In-flight table and outer ways in placement regions*). The table therefore
+misses the density that `In-flight table area`_ plans.
 
 Pin fields
 ----------

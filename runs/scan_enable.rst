@@ -1,0 +1,120 @@
+Scan enable tree, port buffers and known scan outputs
+=====================================================
+
+Sign-off on the layout of commit d741b1c (``signoff run signoff/odc.toml
+--only slack,electrical``) failed shift mode on every scan enable pin:
+
+.. code-block:: text
+
+   fail setup/shift/SS: -5.1426 ns (at least 0), scan_en to u_chase.u_fetch_gate.u_cell/SE; 14237 of 43427 endpoints miss
+   fail setup/shift/FF: -4.1922 ns (at least 0), scan_en to u_ift.stage_access[6]$_DFF_P_/SE; 14237 of 43427 endpoints miss
+   fail slew/shift/SS: 4 pins over; worst load_slew14581/A 0.3211 ns (at most 0.32), u_ift.fetch_last_q[0]$_SDFFE_PP0P_/SE 0.3211 ns
+
+Cause
+-----
+
+The functional constraints hold ``scan_en`` at 0, so no repair times its net.
+``repair_design -case_ports`` had buffered it for load alone. On the placement
+of d741b1c the tree was 7 levels deep in places, with up to 224 enable pins on
+one net, and an INVx1 pair carried the enable 19 um up the ring region to a
+single flop. Timing-driven global placement had also put inverter pairs on the
+net before the stitch.
+
+On the layout of 71a1826, ``make four-state`` found ``scan_out[4]`` to
+``scan_out[6]`` unknown after reset, because chains 4 to 6 ended on flops
+without a reset. The layout of d741b1c ended four chains on
+such flops (``u_ring.u_copy_sync.second_q``, ``g_way[0].u_way.epoch_q[7]``,
+``u_ring.snapshot_q[0]`` and ``u_ift.stage_access[139]``).
+
+With the tree below in place, the project's own timing of shift mode on the
+routed layout of commit 0c1a610 (``scripts/check_load.tcl`` with
+``constraints/shift.sdc`` at SS) still missed by 4.02 ns on every enable pin, with arrivals of 4.36 to 5.30
+ns. ``scan_en`` carries an input delay on each clock, and its ``ring_clk``
+arrival at the ``clk`` registers fell under the ring crossing's bound of 1.0
+ns, which no 4.0 ns input delay can meet. The same bound applied to the same pairs
+on d741b1c.
+
+Fix
+---
+
+* The net of ``scan_en`` is kept whole through global placement, and after the
+  stitch the flow builds its tree (``flow/scan_enable.tcl``): a BUFx4 root at
+  the west edge, a trunk of 12 BUFx12f along each side of the macro row, one for
+  each 30 um, and BUFx4 leaves, each at the middle of at most 24 enable pins of a
+  12 um bin. The tree's cells and nets are marked so that later repairs keep
+  them. Leaves that fall in a region join its group.
+* Every input port but the clocks meets a buffer. ``buffer_ports`` leaves out
+  inputs under case analysis (``test_mode``), which get one by
+  ``insert_buffer``, and each net from an input port to its buffer is marked,
+  so that hold repair pads behind the buffer and not between port and buffer.
+* The stitcher holds each internal reset low in turn and reads which flops of
+  that clock get a constant data pin (1,338 of 14,107). Flops that feed another
+  clock's synchronizer are left out (29), since a scan output would load the
+  crossing. Each chain ends on the one of these nearest its end, and a chain
+  without one exchanges a flop with the chain that has one nearest its west
+  end. Lengths and inversions stay as before.
+* In ``constraints/shift.sdc`` setup is false for the pairs of ``scan_en`` on
+  one clock and registers of the other. Each enable pin keeps the 4.0 ns budget
+  of its own clock, and hold between the clocks was already false.
+
+The floorplan check now traces ``scan_en`` to every enable pin through buffers
+alone, with at least three levels and at most 24 pins on a net, and reads that
+each chain's last flop is set by its clock's reset. On the placement of d741b1c
+it failed 9 items: 1,024 of 14,237 pins reached through buffers alone, 224 pins
+on one net, four chains ending on flops that reset leaves unknown, and no way
+regions.
+
+Results
+-------
+
+The new layout is the routed result of commit f3aa9f0. Sign-off figures for
+d741b1c come from ``signoff run signoff/odc.toml --only slack,electrical``. On
+the new layout the same run, with ``exceptions`` added, had not finished its
+first timing sessions after an hour on the shared machine, so its figures come
+from the project's own timing (``scripts/check_load.tcl`` with
+``constraints/shift.sdc`` and extracted wires, as the clock checks use) and
+from the make targets named.
+
+=============================================  ========================  ========================
+Figure                                         d741b1c                   New layout
+=============================================  ========================  ========================
+sign-off setup, shift, SS                      -5.1426 ns, 14,237 ends   not run
+sign-off setup, shift, FF                      -4.1922 ns, 14,237 ends   not run
+sign-off hold, shift, FF                       -1.5 ps, 3 ends           not run
+sign-off slew, shift and func, SS              4 pins over, 0.3211 ns    not run
+sign-off port buffers                          pass                      not run
+own timing, scan_en setup, shift, SS           --                        +5,041.9 ps
+own timing, scan_en setup, shift, FF           --                        +5,414.0 ps
+own timing, scan_en hold, shift, FF            --                        +16.5 ps
+own timing, worst setup / hold, shift          --                        +722.2 / +7.9 ps
+input ports with one buffer cell               --                        311 of 311
+scan_en arrival at the enable pins, SS         --                        4.36 to 5.34 ns
+scan_en tree                                   up to 224 pins on a net   700 buffers, 24 pins
+``make four-state``, scan outputs              3 unknown (71a1826)       all 8 known, pass
+``make scan-shift``                            --                        8 chains, pass
+flow setup / hold after the ECO stage          +32.5 / +4.4 ps           +46.1 / +8.2 ps
+area after the ECO stage                       18,787 um2 (57%)          18,853 um2 (58%)
+=============================================  ========================  ========================
+
+The scan_en arrivals include the 4.0 ns input delay, so the tree takes 0.36 to
+1.34 ns at SS. Its shortest path, to ``g_way[0].u_way.location_q[37]`` beside
+the root, keeps 16.5 ps of hold at FF.
+
+Not checked
+-----------
+
+* The sign-off run of slack, electrical and exceptions on the new layout did
+  not finish, so the new exceptions in ``constraints/shift.sdc``, the slew and
+  capacitance limits and the port buffers were not judged by it. The project's
+  own timing found no slew or capacitance violator in shift mode at SS or FF.
+* Hold repair resized 33 input buffers to HB1xp67 and HB2xp67 delay cells. Each
+  input port still meets exactly one buffer cell, and sign-off passed such
+  ports on d741b1c.
+* ``make clock-checks`` fails on the new layout at SS in both modes: the clock
+  gate of ``u_ring.g_counter[5]`` and the buffer behind it show 61.7 and 61.8
+  ps of slew, against 60. After the clock tree, with estimated wires, the worst
+  counter gate showed 61.4 ps with the scan enable leaves of the ring flops
+  inside the ring region and 60.3 ps in a trial run with them outside it.
+* Sign-off's crossings check was not run on the new chain ends. Flops that feed
+  another clock's synchronizer are kept off the ends, and no chain ends on a
+  synchronizer's first stage.
