@@ -69,20 +69,25 @@ Results
 
 The new layout is the routed result of commit f3aa9f0. Sign-off figures for
 d741b1c come from ``signoff run signoff/odc.toml --only slack,electrical``. On
-the new layout the same run, with ``exceptions`` added, had not finished its
-first timing sessions after an hour on the shared machine, so its figures come
-from the project's own timing (``scripts/check_load.tcl`` with
-``constraints/shift.sdc`` and extracted wires, as the clock checks use) and
+the new layout the same run, with ``exceptions`` added, had written the tables
+of its func SS, func FF and shift SS timing sessions after an hour on the
+shared machine, but no verdict. Those tables give the sign-off rows below, and
+the other figures come from the project's own timing (``scripts/check_load.tcl``
+with ``constraints/shift.sdc`` and extracted wires, as the clock checks use) and
 from the make targets named.
 
 =============================================  ========================  ========================
 Figure                                         d741b1c                   New layout
 =============================================  ========================  ========================
-sign-off setup, shift, SS                      -5.1426 ns, 14,237 ends   not run
-sign-off setup, shift, FF                      -4.1922 ns, 14,237 ends   not run
-sign-off hold, shift, FF                       -1.5 ps, 3 ends           not run
-sign-off slew, shift and func, SS              4 pins over, 0.3211 ns    not run
-sign-off port buffers                          pass                      not run
+sign-off setup, shift, SS                      -5.1426 ns, 14,237 ends   +0.7298 ns, none miss
+sign-off setup from scan_en, shift, SS         -5.1426 ns                +5.0774 ns
+sign-off hold, shift, SS                       --                        +30.3 ps
+sign-off setup / hold, func, SS                --                        +57.9 / +30.3 ps
+sign-off setup / hold, func, FF                -- / -1.5 ps, 3 ends      +317.6 / +7.4 ps
+sign-off setup, shift, FF                      -4.1922 ns, 14,237 ends   not finished
+sign-off hold, shift, FF                       -1.5 ps, 3 ends           not finished
+sign-off slew, shift and func, SS              4 pins over, 0.3211 ns    not finished
+sign-off port buffers                          pass                      not finished
 own timing, scan_en setup, shift, SS           --                        +5,041.9 ps
 own timing, scan_en setup, shift, FF           --                        +5,414.0 ps
 own timing, scan_en hold, shift, FF            --                        +16.5 ps
@@ -103,9 +108,10 @@ the root, keeps 16.5 ps of hold at FF.
 Not checked
 -----------
 
-* The sign-off run of slack, electrical and exceptions on the new layout did
-  not finish, so the new exceptions in ``constraints/shift.sdc``, the slew and
-  capacitance limits and the port buffers were not judged by it. The project's
+* The sign-off run of slack, electrical and exceptions on the new layout gave
+  no verdict in time, so shift mode at FF and TT, the new exceptions in
+  ``constraints/shift.sdc``, the slew and capacitance limits and the port
+  buffers were not judged by it. The project's
   own timing found no slew or capacitance violator in shift mode at SS or FF.
 * Hold repair resized 33 input buffers to HB1xp67 and HB2xp67 delay cells. Each
   input port still meets exactly one buffer cell, and sign-off passed such
