@@ -4,6 +4,9 @@ foreach stage {kit floorplan pins scan place} {
     source flow/settings/$stage.tcl
 }
 source flow/trace.tcl
+foreach lib $::env(KIT_LIBS) {
+    read_liberty $lib
+}
 read_db $::env(CHECK_DB)
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
@@ -143,6 +146,11 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     judge [expr {$clocks eq $wanted}] "chain $chain clocked by $clocks ($wanted)"
     if {$length > 0} {
         judge [expr {$last ni $first}] "chain $chain ends at [$last getName], no synchronizer's first stage"
+        set reset_pin [get_pins [dict get $reset_pins $wanted]]
+        set_case_analysis 0 $reset_pin
+        set value [sta::pin_sim_logic_value [get_pins [$last getName]/D]]
+        unset_case_analysis $reset_pin
+        judge [expr {$value in {0 1}}] "chain $chain ends on a register that its clock's reset sets to $value"
     }
     incr chained $length
     if {$chain != $ring_chain} {
@@ -153,6 +161,72 @@ set shortest [tcl::mathfunc::min {*}$clk_lengths]
 set longest [tcl::mathfunc::max {*}$clk_lengths]
 judge [expr {$longest - $shortest <= 1}] "clk chains of $shortest to $longest flops"
 judge [expr {$chained == [dict size $domain]}] "$chained of [dict size $domain] scan flops in chains"
+
+# Scan enable tree: every enable pin behind buffers alone, each leaf within the fanout
+set port_net [[$block findBTerm scan_en] getNet]
+set pending [list $port_net 0]
+set enable_pins 0
+set depths {}
+set widest 0
+set strays {}
+while {[llength $pending]} {
+    lassign [lrange $pending end-1 end] net depth
+    set pending [lrange $pending 0 end-2]
+    set loads 0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match BUF* $master]} {
+            lappend pending [[$inst findITerm Y] getNet] [expr {$depth + 1}]
+        } elseif {[$iterm getMTerm] ne "NULL" && [[$iterm getMTerm] getName] eq "SE"} {
+            incr enable_pins
+            incr loads
+            dict set depths $depth 1
+        } else {
+            lappend strays "[$inst getName]/[[$iterm getMTerm] getName]"
+        }
+    }
+    set widest [expr {max($widest, $loads)}]
+}
+set scan_cells 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] findMTerm SE] ne "NULL"} {
+        incr scan_cells
+    }
+}
+set depths [lsort -integer [dict keys $depths]]
+judge [expr {$enable_pins == $scan_cells && [llength $strays] == 0}] \
+    "scan_en reaches $enable_pins of $scan_cells scan enable pins through buffers alone, and [llength $strays] other pins [lrange $strays 0 2]"
+judge [expr {[llength $depths] && [lindex $depths 0] >= 3 && $widest <= $scan_enable_fanout}] \
+    "scan_en tree $depths buffers deep (at least 3: root, trunk and leaf), at most $widest enable pins on a net ($scan_enable_fanout)"
+
+# Guided ways, each group inside its boxes
+foreach name [lmap way $guided_ways { string cat way_ $way }] {
+    set group [$block findGroup $name]
+    if {$group eq "NULL"} {
+        judge 0 "no $name region"
+        continue
+    }
+    set boxes [[$group getRegion] getBoundaries]
+    set outside 0
+    foreach inst [$group getInsts] {
+        set box [$inst getBBox]
+        set inside 0
+        foreach region_box $boxes {
+            if {[$box xMin] >= [$region_box xMin] && [$box xMax] <= [$region_box xMax] &&
+                [$box yMin] >= [$region_box yMin] && [$box yMax] <= [$region_box yMax]} {
+                set inside 1
+            }
+        }
+        if {!$inside} {
+            incr outside
+        }
+    }
+    judge [expr {[llength [$group getInsts]] > 0 && $outside == 0}] "$name region holds [llength [$group getInsts]] cells, $outside outside its [llength $boxes] boxes"
+}
 
 # Ring region, west of the first macro
 set ring_east [[[lindex $row 0 0] getBBox] xMin]
