@@ -169,4 +169,6 @@ power-check:
 		if [ $$status != 0 ] || ! grep -qx 'power_check: done' $(POWER_CHECK)/power.log; then \
 			grep -E '^(\[ERROR|Error)' $(POWER_CHECK)/power.log | head -5; \
 			echo "power_check: FAIL, status $$status, see $(POWER_CHECK)/power.log"; exit 1; fi
+	@if grep -E 'PSM-007[123]\]' $(POWER_CHECK)/power.log; then \
+		echo "power_check: FAIL, the solver found no node under the M9 pins and placed sources of its own"; exit 1; fi
 	@echo "power_check: PASS"

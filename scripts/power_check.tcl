@@ -29,23 +29,28 @@ read_sdc $::env(POWER_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set block [ord::get_db_block]
 
-# Require block pins on M9 for each rail. Without them the solver feeds the whole
-# top layer, so a lost pin would pass unseen.
+# Take each rail's block pins. Sign-off feeds a rail over every pin shape on the pins'
+# highest layer, which must be M9 here, or the solver would feed the whole top layer.
 foreach net {VDD VSS} {
-    set pin_shapes 0
+    set pin_shapes($net) {}
+    set top_level 0
     foreach bterm [[$block findNet $net] getBTerms] {
         foreach bpin [$bterm getBPins] {
             foreach box [$bpin getBoxes] {
-                if {[[$box getTechLayer] getName] eq "M9"} {
-                    incr pin_shapes
-                }
+                set layer [$box getTechLayer]
+                lappend pin_shapes($net) [list $layer [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+                set top_level [expr {max($top_level, [$layer getRoutingLevel])}]
             }
         }
     }
-    if {$pin_shapes == 0} {
+    set top_shapes($net) [lmap shape $pin_shapes($net) {
+        if {[[lindex $shape 0] getRoutingLevel] != $top_level} continue
+        set shape
+    }]
+    if {[llength $top_shapes($net)] == 0 || [[lindex $top_shapes($net) 0 0] getName] ne "M9"} {
         error "power_check: $net has no block pin on M9"
     }
-    puts "power_check: $net fed at $pin_shapes M9 pin shapes"
+    puts "power_check: $net has [llength $top_shapes($net)] block pin shapes on M9"
 }
 
 # Check that every logic cell has a timing view
@@ -170,36 +175,108 @@ foreach inst $sram_insts {
     set_pdnsim_inst_power -inst $inst -power [expr {$macro_mw * 1e-3}]
 }
 
-# Give M8 and M9 the resistance that the platform leaves out, from the extraction rules
-set_layer_rc -layer M8 -resistance 8.4e-3
-set_layer_rc -layer M9 -resistance 8.9e-3
+# Write each instance's power, the SRAMs at the specified figure
+set sram_names [dict create]
+foreach inst $sram_insts {
+    dict set sram_names [string map {\\ ""} $inst] 1
+}
+set table [open $out/instances.tsv w]
+puts $table "instance\tcell\ttotal_w"
+foreach inst [sta::network_leaf_instances] {
+    set name [string map {\\ ""} [get_full_name $inst]]
+    if {[dict exists $sram_names $name]} {
+        set watts [expr {$macro_mw * 1e-3}]
+    } else {
+        set watts [lindex [sta::instance_power $inst $scene] 3]
+    }
+    puts $table [join [list $name [get_property $inst ref_name] $watts] \t]
+}
+close $table
 
-# Solve each rail from its M9 block pins
+# Take the kit's resistances as sign-off does. The platform's RC figures give M1 to M7
+# and V1 to V8, and M8, M9 and V9, which it leaves out, take M7's and V8's figures. The
+# extraction rules give M8 and M9 less (0.338 and 0.356 ohm a square), so this errs high.
+set tech [ord::get_db_tech]
+foreach {layer like} {M8 M7 M9 M7 V9 V8} {
+    [$tech findLayer $layer] setResistance [[$tech findLayer $like] getResistance]
+}
+foreach {kind names} {square {M1 M2 M3 M4 M5 M6 M7 M8 M9} cut {V1 V2 V3 V4 V5 V6 V7 V8 V9}} {
+    set figures {}
+    foreach name $names {
+        set ohms [[$tech findLayer $name] getResistance]
+        if {$ohms <= 0} {
+            error "power_check: no resistance for $name"
+        }
+        lappend figures [format "%s %.3f" $name $ohms]
+    }
+    puts "power_check: ohms a $kind: [join $figures {, }]"
+}
+
+# Take the drop at cells with signal pins and at the SRAMs, as sign-off does, which
+# leaves out taps and fill
+set loads [dict create]
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![string match CORE* [$master getType]] && [$master getType] ne "BLOCK"} {
+        continue
+    }
+    foreach mterm [$master getMTerms] {
+        if {[$mterm getSigType] ni {POWER GROUND}} {
+            dict set loads [string map {\\ ""} [$inst getName]] 1
+            break
+        }
+    }
+}
+
+# Solve each rail. As in sign-off, the block pins become plain wires, and one new pin
+# with every M9 pin shape holds the rail at its voltage.
 set failed 0
 foreach {net volts} [list VDD $supply_volts VSS 0.0] {
-    puts "power_check: static drop on $net"
+    puts "power_check: static drop on $net, fed over its [llength $top_shapes($net)] M9 pin shapes"
+    set db_net [$block findNet $net]
+    set wire [odb::dbSWire_create $db_net ROUTED]
+    foreach shape $pin_shapes($net) {
+        odb::dbSBox_create $wire {*}$shape STRIPE
+    }
+    foreach bterm [$db_net getBTerms] {
+        foreach bpin [$bterm getBPins] {
+            odb::dbBPin_destroy $bpin
+        }
+    }
+    set source [odb::dbBPin_create [lindex [$db_net getBTerms] 0]]
+    foreach shape $top_shapes($net) {
+        odb::dbBox_create $source {*}$shape
+    }
+    $source setPlacementStatus FIRM
+
     set_pdnsim_net_voltage -net $net -voltage $volts
     analyze_power_grid -net $net -voltage_file $out/$net.voltage.csv -error_file $out/$net.error.txt
-    set worst_volts $volts
+    set worst {0.0 none 0 0}
     set nodes 0
     set stream [open $out/$net.voltage.csv]
     gets $stream
     while {[gets $stream line] >= 0} {
-        set node_volts [lindex [split $line ,] end]
-        if {![string is double -strict [string trim $node_volts]]} {
+        set fields [split $line ,]
+        if {[llength $fields] != 6 || ![string is double -strict [lindex $fields end]]} {
             error "power_check: unparsed line in $out/$net.voltage.csv: $line"
         }
-        set drop [expr {abs($node_volts - $volts)}]
-        if {$drop > abs($worst_volts - $volts)} {
-            set worst_volts $node_volts
-        }
+        lassign $fields inst terminal layer x y node_volts
+        set inst [string map {\\ ""} $inst]
         incr nodes
+        if {![dict exists $loads $inst]} {
+            continue
+        }
+        set drop [expr {abs($node_volts - $volts)}]
+        if {$drop > [lindex $worst 0]} {
+            set worst [list $drop $inst $x $y]
+        }
     }
     close $stream
-    if {$nodes == 0} {
-        error "power_check: no nodes in $out/$net.voltage.csv"
+    if {$nodes == 0 || [lindex $worst 1] eq "none"} {
+        error "power_check: no cell voltages in $out/$net.voltage.csv"
     }
-    set drop_mv [expr {abs($worst_volts - $volts) * 1e3}]
+    lassign $worst drop inst x y
+    set drop_mv [expr {$drop * 1e3}]
     set drop_pct [expr {$drop_mv / ($supply_volts * 1e3) * 100.0}]
     puts $summary [format "ir_drop_mv.%s %.3f" $net $drop_mv]
     puts $summary [format "ir_drop_pct.%s %.3f" $net $drop_pct]
@@ -208,8 +285,8 @@ foreach {net volts} [list VDD $supply_volts VSS 0.0] {
         set verdict FAIL
         incr failed
     }
-    puts [format "power_check: %s worst drop %.2f mV, %.3f%% of %.2f V, limit %s%%, %s over %d nodes" \
-        $net $drop_mv $drop_pct $supply_volts $limit_pct $verdict $nodes]
+    puts [format "power_check: %s worst drop %.2f mV, %.3f%% of %.2f V, limit %s%%, %s, at %s (%.2f, %.2f) over %d nodes" \
+        $net $drop_mv $drop_pct $supply_volts $limit_pct $verdict $inst $x $y $nodes]
 }
 close $summary
 
