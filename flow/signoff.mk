@@ -142,6 +142,10 @@ POWER_SAIF_SCOPE := odc_tb/dut
 POWER_SUPPLY_V := 0.7
 POWER_IR_LIMIT_PCT := $(shell sed -n 's/^ir_drop_pct *= *//p' signoff/odc.limits.toml)
 POWER_MACRO_MW := $(shell sed -n 's/^macro_mw\.fakeram_256x64 *= *//p' signoff/odc.limits.toml)
+POWER_ENV = POWER_OUT=$(POWER_CHECK) POWER_DEF=$(POWER_DEF) POWER_SDC=$(FUNC_SDC) POWER_LIBS="$(TYPICAL_LIBS) $(SRAM_LIBS)" \
+	POWER_SAIF=$(POWER_CHECK)/workload.saif POWER_SAIF_SCOPE=$(POWER_SAIF_SCOPE) POWER_RCX_RULES=$(KIT)/rcx_patterns.rules \
+	POWER_SUPPLY_V=$(POWER_SUPPLY_V) POWER_MACRO_MW=$(POWER_MACRO_MW) POWER_IR_LIMIT_PCT=$(POWER_IR_LIMIT_PCT) \
+	POWER_THREADS=$(THREADS)
 
 .PHONY: power-check
 power-check: private THREADS := 4
@@ -159,16 +163,20 @@ power-check:
 		if [ $$status != 0 ] || grep -q 'BENCH FAIL' $(POWER_CHECK)/workload.log || ! grep -qx 'BENCH PASS' $(POWER_CHECK)/workload.log \
 			|| ! test -s $(POWER_CHECK)/workload.saif; then \
 			echo "power_check: FAIL, the workload did not pass or wrote no activity, status $$status"; exit 1; fi
-	@echo "power_check: power and static drop of $(POWER_DEF) at the typical corner"
-	@POWER_OUT=$(POWER_CHECK) POWER_DEF=$(POWER_DEF) POWER_SDC=$(FUNC_SDC) POWER_LIBS="$(TYPICAL_LIBS) $(SRAM_LIBS)" \
-		POWER_SAIF=$(POWER_CHECK)/workload.saif POWER_SAIF_SCOPE=$(POWER_SAIF_SCOPE) POWER_RCX_RULES=$(KIT)/rcx_patterns.rules \
-		POWER_SUPPLY_V=$(POWER_SUPPLY_V) POWER_MACRO_MW=$(POWER_MACRO_MW) POWER_IR_LIMIT_PCT=$(POWER_IR_LIMIT_PCT) \
-		POWER_THREADS=$(THREADS) timeout 3600 openroad -exit -no_init -no_splash -threads $(THREADS) \
+	@echo "power_check: power of $(POWER_DEF) at the typical corner"
+	@$(POWER_ENV) POWER_STEP=power timeout 3600 openroad -exit -no_init -no_splash -threads $(THREADS) \
 		scripts/power_check.tcl > $(POWER_CHECK)/power.log 2>&1; \
 		status=$$?; grep '^power_check:' $(POWER_CHECK)/power.log; \
-		if [ $$status != 0 ] || ! grep -qx 'power_check: done' $(POWER_CHECK)/power.log; then \
+		if [ $$status != 0 ] || ! grep -q '^power_check: power written' $(POWER_CHECK)/power.log; then \
 			grep -E '^(\[ERROR|Error)' $(POWER_CHECK)/power.log | head -5; \
 			echo "power_check: FAIL, status $$status, see $(POWER_CHECK)/power.log"; exit 1; fi
-	@if grep -E 'PSM-007[123]\]' $(POWER_CHECK)/power.log; then \
+	@echo "power_check: static drop of $(POWER_DEF), fed at the M9 pins"
+	@$(POWER_ENV) POWER_STEP=ir timeout 3600 openroad -exit -no_init -no_splash -threads $(THREADS) \
+		scripts/power_check.tcl > $(POWER_CHECK)/ir.log 2>&1; \
+		status=$$?; grep '^power_check:' $(POWER_CHECK)/ir.log; \
+		if [ $$status != 0 ] || ! grep -qx 'power_check: done' $(POWER_CHECK)/ir.log; then \
+			grep -E '^(\[ERROR|Error)' $(POWER_CHECK)/ir.log | head -5; \
+			echo "power_check: FAIL, status $$status, see $(POWER_CHECK)/ir.log"; exit 1; fi
+	@if grep -E 'PSM-007[123]\]' $(POWER_CHECK)/ir.log; then \
 		echo "power_check: FAIL, the solver found no node under the M9 pins and placed sources of its own"; exit 1; fi
 	@echo "power_check: PASS"
