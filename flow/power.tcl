@@ -27,13 +27,15 @@ add_pdn_connect -grid core -layers {M5 M6}
 add_pdn_connect -grid core -layers {M5 M8} -cut_pitch $cut_pitch_m5_m8
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $cut_pitch_m8_m9
 
-# SRAM grid, M5 straps across each macro's M4 supply stripes
+# SRAM grid, M5 straps across each macro's M4 supply stripes, joined straight up to the
+# M8 rows over the macro
 define_pdn_grid -name sram -voltage_domains Core -macro -cells $sram_master \
     -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
 add_pdn_stripe -grid sram -layer M5 -width [dict get $sram_strap width] -spacing [dict get $sram_strap spacing] \
     -pitch [dict get $sram_strap pitch] -offset [dict get $sram_strap offset]
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}
+add_pdn_connect -grid sram -layers {M5 M8} -cut_pitch $cut_pitch_m5_m8
 
 pdngen
 
