@@ -527,19 +527,25 @@ channels, which costs only some wire.
 Power grid
 ----------
 
-=========  ===============================  ========================================
-Layer      Shape                            Use
-=========  ===============================  ========================================
-M1, M2     rails along each row, 0.54 µm    standard-cell supply
-M5         straps, 5.4 µm pitch             joins rails to M6
-M5         straps over each macro, 2.16 µm  joins the macro's M4 supply stripes to M6
-M6         straps, 5.4 µm pitch             core grid
-M8, M9     straps 1.6 µm wide, 21.6 µm      block supply, power pins on M9
-=========  ===============================  ========================================
+=========  =============================================  ==========================================
+Layer      Shape                                          Use
+=========  =============================================  ==========================================
+M1, M2     rails along each row, 0.54 µm pitch            standard-cell supply
+M5         straps 0.12 µm wide, 5.4 µm pitch              joins the rails to M6 and M8
+M5         straps 0.216 µm wide over each macro, 2.16 µm  joins the macro's M4 stripes to M6 and M8
+M6         straps 0.288 µm wide, 5.4 µm pitch             spreads current across the core
+M8         rows 1.6 µm wide, 21.6 µm pitch                VDD and VSS alternate every 10.8 µm
+M9         straps 1.6 µm wide, 10.8 µm pitch              power pins, VDD and VSS every 5.4 µm
+=========  =============================================  ==========================================
 
-Signals use M1 to M7 only. The M9 straps run north to south over the whole
-block. Each macro thus has straps directly above it, and its current comes down
-a short stack to its M4 stripes.
+Signals use M1 to M7 only, and the grid has no M7 straps. M8 meets the M5 straps
+through stacked vias (V5 to V7) wherever they cross, over the macros as well as
+over the logic, and M9 meets M8 through 14 x 14 cut arrays. The M8 rows are placed
+so that each macro, 42 µm high, lies under two rows of each rail, about a quarter
+of its height in from each end. Each macro's current thus goes straight up its
+M5 straps to the M8 rows above it and on to the M9 pins, and none of it runs
+sideways through M6. The pitches and widths follow from the budget under `IR
+drop`_.
 
 Budgets
 =======
@@ -677,11 +683,98 @@ IR drop
 -------
 
 The static drop must stay within 3% of the supply on each of VDD and VSS,
-measured from the M9 pins at the typical corner, or 21 mV at 0.7 V. Each macro
-is taken at 4 mW, which is 5.7 mA. The macro row draws about 69 mA in a strip
-42 µm high along the middle of the block. The logic's share comes from the
-workload run's power on the final netlist. This limit is the block's share. The
-drop in the chip's grid down to the M9 pins adds to it.
+measured from the M9 pins at the typical corner, or 21 mV at 0.7 V. This limit
+is the block's share, and the drop in the chip's grid down to the M9 pins adds
+to it.
+
+Each macro is taken at 4 mW, which is 5.71 mA, or 8.1 µA/µm² over its 16.72 x
+42 µm. The twelve draw 68.6 mA in a strip 42 µm high along the middle of the
+block. The logic draws the workload run's power on the final netlist, 13.5 mW
+(19.3 mA), which is 0.8 µA/µm² on average over the 24,100 µm² of the core
+outside the macros. Its highest densities are at the clock buffers.
+
+The resistances are those that sign-off takes. For M1 to M7 and the vias they
+come from the RC settings of the kit's ASAP7 platform (*correlation result (aes,
+cva6, ibex, riscv32i)*), at each layer's least width. The platform gives none
+for M8 and M9, so they take M7's figure, which is also sign-off's. The kit's
+extraction rules (*Extraction Rules for OpenRCX*, the tables of resistance over
+each layer at its least width) give less for M8 and M9, so the grid is sized on
+the higher figure.
+
+=====  ===========  ==================  ==================  ==========
+Layer  Least width  Extraction rules    Platform RC         Taken
+=====  ===========  ==================  ==================  ==========
+M1     0.018 µm     0.563 Ω/sq          1.268 Ω/sq          1.268 Ω/sq
+M2     0.018 µm     0.535 Ω/sq          0.832 Ω/sq          0.832 Ω/sq
+M3     0.018 µm     0.563 Ω/sq          0.654 Ω/sq          0.654 Ω/sq
+M4     0.024 µm     0.433 Ω/sq          0.487 Ω/sq          0.487 Ω/sq
+M5     0.024 µm     0.456 Ω/sq          0.463 Ω/sq          0.463 Ω/sq
+M6     0.032 µm     0.380 Ω/sq          0.380 Ω/sq          0.380 Ω/sq
+M7     0.032 µm     0.400 Ω/sq          0.401 Ω/sq          0.401 Ω/sq
+M8     0.040 µm     0.338 Ω/sq          none                0.401 Ω/sq
+M9     0.040 µm     0.356 Ω/sq          none                0.401 Ω/sq
+V1-V3               none                17.2 Ω a cut        17.2 Ω
+V4-V5               none                11.8 Ω a cut        11.8 Ω
+V6-V7               none                8.2 Ω a cut         8.2 Ω
+V8                  none                6.3 Ω a cut         6.3 Ω
+=====  ===========  ==================  ==================  ==========
+
+The 21 mV of each rail is shared out along the two paths from the M9 pins, to a
+macro and to a cell. The M9 straps are the pins themselves and are held at the
+supply, so they take no share. The estimate is for the grid above, by the
+formulas below the table.
+
+==================================================  =====  ==========
+Part                                                Share  Estimate
+==================================================  =====  ==========
+V8 arrays, M8 to M9                                 0.5    0.1 mV
+M8 rows between the M9 straps of a rail             2.0    0.6 mV
+V5 to V7 stacks from the M5 straps to M8            1.0    0.2 mV
+M5 straps over a macro, and V4 to its M4 stripes    4.5    4.5 mV
+M5 and M6 straps over the logic                     2.0    1.0 mV
+V1 to V4 and the rails, to a cell                   8.0    solver only
+==================================================  =====  ==========
+
+The shares on the path to a macro add up to 8 mV, and those on the path to a
+cell to 13.5 mV, which leaves 7.5 mV of margin. The estimates are as follows.
+
+* An M8 row takes the current of the macro below it, J·h per µm of its length,
+  where J = 8.1 µA/µm² and h = 21 µm is the half of the macro's height that the
+  row serves. Fed from both sides by M9 straps of its rail at pitch p, it drops
+  J·h·(R/w)·p²/8 at the midpoint, with R = 0.401 Ω/sq and w = 1.6 µm. At
+  p = 10.8 µm that is 0.6 mV. At the former 21.6 µm it is 2.5 mV, over the
+  share, so M9 is on a 10.8 µm pitch for each rail.
+* Each macro has about 15 stacks for each rail, two rows of its 7.7 straps. A
+  stack on a 0.216 µm strap holds 60 to 63 cuts on each of V5, V6 and V7, or
+  0.46 Ω, so the 15 together carry 5.71 mA for 0.2 mV.
+* An M5 strap over a macro takes J times the 2.16 µm pitch, 17.6 µA per µm of
+  its length. Its ends reach at most d = 15.4 µm past the last row, and drawn
+  evenly they drop at most 17.6 µA/µm · (R/w) · d²/2. At w = 0.216 µm (R/w =
+  2.14 Ω/µm) this is 4.5 mV, the share. At the former 0.12 µm it is 8 mV. The
+  macro's M4 stripes spread its current over every via, so the drop is smaller in
+  the solver.
+* A finer M8 pitch would halve the M5 runs, but each stack blocks the row's
+  1.6 µm of M6 tracks, and M6 carries the horizontal signals over the macro row,
+  where M4 is blocked. M6 is the most used layer (43% at global routing).
+* Over the logic, an M5 strap between M8 rows 21.6 µm apart takes 0.8 µA/µm²
+  from its 5.4 µm band and drops 1.0 mV. The rest is in the rails and the
+  single-cut V2 to V4 stacks beside the busiest cells, which only the solver
+  finds.
+
+You measure the drop on the final layout with ``make power-check``, which runs
+two sessions. The first finds each instance's power on the workload's activity, with each macro
+at 4 mW in place of its Liberty figure. The second reads no Liberty and gives
+every instance exactly that power, because the solver adds a power that is set
+for an instance to the power of its Liberty view. As sign-off's ir check does,
+it turns the block pins into plain wires and holds each rail at one pin made of
+every shape of its M9 pins, and it takes the resistances above. The check prints
+the resistances, the number of pin shapes fed, and the worst cell or macro with
+its place. It judges only cells with signal pins and the macros, as sign-off
+does, so taps and fill are left out. It fails if the solver finds no grid node
+under the pins and places sources of its own. On the routed layout of the grid
+above it read 5.63 mV (0.80%) on VDD and 5.94 mV (0.85%) on VSS, both at the
+clock buffers of the SRAMs, and at most 2.1 mV at a macro (run record "Power
+grid from the drop budget").
 
 Stale-forward revision
 ======================

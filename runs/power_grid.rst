@@ -1,0 +1,106 @@
+Power grid from the drop budget
+===============================
+
+The own power check (``make power-check``) read 51.95 mV (7.42%) on VDD and
+60.11 mV (8.59%) on VSS against the 3% limit (21 mV), worst at the way 0 and
+way 1 macros. Two causes were found, one in the check and one in the grid.
+
+Cause in the check
+------------------
+
+The drop solver adds any power that is set for an instance to the power of its
+Liberty view. The check set each SRAM to 4 mW in the session that had read
+Liberty, so every SRAM drew 4 mW and its Liberty figure of 2.55 mW together.
+The check now finds each instance's power in a first session and solves the
+drop in a second one that reads no Liberty, as sign-off's ir check does. It also
+feeds each rail over one pin made of every shape of its M9 block pins, as
+sign-off does, takes M8 and M9 at 0.401 Ω a square like sign-off (the platform
+has no figure for them), judges only cells with signal pins and the SRAMs, and
+names the worst one. On the seeded layout of d741b1c:
+
+====================================================  ==========  ==========
+Check                                                 VDD         VSS
+====================================================  ==========  ==========
+Fed over the M9 pins, sign-off's resistances          52.50 mV    60.89 mV
+(36c1c18, SRAMs still counted twice)                  7.50%       8.70%
+Solved without Liberty (8e85086)                      32.41 mV    37.59 mV
+                                                      4.63%       5.37%
+====================================================  ==========  ==========
+
+Both are worst at ``u_dir.g_way[0].u_tag.u_macro``. The corrected check still
+fails, which is the grid's fault.
+
+Cause in the grid
+-----------------
+
+Each SRAM's M5 straps met only the M6 straps. Its current ran along M6 out
+beside the macro to the core's M5-to-M8 stacks, up to 17 µm through 0.288 µm
+wide M6 for a pair of abutting macros. The M8 and M9 straps were 21.6 µm apart
+for each rail, with VDD and VSS in pairs 3.6 µm apart.
+
+Trial grids were built on the seeded routed layout in a scratch session and
+solved as the check's second step, with the seeded layout's instance powers
+from ``make power-check``:
+
+=======  ===========  ===========  ===============  ========  ========  ==========
+Trial    M8 pitch     M9 pitch     SRAM M5 straps   VDD       VSS       Worst macro
+=======  ===========  ===========  ===============  ========  ========  ==========
+seeded   21.6, pairs  21.6, pairs  0.12 µm, to M6   32.41 mV  37.59 mV  37.59 mV
+C        21.6         21.6         0.216, to M8     7.02 mV   5.97 mV   5.38 mV
+D        21.6         10.8         0.216, to M8     6.30 mV   5.62 mV   2.03 mV
+A        10.8         10.8         0.216, to M8     5.60 mV   3.94 mV   1.20 mV
+A2       10.8         10.8         0.12, to M8      5.60 mV   3.95 mV   1.74 mV
+=======  ===========  ===========  ===============  ========  ========  ==========
+
+Pitches are for each rail, and in C, D, A and A2 the rails alternate evenly. A
+finer M8 pitch (A) gains little over D, because past D the worst points are the
+clock buffers, and it would double the stacks whose M6 pads cut the M6 tracks
+over the macro row, where M4 is blocked. D was taken, with the M8 rows moved so
+that each macro lies under two rows of each rail (6.33 and 5.64 mV in the same
+trial). The budget and its estimates are in the specification, under IR drop.
+
+Results
+-------
+
+The flow ran from the power grid stage to the ECO stage with ``make flow`` and
+``make cts groute route finish eco``, and ``make power-check`` then judged the
+routed layout.
+
+=====================================  ===================  ====================
+Figure                                 Before (d741b1c)     After
+=====================================  ===================  ====================
+Static drop, VDD (own check)           32.41 mV, 4.63%      5.63 mV, 0.80%
+Static drop, VSS (own check)           37.59 mV, 5.37%      5.94 mV, 0.85%
+Worst place                            way 0 tag macro      ``clk_sram_2_cell``,
+                                                            ``clk_sram_4_cell``
+Worst macro, VDD / VSS                 32.41 / 37.59 mV     2.06 / 1.97 mV
+M9 pin shapes, VDD / VSS               17 / 17              33 / 34
+Global route overflow                  0                    0
+Die above routing capacity             14.2%                14.0%
+M6 / M7 use at global route            43.2% / 22.8%        42.7% / 23.1%
+Setup / hold at global route           +0.9 / +8.7 ps       +7.5 / -12.0 ps
+Setup / hold after the ECO stage       +32.5 / +4.4 ps      +19.7 / +9.8 ps
+Router violations                      0                    0
+Area, final                            18,787 um2, 57%      18,874 um2, 58%
+=====================================  ===================  ====================
+
+Lines from the check on the routed layout::
+
+    power_check: logic 12.92 mW (sequential 5.00, combinational 4.17, clock 3.75), SRAMs 12 x 4.0 mW, 60.92 mW in all
+    power_check: ohms a square: M1 1.268, M2 0.832, M3 0.654, M4 0.487, M5 0.463, M6 0.380, M7 0.401, M8 0.401, M9 0.401
+    power_check: VDD worst drop 5.63 mV, 0.804% of 0.70 V, limit 3%, PASS, at clk_sram_2_cell (72.85, 67.77) over 511547 nodes
+    power_check: VSS worst drop 5.94 mV, 0.849% of 0.70 V, limit 3%, PASS, at clk_sram_4_cell (116.32, 67.50) over 511547 nodes
+
+``signoff run signoff/odc.toml --only grid,macros,routing`` on the routed
+layout passed all three (grid 7 of 7 items, macros 7 of 7, routing 6 of 6).
+
+Placement ran again, since its input changed, so the timing figures also carry
+a new placement. The setup slack after the ECO stage fell from +32.5 to +19.7
+ps, and was not traced to the grid.
+
+Not checked
+-----------
+
+Sign-off's own power and ir checks still cannot run, since its simulation of
+the final netlist fails (signoff/pending). The drop in the chip's grid above
+the M9 pins is not included.
