@@ -534,18 +534,20 @@ M1, M2     rails along each row, 0.54 µm pitch            standard-cell supply
 M5         straps 0.12 µm wide, 5.4 µm pitch              joins the rails to M6 and M8
 M5         straps 0.216 µm wide over each macro, 2.16 µm  joins the macro's M4 stripes to M6 and M8
 M6         straps 0.288 µm wide, 5.4 µm pitch             spreads current across the core
-M8         rows 1.6 µm wide, 21.6 µm pitch                VDD and VSS alternate every 10.8 µm
+M8         rows 0.6 µm wide, 21.6 µm pitch                VDD and VSS alternate every 10.8 µm
 M9         straps 1.6 µm wide, 10.8 µm pitch              power pins, VDD and VSS every 5.4 µm
 =========  =============================================  ==========================================
 
 Signals use M1 to M7 only, and the grid has no M7 straps. M8 meets the M5 straps
 through stacked vias (V5 to V7) wherever they cross, over the macros as well as
-over the logic, and M9 meets M8 through 14 x 14 cut arrays. The M8 rows are placed
+over the logic, and M9 meets M8 through 5 x 14 cut arrays. The M8 rows are placed
 so that each macro, 42 µm high, lies under two rows of each rail, about a quarter
 of its height in from each end. Each macro's current thus goes straight up its
 M5 straps to the M8 rows above it and on to the M9 pins, and none of it runs
 sideways through M6. The pitches and widths follow from the budget under `IR
-drop`_.
+drop`_. The M8 rows are no wider than 0.6 µm because each stack lands on M6 as tall
+as the row, and the kit's deck allows M6 at most 0.64 µm across its direction
+(M6.W.2). With 1.6 µm rows every stack broke that rule.
 
 Budgets
 =======
@@ -727,9 +729,9 @@ formulas below the table.
 ==================================================  =====  ==========
 Part                                                Share  Estimate
 ==================================================  =====  ==========
-V8 arrays, M8 to M9                                 0.5    0.1 mV
-M8 rows between the M9 straps of a rail             2.0    0.6 mV
-V5 to V7 stacks from the M5 straps to M8            1.0    0.2 mV
+V8 arrays, M8 to M9                                 0.5    0.3 mV
+M8 rows between the M9 straps of a rail             2.0    1.7 mV
+V5 to V7 stacks from the M5 straps to M8            1.0    0.5 mV
 M5 straps over a macro, and V4 to its M4 stripes    4.5    4.5 mV
 M5 and M6 straps over the logic                     2.0    1.0 mV
 V1 to V4 and the rails, to a cell                   8.0    solver only
@@ -741,12 +743,14 @@ cell to 13.5 mV, which leaves 7.5 mV of margin. The estimates are as follows.
 * An M8 row takes the current of the macro below it, J·h per µm of its length,
   where J = 8.1 µA/µm² and h = 21 µm is the half of the macro's height that the
   row serves. Fed from both sides by M9 straps of its rail at pitch p, it drops
-  J·h·(R/w)·p²/8 at the midpoint, with R = 0.401 Ω/sq and w = 1.6 µm. At
-  p = 10.8 µm that is 0.6 mV. At the former 21.6 µm it is 2.5 mV, over the
-  share, so M9 is on a 10.8 µm pitch for each rail.
+  J·h·(R/w)·p²/8 at the midpoint, with R = 0.401 Ω/sq and w = 0.6 µm. At
+  p = 10.8 µm that is 1.7 mV. At the former 21.6 µm it would be 6.7 mV, so M9 is
+  on a 10.8 µm pitch for each rail.
+* Each macro lies under at least two crossings of M9 with M8 for each rail, each
+  of 70 cuts (0.09 Ω), which carry its 5.71 mA for 0.3 mV.
 * Each macro has about 15 stacks for each rail, two rows of its 7.7 straps. A
-  stack on a 0.216 µm strap holds 60 to 63 cuts on each of V5, V6 and V7, or
-  0.46 Ω, so the 15 together carry 5.71 mA for 0.2 mV.
+  stack on a 0.216 µm strap holds 24 cuts on each of V5, V6 and V7, or 1.2 Ω, so
+  the 15 together carry 5.71 mA for 0.5 mV.
 * An M5 strap over a macro takes J times the 2.16 µm pitch, 17.6 µA per µm of
   its length. Its ends reach at most d = 15.4 µm past the last row, and drawn
   evenly they drop at most 17.6 µA/µm · (R/w) · d²/2. At w = 0.216 µm (R/w =
@@ -754,7 +758,7 @@ cell to 13.5 mV, which leaves 7.5 mV of margin. The estimates are as follows.
   macro's M4 stripes spread its current over every via, so the drop is smaller in
   the solver.
 * A finer M8 pitch would halve the M5 runs, but each stack blocks the row's
-  1.6 µm of M6 tracks, and M6 carries the horizontal signals over the macro row,
+  0.6 µm of M6 tracks, and M6 carries the horizontal signals over the macro row,
   where M4 is blocked. M6 is the most used layer (43% at global routing).
 * Over the logic, an M5 strap between M8 rows 21.6 µm apart takes 0.8 µA/µm²
   from its 5.4 µm band and drops 1.0 mV. The rest is in the rails and the
@@ -771,10 +775,10 @@ every shape of its M9 pins, and it takes the resistances above. The check prints
 the resistances, the number of pin shapes fed, and the worst cell or macro with
 its place. It judges only cells with signal pins and the macros, as sign-off
 does, so taps and fill are left out. It fails if the solver finds no grid node
-under the pins and places sources of its own. On the routed layout of the grid
-above it read 5.63 mV (0.80%) on VDD and 5.94 mV (0.85%) on VSS, both at the
-clock buffers of the SRAMs, and at most 2.1 mV at a macro (run record "Power
-grid from the drop budget").
+under the pins and places sources of its own. On the routed layout of this grid
+it read 6.96 mV (0.99%) on VDD, at a clock trunk buffer beside the macros. With
+1.6 µm M8 rows it had read 5.63 mV on VDD and 5.94 mV on VSS, and at most 2.1 mV
+at a macro (run record "Power grid from the drop budget").
 
 Stale-forward revision
 ======================

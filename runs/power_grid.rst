@@ -54,52 +54,87 @@ A2       10.8         10.8         0.12, to M8      5.60 mV   3.95 mV   1.74 mV
 
 Pitches are for each rail, and in C, D, A and A2 the rails alternate evenly. A
 finer M8 pitch (A) gains little over D, because past D the worst points are the
-clock buffers, and it would double the stacks whose M6 pads cut the M6 tracks
-over the macro row, where M4 is blocked. D was taken, with the M8 rows moved so
-that each macro lies under two rows of each rail (6.33 and 5.64 mV in the same
-trial). The budget and its estimates are in the specification, under IR drop.
+clock buffers, and it would double the stacks whose M6 landings cut the M6
+tracks over the macro row, where M4 is blocked. D was taken, with the M8 rows
+moved so that each macro lies under two rows of each rail (6.33 and 5.64 mV in
+the same trial). The budget and its estimates are in the specification, under
+IR drop.
+
+Stack landings on M6
+--------------------
+
+Grid D with 1.6 µm M8 rows was routed and passed the own check (5.63 mV on VDD,
+5.94 mV on VSS) and sign-off's grid, macros and routing checks. Sign-off's drc
+(``--only drc``, 74 of 370 windows) then failed only its two open rules, with
+more markers than run full1:
+
+============  ==============  =============================================
+Rule          Markers         Where
+============  ==============  =============================================
+M6.W.2        161 (was 120)   the lower edge of every M8 row, y = 8.8, 19.6,
+                              30.4 ... 84.4 um, 42 of them over the macros
+V7.M7.EN.1    41 (was 36)     the same rows, at the V7 arrays
+============  ==============  =============================================
+
+Each M5-to-M8 stack lands on M6 with a shape as tall as the M8 row (1.536 um for
+the V6 array under a 1.6 um row), and the deck allows M6 at most 0.64 um across
+its direction. The markers sit on the grid's stacks, at every row, and not only
+where the clock's band wires run: full1's 120 lay at y = 73.5 um, inside the
+former VDD row from 72.68 to 74.28 um. The M8 rows are therefore 0.6 um wide. In
+the same trial on the first routed layout that grid read 6.42 mV on VDD and 6.72
+mV on VSS.
 
 Results
 -------
 
 The flow ran from the power grid stage to the ECO stage with ``make flow`` and
 ``make cts groute route finish eco``, and ``make power-check`` then judged the
-routed layout.
+routed layout. Placement ran again each time, since its input changed.
 
-=====================================  ===================  ====================
-Figure                                 Before (d741b1c)     After
-=====================================  ===================  ====================
-Static drop, VDD (own check)           32.41 mV, 4.63%      5.63 mV, 0.80%
-Static drop, VSS (own check)           37.59 mV, 5.37%      5.94 mV, 0.85%
-Worst place                            way 0 tag macro      ``clk_sram_2_cell``,
-                                                            ``clk_sram_4_cell``
-Worst macro, VDD / VSS                 32.41 / 37.59 mV     2.06 / 1.97 mV
-M9 pin shapes, VDD / VSS               17 / 17              33 / 34
-Global route overflow                  0                    0
-Die above routing capacity             14.2%                14.0%
-M6 / M7 use at global route            43.2% / 22.8%        42.7% / 23.1%
-Setup / hold at global route           +0.9 / +8.7 ps       +7.5 / -12.0 ps
-Setup / hold after the ECO stage       +32.5 / +4.4 ps      +19.7 / +9.8 ps
-Router violations                      0                    0
-Area, final                            18,787 um2, 57%      18,874 um2, 58%
-=====================================  ===================  ====================
+=====================================  ===================  ===================  ====================
+Figure                                 Before (d741b1c)     1.6 um M8 rows       0.6 um M8 rows
+=====================================  ===================  ===================  ====================
+Static drop, VDD (own check)           32.41 mV, 4.63%      5.63 mV, 0.80%       6.96 mV, 0.99%
+Static drop, VSS (own check)           37.59 mV, 5.37%      5.94 mV, 0.85%       not finished
+Worst macro, VDD / VSS                 32.41 / 37.59 mV     2.06 / 1.97 mV       not read
+M9 pin shapes, VDD / VSS               17 / 17              33 / 34              33 / 34
+Global route overflow                  0                    0                    0
+Die above routing capacity             14.2%                14.0%                12.9%
+M6 / M7 use at global route            43.2% / 22.8%        42.7% / 23.1%        42.6% / 22.0%
+Setup / hold at global route           +0.9 / +8.7 ps       +7.5 / -12.0 ps      +21.2 / +7.1 ps
+Setup / hold after the ECO stage       +32.5 / +4.4 ps      +19.7 / +9.8 ps      +34.4 / +3.2 ps
+Router violations                      0                    0                    0
+Area, final                            18,787 um2, 57%      18,874 um2, 58%      18,768 um2, 57%
+drc, M6.W.2 / V7.M7.EN.1               120 / 36 (full1)     161 / 41             0 / 0 in 16 windows
+=====================================  ===================  ===================  ====================
 
-Lines from the check on the routed layout::
+Lines from the check on the final layout::
 
-    power_check: logic 12.92 mW (sequential 5.00, combinational 4.17, clock 3.75), SRAMs 12 x 4.0 mW, 60.92 mW in all
-    power_check: ohms a square: M1 1.268, M2 0.832, M3 0.654, M4 0.487, M5 0.463, M6 0.380, M7 0.401, M8 0.401, M9 0.401
+    power_check: logic 12.86 mW (sequential 5.05, combinational 4.19, clock 3.61), SRAMs 12 x 4.0 mW, 60.86 mW in all
+    power_check: VDD worst drop 6.96 mV, 0.994% of 0.70 V, limit 3%, PASS, at clk_trunk_1_cell (73.17, 47.25) over 513477 nodes
+
+On the layout with 1.6 um rows the check read::
+
     power_check: VDD worst drop 5.63 mV, 0.804% of 0.70 V, limit 3%, PASS, at clk_sram_2_cell (72.85, 67.77) over 511547 nodes
     power_check: VSS worst drop 5.94 mV, 0.849% of 0.70 V, limit 3%, PASS, at clk_sram_4_cell (116.32, 67.50) over 511547 nodes
 
-``signoff run signoff/odc.toml --only grid,macros,routing`` on the routed
-layout passed all three (grid 7 of 7 items, macros 7 of 7, routing 6 of 6).
+``signoff run signoff/odc.toml --only grid,macros,routing`` passed all three on
+the layout with 1.6 um rows (grid 7 of 7 items, macros 7 of 7, routing 6 of 6).
+On the final layout grid and macros passed and routing had not finished. Its
+drc run had finished 16 of its 74 windows, in which the layout with 1.6 um rows
+had 39 M6.W.2 and 24 V7.M7.EN.1 markers before the deck's window filter, and
+the final layout none.
 
-Placement ran again, since its input changed, so the timing figures also carry
-a new placement. The setup slack after the ECO stage fell from +32.5 to +19.7
-ps, and was not traced to the grid.
+The timing figures carry a new placement each time, and their changes were not
+traced to the grid.
 
 Not checked
 -----------
+
+On the final layout, the check's VSS solve, sign-off's routing check and the
+rest of its drc run had not finished when this record was written, because the
+machine was heavily loaded. The VSS drop on the layout with 1.6 um rows was
+5.94 mV, and a trial of the 0.6 um rows on that layout read 6.72 mV.
 
 Sign-off's own power and ir checks still cannot run, since its simulation of
 the final netlist fails (signoff/pending). The drop in the chip's grid above
