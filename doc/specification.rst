@@ -776,9 +776,9 @@ the resistances, the number of pin shapes fed, and the worst cell or macro with
 its place. It judges only cells with signal pins and the macros, as sign-off
 does, so taps and fill are left out. It fails if the solver finds no grid node
 under the pins and places sources of its own. On the routed layout of this grid
-it read 6.96 mV (0.99%) on VDD, at a clock trunk buffer beside the macros. With
-1.6 µm M8 rows it had read 5.63 mV on VDD and 5.94 mV on VSS, and at most 2.1 mV
-at a macro (run record "Power grid from the drop budget").
+it read 6.96 mV (0.99%) on VDD and 6.69 mV (0.96%) on VSS, at clock buffers
+beside the macros, and at most 3.7 mV at a macro (run record "Power grid from
+the drop budget").
 
 Stale-forward revision
 ======================

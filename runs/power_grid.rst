@@ -95,8 +95,8 @@ routed layout. Placement ran again each time, since its input changed.
 Figure                                 Before (d741b1c)     1.6 um M8 rows       0.6 um M8 rows
 =====================================  ===================  ===================  ====================
 Static drop, VDD (own check)           32.41 mV, 4.63%      5.63 mV, 0.80%       6.96 mV, 0.99%
-Static drop, VSS (own check)           37.59 mV, 5.37%      5.94 mV, 0.85%       not finished
-Worst macro, VDD / VSS                 32.41 / 37.59 mV     2.06 / 1.97 mV       not read
+Static drop, VSS (own check)           37.59 mV, 5.37%      5.94 mV, 0.85%       6.69 mV, 0.96%
+Worst macro, VDD / VSS                 32.41 / 37.59 mV     2.06 / 1.97 mV       3.65 / 3.01 mV
 M9 pin shapes, VDD / VSS               17 / 17              33 / 34              33 / 34
 Global route overflow                  0                    0                    0
 Die above routing capacity             14.2%                14.0%                12.9%
@@ -105,13 +105,14 @@ Setup / hold at global route           +0.9 / +8.7 ps       +7.5 / -12.0 ps     
 Setup / hold after the ECO stage       +32.5 / +4.4 ps      +19.7 / +9.8 ps      +34.4 / +3.2 ps
 Router violations                      0                    0                    0
 Area, final                            18,787 um2, 57%      18,874 um2, 58%      18,768 um2, 57%
-drc, M6.W.2 / V7.M7.EN.1               120 / 36 (full1)     161 / 41             0 / 0 in 16 windows
+drc, M6.W.2 / V7.M7.EN.1               120 / 36 (full1)     161 / 41             0 / 0 in 34 windows
 =====================================  ===================  ===================  ====================
 
 Lines from the check on the final layout::
 
     power_check: logic 12.86 mW (sequential 5.05, combinational 4.19, clock 3.61), SRAMs 12 x 4.0 mW, 60.86 mW in all
     power_check: VDD worst drop 6.96 mV, 0.994% of 0.70 V, limit 3%, PASS, at clk_trunk_1_cell (73.17, 47.25) over 513477 nodes
+    power_check: VSS worst drop 6.69 mV, 0.956% of 0.70 V, limit 3%, PASS, at clk_sram_4_cell (116.32, 67.50) over 513477 nodes
 
 On the layout with 1.6 um rows the check read::
 
@@ -121,8 +122,8 @@ On the layout with 1.6 um rows the check read::
 ``signoff run signoff/odc.toml --only grid,macros,routing`` passed all three on
 the layout with 1.6 um rows (grid 7 of 7 items, macros 7 of 7, routing 6 of 6).
 On the final layout grid and macros passed and routing had not finished. Its
-drc run had finished 16 of its 74 windows, in which the layout with 1.6 um rows
-had 39 M6.W.2 and 24 V7.M7.EN.1 markers before the deck's window filter, and
+drc run had finished 34 of its 74 windows, in which the layout with 1.6 um rows
+had 78 M6.W.2 and 32 V7.M7.EN.1 markers before the deck's window filter, and
 the final layout none.
 
 The timing figures carry a new placement each time, and their changes were not
@@ -131,10 +132,9 @@ traced to the grid.
 Not checked
 -----------
 
-On the final layout, the check's VSS solve, sign-off's routing check and the
-rest of its drc run had not finished when this record was written, because the
-machine was heavily loaded. The VSS drop on the layout with 1.6 um rows was
-5.94 mV, and a trial of the 0.6 um rows on that layout read 6.72 mV.
+On the final layout, sign-off's routing check and the rest of its drc run had
+not finished when this record was written, because the machine was heavily
+loaded.
 
 Sign-off's own power and ir checks still cannot run, since its simulation of
 the final netlist fails (signoff/pending). The drop in the chip's grid above
