@@ -114,8 +114,9 @@ $(HANDOFF)/odc_%.lib: $(ROUTE)/stamps/handoff.sha $(ROUTE)/10_eco.odb $(HANDOFF)
 	@grep '^Handoff:' $(ROUTE)/logs/handoff_$*.log
 
 # Checks of the clock trees on the final layout, at each corner and mode they concern
-CLOCK_CHECKS := $(foreach corner,slow typical fast,clock_latency:$(corner):$(FUNC_SDC) sram_clock_slew:$(corner):$(FUNC_SDC) \
-	clock_slew:$(corner):$(FUNC_SDC) clock_slew:$(corner):$(SHIFT_SDC)) port_skew:slow:$(FUNC_SDC) port_skew:fast:$(FUNC_SDC)
+CLOCK_CHECKS := $(foreach corner,slow typical fast,clock_latency:$(corner):$(FUNC_SDC) clock_latency:$(corner):$(SHIFT_SDC) \
+	sram_clock_slew:$(corner):$(FUNC_SDC) clock_slew:$(corner):$(FUNC_SDC) clock_slew:$(corner):$(SHIFT_SDC)) \
+	port_skew:slow:$(FUNC_SDC) port_skew:fast:$(FUNC_SDC)
 clock-checks: $(ROUTE)/checks/clock.ok
 $(ROUTE)/checks/clock.ok: $(ROUTE)/stamps/clock_check.sha $(ROUTE)/10_eco.odb
 	@mkdir -p $(ROUTE)/checks
