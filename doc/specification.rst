@@ -293,6 +293,21 @@ along the north and south bands, with one tap under each pin field, and each
 tap feeds a local tree built by the tree builder. ``ring_clk`` has a small tree
 in the west end.
 
+Each clock gate is placed among its registers, and the tree behind it is built
+first. These gated trees are then routed globally and their slews repaired,
+because the stored requests of one in-flight entry lie on both sides of the
+macro row, and the routes across it run far longer than the placement's
+estimate. Only then are the tap trees built, so that each tap tree balances its
+gated branches against its free registers with their final depth. Later slew
+repairs copy a driver at its largest size rather than put a buffer behind it,
+which keeps every branch at its depth. The taps are brought to one arrival with
+delay buffers, and each leaf that ends early gets a short chain of delay
+buffers of mixed sizes. On the routed layout the taps no longer agree, since
+their long wires extract differently from the placement's estimate, so the
+ECO stage trims the leaves once more on the extracted wires before it repairs
+hold. The registers of each clock must arrive within the skew budget below at
+every corner and mode, which a project script checks on the final layout.
+
 Port registers are not clock gated. They sit on branches matched to the rest of
 the tree, because sign-off holds the registers on port paths within 5% of the
 period (56 ps) of the ports' mean arrival, at SS and at FF. Registers that load
@@ -642,6 +657,54 @@ leave in any cycle in which it is high. The credit inputs ``net_tx_credit``
 drive the transmit credit counters, within 576 ps. Because the outside minimum
 delay is 0, each input register must also hold against its clock insertion
 delay plus 8 ps at FF, and the taps under the pin fields keep that delay short.
+
+Skew budget
+-----------
+
+The registers and macros of ``clk`` must all see the clock within 40 ps of each
+other at every corner, measured on the extracted final layout. Hold sets the
+figure. The shortest paths are scan hops from one register's QN to the next
+one's SI. At FF such a hop has about 44 ps of clock to output and needs 4.6 ps
+of hold time and 8 ps of uncertainty, so it holds without a hold buffer while
+its capture clock arrives no more than about 31 ps after its launch clock. The
+chains follow the clock gates, so most hops join registers of one gate on
+neighbouring leaves, and only the hops between gates see the whole spread.
+Within 40 ps only those hops, and functional paths as short, need hold buffers.
+
+The leaves are trimmed at SS, where delay cells make up for the longer wires of
+the earlier leaves. At FF the cells speed up more than the wires, so the spread
+is widest there. The budget is spent as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 15 15
+
+   * - Item
+     - SS (ps)
+     - FF (ps)
+   * - Leaves left early by the trim, which adds delay in steps of about
+       20 ps at SS and leaves a lag under three quarters of a step
+     - 15
+     - 15
+   * - Leaves later than the trim's target, the latest one in a hundred
+     - 5
+     - 5
+   * - Delay cells against wire between SS and FF
+     - 0
+     - 13
+   * - Routing and hold repair after the trim
+     - 5
+     - 5
+   * - Reserve
+     - 15
+     - 2
+   * - Total
+     - 40
+     - 40
+
+On the setup side the 40 ps is part of what the R stage leaves for wire and
+skew. Port registers must in addition stay within 5% of the period of their
+mean arrival, as given under `Clocks`_.
 
 In-flight table area
 --------------------
