@@ -1,0 +1,149 @@
+Clock tree to a 40 ps skew budget
+=================================
+
+The clock tree stage was changed so that the registers of ``clk`` see the clock
+within 40 ps of each other at every corner (see *Object location directory
+cache specification*, "Skew budget"). The flow ran ``make THREADS=4 groute
+route finish eco`` (the clock tree stage included) from the placement of
+d741b1c, which these changes leave as it was. The ECO stage was then run again
+by hand, with the recipe's own command, once it had learned to trim the clock
+leaves on the extracted wires; the GDS and the clock checks of ``make
+clock-checks`` were also run by their recipes' commands, the checks three at a
+time. The check of the skew is ``scripts/clock_latency.tcl``, which now reports
+the spread of the register and macro arrivals of each clock and fails it over
+the budget. It fails on the layout of d741b1c, as shown below.
+
+Cause
+-----
+
+On the layout of d741b1c the check gives::
+
+    check: clk slow at registers: 13756 pins, insertion 491.2 to 588.0 ps, mean 514.6 ps, middle 98% 496.6 to 556.6 ps, spread 96.8 ps
+    check: u_ift.g_lsu_request[30].entry_request_q[98]$_DFF_P_/CLK at 588.0 ps
+    check: clk slow skew over registers and macros 96.8 ps, ... budget 40 ps, FAIL
+
+Registers on no added buffer ended between 491 and 531 ps. The late ones all lay
+behind buffers that the clock slew repair had put after a driver at its largest
+size, one stage more than their neighbours, and in chains of up to three (such
+as ``clk_split_1``, ``clk_split_20`` and ``clk_split_14`` behind the gate of
+``g_lsu_request[30]``). The taps were balanced by their mean after that, so the
+lag stayed inside the taps. 5,663 of the 13,768 clock pins lay behind such a
+buffer.
+
+Most of these repairs are on the trees behind the clock gates of the stored
+requests. The 116 registers of one entry lie on both sides of the macro row, so
+the tree behind its gate runs across the row, and the global routes there are
+far longer than the placement's estimate. In the runs of this change the root
+buffers of these trees drove at 23 to 28 ps of slew on the placement's estimate
+and at 55 to 110 ps on the global routes.
+
+Fixes
+-----
+
+* The trees behind the clock gates are routed globally and their slews repaired
+  before the tap trees are built, with a lower aim (30 ps, a split above 34). A
+  buffer added there is seen by the tap tree, which balances the gated branch
+  with it.
+* Later, a buffer at its largest size whose loads see too much slew is copied,
+  and the copy drives the farther half of the loads. Both halves keep their
+  depth. A root buffer behind a clock gate is left as it is, since the gate
+  would have to drive two buffers.
+* The copies of a tap are balanced as taps of their own.
+* After the taps, each leaf that ends more than about 13 ps before the latest
+  but one in a hundred gets a chain of one to three delay buffers (BUFx12f,
+  BUFx6f, BUFx4), whichever comes nearest to its lag. These cells gave 20.7,
+  20.2 and 29.1 ps at SS.
+* On the routed layout the taps did not agree: the extracted late arrivals
+  spread over 75.7 ps where the placement's estimate of the same layout gave
+  31 ps. The ECO stage therefore trims the leaves again on the extracted wires
+  whenever their late arrivals spread over 36 ps, before it repairs hold::
+
+      Eco: eco_before, setup 12.4 ps, hold -22.7 ps, ..., clock spread 75.7 ps
+      Clock: clk leaf round 1, 1564 leaves end 509.4 to 584.9 ps (1% 516.0, median 532.8, 99% 579.6), target 579.6 ps, steps 20.8/20.5/29.4, 3056 delay buffers added
+      Eco: eco_round_1, setup 8.7 ps, hold 8.6 ps, ..., clock spread 25.4 ps
+
+* The slew aim after the tap trees is 40 ps, with a copy above 46 ps, against
+  45 and 50 before.
+* Global routing no longer repairs hold. Its estimate of the clock nets across
+  the macro row is far from the extracted one: in one run of this change the
+  hold buffers went from 1,728 after the clock tree to 4,588 after global
+  routing. Hold is repaired after the tree and on the extracted wires in the
+  ECO stage, which now requires 6 ps at FF with a margin of 9 ps (see
+  `Flow and sign-off timing on one layout <timing_correlation.rst>`_).
+* The wide rule of the clock nets keeps double spacing at the normal width.
+
+Results
+-------
+
+All figures are from the check scripts on ``10_eco.odb`` with extracted wires,
+and from the ECO stage's log, unless named otherwise.
+
+==========================================  ======================  ======================
+Figure                                      Before (d741b1c)        After
+==========================================  ======================  ======================
+clk spread at SS, func and shift            96.8 ps                 25.0 ps
+clk spread at TT                            not kept                30.9 ps
+clk spread at FF                            69.1 ps                 38.4 ps
+clk insertion at SS                         491.2 to 588.0 ps       522.7 to 547.8 ps
+SRAM clock pins at SS                       509.0 to 524.2 ps       533.4 to 541.3 ps
+ring_clk spread at SS                       12.4 ps                 19.4 ps
+Port registers from their mean, SS / FF     15.9 / 12.6 ps          7.0 / 12.0 ps
+Worst clock slew at SS                      55.3 ps                 99.0 ps (6 pins over 60)
+Setup WNS at SS (flow)                      +32.5 ps                +8.7 ps
+Hold at FF (flow)                           +4.4 ps                 +8.6 ps
+Hold buffers                                3,174                   4,632
+Delay buffers ahead of leaves               none                    4,009
+Area, cells and macros                      18,787 um2 (57%)        19,627 um2 (60%)
+Router violations                           0                       0
+==========================================  ======================  ======================
+
+The leaves are trimmed at SS, where delay cells make up for longer wires. At FF
+the cells are faster against the wires, so the spread is widest there, 38.4
+ps, within the budget by 1.6 ps.
+
+Sign-off of this layout (``--only slack,corners,parasitics`` with ``--out
+build/so-clock``, and ``--only drc`` with ``--out build/so-clock-drc``) was
+started but had not finished when this record was written, so hold at FF in
+sign-off and the DRC of this layout are unchecked.
+
+What was tried and left out
+---------------------------
+
+* Sizing each leaf's driver toward the median, round by round, moved its
+  neighbours on the same net about as much as itself. Over four rounds the
+  leaves' spread stayed at 33 to 37 ps, and the rounds undid each other's steps.
+* A single size of delay buffer (BUFx4, 26 to 30 ps) left the leaves 28 ps
+  apart, and leaves balanced again after global routing added 1,293 buffers and
+  17 ps of insertion.
+* A tighter bound on skew in the tree builder (8 ps) raised the skew of the
+  tap trees with gated branches from 17 to 28 ps to 35 to 36 ps.
+* Shorter wires between the buffers of the gated trees (25 um, against 50) added
+  40 ps of insertion. With the tap trees at 25 um as well, setup at global route
+  fell to -108 ps.
+
+Not checked
+-----------
+
+* The clock slew check fails at every corner and in both modes on six pins,
+  at the loads of the root buffers behind the gates of ``g_lsu_request[25]``
+  and ``g_lsu_request[14]``::
+
+      check: clkbuf_1_0_0__014968_/A has 99.0 ps of slew
+      check: 27871 clock tree pins in func mode at the slow corner, worst slew 99.0 ps at clkbuf_1_0_0__014968_/A, limit 60 ps
+
+  Such a root buffer is not copied, since its gate (ICGx1) drives it alone, but
+  the slew repair after the tap trees copied the buffers below it, twice, and
+  each copy added a load and a branch of wire to the root's net. The repair should not copy below a root
+  that it cannot copy, or the gate should be a stronger ICG that can drive two
+  roots. Neither was tried.
+* Hold buffers are 4,632, over the aim of fewer than 2,000. The repair of setup
+  at global route also repairs hold, against the same estimate of the clock
+  (948 buffers there), and the ECO stage added 1,956 more after the trim.
+* The DRC markers of the first whole sign-off (M6.W.2 and V7.M7.EN.1) are not
+  on the clock. The M6.W.2 rule alone, run with KLayout on the GDS of d741b1c,
+  gave 384 markers, every one a shape 54 nm wide and 1.536 um tall under an M8
+  strap: the M6 landing of the power grid's via stacks from M5 to M8. The
+  clock's wires were drawn at the normal width (32 nm on M6) even with the wide
+  rule. The rule's width is now the normal one all the same.
+* The earlier stages were not run again after the last changes to the trim,
+  which only take effect in the ECO stage.
