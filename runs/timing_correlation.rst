@@ -22,16 +22,16 @@ Layout of d741b1c
 
 Run so-clock-base, on the layout of main at d741b1c (route-ring).
 
-=========================  ==========  ========  ==========  ===============================================
-Check                      Flow (ps)   Sign-off  Difference  Worst path (sign-off)
-=========================  ==========  ========  ==========  ===============================================
-Setup at SS, all           +32.5       +34.3     +1.8        macro ``rd_out[0]`` to ``bounds_ok_q``
-Setup at SS, between flops +33.3       +41.2     +7.9        ``match_q[24]`` to a clock gate's ENA
-Hold at SS, all            +24.6       +23.5     -1.1        ``count_q[9]`` to ``slot_q[8]/SI``
-Setup at FF, all           +309.0      +307.6    -1.4        ``lsu_rsp_ready`` to ``out_data_q[56]``
-Hold at FF, all            +4.4        -1.5      -5.9        ``successor_set_q[0]`` to a macro's ``addr_in[0]``
-Hold at FF, between flops  +4.4        -0.6      -5.0        ``entry_request_q[98]`` to ``entry_request_q[60]/SI``
-=========================  ==========  ========  ==========  ===============================================
+==========================  ==========  ========  ==========  ===============================================
+Check                       Flow (ps)   Sign-off  Difference  Worst path (sign-off)
+==========================  ==========  ========  ==========  ===============================================
+Setup at SS, all            +32.5       +34.3     +1.8        macro ``rd_out[0]`` to ``bounds_ok_q``
+Setup at SS, between flops  +33.3       +41.2     +7.9        ``match_q[24]`` to a clock gate's ENA
+Hold at SS, all             +24.6       +23.5     -1.1        ``count_q[9]`` to ``slot_q[8]/SI``
+Setup at FF, all            +309.0      +307.6    -1.4        ``lsu_rsp_ready`` to ``out_data_q[56]``
+Hold at FF, all             +4.4        -1.5      -5.9        ``successor_set_q[0]`` to a macro's ``addr_in[0]``
+Hold at FF, between flops   +4.4        -0.6      -5.0        ``entry_request_q[98]`` to ``entry_request_q[60]/SI``
+==========================  ==========  ========  ==========  ===============================================
 
 No difference reaches 10 ps. The flow is optimistic on hold at FF by 5 to 6
 ps, on the same scan path in both. On that path sign-off's capture clock
@@ -68,6 +68,5 @@ Hold at FF, all and flops    +8.6        to ``g_handle[25].entry_handle_q[53]/SI
 ===========================  ==========  ==============================================
 
 Sign-off's run on this layout (``--out build/so-clock``) had not finished when
-this record was written, so its side of the table is open. With the gap of
-the earlier layout, hold at FF would come to about +3 ps in sign-off. Setup at
+this record was written, so its side of the table is open. Setup at
 SS keeps the 35 ps uncertainty in both, and no constraint was changed.
