@@ -293,20 +293,14 @@ along the north and south bands, with one tap under each pin field, and each
 tap feeds a local tree built by the tree builder. ``ring_clk`` has a small tree
 in the west end.
 
-Each clock gate is placed among its registers, and the tree behind it is built
-first. These gated trees are then routed globally and their slews repaired,
-because the stored requests of one in-flight entry lie on both sides of the
-macro row, and the routes across it run far longer than the placement's
-estimate. Only then are the tap trees built, so that each tap tree balances its
-gated branches against its free registers with their final depth. Later slew
-repairs copy a driver at its largest size rather than put a buffer behind it,
-which keeps every branch at its depth. The taps are brought to one arrival with
-delay buffers, and each leaf that ends early gets a short chain of delay
-buffers of mixed sizes. On the routed layout the taps no longer agree, since
-their long wires extract differently from the placement's estimate, so the
-ECO stage trims the leaves once more on the extracted wires before it repairs
-hold. The registers of each clock must arrive within the skew budget below at
-every corner and mode, which a project script checks on the final layout.
+Each clock gate is placed at the centroid of its registers, and the tree
+builder makes the trees behind the gates and below the taps. The registers of
+each clock must arrive within the skew budget below at every corner and mode,
+which a project script checks on the final layout. The committed tree does not
+meet it yet (96.8 ps at SS). A build that routes the gated trees first and
+trims each early leaf with delay buffers met it (25.0 ps at SS, 38.4 ps at
+FF), but broke the 60 ps clock slew limit on six pins and added 1,458 hold
+buffers, so it was not taken (run record "Clock tree to a 40 ps skew budget").
 
 Port registers are not clock gated. They sit on branches matched to the rest of
 the tree, because sign-off holds the registers on port paths within 5% of the
@@ -743,8 +737,8 @@ chains follow the clock gates, so most hops join registers of one gate on
 neighbouring leaves, and only the hops between gates see the whole spread.
 Within 40 ps only those hops, and functional paths as short, need hold buffers.
 
-The leaves are trimmed at SS, where delay cells make up for the longer wires of
-the earlier leaves. At FF the cells speed up more than the wires, so the spread
+With trimmed leaves, the leaves are trimmed at SS, where delay cells make up for
+the longer wires of the earlier leaves. At FF the cells speed up more than the wires, so the spread
 is widest there. The budget is spent as follows.
 
 .. list-table::

@@ -301,23 +301,6 @@ foreach depth $depths {
     }
     detailed_placement
 }
-
-# Repair the slews of the gated trees on global routes before the trees above them are
-# built, so that those see the repaired latencies. Their root buffers drive across the
-# macro row, where the routes run far longer than the placement's estimate.
-set gated_roots [lmap item $gated_nets { if {[lindex $item 1] == 1} { lindex $item 0 } else continue }]
-widen_clock_nets $gated_roots
-global_route -allow_congestion
-set split_behind_gates 1
-set slew_aims [list $tree_slew_aim $split_slew]
-set tree_slew_aim $gated_slew_aim
-set split_slew $gated_split_slew
-repair_clock_slews $gated_roots
-lassign $slew_aims tree_slew_aim split_slew
-set split_behind_gates 0
-detailed_placement
-global_connect
-
 clock_tree_synthesis -clk_nets [concat [lmap net $tap_nets { $net getName }] [$ring_root getName]] \
     -buf_list $tree_buffers -distance_between_buffers $tree_wire_limit
 unset_dont_use $clock_dont_use
@@ -370,15 +353,6 @@ global_route -allow_congestion
 repair_clock_slews [list $clock_net $ring_net]
 detailed_placement
 global_connect
-
-# Balance the copies that the slew repair made of taps as taps of their own
-foreach net $tap_nets {
-    foreach copy [$block getNets] {
-        if {[string match [$net getName]_copy_* [$copy getName]]} {
-            lappend tap_nets $copy
-        }
-    }
-}
 
 # Balance the taps: delay buffers ahead of each tap that ends early, as many as fit in its
 # lag, so that no tap overtakes the latest one. The delay of one buffer is measured after
@@ -485,9 +459,6 @@ foreach net $sram_nets {
 set means [tap_means $sram_nets]
 puts [format "Clock: SRAM leaves end %.1f to %.1f ps" [tcl::mathfunc::min {*}[dict values $means]] [tcl::mathfunc::max {*}[dict values $means]]]
 puts [format "Clock: %d delay buffers" [llength [lsearch -all -glob $hand_built clk_delay_*]]]
-
-# Even out the leaves within each tap
-puts "Clock: [balance_leaves [list $clock_net $ring_net]] delay buffers ahead of leaves"
 detailed_placement
 global_connect
 

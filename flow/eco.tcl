@@ -3,7 +3,6 @@
 source flow/load.tcl
 source flow/settings/cts.tcl
 source flow/settings/route.tcl
-source flow/clock_tree.tcl
 set_thread_count $route_threads
 set reports $::env(STAGE_REPORTS)
 set rules $::env(PLATFORM_DIR)/rcx_patterns.rules
@@ -33,30 +32,18 @@ proc count_failures {reports name} {
         setup [sta::worst_slack_cmd max] \
         hold [sta::worst_slack_cmd min] \
         limits [regexp -all -line {VIOLATED} $text] \
-        router [regexp -all -line {^violation type} [read $channel]] \
-        skew [clock_spread]]
+        router [regexp -all -line {^violation type} [read $channel]]]
     close $channel
-    puts [format "Eco: %s, setup %.1f ps, hold %.1f ps, %d load limit violations, %d router violations, clock spread %.1f ps" $name \
+    puts [format "Eco: %s, setup %.1f ps, hold %.1f ps, %d load limit violations, %d router violations" $name \
         [sta::time_sta_ui [dict get $failures setup]] [sta::time_sta_ui [dict get $failures hold]] \
-        [dict get $failures limits] [dict get $failures router] [dict get $failures skew]]
+        [dict get $failures limits] [dict get $failures router]]
     return $failures
-}
-
-# Spread of the late clock arrivals at the registers and macros of the main clock
-proc clock_spread {} {
-    set arrivals {}
-    foreach pin [all_registers -rise_clock [get_clocks $::main_clock] -clock_pins] {
-        if {![get_property [$pin instance] is_clock_gate]} {
-            lappend arrivals [get_property $pin arrival_max_rise]
-        }
-    }
-    expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}
 }
 
 # What fails in timing and load limits, and what fails at all
 proc timing_fails {failures} {
     expr {[dict get $failures setup] < 0 || [sta::time_sta_ui [dict get $failures hold]] < $::eco_least_hold
-        || [dict get $failures limits] || [dict get $failures skew] > $::eco_clock_spread}
+        || [dict get $failures limits]}
 }
 
 proc fails {failures} {
@@ -85,19 +72,6 @@ while {[fails $failures]} {
     }
     remove_fillers
     set old [layout_state $block]
-
-    # even out the clock leaves on the extracted wires, where the global routes and the
-    # placement's estimate place some taps 15 ps apart
-    if {[dict get $failures skew] > $eco_clock_spread} {
-        set hand_built [lmap inst [$block getInsts] { if {[string match clk_leaf_delay_* [$inst getName]]} { $inst getName } else continue }]
-        set before [llength $hand_built]
-        set leaf_estimate 0
-        set leaf_rounds 1
-        balance_leaves [list [[$block findBTerm $main_clock] getNet]]
-        foreach name [lrange $hand_built $before end] {
-            set_dont_touch [get_cells $name]
-        }
-    }
 
     # repair timing, and move only new and resized cells
     if {[timing_fails $failures]} {
@@ -154,13 +128,6 @@ while {[fails $failures]} {
     check_supplies $block
     puts "Eco: [check_antennas] antenna violations"
 
-    # rename new cells that share their name with a net, as the final stage does
-    foreach inst [$block getInsts] {
-        if {[$block findNet [$inst getName]] ne "NULL"} {
-            $inst rename [$inst getName]_cell
-        }
-    }
-
     # write the layout, then count what is left on its extracted wires
     write_db $::env(STAGE_OUT)
     write_def [file rootname $::env(STAGE_OUT)].def
@@ -177,8 +144,7 @@ if {!$round} {
     puts "Eco: nothing to repair"
 }
 
-# Report timing, utilization and wire length, and the worst paths between registers at
-# each corner for comparison with sign-off
+# Report timing, utilization and wire length
 report_worst_slack -max -digits 1 > $reports/eco_wns.rpt
 report_worst_slack -min -digits 1 > $reports/eco_hold.rpt
 report_tns -max -digits 1 > $reports/eco_tns.rpt
@@ -191,17 +157,3 @@ foreach report {eco_wns eco_tns eco_hold eco_area} {
     puts "Eco: $report [string trim [read $channel]]"
     close $channel
 }
-foreach scene {slow fast} {
-    foreach {side check} {max setup min hold} {
-        set report $reports/eco_registers_${check}_$scene.rpt
-        report_checks -path_delay $side -scenes $scene -from [all_registers -clock_pins] -to [all_registers -data_pins] \
-            -format full_clock -fields {slew capacitance fanout} -digits 1 > $report
-        set channel [open $report]
-        set slacks [lmap {line value} [regexp -all -inline -line {^\s*(-?[0-9.]+)\s+slack} [read $channel]] { set value }]
-        close $channel
-        set slack [tcl::mathfunc::min {*}$slacks]
-        puts "Eco: $check between registers at the $scene corner $slack ps"
-    }
-}
-set hold_cells [llength [lsearch -all -regexp [lmap inst [$block getInsts] { $inst getName }] {^hold[0-9]+$}]]
-puts "Eco: $hold_cells hold buffers"

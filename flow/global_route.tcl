@@ -39,13 +39,13 @@ report_worst_slack -max -digits 1 > $reports/groute_wns_before.rpt
 report_worst_slack -min -digits 1 > $reports/groute_hold_before.rpt
 report_tns -max -digits 1 > $reports/groute_tns_before.rpt
 
-# Repair setup on the routes' wires, then route the changed nets again. Hold is repaired
-# after the clock tree and again on the extracted wires, not here: the routes' estimate
-# of the clock nets across the macro row is far from the extracted one, and a repair
-# against it put in about 2,900 hold buffers.
+# Repair on the routes' wires, then route the changed nets again
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $groute_setup_margin
+unset_dont_use $hold_cells
+repair_timing -hold -hold_margin $groute_hold_margin -max_buffer_percent $hold_buffer_percent
+set_dont_use $router_dont_use
 detailed_placement
 check_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_repaired.rpt

@@ -147,3 +147,14 @@ Not checked
   rule. The rule's width is now the normal one all the same.
 * The earlier stages were not run again after the last changes to the trim,
   which only take effect in the ECO stage.
+
+Not taken
+---------
+
+The tree scripts of this run (flow/clock_tree.tcl, flow/cts.tcl, flow/eco.tcl,
+flow/global_route.tcl and their settings at commit 14af041) were taken back
+in the commit that follows its merge, because the layout broke the 60 ps
+clock slew limit on six pins and carried 4,632 hold buffers against 3,174
+before. The skew check with its 40 ps budget, the budget in the
+specification, and this record stay. The committed tree therefore misses the
+skew budget, and the clock check says so.

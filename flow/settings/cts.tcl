@@ -11,17 +11,15 @@ set group_buffer BUFx16f_ASAP7_75t_L
 set tap_buffer BUFx12f_ASAP7_75t_L
 set trunk_pitch 80.0
 set band_pitch 60.0
-set clock_ndr_width *1
+set clock_ndr_width *2
 set clock_ndr_spacing *2
 
 # Local trees below the taps and the gates, in LVT alone
 set tree_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_dont_use {*_ASAP7_75t_SL *_ASAP7_75t_R}
 set gated_root_buffer BUFx12_ASAP7_75t_L
-set tree_slew_aim 40.0
-set split_slew 46.0
-set gated_slew_aim 30.0
-set gated_split_slew 34.0
+set tree_slew_aim 45.0
+set split_slew 50.0
 set split_buffer BUFx12f_ASAP7_75t_L
 set slew_rounds 8
 set clock_driver_sizes {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
@@ -35,12 +33,6 @@ set tap_buffer_sizes {BUFx24_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 set balance_tolerance 4.0
 set balance_rounds 8
 set least_tap_sinks 40
-
-# Balance of the leaves, in ps at the slow corner: delay buffers with a first guess of the
-# delay of each
-set leaf_delay_buffers {BUFx12f_ASAP7_75t_L 17.0 BUFx6f_ASAP7_75t_L 19.0 BUFx4_ASAP7_75t_L 26.0}
-set leaf_rounds 2
-set leaf_estimate 1
 
 # SRAM clock pins, each on its own leaf
 set macro_clock_buffer BUFx12f_ASAP7_75t_L

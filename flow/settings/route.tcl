@@ -9,6 +9,7 @@ set top_layer M7
 # Global routing, and repair on its wires in ps
 set layer_adjustments {}
 set groute_setup_margin 5
+set groute_hold_margin 5
 
 # Detailed routing, from a setup slack on the global routes in ps
 set least_route_slack -25
@@ -19,9 +20,8 @@ set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FIL
 
 # Repairs on the routed database, in ps
 set eco_setup_margin 10
-set eco_hold_margin 9
-set eco_least_hold 6
-set eco_clock_spread 36
+set eco_hold_margin 4
+set eco_least_hold 2
 set eco_rounds 3
 
 # Hand-off
