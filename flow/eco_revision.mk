@@ -77,3 +77,18 @@ $(ECO_WORK)/equiv/pass: $(ECO_ROUTE)/10_eco.odb
 eco-scan-shift: $(ECO_ROUTE)/10_eco.odb
 	@$(MAKE) --no-print-directory scan-shift FINAL_DB=$(ECO_ROUTE)/10_eco.odb FINAL_NETLIST=$(ECO_ROUTE)/10_eco.v \
 		SCAN_REPORT=$(ECO_ROUTE)/scan.rpt OWNCHECK=$(ECO_CHECK)
+
+# Own checks and the whole sign-off run of the revision, by the base revision's rules on
+# the revision's layout, netlists and bench
+ECO_CHECK_VARS := OWNCHECK=$(ECO_CHECK) FINAL_DB=$(ECO_ROUTE)/10_eco.odb FINAL_NETLIST=$(ECO_ROUTE)/10_eco.v \
+	SCAN_REPORT=$(ECO_ROUTE)/scan.rpt POWER_DEF=$(ECO_ROUTE)/10_eco.def SYNTH_NETLIST=$(ECO_SYNTH_DIR)/odc.v \
+	BENCH_SOURCES="$(ECO)/tb/odc_model.sv $(ECO)/tb/odc_tb.sv" BENCH_RUNS="$(BENCH_RUNS) stale" \
+	SIGNOFF_CONFIG=$(ECO_CONFIG) SIGNOFF_OUT=build/signoff/odc_eco
+
+.PHONY: eco-four-state eco-netlist-bench eco-power-check eco-clock-checks eco-table-placement eco-final-cells eco-signoff-run
+
+eco-four-state eco-netlist-bench eco-power-check eco-table-placement eco-final-cells eco-signoff-run: $(ECO)/sources.done
+	@$(MAKE) --no-print-directory $(patsubst eco-%,%,$@) $(ECO_CHECK_VARS)
+
+eco-clock-checks: $(ECO_ROUTE)/10_eco.odb
+	@$(call clock_checks,$(ECO_ROUTE))

@@ -148,16 +148,18 @@ CLOCK_CHECKS := $(foreach corner,slow typical fast,clock_latency:$(corner):$(FUN
 	port_skew:slow:$(FUNC_SDC) port_skew:fast:$(FUNC_SDC)
 clock-checks: $(ROUTE)/checks/clock.ok
 $(ROUTE)/checks/clock.ok: $(ROUTE)/stamps/clock_check.sha $(ROUTE)/10_eco.odb
-	@mkdir -p $(ROUTE)/checks
-	@rm -f $@
-	@failed=0; for check in $(CLOCK_CHECKS); do \
+	@$(call clock_checks,$(ROUTE))
+	@touch $@
+
+# $(call clock_checks,LAYOUT_FOLDER): every clock check on LAYOUT_FOLDER/10_eco.odb
+clock_checks = mkdir -p $(1)/checks; rm -f $(1)/checks/clock.ok; \
+	failed=0; for check in $(CLOCK_CHECKS); do \
 		set -- $$(echo $$check | tr : ' '); \
-		log=$(ROUTE)/checks/$$1_$$2_$$(basename $$3 .sdc).log; \
+		log=$(1)/checks/$$1_$$2_$$(basename $$3 .sdc).log; \
 		echo "route: $$1 at the $$2 corner with $$3"; \
-		( CHECK_CORNER=$$2 CHECK_SDC=$$3 CHECK_LOG=$$log $(call route_check,scripts/$$1.tcl,$(ROUTE)/10_eco.odb,$$log) ) || failed=1; \
+		( CHECK_CORNER=$$2 CHECK_SDC=$$3 CHECK_LOG=$$log $(call route_check,scripts/$$1.tcl,$(1)/10_eco.odb,$$log) ) || failed=1; \
 	done; \
 	if [ $$failed != 0 ]; then echo "route: a clock tree check failed"; exit 1; fi
-	@touch $@
 
 # Picture of the final layout, drawn from its DEF
 layout-image: $(ROUTE)/images/odc.png

@@ -18,9 +18,11 @@ sim_netlist = sed -E -e '/^ *(FILLER|TAPCELL)[A-Za-z0-9_]* [^ ]+ \(\);$$/d' \
 	|| { echo "$(3): cannot make the simulation copy of $(1)"; exit 1; }
 
 # Parts of make signoff: the layout stages first, then every check
-SIGNOFF_BUILD := place eco
+SIGNOFF_BUILD := place eco eco-layout
 SIGNOFF_CHECKS := check cells equiv handoff handoff-check clock-checks layout-image signoff-run netlist-bench \
-	scan-shift four-state table-placement power-check final-cells
+	scan-shift four-state table-placement power-check final-cells \
+	eco-signoff-run eco-netlist-bench eco-scan-shift eco-four-state eco-table-placement eco-power-check \
+	eco-clock-checks eco-final-cells
 
 .PHONY: signoff signoff-run handoff-check scan-shift four-state table-placement final-cells
 
@@ -113,10 +115,11 @@ table-placement:
 final-cells:
 	@python3 scripts/cell_mix.py $(FINAL_NETLIST)
 
-# Every bench run on the synthesized and the final netlists in the four-state simulator.
-# The sign-off command's gate simulation clocks the gated registers a step late in its
-# simulator, so this stands in for it (signoff/pending).
+# Every bench run on the synthesized and the final netlists in the four-state simulator,
+# beside the sign-off command's two-state gate simulation
 BENCH_RUNS := workload hops fills invalidate faults credits full ring resets random1 random2
+BENCH_SOURCES := tb/odc_model.sv tb/odc_tb.sv
+SYNTH_NETLIST := $(FLOW)/synth/odc.v
 NETLIST_BENCH := $(OWNCHECK)/netlist_bench
 
 # $(call netlist_run,NETLIST_NAME,RUN)
@@ -131,19 +134,18 @@ netlist_run = log=$(NETLIST_BENCH)/$(1).$(2).log; \
 
 netlist-bench:
 	@rm -rf $(NETLIST_BENCH) && mkdir -p $(NETLIST_BENCH)
-	@test -f $(FLOW)/synth/odc.v || { echo "netlist_bench: FAIL, no netlist $(FLOW)/synth/odc.v"; exit 1; }
+	@test -f $(SYNTH_NETLIST) || { echo "netlist_bench: FAIL, no netlist $(SYNTH_NETLIST)"; exit 1; }
 	@test -f $(FINAL_NETLIST) || { echo "netlist_bench: FAIL, no netlist $(FINAL_NETLIST)"; exit 1; }
-	@$(call sim_netlist,$(FLOW)/synth/odc.v,$(NETLIST_BENCH)/synth.v,netlist_bench)
+	@$(call sim_netlist,$(SYNTH_NETLIST),$(NETLIST_BENCH)/synth.v,netlist_bench)
 	@$(call sim_netlist,$(FINAL_NETLIST),$(NETLIST_BENCH)/final.v,netlist_bench)
-	@printf '%s\n' $(SIM_MODELS) $(NETLIST_BENCH)/synth.v tb/odc_model.sv tb/odc_tb.sv > $(NETLIST_BENCH)/synth.f
-	@printf '%s\n' $(SIM_MODELS) $(NETLIST_BENCH)/final.v tb/odc_model.sv tb/odc_tb.sv > $(NETLIST_BENCH)/final.f
+	@printf '%s\n' $(SIM_MODELS) $(NETLIST_BENCH)/synth.v $(BENCH_SOURCES) > $(NETLIST_BENCH)/synth.f
+	@printf '%s\n' $(SIM_MODELS) $(NETLIST_BENCH)/final.v $(BENCH_SOURCES) > $(NETLIST_BENCH)/final.f
 	@failed=0; \
 	$(foreach netlist,synth final,$(foreach run,$(BENCH_RUNS),$(call netlist_run,$(netlist),$(run)))) \
 	if [ $$failed = 0 ]; then echo "netlist_bench: PASS"; else echo "netlist_bench: FAIL, $$failed runs"; exit 1; fi
 
 # Power of the final layout on the workload's activity, and the static drop on each rail at
-# the typical corner. This stands in for the sign-off command's power and ir checks, whose
-# simulation of the final netlist fails on the gated registers (signoff/pending).
+# the typical corner, beside the sign-off command's power and ir checks
 POWER_CHECK := $(OWNCHECK)/power
 POWER_DEF := $(ROUTE)/10_eco.def
 POWER_SAIF_SCOPE := odc_tb/dut
@@ -165,7 +167,7 @@ power-check:
 	@test -f $(POWER_DEF) || { echo "power_check: FAIL, no layout $(POWER_DEF)"; exit 1; }
 	@echo "power_check: workload on $(FINAL_NETLIST)"
 	@$(call sim_netlist,$(FINAL_NETLIST),$(POWER_CHECK)/odc.v,power_check)
-	@printf '%s\n' $(SIM_MODELS) $(POWER_CHECK)/odc.v tb/odc_model.sv tb/odc_tb.sv > $(POWER_CHECK)/files.f
+	@printf '%s\n' $(SIM_MODELS) $(POWER_CHECK)/odc.v $(BENCH_SOURCES) > $(POWER_CHECK)/files.f
 	@timeout $(SIM_TIMEOUT) $(call simulate_activity,$(POWER_CHECK)/files.f,odc_tb,$(TB_ARGS_workload) $(TB_PERIOD),$(subst /,.,$(POWER_SAIF_SCOPE)),$(POWER_CHECK)/workload.saif,$(POWER_CHECK)/workload.log); \
 		status=$$?; grep -E '^(SUMMARY|BENCH)' $(POWER_CHECK)/workload.log; \
 		if [ $$status != 0 ] || grep -q 'BENCH FAIL' $(POWER_CHECK)/workload.log || ! grep -qx 'BENCH PASS' $(POWER_CHECK)/workload.log \
