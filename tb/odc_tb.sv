@@ -2833,6 +2833,26 @@ module odc_tb;
           fail($sformatf("%0d STUB_FETCH messages of the new successor, expected 1", times_fetched(moved_to)));
       end
 
+      // Two remote lookups of a 4-hop chain hold both channel 0 entries,
+      // and a migration of the chain's first handle meets them after some
+      // hops. Both restart from the first handle and answer from the
+      // changed directory.
+      phase("remote lookups restarted after hops");
+      for (int offset = 0; offset <= 8; offset++) begin
+        handle_t moved_to;
+        chain_head = new_chain(4, 130 + offset * 5);
+        moved_to = new_object(190 + offset);
+        lsu_send(good_lookup(chain_head));
+        lsu_send(good_lookup(moved_to));
+        wait_idle("cache the chain and the new successor");
+        remote_lookup(chain_head);
+        remote_lookup(chain_head);
+        migrate(chain_head, moved_to, cycle + 1 + offset);
+        wait_idle($sformatf("migration %0d cycles after two remote lookups", offset));
+        remote_lookup(chain_head);
+        wait_idle("remote lookup after the migration");
+      end
+
       phase("responses backed up across an invalidation");
       for (int round = 0; round < 3; round++) begin
         target = new_object(210 + round);
