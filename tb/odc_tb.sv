@@ -3446,7 +3446,9 @@ module odc_tb;
         end
 
         // Three misses wait on a set whose fourth way is cached, and their
-        // fills, answered in reverse order, must leave all four cached.
+        // fills must leave all four cached. The fills are answered in
+        // reverse order at even occupancies and in order at odd ones, so
+        // that the last entry's fill finds one vacant way.
         handles.delete();
         for (int count = 0; count < 4; count++)
           handles.push_back(new_object(150 + occupied));
@@ -3458,13 +3460,54 @@ module odc_tb;
         rank = 0;
         foreach (fetches[position])
           if (fetches[position].handle != handles[0] && fetches[position].handle[7:0] == handles[0][7:0]) begin
-            release_fetch(position, cycle + 24 - 8 * rank);
+            release_fetch(position, cycle + (occupied % 2 == 0 ? 24 - 8 * rank : 8 + 8 * rank));
             rank++;
           end
         finish_lookups(handles[1], occupied, $sformatf("fills into a set, %0d entries held", occupied), 1'b1);
         foreach (handles[position])
           lsu_send(good_lookup(handles[position], 1'b1));
-        finish_lookups(handles[0], occupied, $sformatf("lookups of a full set, %0d entries held", occupied));
+        finish_lookups(handles[0], occupied, $sformatf("lookups of a full set, %0d entries held", occupied), 1'b1);
+
+        // A lookup hops from A to B and waits for B's fill, and a lookup of
+        // B waits on that fetch in the next entry. A then migrates to a
+        // cached object, so the first lookup restarts and answers with no
+        // fill. The lookup of B must fetch again and answer.
+        begin
+          handle_t head;
+          handle_t successor;
+          handle_t moved_to;
+          int      sets[3];
+          for (int position = 0; position < 3; position++) begin
+            sets[position] = (occupied * 3 + position) % 38;
+            sets[position] += sets[position] < 24 ? 216 : 218;
+          end
+          successor = new_object(sets[1]);
+          head = fresh_handle(sets[0]);
+          void'(model.write_stub(head, forward_stub(successor, ring_epoch), cycle));
+          moved_to = new_object(sets[2]);
+          hold_fills = 1'b0;
+          lsu_send(good_lookup(head));
+          lsu_send(good_lookup(moved_to));
+          wait_in_flight(occupied, "cache a forwarding entry and an object");
+          move_object(successor);
+          wait_for_ack();
+          hold_fills = 1'b1;
+          lsu_send(good_lookup(head));
+          wait_for_fetch(successor, index);
+          lsu_send(good_lookup(successor));
+          next_cycle(20);
+          if (fetches_of(successor) != 1)
+            fail($sformatf("%0d STUB_FETCH messages of a handle whose fetch was outstanding, %0d entries held",
+                           fetches_of(successor), occupied));
+          migrate(head, moved_to);
+          finish_lookups(successor, occupied, $sformatf("lookup waiting on a stale fetch, %0d entries held",
+                                                        occupied));
+
+          // let the stale fill return its entry
+          for (int waited = 0; waited < 200 && (fetches_of(successor) > 0 || rx_queue1.size() > 0); waited++)
+            next_cycle();
+          next_cycle(10);
+        end
 
         // hold one more entry
         misses.push_back(new_object(random_range(0, 149)));
