@@ -105,7 +105,7 @@ diff -ruN a/tb/odc_tb.sv b/tb/odc_tb.sv
      endtask
  
      task automatic configure(logic [5:0] register_address, logic [31:0] data);
-@@ -3343,9 +3347,9 @@
+@@ -3363,9 +3367,9 @@
        wait_idle("fills with no response place");
        rsp_ready_mode = READY_HIGH;
  
@@ -118,7 +118,7 @@ diff -ruN a/tb/odc_tb.sv b/tb/odc_tb.sv
        phase("hop after an epoch write, places taken");
        begin
          handle_t     chain;
-@@ -3359,10 +3363,11 @@
+@@ -3379,10 +3383,11 @@
          move_object(successor);
          wait_idle("drop its successor from the directory");
          configure(REG_EPOCH, 32'h1);
@@ -131,7 +131,7 @@ diff -ruN a/tb/odc_tb.sv b/tb/odc_tb.sv
          rsp_ready_mode = READY_LOW;
          for (int count = 0; count < RESPONSE_PLACES + SKID_DEPTH + 2; count++)
            lsu_send(good_lookup(hits[count % 12]));
-@@ -3372,11 +3377,16 @@
+@@ -3392,11 +3397,16 @@
          next_cycle(100);
          rsp_ready_mode = READY_HIGH;
          wait_idle("hop after an epoch write");
@@ -152,7 +152,7 @@ diff -ruN a/tb/odc_tb.sv b/tb/odc_tb.sv
        end
  
        phase("full table with channel 1 blocked");
-@@ -4018,6 +4028,222 @@
+@@ -4081,6 +4091,222 @@
        check_counters("random", 1'b0, 1'b0);
      endtask
  
@@ -375,7 +375,7 @@ diff -ruN a/tb/odc_tb.sv b/tb/odc_tb.sv
    endclass
  
    odc_bench bench;
-@@ -4129,6 +4355,7 @@
+@@ -4192,6 +4418,7 @@
      cfg_epoch = '0;
      cfg_stub_node = '0;
      config_changing = 1'b0;
@@ -383,7 +383,7 @@ diff -ruN a/tb/odc_tb.sv b/tb/odc_tb.sv
      count_lookups = 0;
      count_remote = 0;
      count_hits = 0;
-@@ -4223,6 +4450,7 @@
+@@ -4286,6 +4513,7 @@
        "ring":       bench.test_ring();
        "resets":     bench.test_resets();
        "random":     bench.test_random();
