@@ -130,3 +130,13 @@ um2).
      - --
      - --
      - `Gate simulation in sign-off <gate_simulation.rst>`_
+   * - mutants
+     - cc6a9d3, 6b261ee
+     - sign-off mutants, default draw and seed 2
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - `Mutants of the default draw <mutants.rst>`_
