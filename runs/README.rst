@@ -140,3 +140,73 @@ um2).
      - --
      - --
      - `Mutants of the default draw <mutants.rst>`_
+   * - clock-tree
+     - 14af041 (not taken)
+     - ECO stage, GDS, trimmed clock leaves
+     - +8.7
+     - 0
+     - +8.6 (FF)
+     - not read
+     - not run
+     - 19,627
+     - `Clock tree to a 40 ps skew budget <clock_tree.rst>`_
+   * - so-clock-base
+     - d741b1c
+     - sign-off slack, corners and parasitics beside the flow's figures
+     - +34.3
+     - 0
+     - -1.5 (FF)
+     - --
+     - --
+     - 18,787
+     - `Flow and sign-off timing on one layout <timing_correlation.rst>`_
+   * - scan-enable
+     - f3aa9f0 (367.2 x 91.8 um outline)
+     - ECO stage, scan enable tree, chain ends, outer-way fences
+     - +46.1
+     - 0
+     - +8.2
+     - 0
+     - 0 router violations
+     - 18,853
+     - `Scan enable tree, port buffers and known scan outputs <scan_enable.rst>`_
+   * - table-regions
+     - 0c1a610 and trials
+     - clock tree stage, table fences
+     - --
+     - --
+     - --
+     - 35 to 37% of the die over capacity
+     - not run
+     - --
+     - `In-flight table and outer ways in placement regions <table_placement.rst>`_
+   * - power-grid
+     - 74cb814 (367.2 x 91.8 um outline)
+     - ECO stage, own power check
+     - +34.4
+     - 0
+     - +3.2 (FF)
+     - 0
+     - 0 router violations
+     - 18,768
+     - `Power grid from the drop budget <power_grid.rst>`_
+   * - eco-layout
+     - 88b49cb (on the layout of d741b1c)
+     - stale-forward ECO on the routed base, GDS
+     - +10.1
+     - 0
+     - +4.6 (FF)
+     - --
+     - 0 router violations
+     - 18,824
+     - `Stale-forward ECO on the routed base layout <eco_layout.rst>`_
+   * - way-fences
+     - 594ede9 and two trials
+     - global route, with and without the outer-way fences and the request pull, 366.12 x 91.53 um
+     - -49.5 fenced, +19.1 without
+     - -65.9, 0
+     - -1.8, -2.1
+     - 0
+     - --
+     - 18,778, 18,605
+     - this table and `Scan enable tree, port buffers and known scan outputs <scan_enable.rst>`_

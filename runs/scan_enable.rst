@@ -124,3 +124,27 @@ Not checked
 * Sign-off's crossings check was not run on the new chain ends. Flops that feed
   another clock's synchronizer are kept off the ends, and no chain ends on a
   synchronizer's first stage.
+
+Outer-way fences on the locked outline
+--------------------------------------
+
+On the outline fixed at RTL freeze (366.12 x 91.53 um), with the power grid
+from the drop budget, the fences of ways 0 and 3 left -49.5 ps of setup at
+global route (from state_q of one in-flight entry at the west end to a
+stage_access register in the east, across about 200 um), and the route stage
+stops below -25 ps. Three placements of the same commit (594ede9) were taken to
+global route with four threads:
+
+==============================================  ================  ==========
+Placement                                       Setup at global   Hold
+                                                route (ps)        (ps)
+==============================================  ================  ==========
+outer-way fences and request pull               -49.5             -1.8
+request pull alone                              +19.1             -2.1
+outer-way fences alone                          +7.5              not read
+neither                                         +18.4             not read
+==============================================  ================  ==========
+
+The flow therefore guides no way (``guided_ways`` is empty), and keeps the
+pull of the stored requests. The outer ways' paths are reported by placement
+as before.

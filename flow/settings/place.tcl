@@ -10,8 +10,10 @@ set port_buffer_cell BUFx3_ASAP7_75t_SL
 set ring_region_cells {u_ring.* u_reset_sync.* u_ring_reset_sync.*}
 
 # Ways whose compare and bounds logic is held beside their own macros, in a strip of
-# this height in um along each band and in the way's own pin channel
-set guided_ways {0 3}
+# this height in um along each band and in the way's own pin channel. None is held on
+# the outline fixed at RTL freeze, where fencing ways 0 and 3 left -49.5 ps of setup
+# at global route against +19.1 ps without.
+set guided_ways {}
 set way_strip 5.0
 
 # Registers of the table's stored requests, which placement keeps over the inner ways,
