@@ -73,10 +73,26 @@ proc find_inst {name} {
 
 proc patch_net {reference} {
     lassign $reference kind name
-    if {$kind eq "db"} {
-        return [find_net $name]
+    if {$kind ne "db"} {
+        return [dict get $::new_nets $name]
     }
-    return [dict get $::new_nets $name]
+    set net [find_net $name]
+
+    # Join a new load on an input port's net to the port buffer's output instead, so that
+    # every input port still meets one buffer alone
+    set ports [$net getBTerms]
+    set loads [$net getITerms]
+    if {[llength $ports] == 1 && [[lindex $ports 0] getIoType] eq "INPUT" && [llength $loads] == 1} {
+        set buffer [[lindex $loads 0] getInst]
+        if {[regexp {^(BUF|HB)} [[$buffer getMaster] getName]]} {
+            foreach iterm [$buffer getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    return [$iterm getNet]
+                }
+            }
+        }
+    }
+    return $net
 }
 
 measure eco_revision_before
@@ -113,6 +129,16 @@ puts "Eco: [dict size $chain_of] scan flops traced in $scan_chains chains"
 remove_fillers
 set old [layout_state $block]
 global_route -start_incremental
+
+# Free the nets that the flow keeps untouched against repairs, such as the scan enable
+# tree's, while the patch joins them, and keep them so again before the repairs
+set kept_nets {}
+foreach net [$block getNets] {
+    if {[$net isDoNotTouch]} {
+        lappend kept_nets [$net getName]
+        $net setDoNotTouch 0
+    }
+}
 
 # Create the patch's nets
 source $::env(ECO_PATCH)
@@ -389,6 +415,13 @@ while {[llength $sweep]} {
     }
 }
 puts "Eco: [llength $added] cells added, $removed cells removed as dead"
+
+foreach name $kept_nets {
+    set net [$block findNet $name]
+    if {$net ne "NULL"} {
+        $net setDoNotTouch 1
+    }
+}
 
 # Take the wires off the given nets, and route them again
 proc reroute {names} {
