@@ -297,10 +297,11 @@ Each clock gate is placed at the centroid of its registers, and the tree
 builder makes the trees behind the gates and below the taps. The registers of
 each clock must arrive within the skew budget below at every corner and mode,
 which a project script checks on the final layout. The committed tree does not
-meet it yet (96.8 ps at SS). A build that routes the gated trees first and
-trims each early leaf with delay buffers met it (25.0 ps at SS, 38.4 ps at
-FF), but broke the 60 ps clock slew limit on six pins and added 1,458 hold
-buffers, so it was not taken (run record "Clock tree to a 40 ps skew budget").
+meet it yet (78.8 ps at SS on the layout of commit 5268bbc). A build that
+routes the gated trees first and trims each early leaf with delay buffers met
+it (25.0 ps at SS, 38.4 ps at FF), but broke the 60 ps clock slew limit on six
+pins and added 1,458 hold buffers, so it was not taken (run record "Clock tree
+to a 40 ps skew budget").
 
 Port registers are not clock gated. They sit on branches matched to the rest of
 the tree, because sign-off holds the registers on port paths within 5% of the
