@@ -75,12 +75,6 @@ set_max_delay -ignore_clock_latency 1000 -from [get_clocks ring_clk] -to [get_cl
 # The clocks are unrelated, so hold between them has no meaning. The synchronizers cover it.
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
-# scan_en carries an input delay on each clock so that every enable pin is held to the
-# 4.0 ns budget of its own clock. The tester holds scan_en for whole shift periods, so its
-# arrival on one clock at the other clock's registers is bounded by one shift period in
-# place of the ring crossing's 1.0 ns, which no 4.0 ns input delay can meet.
-set_max_delay -ignore_clock_latency 10000 -from [get_clocks ring_clk] -through [get_nets scan_en] -to [get_clocks clk]
-set_max_delay -ignore_clock_latency 10000 -from [get_clocks clk] -through [get_nets scan_en] -to [get_clocks ring_clk]
 
 # Asynchronous resets
 # The resets are asynchronous, so they count from the ideal clock edge and not from the

@@ -1,6 +1,9 @@
 include = "signoff/odc.limits.toml"
 design = "design.json"
 
+# The timing audit of 50,000 cells ran past its 60-minute limit on a shared machine
+patience = 2
+
 # Layout folders, which a run may point elsewhere with -D
 [vars]
 synthesis = "build/flow/synth/odc.v"

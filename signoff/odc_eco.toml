@@ -1,6 +1,9 @@
 include = "signoff/odc.limits.toml"
 design = "eco/design.json"
 
+# The timing audit of 50,000 cells ran past its 60-minute limit on a shared machine
+patience = 2
+
 # Synthesis and layout of the stale-forward revision, which a run may point
 # elsewhere with -D
 [vars]
