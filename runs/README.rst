@@ -210,3 +210,33 @@ um2).
      - --
      - 18,778, 18,605
      - this table and `Scan enable tree, port buffers and known scan outputs <scan_enable.rst>`_
+   * - base3
+     - 5268bbc
+     - whole sign-off of the base revision, with --record
+     - +27.5 (sign-off)
+     - 0
+     - +6.7 (sign-off)
+     - 0
+     - 0 in the judged rules
+     - 18,630 (flow)
+     - `Whole sign-off of both revisions <signoff_whole.rst>`_
+   * - eco-layout2
+     - 5e0af14 (on the layout of 5268bbc)
+     - stale-forward ECO, GDS, equivalence
+     - +9.7
+     - 0
+     - +9.2 (FF)
+     - --
+     - 0 router violations
+     - 18,667
+     - `Whole sign-off of both revisions <signoff_whole.rst>`_
+   * - eco2
+     - 5e0af14
+     - whole sign-off of the ECO revision, unfinished at this record
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - `Whole sign-off of both revisions <signoff_whole.rst>`_

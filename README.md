@@ -10,57 +10,66 @@ fetches missing entries from memory over a two-channel credit-based network,
 and applies invalidations and migration updates from other tiles. The block is
 one flat level in ASAP7 at 900 MHz.
 
-![Routed odc, 366 x 92 um](runs/odc_routed.png)
+Two revisions are delivered. The base revision is frozen at RTL commit
+6d7b9b9. The ECO revision adds the stale-forward rule as a functional ECO on
+the base revision's routed layout (the ECO revision's sections of the
+specification and interface documents).
+
+![Placement by unit, with the twelve macros outlined, 366 x 92 um](runs/odc_placement.png)
 
 ## Targets and results
 
-The design is **not signed off**. One whole sign-off run has been made (run
-full1, on the layout of commit 71a1826), and its misses stand in
-[signoff/pending](signoff/pending). The RTL is frozen at commit 6d7b9b9. Each
-figure names its run in [runs/](runs/README.rst) and the commit that gave it.
+Neither revision is signed off yet. The last whole sign-off runs are base3
+(base revision, layout of commit 5268bbc) and eco2 (ECO revision on that
+layout); their verdicts are in [runs/signoff_whole.rst](runs/signoff_whole.rst),
+and every miss stands in [signoff/pending](signoff/pending). Each figure names
+its run in [runs/](runs/README.rst) and the commit that gave it. Flow figures
+are the layout flow's own timing at its slow and fast corners.
 
-| Target | Specification | Measured | Run, commit |
-|---|---|---|---|
-| Clock `clk`, setup | 900 MHz (1.111 ns) at SS, 5% OCV, 35 ps uncertainty | met at SS, TT and FF in sign-off (worst path +218.5 ps, a reset bound); flow's own figure +13.3 ps | full1, 71a1826; route-0b6, 0b6a656 |
-| Hold | met at FF, 8 ps uncertainty | -6.5 ps at FF on 20 scan paths in sign-off; flow's own figure +7.3 ps | full1, 71a1826; route-0b6, 0b6a656 |
-| Shift mode, 100 MHz | met | -4.48 ns setup from `scan_en`, which has no buffer tree | full1, 71a1826 |
-| Size | about 50,000 cells | 46,164 logic cells (sign-off's size check) | full1, 71a1826 |
-| In-flight table | 24 to 48 entries, nearest the size | 48 | synth-size, c75375b |
-| Throughput | 1,000 lookups per 1,000 cycles | 1,000 (`bench_lookups_per_kcycle`) | full1 bench |
-| Hit latency | 5 cycles, plus 2 per hop | checked in every timed lookup of the bench | full1 bench |
-| Restructuring | cycle trace equal to the first passing RTL | trace recorded at 52f6c8d, matched by every later RTL | full1 bench |
-| Coverage | 90% of lines and branches | 100% and 100% | full1 |
-| Mutants | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 (seed-2 draw; the default draw fails with no mutant on, pending) | CI, 4d4e83f |
-| SLVT share | at most 25% of cells | 6.9% of the final cells | own check, 71a1826 |
-| Starting utilization | 52% | 51.9% at the floorplan, 61% routed | place-48; route-0b6 |
-| Outline | 4:1, long edges north and south | 366.12 x 91.53 um die | place-48, c75375b |
-| Signal layers | M1 to M7, M8 and M9 power | routing check passes | full1 |
-| DRC, LVS | no class of error beyond a stock block's | LVS passes; DRC fails 2 rules, 156 markers | full1 |
-| Port register skew | 5% of the period of their mean | sign-off's clocks check passes; 10.8 ps at SS, 12.0 ps at FF (own script) | full1; route-71a |
-| Clock slew | 60 ps | 53.3 ps at SS, SRAM pins 26.2 ps (own scripts) | route-71a |
-| Power | -- | 61.5 mW at TT on the workload (own check: 13.5 mW of logic, 12 macros at 4 mW) | own power check, 0b6a656 with scan-stitching work under way |
-| Static IR drop | at most 3% per rail, 4 mW a macro | **7.42% on VDD, 8.59% on VSS** (own check; sign-off's power and ir checks fail in their simulator, pending) | own power check, 0b6a656 with scan-stitching work under way |
+| Target | Specification | Base revision | ECO revision | Run, commit |
+|---|---|---|---|---|
+| Clock `clk`, setup | 900 MHz (1.111 ns) at SS, 5% OCV, 35 ps uncertainty | met at SS, TT and FF in sign-off (+27.5 ps at SS); flow +23.8 ps | flow +9.7 ps (eco2 slack not yet judged) | base3, eco2; 5268bbc |
+| Hold | met at FF, 8 ps uncertainty | met in sign-off at every corner (+6.7 ps); flow +9.2 ps | flow +9.2 ps | base3, eco2; 5268bbc |
+| Shift mode, 100 MHz | met | **open**: met in sign-off with setup false paths through `scan_en`, which were then withdrawn; the ring crossing's 1.0 ns bound holds `scan_en` across clocks (pending) | as base | base3 |
+| Size | about 50,000 cells | 47,271 cells synthesized (sign-off), 50,551 final logic cells | 292 cells added, 7 moved (at most 300) | base3; eco-layout, 5e0af14 |
+| In-flight table | 24 to 48 entries, nearest the size | 48 | 48 | synth-size, c75375b |
+| Throughput | 1,000 lookups per 1,000 cycles | 1,000 (`bench_lookups_per_kcycle`) | 1,000 | base3, eco2 bench |
+| Hit latency | 5 cycles, plus 2 per hop | checked in every timed lookup of the bench | as base | base3, eco2 bench |
+| Restructuring | cycle trace equal to the first passing RTL | trace recorded at 52f6c8d, matched | matched while no entry is stale | base3, eco2 bench |
+| Coverage | 90% of lines and branches | 100% and 100% | 100% and 100% | base3, eco2 |
+| Mutants | 26 of 30, 14 of 20 | 27 of 30, 20 of 20 (default draw, sign-off); 27 of 30, 19 of 20 (seed 2, CI) | 28 of 30, 19 of 20 (seed 2, before the bench's last tests) | base3; mutants; eco-mutants, ef6f253 |
+| Gate simulation | every run on both netlists | 22 of 22 in sign-off | 24 of 24 in the four-state simulator (own netlist bench); sign-off not yet judged | base3, eco2 |
+| SLVT share | at most 25% of cells | 5.1% of the final cells | as base | own check, 5268bbc |
+| Starting utilization | 52% | 52.4% at the floorplan of the fixed outline, 57% routed | 57% | own checks, 5268bbc |
+| Outline | 4:1, long edges north and south, at most 33,520 um2 | 366.12 x 91.53 um die (33,511 um2) | as base (frozen) | base3 |
+| DRC, LVS | no class of error beyond a stock block's | both pass in sign-off (DRC on 74 of 370 windows) | LVS passes; DRC not yet judged | base3, eco2 |
+| Clock skew | 40 ps at every corner (skew budget) | **78.8 ps at SS, 66.5 ps at FF** (own check, open) | as base (tree frozen) | own clock checks, 5268bbc |
+| Port register skew | 5% of the period of their mean | 17.5 ps at SS, 13.0 ps at FF (own check) | as base | own clock checks, 5268bbc |
+| Clock slew | 60 ps | 55.7 ps at SS (own check) | as base (own check passes) | own clock checks, 5268bbc |
+| Power | -- | 92.0 mW at TT in sign-off (the SRAMs' Liberty power and 4 mW each); 60.8 mW in the own check (12.8 mW of logic, 12 macros at 4 mW) | not yet judged | base3; own power check, 5268bbc |
+| Static IR drop | at most 3% per rail, 4 mW a macro | 1.29% on VDD, 1.55% on VSS in sign-off; 1.27% and 1.55% in the own check | not yet judged | base3; own power check, 5268bbc |
+| Hold buffers | fewer than 2,000 | **3,294** | as base | 5268bbc netlist |
+| In-flight table density (review finding R9) | 46.5% of the central region | **14.7%** (own check, open) | as base | own table check, 5268bbc |
 
 ## What is open
 
-- The misses in [signoff/pending](signoff/pending): hold on scan paths, the
-  `scan_en` tree and port buffers, two DRC rules at the clock's band wires,
-  the scan chains that end on flops without reset, and the in-flight table's
-  placement (review finding R9).
-- Sign-off's gate simulation, power and ir checks fail in their own simulator
-  on the gated registers, while both netlists pass every bench run in the
-  four-state simulator (`make netlist-bench`). These are listed as faults of
-  the command. The own power check stands in, and shows the static IR drop
-  at 7.42% and 8.59%, well over the 3% limit, across the macro strip.
-- The sign-off command's default mutant draw fails before any mutant is on,
-  which is listed as a fault of the command. Integration runs the draw of
-  seed 2 in its place.
-- The whole sign-off has not yet run on the layout of the frozen RTL, and no
-  run has been recorded in runs/signoff.csv (run full1 ended in SIGNOFF FAIL:
-  16 checks passed, 12 failed).
-- About 16,000 hold buffers on scan paths between clock gates, and 96.7 ps of
-  clock skew at SS.
-- The stale-forward ECO revision and the hand-off of both revisions.
+- In [signoff/pending](signoff/pending): shift-mode setup of `scan_en`
+  across the two clocks, the clock skew budget (78.8 ps at SS against 40 ps),
+  the in-flight table's density (review finding R9, 14.7% against 46.5%), and
+  five checks that run base3 could not judge while other runs shared the
+  machine (routing lost a tile to memory; sdc, exceptions, constrained and
+  clocks ran past the audit's time limit, now doubled with `patience = 2`).
+- Neither revision has a whole sign-off with a verdict of SIGNOFF PASS or
+  OPEN. Run eco2 had passed 13 checks, frozen and equiv among them, when this
+  record was written.
+- Hold buffers: 3,294 in the final layout, against an aim of fewer than
+  2,000. A clock tree with trimmed leaves met the skew budget but needed more
+  (run record "Clock tree to a 40 ps skew budget").
+- The release run from a clean checkout (`make signoff` on both revisions)
+  has not been made.
+- Three mutants of the default draw survive (8, 12 and 22), each shown by
+  reading to change no output of the base revision, without a proof
+  (runs/mutants.rst).
 - The RTL of the in-flight table, select and chase units was written at the
   same time as the protocol models, not after them. Three rules of the RTL are
   not model-checked (the protocol models document lists them).
@@ -69,10 +78,13 @@ figure names its run in [runs/](runs/README.rst) and the commit that gave it.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The integration test: sign-off of the sources, bench and mutants, the flow through placement with its checks, equivalence of the placed netlist with the RTL, and the early sign-off on the placed DEF |
+| `make ci` | The integration test: sign-off of the sources, bench, coverage and mutants of both revisions, the flow through placement with its checks, equivalence of the placed netlist with the RTL, and the early sign-off on the placed DEF |
 | `make flow` | Synthesis, floorplan, pins, power grid, scan, placement, checks, cell mix and equivalence |
-| `make eco handoff clock-checks` | Clock tree, routing, finishing, the ECO stage, the hand-off views and the clock checks |
-| `make signoff` | Rebuilds the layout, runs the whole sign-off and every own check (scan shift, four-state, netlist bench, table placement, power and IR drop, clock checks), and ends with a tally |
+| `make eco clock-checks` | Clock tree, routing, finishing, the repair stage on the routed database, and the clock checks |
+| `make eco-layout` | The ECO revision: the patched RTL and its synthesis, the changed registers, their cones patched into the base revision's routed database, routing, GDS and equivalence with the changed RTL |
+| `make handoff handoff-check` | The hand-off views of each revision (GDS, LEF, Liberty and SPEF at SS, TT and FF, netlist, SDC of each mode, pin order) and the check that they agree on every pin |
+| `make signoff` | Rebuilds both revisions, runs the whole sign-off on each and every own check on each (scan shift, four-state, netlist bench, table placement, power and IR drop, clock checks, hand-off views), and ends with a tally |
+| `make eco-function eco-tb` | The ECO revision's sources, bench and coverage in sign-off, and its bench in the simulator |
 | `make model` | The protocol models, run outside integration |
 | `make tb` | The testbench runs in the simulator, outside sign-off |
 
