@@ -232,7 +232,7 @@ um2).
      - `Whole sign-off of both revisions <signoff_whole.rst>`_
    * - eco2
      - 5e0af14
-     - whole sign-off of the ECO revision, unfinished at this record
+     - whole sign-off of the ECO revision, stopped unfinished
      - --
      - --
      - --

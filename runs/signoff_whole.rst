@@ -55,11 +55,12 @@ ECO revision, run eco2
 The ECO stage added 292 cells and moved 7 (299 of the 300 allowed), removed
 13 and resized 29, routed 736 nets again, and ended with setup +9.7 ps and
 hold +9.2 ps at the flow's corners. The equivalence checker proved its netlist
-equal to the changed RTL. At the time of this record, run eco2 had passed
-lock, size, structure, design, grid, crossings (11 of 11, with the new
-stale-event synchronizers), equiv, frozen (6 of 6), coverage, lvs, bench (16 of
-16, with the stale-forward run), macros and placement, and its remaining
-checks were still running. Its own checks passed scan shift on all eight
+equal to the changed RTL. Run eco2 passed lock, size, structure, design,
+grid, crossings (11 of 11, with the new stale-event synchronizers), equiv,
+frozen (6 of 6), coverage, lvs, bench (16 of 16, with the stale-forward run),
+macros and placement. It was then stopped unfinished, to free the machine for
+the integration run, so its routing, drc, timing, power, ir, gatesim, mutants
+and goals checks gave no verdict. Its own checks passed scan shift on all eight
 chains, four-state, the netlist bench (24 of 24 runs, the stale-forward run
 included) and the cell mix, and failed the clock skew budget (77.6 ps at SS)
 and the table density, as the base revision does.

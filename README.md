@@ -28,7 +28,7 @@ are the layout flow's own timing at its slow and fast corners.
 
 | Target | Specification | Base revision | ECO revision | Run, commit |
 |---|---|---|---|---|
-| Clock `clk`, setup | 900 MHz (1.111 ns) at SS, 5% OCV, 35 ps uncertainty | met at SS, TT and FF in sign-off (+27.5 ps at SS); flow +23.8 ps | flow +9.7 ps (eco2 slack not yet judged) | base3, eco2; 5268bbc |
+| Clock `clk`, setup | 900 MHz (1.111 ns) at SS, 5% OCV, 35 ps uncertainty | met at SS, TT and FF in sign-off (+27.5 ps at SS); flow +23.8 ps | flow +9.7 ps (not judged: run eco2 stopped) | base3, eco2; 5268bbc |
 | Hold | met at FF, 8 ps uncertainty | met in sign-off at every corner (+6.7 ps); flow +9.2 ps | flow +9.2 ps | base3, eco2; 5268bbc |
 | Shift mode, 100 MHz | met | **open**: met in sign-off with setup false paths through `scan_en`, which were then withdrawn; the ring crossing's 1.0 ns bound holds `scan_en` across clocks (pending) | as base | base3 |
 | Size | about 50,000 cells | 47,271 cells synthesized (sign-off), 50,551 final logic cells | 292 cells added, 7 moved (at most 300) | base3; eco-layout, 5e0af14 |
@@ -38,16 +38,16 @@ are the layout flow's own timing at its slow and fast corners.
 | Restructuring | cycle trace equal to the first passing RTL | trace recorded at 52f6c8d, matched | matched while no entry is stale | base3, eco2 bench |
 | Coverage | 90% of lines and branches | 100% and 100% | 100% and 100% | base3, eco2 |
 | Mutants | 26 of 30, 14 of 20 | 27 of 30, 20 of 20 (default draw, sign-off); 27 of 30, 19 of 20 (seed 2, CI) | 28 of 30, 19 of 20 (seed 2, before the bench's last tests) | base3; mutants; eco-mutants, ef6f253 |
-| Gate simulation | every run on both netlists | 22 of 22 in sign-off | 24 of 24 in the four-state simulator (own netlist bench); sign-off not yet judged | base3, eco2 |
+| Gate simulation | every run on both netlists | 22 of 22 in sign-off | 24 of 24 in the four-state simulator (own netlist bench); sign-off not judged (run eco2 stopped) | base3, eco2 |
 | SLVT share | at most 25% of cells | 5.1% of the final cells | as base | own check, 5268bbc |
 | Starting utilization | 52% | 52.4% at the floorplan of the fixed outline, 57% routed | 57% | own checks, 5268bbc |
 | Outline | 4:1, long edges north and south, at most 33,520 um2 | 366.12 x 91.53 um die (33,511 um2) | as base (frozen) | base3 |
-| DRC, LVS | no class of error beyond a stock block's | both pass in sign-off (DRC on 74 of 370 windows) | LVS passes; DRC not yet judged | base3, eco2 |
+| DRC, LVS | no class of error beyond a stock block's | both pass in sign-off (DRC on 74 of 370 windows) | LVS passes; DRC not judged (run eco2 stopped) | base3, eco2 |
 | Clock skew | 40 ps at every corner (skew budget) | **78.8 ps at SS, 66.5 ps at FF** (own check, open) | as base (tree frozen) | own clock checks, 5268bbc |
 | Port register skew | 5% of the period of their mean | 17.5 ps at SS, 13.0 ps at FF (own check) | as base | own clock checks, 5268bbc |
 | Clock slew | 60 ps | 55.7 ps at SS (own check) | as base (own check passes) | own clock checks, 5268bbc |
-| Power | -- | 92.0 mW at TT in sign-off (the SRAMs' Liberty power and 4 mW each); 60.8 mW in the own check (12.8 mW of logic, 12 macros at 4 mW) | not yet judged | base3; own power check, 5268bbc |
-| Static IR drop | at most 3% per rail, 4 mW a macro | 1.29% on VDD, 1.55% on VSS in sign-off; 1.27% and 1.55% in the own check | not yet judged | base3; own power check, 5268bbc |
+| Power | -- | 92.0 mW at TT in sign-off (the SRAMs' Liberty power and 4 mW each); 60.8 mW in the own check (12.8 mW of logic, 12 macros at 4 mW) | not judged (run eco2 stopped) | base3; own power check, 5268bbc |
+| Static IR drop | at most 3% per rail, 4 mW a macro | 1.29% on VDD, 1.55% on VSS in sign-off; 1.27% and 1.55% in the own check | not judged (run eco2 stopped) | base3; own power check, 5268bbc |
 | Hold buffers | fewer than 2,000 | **3,294** | as base | 5268bbc netlist |
 | In-flight table density (review finding R9) | 46.5% of the central region | **14.7%** (own check, open) | as base | own table check, 5268bbc |
 
@@ -60,8 +60,9 @@ are the layout flow's own timing at its slow and fast corners.
   machine (routing lost a tile to memory; sdc, exceptions, constrained and
   clocks ran past the audit's time limit, now doubled with `patience = 2`).
 - Neither revision has a whole sign-off with a verdict of SIGNOFF PASS or
-  OPEN. Run eco2 had passed 13 checks, frozen and equiv among them, when this
-  record was written.
+  OPEN. Run eco2 passed 13 checks, frozen and equiv among them, and was
+  stopped unfinished; its timing, routing, drc, power, ir, gatesim and mutants
+  checks gave no verdict.
 - Hold buffers: 3,294 in the final layout, against an aim of fewer than
   2,000. A clock tree with trimmed leaves met the skew budget but needed more
   (run record "Clock tree to a 40 ps skew budget").
