@@ -46,8 +46,8 @@ are the layout flow's own timing at its slow and fast corners.
 | Clock skew | 40 ps at every corner (skew budget) | **78.8 ps at SS, 66.5 ps at FF** (own check, open) | as base (tree frozen) | own clock checks, 5268bbc |
 | Port register skew | 5% of the period of their mean | 17.5 ps at SS, 13.0 ps at FF (own check) | as base | own clock checks, 5268bbc |
 | Clock slew | 60 ps | 55.7 ps at SS (own check) | as base (own check passes) | own clock checks, 5268bbc |
-| Power | -- | 92.0 mW at TT in sign-off (the SRAMs' Liberty power and 4 mW each); 60.8 mW in the own check (12.8 mW of logic, 12 macros at 4 mW) | not judged (run eco2 stopped) | base3; own power check, 5268bbc |
-| Static IR drop | at most 3% per rail, 4 mW a macro | 1.29% on VDD, 1.55% on VSS in sign-off; 1.27% and 1.55% in the own check | not judged (run eco2 stopped) | base3; own power check, 5268bbc |
+| Power | -- | 92.0 mW at TT in sign-off (the SRAMs' Liberty power and 4 mW each); 60.8 mW in the own check (12.8 mW of logic, 12 macros at 4 mW) | 60.9 mW in the own check; sign-off not judged (run eco2 stopped) | base3; own power check, 5268bbc |
+| Static IR drop | at most 3% per rail, 4 mW a macro | 1.29% on VDD, 1.55% on VSS in sign-off; 1.27% and 1.55% in the own check | 1.28% and 1.56% in the own check; sign-off not judged (run eco2 stopped) | base3; own power check, 5268bbc |
 | Hold buffers | fewer than 2,000 | **3,294** | as base | 5268bbc netlist |
 | In-flight table density (review finding R9) | 46.5% of the central region | **14.7%** (own check, open) | as base | own table check, 5268bbc |
 
