@@ -32,7 +32,8 @@ power                   pass       91.97 mW at TT on the workload
 ir                      pass       1.29% on VDD, 1.55% on VSS
 goals                   pass       die 33,511 um2, aspect 4.0
 routing                 error      one rule-check tile killed when the machine ran
-                                   out of memory; the other five items passed
+                                   out of memory; run alone afterwards as
+                                   base3-routing, all six items passed
 sdc, exceptions,        error      the timing audit of func at SS ran past its
 constrained, clocks                60-minute limit with three other runs on the
                                    machine

@@ -56,9 +56,10 @@ are the layout flow's own timing at its slow and fast corners.
 - In [signoff/pending](signoff/pending): shift-mode setup of `scan_en`
   across the two clocks, the clock skew budget (78.8 ps at SS against 40 ps),
   the in-flight table's density (review finding R9, 14.7% against 46.5%), and
-  five checks that run base3 could not judge while other runs shared the
-  machine (routing lost a tile to memory; sdc, exceptions, constrained and
-  clocks ran past the audit's time limit, now doubled with `patience = 2`).
+  four checks that run base3 could not judge while other runs shared the
+  machine (sdc, exceptions, constrained and clocks ran past the audit's time
+  limit, now doubled with `patience = 2`). Its routing check lost a tile to
+  memory and passed when run alone (run base3-routing).
 - Neither revision has a whole sign-off with a verdict of SIGNOFF PASS or
   OPEN. Run eco2 passed 13 checks, frozen and equiv among them, and was
   stopped unfinished; its timing, routing, drc, power, ir, gatesim and mutants
