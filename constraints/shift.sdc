@@ -75,6 +75,11 @@ set_max_delay -ignore_clock_latency 1000 -from [get_clocks ring_clk] -to [get_cl
 # The clocks are unrelated, so hold between them has no meaning. The synchronizers cover it.
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
+# scan_en carries an input delay on each clock so that its tree is timed against both.
+# The tester holds it for whole shift periods, so every path from it, on its own clock
+# or across, is bounded by one shift period in place of the ring crossing's 1.0 ns,
+# which no 4.0 ns input delay can meet. Hold stays on each clock's own registers.
+set_max_delay -ignore_clock_latency 10000 -from [get_ports scan_en]
 
 # Asynchronous resets
 # The resets are asynchronous, so they count from the ideal clock edge and not from the

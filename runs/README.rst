@@ -240,3 +240,13 @@ um2).
      - --
      - --
      - `Whole sign-off of both revisions <signoff_whole.rst>`_
+   * - shift-slack
+     - 5268bbc layout, shift constraints of the scan_en bound
+     - sign-off slack and the early run, scan_en bounded by one shift period
+     - +27.5 (sign-off); shift +621.3
+     - 0
+     - +6.7 (sign-off, FF)
+     - --
+     - --
+     - --
+     - `Scan enable tree, port buffers and known scan outputs <scan_enable.rst>`_

@@ -53,9 +53,10 @@ Fix
   crossing. Each chain ends on the one of these nearest its end, and a chain
   without one exchanges a flop with the chain that has one nearest its west
   end. Lengths and inversions stay as before.
-* In ``constraints/shift.sdc`` setup is false for the pairs of ``scan_en`` on
-  one clock and registers of the other. Each enable pin keeps the 4.0 ns budget
-  of its own clock, and hold between the clocks was already false.
+* In ``constraints/shift.sdc`` setup was false for the pairs of ``scan_en`` on
+  one clock and registers of the other. That was later replaced by a bound of
+  one shift period on every path from ``scan_en`` (see "Bound on scan_en across
+  the clocks" below).
 
 The floorplan check now traces ``scan_en`` to every enable pin through buffers
 alone, with at least three levels and at most 24 pins on a net, and reads that
@@ -148,3 +149,47 @@ neither                                         +18.4             not read
 The flow therefore guides no way (``guided_ways`` is empty), and keeps the
 pull of the stored requests. The outer ways' paths are reported by placement
 as before.
+
+Bound on scan_en across the clocks
+----------------------------------
+
+``scan_en`` carries an input delay of 4.0 ns on each clock, so that its tree is
+timed against both. Its arrival on one clock at the other clock's registers
+then fell under the ring crossing's bound of 1.0 ns, which no 4.0 ns input
+delay can meet. Three forms were tried before this one:
+
+* Setup false paths from each clock through the ``scan_en`` port. Sign-off
+  passed shift setup with them (run base3), but they remove the bound that
+  sign-off keeps on every crossing, and the early run found that they matched
+  no path, since a port is no through point.
+* A bound of 10 ns through the net of ``scan_en``. The timer stopped on signal
+  11 while it read the exception.
+* The same bound through the net's pins, which matched no path.
+
+The tester holds ``scan_en`` for whole shift periods, so the constraint now
+bounds every path from the port by one shift period
+(``set_max_delay -ignore_clock_latency 10000 -from [get_ports scan_en]``). An
+exception from a port outranks the crossing's bound between the clocks. Hold
+of ``scan_en`` on each clock's own registers stays as it was, and hold between
+the clocks stays false.
+
+Both runs were made on the layout of commit 5268bbc with this constraint:
+``signoff run signoff/odc.toml --early build/flow/5_placed.def --out
+build/signoff/early-shift`` and ``signoff run signoff/odc.toml --only slack
+--out build/signoff/shift-slack``.
+
+=============================================  ==============  ==============
+Figure                                         Run             Result
+=============================================  ==============  ==============
+sdc, exceptions, constrained (early run)       early-shift     pass, pass, pass
+sign-off slack, every mode and corner          shift-slack     36 of 37 items, the 37th the stale pending row
+setup from scan_en, shift, SS / TT / FF        shift-slack     +4.682 / +5.009 / +5.187 ns
+worst setup, shift, SS / TT / FF               shift-slack     +621.3 / +741.9 / +806.2 ps
+worst hold, shift, SS / TT / FF                shift-slack     +28.8 / +15.4 / +6.7 ps
+worst setup, func, SS                          shift-slack     +27.5 ps
+=============================================  ==============  ==============
+
+The early run notes that ``scan_en`` is then timed by the bound alone and no
+longer held to its port budget by itself. The bound still counts the 4.0 ns
+input delay, since the arrivals above include it.
+

@@ -30,7 +30,7 @@ are the layout flow's own timing at its slow and fast corners.
 |---|---|---|---|---|
 | Clock `clk`, setup | 900 MHz (1.111 ns) at SS, 5% OCV, 35 ps uncertainty | met at SS, TT and FF in sign-off (+27.5 ps at SS); flow +23.8 ps | flow +9.7 ps (not judged: run eco2 stopped) | base3, eco2; 5268bbc |
 | Hold | met at FF, 8 ps uncertainty | met in sign-off at every corner (+6.7 ps); flow +9.2 ps | flow +9.2 ps | base3, eco2; 5268bbc |
-| Shift mode, 100 MHz | met | **open**: met in sign-off with setup false paths through `scan_en`, which were then withdrawn; the ring crossing's 1.0 ns bound holds `scan_en` across clocks (pending) | as base | base3 |
+| Shift mode, 100 MHz | met | met in sign-off at SS, TT and FF (+621.3 ps at SS; `scan_en` bounded by one shift period, +4.68 ns) | as base (constraints shared) | shift-slack; 5268bbc layout, constraints of this commit |
 | Size | about 50,000 cells | 47,271 cells synthesized (sign-off), 50,551 final logic cells | 292 cells added, 7 moved (at most 300) | base3; eco-layout, 5e0af14 |
 | In-flight table | 24 to 48 entries, nearest the size | 48 | 48 | synth-size, c75375b |
 | Throughput | 1,000 lookups per 1,000 cycles | 1,000 (`bench_lookups_per_kcycle`) | 1,000 | base3, eco2 bench |
@@ -53,8 +53,7 @@ are the layout flow's own timing at its slow and fast corners.
 
 ## What is open
 
-- In [signoff/pending](signoff/pending): shift-mode setup of `scan_en`
-  across the two clocks, the clock skew budget (78.8 ps at SS against 40 ps),
+- In [signoff/pending](signoff/pending): the clock skew budget (78.8 ps at SS against 40 ps),
   the in-flight table's density (review finding R9, 14.7% against 46.5%), and
   four checks that run base3 could not judge while other runs shared the
   machine (sdc, exceptions, constrained and clocks ran past the audit's time
