@@ -132,3 +132,131 @@ placement seed. No region was tried that spreads the table over the inner ways,
 since the check's bar needs the box of the central region. No sign-off run has
 judged the placement of the ways or the pulled requests beyond the slack and
 electrical groups.
+
+Attempt 2: an inclusive region
+------------------------------
+
+The check still failed on the layout of commit 5268bbc. The handles, state
+and compare fill 14.7% of a box from x = 9.9 to 305.1 um, against 46.5%
+(``make table-placement``):
+
+.. code-block:: text
+
+   check: handles, state and compare: 25799 cells, 3881 um2, bounding box x 9.9 to 305.1 um, y 1.1 to 90.5 um (26384 um2)
+   check: FAIL  handles, state and compare density 14.7%, at least 46.5%, which is the group's area over the central region (8340 um2)
+
+This attempt held the group in an inclusive region, which other logic may
+share, in place of an exclusive fence. The group was formed as the check forms
+it: every ``u_ift`` register and clock gate but the stored requests, and the
+logic whose loads are only those registers, including the write logic that they
+share with the stored requests. Cells that placement and repair add joined the
+group before legalization where they fed it alone.
+
+The region was the central region less 1 um on its east and west sides (x =
+142.4 to 233.7 um, the core's full height). The group's centroid on the
+layout of 5268bbc, at (163.1, 56.8) um, lies inside it, and no other box of
+8,340 um2 is free of macros. A box of that size centred on the centroid was
+tried as well.
+
+The full placement stage ran with the region from the scan netlist of 8ddc2ea,
+and the clock tree stage after it. Against the layout of 5268bbc:
+
+=======================================  ===============  ===============
+Figure                                   No region        Inclusive region
+=======================================  ===============  ===============
+handles, state and compare density,      15.8%            46.9%
+at least 45.6 and 45.9% (placed)
+same on the final layout                 14.7% (FAIL)     not reached
+stored requests density, at least        11.2%            11.1%
+10.6 and 10.7% (placed)
+HPWL after global placement              547 mm           983 mm
+HPWL after legalization                  654 mm           1,058 mm
+setup WNS and TNS after placement        +42.7, 0 ps      -52.1, -962.7 ps
+design area after placement              17,695 um2       17,797 um2
+die over capacity at the clock tree      none reported    39 to 41%
+stage's global routes                                     (60,000 edges)
+setup and hold after the clock tree      +15.6, +5.8 ps   not reached
+=======================================  ===============  ===============
+
+The placed densities come from the check's own grouping and bars, run on the
+placed databases, since the check times only a routed layout. With the region,
+1,385 cells from placement and repair joined the group, and none of the group
+lay outside the region. The clock tree stage was stopped during its clock slew
+repair, after six global routes, each with 39 to 41% of the die over capacity
+and the worst spot at the region's east side (234.8, 61.6 um).
+
+Variants of the region were judged as in attempt 1, on a copy of the placement
+script that stops after global placement, the pull of the stored requests and
+legalization, and then routes globally. "Over" is the share of the die above
+what detailed routing can fill, with the gcell edges still short of tracks
+after the last pass in brackets.
+
+============================================  ==========  ==========  ==============  ================
+Table region                                  HPWL,       HPWL,       Over            Worst spot (um)
+                                              placed      legalized
+============================================  ==========  ==========  ==============  ================
+none                                          547 mm      561 mm      5.4% (0)        137.9, 54.7
+inclusive, central region                     983 mm      1,032 mm    36.1% (53,617)  234.8, 63.8
+same, routability-driven placement            951 mm      1,007 mm    36.0% (51,653)  234.8, 62.7
+inclusive, centred on the group               877 mm      914 mm      35.9% (36,716)  207.5, 11.4
+(x = 116.4 to 209.8 um)
+made after global placement, with the         547 mm      1,448 mm    47.2% (88,931)  125.4, 39.9
+group's outlying cells moved in
+inclusive, stored requests in it too          757 mm      800 mm      32.4% (20,447)  137.9, 23.9
+============================================  ==========  ==========  ==============  ================
+
+Cause
+~~~~~
+
+The placer keeps every other cell out of a region, whatever its type. With the
+inclusive region the free area for the rest of the design fell from 22,041 to
+13,909 um2, and the stored requests left the central region (40% of their
+area there before, none after). In global placement an inclusive region is
+therefore a fence as in attempt 1, and only legalization lets other cells in.
+
+The larger cause lies in what the check counts. The logic that reads a stored
+request into the stage registers (``u_ift.stage_*``) feeds only table registers
+(4,482 cells, 567 um2), so it belongs to the group, and 5,488 of the 5,536
+stored request outputs drive logic of the group. With the group in the central
+region and the stored requests beside it, each of these wires crosses the
+region's east or west side. There the macro row blocks M1 to M4 over 42 of the
+89.4 um, so only about 3,350 horizontal tracks cross each side: M2 and M4 in
+the bands, M6 over the full height, less rails and straps. The nets that cross
+each side at placement, with pins more than 2 um on both sides of x = 141.4 and
+234.7 um:
+
+=======================================  ==========  ==========
+Placement                                West side   East side
+=======================================  ==========  ==========
+no region (placement stage, 5268bbc)     1,263       1,221
+inclusive region (placement stage)       3,524       7,070
+of these, from stored requests           1,388       3,432
+inclusive region with the stored         3,991       2,938
+requests in it (copy)
+=======================================  ==========  ==========
+
+Holding the stored requests with the group removes most of their crossings, but
+it puts 5,640 um2 of cells into 8,130 um2 (69%, against the placement density
+of 62%). The other logic that lay there, 1,570 um2 on the placed layout of
+5268bbc with the intake, select and network interface logic among it, is then
+pushed out, and its wires to the table cross instead. The overflow was
+horizontal, in the south half of the region and at its west side.
+
+Placing freely and then moving the group's outlying cells in fails for a
+plainer reason. The central region already held 4,886 um2 of cells (58%) on the
+placed layout of 5268bbc, so legalization moved cells by 22.3 um on average.
+
+The bar needs the group and the 5,536 stored request outputs that it reads
+within one box of 8,340 um2. With the stored requests outside, about 5,500
+wires must cross the two sides, which carry about 6,700 tracks together and
+about 2,500 nets without a region. With them inside, the box holds about 5,870
+um2 of the table (70%) before any other logic. No variant passed global
+routing, so the flow keeps no table region and the item stays open.
+
+Not checked
+~~~~~~~~~~~
+
+No layout of this attempt was routed, so the check's slack and net span items
+and hold were not judged on it. Each variant came from one placement seed.
+The joining of hold and repair cells in the clock tree, global routing and ECO
+stages was not written, since no layout reached them.
