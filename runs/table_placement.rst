@@ -153,10 +153,12 @@ share with the stored requests. Cells that placement and repair add joined the
 group before legalization where they fed it alone.
 
 The region was the central region less 1 um on its east and west sides (x =
-142.4 to 233.7 um, the core's full height). The group's centroid on the
-layout of 5268bbc, at (163.1, 56.8) um, lies inside it, and no other box of
-8,340 um2 is free of macros. A box of that size centred on the centroid was
-tried as well.
+142.4 to 233.7 um, the core's full height). The group's centroid on the layout
+of 5268bbc, at (163.1, 56.8) um, lies inside it. Any other box of 8,340 um2
+either takes in part of the macro row or is a strip along a band, about 350 um
+long and 24 um high, whose own east-west wires would share about 1,350
+horizontal tracks. A box of that size centred on the centroid was tried as
+well, and no strip was.
 
 The full placement stage ran with the region from the scan netlist of 8ddc2ea,
 and the clock tree stage after it. Against the layout of 5268bbc:
