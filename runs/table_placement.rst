@@ -156,9 +156,8 @@ The region was the central region less 1 um on its east and west sides (x =
 142.4 to 233.7 um, the core's full height). The group's centroid on the layout
 of 5268bbc, at (163.1, 56.8) um, lies inside it. Any other box of 8,340 um2
 either takes in part of the macro row or is a strip along a band, about 350 um
-long and 24 um high, whose own east-west wires would share about 1,350
-horizontal tracks. A box of that size centred on the centroid was tried as
-well, and no strip was.
+long and 24 um high. A box of that size centred on the centroid and a strip
+along the north band were tried as well.
 
 The full placement stage ran with the region from the scan netlist of 8ddc2ea,
 and the clock tree stage after it. Against the layout of 5268bbc:
@@ -248,17 +247,66 @@ Placing freely and then moving the group's outlying cells in fails for a
 plainer reason. The central region already held 4,886 um2 of cells (58%) on the
 placed layout of 5268bbc, so legalization moved cells by 22.3 um on average.
 
+Strip along the north band
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A strip along the north band (x = 12.1 to 363.1 um, y = 66.8 to 90.5 um, 8,333
+um2) turns the crossings from the short sides of the central region to its long
+lower edge, where M3, M5 and M7 run north to south. Two full placement stages
+ran with it, the second with the stored requests held in the south band (x =
+12.1 to 363.1 um, below the macro row), and each went on through the clock tree
+stage to global routing. Copies of the placement script judged the same shapes
+first, with the stored requests also held over the inner ways alone (x = 81.2 to
+294.9 um).
+
+=======================================  ===============  ===============
+Figure                                   Strip            Strip, stored
+                                                          requests south
+=======================================  ===============  ===============
+handles, state and compare density,      51.9%            15.5%
+at least 46.4 and 46.1% (placed)
+HPWL after legalization                  936 mm           1,039 mm
+setup WNS and TNS after placement        -55.6,           +27.4, 0 ps
+                                         -1,451.8 ps
+setup and hold after the clock tree      +0.1, +5.0 ps    +0.4, +6.3 ps
+gcell edges short at global routing,     6,737            4,447
+stopped on overflow
+=======================================  ===============  ===============
+
+In the copies the strip came to 3,681 gcell edges short (33.9% of the die
+over), 3,561 with the stored requests over the inner ways and 2,060 with them
+along the south band, against 20,447 to 88,931 for the boxes in and beside the
+central region. Without a region for the stored requests, the worst setup path
+ran from ``u_ift.busy_q[47]`` to ``u_ift.stage_access[135]``, since the stage
+read-out spans the strip. With them in the south band, 45 buffers that repair
+put on their nets were left in their region, although they feed only the table,
+so the group's box took in the south band too.
+
+Global routing still failed. With the stored requests in the south band, the
+read-out crosses the macro row, over which only M5 and M7 run north to south.
+From x = 120 to 360 um, 820 to 970 read-out nets crossed the row in each 40 um,
+and fewer west of it, since the placer put no stored request register west of x
+= 80 um. The overflow lay over the SRAMs of ways 2 and 3 (x = 240 to 320 um),
+most of it vertical. In the copy with the stored requests along the south band,
+the nets through the crowded gcells there were 1,133 read-out nets and about
+1,200 nets between logic in the row's pin channels and the table above. Spread
+evenly over the whole row, the read-out alone would take about 630 nets in each
+40 um.
+
 The bar needs the group and the 5,536 stored request outputs that it reads
-within one box of 8,340 um2. With the stored requests outside, about 5,500
-wires must cross the two sides, which carry about 6,700 tracks together and
-about 2,500 nets without a region. With them inside, the box holds about 5,870
-um2 of the table (70%) before any other logic. No variant passed global
-routing, so the flow keeps no table region and the item stays open.
+within one box of 8,340 um2. In the central region, either about 5,500 wires
+must cross its two short sides, which carry about 6,700 tracks together and
+about 2,500 nets without a region, or the box holds about 5,870 um2 of the
+table (70%) before any other logic. Along the north band, the read-out must
+cross the macro row, mostly over the SRAMs. No shape passed global routing, so
+the flow keeps no table region and the item stays open.
 
 Not checked
 ~~~~~~~~~~~
 
 No layout of this attempt was routed, so the check's slack and net span items
-and hold were not judged on it. Each variant came from one placement seed.
+and hold were not judged on it. Each variant came from one placement seed. No
+strip had its stored requests spread evenly along the south band, or the
+buffers that repair adds on their nets moved into the table's group.
 The joining of hold and repair cells in the clock tree, global routing and ECO
 stages was not written, since no layout reached them.
