@@ -250,3 +250,23 @@ um2).
      - --
      - --
      - `Scan enable tree, port buffers and known scan outputs <scan_enable.rst>`_
+   * - table2-region
+     - 8ddc2ea (region not kept)
+     - clock tree stage, stopped on routing overflow
+     - -52.1 (placement)
+     - -962.7 (placement)
+     - not reached
+     - 39 to 41% of the die
+     - not run
+     - 17,797 (placement)
+     - `In-flight table and outer ways in placement regions <table_placement.rst>`_
+   * - table2-strip
+     - 8ddc2ea (region not kept)
+     - global route, stopped on overflow
+     - +0.4 (clock tree)
+     - 0
+     - +6.3 (clock tree)
+     - 4,447 gcell edges short
+     - not run
+     - 17,815 (placement)
+     - `In-flight table and outer ways in placement regions <table_placement.rst>`_
