@@ -270,3 +270,23 @@ um2).
      - not run
      - 17,815 (placement)
      - `In-flight table and outer ways in placement regions <table_placement.rst>`_
+   * - table3-spread
+     - 0be2111 (branch table3)
+     - global route, stopped on overflow
+     - +10.4 (clock tree)
+     - 0 (placement)
+     - +5.8 (clock tree)
+     - 26 gcell edges short
+     - not run
+     - --
+     - `In-flight table and outer ways in placement regions <table_placement.rst>`_
+   * - table3-readout
+     - 3859d4f (branch table3)
+     - global route; detailed routing not started, setup short
+     - -156.7 (global route)
+     - -29,081.8 (global route)
+     - -22.4 (global route)
+     - none
+     - not run
+     - 19,079 (global route)
+     - `In-flight table and outer ways in placement regions <table_placement.rst>`_

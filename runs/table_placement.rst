@@ -310,3 +310,135 @@ strip had its stored requests spread evenly along the south band, or the
 buffers that repair adds on their nets moved into the table's group.
 The joining of hold and repair cells in the clock tree, global routing and ECO
 stages was not written, since no layout reached them.
+
+Attempt 3: strip with the stored requests spread
+-------------------------------------------------
+
+This attempt kept the strip along the north band for the handles, state and
+compare (x = 12.1 to 363.0 um, y = 66.8 to 90.5 um, 8,315 um2) and changed how
+everything around it is placed. Most runs were copies of the flow's
+placement, clock tree and global route stages on the scan netlist of d638572,
+with the branch's scripts. The flow itself (``make flow cts groute``) ran
+twice, at 0be2111 and at 3859d4f, and the second gave the same figures as the
+copy in the column "Read-out held in the strip".
+
+Cause
+~~~~~
+
+Two placements of attempt 2 set the pattern. The placer lays the stored
+requests out in columns by bit (the x of a bit's 48 registers spread by 3.0
+um, an entry's 116 registers by 71.7 um), so each column's read-out sits
+above it in the strip, but it packed the columns between x = 106 and 358 um.
+The read-out then crossed the SRAMs of ways 2 and 3 at about 900 nets in each
+40 um. The inclusive region that held them in the south band also kept every
+other cell out of the band in global placement: the band held 175 um2 of other
+logic against 1,757 um2 without the regions, and the central region and the
+pin channels took 3,943 um2 in its place.
+
+Fix
+~~~
+
+Placement now runs twice. The first run holds the stored requests in the
+south band, which gives the order of the columns. The requests are then spread
+evenly along the band in that order, by their area, and fixed, their region
+is removed, and the second run places everything else around them. Without the
+region the south band is open to other logic again.
+
+The legalizer also keeps every other cell out of a region. With a requests
+region made again for the repairs, it moved logic that the placer had put in
+the south band out of it, one gate of a ring counter to x = 363.0 um, and the
+ring counters missed setup by up to 8.9 ns.
+So the stored requests keep no region after the spread, and before each
+legalization every cell that feeds only the stored requests and lies above the
+macro row is moved to the band's top edge. Cells that feed only the handles,
+state and compare join the strip's group. Repair can leave a cell of the
+shared write logic feeding the stored requests alone, and that one leaves the
+group. ``flow/table_group.tcl`` does both, and the clock tree, global route and
+ECO stages call it before they legalize.
+
+With those fixes global routing still stopped, on 11 to 26 gcell edges. Each
+time they lay at the east edge of way 2's pin channel (x = 261.1 um, y = 51
+to 58 um) and at the central region's east side near the top of the row. The
+nets through them were mostly entry handles from the strip's east end, read
+by about 50 multiplexer gates in the channel (the handle read-out into the
+SRAM addresses). Those gates have only table registers in their fan-in but
+also feed the macros, so they are not part of the group, and the placer had
+kept them out of the strip. Each input came down over the location SRAM and
+turned west into the channel on M6, the only layer that runs east to west
+over the SRAMs. Placement now holds every cell whose inputs come only from the
+table group (3,066 cells, 235 um2 before repair) in the strip as well, so that
+only the read-out's outputs cross the row.
+
+The last run adds a setup margin of 150 ps to the placement's repair. After
+the previous fix the worst setup path at placement had +4.9 ps, but on the
+global routes it had -288.2 ps before repair and -156.7 ps after it. It
+runs from ``u_ift.match_q[4]`` through the select of the replay read-out to
+``u_ift.stage_access[135]``, 41 cells and a select that spans the strip.
+
+Results
+~~~~~~~
+
+Densities are the check's own grouping and bars run on the placed databases.
+"Short" counts the gcell edges short of tracks at the first global route of
+the global route stage, which stops on any.
+
+=======================================  ==========  ==========  ==========  ==========  ==========
+Figure                                   Attempt 2,  Spread      Request     Read-out    Same, with
+                                         requests                cells       held in     a margin
+                                         south                   moved       the strip   of 150 ps
+=======================================  ==========  ==========  ==========  ==========  ==========
+handles, state and compare density       15.5%       47.4%       47.4%       48.4%       49.3%
+(bar 45.9 to 46.8%)
+stored requests density                  --          7.7%        9.6%        36.1%       36.0%
+(bar 10.9 to 11.0%)
+HPWL after legalization                  1,039 mm    1,069 mm    1,069 mm    1,015 mm    1,025 mm
+setup WNS after placement (TNS 0)        +27.4 ps    +61.2 ps    +61.4 ps    +4.9 ps     +112.9 ps
+setup and hold after the clock tree      +0.4,       -15.4,      +7.5,       -2.6,       -8.4,
+                                         +6.3 ps     +6.8 ps     +5.9 ps     +6.7 ps     +6.6 ps
+gcell edges short                        4,447       16          11          0           0
+setup WNS and TNS after the global       --          --          --          -156.7,     -243.0,
+route stage's repairs                                                        -29,081.8   -93,587.4
+hold after those repairs                 --          --          --          -22.4 ps    -19.5 ps
+=======================================  ==========  ==========  ==========  ==========  ==========
+
+Before the stored requests lost their region for good, two runs made it again
+after the spread, one of them also placing for routability. The first left
+-160.2 ps at placement and the second -8,892.1 ps, both on the ring counters,
+whose logic the legalizer had pushed out of the south band. The flow itself
+(``make flow cts groute`` at 0be2111, request cells moved) gave +61.4 ps at
+placement, +10.4 and +5.8 ps after the clock tree, and 26 gcell edges short.
+
+With the spread, 605 to 660 read-out nets cross the macro row in each 40 um
+from x = 40 to 360 um (placed layout of 3859d4f), against 820 to 970 in
+attempt 2. After the global route stage, with the clock tree's and the
+repairs' cells joined, the check's grouping still passes on that layout:
+
+.. code-block:: text
+
+   check: handles, state and compare: 27278 cells, 4020 um2, bounding box x 25.4 to 362.1 um, y 67.0 to 90.5 um (7909 um2)
+   check: pass  handles, state and compare density 50.8%, at least 48.2%, which is the group's area over the central region (8340 um2)
+   check: pass  stored original requests density 36.6%, at least 11.1%, which is the group's area over the inner ways and the centre between them (19093 um2)
+
+Holding the read-out in the strip cleared the overflow: the tightest spot
+fell from 152% to 144% of what detailed routing can fill, and 44% of the die
+stayed above 100%, against 49% before and 13.5% on the layout of 5268bbc.
+Setup did not follow. The placement's own estimate is far from the global
+routes for the strip's long nets, and the margin of 150 ps at placement made
+the global routes worse (-469.8 ps before repair against -288.2), so the flow
+keeps no margin. The worst path of that run ran from
+``u_ift.g_handle[6].entry_handle_q[33]`` into ``u_ift.wait_q[199]``.
+
+Detailed routing was not started, since setup after global routing was still
+156.7 ps short. Commits 0be2111 and 3859d4f (branch ``table3``) hold the
+strip, the spread and the held read-out in ``flow/place.tcl`` and
+``flow/table_group.tcl`` as the starting point for closing that path. They are
+not on the main line, whose layout they would leave short of setup. The item
+stays open.
+
+Not checked
+~~~~~~~~~~~
+
+No layout of this attempt was routed, so the check's slack and net span items
+were not judged, and its densities were read on placed and globally routed
+databases with a copy of its grouping. The joining in the ECO stage never ran.
+Each column of the table above comes from one placement seed.
