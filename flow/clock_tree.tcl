@@ -226,3 +226,229 @@ proc repair_clock_slews {roots} {
         }
     }
 }
+
+# Register and macro clock pins behind a net, each with the clock cell that drives it, and
+# the clock cells, parents ahead of their loads. Trim buffers count with the cell that they
+# delay.
+proc clock_network {root} {
+    set cells {}
+    set parents [dict create]
+    set pins {}
+    set pending [list [list $root ""]]
+    while {[llength $pending]} {
+        lassign [lindex $pending 0] net parent
+        set pending [lrange $pending 1 end]
+        foreach iterm [loads_of $net] {
+            set inst [$iterm getInst]
+            switch [clock_role $inst] {
+                buffer - gate {
+                    set output [output_of $inst]
+                    set name [$inst getName]
+                    if {[string match clk_trim_* $name]} {
+                        set name $parent
+                    } else {
+                        lappend cells $inst
+                        dict set parents $name $parent
+                    }
+                    if {$output ne "" && $output ne "NULL"} {
+                        lappend pending [list $output $name]
+                    }
+                }
+                register - macro {
+                    lappend pins [list $iterm $parent]
+                }
+            }
+        }
+    }
+    list $cells $parents $pins
+}
+
+# Clock arrival of a pin at the slow and the fast corner, in ps: the late arrival, which
+# the slow scene gives, and the early one, which the fast scene gives
+proc corner_arrivals {pin} {
+    list [get_property $pin arrival_max_rise] [get_property $pin arrival_min_rise]
+}
+
+# Spread of the clock arrivals at the register and macro pins behind a net, at the slow and
+# the fast corner
+proc clock_spreads {root} {
+    lassign [clock_network $root] cells parents pins
+    set arrivals [lmap item $pins { corner_arrivals [get_pins [[lindex $item 0] getName /]] }]
+    lmap corner {0 1} {
+        set values [lmap item $arrivals { lindex $item $corner }]
+        expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}
+    }
+}
+
+# Trim buffers ahead of a clock buffer, nearest first
+proc trim_chain {inst} {
+    set chain {}
+    set net [[$inst findITerm A] getNet]
+    while 1 {
+        set driver [driver_of $net]
+        if {$driver eq "" || ![string match clk_trim_* [$driver getName]] || [llength [loads_of $net]] != 1} {
+            return $chain
+        }
+        lappend chain $driver
+        set net [[$driver findITerm A] getNet]
+    }
+}
+
+# Even out the clock arrivals at the registers and macros behind a net, on the parasitics
+# that stand. Each leaf buffer (one that drives register or macro pins alone) whose pins end
+# early gets a chain of delay buffers ahead of it. A chain ahead of a buffer higher up would
+# serve more pins, but it changes the load and slew of the large buffers there by more than
+# the chain's own delay, and the routed result missed its aim by up to 24 ps. Each chain is
+# chosen at the slow and the fast corner at once, since a lag from wire scales less between
+# them than one from cells. The targets lie trim_headroom below the latest pin at the first
+# call, so that a few late pins cost no delay elsewhere, and stay for later calls, which
+# replace the chains that missed. A miss at the fast corner counts at trim_fast_weight,
+# since the spread there is the narrower. Returns the names of the buffers added.
+proc trim_clock_tree {root} {
+    global trim_buffers trim_headroom trim_tolerance trim_fast_weight trim_targets
+    lassign [clock_network $root] cells parents pins
+    set block [ord::get_db_block]
+
+    # each pin's lag behind the targets
+    set arrivals [lmap item $pins { corner_arrivals [get_pins [[lindex $item 0] getName /]] }]
+    if {![info exists trim_targets]} {
+        set trim_targets [lmap corner {0 1} {
+            expr {[tcl::mathfunc::max {*}[lmap arrival $arrivals { lindex $arrival $corner }]] - $trim_headroom}
+        }]
+    }
+
+    # the least lag behind each cell, from the pins up
+    set lags [dict create]
+    foreach item $pins arrival $arrivals {
+        set parent [lindex $item 1]
+        set lag [lmap target $trim_targets value $arrival { expr {$target - $value} }]
+        if {[dict exists $lags $parent]} {
+            set lag [lmap old [dict get $lags $parent] new $lag { expr {min($old, $new)} }]
+        }
+        dict set lags $parent $lag
+    }
+    foreach inst [lreverse $cells] {
+        set name [$inst getName]
+        set parent [dict get $parents $name]
+        if {![dict exists $lags $name]} {
+            continue
+        }
+        set lag [dict get $lags $name]
+        if {[dict exists $lags $parent]} {
+            set lag [lmap old [dict get $lags $parent] new $lag { expr {min($old, $new)} }]
+        }
+        dict set lags $parent $lag
+    }
+
+    # chains of up to three buffers, with their delays at both corners, as measured on the
+    # trim buffers that stand where there are a few of a size
+    set measured [dict create]
+    foreach inst [$block getInsts] {
+        if {[string match clk_trim_* [$inst getName]]} {
+            set name [$inst getName]
+            dict lappend measured [[$inst getMaster] getName] [lmap side {max min} {
+                expr {[get_property [get_pins $name/Y] arrival_${side}_rise] - [get_property [get_pins $name/A] arrival_${side}_rise]}
+            }]
+        }
+    }
+    set delays $trim_buffers
+    dict for {master values} $measured {
+        if {[dict exists $delays $master] && [llength $values] >= 5} {
+            dict set delays $master [lmap corner {0 1} { expr {[tcl::mathop::+ {*}[lmap value $values { lindex $value $corner }]] / [llength $values]} }]
+        }
+    }
+    set chains [list [list {} 0.0 0.0]]
+    foreach first [dict keys $delays] {
+        lappend chains [list $first]
+        foreach second [dict keys $delays] {
+            lappend chains [list $first $second]
+            foreach third [dict keys $delays] {
+                lappend chains [list $first $second $third]
+            }
+        }
+    }
+    set chains [concat [lrange $chains 0 0] [lmap chain [lrange $chains 1 end] {
+        list $chain {*}[lmap corner {0 1} { tcl::mathop::+ {*}[lmap master $chain { lindex [dict get $delays $master] $corner }] }]
+    }]]
+
+    # Give each leaf buffer the chain that comes nearest to the delay wanted ahead of it,
+    # without passing it by more than the tolerance, where the chain that stands misses by
+    # more than that
+    set branches [lsort -unique [dict values $parents]]
+    set added {}
+    set removed 0
+    set changes [dict create "" {0.0 0.0}]
+    foreach inst $cells {
+        set name [$inst getName]
+        set above [dict get $changes [dict get $parents $name]]
+        dict set changes $name $above
+        if {![dict exists $lags $name] || [clock_role $inst] ne "buffer" || [lsearch -sorted -exact $branches $name] >= 0} {
+            continue
+        }
+        set chain [trim_chain $inst]
+        set standing {0.0 0.0}
+        if {[llength $chain]} {
+            set input [get_pins [[lindex $chain end] getName]/A]
+            set standing [lmap end [corner_arrivals [get_pins $name/A]] start [corner_arrivals $input] { expr {$end - $start} }]
+        }
+        set wanted [lmap lag [dict get $lags $name] change $above have $standing { expr {$lag - $change + $have} }]
+        set best [list keep {*}$standing]
+        set best_cost [expr {max(abs([lindex $wanted 0] - [lindex $standing 0]), $trim_fast_weight * abs([lindex $wanted 1] - [lindex $standing 1]))}]
+        if {$best_cost <= $trim_tolerance} {
+            continue
+        }
+        foreach candidate $chains {
+            lassign $candidate masters slow_delay fast_delay
+            if {[llength $masters] && ($slow_delay > [lindex $wanted 0] + $trim_tolerance
+                || $fast_delay > [lindex $wanted 1] + $trim_tolerance / $trim_fast_weight)} {
+                continue
+            }
+            set cost [expr {max(abs([lindex $wanted 0] - $slow_delay), $trim_fast_weight * abs([lindex $wanted 1] - $fast_delay))}]
+            if {$cost < $best_cost - 1.0} {
+                set best $candidate
+                set best_cost $cost
+            }
+        }
+        if {[lindex $best 0] eq "keep"} {
+            continue
+        }
+
+        # take the standing chain out, and put the new one in
+        if {[llength $chain]} {
+            set feed [[[lindex $chain end] findITerm A] getNet]
+            set kept [$inst isDoNotTouch]
+            $inst setDoNotTouch 0
+            [$inst findITerm A] disconnect
+            foreach buffer $chain {
+                set output [output_of $buffer]
+                $buffer setDoNotTouch 0
+                odb::dbInst_destroy $buffer
+                odb::dbNet_destroy $output
+                incr removed
+            }
+            [$inst findITerm A] connect $feed
+            $inst setDoNotTouch $kept
+        }
+        foreach master [lindex $best 0] {
+            lappend added [buffer_ahead $inst $master clk_trim]
+        }
+        dict set changes $name [lmap change $above delay [lrange $best 1 2] have $standing { expr {$change + $delay - $have} }]
+    }
+    puts [format "Clock: %s trimmed toward %.1f ps at the slow corner and %.1f ps at the fast one, steps %s, %d delay buffers added, %d removed" \
+        [$root getName] {*}$trim_targets [join [lmap {master delay} $delays { format %.1f/%.1f {*}$delay }]] [llength $added] $removed]
+    return $added
+}
+
+# Put a buffer between a clock cell and the net that feeds it, and return its name
+proc buffer_ahead {inst master prefix} {
+    set input [$inst findITerm A]
+    set net [$input getNet]
+    lassign [$inst getLocation] x y
+    set kept [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    $input disconnect
+    set name [unused_name $prefix]
+    $input connect [add_clock_buffer $master $name $x $y $net]
+    $inst setDoNotTouch $kept
+    return $name
+}

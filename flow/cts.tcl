@@ -491,17 +491,13 @@ estimate_parasitics -placement
 report_cts -out_file $reports/cts.rpt
 report_clock_skew -digits 1 > $reports/clock_skew.rpt
 
-# Time the ports against the tree and repair setup, then hold
+# Time the ports against the tree and repair setup. Hold is repaired once, on the
+# extracted wires of the final tree.
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin $cts_setup_margin
-# Hold repair may use the kit's delay cells, which the placement's bar on its weakest
-# cells also catches. Most hold ends are scan paths between registers of different gates.
-unset_dont_use $hold_cells
-repair_timing -hold -hold_margin $cts_hold_margin -max_buffer_percent $hold_buffer_percent
-set_dont_use $router_dont_use
 detailed_placement
 check_placement
 

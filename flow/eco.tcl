@@ -3,6 +3,7 @@
 source flow/load.tcl
 source flow/settings/cts.tcl
 source flow/settings/route.tcl
+source flow/clock_tree.tcl
 set_thread_count $route_threads
 set reports $::env(STAGE_REPORTS)
 set rules $::env(PLATFORM_DIR)/rcx_patterns.rules
@@ -18,6 +19,30 @@ define_scene fast -liberty [concat $::env(FAST_LIBS) $sram_libs]
 # Time the ports against the built tree
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
+set clock_root [[$block findBTerm $main_clock] getNet]
+
+# Hold uncertainty of the constraints, to which the hold repair adds its margin
+set channel [open $::env(FLOW_SDC)]
+if {![regexp -line {^set_clock_uncertainty -hold ([0-9.]+)} [read $channel] -> sdc_hold_uncertainty]} {
+    error "eco: no hold uncertainty in $::env(FLOW_SDC)"
+}
+close $channel
+
+# First trim buffers of chains whose input sees more slew than a limit
+proc slow_trim_feeds {limit} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match clk_trim_* [$inst getName]]} {
+            continue
+        }
+        set driver [driver_of [[$inst findITerm A] getNet]]
+        if {$driver ne "" && ![string match clk_trim_* [$driver getName]]
+            && [get_property [get_pins [$inst getName]/A] slew_max] > $limit} {
+            lappend found $inst
+        }
+    }
+    return $found
+}
 
 # Count what fails on the extracted wires and in the router's rules
 proc count_failures {reports name} {
@@ -28,26 +53,33 @@ proc count_failures {reports name} {
     set limits [with_output_to_variable text { report_check_types -max_slew -max_capacitance -max_fanout -violators }]
     drt::check_drc -output_file $reports/${name}_drc.rpt
     set channel [open $reports/${name}_drc.rpt]
+    lassign [clock_spreads $::clock_root] slow_spread fast_spread
     set failures [dict create \
         setup [sta::worst_slack_cmd max] \
         hold [sta::worst_slack_cmd min] \
         limits [regexp -all -line {VIOLATED} $text] \
-        router [regexp -all -line {^violation type} [read $channel]]]
+        router [regexp -all -line {^violation type} [read $channel]] \
+        spread [expr {max($slow_spread, $fast_spread)}] \
+        feeds [llength [slow_trim_feeds $::clock_slew_limit]]]
     close $channel
-    puts [format "Eco: %s, setup %.1f ps, hold %.1f ps, %d load limit violations, %d router violations" $name \
-        [sta::time_sta_ui [dict get $failures setup]] [sta::time_sta_ui [dict get $failures hold]] \
-        [dict get $failures limits] [dict get $failures router]]
+    puts [format "Eco: %s, setup %.1f ps, hold %.1f ps, %d load limit violations, %d router violations, clock spread %.1f ps late at SS and %.1f ps early at FF, %d trim buffers over the clock slew limit" \
+        $name [sta::time_sta_ui [dict get $failures setup]] [sta::time_sta_ui [dict get $failures hold]] \
+        [dict get $failures limits] [dict get $failures router] $slow_spread $fast_spread [dict get $failures feeds]]
     return $failures
 }
 
 # What fails in timing and load limits, and what fails at all
 proc timing_fails {failures} {
-    expr {[dict get $failures setup] < 0 || [sta::time_sta_ui [dict get $failures hold]] < $::eco_least_hold
-        || [dict get $failures limits]}
+    expr {[dict get $failures setup] < 0 || [sta::time_sta_ui [dict get $failures hold]] < $::layout_least_hold
+        || [dict get $failures limits] || [dict get $failures feeds]}
+}
+
+proc trim_due {failures} {
+    expr {[dict get $failures spread] > $::layout_clock_spread && $::trims < $::layout_trim_rounds}
 }
 
 proc fails {failures} {
-    expr {[timing_fails $failures] || [dict get $failures router]}
+    expr {[timing_fails $failures] || [dict get $failures router] || [trim_due $failures]}
 }
 
 # Note each net's pins and each cell's place and size, to find what a repair touches
@@ -62,40 +94,70 @@ proc layout_state {block} {
     return $state
 }
 
-# Repair in rounds on the extracted wires, each ending with the touched nets routed again
+# Repair in rounds on the extracted wires, each ending with the touched nets routed again.
+# The clock arrivals are evened out first, and timing is repaired on the final tree only.
 set failures [count_failures $reports eco_before]
 set round 0
+set trims 0
 while {[fails $failures]} {
     incr round
-    if {$round > $eco_rounds} {
-        error "eco: violations are left after $eco_rounds rounds"
+    if {$round > $layout_repair_rounds} {
+        error "eco: violations are left after $layout_repair_rounds rounds"
     }
     remove_fillers
     set old [layout_state $block]
+    global_route -start_incremental
 
-    # repair timing, and move only new and resized cells
-    if {[timing_fails $failures]} {
-        global_route -start_incremental
-        repair_design
-        repair_timing -setup -setup_margin $eco_setup_margin
-        unset_dont_use $hold_cells
-        repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $hold_buffer_percent
-        set_dont_use $router_dont_use
-        set settled {}
+    # trim the clock tree, or repair timing
+    if {[trim_due $failures]} {
+        incr trims
+        trim_clock_tree $clock_root
         foreach inst [$block getInsts] {
-            if {[dict exists $old inst:[$inst getName]] && [$inst getPlacementStatus] eq "PLACED"
-                && [dict get $old inst:[$inst getName]] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
-                $inst setPlacementStatus LOCKED
-                lappend settled $inst
+            if {[string match clk_trim_* [$inst getName]]} {
+                $inst setDoNotTouch 1
             }
         }
-        detailed_placement
-        foreach inst $settled {
-            $inst setPlacementStatus PLACED
+    } elseif {[timing_fails $failures]} {
+        # Move each first trim buffer whose input sees more slew than the split threshold
+        # halfway to the driver of its input. A rerouted root net behind a gate reached
+        # 70.7 ps at its farthest trim buffer, against 42.2 ps on the same loads before.
+        set moved 0
+        foreach inst [slow_trim_feeds $split_slew] {
+            set driver [driver_of [[$inst findITerm A] getNet]]
+            lassign [$inst getLocation] x y
+            lassign [$driver getLocation] driver_x driver_y
+            $inst setLocation [expr {($x + $driver_x) / 2}] [expr {($y + $driver_y) / 2}]
+            incr moved
         }
-        check_placement
-        global_route -end_incremental
+        puts "Eco: $moved trim buffers moved toward their drivers"
+        repair_design
+        repair_timing -setup -setup_margin $eco_setup_margin
+
+        # Carry the hold margin as extra hold uncertainty, with a repair margin just under
+        # zero. A margin of zero or more also pads the ends that already meet it, which gave
+        # 2,683 hold cells on one layout where this way gave 1,018.
+        unset_dont_use $hold_cells
+        set_clock_uncertainty -hold [expr {$sdc_hold_uncertainty + $layout_hold_margin}] [all_clocks]
+        repair_timing -hold -hold_margin -0.1 -max_buffer_percent $hold_buffer_percent
+        set_clock_uncertainty -hold $sdc_hold_uncertainty [all_clocks]
+        set_dont_use $router_dont_use
     }
+
+    # move only new and resized cells
+    set settled {}
+    foreach inst [$block getInsts] {
+        if {[dict exists $old inst:[$inst getName]] && [$inst getPlacementStatus] eq "PLACED"
+            && [dict get $old inst:[$inst getName]] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
+            $inst setPlacementStatus LOCKED
+            lappend settled $inst
+        }
+    }
+    detailed_placement
+    foreach inst $settled {
+        $inst setPlacementStatus PLACED
+    }
+    check_placement
+    global_route -end_incremental
 
     # take the wires off every net whose pins changed or moved, and route them again
     set touched {}
@@ -120,13 +182,32 @@ while {[fails $failures]} {
         }
     }
     puts "Eco: round $round routes [dict size $touched] nets again"
-    detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
-        -output_drc $reports/eco_route_drc.rpt -verbose 1
+    # route again from the wires that stand while violations are left and their count falls
+    set left ""
+    for {set call 1} {$call <= $layout_route_calls} {incr call} {
+        detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
+            -droute_end_iter $route_iterations -output_drc $reports/eco_route_drc.rpt -verbose 1
+        set channel [open $reports/eco_route_drc.rpt]
+        set count [regexp -all -line {^violation type} [read $channel]]
+        close $channel
+        puts "Eco: detailed routing call $call leaves $count violations"
+        if {$count == 0 || ($left ne "" && $count >= $left)} {
+            break
+        }
+        set left $count
+    }
     filler_placement $fill_cells
     global_connect
     check_placement
     check_supplies $block
     puts "Eco: [check_antennas] antenna violations"
+
+    # rename new cells that share their name with a net, as the final stage does
+    foreach inst [$block getInsts] {
+        if {[$block findNet [$inst getName]] ne "NULL"} {
+            $inst rename [$inst getName]_cell
+        }
+    }
 
     # write the layout, then count what is left on its extracted wires
     write_db $::env(STAGE_OUT)
@@ -157,3 +238,16 @@ foreach report {eco_wns eco_tns eco_hold eco_area} {
     puts "Eco: $report [string trim [read $channel]]"
     close $channel
 }
+foreach scene {slow fast} {
+    puts [format "Eco: worst setup %.1f ps, worst hold %.1f ps at the %s corner" \
+        [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $scene] max]] [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $scene] min]] $scene]
+}
+set delay_cells [dict create]
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {$master in $hold_cells} {
+        dict incr delay_cells $master
+    }
+}
+puts "Eco: [tcl::mathop::+ 0 {*}[dict values $delay_cells]] hold cells, [lmap {master count} $delay_cells { format %s:%d $master $count }]"
+puts "Eco: [llength [lsearch -all -glob [lmap inst [$block getInsts] { $inst getName }] clk_trim_*]] trim buffers in the clock tree"

@@ -39,13 +39,31 @@ report_worst_slack -max -digits 1 > $reports/groute_wns_before.rpt
 report_worst_slack -min -digits 1 > $reports/groute_hold_before.rpt
 report_tns -max -digits 1 > $reports/groute_tns_before.rpt
 
-# Repair on the routes' wires, then route the changed nets again
+# Even out the clock arrivals on the routes' estimate, in passes with the changed nets
+# routed again between them, so that detailed routing takes the delay buffers in. Added
+# to the routed layout, 2,233 of them left 310 violations in one crowded corner.
+set clock_root [lindex $clock_roots 0]
+puts [format "Route: clock spread %.1f ps late at SS and %.1f ps early at FF" {*}[clock_spreads $clock_root]]
+for {set pass 1} {$pass <= $trim_passes} {incr pass} {
+    global_route -start_incremental
+    trim_clock_tree $clock_root
+    detailed_placement
+    check_placement
+    global_route -end_incremental
+    estimate_parasitics -global_routing
+    puts [format "Route: trim pass %d, clock spread %.1f ps late at SS and %.1f ps early at FF" $pass {*}[clock_spreads $clock_root]]
+}
+foreach inst [$block getInsts] {
+    if {[string match clk_trim_* [$inst getName]]} {
+        $inst setDoNotTouch 1
+    }
+}
+
+# Repair setup on the routes' wires, then route the changed nets again. Hold waits for
+# the extracted wires of the final tree.
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $groute_setup_margin
-unset_dont_use $hold_cells
-repair_timing -hold -hold_margin $groute_hold_margin -max_buffer_percent $hold_buffer_percent
-set_dont_use $router_dont_use
 detailed_placement
 check_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_repaired.rpt

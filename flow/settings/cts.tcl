@@ -40,7 +40,6 @@ set macro_buffer_offset 1.2
 
 # Repair after the tree, in ps
 set cts_setup_margin 10
-set cts_hold_margin 5
 set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 set hold_buffer_percent 40
 
@@ -49,3 +48,11 @@ set clock_slew_limit 60.0
 set clock_skew_budget 40.0
 set port_skew_share 0.05
 set sram_count 12
+
+# Trim of the clock arrivals on the extracted wires, in ps: delay buffers with a first
+# guess of their delay at the slow and the fast corner, derates included
+set trim_buffers {BUFx6f_ASAP7_75t_L {20.4 10.1} BUFx3_ASAP7_75t_L {24.4 11.6} BUFx2_ASAP7_75t_L {27.2 12.9} BUFx4_ASAP7_75t_L {33.0 16.7}}
+set trim_headroom 20.0
+set trim_tolerance 5.0
+set trim_fast_weight 0.5
+set trim_passes 2
