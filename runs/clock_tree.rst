@@ -158,3 +158,132 @@ clock slew limit on six pins and carried 4,632 hold buffers against 3,174
 before. The skew check with its 40 ps budget, the budget in the
 specification, and this record stay. The committed tree therefore misses the
 skew budget, and the clock check says so.
+
+Attempt 2
+=========
+
+The second attempt keeps the hand-built trunk and the tree builder's trees of
+the layout of 5268bbc, evens out the leaves on the global routes and again on
+the extracted wires, and repairs hold once, on the extracted wires of the final
+tree. The placement is that of 5268bbc. The figures come from ``make THREADS=4
+cts groute route finish eco`` and ``make THREADS=4 clock-checks``, run in that
+order on the committed scripts.
+
+Cause
+-----
+
+On the layout of 5268bbc the leaves of ``clk`` (the buffers that drive register
+and macro clock pins alone, 1,507 of them) ended 473 to 552 ps at SS, extracted.
+Every leaf that ended after 524 ps had a ``clk_split`` buffer ahead of it, which
+the slew repair on global routes had added behind a clock gate after the tap
+trees were balanced. Behind ``g_lsu_request[31]`` the split of the root and a
+second split below one half gave the two halves 502 to 509 ps and 537 to 552
+ps. Within one leaf the pins differed by 4.2 ps at most, so the spread lies
+between leaves and can be trimmed at the leaves.
+
+Hold cells came from three repairs against three estimates, each with a margin:
+1,293 after the tree, 1,446 at global routing and 430 on the extracted wires.
+With a margin of zero or more the repair also pads ends that already meet it.
+On the extracted layout of 5268bbc, with its 3,155 hold buffers taken out, 759
+ends missed hold at FF with a margin of 6 ps, and one repair gave these counts:
+
+==================================================  ==========
+Repair of hold on that layout                       Hold cells
+==================================================  ==========
+``-hold_margin 6``                                  2,683
+Uncertainty raised by 6 ps, ``-hold_margin -0.1``   1,018
+==================================================  ==========
+
+Fixes
+-----
+
+* Hold is no longer repaired after the tree or at global routing. The ECO stage
+  repairs it once, after the trim, with the hold uncertainty of the
+  constraints raised by 8 ps (``layout_hold_margin``) and a repair margin of
+  -0.1 ps, then sets the uncertainty back. A round must leave 6 ps at FF
+  (``layout_least_hold``).
+* The global routing stage trims the leaves in two passes on the routes'
+  estimate, with the changed nets routed again between them. Each early leaf
+  gets a chain of up to three delay buffers (BUFx6f, BUFx3, BUFx2 or BUFx4 in
+  LVT) ahead of it, chosen at SS and FF at once, toward a target 20 ps below
+  the latest pin, so that the few late leaves behind splits cost no delay
+  elsewhere. A miss at FF counts half, since the spread there is the narrower.
+  The delays of the buffers are measured on the chains that stand.
+* The ECO stage trims once more on the extracted wires, before it repairs hold,
+  where the spread is over 34 ps, and replaces the chains that miss their aim by
+  more than 5 ps.
+* Where the first buffer of a chain then sees more than 60 ps of slew, the ECO
+  stage moves every first buffer over 50 ps halfway to its driver. The trim's
+  round had routed the root net of the gate with output ``_014928_`` again,
+  and its two farthest chain inputs came back with 70.7 and 64.8 ps, where
+  ``9_final.odb`` had 42.2 and 39.9 ps on nearly the same loads and 2 fF less
+  wire. Five buffers were moved.
+* The ECO stage calls detailed routing again, up to four times, while
+  violations are left and their count falls.
+
+Results
+-------
+
+Figures of the clock checks are from ``make THREADS=4 clock-checks`` on
+``10_eco.odb``. Timing, hold cells (by master ``HB*``), router violations and
+area are from the ECO stage's log. The layout of 5268bbc is the one that main
+built, with the same checks.
+
+==========================================  ======================  ======================
+Figure                                      Before (5268bbc)        After
+==========================================  ======================  ======================
+clk spread at SS, func and shift            78.8 ps                 37.7 ps
+clk spread at TT                            69.9 ps                 31.0 ps
+clk spread at FF                            66.5 ps                 34.7 ps
+clk insertion at SS                         473.1 to 551.9 ps       507.1 to 544.8 ps
+SRAM clock pins at SS                       487.8 to 514.1 ps       526.5 to 533.5 ps
+ring_clk spread at SS                       9.8 ps                  7.8 ps
+Port registers from their mean, SS / FF     17.5 / 13.0 ps          8.8 / 12.2 ps
+Worst clock slew at SS / TT / FF            55.7 / 48.3 / 46.6 ps   51.5 / 47.2 / 47.2 ps
+Setup at SS (flow)                          +23.8 ps                +17.0 ps
+Hold at SS / FF (flow)                      not reported / +9.2 ps  +16.5 / +8.2 ps
+Hold cells                                  3,294                   1,512
+Delay buffers of the trim                   none                    2,536
+Area, cells and macros                      18,630 um2 (57%)        18,839 um2 (58%)
+Router violations                           0                       0
+==========================================  ======================  ======================
+
+The hold cells are 769 HB1xp67, 246 HB2xp67, 305 HB3xp67 and 192 HB4xp67.
+The ECO stage's rounds gave::
+
+    Eco: eco_before, setup 37.3 ps, hold -68.6 ps, ..., clock spread 49.4 ps late at SS and 33.5 ps early at FF, 0 trim buffers over the clock slew limit
+    Eco: eco_round_1, setup 34.3 ps, hold -68.5 ps, ..., clock spread 40.6 ps late at SS and 31.2 ps early at FF, 2 trim buffers over the clock slew limit
+    Eco: eco_round_2, setup 17.0 ps, hold 4.0 ps, ..., clock spread 40.4 ps late at SS and 31.2 ps early at FF, 0 trim buffers over the clock slew limit
+    Eco: eco_round_3, setup 17.0 ps, hold 8.2 ps, ..., clock spread 40.4 ps late at SS and 31.1 ps early at FF, 0 trim buffers over the clock slew limit
+
+The stage's spreads are of late arrivals at SS and early ones at FF, derates
+included, where the check takes the midpoint of early and late. The SS spread
+is within the budget by 2.3 ps.
+
+What was tried and left out
+---------------------------
+
+* Repairing the slews of the gated trees on global routes before the tap trees,
+  at an aim of 30 ps, changed 246 drivers in its first round and left gates whose
+  halves differed by up to three stages, ``g_lsu_request[38]`` spreading over
+  77 ps before any trim.
+* Chains ahead of buffers higher up, for the lag that a whole branch shares,
+  took a few hundred buffers, but the routed spread missed the session's own
+  figure by up to 24 ps. A chain ahead of a large buffer changes that buffer's
+  input slew and its parent net's load, which the session does not see until
+  the nets are routed and extracted.
+* All 2,233 leaf chains added on the routed layout left 310 router violations in
+  one corner (x 280 to 300 um, y 70 to 90 um), and a second routing call did not
+  reduce them.
+* A second trim on the extracted wires raised the spread from 40.6 to 46.6 ps
+  (late, SS), as did one that kept the first buffer of each standing chain
+  (49.4 to 51.1 ps).
+
+Not checked
+-----------
+
+* Why the root net of ``_014928_`` was routed so much more resistively in the
+  ECO stage is not known. The move of the first chain buffers mends the slew
+  there, but a later change may meet the same.
+* The trim adds 2,536 buffers to the clock tree, and their power was not
+  measured.
