@@ -262,7 +262,7 @@ is within the budget by 2.3 ps.
 
 Sign-off of this layout ran as ``signoff run signoff/odc.toml --only
 slack,clocks,electrical -j 4 --out build/so-clock2``. Its slacks, read from
-``timing/MODE/CORNER/sta.tsv`` while the run went on:
+``timing/MODE/CORNER/sta.tsv``:
 
 ==========================  =========  =========  =========
 Worst slack (ps)            SS         TT         FF
@@ -270,13 +270,15 @@ Worst slack (ps)            SS         TT         FF
 Setup, func                 +21.3      +195.1     +293.4
 Hold, func                  +16.6      +13.8      +7.1
 Hold at outputs, func       +88.2      +55.2      +33.2
-Hold, shift                 +16.6      open       open
+Hold, shift                 +16.6      +13.8      +7.1
 ==========================  =========  =========  =========
 
 Hold at FF reads 1.1 ps worse in sign-off than in the flow (+8.2 ps), on a
-scan input (``g_lsu_request[32].entry_request_q[65]/SI``). Setup in shift mode
-at SS fails by 3,998 ps at the ``SE`` pins of the entry registers, which is
-the bound of the ring crossing on ``scan_en`` that stands open for every layout.
+scan input (``g_lsu_request[32].entry_request_q[65]/SI``). The electrical
+group passed (13 of 13 items), and the slack group was OPEN with 33 of 36
+items: setup in shift mode fails at SS, TT and FF (-3,998, -3,746 and -3,611
+ps) at the ``SE`` pins of the entry registers, which is the bound of the ring
+crossing on ``scan_en`` that stands open in the pending list for every layout.
 
 What was tried and left out
 ---------------------------
@@ -305,5 +307,5 @@ Not checked
   there, but a later change may meet the same.
 * The trim adds 2,536 buffers to the clock tree, and their power was not
   measured.
-* The shift-mode sessions at TT and FF and the verdicts of the clocks and
-  electrical groups had not finished when this record was written.
+* The clocks group of that sign-off run had not finished when this record was
+  written, so its verdict is open.
