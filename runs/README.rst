@@ -240,3 +240,53 @@ um2).
      - --
      - --
      - `Whole sign-off of both revisions <signoff_whole.rst>`_
+   * - shift-slack
+     - 5268bbc layout, shift constraints of the scan_en bound
+     - sign-off slack and the early run, scan_en bounded by one shift period
+     - +27.5 (sign-off); shift +621.3
+     - 0
+     - +6.7 (sign-off, FF)
+     - --
+     - --
+     - --
+     - `Scan enable tree, port buffers and known scan outputs <scan_enable.rst>`_
+   * - table2-region
+     - 8ddc2ea (region not kept)
+     - clock tree stage, stopped on routing overflow
+     - -52.1 (placement)
+     - -962.7 (placement)
+     - not reached
+     - 39 to 41% of the die
+     - not run
+     - 17,797 (placement)
+     - `In-flight table and outer ways in placement regions <table_placement.rst>`_
+   * - table2-strip
+     - 8ddc2ea (region not kept)
+     - global route, stopped on overflow
+     - +0.4 (clock tree)
+     - 0
+     - +6.3 (clock tree)
+     - 4,447 gcell edges short
+     - not run
+     - 17,815 (placement)
+     - `In-flight table and outer ways in placement regions <table_placement.rst>`_
+   * - table3-spread
+     - 0be2111 (branch table3)
+     - global route, stopped on overflow
+     - +10.4 (clock tree)
+     - 0 (placement)
+     - +5.8 (clock tree)
+     - 26 gcell edges short
+     - not run
+     - --
+     - `In-flight table and outer ways in placement regions <table_placement.rst>`_
+   * - table3-readout
+     - 3859d4f (branch table3)
+     - global route; detailed routing not started, setup short
+     - -156.7 (global route)
+     - -29,081.8 (global route)
+     - -22.4 (global route)
+     - none
+     - not run
+     - 19,079 (global route)
+     - `In-flight table and outer ways in placement regions <table_placement.rst>`_
