@@ -277,8 +277,10 @@ Hold at FF reads 1.1 ps worse in sign-off than in the flow (+8.2 ps), on a
 scan input (``g_lsu_request[32].entry_request_q[65]/SI``). The electrical
 group passed (13 of 13 items), and the slack group was OPEN with 33 of 36
 items: setup in shift mode fails at SS, TT and FF (-3,998, -3,746 and -3,611
-ps) at the ``SE`` pins of the entry registers, which is the bound of the ring
-crossing on ``scan_en`` that stands open in the pending list for every layout.
+ps) at the ``SE`` pins of the entry registers. That run read the shift
+constraints of commit 896e8c4, whose ring crossing bound held ``scan_en`` to
+1.0 ns. The bound of one shift period on ``scan_en`` (commit 8ddc2ea) has not
+been timed on this layout.
 
 What was tried and left out
 ---------------------------

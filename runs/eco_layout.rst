@@ -210,3 +210,21 @@ What was not checked
   without sharing more logic with the base layout.
 * The new registers join the chain of the register they sit beside, with no
   regard to chain length.
+
+On the layout of the second clock tree
+--------------------------------------
+
+``make THREADS=4 eco-layout`` ran the same stage on the base layout of the
+second clock tree (commit 965f26f, run clock-tree-2). Its log gives::
+
+    Eco: eco_revision_before, setup 16.8 ps, hold 4.1 ps, 0 load limit violations
+    Eco: eco_revision_round_1, setup -485.8 ps, hold 4.2 ps, 31 load limit violations
+    Eco: eco_revision_round_2, setup 5.7 ps, hold 4.2 ps, 0 load limit violations
+    Eco: cells 293 added, 3 moved, 16 resized, 13 removed, 703 nets routed again
+
+The equivalence checker proved the patched netlist equal to the changed RTL
+(scan_en held at 0), and 296 of the 300 cells allowed were added or moved.
+Chain 0 grows to 1,969 flops. The new layout's whole sign-off, own checks and
+hold at FF in sign-off have not been run; the flow's hold of +4.2 ps at FF is
+below the 6 ps that the base revision's last repair now leaves, since the
+ECO stage keeps its own margin of 4 ps.
