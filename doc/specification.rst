@@ -296,12 +296,11 @@ in the west end.
 Each clock gate is placed at the centroid of its registers, and the tree
 builder makes the trees behind the gates and below the taps. The registers of
 each clock must arrive within the skew budget below at every corner and mode,
-which a project script checks on the final layout. The committed tree does not
-meet it yet (78.8 ps at SS on the layout of commit 5268bbc). A build that
-routes the gated trees first and trims each early leaf with delay buffers met
-it (25.0 ps at SS, 38.4 ps at FF), but broke the 60 ps clock slew limit on six
-pins and added 1,458 hold buffers, so it was not taken (run record "Clock tree
-to a 40 ps skew budget").
+which a project script checks on the final layout. The flow meets it by
+trimming each early leaf with a chain of delay buffers, on the global routes and
+again on the extracted wires, and repairs hold once, on the final tree (37.7 ps
+at SS, 31.0 ps at TT and 34.7 ps at FF on the layout of commit 965f26f, run
+record "Clock tree to a 40 ps skew budget").
 
 Port registers are not clock gated. They sit on branches matched to the rest of
 the tree, because sign-off holds the registers on port paths within 5% of the
@@ -738,9 +737,10 @@ chains follow the clock gates, so most hops join registers of one gate on
 neighbouring leaves, and only the hops between gates see the whole spread.
 Within 40 ps only those hops, and functional paths as short, need hold buffers.
 
-With trimmed leaves, the leaves are trimmed at SS, where delay cells make up for
-the longer wires of the earlier leaves. At FF the cells speed up more than the wires, so the spread
-is widest there. The budget is spent as follows.
+Each chain of delay buffers is chosen for SS and FF together. Delay cells make
+up for the longer wires of the earlier leaves, and at FF the cells speed up more
+than the wires, so a chain that fits at SS leaves a lag at FF. The budget is
+spent as follows.
 
 .. list-table::
    :header-rows: 1
