@@ -122,7 +122,10 @@ runs. Their results are in the protocol models document.
        bands over the inner ways.
      - Placement run, with the table's placement density and the invalidation
        path's length reported
-     - fails (table placement script, layout of 71a1826: density 20.6% against 46.8%)
+     - fails (table placement script, release run on the layout of 8ddc2ea:
+       density 14.7% against 46.5%). Three placements that held the table in
+       the central region or in a strip along the north band missed it
+       (run record "In-flight table and outer ways in placement regions")
    * - R10
      - Gated port registers on separate taps arrive about 90 ps apart, and
        sign-off holds port registers within 56 ps (5% of the period) of their
@@ -131,7 +134,9 @@ runs. Their results are in the protocol models document.
      - Port registers are not clock gated and sit on matched branches, with a
        tap under each pin field.
      - Port skew at SS and FF after the tree, in sign-off's clocks check
-     - passes (sign-off's clocks check, run full1, and the own port skew script: 10.8 ps at SS, 12.0 ps at FF, layout of 71a1826)
+     - passes (sign-off's clocks check, release run on the layout of 8ddc2ea,
+       and the own port skew script: 8.8 ps at SS, 12.2 ps at FF, layout of
+       965f26f)
    * - R11
      - A 25 fF SRAM clock pin on a flop leaf gives slew well over the 60 ps
        limit.
