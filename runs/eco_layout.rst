@@ -228,3 +228,29 @@ Chain 0 grows to 1,969 flops. The new layout's whole sign-off, own checks and
 hold at FF in sign-off have not been run; the flow's hold of +4.2 ps at FF is
 below the 6 ps that the base revision's last repair now leaves, since the
 ECO stage keeps its own margin of 4 ps.
+
+R stage slack
+-------------
+
+The specification reserves 60 ps of setup slack in the R stage for the
+stale-forward compare, and the ECO revision must keep it. ``scripts/r_stage_report.tcl``
+reports the worst path from the SRAM outputs into each group of the ways' flag
+registers, in a timing session of ``scripts/check_load.tcl`` at SS with
+``constraints/func.sdc`` and extracted wires. It was run on each final
+database:
+
+================================  ==========  ==========  ==========  ==========
+Worst setup slack at SS (ps)      Base,       ECO,        Base,       ECO,
+                                  8ddc2ea     8ddc2ea     965f26f     965f26f
+================================  ==========  ==========  ==========  ==========
+into ``forward_q``                +228.2      **+9.7**    +233.3      **+5.7**
+into ``holds_q``                  +202.6      +198.2      +210.2      +207.9
+into ``bounds_ok_q``              **+23.8**   +25.2       +61.7       +63.4
+================================  ==========  ==========  ==========  ==========
+
+The ECO revision misses the reserve on both layouts: its epoch compare into
+``g_way[3].u_way.forward_q`` leaves 9.7 and 5.7 ps, where the base revision has
+over 228 ps on the same registers. The ECO stage repairs setup to 0 ps and
+knows of no reserve. The base layout of 8ddc2ea also kept only 23.8 ps in R,
+on the bounds compare of way 0, and that of 965f26f keeps 61.7 ps. This is
+open.
