@@ -192,16 +192,17 @@ Corner  Setup      Hold      Through the SRAMs,       Minimum period of ``clk`` 
         slack      slack     setup and hold slack                                of ``ring_clk``
                              (estimate)
 ======  =========  ========  =======================  =========================  ==============
-SS      32.5 ps    23.6 ps   35.4 ps and 57.7 ps      1078.5 ps (estimate)       787.3 ps
-TT      212.1 ps   14.1 ps   245.1 ps and 30.4 ps     865.9 ps                   566.9 ps
-FF      304.7 ps   4.4 ps    343.8 ps and 6.7 ps      767.2 ps                   448.1 ps
+SS      22.7 ps    16.5 ps   57.0 ps and 51.2 ps      1081.1 ps (estimate)       842.6 ps
+TT      197.5 ps   13.5 ps   267.5 ps and 30.6 ps     843.5 ps                   599.9 ps
+FF      293.3 ps   3.8 ps    372.3 ps and 14.7 ps     738.7 ps                   459.2 ps
 ======  =========  ========  =======================  =========================  ==============
 
 The slacks are the block's own, without the ports' drivers, from ``make
-handoff`` on the base revision, and the minimum periods are read from its
-models. The minimum period of ``clk`` at SS is an estimate, because the worst
-path through an SRAM has only 2.9 ps more slack than the worst path of the
-block. At TT and FF the paths through the SRAMs have 33 ps and 39 ps more.
+handoff`` on the base revision's layout of commit 965f26f, and the minimum
+periods are read from its models. The paths through the SRAMs have 34 ps, 70
+ps and 79 ps more setup slack than the worst path of the block at SS, TT and
+FF. The minimum period of ``clk`` at SS is still marked as an estimate, since
+the SRAM's typical view is taken at every corner.
 
 Netlist, parasitics and constraints
 -----------------------------------
