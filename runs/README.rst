@@ -290,3 +290,53 @@ um2).
      - not run
      - 19,079 (global route)
      - `In-flight table and outer ways in placement regions <table_placement.rst>`_
+   * - base4
+     - layout of 5268bbc, shift constraints of 90c9cb3
+     - whole sign-off of the base revision, with --record (not kept)
+     - +27.5 (sign-off, func); shift -3,989.7 on the crossing bound
+     - --
+     - +6.7 (sign-off, FF)
+     - 0
+     - 0 in the judged rules
+     - 18,630 (flow)
+     - `Release run 1.0 <release_1_0.rst>`_
+   * - release-1.0
+     - 8ddc2ea, clean checkout
+     - make signoff: both revisions rebuilt, whole sign-off, own checks, hand-off
+     - +27.5 (sign-off, func); shift +621.3
+     - 0
+     - +6.7 (sign-off, FF)
+     - 0
+     - 0 in the judged rules
+     - 18,630 (flow)
+     - `Release run 1.0 <release_1_0.rst>`_
+   * - clock-tree-2
+     - d5daa21 (merged in 965f26f)
+     - ECO stage and GDS; sign-off slack, electrical (so-clock2), structure, equiv (so-clock2b)
+     - +17.0 (flow); +21.3 (sign-off, func)
+     - 0
+     - +8.2 (flow, FF); +7.1 (sign-off, FF)
+     - 0
+     - 0 router violations
+     - 18,839
+     - `Clock tree to a 40 ps skew budget <clock_tree.rst>`_, attempt 2
+   * - eco-layout3
+     - 965f26f (ECO stage on the layout of clock-tree-2)
+     - stale-forward ECO, GDS, equivalence
+     - +5.7
+     - 0
+     - +4.2 (FF)
+     - --
+     - 0 router violations
+     - 18,877
+     - `Stale-forward ECO on the routed base layout <eco_layout.rst>`_
+   * - eco3
+     - layout of 8ddc2ea, ECO revision
+     - whole sign-off of the ECO revision, with --record: SIGNOFF PASS
+     - +22.7 (sign-off, func); shift +620.8
+     - 0
+     - +7.5 (sign-off, FF)
+     - 0
+     - 0 in the judged rules
+     - 18,667 (flow)
+     - `Release run 1.0 <release_1_0.rst>`_

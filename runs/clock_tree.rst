@@ -310,4 +310,7 @@ Not checked
 * The trim adds 2,536 buffers to the clock tree, and their power was not
   measured.
 * The clocks group of that sign-off run had not finished when this record was
-  written, so its verdict is open.
+  written. A second run (``--only clocks,equiv,structure -j 3 --out
+  build/so-clock2b``) passed structure (6 of 6) and equiv (6 of 6) and was
+  stopped before its clocks group ended, so that verdict is open on this
+  layout.

@@ -10,3 +10,19 @@ odc,power_mw,91.9681
 odc,setup_slack_ns,0.027478
 odc,synth_cells,47271
 odc,wire_length_um,795411
+odc_eco,bench_lookups_per_kcycle,1000
+odc_eco,cell_area_um2,10112
+odc_eco,core_area_um2,32527.1
+odc_eco,die_area_um2,33511
+odc_eco,die_aspect,4
+odc_eco,eco_cells,299
+odc_eco,excepted_endpoints,46602
+odc_eco,exceptions,18
+odc_eco,hold_slack_ns,0.007468
+odc_eco,max_delays_ns,15
+odc_eco,period_ns,1.111
+odc_eco,power_mw,92.1018
+odc_eco,setup_slack_ns,0.022675
+odc_eco,synth_cells,48175
+odc_eco,timed_endpoints,73176
+odc_eco,wire_length_um,813056
