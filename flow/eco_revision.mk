@@ -85,9 +85,9 @@ ECO_CHECK_VARS := OWNCHECK=$(ECO_CHECK) FINAL_DB=$(ECO_ROUTE)/10_eco.odb FINAL_N
 	BENCH_SOURCES="$(ECO)/tb/odc_model.sv $(ECO)/tb/odc_tb.sv" BENCH_RUNS="$(BENCH_RUNS) stale" \
 	SIGNOFF_CONFIG=$(ECO_CONFIG) SIGNOFF_OUT=build/signoff/odc_eco
 
-.PHONY: eco-four-state eco-netlist-bench eco-power-check eco-clock-checks eco-table-placement eco-final-cells eco-signoff-run
+.PHONY: eco-four-state eco-netlist-bench eco-power-check eco-clock-checks eco-table-placement eco-r-stage eco-final-cells eco-signoff-run
 
-eco-four-state eco-netlist-bench eco-power-check eco-table-placement eco-final-cells eco-signoff-run: $(ECO)/sources.done
+eco-four-state eco-netlist-bench eco-power-check eco-table-placement eco-r-stage eco-final-cells eco-signoff-run: $(ECO)/sources.done
 	@$(MAKE) --no-print-directory $(patsubst eco-%,%,$@) $(ECO_CHECK_VARS)
 
 eco-clock-checks: $(ECO_ROUTE)/10_eco.odb

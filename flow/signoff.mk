@@ -20,11 +20,11 @@ sim_netlist = sed -E -e '/^ *(FILLER|TAPCELL)[A-Za-z0-9_]* [^ ]+ \(\);$$/d' \
 # Parts of make signoff: the layout stages first, then every check
 SIGNOFF_BUILD := place eco eco-layout
 SIGNOFF_CHECKS := check cells equiv handoff handoff-check clock-checks layout-image signoff-run netlist-bench \
-	scan-shift four-state table-placement power-check final-cells \
-	eco-signoff-run eco-netlist-bench eco-scan-shift eco-four-state eco-table-placement eco-power-check \
+	scan-shift four-state table-placement r-stage power-check final-cells \
+	eco-signoff-run eco-netlist-bench eco-scan-shift eco-four-state eco-table-placement eco-r-stage eco-power-check \
 	eco-clock-checks eco-final-cells
 
-.PHONY: signoff signoff-run handoff-check scan-shift four-state table-placement final-cells
+.PHONY: signoff signoff-run handoff-check scan-shift four-state table-placement r-stage final-cells
 
 # Run every part to its end, so that one failure does not hide another. Once a layout
 # stage fails no check runs, because it would judge an older layout.
@@ -110,6 +110,18 @@ table-placement:
 		$(call route_check,scripts/table_placement.tcl,$(FINAL_DB),$(OWNCHECK)/table/table.log) ) \
 		|| { grep '^Error' $(OWNCHECK)/table/table.log; echo "table_placement: FAIL, see $(OWNCHECK)/table/table.log"; exit 1; }
 	@echo "table_placement: PASS"
+
+# Setup slack of the R stage, from the macro outputs into the ways' flag registers, against
+# the reserve that the specification keeps for the epoch compare, at the slow corner
+r-stage:
+	@rm -rf $(OWNCHECK)/r_stage && mkdir -p $(OWNCHECK)/r_stage
+	@echo "r_stage: R stage of $(FINAL_DB)"
+	@test -f $(FINAL_DB) || { echo "r_stage: FAIL, no database $(FINAL_DB)"; exit 1; }
+	@( CHECK_CORNER=slow CHECK_SDC=$(FUNC_SDC) CHECK_LOG=$(OWNCHECK)/r_stage/r_stage.log \
+		$(call route_check,scripts/r_stage_report.tcl,$(FINAL_DB),$(OWNCHECK)/r_stage/r_stage.log) ) \
+		|| { grep '^Error' $(OWNCHECK)/r_stage/r_stage.log; echo "r_stage: FAIL, see $(OWNCHECK)/r_stage/r_stage.log"; exit 1; }
+	@grep -q '^check: r_stage pass' $(OWNCHECK)/r_stage/r_stage.log || { echo "r_stage: FAIL, no verdict"; exit 1; }
+	@echo "r_stage: PASS"
 
 # Cell count and SLVT share of the final netlist
 final-cells:
