@@ -9,7 +9,7 @@ ECO_CHECK := build/eco_owncheck
 # Views of the cells and macros that the RTL instantiates by name
 INSTANCE_LIBS := $(filter %_RVT_SS_nldm_220123.lib %INVBUF_RVT_SS_nldm_220122.lib.gz %AO_RVT_SS_nldm_211120.lib.gz %fakeram_256x64.lib,$(KIT_LIBS))
 
-eco_revision_inputs := flow/eco_revision.tcl scripts/eco_changed_registers.py scripts/eco_cones.py \
+eco_revision_inputs := flow/eco_revision.tcl flow/settings/eco.tcl scripts/eco_changed_registers.py scripts/eco_cones.py \
 	flow/settings/scan.tcl $(route_stage_inputs)
 
 $(ECO_ROUTE)/10_eco.odb: private THREADS := 4

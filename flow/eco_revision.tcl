@@ -6,6 +6,7 @@ source flow/settings/place.tcl
 source flow/settings/cts.tcl
 source flow/settings/route.tcl
 source flow/settings/scan.tcl
+source flow/settings/eco.tcl
 set_thread_count $route_threads
 set reports $::env(STAGE_REPORTS)
 set rules $::env(PLATFORM_DIR)/rcx_patterns.rules
@@ -26,7 +27,21 @@ define_scene fast -liberty [concat $::env(FAST_LIBS) $sram_libs]
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 
-# Time on extracted wires and count what fails
+# Hold the R stage's reserve: paths from the macro outputs into the ways' flag registers
+# are timed eco_r_reserve tighter than the clock, in this session only
+set sram_outputs [get_pins -of_objects [get_cells -hierarchical -filter "ref_name == $sram_master"] -filter "direction == output"]
+set r_stage_ends [get_pins -hierarchical {g_way*u_way.forward_q*/D g_way*u_way.holds_q*/D g_way*u_way.bounds_ok_q*/D}]
+if {![llength $sram_outputs] || [llength $r_stage_ends] < 12} {
+    error "eco: the R stage's macro outputs or flag registers are missing"
+}
+set_max_delay [expr {[get_property [get_clocks clk] period] - $eco_r_reserve}] -through $sram_outputs -to $r_stage_ends
+proc report_r_stage {name} {
+    set path [find_timing_paths -path_delay max -through $::sram_outputs -to $::r_stage_ends -group_path_count 1]
+    puts [format "Eco: %s, R stage setup slack %.1f ps against the clock, into %s" $name \
+        [expr {[get_property $path slack] + $::eco_r_reserve}] [get_full_name [get_property $path endpoint]]]
+}
+
+# Time on extracted wires and count what fails. Setup counts the R stage against its reserve.
 proc measure {name} {
     extract_parasitics -ext_model_file $::rules
     write_spef $::reports/$name.spef
@@ -36,6 +51,7 @@ proc measure {name} {
     set failures [list [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]] \
         [regexp -all -line {VIOLATED} $text]]
     puts [format "Eco: %s, setup %.1f ps, hold %.1f ps, %d load limit violations" $name {*}$failures]
+    report_r_stage $name
     return $failures
 }
 
@@ -279,6 +295,88 @@ while {[llength $unplaced]} {
         error "eco: [llength $left] new cells connect to nothing placed"
     }
     set unplaced $left
+}
+
+# Move each copied gate to the middle of the optimal region of its nets: the median of
+# the edges of their boxes, leaving the gate out, with the nets of its output and of its
+# input of worst slack counted twice, in passes. A chain of gates then lines up along the
+# nets it shares with the layout and keeps its critical nets short. At the mean of their
+# pins alone, the epoch compare of way 3 zigzagged over 80 um between the way's epoch
+# registers, and its R stage kept 5.7 ps of setup slack.
+proc pin_xy {iterm} {
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} {
+        lassign [[$iterm getInst] getLocation] x y
+    }
+    return [list $x $y]
+}
+proc median {values} {
+    set values [lsort -real $values]
+    set count [llength $values]
+    expr {([lindex $values [expr {($count - 1) / 2}]] + [lindex $values [expr {$count / 2}]]) / 2.0}
+}
+set straightened {}
+foreach inst $added {
+    if {![[$inst getMaster] isSequential]} {
+        lappend straightened $inst
+    }
+}
+for {set pass 0} {$pass < $eco_straighten_passes} {incr pass} {
+    set shift 0
+    foreach inst $straightened {
+        set worst ""
+        set worst_slack 0
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+                set slack [get_property [get_pins [$inst getName]/[[$iterm getMTerm] getName]] slack_max]
+                if {$worst eq "" || $slack < $worst_slack} {
+                    set worst [$iterm getNet]
+                    set worst_slack $slack
+                }
+            }
+        }
+        set xs {}
+        set ys {}
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
+                continue
+            }
+            set net_xs {}
+            set net_ys {}
+            foreach other [$net getITerms] {
+                if {[$other getInst] ne $inst} {
+                    lassign [pin_xy $other] x y
+                    lappend net_xs $x
+                    lappend net_ys $y
+                }
+            }
+            foreach port [$net getBTerms] {
+                lassign [$port getFirstPinLocation] found x y
+                if {$found} {
+                    lappend net_xs $x
+                    lappend net_ys $y
+                }
+            }
+            if {![llength $net_xs]} {
+                continue
+            }
+            set weight [expr {$net eq $worst || [$iterm isOutputSignal] ? 2 : 1}]
+            for {set copy 0} {$copy < $weight} {incr copy} {
+                lappend xs [tcl::mathfunc::min {*}$net_xs] [tcl::mathfunc::max {*}$net_xs]
+                lappend ys [tcl::mathfunc::min {*}$net_ys] [tcl::mathfunc::max {*}$net_ys]
+            }
+        }
+        if {![llength $xs]} {
+            continue
+        }
+        set x [expr {round([median $xs])}]
+        set y [expr {round([median $ys])}]
+        lassign [$inst getLocation] old_x old_y
+        set shift [expr {$shift + abs($x - $old_x) + abs($y - $old_y)}]
+        $inst setLocation $x $y
+    }
+    puts [format "Eco: placement pass %d moves the copied gates %.0f um in all" $pass [expr {$shift / double($dbu)}]]
 }
 
 # Give each copied gate that drives a long net a stronger size of its function, from
