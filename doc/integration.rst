@@ -187,22 +187,52 @@ with a derate of 10%. No port's arc passes through an SRAM, so the setup,
 hold and clock-to-output arcs of the models do not rest on it. Paths inside the
 block do, and the figures below that rest on it are marked as estimates.
 
-======  =========  ========  =======================  =========================  ==============
-Corner  Setup      Hold      Through the SRAMs,       Minimum period of ``clk``  Minimum period
-        slack      slack     setup and hold slack                                of ``ring_clk``
-                             (estimate)
-======  =========  ========  =======================  =========================  ==============
-SS      22.7 ps    16.5 ps   57.0 ps and 51.2 ps      1081.1 ps (estimate)       842.6 ps
-TT      197.5 ps   13.5 ps   267.5 ps and 30.6 ps     843.5 ps                   599.9 ps
-FF      293.3 ps   3.8 ps    372.3 ps and 14.7 ps     738.7 ps                   459.2 ps
-======  =========  ========  =======================  =========================  ==============
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Setup slack, base / ECO
+     - Hold slack, base / ECO
+     - Through the SRAMs, setup and hold slack (estimate), base / ECO
+   * - SS
+     - 22.7 ps / 9.9 ps
+     - 16.5 ps / 16.2 ps
+     - 57.0 and 51.2 ps / 36.8 and 53.6 ps
+   * - TT
+     - 197.5 ps / 196.5 ps
+     - 13.5 ps / 13.6 ps
+     - 267.5 and 30.6 ps / 270.2 and 32.3 ps
+   * - FF
+     - 293.3 ps / 293.2 ps
+     - 3.8 ps / 6.4 ps
+     - 372.3 and 14.7 ps / 374.1 and 16.7 ps
 
 The slacks are the block's own, without the ports' drivers, from ``make
-handoff`` on the base revision's layout of commit 965f26f, and the minimum
-periods are read from its models. The paths through the SRAMs have 34 ps, 70
-ps and 79 ps more setup slack than the worst path of the block at SS, TT and
-FF. The minimum period of ``clk`` at SS is still marked as an estimate, since
-the SRAM's typical view is taken at every corner.
+handoff`` at commit 1574d8f on the base revision's layout (that of commit
+965f26f) and on the ECO revision's layout made from it. The paths through the
+SRAMs include those into their address and data pins.
+
+The minimum periods below are read from the models (``minimum_period`` of the
+clock pins) of the same run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Minimum period of ``clk``, base / ECO
+     - Minimum period of ``ring_clk``, base / ECO
+   * - SS
+     - 1081.1 / 1101.1 ps (estimate)
+     - 842.6 / 883.1 ps
+   * - TT
+     - 843.5 / 840.8 ps
+     - 599.9 / 625.7 ps
+   * - FF
+     - 738.7 / 736.9 ps
+     - 459.2 / 477.5 ps
+
+The minimum period of ``clk`` at SS is marked as an estimate, since the SRAM's
+typical view is taken at every corner.
 
 Netlist, parasitics and constraints
 -----------------------------------
@@ -230,6 +260,6 @@ either fits the same place in the tile. The ECO adds at most 300 cells and sets
 STATUS[1] when it meets a stale forwarding entry. In the base revision that bit
 reads 0.
 
-The ECO revision's views are built by the same rules once its final layout
-exists, and ``make handoff-eco`` builds them alone. Until then ``make handoff``
-builds the base revision's views and says that the ECO revision has none.
+The ECO revision's views are built by the same rules from its final layout,
+into ``build/eco_route/handoff/``. ``make handoff`` builds both revisions'
+views, and ``make handoff-eco`` the ECO revision's alone.

@@ -232,25 +232,102 @@ ECO stage keeps its own margin of 4 ps.
 R stage slack
 -------------
 
-The specification reserves 60 ps of setup slack in the R stage for the
-stale-forward compare, and the ECO revision must keep it. ``scripts/r_stage_report.tcl``
-reports the worst path from the SRAM outputs into each group of the ways' flag
-registers, in a timing session of ``scripts/check_load.tcl`` at SS with
-``constraints/func.sdc`` and extracted wires. It was run on each final
-database:
+The specification reserves 60 ps of setup slack in R, from the macro clock to
+the ways' flag registers, for the stale-forward compare, and the ECO revision
+must keep it. ``scripts/r_stage_report.tcl`` reports the worst path from the
+SRAM outputs into each group of the ways' flag registers, and the worst path
+from any start beside it, in a timing session of ``scripts/check_load.tcl`` at
+SS with ``constraints/func.sdc`` and extracted wires. Since commit 3507092 it
+fails where a path from the SRAM outputs keeps less than the reserve, and
+``make r-stage`` and ``make eco-r-stage`` run it in ``make signoff``. It was
+seen to fail on the ECO database of run eco-layout3 (exit 1, "1 groups keep
+less than the reserve of 60 ps").
 
-================================  ==========  ==========  ==========  ==========
-Worst setup slack at SS (ps)      Base,       ECO,        Base,       ECO,
-                                  8ddc2ea     8ddc2ea     965f26f     965f26f
-================================  ==========  ==========  ==========  ==========
-into ``forward_q``                +228.2      **+9.7**    +233.3      **+5.7**
-into ``holds_q``                  +202.6      +198.2      +210.2      +207.9
-into ``bounds_ok_q``              **+23.8**   +25.2       +61.7       +63.4
-================================  ==========  ==========  ==========  ==========
+The failing path of eco-layout3 ran from ``u_dir.g_way[3].u_tag.u_macro``
+(macro at x = 305 um) through eleven copied gates into
+``g_way[3].u_way.forward_q`` (x = 122 um). The gates had been placed at the
+mean of the pins of their nets, and since the way's epoch registers
+(``g_way[3].u_way.epoch_q``) sit at both x = 117 and x = 214 um, the chain
+zigzagged: from the macro pin to x = 175, back to 123, out to 201, back to 122
+and out to 190 um, with 150 ps of wire delay and slews up to 131 ps.
 
-The ECO revision misses the reserve on both layouts: its epoch compare into
-``g_way[3].u_way.forward_q`` leaves 9.7 and 5.7 ps, where the base revision has
-over 228 ps on the same registers. The ECO stage repairs setup to 0 ps and
-knows of no reserve. The base layout of 8ddc2ea also kept only 23.8 ps in R,
-on the bounds compare of way 0, and that of 965f26f keeps 61.7 ps. This is
-open.
+Two changes went into commit 1574d8f:
+
+* Each copied gate moves, in twelve passes, to the median of the edges of the
+  boxes of its nets (leaving the gate out), with the nets of its output and of
+  its input of worst slack counted twice. This is the middle of the region where
+  the gate adds least wire, and the chains line up along the nets they share
+  with the layout. A first trial that put each gate midway between the driver
+  of its worst input and its loads met the reserve too, but stretched the
+  copied gates away from the way's epoch registers (x = 117 um), whose flops
+  then needed 8 slew buffers, and added 299 cells and moved 2, one over the
+  ECO's limit.
+* The ECO stage times the paths from the SRAM outputs into the ways' flag
+  registers 60 ps tighter than the clock (``set_max_delay`` of the period less
+  ``eco_r_reserve``, in its own session only, not in any written constraint),
+  so that its setup repair knows of the reserve, and it prints the R stage's
+  slack after each round.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Worst setup slack at SS (ps)
+     - Base, 8ddc2ea
+     - ECO, 8ddc2ea
+     - Base, main (965f26f)
+     - ECO, main (1574d8f)
+   * - from the SRAMs into ``forward_q``
+     - +228.2
+     - **+9.7**
+     - +233.3
+     - +123.6
+   * - from the SRAMs into ``holds_q``
+     - +202.6
+     - +198.2
+     - +210.2
+     - +209.0
+   * - from the SRAMs into ``bounds_ok_q``
+     - **+23.8**
+     - +25.2
+     - +63.4
+     - +70.1
+   * - from any start into ``forward_q``
+     - --
+     - --
+     - +184.2
+     - +74.1
+   * - from any start into ``holds_q``
+     - --
+     - --
+     - +187.7
+     - +50.2
+   * - from any start into ``bounds_ok_q``
+     - --
+     - --
+     - +57.2
+     - +9.9
+
+The two left columns are the report before commit 3507092, on the release
+layout. An earlier version of this table gave the main line's bounds figures
+of the base and of eco-layout3 the other way round: measured again, the base
+keeps 63.4 ps and eco-layout3 kept 61.7 ps. The right columns are ``make r-stage`` and ``make eco-r-stage`` on
+the main line's layout, both passing. The ECO stage's own log on 1574d8f::
+
+    Eco: eco_revision_round_1, setup -203.8 ps, hold 4.6 ps, 23 load limit violations
+    Eco: eco_revision_round_1, R stage setup slack 64.7 ps against the clock, into g_way[0].u_way.bounds_ok_q$_DFF_P_/D
+    Eco: eco_revision_round_2, setup 9.9 ps, hold 4.6 ps, 0 load limit violations
+    Eco: eco_revision_round_2, R stage setup slack 70.1 ps against the clock, into g_way[1].u_way.bounds_ok_q$_DFF_P_/D
+    Eco: cells 291 added, 4 moved, 25 resized, 13 removed, 728 nets routed again
+
+The first round had 23 load limit violations where eco-layout3 had 31, and
+the second round added 4 buffers where eco-layout3 added 6. The equivalence
+checker proved the patched netlist equal to the changed RTL (``make
+eco-layout``, exit 0). 295 of the 300 cells allowed were added or moved.
+
+The paths from any start are not the R stage of the specification, and the
+reserve does not hold them. The worst of them, from ``u_intake.r_access[2]``
+through the fill-data select's fan-out tree into
+``g_way[2].u_way.bounds_ok_q``, keeps 9.9 ps in the ECO revision against 57.2
+ps in the base: the copied compares load that tree, and the ECO stage's setup
+repair stops at its 10 ps margin. It is the ECO revision's worst setup path in
+the flow.
