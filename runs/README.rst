@@ -340,3 +340,43 @@ um2).
      - 0 in the judged rules
      - 18,667 (flow)
      - `Release run 1.0 <release_1_0.rst>`_
+   * - eco-layout4
+     - 1574d8f (ECO stage on the layout of clock-tree-2)
+     - stale-forward ECO with the gates placed in the optimal regions of their nets and the R stage's reserve in the repairs, GDS, equivalence
+     - +9.9 (flow); R stage +70.1 from the SRAMs
+     - 0
+     - +4.6 (FF)
+     - --
+     - 0 router violations
+     - 18,874
+     - `Stale-forward ECO on the routed base layout <eco_layout.rst>`_, R stage slack
+   * - base5
+     - layout of 965f26f, rebuilt at 36ee29d
+     - whole sign-off of the base revision, with --record: SIGNOFF PASS
+     - +21.3 (sign-off, func); shift +633.7
+     - 0
+     - +7.1 (sign-off, FF)
+     - 0
+     - 0 in the judged rules
+     - 18,711 (sign-off: cells and macros)
+     - `Whole sign-off of both revisions on the main line's layout <signoff_main.rst>`_
+   * - eco5
+     - layout of eco-layout4 (1574d8f)
+     - whole sign-off of the ECO revision, with --record: SIGNOFF PASS
+     - +18.9 (sign-off, func); shift +633.7
+     - 0
+     - +7.1 (sign-off, FF)
+     - 0
+     - 0 in the judged rules
+     - 18,746 (sign-off: cells and macros)
+     - `Whole sign-off of both revisions on the main line's layout <signoff_main.rst>`_
+   * - owncheck-main
+     - 1574d8f, layouts of base5 and eco5
+     - own checks of make signoff on both revisions; all pass but table placement
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - `Whole sign-off of both revisions on the main line's layout <signoff_main.rst>`_

@@ -1,28 +1,32 @@
 name,figure,value
 odc,bench_lookups_per_kcycle,1000
-odc,cell_area_um2,10074.7
+odc,cell_area_um2,10284.1
 odc,core_area_um2,32527.1
 odc,die_area_um2,33511
 odc,die_aspect,4
-odc,hold_slack_ns,0.006738
+odc,excepted_endpoints,46559
+odc,exceptions,18
+odc,hold_slack_ns,0.007116
+odc,max_delays_ns,15
 odc,period_ns,1.111
-odc,power_mw,91.9681
-odc,setup_slack_ns,0.027478
+odc,power_mw,92.8776
+odc,setup_slack_ns,0.021334
 odc,synth_cells,47271
-odc,wire_length_um,795411
+odc,timed_endpoints,73131
+odc,wire_length_um,798570
 odc_eco,bench_lookups_per_kcycle,1000
-odc_eco,cell_area_um2,10112
+odc_eco,cell_area_um2,10319
 odc_eco,core_area_um2,32527.1
 odc_eco,die_area_um2,33511
 odc_eco,die_aspect,4
-odc_eco,eco_cells,299
+odc_eco,eco_cells,295
 odc_eco,excepted_endpoints,46602
 odc_eco,exceptions,18
-odc_eco,hold_slack_ns,0.007468
+odc_eco,hold_slack_ns,0.007139
 odc_eco,max_delays_ns,15
 odc_eco,period_ns,1.111
-odc_eco,power_mw,92.1018
-odc_eco,setup_slack_ns,0.022675
+odc_eco,power_mw,92.9773
+odc_eco,setup_slack_ns,0.018929
 odc_eco,synth_cells,48175
 odc_eco,timed_endpoints,73176
-odc_eco,wire_length_um,813056
+odc_eco,wire_length_um,810368

@@ -70,3 +70,48 @@ Hold at FF, all and flops    +8.6        to ``g_handle[25].entry_handle_q[53]/SI
 Sign-off's run on this layout (``--out build/so-clock``) had not finished when
 this record was written, so its side of the table is open. Setup at
 SS keeps the 35 ps uncertainty in both, and no constraint was changed.
+
+Layout of 965f26f
+-----------------
+
+The layout of the second clock tree (commit 965f26f, run clock-tree-2), as
+rebuilt on the main line by ``make eco`` at 36ee29d. The flow's figures are the last lines of
+the ECO stage's log (``Eco: worst setup ... at the slow corner`` and at the
+fast corner) and its path reports; sign-off's are the whole run base5
+(``signoff run signoff/odc.toml -j 8 --record``), read from
+``timing/func/SS`` and ``timing/func/FF``. Both time the same database.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Flow (ps)
+     - Sign-off (ps)
+     - Difference
+     - Worst path
+   * - Setup at SS
+     - +17.0
+     - +21.3
+     - +4.3
+     - ``lsu_rsp_ready`` to ``u_select.places_used_q[3]`` in both
+   * - Hold at SS
+     - +16.5
+     - +16.6
+     - +0.1
+     - sign-off: ``entry_request_q[79]`` of request 40 to ``u_ift.stage_access[55]``
+   * - Setup at FF
+     - +297.4
+     - +293.4
+     - -4.0
+     - --
+   * - Hold at FF
+     - +8.2
+     - +7.1
+     - -1.1
+     - scan hops between ``g_lsu_request`` entries in both (flow 21 to 20, sign-off 42 to 32)
+
+No difference reaches 10 ps. Setup at SS keeps the 35 ps uncertainty in both,
+and no constraint was changed. The ECO stage's repair margin of 8 ps for hold
+and its least hold of 6 ps cover the 1.1 ps by which sign-off is the more
+pessimistic at FF. "Between flops" was not read on this layout, since the ECO
+stage's log no longer reports it.
