@@ -10,6 +10,7 @@ include tb/bench.mk
 include model/model.mk
 include eco/eco.mk
 include flow/eco_revision.mk
+include tests/formal/formal.mk
 
 SIGNOFF_CONFIG := signoff/odc.toml
 CI := build/ci

@@ -380,3 +380,23 @@ um2).
      - --
      - --
      - `Whole sign-off of both revisions on the main line's layout <signoff_main.rst>`_
+   * - base5-bench, eco5-bench
+     - bench round of the seed-2 survivors, on the layouts of base5 and eco5
+     - sign-off bench, coverage, mutants and gate simulation of both revisions again with the changed bench: all pass
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - `Whole sign-off of both revisions on the main line's layout <signoff_main.rst>`_, and `Mutants of the default draw <mutants.rst>`_
+   * - entry-proof
+     - RTL of 6d7b9b9
+     - proof of the remote entries (9 assertions) and the failing search on the copy where a remote lookup may miss
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - `Mutants of the default draw <mutants.rst>`_

@@ -171,3 +171,34 @@ handoff handoff-check final-cells eco-final-cells``), and ``make r-stage`` and
      - built and agreeing on every pin; the check failed on each of its 6 bad
        views
      - as the base
+   * - Netlist bench (after the bench change below)
+     - pass, 11 runs on the synthesized and the final netlist
+     - pass, 12 runs (with ``stale``) on both
+
+Bench change after the whole runs
+---------------------------------
+
+After base5 and eco5, ``+test=full`` gained a round that catches mutant 24 of
+the second draw (`Mutants of the default draw <mutants.rst>`_, Survivors of
+the seed-2 draw). The checks that read the bench were run again on both
+revisions with the changed bench, on the same layouts, each with its own
+``--out``:
+
+.. code-block:: text
+
+   signoff run signoff/odc.toml -j 8 --only bench,coverage,mutants,gatesim --out build/signoff/base5-bench
+   PASS  bench        15 of 15 items passed, 70 s
+   PASS  coverage     3 of 3 items passed, 73 s
+   PASS  mutants      2 of 2 items passed, 334 s
+   PASS  gatesim      22 of 22 items passed, 352 s
+
+   signoff run signoff/odc_eco.toml -j 8 --only bench,coverage,mutants,gatesim --out build/signoff/eco5-bench
+   PASS  bench        16 of 16 items passed, 82 s
+   PASS  coverage     3 of 3 items passed, 86 s
+   PASS  mutants      2 of 2 items passed, 366 s
+   PASS  gatesim      24 of 24 items passed, 369 s
+
+The figures did not move: 1,000 lookups per 1,000 cycles, 100% of lines and
+branches, and mutants at 90% and 100% (base) and 93% and 100% (ECO) with the
+same survivors. ``make netlist-bench`` and ``make eco-netlist-bench`` passed
+with it too. The other checks of base5 and eco5 do not read the bench.

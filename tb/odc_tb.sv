@@ -3509,6 +3509,30 @@ module odc_tb;
           next_cycle(10);
         end
 
+        // A second lookup of an absent handle waits on the first one's
+        // fetch in the next entry, and a miss of another handle takes the
+        // entry after it before the fill. The fill must still wake the
+        // waiting lookup while the other fetch stays held.
+        begin
+          handle_t shared;
+          handle_t other;
+          shared = new_object(random_range(0, 74));
+          other = new_object(random_range(75, 149));
+          lsu_send(good_lookup(shared));
+          wait_for_fetch(shared, index);
+          lsu_send(good_lookup(shared));
+          next_cycle(10);
+          lsu_send(good_lookup(other));
+          wait_for_fetch(other, index);
+          if (fetches_of(shared) != 1)
+            fail($sformatf("%0d STUB_FETCH messages of a handle whose fetch was outstanding, %0d entries held",
+                           fetches_of(shared), occupied));
+          finish_lookups(shared, occupied + 1,
+                         $sformatf("lookup waiting on a fetch past another miss, %0d entries held", occupied));
+          finish_lookups(other, occupied, $sformatf("miss after a lookup waiting on a fetch, %0d entries held",
+                                                    occupied));
+        end
+
         // hold one more entry
         misses.push_back(new_object(random_range(0, 149)));
         lsu_send(good_lookup(misses[misses.size() - 1]));
