@@ -111,7 +111,8 @@ runs. Their results are in the protocol models document.
        memory)
      - passes on the ECO revision's RTL (``+test=stale``, sign-off bench of
        signoff/odc_eco.toml, 16 of 16 items, run eco-function at commit
-       080b0d8); the run fails with the fill pass's epoch mask removed
+       080b0d8, and the whole run eco5); the run fails with the fill pass's
+       epoch mask removed
    * - R9
      - The in-flight table needs about 3,200 µm² at 32 entries and 4,800 µm² at
        48, more than a 45 µm central region holds. The placer then spreads both
@@ -122,8 +123,9 @@ runs. Their results are in the protocol models document.
        bands over the inner ways.
      - Placement run, with the table's placement density and the invalidation
        path's length reported
-     - fails (table placement script, release run on the layout of 8ddc2ea:
-       density 14.7% against 46.5%). Three placements that held the table in
+     - fails (table placement script, run owncheck-main on the layout of
+       965f26f, and the release run on that of 8ddc2ea: density 14.7% against
+       46.5%). Three placements that held the table in
        the central region or in a strip along the north band missed it
        (run record "In-flight table and outer ways in placement regions")
    * - R10
@@ -134,9 +136,9 @@ runs. Their results are in the protocol models document.
      - Port registers are not clock gated and sit on matched branches, with a
        tap under each pin field.
      - Port skew at SS and FF after the tree, in sign-off's clocks check
-     - passes (sign-off's clocks check, release run on the layout of 8ddc2ea,
-       and the own port skew script: 8.8 ps at SS, 12.2 ps at FF, layout of
-       965f26f)
+     - passes (sign-off's clocks check, run base5 on the layout of 965f26f,
+       port skew 12.4 ps; and the own port skew script on it: 8.8 ps at SS,
+       12.2 ps at FF)
    * - R11
      - A 25 fF SRAM clock pin on a flop leaf gives slew well over the 60 ps
        limit.
@@ -145,7 +147,8 @@ runs. Their results are in the protocol models document.
        depth.
      - Clock slew at the twelve macro clock pins after the tree, by the
        project's clock slew script
-     - passes (own SRAM clock slew script: at most 26.2 ps, layout of 71a1826)
+     - passes (own SRAM clock slew script: at most 25.9 ps at every corner, run
+       owncheck-main on the layout of 965f26f; 26.2 ps on that of 71a1826)
    * - R12
      - With ``lsu_rsp_ready`` registered, a response leaves only every other
        cycle and throughput falls to about 500 lookups per 1,000 cycles.
@@ -198,4 +201,5 @@ runs. Their results are in the protocol models document.
      - The ECO bench's stale-forward run with every response place taken,
        ``+test=full`` for the base revision, and the message model
      - passes on the ECO revision's RTL (``+test=stale`` under full response
-       back-pressure, and ``+test=full``, run eco-function at commit 080b0d8)
+       back-pressure, and ``+test=full``, run eco-function at commit 080b0d8,
+       and the whole run eco5)
