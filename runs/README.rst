@@ -400,3 +400,13 @@ um2).
      - --
      - --
      - `Mutants of the default draw <mutants.rst>`_
+   * - rebuild-main
+     - clean clone of 82d8058
+     - make eco eco-layout from an empty build folder, 20 minutes: both revisions' final DEF and netlist identical to those of base5 and eco5
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - `Whole sign-off of both revisions on the main line's layout <signoff_main.rst>`_

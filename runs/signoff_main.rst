@@ -202,3 +202,14 @@ The figures did not move: 1,000 lookups per 1,000 cycles, 100% of lines and
 branches, and mutants at 90% and 100% (base) and 93% and 100% (ECO) with the
 same survivors. ``make netlist-bench`` and ``make eco-netlist-bench`` passed
 with it too. The other checks of base5 and eco5 do not read the bench.
+
+Rebuild from a clean checkout
+-----------------------------
+
+A clean clone of commit 82d8058 with an empty build folder ran ``make eco
+eco-layout`` (run rebuild-main), from synthesis to the ECO revision's
+equivalence, in 20 minutes. Its final DEF and netlist of each revision
+(``build/route/10_eco.def`` and ``.v``, ``build/eco_route/10_eco.def`` and
+``.v``) are byte for byte those that base5 and eco5 judged. The whole ``make
+signoff`` on a clean checkout, with both whole runs and every own check, was
+not run on this layout.

@@ -28,7 +28,8 @@ check of `make signoff` passes on both but the in-flight table's density,
 which stands in [signoff/pending](signoff/pending). The clean-checkout release
 run that `make signoff` makes was last run on commit 8ddc2ea, before the second
 clock tree ([runs/release_1_0.rst](runs/release_1_0.rst)), and has not yet been
-run on this layout. Each run is listed in [runs/](runs/README.rst). Figures
+run on this layout. A clean clone of commit 82d8058 rebuilt both layouts byte
+for byte (run rebuild-main). Each run is listed in [runs/](runs/README.rst). Figures
 are from sign-off unless they say "own check" or "flow".
 
 | Target | Specification | Base revision | ECO revision | Run, commit |
