@@ -280,7 +280,8 @@ Against the RTL
 
 The RTL was compared with these decisions by reading. It follows them except
 in three places, where the interface specification states what the RTL does.
-The models do not check these three rules of the RTL.
+The models do not check these three rules of the RTL, so ``make rule-proof``
+proves them on the RTL itself.
 
 * Fill way (decision 9). The RTL decides the way at the fill, from the ways
   that the miss found vacant and that later tag writes left vacant, because
@@ -291,6 +292,99 @@ The models do not check these three rules of the RTL.
   an update or a new lookup, and takes channel 0 and the LSU in turn.
 * Remote lookups (decision 11). The RTL gives a remote lookup only one of the
   two entries kept for channel 0, never an LSU entry.
+
+Proofs on the RTL
+~~~~~~~~~~~~~~~~~
+
+``make rule-proof`` works as ``make entry-proof`` does. For each rule it
+patches assertions into a copy of the RTL under ``build/formal/rtl_rules/``
+and proves them with SymbiYosys. It then patches the rule out of a second copy,
+which carries the same assertions without the lemmas, and a bounded search
+(``abc bmc3``, up to 120 steps) must find a counterexample there. The target
+fails on any other outcome, on a time-out (1800 s for each run) and on a
+missing log line. The patches are in ``tests/formal/rtl_rules/``.
+
+The formal top is that of ``make entry-proof``. Both clocks, ``rst_n``,
+``ring_rst_n``, ``test_mode`` and every data input are free, so a proof also
+covers resets and credits at any time. Every register starts at zero, with
+the block idle and the directory empty as after the sweep. The SRAM model
+reads free data, except that it keeps the valid bit of the four tag words of
+set 0xA5, which only the fill way proof needs. Where a proof by induction
+needed more than the rule, the lemmas are assertions of their own
+(``*_lemmas.patch``) and are proved with it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 50 18 18
+
+   * - Rule
+     - Property proved
+     - Proof
+     - Broken copy
+   * - Remote lookups
+     - A remote lookup from channel 0 is issued into entry 46 or 47 only, and
+       only while that entry is free (not busy and with no stale fetch) and a
+       channel 1 transmit place is free. An LSU request is never given entry
+       46 or 47. In the stage register, in R, in S and in F, every remote
+       lookup holds entry 46 or 47, and every LSU lookup a lower entry.
+       That the two entries never fetch is the proof of ``make entry-proof``.
+     - PDR (``abc pdr``), 33 s
+     - The remote lookup takes the LSU's free entry
+       (``remote_lsu_entry.patch``). Fails at step 6 (53 s).
+   * - Slot order
+     - At most one operation gets each slot, and none while the sweep runs or
+       an operation in S takes the slot. A fill in the stage register whose
+       entry is not marked gets the slot, except the slot after a change's
+       issue or write. Otherwise a waiting access in the stage register gets
+       it when it has its response place (a channel 1 place for a remote
+       lookup). Channel 0 and the LSU get the slot only when neither of these
+       wants it. Channel 0 wants it with a channel 1 place, and in addition a
+       free entry 46 or 47 for a remote lookup, or for a change a last slot
+       that was not another change's issue. The LSU wants it with a request
+       taken in the last cycle and a response place. When both want it, the
+       one that did not get the last slot given to either of them gets it. No
+       slot stays unused while any of these wants it.
+     - k-induction (smtbmc with Yices, depth 3), 14 s
+     - The LSU always goes before channel 0 (``slot_lsu_first.patch``). Fails
+       at step 12 (66 s).
+   * - Fill way
+     - A fill into set 0xA5 writes exactly one way. While the set has a
+       vacant way it writes the lowest one, and only when none is vacant does
+       it write the way that the round-robin counter names. The counter
+       advances at that fill and at no other fill into the set. Two fills into
+       one set therefore never write the same way while the first one's entry
+       is still valid, unless every way is valid.
+     - k-induction (smtbmc with Yices, depth 3), 72 s
+     - The fill takes the highest vacant way (``fill_way_highest.patch``).
+       Fails at step 20 (86 s).
+
+The times are the wall clock of each SymbiYosys run in ``make rule-proof``,
+one engine thread each, while a sign-off run shared the machine. The logs are
+``build/formal/rtl_rules/RULE/good/*.log`` and ``RULE/bad/bmc.log``.
+
+The fill way proof holds under two conditions, and you should read it with
+them.
+
+* ``scan_en`` is held at 0, the functional mode of the interface
+  specification. A scan shift loads every gated register, so a waiting entry's
+  handle can change under it. The remote lookup and slot order proofs leave
+  ``scan_en`` free.
+* It covers the runs in which no hop has found its handle forwarding in two
+  ways. The free read data can show that, which the specification rules out,
+  and the hop then reads another set than its successor's. Whether a handle
+  is ever held in two ways (the ownership property) is not proved on the RTL.
+  The pipeline model checks it in its one set.
+
+The RTL handles every set alike, which was read in the RTL and is not proved,
+so set 0xA5 stands for all of them. In the
+base revision a miss never finds its handle, so the first choice of decision 9
+(the way that already holds the handle) never applies, and a lemma of the
+proof shows that no waiting miss records it.
+
+Still unchecked on the RTL are the ownership property, which of several
+waiting accesses gets the slot (the specification says the oldest, and the
+RTL takes them in turn from the entry after the last one picked), and all
+three rules in the ECO revision, whose patch the proofs do not apply.
 
 The models do not give a numeric bound on repeated replays. The liveness
 property shows only that every access can still finish. With a replacement

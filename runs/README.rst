@@ -410,3 +410,13 @@ um2).
      - --
      - --
      - `Whole sign-off of both revisions on the main line's layout <signoff_main.rst>`_
+   * - rule-proof
+     - RTL of 6d7b9b9
+     - proofs of three RTL rules (remote lookup entries 33 s, slot order 13 s, fill way 70 s) and the failing search on each broken copy, 5 min 25 s in all
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - the protocol models document, "Against the RTL"

@@ -26,3 +26,41 @@ entry-proof:
 		if [ $$status != 2 ] || ! grep -q 'DONE (FAIL, rc=2)' bmc.log; then \
 			echo "entry_proof: FAIL, the search found no counterexample on the bad copy, status $$status"; exit 1; fi
 	@echo "entry_proof: PASS"
+
+RTL_RULES := tests/formal/rtl_rules
+RULE_PROOFS := remote:prove:remote_lsu_entry slot:induct:slot_lsu_first fill_way:induct:fill_way_highest
+
+.PHONY: rule-proof
+
+# Three rules of the RTL that the protocol models do not check: which entries a
+# remote lookup takes, who gets the directory slot, and the way that a fill
+# writes. Each is proved on a copy with its assertions and the lemmas that the
+# induction needs. The copy that breaks the rule carries the assertions alone,
+# so that the search must fail on the rule itself.
+rule-proof:
+	@rm -rf $(FORMAL)/rtl_rules && mkdir -p $(FORMAL)/rtl_rules
+	@for proof in $(RULE_PROOFS); do \
+		rule=$${proof%%:*}; bad=$${proof##*:}; \
+		for design in good bad; do \
+			dir=$(FORMAL)/rtl_rules/$$rule/$$design; \
+			mkdir -p $$dir && cp -r rtl $(REMOTE_ENTRIES)/top.sv $(REMOTE_ENTRIES)/*.sby $(RTL_RULES)/cells.sv $(RTL_RULES)/induct.sby $$dir/ \
+			&& patch -s -p1 -d $$dir < $(RTL_RULES)/$${rule}_assertions.patch || exit 1; \
+		done; \
+		if [ -f $(RTL_RULES)/$${rule}_lemmas.patch ]; then \
+			patch -s -p1 -d $(FORMAL)/rtl_rules/$$rule/good < $(RTL_RULES)/$${rule}_lemmas.patch || exit 1; fi; \
+		patch -s -p1 -d $(FORMAL)/rtl_rules/$$rule/bad < $(RTL_RULES)/$$bad.patch || exit 1; \
+	done
+	@for proof in $(RULE_PROOFS); do \
+		rule=$${proof%%:*}; engine=$${proof#*:}; engine=$${engine%%:*}; bad=$${proof##*:}; \
+		echo "rule_proof: proving the $$rule rule on the RTL ($$engine.sby)"; \
+		(cd $(FORMAL)/rtl_rules/$$rule/good && timeout 1800 sby -f $$engine.sby > $$engine.log 2>&1); \
+		status=$$?; grep 'DONE\|Elapsed clock' $(FORMAL)/rtl_rules/$$rule/good/$$engine.log; \
+		if [ $$status != 0 ] || ! grep -q 'DONE (PASS, rc=0)' $(FORMAL)/rtl_rules/$$rule/good/$$engine.log; then \
+			echo "rule_proof: FAIL, the $$rule proof did not pass, status $$status"; exit 1; fi; \
+		echo "rule_proof: searching the copy that breaks the $$rule rule ($$bad.patch)"; \
+		(cd $(FORMAL)/rtl_rules/$$rule/bad && timeout 1800 sby -f bmc.sby > bmc.log 2>&1); \
+		status=$$?; grep 'DONE\|failed assertion' $(FORMAL)/rtl_rules/$$rule/bad/bmc.log; \
+		if [ $$status != 2 ] || ! grep -q 'DONE (FAIL, rc=2)' $(FORMAL)/rtl_rules/$$rule/bad/bmc.log; then \
+			echo "rule_proof: FAIL, the search found no counterexample on the $$rule copy, status $$status"; exit 1; fi; \
+	done
+	@echo "rule_proof: PASS"

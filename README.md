@@ -81,8 +81,13 @@ are from sign-off unless they say "own check" or "flow".
   second draw, of which 1 and 107 rest on properties that `make entry-proof`
   proves on the RTL (runs/mutants.rst).
 - The RTL of the in-flight table, select and chase units was written at the
-  same time as the protocol models, not after them. Three rules of the RTL are
-  not model-checked (the protocol models document lists them).
+  same time as the protocol models, not after them. The three rules of the RTL
+  that the models do not check (remote lookup entries, slot order and fill
+  way) are proved on the RTL by `make rule-proof` (run rule-proof), the fill
+  way with `scan_en` held at 0 and only on runs where no hop meets two
+  forwarding ways. Not proved on the RTL: that a handle is held in one way at
+  most, which of several waiting accesses gets the slot, and any of the three
+  in the ECO revision (the protocol models document, "Against the RTL").
 
 ## Using the repository
 
@@ -97,6 +102,7 @@ are from sign-off unless they say "own check" or "flow".
 | `make eco-function eco-tb` | The ECO revision's sources, bench and coverage in sign-off, and its bench in the simulator |
 | `make model` | The protocol models, run outside integration |
 | `make entry-proof` | The proof that entries 46 and 47 take remote lookups alone and never fetch, and the same proof failing on a copy where a remote lookup may miss, outside integration |
+| `make rule-proof` | The proofs of three rules of the RTL (remote lookup entries, slot order, fill way), each with a failing search on a copy that breaks it, outside integration |
 | `make tb` | The testbench runs in the simulator, outside sign-off |
 
 Stages rebuild when the content of their inputs changes. `build/` holds every
@@ -105,7 +111,7 @@ result and can be a link to a cache folder.
 The project needs the sign-off command `signoff`, the synthesis, layout,
 simulation and equivalence tools described in [tools/README.rst](tools/README.rst),
 Verilator, Yosys, OpenROAD, KLayout, Debian's `rumur` for the protocol
-models, and SymbiYosys (`sby`) for `make entry-proof`.
+models, and SymbiYosys (`sby`) with Yices for `make entry-proof` and `make rule-proof`.
 
 ## Documents
 
