@@ -124,8 +124,8 @@ runs. Their results are in the protocol models document.
      - Placement run, with the table's placement density and the invalidation
        path's length reported
      - fails (table placement script, run owncheck-main on the layout of
-       965f26f, and the release run on that of 8ddc2ea: density 14.7% against
-       46.5%). Three placements that held the table in
+       965f26f and the release run release-main of cd9e117: density 14.7%
+       against 46.5%). Three placements that held the table in
        the central region or in a strip along the north band missed it
        (run record "In-flight table and outer ways in placement regions")
    * - R10

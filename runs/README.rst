@@ -410,6 +410,16 @@ um2).
      - --
      - --
      - `Whole sign-off of both revisions on the main line's layout <signoff_main.rst>`_
+   * - release-main
+     - cd9e117, clean checkout
+     - make signoff: both revisions rebuilt byte for byte, SIGNOFF PASS of each, own checks (all but table placement pass), hand-off; 12,091 s
+     - +21.3 / +18.9 (sign-off, func); shift +633.7
+     - 0
+     - +7.1 / +7.1 (sign-off, FF)
+     - 0
+     - 0 in the judged rules
+     - 18,839 / 18,874 (flow)
+     - `Release run 1.0 <release_1_0.rst>`_
    * - rule-proof
      - RTL of 6d7b9b9
      - proofs of three RTL rules (remote lookup entries 33 s, slot order 13 s, fill way 70 s) and the failing search on each broken copy, 5 min 25 s in all

@@ -1,17 +1,21 @@
 Release run 1.0
 ===============
 
-The release run is ``make signoff`` on a clean checkout of commit 8ddc2ea,
-with an empty build folder. It rebuilt both revisions to GDS, ran the sign-off
-command on ``signoff/odc.toml`` and ``signoff/odc_eco.toml``, ran every own
-check on both, built the hand-off views of both, and ended with its tally. It
-started at 02:02 UTC and ended after 12,142 s (3 h 22 min). Other runs shared
-the machine for most of that time.
+The release run is ``make signoff`` on a clean checkout of commit cd9e117,
+with an empty build folder and an empty home folder (run release-main). It
+rebuilt both revisions to GDS, ran the sign-off command on
+``signoff/odc.toml`` and ``signoff/odc_eco.toml``, ran every own check on
+both, built the hand-off views of both, and ended with its tally. It started
+at 11:33 UTC and ended after 12,091 s (3 h 22 min). The SymbiYosys proofs of
+``make rule-proof`` were written and run beside it from 11:37 to 13:22, one
+job at a time with at most 8 GB, and nothing else shared the machine.
 
-The rebuilt layouts are those of the working build: the final DEF of each
-revision is equal byte for byte to the one built before (same MD5 sum), and
-the flow's final figures are unchanged (setup +23.8 ps, hold +9.2 ps, 18,630
-um2).
+The rebuilt layouts are those of the working build that runs base5 and eco5
+judged. The final DEF of each revision is equal byte for byte to that one
+(MD5 sums 422b96c0... for the base and 15633685... for the ECO revision), and
+so are the three pictures that ``make layout-image`` drew. Each sign-off run
+compared its figures with ``runs/signoff.csv`` (the ``record`` check) and
+passed.
 
 Parts of make signoff
 ---------------------
@@ -19,135 +23,128 @@ Parts of make signoff
 ======================  =========  ==========  ===============================================
 Part                    Verdict    Time (s)    Figure
 ======================  =========  ==========  ===============================================
-place                   pass       169         synthesis to placement, floorplan and scan checks
-eco                     pass       612         clock tree, routing, finishing, ECO stage, GDS
-eco-layout              pass       359         the ECO revision patched on the base layout
-check, cells            pass       5           floorplan and scan checks, cell mix
-equiv                   pass       35          placed netlist equal to the RTL
-handoff                 pass       238         views of both revisions
-handoff-check           pass       93          both revisions agree on every pin; the check
+place                   pass       99          synthesis to placement; floorplan at 52.43%
+eco                     pass       529         clock tree, routing, finishing, repair stage,
+                                               GDS
+eco-layout              pass       317         the ECO revision patched on the base layout,
+                                               equal to the changed RTL
+check, cells            pass       4           floorplan, scan and layer checks; 47,271
+                                               cells synthesized, 6.2% SLVT
+equiv                   pass       24          placed netlist equal to the RTL
+handoff                 pass       186         views of both revisions
+handoff-check           pass       79          both revisions agree on every pin; the check
                                                failed on each of six bad views
-clock-checks            FAIL       237         clk spread 78.8 ps at SS, 69.9 at TT, 66.5 at
-                                               FF against 40 ps
-layout-image            pass       51
-signoff-run             FAIL       7,556       see below
-netlist-bench           pass       141         22 of 22 runs on both netlists
-scan-shift              pass       11          all eight chains shift
-four-state              pass       7           every output known after the resets
-table-placement         FAIL       23          density 14.7% against 46.5%
-power-check             pass       724         60.82 mW; drop 1.274% on VDD, 1.554% on VSS
-final-cells             pass       5           5.1% SLVT of 59,120 cells
-eco-signoff-run         FAIL       792         killed, see below
-eco-netlist-bench       pass       111         every run on both netlists
-eco-scan-shift          pass       9           all eight chains shift
-eco-four-state          pass       6
-eco-table-placement     FAIL       21          as the base revision
-eco-power-check         pass       672         60.89 mW; drop 1.275% on VDD, 1.561% on VSS
-eco-clock-checks        FAIL       261         clk spread 77.6 ps at SS
-eco-final-cells         pass       3
+clock-checks            pass       188         clk skew 37.7 ps at SS, 31.0 at TT, 34.7 at
+                                               FF (budget 40); port registers within 8.8
+                                               ps (SS) and 12.2 ps (FF) of their mean;
+                                               clock slew 51.5 ps
+layout-image            pass       33          the committed pictures, byte for byte
+signoff-run             pass       4,863       SIGNOFF PASS odc, see below
+netlist-bench           pass       61          every run on the synthesized and the final
+                                               netlist
+scan-shift              pass       4           all eight chains shift
+four-state              pass       2           every output known after the resets
+table-placement         FAIL       12          density 14.7% against 46.4% (pending)
+r-stage                 pass       11          63.4 ps from the SRAMs (reserve 60)
+power-check             pass       495         61.73 mW; drop 1.360% on VDD, 1.415% on VSS
+final-cells             pass       2           60,211 cells, 4.0% SLVT
+eco-signoff-run         pass       4,498       SIGNOFF PASS odc_eco, see below
+eco-netlist-bench       pass       54          every run on both netlists, ``stale`` too
+eco-scan-shift          pass       3           all eight chains shift (chain 0 at 1,969)
+eco-four-state          pass       2           every output known after the resets
+eco-table-placement     FAIL       9           as the base revision (pending)
+eco-r-stage             pass       9           70.1 ps from the SRAMs (reserve 60)
+eco-power-check         pass       447         61.79 mW; drop 1.362% on VDD, 1.417% on VSS
+eco-clock-checks        pass       159         clk skew 38.2 ps at SS; ring_clk 10.9 ps
+eco-final-cells         pass       1           60,489 cells, 4.0% SLVT
 ======================  =========  ==========  ===============================================
 
-The tally was ``signoff: 19 passed, 6 failed``.
+The tally was ``signoff: 25 passed, 2 failed``, and the two failed parts are
+the in-flight table's density of review finding R9, which stands in
+``signoff/pending`` after three attempts. ``make signoff`` therefore exits
+with an error, as it must while an own check fails.
 
 Sign-off of the base revision
 -----------------------------
 
-The whole run (``build/signoff/odc``) ended in SIGNOFF FAIL with 23 checks
-passed. Every check passed on its items. The five failures are the list's
-and the record's:
+``signoff run signoff/odc.toml -j 8 --out build/signoff/odc``:
 
 .. code-block:: text
 
-   FAIL  exceptions   3 of 4 items passed, 7535 s
-           fail pending/*: nothing fails under the pending row odc:exceptions: remove the row
-   FAIL  constrained  19 of 20 items passed, 7537 s
-           fail pending/*: nothing fails under the pending row odc:constrained: remove the row
-   FAIL  clocks       16 of 17 items passed, 7537 s
-           fail pending/*: nothing fails under the pending row odc:clocks: remove the row
-   FAIL  sdc          21 of 22 items passed, 7538 s
-           fail pending/*: nothing fails under the pending row odc:sdc: remove the row
-   FAIL  record       12 of 13 items passed, 0 s
-           fail listed: 4 figures are not in runs/signoff.csv (--record writes them): excepted_endpoints, exceptions, max_delays_ns, timed_endpoints
+   SIGNOFF PASS odc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   PASS  slack        36 of 36 items passed, 860 s
+   PASS  clocks       16 of 16 items passed, 4849 s
+   PASS  goals        4 of 4 items passed, 0 s
+   PASS  record       17 of 17 items passed, 0 s
 
-The four rows stood because the timing audit of run base3 gave no verdict.
-Run base4 (the same layout, the earlier shift constraints) and this run both
-passed the audit, so the rows are removed after this run. The four figures
-come from the audit, which run base3 did not finish, so runs/signoff.csv has
-no value for them yet.
-
-=========================  ===============================================
-Check                      Result
-=========================  ===============================================
-design, size, structure    pass; 47,271 cells synthesized
-bench, coverage            15 of 15 runs; 100% of lines and branches
-mutants                    27 of 30 (90%) and 20 of 20 in control logic;
-                           survivors 8, 12 and 22
-gatesim                    22 of 22
-equiv, rtl, crossings      pass
-placement, grid, macros    pass
-routing, lvs               pass; 0 router violations
-drc                        pass; 0 markers in the judged rules, 74 of 370
-                           windows
-electrical                 13 of 13
-corners, parasitics        pass
-slack                      36 of 36; setup +27.5 ps (func, SS), +621.3 ps
-                           (shift, SS); hold +6.7 ps (FF)
-clocks                     pass on its items; skew 79.5 ps, port registers
-                           15.4 ps, clock slew 31.1 ps
-power, ir                  91.97 mW at TT; 1.55% worst drop
-sdc, exceptions,           pass on their items; 73,131 timed endpoints,
-constrained                18 exceptions
-goals                      die 33,511 um2, aspect 4.0
-=========================  ===============================================
+Every check passed. Setup +21.3 ps at SS and +293.4 ps at FF in functional
+mode, +633.7 ps at SS in shift mode; hold +16.6 ps at SS and +7.1 ps at FF;
+clock skew 37.4 ps and port skew 12.4 ps; power 92.88 mW at TT; static IR
+drop 1.41% (9.9 mV); 0 DRC violations in the judged rules; 60,211 placed
+cells, 57.9% utilization; mutants 90% and 100% in control logic; gate
+simulation 22 of 22; 73,131 timed endpoints and 18 exceptions. These are the
+figures of run base5.
 
 Sign-off of the ECO revision
 ----------------------------
 
-The whole run of the ECO revision was killed by the kernel's out-of-memory
-handler after 792 s, while other runs held the rest of the machine's memory.
-It had passed size, design, coverage, bench (16 of 16), structure, grid,
-placement and crossings (11 of 11). The command of its recipe was then run
-again, with ``--record`` and ``-j 6``, in the working checkout, whose ECO
-layout and netlist are equal byte for byte to the release's (run eco3,
-``--out build/signoff/eco3``). It gave SIGNOFF PASS, with 29 checks passed
-and antenna, rebuilt, levels, faults and record not applicable (``--record``
-wrote the revision's 16 figures to runs/signoff.csv):
+``signoff run signoff/odc_eco.toml -j 8 --out build/signoff/odc_eco``:
 
-=========================  ===============================================
-Check                      Result
-=========================  ===============================================
-lock, design, size         pass; 48,175 cells synthesized
-structure, crossings       pass; 11 of 11 crossings
-bench, coverage            16 of 16 runs, the stale-forward run included;
-                           100% of lines and branches
-mutants                    28 of 30 (93%) and 100% in control logic;
-                           survivors 8 and 22
-gatesim                    24 of 24
-equiv, rtl, frozen         pass; frozen 6 of 6
-goals                      292 cells added and 7 moved (299 of 300)
-placement, grid, macros    pass
-routing, lvs, drc          pass; 0 markers in the judged rules
-electrical, corners,       pass
-parasitics
-slack                      36 of 36; setup +22.7 ps (func, SS), +620.8 ps
-                           (shift, SS); hold +7.5 ps (FF)
-clocks                     16 of 16; skew 79.3 ps, clock slew 34.2 ps
-power, ir                  92.10 mW at TT; 1.56% worst drop
-sdc, exceptions,           pass; 73,176 timed endpoints, 18 exceptions
-constrained
-=========================  ===============================================
+.. code-block:: text
 
-The sign-off does not judge the R stage's reserve of 60 ps of setup slack,
-which the ECO revision misses (run record "Stale-forward ECO on the routed
-base layout", R stage slack).
+   SIGNOFF PASS odc_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   PASS  frozen       6 of 6 items passed, 366 s
+   PASS  slack        36 of 36 items passed, 731 s
+   PASS  clocks       16 of 16 items passed, 4484 s
+   PASS  goals        5 of 5 items passed, 0 s
+   PASS  record       18 of 18 items passed, 0 s
+
+Every check passed. Setup +18.9 ps at SS and +290.7 ps at FF in functional
+mode, +633.7 ps at SS in shift mode; hold +16.3 ps at SS and +7.1 ps at FF;
+clock skew 38.0 ps and port skew 12.5 ps; power 92.98 mW at TT; static IR
+drop 1.42%; 0 DRC violations; 291 cells added and 4 moved (295 of at most
+300); mutants 93% and 100% in control logic; gate simulation 24 of 24; bench
+16 of 16 with the stale-forward run. These are the figures of run eco5.
+
+Hand-off views
+--------------
+
+The timing models were written one corner to a session, from the constraints
+without ``set_driving_cell``. Their sessions reported:
+
+=====================  ===========  ==========  ===========  ==========
+Corner                 Base setup   Base hold   ECO setup    ECO hold
+=====================  ===========  ==========  ===========  ==========
+SS                     +22.7 ps     +16.5 ps    +9.9 ps      +16.2 ps
+TT                     +197.5 ps    +13.5 ps    +196.5 ps    +13.6 ps
+FF                     +293.3 ps    +3.8 ps     +293.2 ps    +6.4 ps
+=====================  ===========  ==========  ===========  ==========
+
+They are equal to those that the integration notes give for commit 1574d8f.
+They are the flow's figures, from the view's own extraction and without the
+ports' drivers, and sign-off's figures above are those of record. The base
+revision's fast hold in its view (+3.8 ps) is 3.3 ps under sign-off's (+7.1
+ps), and that difference was not traced in this run. No port has an arc
+through an SRAM.
 
 Not checked
 -----------
 
-* The run was not repeated after the pending rows were removed, so no clean
-  checkout has yet given a verdict without them.
-* The main line has since taken the second clock tree (commit 965f26f), whose
-  layout differs from the one judged here. Its whole sign-off and release run
-  have not been made.
-* The checks of ``make signoff`` ran one after another, and the machine was
-  shared, so the times above are not those of an idle machine.
+* The checks of ``make signoff`` ran one after another, so the times above
+  are those of a serial run and not of the fastest order.
+* Commits after cd9e117 change documents and the proofs of ``make
+  rule-proof``, which ``make signoff`` does not run. They were not run again
+  through ``make signoff``.
+
+Earlier release run of commit 8ddc2ea
+-------------------------------------
+
+The first release run (run release-1.0) was ``make signoff`` on a clean
+checkout of commit 8ddc2ea, before the second clock tree, in 12,142 s while
+other runs shared the machine. Its tally was ``signoff: 19 passed, 6
+failed``. Its base revision ended in SIGNOFF FAIL on four pending rows that
+its own timing audit showed no longer applied and on four figures missing
+from the record, its clock checks failed the skew budget (78.8 ps at SS), and
+its ECO revision's whole run was killed by the kernel's out-of-memory handler
+after 792 s. The ECO revision's layout of that commit then gave SIGNOFF PASS
+in a run of its own (eco3). Those layouts are replaced by the ones above.

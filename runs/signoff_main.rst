@@ -211,5 +211,6 @@ eco-layout`` (run rebuild-main), from synthesis to the ECO revision's
 equivalence, in 20 minutes. Its final DEF and netlist of each revision
 (``build/route/10_eco.def`` and ``.v``, ``build/eco_route/10_eco.def`` and
 ``.v``) are byte for byte those that base5 and eco5 judged. The whole ``make
-signoff`` on a clean checkout, with both whole runs and every own check, was
-not run on this layout.
+signoff`` on a clean checkout of commit cd9e117, with both whole runs and
+every own check, was then run on this layout (run release-main) and gave the
+same verdicts and figures (`Release run 1.0 <release_1_0.rst>`_).

@@ -25,12 +25,13 @@ ECO revision on the stale-forward ECO made from it at commit 1574d8f (run
 eco5). Each whole run of the sign-off command, with `--record`, ended in
 SIGNOFF PASS ([runs/signoff_main.rst](runs/signoff_main.rst)), and every own
 check of `make signoff` passes on both but the in-flight table's density,
-which stands in [signoff/pending](signoff/pending). The clean-checkout release
-run that `make signoff` makes was last run on commit 8ddc2ea, before the second
-clock tree ([runs/release_1_0.rst](runs/release_1_0.rst)), and has not yet been
-run on this layout. A clean clone of commit 82d8058 rebuilt both layouts byte
-for byte (run rebuild-main). Each run is listed in [runs/](runs/README.rst). Figures
-are from sign-off unless they say "own check" or "flow".
+which stands in [signoff/pending](signoff/pending). The release run, `make
+signoff` on a clean checkout of commit cd9e117 (run release-main, 3 h 22 min),
+rebuilt both layouts byte for byte, gave SIGNOFF PASS on each revision with
+the same figures, and ended in a tally of 25 parts passed and 2 failed, the
+table's density on each revision ([runs/release_1_0.rst](runs/release_1_0.rst)).
+Each run is listed in [runs/](runs/README.rst). Figures are from sign-off
+unless they say "own check" or "flow".
 
 | Target | Specification | Base revision | ECO revision | Run, commit |
 |---|---|---|---|---|
@@ -47,7 +48,7 @@ are from sign-off unless they say "own check" or "flow".
 | Mutants | 26 of 30, 14 of 20 | 27 of 30, 20 of 20 (default draw) | 28 of 30, 100% in control logic | base5, eco5 |
 | Gate simulation | every run on both netlists | 22 of 22 | 24 of 24 | base5, eco5 |
 | SLVT share | at most 25% of cells | 4.0% of the final cells (own check) | 4.0% | owncheck-main |
-| Starting utilization | 52% | 52.4% at the floorplan of the fixed outline; 57.9% routed | 58.0% routed | release-1.0; base5, eco5 |
+| Starting utilization | 52% | 52.4% at the floorplan of the fixed outline; 57.9% routed | 58.0% routed | release-main; base5, eco5 |
 | Outline | 4:1, long edges north and south, at most 33,520 um2 | 366.12 x 91.53 um die (33,511 um2) | as base (frozen) | base5, eco5 |
 | DRC, LVS | no class of error beyond a stock block's | both pass (DRC on 74 of 370 windows) | both pass | base5, eco5 |
 | Clock skew | 40 ps at every corner (skew budget) | 37.7 ps at SS, 31.0 at TT, 34.7 at FF (own check); 37.4 ps in sign-off | tree frozen; 38.2, 32.0 and 35.7 ps (own check) | owncheck-main, base5 |
@@ -60,9 +61,6 @@ are from sign-off unless they say "own check" or "flow".
 
 ## What is open
 
-- No clean-checkout release run has been made of this layout. The release run
-  of record ([runs/release_1_0.rst](runs/release_1_0.rst)) is of commit
-  8ddc2ea, whose layout missed the skew budget and the hold-cell aim.
 - In [signoff/pending](signoff/pending): the in-flight table's density
   (review finding R9, 14.7% against 46.5%). Three attempts missed it: fences
   and regions in the central region overflowed routing, and a strip along the
