@@ -71,11 +71,41 @@ Sign-off of the base revision
 
 .. code-block:: text
 
-   SIGNOFF PASS odc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   frozen       the configuration freezes nothing
+   N/A   antenna      the kit has no antenna rules
+   PASS  size         2 of 2 items passed, 64 s
+   PASS  structure    6 of 6 items passed, 79 s
+   PASS  coverage     3 of 3 items passed, 106 s
+   PASS  bench        15 of 15 items passed, 106 s
+   PASS  placement    4 of 4 items passed, 113 s
+   PASS  design       14 of 14 items passed, 117 s
+   PASS  grid         7 of 7 items passed, 163 s
+   PASS  crossings    10 of 10 items passed, 246 s
+   PASS  lvs          7 of 7 items passed, 608 s
+   PASS  macros       7 of 7 items passed, 615 s
+   PASS  equiv        6 of 6 items passed, 702 s
+   PASS  parasitics   3 of 3 items passed, 856 s
+   PASS  electrical   13 of 13 items passed, 856 s
    PASS  slack        36 of 36 items passed, 860 s
+   PASS  corners      11 of 11 items passed, 860 s
+   PASS  rtl          6 of 6 items passed, 899 s
+   PASS  power        4 of 4 items passed, 1330 s
+   PASS  gatesim      22 of 22 items passed, 1799 s
+   PASS  ir           2 of 2 items passed, 1977 s
+   PASS  routing      6 of 6 items passed, 2215 s
+   PASS  drc          3 of 3 items passed, 2262 s
+   PASS  mutants      2 of 2 items passed, 2329 s
    PASS  clocks       16 of 16 items passed, 4849 s
+   PASS  constrained  19 of 19 items passed, 4849 s
+   PASS  exceptions   3 of 3 items passed, 4849 s
+   PASS  sdc          21 of 21 items passed, 4850 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
    PASS  goals        4 of 4 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
    PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS odc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
 Every check passed. Setup +21.3 ps at SS and +293.4 ps at FF in functional
 mode, +633.7 ps at SS in shift mode; hold +16.6 ps at SS and +7.1 ps at FF;
@@ -83,7 +113,9 @@ clock skew 37.4 ps and port skew 12.4 ps; power 92.88 mW at TT; static IR
 drop 1.41% (9.9 mV); 0 DRC violations in the judged rules; 60,211 placed
 cells, 57.9% utilization; mutants 90% and 100% in control logic; gate
 simulation 22 of 22; 73,131 timed endpoints and 18 exceptions. These are the
-figures of run base5.
+figures of run base5, and the run's 31 notes of what it left out are base5's,
+line for line (`Whole sign-off of both revisions on the main line's layout
+<signoff_main.rst>`_).
 
 Sign-off of the ECO revision
 ----------------------------
@@ -92,19 +124,49 @@ Sign-off of the ECO revision
 
 .. code-block:: text
 
-   SIGNOFF PASS odc_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  lock         1 of 1 items passed, 0 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  size         2 of 2 items passed, 80 s
+   PASS  placement    4 of 4 items passed, 95 s
+   PASS  structure    6 of 6 items passed, 102 s
+   PASS  coverage     3 of 3 items passed, 120 s
+   PASS  bench        16 of 16 items passed, 125 s
+   PASS  design       14 of 14 items passed, 209 s
+   PASS  grid         7 of 7 items passed, 224 s
+   PASS  equiv        6 of 6 items passed, 251 s
+   PASS  macros       7 of 7 items passed, 334 s
+   PASS  rtl          6 of 6 items passed, 349 s
+   PASS  crossings    11 of 11 items passed, 359 s
    PASS  frozen       6 of 6 items passed, 366 s
+   PASS  parasitics   3 of 3 items passed, 727 s
+   PASS  electrical   13 of 13 items passed, 727 s
    PASS  slack        36 of 36 items passed, 731 s
+   PASS  corners      11 of 11 items passed, 731 s
+   PASS  lvs          7 of 7 items passed, 774 s
+   PASS  power        4 of 4 items passed, 1482 s
+   PASS  routing      6 of 6 items passed, 1592 s
+   PASS  ir           2 of 2 items passed, 1866 s
+   PASS  gatesim      24 of 24 items passed, 2011 s
+   PASS  drc          3 of 3 items passed, 2126 s
+   PASS  mutants      2 of 2 items passed, 2147 s
    PASS  clocks       16 of 16 items passed, 4484 s
+   PASS  constrained  19 of 19 items passed, 4484 s
+   PASS  exceptions   3 of 3 items passed, 4484 s
+   PASS  sdc          21 of 21 items passed, 4485 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
    PASS  goals        5 of 5 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
    PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS odc_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
 Every check passed. Setup +18.9 ps at SS and +290.7 ps at FF in functional
 mode, +633.7 ps at SS in shift mode; hold +16.3 ps at SS and +7.1 ps at FF;
 clock skew 38.0 ps and port skew 12.5 ps; power 92.98 mW at TT; static IR
 drop 1.42%; 0 DRC violations; 291 cells added and 4 moved (295 of at most
 300); mutants 93% and 100% in control logic; gate simulation 24 of 24; bench
-16 of 16 with the stale-forward run. These are the figures of run eco5.
+16 of 16 with the stale-forward run. These are the figures of run eco5, and
+its notes are eco5's but for the build folder named in two survivors' notes.
 
 Hand-off views
 --------------
