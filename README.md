@@ -72,6 +72,9 @@ unless they say "own check" or "flow".
   specification, which runs from the macros, and the reserve does not hold
   them (run record "Stale-forward ECO on the routed base layout", R stage
   slack).
+- The base revision's fast timing model reports +3.8 ps of hold inside the
+  block, 3.3 ps under sign-off's +7.1 ps at FF, and that difference has not
+  been traced (runs/release_1_0.rst, run release-main).
 - The ECO revision's new registers all join chain 0, which grows to 1,969
   flops against 1,965 and 1,966 for the other chains of `clk`.
 - Mutants survive in both draws: 8, 12 and 22 of the default draw, each shown
