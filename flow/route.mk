@@ -142,6 +142,36 @@ define handoff_corner
 endef
 $(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_corner,$(corner))))
 
+# Hold at the fast corner by kind of path, in the fast hand-off session's setting and in
+# sign-off's, for each revision: the router's timer on its own database and the view's
+# parasitics, with and without the ports' driving cells, and OpenROAD's timer on sign-off's
+# layout with the view's parasitics and with sign-off's. It needs a finished sign-off run
+# of each revision and judges nothing (the run record "Release 1.0", hand-off views).
+HOLD_TRACE := build/hold_trace
+SIGNOFF_LAYOUTS := $(ROUTE):build/signoff/odc $(ECO_ROUTE):build/signoff/odc_eco
+hold_trace_env = TRACE_LABEL=$(1) TRACE_DB=$(2) TRACE_SPEF=$(3) TRACE_DRIVER=$(4)
+.PHONY: hold-trace
+hold-trace:
+	@rm -rf $(HOLD_TRACE); mkdir -p $(HOLD_TRACE)
+	@set -e; for pair in $(SIGNOFF_LAYOUTS); do \
+		revision=$${pair%%:*}; signoff_out=$${pair#*:}; name=$$(basename $$revision); \
+		for file in $$revision/10_eco.odb $$revision/handoff/odc_fast.spef \
+				$$signoff_out/layout/final.odb $$signoff_out/parasitics/FF.spef; do \
+			test -f $$file || { echo "hold-trace: no $$file (make handoff and make signoff first)"; exit 1; }; \
+		done; \
+		for driver in removed kept; do \
+			$(call hold_trace_env,$$name-router-view-$$driver,$$revision/10_eco.odb,$$revision/handoff/odc_fast.spef,$$driver) \
+			$(call route,flow/hold_trace.tcl,$$revision/10_eco.odb,,$(HOLD_TRACE)/$$name-router-view-$$driver.log); \
+		done; \
+		$(call hold_trace_env,$$name-openroad-view-removed,$$signoff_out/layout/final.odb,$$revision/handoff/odc_fast.spef,removed) \
+		openroad -no_splash -no_init -exit -threads $(THREADS) flow/hold_trace.tcl > $(HOLD_TRACE)/$$name-openroad-view-removed.log 2>&1 \
+			|| { tail -20 $(HOLD_TRACE)/$$name-openroad-view-removed.log; exit 1; }; \
+		$(call hold_trace_env,$$name-openroad-signoff-kept,$$signoff_out/layout/final.odb,$$signoff_out/parasitics/FF.spef,kept) \
+		openroad -no_splash -no_init -exit -threads $(THREADS) flow/hold_trace.tcl > $(HOLD_TRACE)/$$name-openroad-signoff-kept.log 2>&1 \
+			|| { tail -20 $(HOLD_TRACE)/$$name-openroad-signoff-kept.log; exit 1; }; \
+	done; \
+	grep -h '^hold-trace:' $(HOLD_TRACE)/*.log
+
 # Checks of the clock trees on the final layout, at each corner and mode they concern
 CLOCK_CHECKS := $(foreach corner,slow typical fast,clock_latency:$(corner):$(FUNC_SDC) clock_latency:$(corner):$(SHIFT_SDC) \
 	sram_clock_slew:$(corner):$(FUNC_SDC) clock_slew:$(corner):$(FUNC_SDC) clock_slew:$(corner):$(SHIFT_SDC)) \
