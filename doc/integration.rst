@@ -212,6 +212,17 @@ handoff`` at commit 1574d8f on the base revision's layout (that of commit
 965f26f) and on the ECO revision's layout made from it. The paths through the
 SRAMs include those into their address and data pins.
 
+Each hold figure is the worst path of the whole block in the model's session.
+At FF, that of the base revision (3.8 ps) is the output ``net_tx_flit[115]``,
+timed against the late clock arrival of the register whose arrival the port
+budgets take, and that of the ECO revision (6.4 ps) is the input
+``ring_in_data[8]`` without the port's driving cell. Paths from register to
+register keep 8.2 ps and 8.4 ps in the same sessions, and sign-off gives 7.1
+ps on each revision with its own extraction. Sign-off times the outputs'
+hold against the early arrival of that register and gives them 33.2 ps (run
+hold-trace, record "Hold at the fast corner in the hand-off sessions and in
+sign-off").
+
 The minimum periods below are read from the models (``minimum_period`` of the
 clock pins) of the same run.
 

@@ -420,6 +420,16 @@ um2).
      - 0 in the judged rules
      - 18,839 / 18,874 (flow)
      - `Release run 1.0 <release_1_0.rst>`_
+   * - hold-trace
+     - layouts of release-main
+     - make hold-trace: hold at FF by kind of path in the hand-off session's setting and in sign-off's, 37 minutes
+     - --
+     - --
+     - +3.81 / +6.38 (router, view); +7.12 / +7.14 (OpenROAD, sign-off's parasitics); registers +8.20 / +8.36 (router)
+     - --
+     - --
+     - --
+     - `Hold at the fast corner in the hand-off sessions and in sign-off <hold_trace.rst>`_
    * - rule-proof
      - RTL of 6d7b9b9
      - proofs of three RTL rules (remote lookup entries 33 s, slot order 13 s, fill way 70 s) and the failing search on each broken copy, 5 min 25 s in all

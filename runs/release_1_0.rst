@@ -186,7 +186,11 @@ They are equal to those that the integration notes give for commit 1574d8f.
 They are the flow's figures, from the view's own extraction and without the
 ports' drivers, and sign-off's figures above are those of record. The base
 revision's fast hold in its view (+3.8 ps) is 3.3 ps under sign-off's (+7.1
-ps), and that difference was not traced in this run. No port has an arc
+ps), and that difference was not traced in this run. It was traced later on
+the same layouts, in run hold-trace (`Hold at the fast corner in the hand-off
+sessions and in sign-off <hold_trace.rst>`_): the session's figure is an output
+port timed against its reference register's late clock arrival, and register
+to register it gives +8.2 ps. No port has an arc
 through an SRAM.
 
 Not checked

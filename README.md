@@ -36,7 +36,7 @@ unless they say "own check" or "flow".
 | Target | Specification | Base revision | ECO revision | Run, commit |
 |---|---|---|---|---|
 | Clock `clk`, setup | 900 MHz (1.111 ns) at SS, 5% OCV, 35 ps uncertainty | met at every corner, +21.3 ps at SS | met at every corner, +18.9 ps at SS | base5, eco5 |
-| Hold | met at FF, 8 ps uncertainty | met in both modes, +7.1 ps at FF | met in both modes, +7.1 ps at FF | base5, eco5 |
+| Hold | met at FF, 8 ps uncertainty | met in both modes, +7.1 ps at FF; +3.8 ps at the outputs against the reference register's late clock | met in both modes, +7.1 ps at FF | base5, eco5; hold-trace |
 | Shift mode, 100 MHz | met | met at every corner, +633.7 ps at SS | met at every corner, +633.7 ps at SS | base5, eco5 |
 | R stage reserve | 60 ps of setup slack from the macros to the ways' flags | 63.4 ps (own check) | 70.1 ps (own check) | owncheck-main |
 | Size | about 50,000 cells | 47,271 cells synthesized; 50,892 final logic cells (own check) | 291 cells added and 4 moved (295 of at most 300) | base5, eco5, owncheck-main |
@@ -72,9 +72,6 @@ unless they say "own check" or "flow".
   specification, which runs from the macros, and the reserve does not hold
   them (run record "Stale-forward ECO on the routed base layout", R stage
   slack).
-- The base revision's fast timing model reports +3.8 ps of hold inside the
-  block, 3.3 ps under sign-off's +7.1 ps at FF, and that difference has not
-  been traced (runs/release_1_0.rst, run release-main).
 - The ECO revision's new registers all join chain 0, which grows to 1,969
   flops against 1,965 and 1,966 for the other chains of `clk`.
 - Mutants survive in both draws: 8, 12 and 22 of the default draw, each shown
@@ -99,6 +96,7 @@ unless they say "own check" or "flow".
 | `make eco clock-checks` | Clock tree, routing, finishing, the repair stage on the routed database, and the clock checks |
 | `make eco-layout` | The ECO revision: the patched RTL and its synthesis, the changed registers, their cones patched into the base revision's routed database, routing, GDS and equivalence with the changed RTL |
 | `make handoff handoff-check` | The hand-off views of each revision (GDS, LEF, Liberty and SPEF at SS, TT and FF, netlist, SDC of each mode, pin order) and the check that they agree on every pin |
+| `make hold-trace` | Hold at the fast corner by kind of path, in the hand-off session's setting and in sign-off's, after `make signoff` |
 | `make signoff` | Rebuilds both revisions, runs the whole sign-off on each and every own check on each (scan shift, four-state, netlist bench, table placement, R stage reserve, power and IR drop, clock checks, hand-off views), and ends with a tally |
 | `make eco-function eco-tb` | The ECO revision's sources, bench and coverage in sign-off, and its bench in the simulator |
 | `make model` | The protocol models, run outside integration |
