@@ -88,9 +88,17 @@ any other cycle the slot arbiter gives the slot, in this order of priority, to
 
 #. the directory sweep after ``rst_n``, while it runs,
 #. a fill whose two flits have both arrived,
-#. the oldest replay that has its response place,
+#. a replay in the stage register that has its response place,
 #. channel 0 (remote lookups, invalidations and migration updates, in arrival
    order) and LSU lookups, taken in turn when both wait.
+
+The in-flight table has one read port, which a fill takes first, then a
+pending stub fetch for ``odc_chase``, then a replay for the stage register.
+Among the accesses waiting to replay whose response place is free, it reads
+them in turn, from the entry after the last one read, and not oldest first: a
+replay that keeps its place is read before any other replay is read twice.
+(This list named the oldest replay until it was corrected to the RTL of the
+frozen base revision, which takes them in turn.)
 
 No stage stalls. A lookup is issued only with its response place reserved,
 which is a response queue place (8 places) for an LSU lookup and a channel 1
