@@ -293,6 +293,11 @@ proves them on the RTL itself.
 * Remote lookups (decision 11). The RTL gives a remote lookup only one of the
   two entries kept for channel 0, never an LSU entry.
 
+A fourth rule, the order in which the in-flight table reads its waiting
+replays, is not a decision of the models. The specification named the oldest
+replay, the RTL reads them in turn, and the specification's section "Slots"
+now states the RTL's order, which ``make rule-proof`` proves as well.
+
 Proofs on the RTL
 ~~~~~~~~~~~~~~~~~
 
@@ -328,9 +333,9 @@ needed more than the rule, the lemmas are assertions of their own
        46 or 47. In the stage register, in R, in S and in F, every remote
        lookup holds entry 46 or 47, and every LSU lookup a lower entry.
        That the two entries never fetch is the proof of ``make entry-proof``.
-     - PDR (``abc pdr``), 33 s
+     - PDR (``abc pdr``), 22 s
      - The remote lookup takes the LSU's free entry
-       (``remote_lsu_entry.patch``). Fails at step 6 (53 s).
+       (``remote_lsu_entry.patch``). Fails at step 6 (40 s).
    * - Slot order
      - At most one operation gets each slot, and none while the sweep runs or
        an operation in S takes the slot. A fill in the stage register whose
@@ -344,9 +349,9 @@ needed more than the rule, the lemmas are assertions of their own
        taken in the last cycle and a response place. When both want it, the
        one that did not get the last slot given to either of them gets it. No
        slot stays unused while any of these wants it.
-     - k-induction (smtbmc with Yices, depth 3), 14 s
+     - k-induction (smtbmc with Yices, depth 3), 11 s
      - The LSU always goes before channel 0 (``slot_lsu_first.patch``). Fails
-       at step 12 (66 s).
+       at step 12 (49 s).
    * - Fill way
      - A fill into set 0xA5 writes exactly one way. While the set has a
        vacant way it writes the lowest one, and only when none is vacant does
@@ -354,13 +359,30 @@ needed more than the rule, the lemmas are assertions of their own
        advances at that fill and at no other fill into the set. Two fills into
        one set therefore never write the same way while the first one's entry
        is still valid, unless every way is valid.
-     - k-induction (smtbmc with Yices, depth 3), 72 s
+     - k-induction (smtbmc with Yices, depth 3), 58 s
      - The fill takes the highest vacant way (``fill_way_highest.patch``).
-       Fails at step 20 (86 s).
+       Fails at step 20 (65 s).
+   * - Replay order
+     - The table reads the accesses that wait to replay with their response
+       place in turn, from the entry after the last one read. For a watched
+       entry, any one of the 48, chosen at the first clock edge and then held:
+       from a cycle in which it waits with its place, and for as long as it
+       keeps waiting, no other entry is read twice for replay before it is
+       read. Lemmas: both pointers stay below 48, the read pointer has not
+       passed the watched entry since the watch began, and every entry read
+       since then lies after the start and not after the pointer.
+     - k-induction (smtbmc with Yices, depth 3), 185 s
+     - The table reads the lowest waiting entry first
+       (``replay_lowest_first.patch``). Fails at step 18 (77 s).
 
-The times are the wall clock of each SymbiYosys run in ``make rule-proof``,
-one engine thread each, while a sign-off run shared the machine. The logs are
-``build/formal/rtl_rules/RULE/good/*.log`` and ``RULE/bad/bmc.log``.
+The times are the wall clock of each SymbiYosys run in ``make rule-proof``
+(run rule-proof-2, 8 min 31 s in all), one engine thread each, with no other
+run on the machine; the broken copies' times include their builds. The logs
+are ``build/formal/rtl_rules/RULE/good/*.log`` and ``RULE/bad/bmc.log``.
+
+The replay order proof holds ``scan_en`` at 0, since a scan shift loads the
+read pointer as it loads every register. It is about the read port: whether
+the replay that is read then gets the slot is the slot order proof's.
 
 The fill way proof holds under two conditions, and you should read it with
 them.
@@ -381,10 +403,8 @@ base revision a miss never finds its handle, so the first choice of decision 9
 (the way that already holds the handle) never applies, and a lemma of the
 proof shows that no waiting miss records it.
 
-Still unchecked on the RTL are the ownership property, which of several
-waiting accesses gets the slot (the specification says the oldest, and the
-RTL takes them in turn from the entry after the last one picked), and all
-three rules in the ECO revision, whose patch the proofs do not apply.
+Still unchecked on the RTL are the ownership property and all four rules in
+the ECO revision, whose patch the proofs do not apply.
 
 The models do not give a numeric bound on repeated replays. The liveness
 property shows only that every access can still finish. With a replacement

@@ -440,3 +440,13 @@ um2).
      - --
      - --
      - the protocol models document, "Against the RTL"
+   * - rule-proof-2
+     - RTL of 6d7b9b9
+     - make rule-proof with a fourth rule, the replay order (k-induction 185 s; the lowest-first copy fails at step 18), and the three earlier proofs again, 8 min 31 s in all
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - the protocol models document, "Proofs on the RTL"

@@ -28,13 +28,14 @@ entry-proof:
 	@echo "entry_proof: PASS"
 
 RTL_RULES := tests/formal/rtl_rules
-RULE_PROOFS := remote:prove:remote_lsu_entry slot:induct:slot_lsu_first fill_way:induct:fill_way_highest
+RULE_PROOFS := remote:prove:remote_lsu_entry slot:induct:slot_lsu_first fill_way:induct:fill_way_highest \
+	replay:induct:replay_lowest_first
 
 .PHONY: rule-proof
 
-# Three rules of the RTL that the protocol models do not check: which entries a
-# remote lookup takes, who gets the directory slot, and the way that a fill
-# writes. Each is proved on a copy with its assertions and the lemmas that the
+# Four rules of the RTL that the protocol models do not check: which entries a
+# remote lookup takes, who gets the directory slot, the way that a fill
+# writes, and the order in which the in-flight table reads waiting replays. Each is proved on a copy with its assertions and the lemmas that the
 # induction needs. The copy that breaks the rule carries the assertions alone,
 # so that the search must fail on the rule itself.
 rule-proof:

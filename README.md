@@ -81,11 +81,15 @@ unless they say "own check" or "flow".
 - The RTL of the in-flight table, select and chase units was written at the
   same time as the protocol models, not after them. The three rules of the RTL
   that the models do not check (remote lookup entries, slot order and fill
-  way) are proved on the RTL by `make rule-proof` (run rule-proof), the fill
-  way with `scan_en` held at 0 and only on runs where no hop meets two
-  forwarding ways. Not proved on the RTL: that a handle is held in one way at
-  most, which of several waiting accesses gets the slot, and any of the three
-  in the ECO revision (the protocol models document, "Against the RTL").
+  way), and the order in which the table reads its waiting replays, are proved
+  on the RTL by `make rule-proof` (run rule-proof-2), the fill way and the
+  replay order with `scan_en` held at 0, and the fill way only on runs where
+  no hop meets two forwarding ways. Not proved on the RTL: that a handle is
+  held in one way at most, and any of these rules in the ECO revision (the
+  protocol models document, "Against the RTL"). The specification named the
+  oldest waiting replay as the one read next until its section "Slots" was
+  corrected to the RTL's order, which reads them in turn; the RTL is
+  unchanged.
 
 ## Using the repository
 
@@ -101,7 +105,7 @@ unless they say "own check" or "flow".
 | `make eco-function eco-tb` | The ECO revision's sources, bench and coverage in sign-off, and its bench in the simulator |
 | `make model` | The protocol models, run outside integration |
 | `make entry-proof` | The proof that entries 46 and 47 take remote lookups alone and never fetch, and the same proof failing on a copy where a remote lookup may miss, outside integration |
-| `make rule-proof` | The proofs of three rules of the RTL (remote lookup entries, slot order, fill way), each with a failing search on a copy that breaks it, outside integration |
+| `make rule-proof` | The proofs of four rules of the RTL (remote lookup entries, slot order, fill way, replay order), each with a failing search on a copy that breaks it, outside integration |
 | `make tb` | The testbench runs in the simulator, outside sign-off |
 
 Stages rebuild when the content of their inputs changes. `build/` holds every
