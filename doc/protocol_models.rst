@@ -403,8 +403,34 @@ base revision a miss never finds its handle, so the first choice of decision 9
 (the way that already holds the handle) never applies, and a lemma of the
 proof shows that no waiting miss records it.
 
-Still unchecked on the RTL are the ownership property and all four rules in
-the ECO revision, whose patch the proofs do not apply.
+``make rule-proof-eco`` runs the same proofs on the ECO revision's RTL: each
+copy is patched by the ECO's RTL patch first, then by the rule's patches. The
+remote lookup, slot order and replay order proofs pass there, and each
+broken copy fails at the same step as on the base revision (run
+rule-proof-eco, 8 min 6 s, beside run rule-proof-3):
+
+============  ==============================  ====================================
+Rule          Proof on the ECO revision       Broken copy
+============  ==============================  ====================================
+Remote        PDR, 30 s                       fails at step 6
+Slot order    k-induction, 13 s               fails at step 12
+Replay order  k-induction, 231 s              fails at step 18
+============  ==============================  ====================================
+
+The fill way proof is not run on the ECO revision, because its rule differs
+there. A lookup that meets a stale forwarding entry misses while a way holds
+its handle, and its fill writes that way, which the base revision's
+assertions and lemmas rule out. When it was run on the ECO revision's RTL
+while the target was written, the induction failed on the lemma that a way
+holds the handle only when it hits or forwards (``way_holds == (way_hit |
+way_forward)``). The ECO revision's fill way rule is not proved.
+
+Run rule-proof-3, ``make rule-proof`` after the target was rewritten to serve
+both revisions, passed on the base revision as rule-proof-2 did (9 min 26 s,
+beside rule-proof-eco).
+
+Still unchecked on the RTL are the ownership property in both revisions and
+the fill way rule in the ECO revision.
 
 The models do not give a numeric bound on repeated replays. The liveness
 property shows only that every access can still finish. With a replacement

@@ -450,3 +450,13 @@ um2).
      - --
      - --
      - the protocol models document, "Proofs on the RTL"
+   * - rule-proof-eco
+     - RTL of 6d7b9b9 with the ECO patch
+     - make rule-proof-eco: remote lookup (PDR 30 s), slot order (13 s) and replay order (231 s) proved on the ECO revision, each broken copy failing; the fill way proof is not run there; 8 min 6 s, beside rule-proof-3 (make rule-proof again after the target's rewrite, passed, 9 min 26 s)
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - the protocol models document, "Proofs on the RTL"

@@ -30,38 +30,53 @@ entry-proof:
 RTL_RULES := tests/formal/rtl_rules
 RULE_PROOFS := remote:prove:remote_lsu_entry slot:induct:slot_lsu_first fill_way:induct:fill_way_highest \
 	replay:induct:replay_lowest_first
+# The ECO revision fills a miss that met a stale forwarding entry into the way
+# that holds its handle, which the fill way proof's assertions and lemmas rule
+# out, so that proof is not run on it.
+RULE_PROOFS_ECO := $(filter-out fill_way:%,$(RULE_PROOFS))
 
-.PHONY: rule-proof
+.PHONY: rule-proof rule-proof-eco
 
 # Four rules of the RTL that the protocol models do not check: which entries a
 # remote lookup takes, who gets the directory slot, the way that a fill
-# writes, and the order in which the in-flight table reads waiting replays. Each is proved on a copy with its assertions and the lemmas that the
+# writes, and the order in which the in-flight table reads waiting replays.
+# Each is proved on a copy with its assertions and the lemmas that the
 # induction needs. The copy that breaks the rule carries the assertions alone,
-# so that the search must fail on the rule itself.
-rule-proof:
-	@rm -rf $(FORMAL)/rtl_rules && mkdir -p $(FORMAL)/rtl_rules
-	@for proof in $(RULE_PROOFS); do \
+# so that the search must fail on the rule itself. rule-proof-eco does the
+# same on the ECO revision's RTL, each copy patched by the ECO first.
+# $(call rule_proofs,WORK_DIR,RTL_PATCH,NAME,PROOFS)
+define rule_proofs
+	@rm -rf $(1) && mkdir -p $(1)
+	@for proof in $(4); do \
 		rule=$${proof%%:*}; bad=$${proof##*:}; \
 		for design in good bad; do \
-			dir=$(FORMAL)/rtl_rules/$$rule/$$design; \
+			dir=$(1)/$$rule/$$design; \
 			mkdir -p $$dir && cp -r rtl $(REMOTE_ENTRIES)/top.sv $(REMOTE_ENTRIES)/*.sby $(RTL_RULES)/cells.sv $(RTL_RULES)/induct.sby $$dir/ \
+			$(if $(2),&& patch -s -p1 --fuzz=0 -d $$dir < $(2)) \
 			&& patch -s -p1 -d $$dir < $(RTL_RULES)/$${rule}_assertions.patch || exit 1; \
 		done; \
 		if [ -f $(RTL_RULES)/$${rule}_lemmas.patch ]; then \
-			patch -s -p1 -d $(FORMAL)/rtl_rules/$$rule/good < $(RTL_RULES)/$${rule}_lemmas.patch || exit 1; fi; \
-		patch -s -p1 -d $(FORMAL)/rtl_rules/$$rule/bad < $(RTL_RULES)/$$bad.patch || exit 1; \
+			patch -s -p1 -d $(1)/$$rule/good < $(RTL_RULES)/$${rule}_lemmas.patch || exit 1; fi; \
+		patch -s -p1 -d $(1)/$$rule/bad < $(RTL_RULES)/$$bad.patch || exit 1; \
 	done
-	@for proof in $(RULE_PROOFS); do \
+	@for proof in $(4); do \
 		rule=$${proof%%:*}; engine=$${proof#*:}; engine=$${engine%%:*}; bad=$${proof##*:}; \
-		echo "rule_proof: proving the $$rule rule on the RTL ($$engine.sby)"; \
-		(cd $(FORMAL)/rtl_rules/$$rule/good && timeout 1800 sby -f $$engine.sby > $$engine.log 2>&1); \
-		status=$$?; grep 'DONE\|Elapsed clock' $(FORMAL)/rtl_rules/$$rule/good/$$engine.log; \
-		if [ $$status != 0 ] || ! grep -q 'DONE (PASS, rc=0)' $(FORMAL)/rtl_rules/$$rule/good/$$engine.log; then \
-			echo "rule_proof: FAIL, the $$rule proof did not pass, status $$status"; exit 1; fi; \
-		echo "rule_proof: searching the copy that breaks the $$rule rule ($$bad.patch)"; \
-		(cd $(FORMAL)/rtl_rules/$$rule/bad && timeout 1800 sby -f bmc.sby > bmc.log 2>&1); \
-		status=$$?; grep 'DONE\|failed assertion' $(FORMAL)/rtl_rules/$$rule/bad/bmc.log; \
-		if [ $$status != 2 ] || ! grep -q 'DONE (FAIL, rc=2)' $(FORMAL)/rtl_rules/$$rule/bad/bmc.log; then \
-			echo "rule_proof: FAIL, the search found no counterexample on the $$rule copy, status $$status"; exit 1; fi; \
+		echo "rule_proof: proving the $$rule rule on the $(3) ($$engine.sby)"; \
+		(cd $(1)/$$rule/good && timeout 1800 sby -f $$engine.sby > $$engine.log 2>&1); \
+		status=$$?; grep 'DONE\|Elapsed clock' $(1)/$$rule/good/$$engine.log; \
+		if [ $$status != 0 ] || ! grep -q 'DONE (PASS, rc=0)' $(1)/$$rule/good/$$engine.log; then \
+			echo "rule_proof: FAIL, the $$rule proof did not pass on the $(3), status $$status"; exit 1; fi; \
+		echo "rule_proof: searching the copy of the $(3) that breaks the $$rule rule ($$bad.patch)"; \
+		(cd $(1)/$$rule/bad && timeout 1800 sby -f bmc.sby > bmc.log 2>&1); \
+		status=$$?; grep 'DONE\|failed assertion' $(1)/$$rule/bad/bmc.log; \
+		if [ $$status != 2 ] || ! grep -q 'DONE (FAIL, rc=2)' $(1)/$$rule/bad/bmc.log; then \
+			echo "rule_proof: FAIL, the search found no counterexample on the $$rule copy of the $(3), status $$status"; exit 1; fi; \
 	done
-	@echo "rule_proof: PASS"
+	@echo "rule_proof: PASS on the $(3)"
+endef
+
+rule-proof:
+	$(call rule_proofs,$(FORMAL)/rtl_rules,,RTL,$(RULE_PROOFS))
+
+rule-proof-eco:
+	$(call rule_proofs,$(FORMAL)/rtl_rules_eco,eco/rtl.patch,ECO revision's RTL,$(RULE_PROOFS_ECO))

@@ -84,8 +84,11 @@ unless they say "own check" or "flow".
   way), and the order in which the table reads its waiting replays, are proved
   on the RTL by `make rule-proof` (run rule-proof-2), the fill way and the
   replay order with `scan_en` held at 0, and the fill way only on runs where
-  no hop meets two forwarding ways. Not proved on the RTL: that a handle is
-  held in one way at most, and any of these rules in the ECO revision (the
+  no hop meets two forwarding ways. `make rule-proof-eco` proves the remote
+  lookup, slot order and replay order rules on the ECO revision's RTL (run
+  rule-proof-eco). Not proved on the RTL: that a handle is held in one way at
+  most, in either revision, and the ECO revision's fill way rule, where a miss
+  that met a stale forwarding entry fills the way that holds its handle (the
   protocol models document, "Against the RTL"). The specification named the
   oldest waiting replay as the one read next until its section "Slots" was
   corrected to the RTL's order, which reads them in turn; the RTL is
@@ -106,6 +109,7 @@ unless they say "own check" or "flow".
 | `make model` | The protocol models, run outside integration |
 | `make entry-proof` | The proof that entries 46 and 47 take remote lookups alone and never fetch, and the same proof failing on a copy where a remote lookup may miss, outside integration |
 | `make rule-proof` | The proofs of four rules of the RTL (remote lookup entries, slot order, fill way, replay order), each with a failing search on a copy that breaks it, outside integration |
+| `make rule-proof-eco` | The same proofs on the ECO revision's RTL but the fill way, whose rule differs there, outside integration |
 | `make tb` | The testbench runs in the simulator, outside sign-off |
 
 Stages rebuild when the content of their inputs changes. `build/` holds every
@@ -114,7 +118,7 @@ result and can be a link to a cache folder.
 The project needs the sign-off command `signoff`, the synthesis, layout,
 simulation and equivalence tools described in [tools/README.rst](tools/README.rst),
 Verilator, Yosys, OpenROAD, KLayout, Debian's `rumur` for the protocol
-models, and SymbiYosys (`sby`) with Yices for `make entry-proof` and `make rule-proof`.
+models, and SymbiYosys (`sby`) with Yices for `make entry-proof`, `make rule-proof` and `make rule-proof-eco`.
 
 ## Documents
 
