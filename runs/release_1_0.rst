@@ -198,9 +198,10 @@ Not checked
 
 * The checks of ``make signoff`` ran one after another, so the times above
   are those of a serial run and not of the fastest order.
-* Commits after cd9e117 change documents and the proofs of ``make
-  rule-proof``, which ``make signoff`` does not run. They were not run again
-  through ``make signoff``.
+* Commits after cd9e117 change documents, the proofs of ``make rule-proof``
+  and ``make rule-proof-eco``, and add ``make hold-trace``. ``make signoff``
+  runs none of these, and no stage of it takes any of the changed files as
+  an input. They were not run again through ``make signoff``.
 
 Earlier release run of commit 8ddc2ea
 -------------------------------------
