@@ -417,20 +417,40 @@ Slot order    k-induction, 13 s               fails at step 12
 Replay order  k-induction, 231 s              fails at step 18
 ============  ==============================  ====================================
 
-The fill way proof is not run on the ECO revision, because its rule differs
-there. A lookup that meets a stale forwarding entry misses while a way holds
-its handle, and its fill writes that way, which the base revision's
-assertions and lemmas rule out. When it was run on the ECO revision's RTL
-while the target was written, the induction failed on the lemma that a way
-holds the handle only when it hits or forwards (``way_holds == (way_hit |
-way_forward)``). The ECO revision's fill way rule is not proved.
+The base revision's fill way proof is not run on the ECO revision, because
+its rule differs there. A lookup that meets a stale forwarding entry misses
+while a way holds its handle, and its fill writes that way, which the base
+revision's assertions and lemmas rule out. When it was run on the ECO
+revision's RTL while the target was written, the induction failed on the
+lemma that a way holds the handle only when it hits or forwards
+(``way_holds == (way_hit | way_forward)``).
+
+``make rule-proof-eco-fill`` states the ECO revision's rule instead. A fill
+into set 0xA5 whose miss found its handle in a way writes the lowest way that
+held it then, as the ways' own outputs in S showed it, and does not advance
+the round-robin counter; any other fill follows the base revision's rule. The
+lemmas are the base proof's, with "a way that hits or forwards holds the
+handle" in place of the equality above, and, for each entry waiting on a fetch
+in the set, its recorded fill ways equal to the ways that held its handle at
+its miss, or else to the vacant ways. The proof passes by k-induction in 112
+s (run rule-proof-eco-fill). The broken copy, whose miss records the vacant
+ways even when a way holds its handle, was not shown to fail: its bounded
+search reached step 27 in its 1800 s limit without a counterexample, and a PDR
+search of the same copy, typed as a session, reached frame 10 in 25 minutes
+without one. The harness starts with the directory empty, so a counterexample
+needs a fill into the set before the miss that meets the stale forwarding
+entry: two misses, fetches and fills, where the base revision's broken copy
+fails at step 20 with one. The target therefore fails, and it stays a listed
+miss: that the branch it adds is ever taken is not shown, so the proof does
+not count as a check of the ECO revision's fill way.
 
 Run rule-proof-3, ``make rule-proof`` after the target was rewritten to serve
 both revisions, passed on the base revision as rule-proof-2 did (9 min 26 s,
 beside rule-proof-eco).
 
-Still unchecked on the RTL are the ownership property in both revisions and
-the fill way rule in the ECO revision.
+Still unchecked on the RTL are the ownership property in both revisions and,
+until its broken copy is shown to fail, the fill way rule in the ECO
+revision.
 
 The models do not give a numeric bound on repeated replays. The liveness
 property shows only that every access can still finish. With a replacement

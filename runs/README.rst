@@ -460,3 +460,13 @@ um2).
      - --
      - --
      - the protocol models document, "Proofs on the RTL"
+   * - rule-proof-eco-fill
+     - RTL of 6d7b9b9 with the ECO patch
+     - make rule-proof-eco-fill: the ECO revision's fill way rule proved by k-induction (112 s); the broken copy's bounded search reached step 27 at its 1800 s limit with no counterexample, so the target fails (a listed miss); 31 min 53 s
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - the protocol models document, "Proofs on the RTL"

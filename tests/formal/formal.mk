@@ -32,10 +32,14 @@ RULE_PROOFS := remote:prove:remote_lsu_entry slot:induct:slot_lsu_first fill_way
 	replay:induct:replay_lowest_first
 # The ECO revision fills a miss that met a stale forwarding entry into the way
 # that holds its handle, which the fill way proof's assertions and lemmas rule
-# out, so that proof is not run on it.
+# out, so that proof is not run on it. rule-proof-eco-fill proves the ECO
+# revision's own fill way rule, against a copy whose miss records the vacant
+# ways even when a way holds its handle. The search on that copy does not end
+# within its limit, so the target fails.
 RULE_PROOFS_ECO := $(filter-out fill_way:%,$(RULE_PROOFS))
+RULE_PROOFS_ECO_FILL := fill_way_eco:induct:fill_way_eco_vacant
 
-.PHONY: rule-proof rule-proof-eco
+.PHONY: rule-proof rule-proof-eco rule-proof-eco-fill
 
 # Four rules of the RTL that the protocol models do not check: which entries a
 # remote lookup takes, who gets the directory slot, the way that a fill
@@ -80,3 +84,6 @@ rule-proof:
 
 rule-proof-eco:
 	$(call rule_proofs,$(FORMAL)/rtl_rules_eco,eco/rtl.patch,ECO revision's RTL,$(RULE_PROOFS_ECO))
+
+rule-proof-eco-fill:
+	$(call rule_proofs,$(FORMAL)/rtl_rules_eco_fill,eco/rtl.patch,ECO revision's RTL,$(RULE_PROOFS_ECO_FILL))

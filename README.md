@@ -87,9 +87,12 @@ unless they say "own check" or "flow".
   no hop meets two forwarding ways. `make rule-proof-eco` proves the remote
   lookup, slot order and replay order rules on the ECO revision's RTL (run
   rule-proof-eco). Not proved on the RTL: that a handle is held in one way at
-  most, in either revision, and the ECO revision's fill way rule, where a miss
-  that met a stale forwarding entry fills the way that holds its handle (the
-  protocol models document, "Against the RTL"). The specification named the
+  most, in either revision. The ECO revision's fill way rule, where a miss
+  that met a stale forwarding entry fills the way that holds its handle,
+  passes its induction in `make rule-proof-eco-fill`, but that target fails:
+  the search on its broken copy ended at its 1800 s limit without a
+  counterexample (run rule-proof-eco-fill), so the proof is not shown to
+  reach the case it adds (the protocol models document, "Against the RTL"). The specification named the
   oldest waiting replay as the one read next until its section "Slots" was
   corrected to the RTL's order, which reads them in turn; the RTL is
   unchanged.
@@ -110,6 +113,7 @@ unless they say "own check" or "flow".
 | `make entry-proof` | The proof that entries 46 and 47 take remote lookups alone and never fetch, and the same proof failing on a copy where a remote lookup may miss, outside integration |
 | `make rule-proof` | The proofs of four rules of the RTL (remote lookup entries, slot order, fill way, replay order), each with a failing search on a copy that breaks it, outside integration |
 | `make rule-proof-eco` | The same proofs on the ECO revision's RTL but the fill way, whose rule differs there, outside integration |
+| `make rule-proof-eco-fill` | The ECO revision's own fill way rule and the search on its broken copy, outside integration; fails at present (the search does not end) |
 | `make tb` | The testbench runs in the simulator, outside sign-off |
 
 Stages rebuild when the content of their inputs changes. `build/` holds every
@@ -118,7 +122,7 @@ result and can be a link to a cache folder.
 The project needs the sign-off command `signoff`, the synthesis, layout,
 simulation and equivalence tools described in [tools/README.rst](tools/README.rst),
 Verilator, Yosys, OpenROAD, KLayout, Debian's `rumur` for the protocol
-models, and SymbiYosys (`sby`) with Yices for `make entry-proof`, `make rule-proof` and `make rule-proof-eco`.
+models, and SymbiYosys (`sby`) with Yices for `make entry-proof`, `make rule-proof`, `make rule-proof-eco` and `make rule-proof-eco-fill`.
 
 ## Documents
 
