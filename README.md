@@ -86,16 +86,17 @@ unless they say "own check" or "flow".
   replay order with `scan_en` held at 0, and the fill way only on runs where
   no hop meets two forwarding ways. `make rule-proof-eco` proves the remote
   lookup, slot order and replay order rules on the ECO revision's RTL (run
-  rule-proof-eco). Not proved on the RTL: that a handle is held in one way at
-  most, in either revision. The ECO revision's fill way rule, where a miss
-  that met a stale forwarding entry fills the way that holds its handle,
-  passes its induction in `make rule-proof-eco-fill`, but that target fails:
-  the search on its broken copy ended at its 1800 s limit without a
-  counterexample (run rule-proof-eco-fill), so the proof is not shown to
-  reach the case it adds (the protocol models document, "Against the RTL"). The specification named the
-  oldest waiting replay as the one read next until its section "Slots" was
-  corrected to the RTL's order, which reads them in turn; the RTL is
-  unchanged.
+  rule-proof-eco). Not proved on the RTL, in either revision: that a handle is
+  held in one way at most (the protocol models document, "Against the RTL").
+  The specification named the oldest waiting replay as the one read next
+  until its section "Slots" was corrected to the RTL's order, which reads them
+  in turn; the RTL is unchanged.
+- Listed miss: `make rule-proof-eco-fill` fails. The ECO revision's fill way
+  rule, where a miss that met a stale forwarding entry fills the way that
+  holds its handle, passes its induction, but the search on its broken copy
+  ended at its 1800 s limit at step 27 without a counterexample (run
+  rule-proof-eco-fill), so the proof is not shown to reach the case that it
+  adds, and the ECO revision's fill way counts as not proved.
 
 ## Using the repository
 
@@ -122,7 +123,8 @@ result and can be a link to a cache folder.
 The project needs the sign-off command `signoff`, the synthesis, layout,
 simulation and equivalence tools described in [tools/README.rst](tools/README.rst),
 Verilator, Yosys, OpenROAD, KLayout, Debian's `rumur` for the protocol
-models, and SymbiYosys (`sby`) with Yices for `make entry-proof`, `make rule-proof`, `make rule-proof-eco` and `make rule-proof-eco-fill`.
+models, and SymbiYosys (`sby`) with Yices for `make entry-proof` and the
+`make rule-proof` targets.
 
 ## Documents
 
