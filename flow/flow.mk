@@ -37,7 +37,7 @@ floorplan_inputs := flow/floorplan.tcl flow/settings/floorplan.tcl $(router_inpu
 pins_inputs := flow/pins.tcl flow/settings/pins.tcl flow/pin_order.txt $(router_inputs)
 power_inputs := flow/power.tcl flow/settings/floorplan.tcl flow/settings/power.tcl $(router_inputs)
 scan_inputs := flow/scan_swap.tcl flow/settings/scan.tcl $(router_inputs)
-place_inputs := flow/place.tcl flow/scan_stitch.tcl flow/scan_enable.tcl flow/trace.tcl flow/settings/scan.tcl flow/settings/place.tcl $(router_inputs)
+place_inputs := flow/place.tcl flow/spares.tcl flow/settings/spares.tcl flow/spare_plan.tsv flow/scan_stitch.tcl flow/scan_enable.tcl flow/trace.tcl flow/settings/scan.tcl flow/settings/place.tcl $(router_inputs)
 check_inputs := scripts/check_floorplan.tcl flow/trace.tcl $(wildcard flow/settings/*.tcl) flow/pin_order.txt
 equiv_inputs := $(RTL) tools/eqcheck/run.sh tools/eqcheck/job.yaml.in
 

@@ -215,6 +215,10 @@ foreach inst [dict get $members requests] {
 }
 puts "Place: $pulled of [llength [dict get $members requests]] stored request cells pulled back over the inner ways"
 
+# Place the spare cell pool around its anchors, ahead of stitching so that its flops join
+# the chains
+source flow/spares.tcl
+
 # Stitch the scan chains by clock gate and location
 source flow/scan_stitch.tcl
 

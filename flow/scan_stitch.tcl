@@ -27,6 +27,12 @@ dict for {inst clock} $domain {
     if {![dict exists $reset_flops $inst]} {
         continue
     }
+    # a spare flop may later take a register without reset, or a synchronizer's first
+    # stage, so no chain ends on one
+    if {[string match spare_* [$inst getName]]} {
+        dict unset reset_flops $inst
+        continue
+    }
     set pending [list [[$inst findITerm QN] getNet]]
     while {[llength $pending]} {
         set net [lindex $pending end]

@@ -9,6 +9,7 @@ from collections import Counter
 
 SCALE = 4
 UNITS = [
+    ("spare", r"^spare_", (0, 0, 0)),
     ("way0", r"^(u_dir\.)?g_way\\?\[0\\?\]", (230, 85, 13)),
     ("way1", r"^(u_dir\.)?g_way\\?\[1\\?\]", (253, 174, 107)),
     ("way2", r"^(u_dir\.)?g_way\\?\[2\\?\]", (49, 163, 84)),
