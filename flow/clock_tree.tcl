@@ -155,7 +155,7 @@ proc widen_clock_nets {roots} {
 # whose loads come near the limit gets a buffer for each half of its loads, split across
 # the longer side of their spread and placed halfway between it and their middle.
 proc repair_clock_slews {roots} {
-    global hand_built tree_slew_aim split_slew clock_driver_sizes split_buffer slew_rounds
+    global hand_built tree_slew_aim split_slew split_least_loads clock_driver_sizes split_buffer slew_rounds
     set db [ord::get_db]
     for {set round 1} {$round <= $slew_rounds} {incr round} {
         estimate_parasitics -global_routing
@@ -186,9 +186,11 @@ proc repair_clock_slews {roots} {
                 incr changed
                 continue
             }
-            # Leave a single load alone: a buffer ahead of it behind a clock gate, which
-            # cannot be sized, only starts a chain of buffers that grows each round.
-            if {$worst <= $split_slew || [llength [loads_of $net]] < 2} {
+            # Leave fewer than split_least_loads loads alone. A buffer ahead of a single load
+            # behind a clock gate, which cannot be sized, only starts a chain of buffers that
+            # grows each round, and a net of two loads split in two gave each a buffer of its
+            # own, a level that made one leaf 24 ps later than every other.
+            if {$worst <= $split_slew || [llength [loads_of $net]] < $split_least_loads} {
                 continue
             }
             set places [lmap iterm [loads_of $net] { list $iterm {*}[lrange [$iterm getAvgXY] 1 2] }]
