@@ -1,0 +1,4 @@
+# Scan settings of the test design
+
+set scan_chains 2
+set scan_clocks {clk}
