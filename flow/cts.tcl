@@ -495,6 +495,7 @@ report_clock_skew -digits 1 > $reports/clock_skew.rpt
 # extracted wires of the final tree.
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
+hold_r_reserve
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin $cts_setup_margin

@@ -19,6 +19,7 @@ define_scene fast -liberty [concat $::env(FAST_LIBS) $sram_libs]
 # Time the ports against the built tree
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
+hold_r_reserve
 set clock_root [[$block findBTerm $main_clock] getNet]
 
 # Hold uncertainty of the constraints, to which the hold repair adds its margin

@@ -31,7 +31,7 @@ export NETLIST := $(FLOW)/synth/odc.v
 
 # Stage inputs, by content
 STAMP := scripts/content_stamp.sh
-router_inputs := flow/load.tcl flow/checks.tcl flow/settings/kit.tcl $(FUNC_SDC) tools/tools.mk
+router_inputs := flow/load.tcl flow/checks.tcl flow/reserve.tcl flow/settings/kit.tcl $(FUNC_SDC) tools/tools.mk
 synth_inputs := $(RTL) $(FUNC_SDC) tools/synth.tcl tools/tools.mk
 floorplan_inputs := flow/floorplan.tcl flow/settings/floorplan.tcl $(router_inputs)
 pins_inputs := flow/pins.tcl flow/settings/pins.tcl flow/pin_order.txt $(router_inputs)

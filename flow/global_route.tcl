@@ -18,6 +18,7 @@ define_scene fast -liberty [concat $::env(FAST_LIBS) $sram_libs]
 # Time the ports against the built tree
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
+hold_r_reserve
 
 # Route, stopping on any overflow
 set_routing_layers -signal $signal_layers -clock $clock_layers

@@ -20,7 +20,9 @@ if {$::env(STAGE_IN) eq ""} {
 }
 
 source flow/checks.tcl
+source flow/reserve.tcl
 read_sdc $::env(FLOW_SDC)
+hold_r_reserve
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $router_dont_use
 

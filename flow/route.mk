@@ -9,7 +9,7 @@ export TYPICAL_LIBS := $(subst _SS_,_TT_,$(filter-out $(SRAM_LIBS),$(KIT_LIBS)))
 KIT_GDS := $(foreach vt,L SL R,$(KIT)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
 # Stage inputs, by content
-route_stage_inputs := flow/load.tcl flow/checks.tcl flow/settings/kit.tcl flow/settings/route.tcl $(FUNC_SDC)
+route_stage_inputs := flow/load.tcl flow/checks.tcl flow/reserve.tcl flow/settings/kit.tcl flow/settings/route.tcl $(FUNC_SDC)
 cts_inputs := flow/cts.tcl flow/clock_tree.tcl flow/settings/cts.tcl $(route_stage_inputs)
 groute_inputs := flow/global_route.tcl flow/clock_tree.tcl flow/settings/cts.tcl $(route_stage_inputs)
 droute_inputs := flow/route.tcl $(route_stage_inputs)

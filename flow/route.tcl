@@ -16,6 +16,7 @@ define_scene fast -liberty [concat $::env(FAST_LIBS) $sram_libs]
 # Time the ports against the built tree
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
+hold_r_reserve
 
 # Start only with timing nearly met on the global routes
 estimate_parasitics -global_routing
