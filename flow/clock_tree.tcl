@@ -193,6 +193,14 @@ proc repair_clock_slews {roots} {
             if {$worst <= $split_slew || [llength [loads_of $net]] < $split_least_loads} {
                 continue
             }
+
+            # Leave a leaf whole: a split there puts its registers one level behind every
+            # other leaf's, which made them 45 to 65 ps late on one layout, more than the
+            # trim could make up without crowding the routes
+            set roles [lmap iterm [loads_of $net] { clock_role [$iterm getInst] }]
+            if {"register" in $roles || "macro" in $roles} {
+                continue
+            }
             set places [lmap iterm [loads_of $net] { list $iterm {*}[lrange [$iterm getAvgXY] 1 2] }]
             set xs [lmap place $places { lindex $place 1 }]
             set ys [lmap place $places { lindex $place 2 }]

@@ -29,7 +29,7 @@ set eco_rounds 3
 set layout_hold_margin 8
 set layout_least_hold 6
 set layout_clock_spread 34
-set layout_trim_rounds 1
+set layout_trim_rounds 2
 set layout_repair_rounds 4
 set layout_route_calls 4
 
