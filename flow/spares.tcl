@@ -143,6 +143,26 @@ foreach entry [spare_plan $spare_plan_file] {
     lappend spare_clusters [list $cluster [median_of $xs] [median_of $ys] $region $clock $counts]
 }
 
+# A point between two macros of the row that stand less than spare_channel_width apart.
+# Those pin channels carry the macros' own read logic, which the pool must not push out.
+proc in_channel {x y} {
+    global spare_macros spare_row_low spare_row_high spare_keepout spare_channel_width dbu
+    if {$y < $spare_row_low - $spare_keepout || $y > $spare_row_high + $spare_keepout} {
+        return 0
+    }
+    set west ""
+    set east ""
+    foreach box $spare_macros {
+        if {[$box xMax] <= $x && ($west eq "" || [$box xMax] > $west)} {
+            set west [$box xMax]
+        }
+        if {[$box xMin] >= $x && ($east eq "" || [$box xMin] < $east)} {
+            set east [$box xMin]
+        }
+    }
+    expr {$west ne "" && $east ne "" && $east - $west < $spare_channel_width * $dbu}
+}
+
 # Free places on the grid near a point, nearest first, within the given search radius
 proc spare_places {cx cy region} {
     global spare_core spare_macros spare_keepout spare_ring_boxes dbu spare_pitch_x spare_pitch_y spare_radius
@@ -164,7 +184,7 @@ proc spare_places {cx cy region} {
                 || $y < [$spare_core yMin] || $y > [$spare_core yMax] - $py} {
                 continue
             }
-            if {[in_boxes $x $y $keep]} {
+            if {[in_boxes $x $y $keep] || [in_channel $x $y]} {
                 continue
             }
             set ring [in_boxes $x $y $spare_ring_boxes]

@@ -11,6 +11,10 @@ set spare_pitch_y 0.54
 set spare_macro_keepout 1.5
 set spare_radius 40.0
 
+# Gap in um between two macros of the row below which the pin channel between them holds
+# no spare
+set spare_channel_width 20.0
+
 # Band groups span the registers along each band but this share at each end
 set spare_band_share 0.05
 
