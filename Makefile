@@ -11,6 +11,7 @@ include model/model.mk
 include eco/eco.mk
 include flow/eco_revision.mk
 include flow/spares.mk
+include flow/eco_metal.mk
 include tests/formal/formal.mk
 
 SIGNOFF_CONFIG := signoff/odc.toml

@@ -92,7 +92,10 @@ $(ROUTE)/%.gds: $(ROUTE)/%.odb $(ROUTE)/klayout.lyt
 
 # Hand-off views of each revision's final layout. The ECO revision has its views once its
 # database is there, by the same rules.
-ECO_ROUTE := build/eco_route
+ECO_STAGE ?= metal
+ECO_METAL_ROUTE := build/eco_metal
+ECO_CELLS_ROUTE := build/eco_cells
+ECO_ROUTE := $(if $(filter cells,$(ECO_STAGE)),$(ECO_CELLS_ROUTE),$(ECO_METAL_ROUTE))
 HANDOFF_REVISIONS := $(ROUTE) $(if $(wildcard $(ECO_ROUTE)/10_eco.odb),$(ECO_ROUTE))
 HANDOFF_CORNERS := slow typical fast
 handoff_views = $(addprefix $(1)/handoff/,odc.gds odc.lef odc.v odc_pins.txt odc_func.sdc odc_shift.sdc \

@@ -20,9 +20,9 @@ sim_netlist = sed -E -e '/^ *(FILLER|TAPCELL)[A-Za-z0-9_]* [^ ]+ \(\);$$/d' \
 # Parts of make signoff: the layout stages first, then every check
 SIGNOFF_BUILD := place eco eco-layout
 SIGNOFF_CHECKS := check cells equiv handoff handoff-check clock-checks layout-image signoff-run netlist-bench \
-	scan-shift four-state table-placement r-stage power-check final-cells \
+	scan-shift four-state table-placement r-stage power-check final-cells spare-check \
 	eco-signoff-run eco-netlist-bench eco-scan-shift eco-four-state eco-table-placement eco-r-stage eco-power-check \
-	eco-clock-checks eco-final-cells
+	eco-clock-checks eco-final-cells eco-spare-check
 
 .PHONY: signoff signoff-run handoff-check scan-shift four-state table-placement r-stage final-cells
 

@@ -4,28 +4,44 @@ design = "eco/design.json"
 # The timing audit of 50,000 cells ran past its 60-minute limit on a shared machine
 patience = 2
 
-# Synthesis and layout of the stale-forward revision, which a run may point
-# elsewhere with -D
+# Synthesis in the spare kinds and metal-only layout of the stale-forward
+# revision, which a run may point elsewhere with -D
 [vars]
-synthesis = "build/eco/synth/odc.v"
-layout = "build/eco_route"
+synthesis = "build/eco/spare_synth/odc.v"
+layout = "build/eco_metal"
 
 [files]
 synth = "$synthesis"
 def = "$layout/10_eco.def"
 gds = "$layout/10_eco.gds"
 
-# The revision is an ECO on the base revision's final layout
+# The revision rewires spare cells of the base revision's final layout: every
+# cell, its place and orientation, and the fill stay, and only the layers that
+# the change routes on may differ
 [frozen]
 start = "build/route/10_eco.def"
-keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
-except = ["u_select.stale_forward*", "u_ring.stale_*", "u_ring.u_stale_sync.*", "u_ring.u_stale_ack_sync.*"]
-reason = "the stale-forward event flop, the crossing's toggle, pending and acknowledgement flops, their synchronizers and STATUS[1] are new registers that join existing clock leaves"
+keep = ["base_layers", "ports", "pins", "pin_order", "outline", "clock_tree"]
+layers = ["M8", "M9", "V7", "V8", "V9"]
 
 [[goal]]
 figure = "eco_cells"
 value = "cells_added + cells_moved"
 max = 300
+
+[[goal]]
+figure = "eco_cells_added"
+value = "cells_added"
+max = 0
+
+[[goal]]
+figure = "eco_cells_moved"
+value = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "eco_cells_resized"
+value = "cells_resized"
+max = 0
 
 [[mode]]
 name = "func"

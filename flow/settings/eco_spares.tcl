@@ -1,0 +1,28 @@
+# Metal-only ECO settings
+
+# Spare cluster of each changed or new register, by the register's RTL name, first match
+set eco_spare_clusters {
+    {^g_way\[0\]\.} way0
+    {^g_way\[1\]\.} way1
+    {^g_way\[2\]\.} way2
+    {^g_way\[3\]\.} way3
+    {^u_select\.} select
+    {^u_ring\.ring_out_data\[} status
+    {^u_ring\.(stale_pending_q|stale_toggle_q|u_stale_ack_sync\.)} ring_core
+    {^u_ring\.(stale_ack_q|stale_seen_q|u_stale_sync\.)} ring_node
+}
+
+# Passes that move each bound cell to a nearer free spare of its kind, once all are bound
+set eco_spare_passes 6
+
+# A new net longer than this many um, driver to farthest load, takes a spare buffer for
+# every such length
+set eco_spare_buffer_span 70.0
+set eco_spare_buffer BUFx4_ASAP7_75t_L
+
+# A spare buffer serves a net only if the way through it is at most this many times the
+# straight distance from the driver to the loads
+set eco_spare_detour 1.3
+
+# Layers of the ECO's new wires
+set eco_spare_layers M2-M5
