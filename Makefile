@@ -5,6 +5,7 @@
 include tools/tools.mk
 include flow/flow.mk
 include flow/route.mk
+include flow/views.mk
 include flow/signoff.mk
 include tb/bench.mk
 include model/model.mk

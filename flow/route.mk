@@ -100,7 +100,7 @@ HANDOFF_REVISIONS := $(ROUTE) $(if $(wildcard $(ECO_ROUTE)/10_eco.odb),$(ECO_ROU
 HANDOFF_CORNERS := slow typical fast
 handoff_views = $(addprefix $(1)/handoff/,odc.gds odc.lef odc.v odc_pins.txt odc_func.sdc odc_shift.sdc \
 	$(foreach corner,$(HANDOFF_CORNERS),odc_$(corner).lib odc_$(corner).spef))
-handoff_sessions := $(foreach view,odc.lef odc_shift.sdc $(foreach corner,$(HANDOFF_CORNERS),odc_$(corner).lib),%/handoff/$(view))
+handoff_sessions := $(foreach view,odc.lef odc_shift.sdc $(foreach corner,$(HANDOFF_CORNERS),odc_$(corner).lib odc_$(corner).spef),%/handoff/$(view))
 $(handoff_sessions): private THREADS := 4
 
 handoff: $(foreach revision,$(HANDOFF_REVISIONS),$(call handoff_views,$(revision)))

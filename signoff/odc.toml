@@ -98,3 +98,20 @@ scheme = "other"
 modes = ["shift"]
 from = ["rst_n", "ring_rst_n"]
 reason = "in test mode the bypass of each odc_reset_sync carries its port to the registers, and the tester changes a reset only between shifts"
+
+# Hand-off views of the base revision, committed under views/base by make views
+[[rebuilt]]
+committed = "views/base/*.lef"
+built = "build/route/handoff/*.lef"
+
+[[rebuilt]]
+committed = "views/base/*.lib"
+built = "build/route/handoff/*.lib"
+
+[[rebuilt]]
+committed = "views/base/*.sdc"
+built = "build/route/handoff/*.sdc"
+
+[[rebuilt]]
+committed = "views/base/*.txt"
+built = "build/route/handoff/*.txt"
