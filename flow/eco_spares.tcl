@@ -623,7 +623,7 @@ proc buffer_on_way {source sink x y} {
     set spare ""
     set best 0
     dict for {key list} $::free {
-        if {![string match */$::eco_spare_buffer $key]} {
+        if {[lindex [split $key /] end] ni $::eco_spare_buffers} {
             continue
         }
         foreach inst $list {
@@ -683,7 +683,11 @@ proc buffer_far_loads {net source loads} {
                 $iterm disconnect
             }
         }
-        [$spare findITerm A] connect $net
+        foreach iterm [$spare getITerms] {
+            if {[$iterm isInputSignal]} {
+                $iterm connect $net
+            }
+        }
         [$spare findITerm Y] connect $far
         lappend ::spare_buffers [$spare getName]
         puts [format "Eco: %s, new loads %.0f um away, takes spare buffer %s" [$net getName] [expr {$span / double($::dbu)}] [$spare getName]]

@@ -18,7 +18,9 @@ set eco_spare_passes 6
 # A new net longer than this many um, driver to farthest load, takes a spare buffer for
 # every such length
 set eco_spare_buffer_span 70.0
-set eco_spare_buffer BUFx4_ASAP7_75t_L
+
+# Spare kinds that serve as buffers, a two-input AND or OR with both inputs on the net
+set eco_spare_buffers {BUFx4_ASAP7_75t_L AND2x2_ASAP7_75t_L OR2x2_ASAP7_75t_L}
 
 # A spare buffer serves a net only if the way through it is at most this many times the
 # straight distance from the driver to the loads
