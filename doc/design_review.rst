@@ -4,7 +4,10 @@ Design review
 
 Reviewers who had no part in the plan read the requirements and the plan and
 worked concrete cases through it by hand, which gave findings R1 to R12, and a
-second review of the plan gave four more cases, S1 to S4.
+second review of the plan gave four more cases, S1 to S4. A third review read
+only the requirements and the plan's sections on the spare cell pool and the
+metal-only change, with the change as the ECO stage maps it and a placed
+layout with the pool, and gave findings P1 to P6.
 
 The fixes below are part of the *Object location directory cache
 specification*. A run marked planned does not exist yet, and "passes" names the
@@ -203,3 +206,78 @@ runs. Their results are in the protocol models document.
      - passes on the ECO revision's RTL (``+test=stale`` under full response
        back-pressure, and ``+test=full``, run eco-function at commit 080b0d8,
        and the whole run eco5)
+
+Spare cell pool
+---------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 8 28 20 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - P1
+     - Each way's cluster was anchored on its flag registers. Way 3's flags
+       sit at x = 122 µm, 183 µm west of its tag macro, so its farthest spare
+       lay 213 µm from the macro's epoch pins, and each way's cone also
+       rebuilds 14 to 43 gates of the tag match. An estimate put the R stage
+       90 to 250 ps later, beyond the 60 ps reserve.
+     - high
+     - Each way's cluster is anchored on the median of the tag macro's epoch
+       outputs, the way's ``epoch_q`` registers and its ``forward_q``, and
+       keeps out of the pin channels between macros. The plan states that the
+       cone rebuilds part of the tag match. The flow now holds the reserve in
+       every session, since the first pool left the base revision's R stage
+       at 45.5 ps.
+     - ``make r-stage`` on both revisions, and the metal-only stage's own R
+       stage report
+     - passes on the base revision (80.0 ps, pool-7) and in the metal-only
+       stage (82.7 ps, eco-metal-1)
+   * - P2
+     - Only new nets longer than 70 µm took a spare buffer. About 90 existing
+       nets gain 70 µm or more of new wire, and the reserve held 36 buffers.
+     - medium
+     - Any net whose new loads lie more than 70 µm from its driver or old pins
+       takes spare buffers, and a gate that feeds several clusters is copied
+       into each, so that no new net runs between clusters. Each way cluster
+       and the select cluster hold two ``BUFx4`` of their own.
+     - The metal-only stage's buffer count and load limits
+     - open: 12 nets find no spare buffer on their way and 75 load limits
+       are broken (eco-metal-3)
+   * - P3
+     - "The cluster of the first changed register" was not defined. Twelve
+       inverters on the epoch bits feed three or four ways, and one ring gate
+       feeds registers of both clocks.
+     - low
+     - Such a gate is copied into each cluster that it feeds, and the counts
+       include the copies.
+     - The metal-only stage's binding log (no cluster runs short)
+     - passes (eco-metal-1)
+   * - P4
+     - The plan counted 26 spare ``clk`` flops where the pool has 28, repair
+       had given two spare flops a stronger drive, and a spare flop with a
+       97.5 µm scan hop could take a synchronizer's first stage.
+     - low
+     - The counts are corrected, every drive of a spare flop counts as one
+       kind, and the binding adds a flop's scan hop to its distance.
+     - ``make spare-check``
+     - passes on the base revision (pool-7)
+   * - P5
+     - The Size paragraph gave one gate a way for the change, where the
+       change maps to 344 gates and 9 flops.
+     - low
+     - The paragraph gives the mapped counts.
+     - --
+     - fixed in the plan
+   * - P6
+     - The floorplan section fenced the registers of ways 0 and 3, which the
+       layout does not.
+     - low
+     - The section says that the ways are not fenced and why.
+     - ``make check`` (regions of the placed layout)
+     - fixed in the plan
+

@@ -128,7 +128,12 @@ Hand-off
 
 ``make handoff`` builds the views of each revision from its final layout, the
 base revision's into ``build/route/handoff/`` and the ECO revision's into
-``build/eco_route/handoff/``. Every view carries the block's name, ``odc``.
+``build/eco_metal/handoff/``. Every view carries the block's name, ``odc``.
+The small views (the LEF, the three Liberty models, both constraint files and
+the pin order) of the base revision are committed under ``views/base/``, each
+with a first line that names its generator. ``make views`` copies them from a
+new build, and sign-off compares the committed copies with the ones it finds
+built.
 
 ======================  ================================================================
 File                    Contents
@@ -272,5 +277,44 @@ STATUS[1] when it meets a stale forwarding entry. In the base revision that bit
 reads 0.
 
 The ECO revision's views are built by the same rules from its final layout,
-into ``build/eco_route/handoff/``. ``make handoff`` builds both revisions'
-views, and ``make handoff-eco`` the ECO revision's alone.
+into ``build/eco_metal/handoff/``. ``make handoff`` builds both revisions'
+views, and ``make handoff-eco`` the ECO revision's alone. The ECO revision of
+release 1.1 is not signed off yet (see the README), so its views are not
+committed.
+
+Spare cells
+-----------
+
+The base layout carries a pool of 950 spare cells and 72 tie cells, so that a
+change can be taken in metal alone while every base cell, the fill and the
+lower layers' cells stay as they are. Its kinds are ``INVx1``, ``NAND2x1``,
+``NOR2x1``, ``AND2x2``, ``OR2x2``, ``XOR2x2``, ``XNOR2x2``, ``AOI21x1``,
+``OAI21x1``, ``AO21x1``, ``OA21x2``, ``AO22x1``, ``BUFx4`` and the scan flop
+``SDFHx1`` (some spare flops were given a stronger drive by repair). Each spare
+is named ``spare_CLUSTER_KIND_N``.
+
+============================  =====================================  ======  =====
+Cluster                       Place                                  Gates   Flops
+============================  =====================================  ======  =====
+``way0`` to ``way3``          Between each way's tag macro and its   102 to  --
+                              ``forward_q`` register                 148
+``select``                    Beside the select unit's final stage   45      2
+``ring_core``, ``ring_node``  Ring region, beside the read-back      23, 27  8, 8
+                              register (``clk`` and ``ring_clk``)
+``status``                    Ring region, same place                53      --
+``reserve_south_1`` to ``_9`` Along the south band                   14      1
+``reserve_north_1`` to ``_9`` Along the north band                   14      1
+============================  =====================================  ======  =====
+
+A spare gate has every input on a ``TIELOx1`` of its cluster and its output
+open. A spare flop has its data input tied low, hangs on a free-running leaf of
+its clock's tree and sits in a scan chain, which it keeps when it takes a
+register. ``make spare-check`` counts the pool by cluster and kind on the final
+layout and checks those connections.
+
+To take a change in metal alone, synthesize the changed RTL with only these
+kinds allowed, bind each new gate to a free spare of its kind near its pins and
+each new register to a free spare flop of its clock, rewire, and route the nets
+whose pins changed (``flow/eco_spares.tcl`` does this for the stale-forward
+change). Sign-off's frozen check then holds the base layers, pins and clock
+tree to the base layout.

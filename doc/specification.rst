@@ -562,14 +562,13 @@ high (20.6 and 22.7 µm with the row on its grid).
      - Ring node and registers, crossing, reset synchronizers, clock entry,
        scan ports
 
-Placement holds three groups of cells in exclusive regions. The ring node and
-both reset synchronizers fill the ring region at the west end. The registers
-of way 0 and way 3, with the logic whose loads are only those registers, go
-into a 5 µm strip along each side of the way's macros and into the pin channel
-between its own macros, so that each outer way's read data reach its compare
-and bounds logic without crossing the block. Buffers that placement adds to
-such logic join the region. Ways 1 and 2 lie beside the central region and are
-not fenced.
+Placement holds one group of cells in an exclusive region. The ring node and
+both reset synchronizers fill the ring region at the west end. The ways are
+not fenced. Holding the registers of way 0 and way 3, with the logic whose
+loads are only those registers, in a 5 µm strip along each side of the way's
+macros and in the pin channel between its own macros left -49.5 ps of setup
+at global route on the outline fixed at RTL freeze, against +19.1 ps without
+(run record *In-flight table and outer ways in placement regions*).
 
 The stored original requests are not fenced either, since a fence over the
 inner ways would shut the way logic and the port logic out of those bands.
@@ -1004,17 +1003,230 @@ Size
 ----
 
 The change adds the 12-bit compare and one gate in each of the four ways, and
-nine flops with their logic. Five are in the ``clk`` domain (the event flop in
+nine flops with their logic. Synthesized and mapped onto the base layout, it
+takes about 280 cells in the first ECO, and 344 gates and 9 flops in the
+spare kinds. Five are in the ``clk`` domain (the event flop in
 ``odc_select``, the pending flop, the toggle and the acknowledgement's two
 synchronizer flops) and four in the ``ring_clk`` domain (the toggle's two
 synchronizer flops, the acknowledgement and the bit), with the decode of a
 write to STATUS.
 
-The ECO adds at most 300 cells, and its new flops join existing clock leaves
-and scan chains. The clock tree, macro placement and pins stay as they are. It
-is applied as a script on the frozen database, with its RTL change as a patch
-that the build applies to a copy, is proved equivalent to the changed RTL, and
-is signed off again to the same limits.
+The first ECO adds at most 300 cells, and its new flops join existing clock
+leaves and scan chains. The clock tree, macro placement and pins stay as they
+are. It is applied as a script on the frozen database, with its RTL change as
+a patch that the build applies to a copy, is proved equivalent to the changed
+RTL, and is signed off again to the same limits. Release 1.1 takes the same
+change in metal alone on the spare cell pool (section Spare cell pool).
+
+Spare cell pool
+===============
+
+The base layout carries a pool of spare cells, so that the stale-forward
+change can be taken in metal alone if the base layers go to masks before it is
+approved. Every base cell keeps its place and orientation, the fill stays, and
+only wires and vias change. The pool is sized from that change and placed
+where its cones must go, with a general reserve along both bands for changes
+not yet known.
+
+Kinds
+-----
+
+The change is synthesized from the changed RTL with only the pool's kinds
+allowed, so that every gate of its cones has a spare of its kind. Twelve logic
+kinds cover it, all LVT at the weakest drive that the flow allows. Registers
+take the scan flop that every register of the design uses.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 12 70
+
+   * - Kind
+     - Width (um)
+     - Use in the change
+   * - ``INVx1``
+     - 0.162
+     - Inverted epoch and flag bits
+   * - ``NAND2x1``, ``NOR2x1``
+     - 0.324
+     - Borrow terms, reset terms
+   * - ``AND2x2``, ``OR2x2``
+     - 0.324
+     - Borrow chain, hold and forward gating, reset terms
+   * - ``XOR2x2``, ``XNOR2x2``
+     - 0.594
+     - Epoch difference bits, toggle compare
+   * - ``AOI21x1``, ``OAI21x1``
+     - 0.432
+     - Borrow chain
+   * - ``AO21x1``, ``OA21x2``
+     - 0.324, 0.378
+     - Borrow chain, STATUS read-back
+   * - ``AO22x1``
+     - 0.486
+     - Fill-data select of the epoch field
+   * - ``BUFx4``
+     - 0.378
+     - Long new nets (reserve only)
+   * - ``SDFHx1``
+     - 1.350
+     - New registers
+
+The scan flop has no reset pin. Every register of the design takes its reset
+through its data input, so a spare flop that takes a register that ``rst_n``
+or ``ring_rst_n`` must clear takes the reset term from a gate of its cluster
+(an ``AND2x2`` or ``NOR2x1`` with the internal reset), and the counts below
+include it.
+
+Clusters
+--------
+
+Each cluster lies around an anchor found on the placed design: the median
+place of a set of cells and pins, or a point along a band. Each way's cluster
+is anchored on the places of what its cone reads and drives: the epoch outputs
+of the way's tag macro (``rd_out[63:52]``), the way's ``epoch_q`` registers
+and its ``forward_q`` register. The R stage runs from those macro pins through
+the epoch select and the subtract into ``forward_q``, so its gates sit on the
+way from the macro to the flag. The select unit's cluster is anchored on the
+final-stage status registers. The three ring clusters lie in the ring region,
+all anchored on the low bits of the read-back register, because the
+crossing's two sides, the sticky bit and the STATUS decode connect to each
+other there. Anchored on the ring node's configuration registers, ``ring_node``
+lay 80 um north of the other two.
+
+The change was mapped on the base layout by the ECO stage itself (the
+synthesis in the pool's kinds and the cone search of the first ECO): 346
+gates and 9 flops, 380 gates once the shared ones are copied into each
+cluster. The pool's counts below include its buffers. The cone search stops at nets of the layout that carry the
+same values on random patterns. Random values never make a tag match, so the
+old input of ``forward_q`` is never matched, and each way's cone also rebuilds
+14 to 43 gates of the tag match and forward logic from the compare's terms. A
+gate that feeds the registers of several clusters, such as an inverted fill
+tag bit that all four ways read, is copied into each of them, so that no new
+net runs between clusters, and the counts include the copies. Each way cluster holds 1.5
+times its own way's need, kind by kind, and at least two of every kind. A gate
+that finds no free spare of its kind in its cluster takes the nearest free one
+of any cluster, which for ways 2 and 3, whose clusters share one anchor, lies
+in the other's. A first pool that gave every way cluster 1.5 times the largest
+need of any way put 314 spares beside the request table's clock gates, and the
+two base layouts built with it failed to route their clock trim (run record
+*Spare cell pool in the base layout*). The select
+cluster holds 1.5 times its need, at least two of every kind. The ring
+clusters hold twice their need, at least one of every kind, because one more
+gate of a kind in another mapping would empty a small cluster. Each cluster
+with new registers holds twice as many spare flops. Each way cluster and the
+select cluster also hold two ``BUFx4``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 30 12 14 14 14
+
+   * - Cluster
+     - Part of the change
+     - Clock
+     - Gates, need
+     - Gates, pool
+     - Flops, need and pool
+   * - ``way0`` to ``way3``
+     - Epoch select, 12-bit subtract and stale gate of one way
+     - ``clk``
+     - 61 to 94
+     - 102 to 148
+     - 0, 0
+   * - ``select``
+     - Stale-forward event
+     - ``clk``
+     - 20
+     - 45
+     - 1, 2
+   * - ``ring_core``
+     - Pending and toggle flops, acknowledgement synchronizer
+     - ``clk``
+     - 8
+     - 23
+     - 4, 8
+   * - ``ring_node``
+     - Toggle synchronizer, acknowledgement, sticky bit
+     - ``ring_clk``
+     - 10
+     - 27
+     - 4, 8
+   * - ``status``
+     - STATUS decode into the read-back register
+     - ``ring_clk``
+     - 25
+     - 53
+     - 0, 0
+   * - ``reserve_south_1`` to ``_9``, ``reserve_north_1`` to ``_9``
+     - General reserve
+     - ``clk``
+     - --
+     - 14 each
+     - --, 1 each
+
+Each reserve group holds one gate of each logic kind, two ``BUFx4`` and one
+``SDFHx1``. The groups lie midway between the core edge and the macro row,
+spaced evenly over the free-running ``clk`` registers along that band (from
+the 5th to the 95th percentile of their x, the ring region aside), so that no
+spare flop sits alone on a leaf of the clock tree. The pool's buffers carry any net of the change, new or existing, whose
+new loads lie more than 70 um from its driver or old pins, such as the event
+from the select unit to the ring node at the west end.
+
+Placement and tie-off
+---------------------
+
+The pool is placed after global placement and before scan stitching. Its
+places lie on a grid of 1.62 um along the rows and every second row, at least
+1.5 um from every macro and within 40 um of the anchor, the nearest free ones
+first, with the kinds taken in turn so that every kind lies near the anchor.
+The pool thus adds at most about a sixth to the local density. Ring clusters
+stay inside the ring region and join its group, and other clusters stay out of
+it. Legalization then moves the spares with the other cells.
+
+Every input of a spare gate is tied low, at most 32 inputs to one
+``TIELOx1`` of its cluster, and every output is open. The gates and tie nets
+are kept from repair. A spare flop's data input is tied low, its clock is the
+free-running clock of its cluster (the port net before the tree, a leaf of the
+tree after it), and its scan enable is ``scan_en``. The spare flops are not
+kept from repair, because the tree builder must take them as sinks. They are
+stitched into the chains of their clock by location, as every flop is, and no
+chain ends on a spare flop, which may later take a register without reset or a
+synchronizer's first stage. The 28 spare ``clk`` flops lengthen chains 0 to 6
+by four flops each, since the chains of ``clk`` are cut by height, and the 8
+``ring_clk`` flops lengthen chain 7. Repair may give a spare flop a stronger
+drive for its scan hop, and every drive counts as the same kind.
+
+The pool has 950 cells and 72 tie cells, 107.1 um2 in all, and raises the
+utilization by about 0.3 points.
+
+Metal-only change
+-----------------
+
+The ECO stage takes the change on the closed base database. It synthesizes the
+changed RTL in the pool's kinds and finds the changed registers' fan-in cones,
+as the first ECO did. Each gate of a cone is given the cluster of the first
+changed register that it feeds, and is bound to the free spare of its kind in
+that cluster nearest to the median of the pins that it connects to. Passes
+then move each gate to a nearer free spare once all are bound. Each new
+register is bound to a free spare flop of its cluster, counting the length of
+the flop's scan hop with its distance, so that a synchronizer's first stage
+never drives a long hop. Its output is the spare flop's scan net, which keeps
+the chain and takes the register's loads too, and takes the register's name.
+A net whose new loads lie more than 70 um from its driver or old pins takes
+a free spare buffer for each 70 um, each the one nearest its share of the way
+among those whose path is at most 1.3 times the straight distance. A spare
+``AND2x2`` or ``OR2x2`` with both inputs on the net serves as a buffer too. A
+net with no such spare keeps its wire unbuffered, and the stage names it. A new
+load on an existing net taps that net's buffer tree where it passes nearest.
+
+The changed registers' data inputs move to their new cones. The old cones stay
+in place, left without loads. Every net whose pins changed is routed again,
+its global routes held to M2 to M5, and the stage stops if a cell was added,
+moved, turned or resized. The detailed router may still take M6 and M7 for
+those nets and move their neighbours there, so only M8, M9 and their vias are
+frozen by layer.
+The layout is proved equivalent to the changed RTL, and sign-off compares it
+with the base layout, holding the base layers, the ports, pins, outline and
+clock tree, and every metal and via layer that the change leaves untouched.
 
 RTL freeze
 ==========

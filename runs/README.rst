@@ -470,3 +470,67 @@ um2).
      - --
      - --
      - the protocol models document, "Proofs on the RTL"
+   * - pool-1 to pool-6
+     - working trees before 8434ba0
+     - make place eco with the spare pool; each failed the clock trim's routing, the R stage or the clock checks, as the record gives
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - `Spare cell pool in the base layout <spare_pool.rst>`_
+
+   * - pool-7
+     - 8434ba0 (layout of main)
+     - make place eco with the spare pool, the R stage's reserve in every session and leaves never split; own checks: R stage 80.0 ps, spare check, scan shift, four-state pass; clk skew 41.5 ps at SS and clock slew 67.1 ps fail
+     - +20.0 (flow)
+     - 0
+     - +7.8 at FF (flow)
+     - 0
+     - 0
+     - 19,122
+     - `Spare cell pool in the base layout <spare_pool.rst>`_
+
+   * - eco-metal-1
+     - 3161062 on the layout of pool-7
+     - make eco-layout, the stale-forward change bound to spares and routed; frozen check: 0 cells added, moved or resized, base layers kept; 168 load limit violations
+     - +22.7 (flow)
+     - 0
+     - +7.8 at FF (flow)
+     - --
+     - 0
+     - --
+     - `Stale-forward change in metal alone <eco_metal.rst>`_
+
+   * - eco-metal-2
+     - working tree after 3161062
+     - binding passes across clusters, a probe; setup -179.8 ps, 39 load limit violations
+     - -179.8 (flow)
+     - --
+     - +7.8 at FF (flow)
+     - --
+     - 0
+     - --
+     - `Stale-forward change in metal alone <eco_metal.rst>`_
+   * - eco-metal-3
+     - working tree after 3161062, on the layout of pool-7
+     - two-input spare gates as buffers: 94 spare buffers, 12 long nets without one, 75 load limit violations
+     - +1.4 (flow)
+     - 0
+     - +7.8 at FF (flow)
+     - --
+     - 0
+     - --
+     - `Stale-forward change in metal alone <eco_metal.rst>`_
+
+   * - eco-metal-4
+     - working tree after 3161062, on the layout of pool-7
+     - eco-metal-3 with a detour of 1.6, a probe: 7 long nets without a buffer, 75 load limit violations
+     - -25.2 (flow)
+     - --
+     - +7.8 at FF (flow)
+     - --
+     - 0
+     - --
+     - `Stale-forward change in metal alone <eco_metal.rst>`_
