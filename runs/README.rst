@@ -534,3 +534,13 @@ um2).
      - 0
      - --
      - `Stale-forward change in metal alone <eco_metal.rst>`_
+   * - base11
+     - 8434ba0 layout, configuration of 5b1ed54
+     - whole sign-off of the base revision with the spare pool, with --record: SIGNOFF PASS, 29 passed, 110 min
+     - +64.5
+     - 0
+     - +4.2 at FF
+     - 0
+     - 0
+     - --
+     - `Whole sign-off of the base revision with the spare pool <signoff_pool.rst>`_

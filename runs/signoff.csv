@@ -1,19 +1,19 @@
 name,figure,value
 odc,bench_lookups_per_kcycle,1000
-odc,cell_area_um2,10284.1
+odc,cell_area_um2,10566.9
 odc,core_area_um2,32527.1
 odc,die_area_um2,33511
 odc,die_aspect,4
-odc,excepted_endpoints,46559
+odc,excepted_endpoints,46667
 odc,exceptions,18
-odc,hold_slack_ns,0.007116
+odc,hold_slack_ns,0.004158
 odc,max_delays_ns,15
 odc,period_ns,1.111
-odc,power_mw,92.8776
-odc,setup_slack_ns,0.021334
+odc,power_mw,93.7918
+odc,setup_slack_ns,0.064509
 odc,synth_cells,47271
-odc,timed_endpoints,73131
-odc,wire_length_um,798570
+odc,timed_endpoints,73239
+odc,wire_length_um,806239
 odc_eco,bench_lookups_per_kcycle,1000
 odc_eco,cell_area_um2,10319
 odc_eco,core_area_um2,32527.1
