@@ -95,6 +95,16 @@ for {set index 1} {$index < $steps} {incr index} {
     set net [add_clock_buffer $trunk_buffer clk_trunk_$index $position $middle_y $net]
     puts [format "Clock: trunk buffer %d at x = %.1f um" $index [um $position]]
 }
+
+# End the trunk with a buffer at the centre gap's west edge, so that the root's input wire
+# runs over no macro. Over the macro west of the gap, global routing took that wire round
+# through the south band (119.5 um for 64 um) and the root's input slew reached 67.1 ps
+# at the slow corner, against the tree's limit of 60 ps.
+set edge_x [expr {[lindex $centre_gap 0] + $trunk_edge_offset * $dbu}]
+if {[info exists position] && $position < [lindex $centre_gap 0] && $centre_x - $edge_x > $trunk_edge_offset * $dbu} {
+    set net [add_clock_buffer $trunk_buffer clk_trunk_$index $edge_x $middle_y $net]
+    puts [format "Clock: trunk buffer %d at x = %.1f um, the centre gap's west edge" $index [um $edge_x]]
+}
 set root_net [add_clock_buffer $trunk_buffer clk_root $centre_x $middle_y $net]
 puts [format "Clock: root at x = %.1f um, y = %.1f um" [um $centre_x] [um $middle_y]]
 

@@ -10,6 +10,8 @@ set band_buffer BUFx24_ASAP7_75t_L
 set group_buffer BUFx16f_ASAP7_75t_L
 set tap_buffer BUFx12f_ASAP7_75t_L
 set trunk_pitch 80.0
+# Distance in um of the trunk's last buffer from the centre gap's west edge
+set trunk_edge_offset 2.0
 set band_pitch 60.0
 set clock_ndr_width *2
 set clock_ndr_spacing *2
