@@ -290,6 +290,21 @@ proc clock_spreads {root} {
     }
 }
 
+# Targets for a trim of the routed layout: the median arrival at each corner. The extracted
+# wires move every leaf a few ps from the global routes' estimate, and targets below the
+# latest pin, as at global routing, then gave most standing chains a new one: 2,966 removed
+# and 3,706 added, which failed detailed routing where the stored requests crowd the north-
+# east corner (pool-8). About the median, only the leaves that miss it by more than the
+# tolerance change, and a late leaf's chain is shortened.
+proc median_trim_targets {root} {
+    lassign [clock_network $root] cells parents pins
+    set arrivals [lmap item $pins { corner_arrivals [get_pins [[lindex $item 0] getName /]] }]
+    lmap corner {0 1} {
+        set values [lsort -real [lmap arrival $arrivals { lindex $arrival $corner }]]
+        lindex $values [expr {[llength $values] / 2}]
+    }
+}
+
 # Trim buffers ahead of a clock buffer, nearest first
 proc trim_chain {inst} {
     set chain {}

@@ -112,6 +112,9 @@ while {[fails $failures]} {
     # trim the clock tree, or repair timing
     if {[trim_due $failures]} {
         incr trims
+        if {![info exists ::trim_targets]} {
+            set ::trim_targets [median_trim_targets $clock_root]
+        }
         trim_clock_tree $clock_root
         foreach inst [$block getInsts] {
             if {[string match clk_trim_* [$inst getName]]} {
@@ -183,17 +186,41 @@ while {[fails $failures]} {
         }
     }
     puts "Eco: round $round routes [dict size $touched] nets again"
-    # route again from the wires that stand while violations are left and their count falls
+    # Route again from the wires that stand while violations are left and their count
+    # falls. Once it stops falling, take the wires off every net that a violation names
+    # and route those again, once. In a block of 540 stored-request flops, 462 violations
+    # rose to 635 over two calls that kept the wires (pool-8).
     set left ""
+    set ripped 0
     for {set call 1} {$call <= $layout_route_calls} {incr call} {
         detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
             -droute_end_iter $route_iterations -output_drc $reports/eco_route_drc.rpt -verbose 1
         set channel [open $reports/eco_route_drc.rpt]
-        set count [regexp -all -line {^violation type} [read $channel]]
+        set text [read $channel]
         close $channel
+        set count [regexp -all -line {^violation type} $text]
         puts "Eco: detailed routing call $call leaves $count violations"
-        if {$count == 0 || ($left ne "" && $count >= $left)} {
+        if {$count == 0} {
             break
+        }
+        if {$left ne "" && $count >= $left} {
+            if {$ripped} {
+                break
+            }
+            set nets {}
+            foreach {- name} [regexp -all -inline {net:(\S+)} $text] {
+                dict set nets $name 1
+            }
+            set destroyed 0
+            foreach name [dict keys $nets] {
+                set net [$block findNet $name]
+                if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+                    odb::dbWire_destroy [$net getWire]
+                    incr destroyed
+                }
+            }
+            puts "Eco: wires of $destroyed nets named by the violations taken off"
+            set ripped 1
         }
         set left $count
     }
