@@ -64,6 +64,26 @@ proc in_boxes {x y boxes} {
     return 0
 }
 
+# A point between two macros of the row that stand less than spare_channel_width apart.
+# Those pin channels carry the macros' own read logic, which the pool must not push out.
+proc in_channel {x y} {
+    global spare_macros spare_row_low spare_row_high spare_keepout spare_channel_width dbu
+    if {$y < $spare_row_low - $spare_keepout || $y > $spare_row_high + $spare_keepout} {
+        return 0
+    }
+    set west ""
+    set east ""
+    foreach box $spare_macros {
+        if {[$box xMax] <= $x && ($west eq "" || [$box xMax] > $west)} {
+            set west [$box xMax]
+        }
+        if {[$box xMin] >= $x && ($east eq "" || [$box xMin] < $east)} {
+            set east [$box xMin]
+        }
+    }
+    expr {$west ne "" && $east ne "" && $east - $west < $spare_channel_width * $dbu}
+}
+
 # Anchors: the median of the places of the anchor cells and pins, or a point along a band
 set spare_clusters {}
 foreach entry [spare_plan $spare_plan_file] {
@@ -102,7 +122,12 @@ foreach entry [spare_plan $spare_plan_file] {
     }
     set xs {}
     set ys {}
-    foreach item [split $anchor " "] {
+    set field_pitch ""
+    set items [split $anchor " "]
+    if {[regexp {^field:([0-9.]+)$} [lindex $items 0] -> field_pitch]} {
+        set items [lrange $items 1 end]
+    }
+    foreach item $items {
         if {![regexp {^(cells|pins):(.*)$} $item -> kind pattern]} {
             error "spares: cannot read the anchor item $item of cluster $cluster"
         }
@@ -140,27 +165,44 @@ foreach entry [spare_plan $spare_plan_file] {
     if {![llength $xs]} {
         error "spares: no register matches the anchor of cluster $cluster"
     }
-    lappend spare_clusters [list $cluster [median_of $xs] [median_of $ys] $region $clock $counts]
-}
 
-# A point between two macros of the row that stand less than spare_channel_width apart.
-# Those pin channels carry the macros' own read logic, which the pool must not push out.
-proc in_channel {x y} {
-    global spare_macros spare_row_low spare_row_high spare_keepout spare_channel_width dbu
-    if {$y < $spare_row_low - $spare_keepout || $y > $spare_row_high + $spare_keepout} {
-        return 0
-    }
-    set west ""
-    set east ""
-    foreach box $spare_macros {
-        if {[$box xMax] <= $x && ($west eq "" || [$box xMax] > $west)} {
-            set west [$box xMax]
+    # A field: a group at each point of a grid over the box that holds the anchor cells
+    # and pins but the outer share at each side, leaving out points in a macro or its halo
+    if {$field_pitch ne ""} {
+        set xs [lsort -integer $xs]
+        set ys [lsort -integer $ys]
+        set low [expr {round(([llength $xs] - 1) * $spare_field_share)}]
+        set high [expr {round(([llength $xs] - 1) * (1.0 - $spare_field_share))}]
+        lassign [list [lindex $xs $low] [lindex $xs $high] [lindex $ys $low] [lindex $ys $high]] x0 x1 y0 y1
+        set step [expr {round($field_pitch * $dbu)}]
+        set columns [expr {max(1, int(round(double($x1 - $x0) / $step)) + 1)}]
+        set rows [expr {max(1, int(round(double($y1 - $y0) / $step)) + 1)}]
+        set group 0
+        for {set column 0} {$column < $columns} {incr column} {
+            for {set row 0} {$row < $rows} {incr row} {
+                set x [expr {$columns == 1 ? ($x0 + $x1) / 2 : $x0 + ($x1 - $x0) * $column / ($columns - 1)}]
+                set y [expr {$rows == 1 ? ($y0 + $y1) / 2 : $y0 + ($y1 - $y0) * $row / ($rows - 1)}]
+                set inside 0
+                foreach box $spare_macros {
+                    if {$x > [$box xMin] - $spare_keepout && $x < [$box xMax] + $spare_keepout
+                            && $y > [$box yMin] - $spare_keepout && $y < [$box yMax] + $spare_keepout} {
+                        set inside 1
+                    }
+                }
+                if {$inside || [in_channel $x $y] || [in_boxes $x $y $spare_ring_boxes] != ($region eq "ring")} {
+                    continue
+                }
+                lappend spare_clusters [list ${cluster}_[incr group] $x $y $region $clock $counts]
+            }
         }
-        if {[$box xMin] >= $x && ($east eq "" || [$box xMin] < $east)} {
-            set east [$box xMin]
+        if {!$group} {
+            error "spares: the field of cluster $cluster has no point outside the macros"
         }
+        puts [format "Spares: field %s, %d points over %.1f to %.1f um by %.1f to %.1f um" $cluster $group \
+            [expr {$x0 / double($dbu)}] [expr {$x1 / double($dbu)}] [expr {$y0 / double($dbu)}] [expr {$y1 / double($dbu)}]]
+        continue
     }
-    expr {$west ne "" && $east ne "" && $east - $west < $spare_channel_width * $dbu}
+    lappend spare_clusters [list $cluster [median_of $xs] [median_of $ys] $region $clock $counts]
 }
 
 # Free places on the grid near a point, nearest first, within the given search radius

@@ -14,6 +14,7 @@ TIE_PIN = "L"
 SPARE_NAME = re.compile(r"^spare_(.+)_([A-Za-z0-9]+)_([0-9]+)$")
 BAND_ANCHOR = re.compile(r"^(south|north):([0-9]+)$")
 ANCHOR_ITEM = re.compile(r"^(cells|pins):(.*)$")
+FIELD_ANCHOR = re.compile(r"^field:([0-9]+(?:\.[0-9]+)?)$")
 ANCHOR_PIN = re.compile(r"^(.*)/([^/]*)$")
 DRIVE = re.compile(r"x[0-9]+[a-z]*$")
 BAND_REGISTER = re.compile(r"^SDFH")
@@ -139,6 +140,10 @@ class Cluster:
         self.items = []
         self.center = None
         self.anchor_points = 0
+        # a field's groups: the template's pitch, and each group's box of the field
+        self.field = None
+        self.field_of = None
+        self.box = None
 
 
 def anchor_item(item):
@@ -187,8 +192,15 @@ def read_plan(path, report):
                     clusters.append(Cluster(f"{name}_{group}", anchor, clock, counts, band.group(1), group, groups))
                 continue
             cluster = Cluster(name, anchor, clock, counts)
+            items = anchor.split(" ")
+            field = FIELD_ANCHOR.match(items[0])
+            if field:
+                cluster.field = float(field.group(1))
+                items = items[1:]
             try:
-                cluster.items = [anchor_item(item) for item in anchor.split(" ")]
+                if not items:
+                    raise ValueError("no cells or pins")
+                cluster.items = [anchor_item(item) for item in items]
             except (ValueError, re.error) as error:
                 report.fail("unparsed plan line", f"{path}:{number} cannot read the anchor of cluster {name}: {error}")
                 errors += 1
@@ -637,7 +649,15 @@ def find_anchors(design, sites, clusters, spare_settings, report):
                             f"cluster {cluster.name}: anchor item {item} matches nothing")
                 complete = False
         cluster.anchor_points = len(xs)
-        if complete:
+        if complete and cluster.field_of:
+            xs.sort()
+            ys.sort()
+            share = spare_settings["spare_field_share"]
+            low = tcl_round((len(xs) - 1) * share)
+            high = tcl_round((len(xs) - 1) * (1.0 - share))
+            cluster.box = (xs[low], ys[low], xs[high], ys[high])
+            cluster.center = ((xs[low] + xs[high]) // 2, (ys[low] + ys[high]) // 2)
+        elif complete:
             cluster.center = (sorted(xs)[len(xs) // 2], sorted(ys)[len(ys) // 2])
 
 
@@ -720,7 +740,13 @@ def check_places(design, clusters, spares, ties, radius, report):
         farthest = (0.0, "-")
         for name in names:
             x, y, _orient = design.components[name][1]
-            distance = math.hypot(x - cx, y - cy) / dbu
+            if cluster.box:
+                # a field's group counts from the nearest point of the field's box
+                bx = min(max(x, cluster.box[0]), cluster.box[2])
+                by = min(max(y, cluster.box[1]), cluster.box[3])
+                distance = math.hypot(x - bx, y - by) / dbu
+            else:
+                distance = math.hypot(x - cx, y - cy) / dbu
             farthest = max(farthest, (distance, name))
             if distance > limit:
                 report.fail("spare too far from its anchor",
@@ -969,6 +995,8 @@ def run(args, report):
     names = ["spare_radius", "spare_macro_keepout"]
     if any(cluster.band for cluster in clusters):
         names.append("spare_band_share")
+    if any(cluster.field is not None for cluster in clusters):
+        names.append("spare_field_share")
     for name in names:
         spare_settings[name] = setting_number(raw, args.settings, name)
     scan = ScanSettings(args.scan_settings)
@@ -984,6 +1012,32 @@ def run(args, report):
         if design.pins.get(cluster.clock, (None, None))[1] != "INPUT":
             report.fail("planned clock not a port", f"cluster {cluster.name} plans clock {cluster.clock}, "
                         "which is no input port")
+
+    # A field plans a group at each point of a grid over its anchors' box, outside the macros.
+    # The groups are taken as the layout numbers them, 1 to the highest, and each must hold
+    # the field's cells within the radius of that box; the grid itself is not drawn again.
+    expanded = []
+    for cluster in clusters:
+        if cluster.field is None:
+            expanded.append(cluster)
+            continue
+        group_name = re.compile(rf"^{re.escape(cluster.name)}_([0-9]+)$")
+        numbers = set()
+        for name in design.components:
+            match = SPARE_NAME.match(name)
+            group = group_name.match(match.group(1)) if match else None
+            if group:
+                numbers.add(int(group.group(1)))
+        if not numbers:
+            report.fail("spare missing", f"field {cluster.name} has no group in the layout")
+            continue
+        report.say(f"field {cluster.name}: groups 1 to {max(numbers)} in the layout")
+        for number in range(1, max(numbers) + 1):
+            group = Cluster(f"{cluster.name}_{number}", cluster.anchor, cluster.clock, cluster.counts)
+            group.items = cluster.items
+            group.field_of = cluster.name
+            expanded.append(group)
+    clusters[:] = expanded
 
     # Count and place the spares
     report.say("finding each cluster's anchor")

@@ -20,3 +20,6 @@ set spare_band_share 0.05
 
 # Spare inputs tied to one tie cell at most
 set spare_tie_fanout 32
+
+# A field's grid spans the places of its anchor cells and pins but this share at each side
+set spare_field_share 0.02

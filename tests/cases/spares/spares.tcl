@@ -7,3 +7,4 @@ set spare_macro_keepout 1.5
 set spare_radius 8.0
 set spare_band_share 0.05
 set spare_tie_fanout 32
+set spare_field_share 0.02
