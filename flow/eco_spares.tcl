@@ -613,7 +613,9 @@ foreach flop $eco_flops {
 
 # Buffer each long new net with spare buffers taken along it, and each existing net whose
 # new loads lie far from its old pins. A scan input stays on the driver's side, so that
-# the chain keeps its hop.
+# the chain keeps its hop. The first buffer of a net that a cell drives is the free one
+# nearest that cell on the way, since the base layout's registers and gates that the cones
+# read are weak and drove the wire to far clusters past the load limits (run eco-metal-3).
 # The free spare buffer nearest a point among those that lie on the way from a source to
 # a sink, within eco_spare_detour of the straight distance, or NULL
 proc buffer_on_way {source sink x y} {
@@ -648,8 +650,8 @@ proc buffer_on_way {source sink x y} {
     dict set ::free $spare_key [lreplace $list $index $index]
     return $spare
 }
-proc buffer_far_loads {net source loads} {
-    set span_limit [expr {$::eco_spare_buffer_span * $::dbu}]
+proc buffer_far_loads {net source loads span near_source} {
+    set span_limit [expr {$span * $::dbu}]
     for {set step 0} {$step < 3} {incr step} {
         lassign $source dx dy
         set span 0
@@ -667,7 +669,13 @@ proc buffer_far_loads {net source loads} {
         set lx [median $xs]
         set ly [median $ys]
         set pieces [expr {int(ceil($span / $span_limit))}]
-        set spare [buffer_on_way $source [list $lx $ly] [expr {$dx + ($lx - $dx) / $pieces}] [expr {$dy + ($ly - $dy) / $pieces}]]
+        if {$step == 0 && $near_source} {
+            # the first buffer as near the source as the pool has one, so that a weak
+            # driver sees only a short wire
+            set spare [buffer_on_way $source [list $lx $ly] $dx $dy]
+        } else {
+            set spare [buffer_on_way $source [list $lx $ly] [expr {$dx + ($lx - $dx) / $pieces}] [expr {$dy + ($ly - $dy) / $pieces}]]
+        }
         if {$spare eq "NULL"} {
             puts [format "Eco: %s, new loads %.0f um away, has no free spare buffer on its way" [$net getName] [expr {$span / double($::dbu)}]]
             lappend ::unbuffered [$net getName]
@@ -709,7 +717,9 @@ dict for {net_name net} $new_nets {
         }
     }
     if {$driver ne ""} {
-        buffer_far_loads $net [pin_xy $driver] $loads
+        # a macro's output drives far enough; a cell's first buffer goes beside it
+        buffer_far_loads $net [pin_xy $driver] $loads $eco_spare_buffer_span \
+            [expr {![[[$driver getInst] getMaster] isBlock]}]
     }
 }
 dict for {net_name loads} $added_loads {
@@ -732,7 +742,7 @@ dict for {net_name loads} $added_loads {
             set best $distance
         }
     }
-    buffer_far_loads $net $source $loads
+    buffer_far_loads $net $source $loads $eco_spare_tap_span 1
 }
 set buffered [llength $spare_buffers]
 puts "Eco: [llength [dict keys $members]] patch cells and registers bound to spares, $buffered spare buffers on long nets, [llength $unbuffered] long nets without one"

@@ -19,6 +19,10 @@ set eco_spare_passes 6
 # every such length
 set eco_spare_buffer_span 70.0
 
+# An existing net whose new loads lie further than this many um from its old pins takes a
+# spare buffer beside the nearest old pin, since its driver was sized for its old loads
+set eco_spare_tap_span 40.0
+
 # Spare kinds that serve as buffers, a two-input AND or OR with both inputs on the net
 set eco_spare_buffers {BUFx4_ASAP7_75t_L AND2x2_ASAP7_75t_L OR2x2_ASAP7_75t_L}
 
