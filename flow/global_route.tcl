@@ -32,8 +32,11 @@ global_route -congestion_report_file $reports/congestion.rpt -verbose
 set hand_built {}
 set clock_roots [list [[$block findBTerm $main_clock] getNet] [[$block findBTerm $ring_clock] getNet]]
 repair_clock_slews $clock_roots
+# skip a buffer that a later step took out
 foreach name $hand_built {
-    set_dont_touch [get_cells $name]
+    if {[$block findInst $name] ne "NULL"} {
+        set_dont_touch [get_cells $name]
+    }
 }
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 1 > $reports/groute_wns_before.rpt
@@ -75,8 +78,11 @@ global_route -start_incremental
 detailed_placement
 check_placement
 global_route -end_incremental
+# a trim pass may have taken out a buffer that an earlier slew round added
 foreach name $hand_built {
-    set_dont_touch [get_cells $name]
+    if {[$block findInst $name] ne "NULL"} {
+        set_dont_touch [get_cells $name]
+    }
 }
 
 # Check what the stage leaves
