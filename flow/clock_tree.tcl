@@ -194,6 +194,12 @@ proc repair_clock_slews {roots} {
                 continue
             }
 
+            # Split a split's net only near the limit: a second split puts its leaves two
+            # levels behind, 30 ps later than the rest on pool-8
+            if {[string match clk_split_* [$driver getName]] && $worst <= $::split_again_slew} {
+                continue
+            }
+
             # Leave a leaf whole: a split there puts its registers one level behind every
             # other leaf's, which made them 45 to 65 ps late on one layout, more than the
             # trim could make up without crowding the routes

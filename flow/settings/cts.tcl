@@ -24,6 +24,7 @@ set tree_slew_aim 45.0
 set split_slew 50.0
 set split_buffer BUFx12f_ASAP7_75t_L
 set split_least_loads 3
+set split_again_slew 57.0
 set slew_rounds 8
 set clock_driver_sizes {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 set tree_wire_limit 50
