@@ -24,6 +24,10 @@ route_check = CHECK_DB=$(2) laypnr -exit -no_init -threads $(THREADS) $(1) > $(3
 # Equivalence with the RTL: $(call prove,WORK_DIR,NETLIST,STAGES_DIR,RTL_FILES)
 prove = tools/eqcheck/run.sh $(1) $(2) $(3) $(4)
 
+# Equivalence of a layout netlist with a synthesized one, spare flops taken as the registers
+# that the map gives: $(call prove_netlists,WORK_DIR,GOLDEN_NETLIST,CANDIDATE_NETLIST,MAP)
+prove_netlists = tools/eqcheck/run_netlists.sh $(1) $(2) $(3) $(4)
+
 # Four-state simulation: $(call simulate,FILE_LIST,TOP,PLUSARGS,LOG)
 simulate = poppy sim --threads 1 --build-threads $(THREADS) -f $(1) --top $(2) $(3) > $(4) 2>&1
 
