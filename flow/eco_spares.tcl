@@ -617,8 +617,9 @@ foreach flop $eco_flops {
 # nearest that cell on the way, since the base layout's registers and gates that the cones
 # read are weak and drove the wire to far clusters past the load limits (run eco-metal-3).
 # The free spare buffer nearest a point among those that lie on the way from a source to
-# a sink, within eco_spare_detour of the straight distance, or NULL
-proc buffer_on_way {source sink x y} {
+# a sink, within eco_spare_detour of the straight distance, or within near um of the
+# source, or NULL
+proc buffer_on_way {source sink x y {near 0.0}} {
     lassign $source sx sy
     lassign $sink tx ty
     set direct [expr {abs($tx - $sx) + abs($ty - $sy)}]
@@ -631,7 +632,7 @@ proc buffer_on_way {source sink x y} {
         foreach inst $list {
             lassign [$inst getLocation] bx by
             set way [expr {abs($bx - $sx) + abs($by - $sy) + abs($tx - $bx) + abs($ty - $by)}]
-            if {$way > $::eco_spare_detour * $direct} {
+            if {$way > $::eco_spare_detour * $direct && abs($bx - $sx) + abs($by - $sy) > $near * $::dbu} {
                 continue
             }
             set distance [expr {abs($bx - $x) + abs($by - $y)}]
@@ -650,9 +651,11 @@ proc buffer_on_way {source sink x y} {
     dict set ::free $spare_key [lreplace $list $index $index]
     return $spare
 }
-proc buffer_far_loads {net source loads span near_source} {
+# Steps first to last-1 of a net's chain of buffers. Returns the net and the source that
+# a later call goes on from, or nothing once the loads are near enough or no buffer is free.
+proc buffer_far_loads {net source loads span near_source first last} {
     set span_limit [expr {$span * $::dbu}]
-    for {set step 0} {$step < 3} {incr step} {
+    for {set step $first} {$step < $last} {incr step} {
         lassign $source dx dy
         set span 0
         set xs {}
@@ -664,22 +667,24 @@ proc buffer_far_loads {net source loads span near_source} {
             lappend ys $ly
         }
         if {![llength $loads] || $span <= $span_limit} {
-            return $step
+            return {}
         }
         set lx [median $xs]
         set ly [median $ys]
         set pieces [expr {int(ceil($span / $span_limit))}]
         if {$step == 0 && $near_source} {
             # the first buffer as near the source as the pool has one, so that a weak
-            # driver sees only a short wire
-            set spare [buffer_on_way $source [list $lx $ly] $dx $dy]
+            # driver sees only a short wire. One beside the source serves whatever the
+            # loads' direction: loads on both sides have their median beside the source,
+            # where the way leaves no room (an inverter read by all four ways, eco-metal-6).
+            set spare [buffer_on_way $source [list $lx $ly] $dx $dy $::eco_spare_near]
         } else {
             set spare [buffer_on_way $source [list $lx $ly] [expr {$dx + ($lx - $dx) / $pieces}] [expr {$dy + ($ly - $dy) / $pieces}]]
         }
         if {$spare eq "NULL"} {
             puts [format "Eco: %s, new loads %.0f um away, has no free spare buffer on its way" [$net getName] [expr {$span / double($::dbu)}]]
             lappend ::unbuffered [$net getName]
-            return $step
+            return {}
         }
         set far [odb::dbNet_create $::block [$net getName]_far$step]
         foreach load $loads {
@@ -702,10 +707,16 @@ proc buffer_far_loads {net source loads span near_source} {
         set net $far
         set source [pin_xy [$spare findITerm Y]]
     }
-    return $step
+    return [list $net $source]
 }
 set unbuffered {}
 set spare_buffers {}
+
+# The nets to buffer, the farthest new loads first, so that the nets that need a buffer
+# most take the free ones beside their drivers before shorter ones do. Taken in the order
+# of new and then existing nets, the inverter that all four ways read found the field's
+# buffers beside it taken (eco-metal-7).
+set jobs {}
 dict for {net_name net} $new_nets {
     set driver ""
     set loads {}
@@ -718,8 +729,8 @@ dict for {net_name net} $new_nets {
     }
     if {$driver ne ""} {
         # a macro's output drives far enough; a cell's first buffer goes beside it
-        buffer_far_loads $net [pin_xy $driver] $loads $eco_spare_buffer_span \
-            [expr {![[[$driver getInst] getMaster] isBlock]}]
+        lappend jobs [list $net [pin_xy $driver] $loads $eco_spare_buffer_span \
+            [expr {![[[$driver getInst] getMaster] isBlock]}]]
     }
 }
 dict for {net_name loads} $added_loads {
@@ -742,7 +753,34 @@ dict for {net_name loads} $added_loads {
             set best $distance
         }
     }
-    buffer_far_loads $net $source $loads $eco_spare_tap_span 1
+    lappend jobs [list $net $source $loads $eco_spare_tap_span 1]
+}
+set ordered {}
+foreach job $jobs {
+    lassign $job net source loads
+    lassign $source sx sy
+    set reach 0
+    foreach load $loads {
+        lassign [pin_xy $load] lx ly
+        set reach [expr {max($reach, abs($lx - $sx) + abs($ly - $sy))}]
+    }
+    lappend ordered [list $reach [[lindex $job 0] getName] $job]
+}
+# Every net's first buffer, then the rest of the chains, so that a long net's later buffers
+# do not take those beside another net's driver. Chains taken whole used the four buffers
+# beside the inverter that all four ways read as the second and third buffers of longer
+# nets (eco-metal-8).
+set going {}
+foreach item [lsort -integer -decreasing -index 0 [lsort -index 1 $ordered]] {
+    lassign [lindex $item 2] net source loads span near_source
+    set state [buffer_far_loads $net $source $loads $span $near_source 0 1]
+    if {[llength $state]} {
+        lappend going [list {*}$state $loads $span]
+    }
+}
+foreach job $going {
+    lassign $job net source loads span
+    buffer_far_loads $net $source $loads $span 0 1 3
 }
 set buffered [llength $spare_buffers]
 puts "Eco: [llength [dict keys $members]] patch cells and registers bound to spares, $buffered spare buffers on long nets, [llength $unbuffered] long nets without one"
@@ -805,6 +843,15 @@ write_def [file rootname $::env(STAGE_OUT)].def
 write_verilog [file rootname $::env(STAGE_OUT)].v
 set channel [open $reports/eco_spares_nets.txt w]
 puts $channel [join $rerouted \n]
+close $channel
+
+# The spare flop that each new register took, for the equivalence check, which knows a
+# register by its cell's name
+set channel [open [file rootname $::env(STAGE_OUT)]_registers.txt w]
+puts $channel "# register spare_flop, written by flow/eco_spares.tcl"
+foreach flop $eco_flops {
+    puts $channel "[lindex $flop 0] [$bound(flop:[lindex $flop 0]) getName]"
+}
 close $channel
 
 # Time the result

@@ -23,6 +23,10 @@ set eco_spare_buffer_span 70.0
 # spare buffer beside the nearest old pin, since its driver was sized for its old loads
 set eco_spare_tap_span 40.0
 
+# A net's first spare buffer may lie this many um from its driver or nearest old pin in
+# any direction
+set eco_spare_near 12.0
+
 # Spare kinds that serve as buffers, a two-input AND or OR with both inputs on the net
 set eco_spare_buffers {BUFx4_ASAP7_75t_L AND2x2_ASAP7_75t_L OR2x2_ASAP7_75t_L}
 
