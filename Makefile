@@ -37,6 +37,7 @@ ci-mutants:
 # The spare pool check on its own cases, and on the placed layout before the tree
 ci-spares: $(FLOW)/5_placed.odb
 	@$(MAKE) --no-print-directory spare-check-tests OWNCHECK=$(CI)/owncheck
+	@$(MAKE) --no-print-directory equiv-map-tests OWNCHECK=$(CI)/owncheck
 	@$(MAKE) --no-print-directory spare-check FINAL_DB=$(FLOW)/5_placed.odb OWNCHECK=$(CI)/owncheck
 
 ci-early: $(FLOW)/5_placed.odb

@@ -61,10 +61,41 @@ $(ECO_METAL)/%.gds: $(ECO_METAL)/%.odb $(ECO_METAL)/klayout.lyt
 $(ECO_METAL)/final.%: $(ECO_METAL)/10_eco.%
 	ln -f $< $@
 
-# Equivalence of the rewired netlist with the changed RTL
+# Equivalence of the rewired netlist with the changed RTL, in two steps: the synthesis in
+# the spare kinds against the changed RTL, and the layout against that synthesis, with each
+# spare flop that took a new register known by the register's name. Proved in one step, the
+# layout against the RTL ended with no answer (runs eco-metal-6 and -7).
 eco-metal-equiv: $(ECO_METAL_WORK)/equiv/pass
-$(ECO_METAL_WORK)/equiv/pass: $(ECO_METAL)/10_eco.odb
-	@echo "eco: equivalence of the rewired netlist with the changed RTL"
+$(ECO_METAL_WORK)/equiv/synthesis.pass: $(ECO_SPARE_SYNTH)/odc.v
+	@echo "eco: equivalence of the synthesis in the spare kinds with the changed RTL"
 	@rm -f $@
-	@$(call prove,$(ECO_METAL_WORK)/equiv,$(ECO_METAL)/10_eco.v,$(ECO_SPARE_SYNTH)/stages,$(ECO_RTL))
+	@$(call prove,$(ECO_METAL_WORK)/equiv/synthesis,$(ECO_SPARE_SYNTH)/odc.v,$(ECO_SPARE_SYNTH)/stages,$(ECO_RTL))
 	@touch $@
+$(ECO_METAL_WORK)/equiv/pass: $(ECO_METAL)/10_eco.odb $(ECO_METAL_WORK)/equiv/synthesis.pass
+	@echo "eco: equivalence of the rewired netlist with the synthesis in the spare kinds"
+	@rm -f $@
+	@$(call prove_netlists,$(ECO_METAL_WORK)/equiv/layout,$(ECO_SPARE_SYNTH)/odc.v,$(ECO_METAL)/10_eco.v,$(ECO_METAL)/10_eco_registers.txt)
+	@touch $@
+
+# The equivalence of a layout with spare flops, on the small netlists of tests/cases/equiv:
+# a good map passes, and a wrong gate and each bad map end with their messages
+EQUIV_MAP_CASES := tests/cases/equiv
+.PHONY: equiv-map-tests
+equiv-map-tests:
+	@rm -rf $(OWNCHECK)/equiv_map && mkdir -p $(OWNCHECK)/equiv_map
+	@test -s $(EQUIV_MAP_CASES)/cases.txt || { echo "equiv_map_tests: FAIL, no $(EQUIV_MAP_CASES)/cases.txt"; exit 1; }
+	@passed=0; failed=0; \
+	while read -r name candidate map expected message; do \
+		case "$$name" in ''|'#'*) continue;; esac; \
+		log=$(OWNCHECK)/equiv_map/$$name.log; \
+		$(call prove_netlists,$(OWNCHECK)/equiv_map/$$name,$(EQUIV_MAP_CASES)/golden.v,$(EQUIV_MAP_CASES)/$$candidate,$(EQUIV_MAP_CASES)/$$map) \
+			< /dev/null > $$log 2>&1; \
+		status=$$?; \
+		if [ $$status = $$expected ] && grep -qF "$$message" $$log; then \
+			passed=$$((passed + 1)); echo "equiv_map_tests: $$name ended with $$status as expected"; \
+		else \
+			failed=$$((failed + 1)); echo "equiv_map_tests: $$name FAILED, status $$status, see $$log"; \
+		fi; \
+	done < $(EQUIV_MAP_CASES)/cases.txt; \
+	if [ $$failed != 0 ] || [ $$passed = 0 ]; then echo "equiv_map_tests: FAIL, $$failed of $$((passed + failed)) cases"; exit 1; fi; \
+	echo "equiv_map_tests: PASS, $$passed cases"
