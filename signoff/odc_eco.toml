@@ -132,3 +132,20 @@ scheme = "other"
 modes = ["shift"]
 from = ["rst_n", "ring_rst_n"]
 reason = "in test mode the bypass of each odc_reset_sync carries its port to the registers, and the tester changes a reset only between shifts"
+
+# Hand-off views of the ECO revision, committed under views/eco by make views
+[[rebuilt]]
+committed = "views/eco/*.lef"
+built = "$layout/handoff/*.lef"
+
+[[rebuilt]]
+committed = "views/eco/*.lib"
+built = "$layout/handoff/*.lib"
+
+[[rebuilt]]
+committed = "views/eco/*.sdc"
+built = "$layout/handoff/*.sdc"
+
+[[rebuilt]]
+committed = "views/eco/*.txt"
+built = "$layout/handoff/*.txt"
