@@ -272,20 +272,21 @@ Two revisions are delivered. The base revision ships now. The stale-forward ECO
 revision follows a forwarding entry only if its epoch is not older than the
 ring's migration epoch, and it awaits approval of the migration protocol
 revision. Both have the same outline, pins, macro placement and clock tree, so
-either fits the same place in the tile. The ECO adds at most 300 cells and sets
-STATUS[1] when it meets a stale forwarding entry. In the base revision that bit
-reads 0.
+either fits the same place in the tile. In release 1.1 the ECO revision changes
+only wires and vias of M2 to M7: it takes its gates and registers from the base
+layout's spare cells, and adds, moves or resizes none. It sets STATUS[1] when it
+meets a stale forwarding entry. In the base revision that bit reads 0.
 
 The ECO revision's views are built by the same rules from its final layout,
 into ``build/eco_metal/handoff/``. ``make handoff`` builds both revisions'
-views, and ``make handoff-eco`` the ECO revision's alone. The ECO revision of
-release 1.1 is not signed off yet (see the README), so its views are not
-committed.
+views, and ``make handoff-eco`` the ECO revision's alone. ``make views``
+copies both revisions' small views into ``views/base`` and ``views/eco``, where
+sign-off compares them with the views that it finds built.
 
 Spare cells
 -----------
 
-The base layout carries a pool of 950 spare cells and 72 tie cells, so that a
+The base layout carries a pool of 1,154 spare cells and 123 tie cells, so that a
 change can be taken in metal alone while every base cell, the fill and the
 lower layers' cells stay as they are. Its kinds are ``INVx1``, ``NAND2x1``,
 ``NOR2x1``, ``AND2x2``, ``OR2x2``, ``XOR2x2``, ``XNOR2x2``, ``AOI21x1``,
@@ -304,6 +305,8 @@ Cluster                       Place                                  Gates   Flo
 ``status``                    Ring region, same place                53      --
 ``reserve_south_1`` to ``_9`` Along the south band                   14      1
 ``reserve_north_1`` to ``_9`` Along the north band                   14      1
+``buffers_1`` onward          A 12 um grid over the registers that   4       --
+                              the change reads, centre of the die    BUFx4
 ============================  =====================================  ======  =====
 
 A spare gate has every input on a ``TIELOx1`` of its cluster and its output
@@ -316,5 +319,9 @@ To take a change in metal alone, synthesize the changed RTL with only these
 kinds allowed, bind each new gate to a free spare of its kind near its pins and
 each new register to a free spare flop of its clock, rewire, and route the nets
 whose pins changed (``flow/eco_spares.tcl`` does this for the stale-forward
-change). Sign-off's frozen check then holds the base layers, pins and clock
-tree to the base layout.
+change). Give each net whose new loads lie far from its driver a spare buffer
+beside that driver first: the registers and gates of the base layout are sized
+for their base loads. Prove the synthesis against the RTL and the layout
+against the synthesis, with each spare flop named as the register that it took.
+Sign-off's frozen check then holds the base layers, pins and clock tree to the
+base layout.

@@ -296,7 +296,8 @@ Clock          Period    Source
 =============  ========  =============================================================
 
 ``clk`` enters at the west edge. A trunk of large buffers on M6 and M7 carries
-it to the centre of the block. From there a balanced tree reaches taps spaced
+it to the centre of the block; its last buffer stands at the centre gap's west
+edge, so that the root's input wire runs over no macro. From there a balanced tree reaches taps spaced
 along the north and south bands, with one tap under each pin field, and each
 tap feeds a local tree built by the tree builder. ``ring_clk`` has a small tree
 in the west end.
@@ -305,8 +306,9 @@ Each clock gate is placed at the centroid of its registers, and the tree
 builder makes the trees behind the gates and below the taps. The registers of
 each clock must arrive within the skew budget below at every corner and mode,
 which a project script checks on the final layout. The flow meets it by
-trimming each early leaf with a chain of delay buffers, on the global routes and
-again on the extracted wires, and repairs hold once, on the final tree (37.7 ps
+trimming each early leaf with a chain of delay buffers, on the global routes
+toward a target just below the latest register and again on the extracted
+wires toward the median arrival, and repairs hold once, on the final tree (37.7 ps
 at SS, 31.0 ps at TT and 34.7 ps at FF on the layout of commit 965f26f, run
 record "Clock tree to a 40 ps skew budget").
 
@@ -1066,7 +1068,8 @@ take the scan flop that every register of the design uses.
      - Fill-data select of the epoch field
    * - ``BUFx4``
      - 0.378
-     - Long new nets (reserve only)
+     - Long new nets, and existing nets whose new loads lie far from their
+       driver (buffer field and reserve)
    * - ``SDFHx1``
      - 1.350
      - New registers
@@ -1163,6 +1166,31 @@ select cluster also hold two ``BUFx4``.
      - 14 each
      - --, 1 each
 
+The buffer field puts four ``BUFx4`` at each point of a 12 um grid over the
+box that the registers read by the cones span: the access register's bits
+that the cones compare (``r_access`` bits 88 and 117 to 135), the fill tag's
+epoch bits (``fill_tag[63:52]``) and the epoch and hit registers of ways 1 to
+3, 2% of them cut off at each side. Points inside a macro, its 1.5 um halo or
+a pin channel are left out. Each point is a group of its own, with its own tie
+cell, named ``buffers_1`` onward. Those registers and the tag compare's gates
+are weak and sized for their base loads, and the cones carry their values to
+all four way clusters, up to 150 um away. With buffers only in the clusters
+and the reserve, 12 such nets found no buffer on their way and 75 load limits
+failed (run eco-metal-3). With two buffers at each point, 31 nets found no free
+buffer near their driver and 29 load limits failed (run eco-metal-5), so the
+field holds four.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - Field
+     - Grid
+     - Cells
+   * - ``buffers_1`` onward
+     - 12 um over the registers that the cones read
+     - Four ``BUFx4`` and one ``TIELOx1`` at each point
+
 Each reserve group holds one gate of each logic kind, two ``BUFx4`` and one
 ``SDFHx1``. The groups lie midway between the core edge and the macro row,
 spaced evenly over the free-running ``clk`` registers along that band (from
@@ -1195,8 +1223,9 @@ by four flops each, since the chains of ``clk`` are cut by height, and the 8
 ``ring_clk`` flops lengthen chain 7. Repair may give a spare flop a stronger
 drive for its scan hop, and every drive counts as the same kind.
 
-The pool has 950 cells and 72 tie cells, 107.1 um2 in all, and raises the
-utilization by about 0.3 points.
+The pool has 1,154 cells (1,118 gates and 36 flops) in 77 clusters and
+groups, and 123 tie cells, 130.2 um2 in all, and raises the utilization by
+about 0.4 points (pool-9).
 
 Metal-only change
 -----------------
@@ -1211,9 +1240,17 @@ register is bound to a free spare flop of its cluster, counting the length of
 the flop's scan hop with its distance, so that a synchronizer's first stage
 never drives a long hop. Its output is the spare flop's scan net, which keeps
 the chain and takes the register's loads too, and takes the register's name.
-A net whose new loads lie more than 70 um from its driver or old pins takes
-a free spare buffer for each 70 um, each the one nearest its share of the way
-among those whose path is at most 1.3 times the straight distance. A spare
+A new net whose loads lie more than 70 um from its driver, and an existing net
+whose new loads lie more than 40 um from its old pins, takes a free spare
+buffer for each such length among those whose path is at most 1.3 times the
+straight distance, or within 12 um of the driver in any direction for the
+first. The first is the one nearest the driving cell or the nearest old pin,
+so that a weak driver sees only a short wire; each further one is the nearest
+to its share of the way. A new net that a macro drives takes its first buffer
+at its share of the way too, since the macro's output drives far. Nets are
+taken farthest loads first, and every net takes its first buffer before any
+chain goes on, so that a long net's later buffers never take the ones beside
+another net's driver. A spare
 ``AND2x2`` or ``OR2x2`` with both inputs on the net serves as a buffer too. A
 net with no such spare keeps its wire unbuffered, and the stage names it. A new
 load on an existing net taps that net's buffer tree where it passes nearest.
@@ -1224,7 +1261,10 @@ its global routes held to M2 to M5, and the stage stops if a cell was added,
 moved, turned or resized. The detailed router may still take M6 and M7 for
 those nets and move their neighbours there, so only M8, M9 and their vias are
 frozen by layer.
-The layout is proved equivalent to the changed RTL, and sign-off compares it
+The layout is proved equivalent to the changed RTL in two steps: the synthesis
+in the pool's kinds against the RTL, and the layout against that synthesis,
+with each spare flop that took a new register known by that register's name.
+Sign-off compares it
 with the base layout, holding the base layers, the ports, pins, outline and
 clock tree, and every metal and via layer that the change leaves untouched.
 

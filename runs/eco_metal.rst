@@ -83,16 +83,98 @@ Probes
   reported 402,518 violations in its third pass after 29 minutes, since the
   base layout's own wires on M6 and M7 count against it, and was stopped.
 
-Next attempt
-------------
+Attempt 2: a buffer field (run eco-metal-5, on pool-8)
+------------------------------------------------------
 
-The limit is the distance between the cones' inputs and the pool, not the
-count of spares. The median of the pins of the existing nets that each way's
-cone reads lies at (122, 24), (126, 24), (205, 25) and (191, 25) um for ways 0
-to 3 on the base layout of pool-7, in the south band, where the clusters'
-anchors lie at (71, 42), (122, 42), (214, 42) and (214, 42) um. Way 0's
-cluster thus sits about 50 um west of its inputs. The next attempt anchors each
-way cluster on the groups of pins that its cone reads (the tag macro's epoch
-outputs, the epoch and forward registers, the fill tag's epoch bits and the
-tag compare's gates, each group counted once), and places pool buffers beside
-the fill tag and access registers.
+The limit was the distance between the weak registers and gates that the cones
+read and the nearest free buffer, not the count of spares. The pool took a
+buffer field: two ``BUFx4`` at each point of a 12 um grid over the box of the
+access register's compared bits, the fill tag's epoch bits and the epoch and
+hit registers of ways 1 to 3 (51 points; run record *Spare cell pool in the
+base layout*, pool-8). The stage took each net's first buffer beside its driver
+(or, for an existing net, beside its old pin nearest the new loads), and gave a
+buffer to an existing net whose new loads lie over 40 um from its old pins.
+The stage printed::
+
+    Eco: 391 patch cells and registers bound to spares, 200 spare buffers on long nets, 31 long nets without one
+    Eco: eco_spares_after, setup 11.1 ps, hold 8.4 ps, 29 load limit violations
+    Eco: eco_spares_after, R stage setup slack 82.6 ps against the clock, into g_way[1].u_way.bounds_ok_q$_DFF_P_/D
+    Eco: used 591 spares, 999 nets routed again, 0 router violations, 0 antenna violations
+
+The 29 violations lay on 8 nets. On five of them the only free buffer lay at
+the far end, beside way 0's or way 2's cluster, because the field's buffers
+near the driver were taken: the tag compare's terms at x 183 um read by way 0's
+cluster at x 64 um, and ways 2 and 3 reading way 3's epoch register at x 117 um.
+
+Attempt 3: four buffers a point (runs eco-metal-6 to -9, on pool-9)
+-------------------------------------------------------------------
+
+The field holds four ``BUFx4`` at each point (pool-9, 1,154 spares). The stage
+changed one step at a time, each run on the same base layout:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 44 14 14 14
+
+   * - Run
+     - Stage
+     - Spare buffers, nets without one
+     - Load limit violations
+     - Setup at SS, R stage (flow)
+   * - eco-metal-6
+     - as attempt 2
+     - 229, 21
+     - 9, on one net
+     - +12.7 ps, 78.9 ps
+   * - eco-metal-7
+     - the first buffer may lie within 10 um of the driver in any direction
+     - 229, 21
+     - 9, the same net
+     - +12.7 ps, 79.1 ps
+   * - eco-metal-8
+     - nets taken farthest loads first, within 12 um
+     - 218, 26
+     - 9, the same net
+     - +12.7 ps, 78.7 ps
+   * - eco-metal-9
+     - every net's first buffer taken before any chain goes on
+     - 235, 24
+     - 0
+     - +12.7 ps, 79.4 ps
+
+The net left in eco-metal-6 to -8 is the output of an inverter at (121, 26) um,
+in the pin channel west of way 1's tag macro, which all four way clusters read,
+from x 79 to 212 um. Its loads lie on both sides, so their median lies beside
+the driver and no buffer lies on the way to it; with any direction allowed, the
+four buffers of the nearest field point (7 um south) had been taken as second
+and third buffers of longer nets. Taking every net's first buffer before any
+chain goes on left them to it. The 24 nets without a buffer in eco-metal-9 have
+new loads 41 to 116 um away, and none breaks a load limit.
+
+eco-metal-9 printed::
+
+    Eco: 392 patch cells and registers bound to spares, 235 spare buffers on long nets, 24 long nets without one
+    Eco: eco_spares_after, setup 12.7 ps, hold 8.6 ps, 0 load limit violations
+    Eco: eco_spares_after, R stage setup slack 79.4 ps against the clock, into g_way[1].u_way.bounds_ok_q$_DFF_P_/D
+    Eco: used 627 spares, 1028 nets routed again, 0 router violations, 0 antenna violations
+
+Sign-off's frozen check (``signoff run signoff/odc_eco.toml --only
+frozen,goals`` with its own ``--out``) passed 11 of 11 items on eco-metal-9:
+base layers, ports, pins, pin order, outline and clock tree with 0 changes, and
+M8, M9, V7, V8 and V9 unchanged. It counted 0 cells added, removed, moved or
+resized and 2,482 nets routed again, and the four ECO goals stood at 0. That
+partial run errs on the three goals whose figures only a whole run measures.
+
+Equivalence
+-----------
+
+The layout's netlist proved against the changed RTL in one step, as the 1.0
+ECO's was, ended with no answer (eqcheck exit 2, no relation between the
+registers found) on eco-metal-6 and -7, also with the resets named; on
+eco-metal-6 one compare point, ``ring_out_data[1]``, stayed undecided. On
+eco-metal-7 sign-off's own equivalence (``--only equiv``) passed 6 of 6 items,
+and ``make eco-netlist-bench`` (24 runs, the stale-forward run among them)
+passed. The flow's check now proves in two steps: the synthesis in the spare
+kinds against the changed RTL (eqcheck exit 0), and the layout against that
+synthesis with each spare flop that took a new register known by the
+register's name (exit 0 on eco-metal-9's netlist).

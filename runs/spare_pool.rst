@@ -68,6 +68,37 @@ Runs
      - closed but for the clock checks
      - ``clk slow skew ... 41.5 ps ... budget 40 ps, FAIL`` and ``worst slew
        67.1 ps at clk_root_cell/A, limit 60 ps``
+   * - pool-8
+     - a buffer field (two ``BUFx4`` at each of 51 points of a 12 um grid over
+       the registers that the change reads, 1,052 cells); a trunk buffer at the
+       centre gap's west edge
+     - 57.5 ps
+     - routing failed
+     - the layout's trim replaced 2,966 chains with 3,706 buffers, and
+       ``detailed routing call 2 leaves 635 violations`` among the stored
+       requests at x 280 to 300 um, y 60 to 90 um; a rip-up of the named nets
+       left 788
+   * - pool-8, trim to the median
+     - the layout's trim aims at the median arrival
+     - 57.5 ps
+     - routed, skew missed
+     - setup +14.4 ps, hold +8.7 ps at FF (flow); clock spread 48.1 ps at SS
+       after two rounds, leaves behind two splits in series 31 ps after the
+       median
+   * - pool-9
+     - four ``BUFx4`` at each field point (1,154 cells); a split's net split
+       again only above 57 ps
+     - 46.8 ps
+     - closed but for the clk skew at FF
+     - setup +12.7 ps, hold +8.6 ps at FF (flow); ``clk fast skew over
+       registers and macros 41.1 ps ... budget 40 ps, FAIL`` (36.4 at SS, 37.9
+       at TT)
+   * - pool-9, FF weighted
+     - the layout's trim counts a miss at FF in full, three rounds (a probe)
+     - 46.8 ps
+     - stopped
+     - clock spread 42.0, 48.3 and 53.0 ps at SS after the three rounds; set
+       back
 
 Causes and fixes
 ----------------
@@ -93,6 +124,23 @@ design review) moved the way clusters from the flag registers to the way from
 the tag macro to the flag, kept spares out of the pin channels between macros,
 and copied gates shared by several clusters into each.
 
+The root buffer's input slew on pool-7 came from the trunk's last wire: the
+global router took it round the way 1 tag macro through the south band (119.5
+um for 64 um). A trunk buffer at the centre gap's west edge leaves that wire
+over no macro; on pool-9 the worst clock slew is 54.1 ps at a leaf. The trim on
+the routed layout aimed, as on the global routes, 20 ps below the latest
+register, so every leaf whose extracted arrival moved from the estimate took a
+new chain; aiming at the median changes only the leaves that miss it. The late
+leaves that set the spread sat behind the stored requests' clock gates, which
+the tree places at their registers' centroid in the pin channel east of way 2's
+tag macro, with their registers on both sides: the slew repair split a split's
+net there a second time, and those leaves ended two levels behind. Splitting a
+split's net again only above 57 ps took the global routes' spread after the two
+trim passes from 57.7 to 33.4 ps. One figure of pool-9 remains over its budget
+by the clock check: 41.1 ps of clk skew at FF, between an early handle entry and
+the stored request 22, whose leaf still lies behind two splits (its gate in the
+same channel); a trim that weighted FF in full diverged.
+
 Results
 -------
 
@@ -101,48 +149,62 @@ Those of pool-7 are from the flow's own report, the own checks of ``make
 signoff`` run one by one on the layout of 8434ba0 (``make clock-checks
 r-stage spare-check``, ``make scan-shift four-state final-cells
 table-placement power-check netlist-bench``), and the whole sign-off run
-base11.
+base11. Those of pool-9 are from the flow's report and the same own checks run
+one by one on its layout (the flow of commit 7b0b7a4 and later, with four
+buffers a point); no whole sign-off has run on it yet.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 30 30
+   :widths: 34 22 22 22
 
    * - Figure
      - Release 1.0
      - Base revision 1.1 (pool-7)
+     - Base revision 1.1 (pool-9)
    * - Setup at SS, flow (R stage timed 60 ps tighter in 1.1)
      - +17.0 ps
      - +20.0 ps
+     - +12.7 ps
    * - Hold at FF, flow
      - +8.2 ps
      - +7.8 ps
+     - +8.6 ps
    * - R stage, own check
      - 63.4 ps
      - 80.0 ps
+     - 75.7 ps
    * - Hold cells
      - 1,512
      - 1,674
+     - 1,392
    * - Clock trim buffers
      - 2,536
      - 3,579
+     - 2,347
    * - clk insertion at SS, own check
      - 507.1 to 544.8 ps
      - 537.2 to 578.7 ps
+     - 535.5 to 571.9 ps
    * - clk skew at SS, TT and FF, own check (budget 40 ps)
      - 37.7, 31.0, 34.7 ps
      - **41.5**, 31.4, 35.9 ps
+     - 36.4, 37.9, **41.1** ps
    * - Worst clock slew, own check (limit 60 ps)
      - 51.5 ps
      - **67.1 ps** at the root buffer's input
+     - 54.1 ps at a leaf buffer's input
    * - Port registers from their mean at SS and FF
      - 8.8 and 12.2 ps
      - 8.9 and 7.0 ps
+     - 6.5 and 8.6 ps
    * - Standard cells, logic cells, SLVT share
      - 60,211, 50,892, 4.0%
      - 62,336, 51,766, 12.4%
+     - 60,989, 51,708, 7.5%
    * - Spare cells and tie cells
      - --
      - 950 and 72 (107.1 um2)
+     - 1,154 and 123 (130.2 um2)
 
 Setup, hold, the power, drop and every other figure of sign-off are in run
 base11 (``runs/signoff_pool.rst``). The SLVT share rose with the R stage's
@@ -152,12 +214,9 @@ rose by about 30 ps with the second trim round.
 Open
 ----
 
-Two own clock checks fail on pool-7: the spread of ``clk`` at SS is 41.5 ps
-against the 40 ps budget, between two entries of the stored requests, and the
-root buffer's input sees 67.1 ps of slew at SS on the trunk from the second
-trunk buffer, 65 um away, whose route runs 119.5 um, down to y = 17 um and back
-between x = 128 and 162 um, where release 1.0's ran 80.7 um. Neither has been
-traced to its cause. The trim
-rounds took the spread from 44.1 to 51.5 and then to 43.8 ps, so the second
-round mends chains that missed but does not reach the budget.
-
+On pool-9 the clk skew at FF is 41.1 ps by the clock check, against the 40 ps
+budget (36.4 ps at SS, 37.9 ps at TT), between an early handle entry and stored
+request 22, whose leaf lies behind two splits in series behind its clock gate
+in the pin channel east of way 2's tag macro. The spare check, R stage, scan
+shift, four-state, cell mix and clock slew pass; the in-flight table's density
+fails as in 1.0 (review finding R9).
