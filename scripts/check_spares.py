@@ -1001,7 +1001,8 @@ def run(args, report):
         spare_settings[name] = setting_number(raw, args.settings, name)
     scan = ScanSettings(args.scan_settings)
     planned = sum(sum(cluster.counts.values()) for cluster in clusters)
-    report.say(f"plan {args.plan}: {len(clusters)} clusters, {planned} spares, "
+    fields = " (a field counted as one group)" if any(cluster.field is not None for cluster in clusters) else ""
+    report.say(f"plan {args.plan}: {len(clusters)} clusters, {planned} spares{fields}, "
                f"radius {spare_settings['spare_radius']:.1f} um")
 
     # Read the library and layout
@@ -1038,6 +1039,9 @@ def run(args, report):
             group.field_of = cluster.name
             expanded.append(group)
     clusters[:] = expanded
+    if any(cluster.field_of for cluster in clusters):
+        planned = sum(sum(cluster.counts.values()) for cluster in clusters)
+        report.say(f"with the fields' groups: {len(clusters)} clusters, {planned} spares")
 
     # Count and place the spares
     report.say("finding each cluster's anchor")
