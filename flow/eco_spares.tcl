@@ -539,18 +539,21 @@ foreach inst [$block getInsts] {
         $inst setDoNotTouch 0
     }
 }
-# A bound flop's scan net takes the register's name, by which sign-off's crossing entries
-# and the equivalence checks know it
+# A bound flop's scan net, its inverted output, takes the register's name with the suffix
+# _n, by which sign-off's crossing entries know it. Named as the register itself, it made
+# sign-off's RTL comparison pair the register with its complement, and the next states of
+# the four registers with logic ahead of them, and of a register that reads one, differed
+# (run eco11).
 set new_nets {}
 set renamed {}
 foreach flop $eco_flops {
     lassign $flop name source master d_reference qn_reference
     set net [[$bound(flop:$name) findITerm QN] getNet]
-    if {[$block findNet $name] ne "NULL"} {
-        error "eco: a net is already named $name"
+    if {[$block findNet ${name}_n] ne "NULL"} {
+        error "eco: a net is already named ${name}_n"
     }
-    dict set renamed [$net getName] $name
-    $net rename $name
+    dict set renamed [$net getName] ${name}_n
+    $net rename ${name}_n
     if {[lindex $qn_reference 0] eq "new"} {
         dict set new_nets [lindex $qn_reference 1] $net
     }

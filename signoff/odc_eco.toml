@@ -101,7 +101,7 @@ reason = "the configuration, acknowledgement and counter handshakes are toggles 
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ring.stale_toggle_q", "u_ring.stale_ack_q"]
+from = ["u_ring.stale_toggle_q_n", "u_ring.stale_ack_q_n"]
 reason = "the stale-forward event is a toggle, and its acknowledgement a level, each through its own odc_sync"
 
 [[crossing]]
