@@ -241,13 +241,17 @@ Spare cell pool
      - Only new nets longer than 70 µm took a spare buffer. About 90 existing
        nets gain 70 µm or more of new wire, and the reserve held 36 buffers.
      - medium
-     - Any net whose new loads lie more than 70 µm from its driver or old pins
-       takes spare buffers, and a gate that feeds several clusters is copied
-       into each, so that no new net runs between clusters. Each way cluster
-       and the select cluster hold two ``BUFx4`` of their own.
+     - Any new net whose loads lie more than 70 µm from its driver, and any
+       existing net whose new loads lie more than 40 µm from its old pins,
+       takes spare buffers, the first beside its driver, and every net takes
+       its first before any chain goes on. A gate that feeds several clusters
+       is copied into each, so that no new net runs between clusters. Each way
+       cluster and the select cluster hold two ``BUFx4`` of their own, and a
+       field of four ``BUFx4`` every 12 µm lies over the registers that the
+       change reads.
      - The metal-only stage's buffer count and load limits
-     - open: 12 nets find no spare buffer on their way and 75 load limits
-       are broken (eco-metal-3)
+     - passes: 235 spare buffers and 0 load limit violations (eco-metal-9 and
+       -11); 75 violations before the field (eco-metal-3)
    * - P3
      - "The cluster of the first changed register" was not defined. Twelve
        inverters on the epoch bits feed three or four ways, and one ring gate

@@ -1239,7 +1239,8 @@ then move each gate to a nearer free spare once all are bound. Each new
 register is bound to a free spare flop of its cluster, counting the length of
 the flop's scan hop with its distance, so that a synchronizer's first stage
 never drives a long hop. Its output is the spare flop's scan net, which keeps
-the chain and takes the register's loads too, and takes the register's name.
+the chain and takes the register's loads too. That net carries the
+register's complement, so it takes the register's name with the suffix ``_n``.
 A new net whose loads lie more than 70 um from its driver, and an existing net
 whose new loads lie more than 40 um from its old pins, takes a free spare
 buffer for each such length among those whose path is at most 1.3 times the

@@ -534,6 +534,83 @@ um2).
      - 0
      - --
      - `Stale-forward change in metal alone <eco_metal.rst>`_
+   * - pool-8
+     - working trees after da7f908
+     - make place eco with the buffer field (two buffers a point) and the trunk's last buffer at the centre gap; the layout's trim failed detailed routing (635 violations), then, aimed at the median, routed with a clock spread of 48.1 ps
+     - +14.4 (flow)
+     - 0
+     - +8.7 at FF (flow)
+     - 0
+     - 0
+     - 19,099
+     - `Spare cell pool in the base layout <spare_pool.rst>`_
+
+   * - pool-9
+     - 7b0b7a4 (layout of main)
+     - make place eco with four buffers a field point and a split's net split again only above 57 ps; own checks: R stage 75.7 ps, spare check, scan shift, four-state, cell mix, power and IR, clock slew 54.1 ps pass; clk skew 41.1 ps at FF fails (36.4 at SS)
+     - +12.7 (flow)
+     - 0
+     - +8.6 at FF (flow)
+     - 0
+     - 0
+     - 18,959
+     - `Spare cell pool in the base layout <spare_pool.rst>`_
+
+   * - eco-metal-5
+     - 38c70fe on the layout of pool-8
+     - make eco-metal with the buffer field and first buffers beside the drivers: 200 spare buffers, 29 load limit violations
+     - +11.1 (flow)
+     - 0
+     - +8.4 at FF (flow)
+     - --
+     - 0
+     - --
+     - `Stale-forward change in metal alone <eco_metal.rst>`_
+
+   * - eco-metal-6 to -8
+     - working trees after 7b0b7a4, on the layout of pool-9
+     - make eco-metal with four buffers a field point, then a first buffer in any direction, then the farthest nets first: 9 load limit violations on one net each time; the layout against the RTL in one proof ends with no answer
+     - +12.7 (flow)
+     - 0
+     - +8.6 at FF (flow)
+     - --
+     - 0
+     - --
+     - `Stale-forward change in metal alone <eco_metal.rst>`_
+
+   * - eco-metal-9
+     - 6460954 on the layout of pool-9 (ECO revision of main)
+     - make eco-layout, every net's first buffer before any chain: 0 load limit violations, 627 spares used, 1,028 nets routed again; frozen check 11 of 11, 0 cells added, moved or resized; equivalence in two steps passes
+     - +12.7 (flow)
+     - 0
+     - +8.6 at FF (flow)
+     - --
+     - 0
+     - --
+     - `Stale-forward change in metal alone <eco_metal.rst>`_
+
+   * - eco11
+     - 6460954 layout (eco-metal-9), configuration of 52e0f82
+     - whole sign-off of the ECO revision with --record, stopped after rtl failed: 5 registers' next states differ (their QN nets named as the registers); every other group that ended passed, frozen and equiv among them
+     - --
+     - --
+     - --
+     - 0
+     - 0
+     - --
+     - `Stale-forward change in metal alone <eco_metal.rst>`_
+
+   * - eco-metal-11
+     - 795fff7 on the layout of pool-9 (ECO revision of main)
+     - make eco-layout with each bound flop's QN net named REGISTER_n; a partial run on a copy so renamed passed rtl and crossings
+     - +12.7 (flow)
+     - 0
+     - +8.6 at FF (flow)
+     - --
+     - 0
+     - --
+     - `Stale-forward change in metal alone <eco_metal.rst>`_
+
    * - base11
      - 8434ba0 layout, configuration of 5b1ed54
      - whole sign-off of the base revision with the spare pool, with --record: SIGNOFF PASS, 29 passed, 110 min

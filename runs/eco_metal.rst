@@ -177,4 +177,28 @@ and ``make eco-netlist-bench`` (24 runs, the stale-forward run among them)
 passed. The flow's check now proves in two steps: the synthesis in the spare
 kinds against the changed RTL (eqcheck exit 0), and the layout against that
 synthesis with each spare flop that took a new register known by the
-register's name (exit 0 on eco-metal-9's netlist).
+register's name (exit 0 on eco-metal-9's netlist, and on that of eco-metal-10,
+the same layout from the stage that also writes the register map).
+
+Whole sign-off
+--------------
+
+Run eco11 (``signoff run signoff/odc_eco.toml --record -j 8 --out
+build/signoff/eco11`` on eco-metal-9, started after the views were committed)
+passed every group that had ended, frozen, equiv, crossings, lvs, drc, slack,
+gatesim (24 of 24) and mutants among them, but failed the RTL comparison::
+
+    FAIL  rtl          5 of 6 items passed, 2228 s
+            fail registers: 5 of 14137 registers' next states differ from the RTL: u_ring.ring_out_data[1], u_ring.stale_pending_q, u_ring.stale_seen_q, u_ring.stale_toggle_q, u_select.stale_forward
+
+It was stopped there, during the timing audit, since it could no longer pass.
+The cause: the stage named each bound spare flop's QN net, which carries the
+complement, as the register, and sign-off knows a register by its instance or
+its output net, so it paired each new register with its complement. The delay
+flops of the synchronizers compare alike either way; the four registers with
+logic ahead of them, and the read-back bit that reads one, did not. With the
+nets named ``REGISTER_n`` and the crossing entry naming them, a partial run on a
+copy of eco-metal-9 so renamed (``--only rtl,crossings``, its own ``--out``)
+passed rtl 6 of 6 and crossings 11 of 11. The stage now names them so (the
+layout is otherwise that of eco-metal-9: run eco-metal-11), and run eco12 is
+the whole sign-off of that layout.
