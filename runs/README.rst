@@ -611,6 +611,17 @@ um2).
      - --
      - `Stale-forward change in metal alone <eco_metal.rst>`_
 
+   * - eco12
+     - 795fff7 layout (eco-metal-11), configuration of 795fff7
+     - whole sign-off of the ECO revision with --record: SIGNOFF PASS, 30 passed, 102 min; frozen 11 of 11, 2,482 nets routed again, 0 cells added, moved or resized
+     - +25.5
+     - 0
+     - +2.4 at FF
+     - 0
+     - 0
+     - --
+     - `Whole sign-off of the metal-only ECO revision <signoff_eco_metal.rst>`_
+
    * - base11
      - 8434ba0 layout, configuration of 5b1ed54
      - whole sign-off of the base revision with the spare pool, with --record: SIGNOFF PASS, 29 passed, 110 min

@@ -1,8 +1,9 @@
 Whole sign-off of the base revision with the spare pool
 =======================================================
 
-The base revision's layout of the main line is that of pool-7 (commit 8434ba0
-and later; run record *Spare cell pool in the base layout*), with the base
+The base revision's layout of the main line was that of pool-7 (commits 8434ba0
+to da7f908; run record *Spare cell pool in the base layout*) when this run was
+made; pool-9 has replaced it, and has no whole run yet. The run was made with the base
 revision's small hand-off views committed under ``views/base`` and listed under
 ``[[rebuilt]]``.
 

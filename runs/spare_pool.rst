@@ -206,10 +206,19 @@ buffers a point); no whole sign-off has run on it yet.
      - 950 and 72 (107.1 um2)
      - 1,154 and 123 (130.2 um2)
 
-Setup, hold, the power, drop and every other figure of sign-off are in run
-base11 (``runs/signoff_pool.rst``). The SLVT share rose with the R stage's
+Setup, hold, the power, drop and every other figure of sign-off of pool-7 are in
+run base11 (``runs/signoff_pool.rst``). The SLVT share rose with the R stage's
 reserve, which the repairs now meet on every flag register. The clock insertion
-rose by about 30 ps with the second trim round.
+rose by about 30 ps with the second trim round on pool-7. On pool-9 the figures
+that are worse than release 1.0's: the flow's setup (+12.7 against +17.0 ps),
+since every 1.1 session times the R stage 60 ps tighter than the clock, so its
+worst path is a flag register's; the clock insertion (535.5 to 571.9 ps against
+507.1 to 544.8 ps), by the trunk's added buffer (30.4 ps at SS from the second
+trunk buffer's output to the third's on pool-8's extracted wires) and the trim
+chains; the clk skew at FF (41.1 against 34.7 ps)
+and the worst clock slew (54.1 against 51.5 ps), both on the stored requests'
+gated trees, where a split's net is now split again only above 57 ps; and the
+logic cells (51,708 against 50,892), which include the pool's 1,118 gates.
 
 Open
 ----
