@@ -13,8 +13,9 @@ Outline and pins
 ================
 
 The outline is four times as long as it is high, and the long edges abut the
-two neighbours. The LEF abstract carries the size, 367.2 x 91.8 µm in the base
-revision's views.
+two neighbours. The LEF abstracts of both revisions' committed views
+(``views/base/odc.lef`` and ``views/eco/odc.lef``) give its size as 366.12 x
+91.53 µm.
 
 ======  ==================================================  =====  =====
 Edge    Ports                                               Layer  Pins
@@ -32,10 +33,10 @@ middle of the long edges. The order of the pins along each edge is the pin
 order file of the hand-off, and you can order the neighbours' pins to match it.
 
 Signals use M1 to M7. M8 and M9 carry the block's power straps, and the power
-pins are the M9 straps. Each rail has 17 straps, 1.6 µm wide on a 21.6 µm
-pitch, which run from y = 1.071 µm to 90.729 µm. The first ``VDD`` strap
-starts at x = 7.88 µm, and each ``VSS`` strap lies 3.6 µm west of a ``VDD``
-strap. Your M9 straps must land on these.
+pins are the M9 straps. In both LEF abstracts each strap is 1.6 µm wide and
+runs from y = 1.071 µm to 90.459 µm. The 33 ``VDD`` straps have their west
+edges at x = 9.2 + 10.8\ *k* µm (*k* = 0 to 32), and the 34 ``VSS`` straps at
+x = 3.8 + 10.8\ *k* µm (*k* = 0 to 33). Your M9 straps must land on these.
 
 The block's own static IR drop is held to 3% of the supply on each rail,
 measured from those pins. The drop is an estimate, because each SRAM macro is
@@ -176,8 +177,9 @@ written in a session of its own, from the routed layout and its extracted
 parasitics, with the functional constraints. The ports' driving cell was left
 out, so your own drivers set the input slews. The models give each clock's
 insertion delay (``min_clock_tree_path`` and ``max_clock_tree_path``), and you
-balance the top's clock tree against it. The area in the models is that of
-the block's cells and macros (18,487 µm²), and the outline is in the LEF.
+balance the top's clock tree against it.
+The area in the Liberty models of both revisions' committed views is 18,658.934 µm², that of the block's cells and macros.
+The outline is in the LEF.
 
 Two limits of the models must be kept in mind.
 
@@ -294,20 +296,20 @@ lower layers' cells stay as they are. Its kinds are ``INVx1``, ``NAND2x1``,
 ``SDFHx1`` (some spare flops were given a stronger drive by repair). Each spare
 is named ``spare_CLUSTER_KIND_N``.
 
-============================  =====================================  ======  =====
-Cluster                       Place                                  Gates   Flops
-============================  =====================================  ======  =====
-``way0`` to ``way3``          Between each way's tag macro and its   102 to  --
-                              ``forward_q`` register                 148
-``select``                    Beside the select unit's final stage   45      2
-``ring_core``, ``ring_node``  Ring region, beside the read-back      23, 27  8, 8
-                              register (``clk`` and ``ring_clk``)
-``status``                    Ring region, same place                53      --
-``reserve_south_1`` to ``_9`` Along the south band                   14      1
-``reserve_north_1`` to ``_9`` Along the north band                   14      1
-``buffers_1`` onward          A 12 um grid over the registers that   4       --
-                              the change reads, centre of the die    BUFx4
-============================  =====================================  ======  =====
+=============================  =====================================  ======  =====
+Cluster                        Place                                  Gates   Flops
+=============================  =====================================  ======  =====
+``way0`` to ``way3``           Between each way's tag macro and its   102 to  --
+                               ``forward_q`` register                 148
+``select``                     Beside the select unit's final stage   45      2
+``ring_core``, ``ring_node``   Ring region, beside the read-back      23, 27  8, 8
+                               register (``clk`` and ``ring_clk``)
+``status``                     Ring region, same place                53      --
+``reserve_south_1`` to ``_9``  Along the south band                   14      1
+``reserve_north_1`` to ``_9``  Along the north band                   14      1
+``buffers_1`` onward           A 12 um grid over the registers that   4       --
+                               the change reads, centre of the die    BUFx4
+=============================  =====================================  ======  =====
 
 A spare gate has every input on a ``TIELOx1`` of its cluster and its output
 open. A spare flop has its data input tied low, hangs on a free-running leaf of

@@ -48,7 +48,8 @@ Port                   Dir   Width  Clock     Use
 ``scan_out``           out   8      --        Scan chain outputs
 =====================  ====  =====  ========  ===========================================
 
-Every output is defined in every cycle after reset. A data output is zero
+Every output is defined in every cycle after reset. A data output
+(``lsu_rsp_data``, ``net_tx_vc``, ``net_tx_flit``, ``ring_out_data``) is zero
 while its valid is low. Every output of the north and south edges leaves a
 register.
 
@@ -59,7 +60,8 @@ Requests
 ~~~~~~~~
 
 A request is taken in a cycle in which ``lsu_req_valid`` and ``lsu_req_ready``
-are both high. That cycle is cycle 0 of the lookup.
+are both high. That cycle is cycle 0 of the lookup. Before that cycle you may
+lower ``lsu_req_valid`` or change the request.
 
 ==========  ===========  ===================================================
 Bits        Field        Meaning
@@ -172,7 +174,10 @@ until the directory sweep and the configuration are done (see `Resets`_), and
 while the block cannot take another lookup: no response place is free, or
 too few of the in-flight entries that LSU lookups may use are free.
 ``lsu_req_ready`` is registered, so it falls while up to two such entries are
-still free, and a request taken in its last ready cycle always finds one.
+still free, and a request taken in its last ready cycle always finds one. The
+same lag holds for the response places, so up to two lookups can be taken after
+the last free place is reserved. They wait in the in-flight table until a place
+is free.
 
 Capacity
 ~~~~~~~~
@@ -265,9 +270,10 @@ Remote lookups
 A REMOTE_LOOKUP is looked up like an LSU lookup, without the bounds and
 rights check, and follows forwarding entries under the same hop limit. It is answered with a
 REMOTE_RSP to its source: status OK with the entry's base and home node,
-HOP_LIMIT, or MISS when a handle on the chain is absent. A remote lookup never
-fetches. It waits at the head of channel 0 until a channel 1 transmit place
-and one of the two entries kept for channel 0 are free.
+HOP_LIMIT, or MISS when a handle on the chain is absent. Base and home are
+zero unless the status is OK. A remote lookup never fetches. It waits at the
+head of channel 0 until a channel 1 transmit place and one of the two entries
+kept for channel 0 are free.
 
 Invalidations and migration updates
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -320,9 +326,9 @@ Address     Register         Access  Reset        Contents
 0x08        LOOKUPS          R       0            LSU requests taken
 0x09        REMOTE_LOOKUPS   R       0            REMOTE_LOOKUP messages taken
 0x0A        HITS             R       0            Responses with status OK, LSU and remote
-0x0B        HOPS             R       0            Forwarding hops taken, repeats after a restart included
+0x0B        HOPS             R       0            Forwarding hops taken by LSU and remote lookups, repeats after a restart included
 0x0C        FILLS            R       0            Fills written into the directory
-0x0D        FAULTS           R       0            Responses with status 2 to 5
+0x0D        FAULTS           R       0            Responses with status 2 to 5, LSU and remote
 0x0E        INVALIDATIONS    R       0            ACK messages sent
 0x0F        REPLAYS          R       0            Accesses restarted from their request
 ==========  ===============  ======  ===========  ==========================================
@@ -396,8 +402,13 @@ seen and both are correct.
      - Applied and acknowledged in channel 0 arrival order.
    * - Two fills into one set
      - Each takes the way that already holds its handle, else the lowest
-       invalid way, else the way named by a 2-bit round-robin counter, which
-       advances at each replacement. A handle is never held in two ways.
+       invalid way, else the way named by a 2-bit round-robin counter. The
+       counter is one for the whole directory, is cleared by ``rst_n``, and
+       advances only when a fill that took its way replaces a valid entry. In
+       the stale-forward revision, a fill after a lookup met an older entry
+       takes the way that held that entry, even if another handle has been
+       filled into that way since, and the counter does not advance. A handle
+       is never held in two ways.
    * - An ACK and responses committed before its write
      - The ACK leaves channel 1 only after those LSU responses have left
        ``lsu_rsp``. REMOTE_RSP and ACK messages leave channel 1 in the order
@@ -422,12 +433,12 @@ synchronizer of its own, so the block acts on a release two or three cycles
 of its clock later. Either can be asserted alone, at any time, or both
 together.
 
-=============  =================================================
-Reset          Minimum length
-=============  =================================================
-``rst_n``      48 ``clk`` cycles (53 ns, longer than 5 ``ring_clk`` cycles)
-``ring_rst_n`` 5 ``ring_clk`` cycles (50 ns)
-=============  =================================================
+==============  ============================================================
+Reset           Minimum length
+==============  ============================================================
+``rst_n``       48 ``clk`` cycles (53 ns, longer than 5 ``ring_clk`` cycles)
+``ring_rst_n``  5 ``ring_clk`` cycles (50 ns)
+==============  ============================================================
 
 No port accepts a transfer while the logic behind it is in reset. The
 reset reaches the logic through its synchronizer, so ``lsu_req_ready``,
@@ -459,10 +470,13 @@ domain takes the reset values when their configuration word arrives after the
 reset ends.
 
 The reset number in STATUS[7:4] advances by one at each reset of the ``clk``
-domain and is cleared only when both resets are asserted together. Fetches
-carry it, so a fill that was requested before a ``clk`` reset is dropped after
-it. Before you reset both domains together, the network must hold no fill for
-this block.
+domain and is cleared only when both resets are asserted together. Two ``clk``
+resets with less than 2 ``ring_clk`` cycles between the release of the first
+and the start of the second may advance it only once. The resets count as
+asserted together when they overlap by at least 5 ``ring_clk`` cycles, and a
+shorter overlap may or may not clear the number. Fetches carry it, so a fill
+that was requested before a ``clk`` reset is dropped after it. Before you reset
+both domains together, the network must hold no fill for this block.
 
 Scan and test
 -------------
@@ -514,8 +528,10 @@ A forwarding entry that is older than EPOCH is treated as if no way held the
 handle (case 3 of `How a lookup is answered`_).
 
 * An LSU lookup sends a STUB_FETCH for the handle. The fill is written into the
-  way that held the old entry, and the lookup goes on with the fill's entry as
-  in cases 1 and 2. A fetched stub is followed whatever its epoch, and is
+  way that held the old entry, even if another handle has been filled into that
+  way since, and the round-robin counter does not advance. The lookup goes on
+  with the fill's entry as in cases 1 and 2.
+  A fetched stub is followed whatever its epoch, and is
   fetched once for each time a lookup meets the old entry in the directory.
 * A remote lookup answers MISS, as at an absent handle.
 * Either sets STATUS[1].
@@ -552,6 +568,7 @@ A lookup meets an older forwarding entry       Set, at most 10 ``ring_clk`` cycl
                                                later
 Ring write to STATUS with data[1] = 1          Cleared
 Both in the same ``ring_clk`` cycle            Set
+A stub fetched after a plain miss, any epoch   Not set
 ``ring_rst_n``                                 Cleared to 0
 ``rst_n`` alone                                Kept
 =============================================  ===================================

@@ -117,9 +117,13 @@ write to the set updates that record. ``odc_chase`` reads a pending fetch from
 the table only while channel 0 has a credit, taking the pending entries in
 turn, and uses no slot. The fill way is decided at the fill: the way that
 already holds the handle, else the lowest way still vacant, else the way given
-by a 2-bit round-robin counter that advances only when a fill replaces a valid
-entry. A fill waits for the slot after an invalidation's or migration update's
-write, so that it sees a way that the write has just freed.
+by a 2-bit round-robin counter. The counter is one for the whole directory,
+is cleared by ``rst_n``, and advances only when a fill that took its way
+replaces a valid entry. In the stale-forward revision, a miss that met an older
+entry fills the way that held that entry, even if another handle has been
+filled into that way since, and the counter does not advance. A fill waits for
+the slot after an invalidation's or migration update's write, so that it sees a
+way that the write has just freed.
 
 Once both flits of a fill are in the receive buffer, the fill takes the first
 slot that S leaves free, and its buffers are freed without waiting for anything
@@ -132,8 +136,9 @@ and has no response place, it waits at its current handle and is issued again
 later. Accesses that merged onto the same fetch are replayed from their current
 handle and hit the new entry.
 
-Remote lookups take the same path with offset 0 and mask 0. A remote lookup
-that misses is answered with MISS and fetches nothing.
+Remote lookups take the same path without the bounds and rights check, so an
+object whose limit is 0 answers OK. A remote lookup that misses is answered
+with MISS and fetches nothing.
 
 Units
 =====
@@ -321,10 +326,11 @@ rarely, such as the in-flight table's entries, are gated through
 The macros' clock pins are taken off the tree builder's view and hung on the
 register tree afterwards. Each macro gets a separate leaf buffer (BUFx12f) at
 the depth of the flop leaves, placed at the north end of its channel beside the
-clock pin. The reason is worked out under `Clock-pin load`_. The constraints
-limit clock slew to 60 ps. A project script reads the slew at each pin of both
-trees on the final layout, at each corner and mode, and fails where one is
-over.
+clock pin. The reason is worked out under `Clock-pin load`_. The 60 ps limit
+on clock slew is set in the flow's clock tree settings (``clock_slew_limit`` in
+``flow/settings/cts.tcl``) and not in the constraints. The project's clock slew
+check (``scripts/clock_slew.tcl``) reads the slew at each pin of both trees on
+the final layout, at each corner and mode, and fails where one is over.
 
 Crossings
 ---------
