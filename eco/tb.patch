@@ -76,7 +76,7 @@ diff -ruN a/tb/odc_model.sv b/tb/odc_model.sv
 diff -ruN a/tb/odc_tb.sv b/tb/odc_tb.sv
 --- a/tb/odc_tb.sv
 +++ b/tb/odc_tb.sv
-@@ -166,6 +166,9 @@
+@@ -194,6 +194,9 @@
    // while a new configuration crosses, fetches may use either stub node
    bit          config_changing;
  
@@ -86,7 +86,7 @@ diff -ruN a/tb/odc_tb.sv b/tb/odc_tb.sv
    // ------------------------------------------------------------------
    // Reference model and counters
    // ------------------------------------------------------------------
-@@ -1607,8 +1610,8 @@
+@@ -1672,8 +1675,8 @@
        end while (!status[0] && polls < 20);
        if (!status[0])
          fail($sformatf("STATUS[0] still 0 after %0s", reason));
@@ -97,7 +97,7 @@ diff -ruN a/tb/odc_tb.sv b/tb/odc_tb.sv
        if (status[7:4] != reset_number)
          fail($sformatf("STATUS reset number %0d, expected %0d", status[7:4], reset_number));
        if (status[31:8] != '0 || status[3:2] != '0)
-@@ -1618,6 +1621,7 @@
+@@ -1683,6 +1686,7 @@
        cfg_stub_node = ring_stub_node;
        config_changing = 1'b0;
        model.hop_limit = effective_hop_limit(cfg_hop_limit);
@@ -105,7 +105,7 @@ diff -ruN a/tb/odc_tb.sv b/tb/odc_tb.sv
      endtask
  
      task automatic configure(logic [5:0] register_address, logic [31:0] data);
-@@ -3363,9 +3367,9 @@
+@@ -3593,9 +3597,9 @@
        wait_idle("fills with no response place");
        rsp_ready_mode = READY_HIGH;
  
@@ -118,7 +118,7 @@ diff -ruN a/tb/odc_tb.sv b/tb/odc_tb.sv
        phase("hop after an epoch write, places taken");
        begin
          handle_t     chain;
-@@ -3379,10 +3383,11 @@
+@@ -3609,10 +3613,11 @@
          move_object(successor);
          wait_idle("drop its successor from the directory");
          configure(REG_EPOCH, 32'h1);
@@ -131,7 +131,7 @@ diff -ruN a/tb/odc_tb.sv b/tb/odc_tb.sv
          rsp_ready_mode = READY_LOW;
          for (int count = 0; count < RESPONSE_PLACES + SKID_DEPTH + 2; count++)
            lsu_send(good_lookup(hits[count % 12]));
-@@ -3392,11 +3397,16 @@
+@@ -3622,11 +3627,16 @@
          next_cycle(100);
          rsp_ready_mode = READY_HIGH;
          wait_idle("hop after an epoch write");
@@ -152,7 +152,7 @@ diff -ruN a/tb/odc_tb.sv b/tb/odc_tb.sv
        end
  
        phase("full table with channel 1 blocked");
-@@ -4081,6 +4091,222 @@
+@@ -4451,6 +4461,237 @@
        check_counters("random", 1'b0, 1'b0);
      endtask
  
@@ -203,6 +203,7 @@ diff -ruN a/tb/odc_tb.sv b/tb/odc_tb.sv
 +
 +    task automatic test_stale();
 +      handle_t     head;
++      handle_t     successor;
 +      handle_t     heads[$];
 +      handle_t     mates[$];
 +      handle_t     chain[$];
@@ -370,12 +371,26 @@ diff -ruN a/tb/odc_tb.sv b/tb/odc_tb.sv
 +      lsu_send(good_lookup(head));
 +      wait_idle("stale lookup after a clk reset");
 +      expect_stale_bit(1'b1, "stale lookup after a clk reset");
++
++      // The entry and its stub in memory are both older than EPOCH, so every
++      // lookup that misses on the entry fetches the stub again, and those
++      // that wait on that fetch follow the same stub.
++      phase("lookups merged onto fetches of a stale stub");
++      successor = new_object(81);
++      lsu_send(good_lookup(successor));
++      wait_idle("cache the successor of a stale stub");
++      head = new_forward(80, successor, 12'h010);
++      lsu_send(good_lookup(head));
++      wait_idle("cache a current forwarding entry");
++      configure(REG_EPOCH, 32'h0000_0011);
++      lookup_stream(head, 5, 12000, "lookups of a stale forwarding entry");
++      expect_stale_bit(1'b1, "lookups of a stale forwarding entry");
 +    endtask
 +
    endclass
  
    odc_bench bench;
-@@ -4192,6 +4418,7 @@
+@@ -4562,6 +4803,7 @@
      cfg_epoch = '0;
      cfg_stub_node = '0;
      config_changing = 1'b0;
@@ -383,7 +398,7 @@ diff -ruN a/tb/odc_tb.sv b/tb/odc_tb.sv
      count_lookups = 0;
      count_remote = 0;
      count_hits = 0;
-@@ -4286,6 +4513,7 @@
+@@ -4659,6 +4901,7 @@
        "ring":       bench.test_ring();
        "resets":     bench.test_resets();
        "random":     bench.test_random();

@@ -48,7 +48,7 @@ tb_run_verilator = echo "bench: run $(1): $(TB_ARGS_$(1)) $(TB_PERIOD)"; \
 	echo "bench: $(1) took $$(( ($$(date +%s%N) - start) / 1000000 )) ms"; \
 	$(call tb_verdict,$(TB_BUILD)/verilator/$(1).log,$(1),$(TB_BUILD)/verilator/failed)
 
-.PHONY: tb tb-build tb-verilator tb-four-state tb-four-state-random tb-record-trace
+.PHONY: tb tb-build tb-verilator tb-four-state tb-four-state-random tb-record-trace ring-bench eco-ring-bench
 
 tb: tb-verilator
 
@@ -97,3 +97,31 @@ tb-four-state-random: $(TB_BUILD)/four_state/files.f
 # Record the workload trace from the RTL
 tb-record-trace: $(TB_VERILATOR)
 	tests/record_trace.sh $(TB_VERILATOR)
+
+# Unit bench of the ring node, whose counter crossing it times against clk
+# and ring resets. It reads the node's registers by name, so it stays out of
+# sign-off's bench, which also runs on netlists.
+RING_TB_RTL     := rtl
+RING_TB_BUILD   := $(TB_BUILD)/ring
+RING_TB_SOURCES := $(addprefix $(RING_TB_RTL)/,odc_pkg.sv odc_sync.sv odc_reset_sync.sv odc_clock_gate.sv odc_ring.sv) \
+	tb/odc_ring_tb.sv
+RING_TB         := $(RING_TB_BUILD)/Vodc_ring_tb
+
+$(RING_TB): $(RING_TB_SOURCES)
+	@mkdir -p $(RING_TB_BUILD)
+	@echo "bench: building the ring bench with Verilator"
+	@verilator --binary --timing -Wno-fatal --top-module odc_ring_tb --build-jobs $(TB_THREADS) \
+		-Mdir $(RING_TB_BUILD) -o Vodc_ring_tb $(RING_TB_SOURCES) $(TB_CELLS) > $(RING_TB_BUILD)/build.log 2>&1 \
+		|| { grep -A4 '%Error' $(RING_TB_BUILD)/build.log | head -40; exit 1; }
+
+ring-bench: $(RING_TB)
+	@echo "bench: ring bench on $(RING_TB_RTL)"
+	@timeout 600 $(RING_TB) 2>&1 | tee $(RING_TB_BUILD)/ring.log | grep --line-buffered -E '^(PHASE|NOTE|ERROR|SUMMARY)'
+	@if grep -q 'BENCH FAIL' $(RING_TB_BUILD)/ring.log || [ "$$(grep -v '^- ' $(RING_TB_BUILD)/ring.log | tail -n 1)" != "BENCH PASS" ]; then \
+		echo "bench: ring bench FAILED, see $(RING_TB_BUILD)/ring.log"; exit 1; fi
+	@echo "bench: ring bench passed"
+
+# The same bench on the ECO revision's node
+eco-ring-bench:
+	@$(MAKE) --no-print-directory eco-sources
+	@$(MAKE) --no-print-directory ring-bench RING_TB_RTL=$(ECO)/rtl RING_TB_BUILD=$(ECO)/ring_bench

@@ -91,6 +91,34 @@ module odc_tb;
   localparam longint RING_STEP_PS   = 3000;
   localparam longint RING_ACT_PS    = 1000;
 
+  // Wait of a channel 0 message from its arrival to its ACK or REMOTE_RSP
+  // while the LSU streams. The head of channel 0 issues within two slots,
+  // since it takes turns with the LSU, and a change takes one more for its
+  // write. At most three messages are ahead of it in the receive buffers,
+  // so it issues within 9 slots. A remote lookup may also wait for a kept
+  // entry, which the one ahead frees in F. The ACK then follows at most the
+  // 8 LSU responses committed before it, and channel 1 sends one flit a
+  // cycle, so about 25 cycles pass in all.
+  localparam int CHANNEL0_WAIT_STREAM = 40;
+
+  // Fills and the hops of waiting lookups take slots ahead of channel 0. A
+  // fill brings two flits over the one receive port, so fills take at most
+  // every other slot, and the wait for an issue slot can double.
+  localparam int CHANNEL0_WAIT_FILLS = 60;
+
+  // Lookups of one handle while each fetch is answered 40 cycles after it
+  // leaves, a round trip of about 55 cycles with the cycles in the block.
+  // A lookup is answered by the fill of the fetch that it waits on, or of
+  // the fetch that its own miss sends, so within two round trips. The
+  // bound allows three.
+  localparam int STREAM_FILL_DELAY = 40;
+  localparam int STREAM_WAIT_MOST  = 180;
+
+  // STATUS reads in every ring cycle after back-to-back configuration
+  // writes, more than the 16 ring cycles that a write takes to act and
+  // the return of its acknowledgement
+  localparam int STATUS_READS = 32;
+
   localparam longint NOT_YET = 64'h7fff_ffff_ffff;
 
   localparam int TRACE_DEPTH = 16384;
@@ -217,6 +245,7 @@ module odc_tb;
   longint      r12_sent;
   int          latency_worst;
   longint      ready_first_cycle;
+  longint      response_wait_most;
 
   // ------------------------------------------------------------------
   // Network partner
@@ -259,6 +288,7 @@ module odc_tb;
     handle_t    handle;
     int         version;
     longint     sent;
+    longint     arrived;
   } change_t;
 
   rx_item_t rx_queue0[$];
@@ -298,6 +328,10 @@ module odc_tb;
   change_t  changes_in_block[$];
   change_t  change_records[$];
   node_t    home_node;
+
+  // wait of channel 0 messages from arrival to ACK or REMOTE_RSP
+  int       channel0_bound;
+  longint   channel0_wait_most;
 
   // ------------------------------------------------------------------
   // Ring master
@@ -351,6 +385,10 @@ module odc_tb;
   // ------------------------------------------------------------------
 
   handle_t pool[$];
+
+  // cached objects that channel 0 messages name while the LSU streams
+  handle_t channel0_changes[$];
+  handle_t channel0_remotes[$];
 
   // The tasks and functions live in one class, so that the simulator
   // compiles each of them once instead of copying it into every caller.
@@ -647,6 +685,7 @@ module odc_tb;
       change.source = home_node;
       change.handle = handle;
       change.sent = cycle;
+      change.arrived = NOT_YET;
       change_records.push_back(change);
       item = plain_item(migrate_flit(home_node, handle, successor), not_before);
       if (kind == MSG_INVALIDATE) begin
@@ -991,6 +1030,7 @@ module odc_tb;
         fail($sformatf("REMOTE_RSP to node %h id %h that no lookup is waiting for", flit[15:4], flit[23:16]));
         return;
       end
+      channel0_answered(cycle - remote_lookups[key].begun);
       if (!model.check_answer(remote_lookups[key].handle, '0, 4'h0, 1'b1, remote_lookups[key].begun, cycle,
                               status, base, home))
         fail($sformatf("REMOTE_RSP for handle %h: status %0d base %h home %h, expected %s",
@@ -1023,9 +1063,30 @@ module odc_tb;
                        flit[19:16], flit[75:20], position, changes_in_block[0].kind, changes_in_block[0].handle));
       change = changes_in_block[position];
       changes_in_block.delete(position);
+      channel0_answered(cycle - change.arrived);
       model.acknowledged(change.handle, change.kind, change.version, cycle);
       last_ack_cycle = cycle;
       count_acks++;
+    endfunction
+
+    function automatic void channel0_answered(longint waited);
+      if (waited > channel0_wait_most)
+        channel0_wait_most = waited;
+    endfunction
+
+    // A message still unanswered when its bound runs out is reported once.
+    function automatic void check_channel0_waits();
+      if (channel0_bound <= 0)
+        return;
+      foreach (changes_in_block[index])
+        if (cycle - changes_in_block[index].arrived == channel0_bound + 1)
+          fail($sformatf("%s of handle %h arrived in cycle %0d and has no ACK after %0d cycles",
+                         changes_in_block[index].kind == MSG_MIGRATE ? "MIGRATE" : "INVALIDATE",
+                         changes_in_block[index].handle, changes_in_block[index].arrived, channel0_bound));
+      foreach (remote_lookups[key])
+        if (remote_lookups[key].in_block && cycle - remote_lookups[key].begun == channel0_bound + 1)
+          fail($sformatf("REMOTE_LOOKUP of handle %h arrived in cycle %0d and has no REMOTE_RSP after %0d cycles",
+                         remote_lookups[key].handle, remote_lookups[key].begun, channel0_bound));
     endfunction
 
     function automatic void count_answer(logic [3:0] status);
@@ -1117,6 +1178,8 @@ module odc_tb;
       end
       lookup = id_lookup[id];
       latency = int'(cycle - id_accepted[id]);
+      if (latency > response_wait_most)
+        response_wait_most = latency;
       if (lookup.expect_no_object) begin
         if (status != STATUS_NO_OBJECT || address != '0 || home != '0)
           fail($sformatf("LSU response id %0d handle %h filled with another handle's tag: status %0d address %h home %h, expected NO_OBJECT",
@@ -1258,6 +1321,7 @@ module odc_tb;
           count_remote++;
         end
         ITEM_CHANGE: begin
+          change_records[item.key].arrived = cycle;
           changes_in_block.push_back(change_records[item.key]);
           last_change_sent = cycle;
         end
@@ -1384,6 +1448,7 @@ module odc_tb;
       s_tx_valid = s_tx_valid === 1'b1;
       s_tx_vc = s_tx_vc === 1'b1;
       receive_tx_flit();
+      check_channel0_waits();
       check_initial_credit_run();
       count_rx_credits();
       answer_lsu_response();
@@ -2698,6 +2763,60 @@ module odc_tb;
         wait_idle("tag aliases");
       end
       check_counters("fills", 1'b0, 1'b0, 4);
+      merged_lookups();
+    endtask
+
+    // ------------------------------------------------------------------
+    // Lookups merged onto a fetch
+    // ------------------------------------------------------------------
+
+    // Offer a lookup of one handle with a chance of percent in each cycle,
+    // while every fetch is answered STREAM_FILL_DELAY cycles after it left,
+    // and hold the longest wait from acceptance to response to the bound.
+    // The handle is never held in a way that answers it, so a lookup that
+    // finds no fetch out sends one, and fetches go on through the stream.
+    task automatic lookup_stream(handle_t handle, int percent, int steps, string label);
+      longint accepted;
+      longint oldest;
+      int     fetched;
+      watchdog_limit = cycle + steps + 20000;
+      fill_delay_min = STREAM_FILL_DELAY;
+      fill_delay_max = STREAM_FILL_DELAY;
+      rsp_ready_mode = READY_HIGH;
+      response_wait_most = 0;
+      accepted = lsu_accepts;
+      fetched = times_fetched(handle);
+      for (int step = 0; step < steps; step++) begin
+        if (chance(percent))
+          lsu_send(good_lookup(handle));
+        next_cycle();
+      end
+
+      // lookups still waiting when the stream stops count with their wait so far
+      oldest = 0;
+      foreach (id_busy[id])
+        if (id_busy[id] && cycle - id_accepted[id] > oldest)
+          oldest = cycle - id_accepted[id];
+      wait_idle(label, 12000);
+      if (oldest > response_wait_most)
+        response_wait_most = oldest;
+      fetched = times_fetched(handle) - fetched;
+      note($sformatf("%s: %0d lookups taken, %0d fetches, longest wait %0d cycles (bound %0d)", label,
+                     lsu_accepts - accepted, fetched, response_wait_most, STREAM_WAIT_MOST));
+      if (response_wait_most > STREAM_WAIT_MOST)
+        fail($sformatf("%s: a lookup waited %0d cycles for its response, bound %0d", label, response_wait_most,
+                       STREAM_WAIT_MOST));
+      if (fetched < steps / 200)
+        fail($sformatf("%s: %0d fetches in %0d cycles, expected at least one in 200 cycles", label, fetched, steps));
+      fill_delay_min = 8;
+      fill_delay_max = 30;
+    endtask
+
+    // The stub of a freed object is not valid, so no fill is written and
+    // every lookup answers NO_OBJECT, whatever fetch it waited on.
+    task automatic merged_lookups();
+      phase("lookups merged onto fetches of a freed object");
+      lookup_stream(fresh_handle(140), 5, 12000, "lookups of a freed object");
     endtask
 
     // ------------------------------------------------------------------
@@ -2970,6 +3089,117 @@ module odc_tb;
       rsp_ready_mode = READY_HIGH;
       wait_idle("changes against random traffic");
       check_counters("invalidate", 1'b0, 1'b0, 1);
+      channel0_turns();
+    endtask
+
+    // ------------------------------------------------------------------
+    // Channel 0 against a streaming LSU
+    // ------------------------------------------------------------------
+
+    // One burst of channel 0 messages, queued at once: 0 INVALIDATE,
+    // 1 MIGRATE, 2 REMOTE_LOOKUP, 3 a mix of the three. Changes take the
+    // handles in turn.
+    function automatic void channel0_burst(int kind, int count);
+      for (int index = 0; index < count; index++) begin
+        handle_t handle;
+        int      choice;
+        choice = kind;
+        if (kind == 3)
+          choice = random_range(0, 2);
+        handle = channel0_changes.pop_front();
+        channel0_changes.push_back(handle);
+        if (choice == 2 || change_outstanding(handle))
+          remote_lookup(pick(channel0_remotes));
+        else if (choice == 0)
+          move_object(handle);
+        else
+          migrate(handle, new_object(random_range(150, 249)));
+      end
+    endfunction
+
+    // The LSU offers a lookup in every cycle that the agent is free, except
+    // for gap_percent of them. A share of miss_percent are lookups that
+    // miss: fresh objects, or with hop set, fresh one-hop chains. Channel 0
+    // bursts of the given kind start every 200 cycles, and in each window
+    // of 200 cycles the LSU must take at least least_taken lookups.
+    task automatic channel0_against_lsu(handle_t target, int steps, int gap_low, int gap_high, int miss_percent,
+                                        bit hop, int kinds[$], int bound, int least_taken, string label);
+      longint first;
+      longint taken_least;
+      int     bursts;
+      channel0_wait_most = 0;
+      channel0_bound = bound;
+      taken_least = NOT_YET;
+      bursts = 0;
+      first = lsu_accepts;
+      for (int step = 0; step < steps; step++) begin
+        if (step % 400 == 0)
+          lsu_gap_percent = random_range(gap_low, gap_high);
+        while (lsu_queue.size() < 2) begin
+          if (miss_percent > 0 && chance(miss_percent))
+            lsu_send(good_lookup(hop ? new_chain(1, random_range(150, 248)) : new_object(random_range(150, 249))));
+          else
+            lsu_send(good_lookup(target));
+        end
+
+        // bursts stop well before the stream does, so that every bound
+        // runs out while the LSU still offers lookups
+        if (step % 200 == 100 && step + 200 < steps) begin
+          channel0_burst(kinds[bursts % kinds.size()], 3 + bursts % 4);
+          bursts++;
+        end
+        if (step % 200 == 199) begin
+          if (lsu_accepts - first < taken_least)
+            taken_least = lsu_accepts - first;
+          if (lsu_accepts - first < least_taken)
+            fail($sformatf("%s: the LSU took %0d lookups in 200 cycles, expected at least %0d", label,
+                           lsu_accepts - first, least_taken));
+          first = lsu_accepts;
+        end
+        next_cycle();
+      end
+      lsu_gap_percent = 0;
+      wait_idle(label);
+      channel0_bound = 0;
+      note($sformatf("%s: %0d bursts, longest channel 0 wait %0d cycles (bound %0d), fewest LSU lookups in 200 cycles %0d",
+                     label, bursts, channel0_wait_most, bound, taken_least));
+    endtask
+
+    task automatic channel0_turns();
+      handle_t target;
+      int      kinds[$];
+      watchdog_limit = cycle + 30000;
+      tx_capacity[0] = TX_CREDIT_MAX;
+      tx_capacity[1] = TX_CREDIT_MAX;
+      clk_reset("partner buffers of 15 flits");
+      target = new_object(2);
+      lsu_send(good_lookup(target));
+      wait_idle("cache the streamed handle");
+      pool.delete();
+      build_pool(40, 100, "cache the handles of channel 0 messages");
+      channel0_changes = pool[0:29];
+      channel0_remotes = pool[30:39];
+
+      // Taking turns with channel 0, whose changes also take a slot for
+      // their write, the LSU keeps at least every third slot.
+      phase("channel 0 against a streaming LSU");
+      kinds = '{0, 1, 2, 3};
+      channel0_against_lsu(target, 2400, 0, 0, 0, 1'b0, kinds, CHANNEL0_WAIT_STREAM, 200 / 3, "LSU streaming");
+
+      // Lookups that hop and miss wait in the table while fills come in, and
+      // the LSU offers 0.4 to 0.9 lookups a cycle, of which it must keep at
+      // least half of the lowest rate. Changes would restart every hopped
+      // lookup, so remote lookups alone come first, and the changes then
+      // meet misses without a hop.
+      phase("channel 0 with lookups waiting for fills");
+      fill_delay_min = 80;
+      fill_delay_max = 160;
+      kinds = '{2};
+      channel0_against_lsu(target, 3000, 10, 60, 12, 1'b1, kinds, CHANNEL0_WAIT_FILLS, 40, "lookups that hop and miss");
+      kinds = '{0, 1, 3};
+      channel0_against_lsu(target, 3000, 10, 60, 15, 1'b0, kinds, CHANNEL0_WAIT_FILLS, 40, "lookups that miss");
+      fill_delay_min = 8;
+      fill_delay_max = 30;
     endtask
 
     // ------------------------------------------------------------------
@@ -3726,6 +3956,122 @@ module odc_tb;
       read_expect(REG_STATUS, 32'h0000_0001, "reset number after both resets");
       lsu_send(good_lookup(new_chain(2, 120)));
       wait_idle("lookup after both resets");
+      configuration_bursts();
+    endtask
+
+    // Configuration writes in consecutive ring cycles, then a STATUS read in
+    // every ring cycle. The last word's acknowledgement crosses back through
+    // a synchronizer, so the read in the ring cycle after the last write
+    // must give STATUS[0] = 0, and once it reads 1 it stays 1.
+    task automatic configuration_burst(logic [5:0] registers[$], logic [31:0] values[$]);
+      logic [47:0] answers[$];
+      string       reads;
+      int          first_one;
+      int          waited;
+      bit          fell;
+      next_ring_cycle();
+      ring_answers.delete();
+      foreach (registers[index])
+        ring_queue.push_back(ring_word(8'd0, RING_WRITE, registers[index], values[index]));
+      for (int count = 0; count < STATUS_READS; count++)
+        ring_queue.push_back(ring_word(8'd0, RING_READ, REG_STATUS, 32'h0));
+      waited = 0;
+      while (ring_answers.size() < registers.size() + STATUS_READS && waited < registers.size() + STATUS_READS + 10) begin
+        next_ring_cycle();
+        waited++;
+      end
+      answers = ring_answers;
+      ring_answers.delete();
+      if (answers.size() < registers.size() + STATUS_READS) begin
+        fail($sformatf("%0d of %0d ring words came back after %0d configuration writes", answers.size(),
+                       registers.size() + STATUS_READS, registers.size()));
+        return;
+      end
+
+      reads = "";
+      first_one = -1;
+      fell = 1'b0;
+      for (int count = 0; count < STATUS_READS; count++) begin
+        bit applied;
+        applied = answers[registers.size() + count][0];
+        reads = {reads, applied ? "1" : "0"};
+        if (applied && first_one < 0)
+          first_one = count;
+        if (!applied && first_one >= 0)
+          fell = 1'b1;
+      end
+      note($sformatf("%0d configuration writes in consecutive ring cycles, then STATUS[0] in each ring cycle: %s",
+                     registers.size(), reads));
+      if (first_one == 0)
+        fail($sformatf("STATUS[0] reads 1 one ring cycle after %0d configuration writes in consecutive ring cycles, before the last word can be acknowledged (reads %s)",
+                       registers.size(), reads));
+      if (fell)
+        fail($sformatf("STATUS[0] reads 1 and then 0 after %0d configuration writes in consecutive ring cycles (reads %s)",
+                       registers.size(), reads));
+      if (first_one < 0)
+        fail($sformatf("STATUS[0] still 0 %0d ring cycles after %0d configuration writes", STATUS_READS,
+                       registers.size()));
+    endtask
+
+    // Once STATUS[0] reads 1, the last word is in force: a chain of as many
+    // hops as the limit answers, one hop more answers HOP_LIMIT, and a miss
+    // fetches from STUB_NODE.
+    task automatic expect_configuration(handle_t chains[$], string label);
+      int limit;
+      wait_configuration(label);
+      limit = effective_hop_limit(cfg_hop_limit);
+      lsu_send(good_lookup(chains[limit]));
+      lsu_send(good_lookup(chains[limit + 1]));
+      remote_lookup(chains[limit + 1]);
+      lsu_send(good_lookup(new_object(random_range(200, 255))));
+      wait_idle(label);
+    endtask
+
+    task automatic configuration_bursts();
+      handle_t     chains[$];
+      logic [5:0]  registers[$];
+      logic [31:0] values[$];
+      watchdog_limit = cycle + 40000;
+
+      phase("configuration writes back to back");
+      for (int hops = 0; hops <= 9; hops++)
+        chains.push_back(new_chain(hops, 130 + hops * 6));
+      foreach (chains[index])
+        lsu_send(good_lookup(chains[index]));
+      wait_idle("cache chains of 0 to 9 hops");
+      registers = '{REG_HOP_LIMIT, REG_HOP_LIMIT};
+      values = '{32'd5, 32'd2};
+      configuration_burst(registers, values);
+      expect_configuration(chains, "hop limit 2 after two writes in consecutive ring cycles");
+
+      // EPOCH stays at the chains' own epoch of 0 or up to 2047 behind it,
+      // so that the stale-forward revision still follows them.
+      for (int round = 0; round < 15; round++) begin
+        registers.delete();
+        values.delete();
+        for (int count = 0; count < 2 + round % 5; count++) begin
+          case (random_range(0, 2))
+            0: begin
+              registers.push_back(REG_HOP_LIMIT);
+              values.push_back(32'(random64()));
+            end
+            1: begin
+              registers.push_back(REG_EPOCH);
+              values.push_back({20'(random64()), 12'(random_range(2049, 4096))});
+            end
+            default: begin
+              registers.push_back(REG_STUB_NODE);
+              values.push_back(32'(random64()));
+            end
+          endcase
+        end
+        configuration_burst(registers, values);
+        expect_configuration(chains, $sformatf("%0d configuration writes in consecutive ring cycles",
+                                               registers.size()));
+      end
+      configure(REG_HOP_LIMIT, 32'd8);
+      configure(REG_EPOCH, 32'd0);
+      configure(REG_STUB_NODE, 32'd0);
     endtask
 
     // ------------------------------------------------------------------
@@ -4246,6 +4592,7 @@ module odc_tb;
     r12_sent = 0;
     latency_worst = 0;
     ready_first_cycle = 0;
+    response_wait_most = 0;
     rx_credit[0] = 0;
     rx_credit[1] = 0;
     rx_initial_pulses = 0;
@@ -4277,6 +4624,8 @@ module odc_tb;
       unknown_reported[port] = 1'b0;
     remote_serial = 0;
     home_node = 12'h2A5;
+    channel0_bound = 0;
+    channel0_wait_most = 0;
     ring_previous_valid = 1'b0;
     ring_previous_word = '0;
     ring_previous_in_reset = 1'b1;
