@@ -259,7 +259,9 @@ and its buffers are returned. A fill never waits for a directory slot or a
 transmit credit before its buffers are freed.
 
 Lookups of a handle that already has a fetch outstanding wait for that fetch's
-fill, so the block never has two live fetches of one handle. A fetch can be
+fill and are answered from it as the first lookup is, so the block never has
+two live fetches of one handle. A fill whose tag word is not valid answers each
+of them NO_OBJECT. A fetch can be
 sent while channel 1 is blocked, and lookups that hit go on while channel 0
 has no credit. Fetches that wait for channel 0 credit leave in an order of the
 block's choosing, not in the order of their misses.
@@ -373,7 +375,9 @@ seen and both are correct.
      - Order free. Each is answered from the directory as it stands when it
        reads it.
    * - A lookup misses while a live fetch of its handle is outstanding
-     - The lookup waits for that fetch's fill. One fetch is sent.
+     - The lookup waits for that fetch's fill and takes it as the first
+       lookup does, NO_OBJECT for a fill that is not valid. One fetch is
+       sent.
    * - A lookup and an INVALIDATE or MIGRATE of a handle on the lookup's chain
      - If the lookup's response is committed before the change is written,
        it carries the old location and leaves ``lsu_rsp`` (or channel 1)
@@ -417,7 +421,9 @@ seen and both are correct.
      - Order free. The channels are independent.
    * - Requests from the LSU and from channel 0 in one cycle
      - Order free. The block takes them in turn, and neither starves the
-       other.
+       other. An LSU lookup that waits in the in-flight table to be issued
+       again takes the LSU's turn, so channel 0 gets at least every second
+       slot that fills, hops and remote lookups leave while both wait.
 
 A lookup can be restarted only by a change that is taken while it is in
 flight, so it is restarted at most once for each INVALIDATE or MIGRATE taken
@@ -531,8 +537,9 @@ handle (case 3 of `How a lookup is answered`_).
   way that held the old entry, even if another handle has been filled into that
   way since, and the round-robin counter does not advance. The lookup goes on
   with the fill's entry as in cases 1 and 2.
-  A fetched stub is followed whatever its epoch, and is
-  fetched once for each time a lookup meets the old entry in the directory.
+  A fetched stub is followed whatever its epoch, by the lookup that fetched it
+  and by every lookup that waited on that fetch, so it is fetched once for each
+  time a lookup misses on the old entry while no fetch of the handle is out.
 * A remote lookup answers MISS, as at an absent handle.
 * Either sets STATUS[1].
 

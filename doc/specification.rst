@@ -87,18 +87,27 @@ Only one operation can therefore be in S, and the hop slot cannot be lost. In
 any other cycle the slot arbiter gives the slot, in this order of priority, to
 
 #. the directory sweep after ``rst_n``, while it runs,
-#. a fill whose two flits have both arrived,
-#. a replay in the stage register that has its response place,
+#. a fill whose two flits have both arrived, then a pass of the same fill for
+   each lookup merged onto its fetch,
+#. a remote lookup's replay in the stage register that has its channel 1
+   place,
 #. channel 0 (remote lookups, invalidations and migration updates, in arrival
-   order) and LSU lookups, taken in turn when both wait.
+   order) and the LSU, taken in turn when both wait. On the LSU's side a
+   replay in the stage register that has its response place goes before a
+   new LSU lookup.
 
-The in-flight table has one read port, which a fill takes first, then a
-pending stub fetch for ``odc_chase``, then a replay for the stage register.
-Among the accesses waiting to replay whose response place is free, it reads
-them in turn, from the entry after the last one read, and not oldest first: a
-replay that keeps its place is read before any other replay is read twice.
-(This list named the oldest replay until it was corrected to the RTL of the
-frozen base revision, which takes them in turn.)
+An LSU request that loses the slot in its issue cycle enters the in-flight
+table as a waiting replay. Ranked above channel 0, such replays would keep
+channel 0 out for as long as the LSU streams, because each new request would
+lose its slot to the replay before it. They wait in the LSU's turn instead.
+
+The in-flight table has one read port, which a fill's first pass takes first,
+then a pending stub fetch for ``odc_chase``, then a replay or a merged access's
+pass for the stage register. Among the accesses waiting to replay whose
+response place is free, and the merged accesses waiting for their pass, it
+reads them in turn, from the entry after the last one read, and not oldest
+first: an access that keeps its place is read before any other is read
+twice.
 
 No stage stalls. A lookup is issued only with its response place reserved,
 which is a response queue place (8 places) for an LSU lookup and a channel 1
@@ -127,14 +136,23 @@ way that the write has just freed.
 
 Once both flits of a fill are in the receive buffer, the fill takes the first
 slot that S leaves free, and its buffers are freed without waiting for anything
-else. A dropped fill needs no slot. In its slot the fill writes the three
-macros of the recorded way, unless its tag word is not valid. The waiting
-access then runs through R and S with the fill data in place of the read data,
-and a fill that is not valid ends it with NO_OBJECT. The access takes its hop
-in S if the entry forwards, even without a response place. If it must respond
-and has no response place, it waits at its current handle and is issued again
-later. Accesses that merged onto the same fetch are replayed from their current
-handle and hit the new entry.
+else. A dropped fill needs no slot. In this slot, the fill's first pass, the
+fill writes the three macros of the recorded way, unless its tag word is not
+valid. The waiting access then runs through R and S with the fill data in
+place of the read data, and a fill that is not valid ends it with NO_OBJECT.
+The access takes its hop in S if the entry forwards, even without a response
+place. If it must respond and has no response place, it waits at its current
+handle and is issued again later.
+
+Accesses that merged onto the same fetch take the same fill. At the first pass
+each of them waits for a pass of its own, which the table reads in turn with
+its replays and which needs no response place to be read. ``odc_chase`` holds
+the fill until every one of them has been issued, and the next fill waits in
+the receive buffer meanwhile. Such a pass writes nothing and decides as the
+first pass does, so a fill that is not valid answers every merged access
+NO_OBJECT, and in the stale-forward revision each follows the fetched stub
+whatever its epoch. A merged access therefore ends within one fetch, whatever
+later lookups of its handle do.
 
 Remote lookups take the same path without the bounds and rights check, so an
 object whose limit is 0 answers OK. A remote lookup that misses is answered

@@ -1,7 +1,7 @@
 diff -ruN a/rtl/odc.sv b/rtl/odc.sv
 --- a/rtl/odc.sv
 +++ b/rtl/odc.sv
-@@ -194,6 +194,7 @@
+@@ -196,6 +196,7 @@
  
    // Counter events
    logic [COUNTERS-1:0]             count_event;
@@ -9,7 +9,7 @@ diff -ruN a/rtl/odc.sv b/rtl/odc.sv
  
    assign count_event[COUNT_FILLS] = fill_write;
  
-@@ -437,7 +438,8 @@
+@@ -441,7 +442,8 @@
      .rsp_pop           (rsp_pop),
      .count_hit         (count_event[COUNT_HITS]),
      .count_hop         (count_event[COUNT_HOPS]),
@@ -19,7 +19,7 @@ diff -ruN a/rtl/odc.sv b/rtl/odc.sv
    );
  
    odc_chase u_chase (
-@@ -515,6 +517,7 @@
+@@ -521,6 +523,7 @@
      .ring_out_valid      (ring_out_valid),
      .ring_out_data       (ring_out_data),
      .count_event         (count_event),
@@ -81,7 +81,7 @@ diff -ruN a/rtl/odc_ring.sv b/rtl/odc_ring.sv
    // Ring node
    logic [7:0]  position;
    logic [1:0]  op;
-@@ -253,6 +290,26 @@
+@@ -262,6 +299,26 @@
      end
    end
  
@@ -108,7 +108,7 @@ diff -ruN a/rtl/odc_ring.sv b/rtl/odc_ring.sv
    // Register reads
    logic applied;
  
-@@ -270,6 +327,7 @@
+@@ -279,6 +336,7 @@
        read_value[NODE_BITS-1:0] = stub_node_q;
      end else if (address == REGISTER_STATUS) begin
        read_value[0] = applied;

@@ -135,6 +135,7 @@ module odc
   logic                         fill_expected;
   logic                         fill_stale;
   logic                         fill_blocked;
+  logic                         fill_more;
 
   // Ways and select
   logic [WAYS-1:0][WORD_BITS-1:0]  tag_read;
@@ -179,6 +180,7 @@ module odc
   // Chase and network
   logic                            fill_held;
   logic                            fill_request;
+  logic                            fill_first;
   logic [ENTRY_BITS-1:0]           fill_entry;
   logic                            fill_generation;
   logic [WORD_BITS-1:0]            fill_tag;
@@ -228,6 +230,7 @@ module odc
     .hop_access         (hop_access),
     .rsp_place_free     (rsp_place_free),
     .ch1_place_free     (ch1_place_free),
+    .fill_first         (fill_first),
     .fill_tag           (fill_tag),
     .fill_location      (fill_location),
     .fill_bounds        (fill_bounds),
@@ -335,7 +338,8 @@ module odc
     .fetch_handle       (fetch_handle),
     .fill_expected      (fill_expected),
     .fill_stale         (fill_stale),
-    .fill_blocked       (fill_blocked)
+    .fill_blocked       (fill_blocked),
+    .fill_more          (fill_more)
   );
 
   odc_dir u_dir (
@@ -456,6 +460,7 @@ module odc
     .ch1_pop_two      (ch1_pop_two),
     .fill_held        (fill_held),
     .fill_request     (fill_request),
+    .fill_first       (fill_first),
     .fill_entry       (fill_entry),
     .fill_generation  (fill_generation),
     .fill_tag         (fill_tag),
@@ -464,6 +469,7 @@ module odc
     .fill_expected    (fill_expected),
     .fill_stale       (fill_stale),
     .fill_blocked     (fill_blocked),
+    .fill_more        (fill_more),
     .issue_fill       (issue_fill),
     .stale_clear      (stale_clear),
     .fetch_request    (fetch_request),

@@ -84,7 +84,8 @@ module odc_ift
   // what the held fill answers
   output logic                            fill_expected,
   output logic                            fill_stale,
-  output logic                            fill_blocked
+  output logic                            fill_blocked,
+  output logic                            fill_more
 );
 
   localparam int LSU_ENTRIES = IFT_ENTRIES - 2;
@@ -104,6 +105,7 @@ module odc_ift
   logic [IFT_ENTRIES-1:0]                   generation_q;
   logic [IFT_ENTRIES-1:0][1:0]              stale_q;
   logic [IFT_ENTRIES-1:0]                   fill_holds_q;
+  logic [IFT_ENTRIES-1:0]                   filled_q;
   logic [IFT_ENTRIES-1:0][WAYS-1:0]         fill_ways_q;
   logic [IFT_ENTRIES-1:0][ENTRY_BITS-1:0]   wait_q;
 
@@ -146,6 +148,8 @@ module odc_ift
   logic [IFT_ENTRIES-1:0] fetch_here;
   logic [IFT_ENTRIES-1:0] stale_clear_here;
   logic [IFT_ENTRIES-1:0] wake;
+  logic [IFT_ENTRIES-1:0] wake_fill;
+  logic [IFT_ENTRIES-1:0] fill_waiting_here;
   logic                   fetch_load;
 
   for (genvar entry = 0; entry < IFT_ENTRIES; entry++) begin : g_decode
@@ -156,9 +160,12 @@ module odc_ift
     assign fetch_here[entry] = fetch_load & (fetch_entry == ENTRY_BITS'(entry));
     assign stale_clear_here[entry] = stale_clear & (fill_entry == ENTRY_BITS'(entry));
 
-    // Wake the entries merged onto a fetch that fills now, and every merged
-    // entry when a change marks entries, since their fetch may be stale.
-    assign wake[entry] = (state_q[entry] == STATE_MERGE) & ((issue_fill & (wait_q[entry] == issue_entry)) | (match_q != '0));
+    // A merged entry takes the fill of the fetch that it waits on, in a pass
+    // of its own. Before that fill, a change that marks entries wakes every
+    // merged entry, since their fetch may be stale.
+    assign fill_waiting_here[entry] = (state_q[entry] == STATE_MERGE) & filled_q[entry];
+    assign wake_fill[entry] = (state_q[entry] == STATE_MERGE) & ~filled_q[entry] & issue_fill & (wait_q[entry] == issue_entry);
+    assign wake[entry] = (state_q[entry] == STATE_MERGE) & ~filled_q[entry] & (match_q != '0);
   end
 
   // Compare ports
@@ -200,6 +207,7 @@ module odc_ift
         sent_q[entry] <= 1'b0;
         generation_q[entry] <= 1'b0;
         stale_q[entry] <= '0;
+        filled_q[entry] <= 1'b0;
       end else begin
         if (stale_clear_here[entry]) begin
           stale_q[entry][fill_generation] <= 1'b0;
@@ -223,6 +231,7 @@ module odc_ift
             restart_q[entry] <= 1'b0;
           end
           if (s_here[entry] && s_miss) begin
+            filled_q[entry] <= 1'b0;
             if (merge_pick[ENTRY_BITS]) begin
               state_q[entry] <= STATE_MERGE;
             end else begin
@@ -238,6 +247,9 @@ module odc_ift
           end
           if (wake[entry]) begin
             state_q[entry] <= STATE_READY;
+          end
+          if (wake_fill[entry]) begin
+            filled_q[entry] <= 1'b1;
           end
           if (fetch_here[entry]) begin
             sent_q[entry] <= 1'b1;
@@ -419,10 +431,14 @@ module odc_ift
 
     assign place = (entry >= LSU_ENTRIES) ? ch1_place_free : rsp_place_free;
     assign staged = stage_valid & (stage_access.entry == ENTRY_BITS'(entry));
-    assign replay_candidate[entry] = busy_q[entry] & (state_q[entry] == STATE_READY) & ~match_q[entry] & ~staged & place;
+    // A merged entry's pass through the held fill is read in turn with the
+    // replays, and needs no response place
+    assign replay_candidate[entry] = busy_q[entry] & ~match_q[entry] & ~staged
+      & (((state_q[entry] == STATE_READY) & place) | fill_waiting_here[entry]);
   end
 
   assign replay_pick = pick_after(replay_candidate, replay_last_q);
+  assign fill_more = fill_waiting_here != '0;
 
   // Share one read port: fill, then fetch, then replay
   logic                  read_fill;
@@ -459,6 +475,7 @@ module odc_ift
   logic [1:0]              read_fill_way;
   logic                    read_replace;
   logic                    read_generation;
+  logic                    read_pass;
 
   always_comb begin
     read_stored = '0;
@@ -468,6 +485,7 @@ module odc_ift
     read_fill_way = '0;
     read_replace = 1'b0;
     read_generation = 1'b0;
+    read_pass = 1'b0;
     for (int entry = 0; entry < LSU_ENTRIES; entry++) begin
       if (read_entry == ENTRY_BITS'(entry)) begin
         read_stored = lsu_request_q[entry];
@@ -481,6 +499,7 @@ module odc_ift
         read_fill_way = fill_way[entry];
         read_replace = fill_replace[entry];
         read_generation = generation_q[entry];
+        read_pass = fill_waiting_here[entry];
       end
     end
   end
@@ -511,7 +530,7 @@ module odc_ift
     read_access.mask = read_request.mask;
     read_access.id = read_request.id;
     read_access.node = read_request.node;
-    read_access.fill = read_fill;
+    read_access.fill = read_fill | (read_replay & read_pass);
     read_access.fill_way = read_fill_way;
   end
 

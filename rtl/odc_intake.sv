@@ -49,6 +49,7 @@ module odc_intake
   input  logic                         ch1_place_free,
 
   // fill held by the chase unit
+  input  logic                         fill_first,
   input  logic [WORD_BITS-1:0]         fill_tag,
   input  logic [WORD_BITS-1:0]         fill_location,
   input  logic [WORD_BITS-1:0]         fill_bounds,
@@ -233,9 +234,14 @@ module odc_intake
   logic slot_open;
   logic fill_ready;
   logic replay_ready;
+  logic replay_remote;
+  logic replay_lsu;
   logic ch0_ready;
   logic lsu_ready;
-  logic new_open;
+  logic lsu_side;
+  logic turns_open;
+  logic take_ch0;
+  logic take_lsu_side;
   logic grant_fill;
   logic grant_replay;
   logic grant_ch0;
@@ -323,13 +329,23 @@ module odc_intake
   assign ch0_ready = config_valid & ((ch0_lookup & remote_free & ch1_place_free) | (ch0_change & ch1_place_free & ~change_last_q));
   assign lsu_ready = port_valid & rsp_place_free;
 
-  assign grant_fill = slot_open & fill_ready;
-  assign grant_replay = slot_open & ~fill_ready & replay_ready;
-  assign new_open = slot_open & ~fill_ready & ~replay_ready;
-  assign grant_ch0 = new_open & ch0_ready & (turn_ch0_q | ~lsu_ready);
-  assign grant_lsu = new_open & lsu_ready & (~turn_ch0_q | ~ch0_ready);
+  // A staged replay of an LSU lookup waits in the LSU's turn, ahead of a new
+  // LSU request. Ranked above channel 0, it would let a streaming LSU keep
+  // channel 0 out, since each request that loses a slot becomes a replay.
+  assign replay_remote = replay_ready & (stage_access.kind == KIND_REMOTE);
+  assign replay_lsu = replay_ready & (stage_access.kind != KIND_REMOTE);
+  assign lsu_side = replay_lsu | lsu_ready;
 
-  assign fill_writes = grant_fill & fill_tag[TAG_VALID];
+  assign grant_fill = slot_open & fill_ready;
+  assign turns_open = slot_open & ~fill_ready & ~replay_remote;
+  assign take_ch0 = turns_open & ch0_ready & (turn_ch0_q | ~lsu_side);
+  assign take_lsu_side = turns_open & lsu_side & (~turn_ch0_q | ~ch0_ready);
+  assign grant_replay = (slot_open & ~fill_ready & replay_remote) | (take_lsu_side & replay_lsu);
+  assign grant_ch0 = take_ch0;
+  assign grant_lsu = take_lsu_side & ~replay_lsu;
+
+  // Only a fill's first pass writes; the passes of its merged lookups read it
+  assign fill_writes = grant_fill & fill_first & fill_tag[TAG_VALID];
 
   // Take channel 0 and the LSU in turn
   always_ff @(posedge clk) begin
@@ -338,9 +354,9 @@ module odc_intake
       change_last_q <= 1'b0;
       change_write_last_q <= 1'b0;
     end else begin
-      if (grant_ch0) begin
+      if (take_ch0) begin
         turn_ch0_q <= 1'b0;
-      end else if (grant_lsu) begin
+      end else if (take_lsu_side) begin
         turn_ch0_q <= 1'b1;
       end
       change_last_q <= grant_ch0 & ch0_change;
@@ -446,10 +462,10 @@ module odc_intake
     end
   end
 
-  // Track writes for the stale-read check. A fill that writes nothing still
-  // ends its fetch, so a miss in S must not merge onto it in the same cycle.
+  // Track writes for the stale-read check. A first pass that writes nothing
+  // still ends its fetch, so a miss in S must not merge onto it in the same cycle.
   assign fill_write = fill_writes;
-  assign fill_write_now = grant_fill;
+  assign fill_write_now = grant_fill & fill_first;
   assign fill_write_set = stage_access.handle[SET_BITS-1:0];
 
   always_ff @(posedge clk) begin

@@ -109,11 +109,14 @@ module odc_ring
     assign counter_q[index] = count_q;
   end
 
-  // Snapshot the counters each time the ring side has copied the last one
+  // Snapshot the counters each time the ring side has copied the last one.
+  // A clk reset keeps the handshake running, so that the snapshot never
+  // changes while the ring side may copy it. The toggle clears only while the
+  // ring side is in reset, which copies nothing.
   assign snapshot_now = copy_toggle_seen == snapshot_toggle_q;
 
   always_ff @(posedge clk) begin
-    if (!reset_n) begin
+    if (ring_reset_seen) begin
       snapshot_toggle_q <= 1'b0;
     end else if (snapshot_now) begin
       snapshot_toggle_q <= ~snapshot_toggle_q;
@@ -122,7 +125,7 @@ module odc_ring
 
   odc_clock_gate u_snapshot_gate (
     .CLK  (clk),
-    .ENA  (snapshot_now | ~reset_n),
+    .ENA  (snapshot_now),
     .SE   (scan_en),
     .GCLK (snapshot_clock)
   );
@@ -138,12 +141,9 @@ module odc_ring
 
   assign copy_now = snapshot_toggle_seen != copy_toggle_q;
 
+  // Return every toggle, in reset too, where the copy is cleared instead
   always_ff @(posedge ring_clk) begin
-    if (!ring_reset_n) begin
-      copy_toggle_q <= 1'b0;
-    end else if (copy_now) begin
-      copy_toggle_q <= snapshot_toggle_seen;
-    end
+    copy_toggle_q <= snapshot_toggle_seen;
   end
 
   odc_clock_gate u_copy_gate (
@@ -207,6 +207,8 @@ module odc_ring
   logic                         word_valid_q;
   logic                         clk_reset_last_q;
   logic                         config_write;
+  logic                         config_idle;
+  logic                         resend_q;
   logic                         send;
 
   assign config_write = write_here & ((address == REGISTER_HOP_LIMIT) | (address == REGISTER_EPOCH) | (address == REGISTER_STUB_NODE));
@@ -240,23 +242,30 @@ module odc_ring
     end
   end
 
-  // Send the word after a write, after a ring reset and when a clk reset ends
-  assign send = ~word_valid_q | config_write | (clk_reset_last_q & ~clk_reset_seen);
+  // Send the word after a ring reset and when a clk reset ends. A write sends
+  // it only once the last toggle has come back, because a second toggle in
+  // flight would return the toggle to the value already acknowledged.
+  assign config_idle = applied_toggle_seen == config_toggle_q;
+  assign send = ~word_valid_q | (clk_reset_last_q & ~clk_reset_seen) | ((config_write | resend_q) & config_idle);
 
   always_ff @(posedge ring_clk) begin
     if (!ring_reset_n) begin
       word_valid_q <= 1'b0;
       config_toggle_q <= 1'b0;
-    end else if (send) begin
-      word_valid_q <= 1'b1;
-      config_toggle_q <= ~config_toggle_q;
+      resend_q <= 1'b0;
+    end else begin
+      resend_q <= (config_write | resend_q) & ~send;
+      if (send) begin
+        word_valid_q <= 1'b1;
+        config_toggle_q <= ~config_toggle_q;
+      end
     end
   end
 
   // Register reads
   logic applied;
 
-  assign applied = config_valid_seen & (applied_toggle_seen == config_toggle_q);
+  assign applied = config_valid_seen & config_idle & ~resend_q;
 
   always_comb begin
     read_value = '0;
