@@ -169,12 +169,12 @@ diff -ruN a/rtl/odc_way.sv b/rtl/odc_way.sv
    logic                  holds;
    logic                  forward;
 +  logic                  stale;
- 
-   // Choose read or fill data
-   assign tag_word = fill_here ? fill_tag : tag_read;
-@@ -62,14 +63,18 @@
-   assign holds = read_valid & ~masked & tag_word[TAG_VALID] & (tag_word[TAG_BITS-1:0] == tag);
-   assign forward = tag_word[TAG_FORWARD];
+   logic                  upper_below;
+   logic                  upper_equal;
+   logic                  lower_below;
+@@ -71,14 +72,18 @@
+   assign upper_equal = offset[OFFSET_BITS-1:OFFSET_BITS/2] == bounds_word[ADDRESS_BITS-1:ADDRESS_BITS/2];
+   assign lower_below = offset[OFFSET_BITS/2-1:0] < bounds_word[ADDRESS_BITS/2-1:0];
  
 -  // Decode the epoch for the stale-forward compare against epoch_q
 +  // Mark a forwarding entry stale when the migration epoch is 1 to 2048
@@ -191,5 +191,5 @@ diff -ruN a/rtl/odc_way.sv b/rtl/odc_way.sv
 -    forward_q <= holds & forward;
 +    forward_q <= holds & forward & ~stale;
      vacant_q <= read_valid & ~masked & ~tag_word[TAG_VALID];
-     bounds_ok_q <= offset < bounds_word[ADDRESS_BITS-1:0];
+     bounds_ok_q <= upper_below | (upper_equal & lower_below);
      rights_ok_q <= (mask & ~bounds_word[BOUNDS_RIGHTS_LOW+MASK_BITS-1:BOUNDS_RIGHTS_LOW]) == '0;

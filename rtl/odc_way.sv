@@ -49,6 +49,9 @@ module odc_way
   logic                  masked;
   logic                  holds;
   logic                  forward;
+  logic                  upper_below;
+  logic                  upper_equal;
+  logic                  lower_below;
 
   // Choose read or fill data
   assign tag_word = fill_here ? fill_tag : tag_read;
@@ -62,6 +65,12 @@ module odc_way
   assign holds = read_valid & ~masked & tag_word[TAG_VALID] & (tag_word[TAG_BITS-1:0] == tag);
   assign forward = tag_word[TAG_FORWARD];
 
+  // Compare the offset with the limit in two halves side by side, because a
+  // single chain from the macro's low bits leaves R too little slack
+  assign upper_below = offset[OFFSET_BITS-1:OFFSET_BITS/2] < bounds_word[ADDRESS_BITS-1:ADDRESS_BITS/2];
+  assign upper_equal = offset[OFFSET_BITS-1:OFFSET_BITS/2] == bounds_word[ADDRESS_BITS-1:ADDRESS_BITS/2];
+  assign lower_below = offset[OFFSET_BITS/2-1:0] < bounds_word[ADDRESS_BITS/2-1:0];
+
   // Decode the epoch for the stale-forward compare against epoch_q
   assign entry_epoch = tag_word[WORD_BITS-1:TAG_EPOCH_LOW];
 
@@ -71,7 +80,7 @@ module odc_way
     hit_q <= holds & ~forward;
     forward_q <= holds & forward;
     vacant_q <= read_valid & ~masked & ~tag_word[TAG_VALID];
-    bounds_ok_q <= offset < bounds_word[ADDRESS_BITS-1:0];
+    bounds_ok_q <= upper_below | (upper_equal & lower_below);
     rights_ok_q <= (mask & ~bounds_word[BOUNDS_RIGHTS_LOW+MASK_BITS-1:BOUNDS_RIGHTS_LOW]) == '0;
     location_q <= location_word[59:0];
     successor_set_q <= location_word[SET_BITS-1:0];
