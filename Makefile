@@ -19,8 +19,9 @@ SIGNOFF_CONFIG := signoff/odc.toml
 CI := build/ci
 
 # Continuous integration: sources, bench, coverage and mutants by sign-off, the ECO
-# revision's sources, bench and coverage, the flow through placement with its checks
-# and equivalence, the spare pool check, and the early sign-off
+# revision's sources, bench and coverage, the ring node's unit bench on both revisions,
+# the flow through placement with its checks and equivalence, the spare pool check, and
+# the early sign-off
 .PHONY: ci ci-function ci-mutants ci-spares ci-early
 ci:
 	@scripts/ci_steps.sh

@@ -5,7 +5,7 @@ failed=0
 passed=0
 
 # Run each step to its end, so that one failure does not hide another
-for step in ci-function eco-function ci-mutants flow ci-spares ci-early; do
+for step in ci-function eco-function ring-bench eco-ring-bench ci-mutants flow ci-spares ci-early; do
     echo "ci: make $step"
     if make --no-print-directory "$step"; then
         passed=$((passed + 1))
