@@ -248,10 +248,12 @@ module odc_ring
   assign config_idle = applied_toggle_seen == config_toggle_q;
   assign send = ~word_valid_q | (clk_reset_last_q & ~clk_reset_seen) | ((config_write | resend_q) & config_idle);
 
+  // A ring reset leaves the toggle at the acknowledged value, so that the word
+  // sent after the reset is not taken as acknowledged before it arrives
   always_ff @(posedge ring_clk) begin
     if (!ring_reset_n) begin
       word_valid_q <= 1'b0;
-      config_toggle_q <= 1'b0;
+      config_toggle_q <= applied_toggle_seen;
       resend_q <= 1'b0;
     end else begin
       resend_q <= (config_write | resend_q) & ~send;
