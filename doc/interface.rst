@@ -201,7 +201,8 @@ The network has two virtual channels. Channel 0 carries requests: stub
 fetches going out, and remote lookups, invalidations and migration updates
 coming in. Channel 1 carries responses: fills coming in, and remote lookup
 responses and acknowledgements going out. The block always sinks channel 1,
-so requests never block responses.
+so requests never block responses. A fill waits in the receive buffer only
+while the lookups merged onto the fill before it take their passes.
 
 Transfers are credit based in both directions.
 
@@ -255,8 +256,10 @@ A STUB_FETCH goes to the node in the ``STUB_NODE`` register. The memory answers
 with the handle's stub in a FILL that echoes the fetch's entry, generation and
 reset number. The block writes a fill only if its entry still waits on that
 generation and its reset number is the current one. Any other fill is dropped,
-and its buffers are returned. A fill never waits for a directory slot or a
-transmit credit before its buffers are freed.
+and its buffers are returned. A fill's buffers are freed when the block takes
+it, which waits for no transmit credit and no directory slot of its own, but
+only for the passes of the lookups that merged onto the fill before it (see
+`Ordering`_).
 
 Lookups of a handle that already has a fetch outstanding wait for that fetch's
 fill and are answered from it as the first lookup is, so the block never has
@@ -332,7 +335,7 @@ Address     Register         Access  Reset        Contents
 0x0C        FILLS            R       0            Fills written into the directory
 0x0D        FAULTS           R       0            Responses with status 2 to 5, LSU and remote
 0x0E        INVALIDATIONS    R       0            ACK messages sent
-0x0F        REPLAYS          R       0            Accesses restarted from their request
+0x0F        REPLAYS          R       0            Accesses restarted from their request after a change
 ==========  ===============  ======  ===========  ==========================================
 
 Other addresses read 0. Writes to read-only registers and to other
@@ -342,7 +345,10 @@ stored; the others read 0.
 HOP_LIMIT, EPOCH and STUB_NODE reset with ``ring_rst_n``. The counters are
 32 bits, wrap, and live in the ``clk`` domain, where ``rst_n`` clears them. A
 read returns a copy in the ring domain that is at most 32 ``ring_clk`` cycles
-old, so no read waits for the ``clk`` domain.
+old, so no read waits for the ``clk`` domain. The copies go on through a
+``rst_n`` alone, which counts as 0 from its start. After a ``ring_rst_n`` alone
+a counter reads 0 until the first copy, at most 8 ``ring_clk`` cycles after the
+reset ends.
 
 Configuration in the ``clk`` domain
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -352,7 +358,9 @@ the reset number. The ring side sends these as one configuration word after
 each write to one of them and after either reset ends. A write takes effect
 in the ``clk`` domain at most 16 ``ring_clk`` cycles after its word leaves
 ``ring_out``. STATUS[0] reads 1 when the ``clk`` domain has acknowledged the
-latest configuration word, so you can poll it after a write.
+latest configuration word, so you can poll it after a write. It reads 0 from
+the ring cycle after a write until then, also after several writes in
+consecutive ring cycles, which the ring side sends as one word.
 
 The ``clk`` domain accepts no lookup and returns no initial credit after
 ``rst_n`` until a configuration word has arrived. A ``ring_rst_n`` alone does
@@ -374,10 +382,14 @@ seen and both are correct.
    * - Two lookups of one handle (LSU or remote)
      - Order free. Each is answered from the directory as it stands when it
        reads it.
-   * - A lookup misses while a live fetch of its handle is outstanding
+   * - An LSU lookup misses while a live fetch of its handle is outstanding
      - The lookup waits for that fetch's fill and takes it as the first
        lookup does, NO_OBJECT for a fill that is not valid. One fetch is
-       sent.
+       sent. The fetch stops being live when its fill is taken, so a later
+       miss sends a fetch of its own. A lookup that must respond while no
+       response place is free reads the directory again later, and after a
+       fill that was not valid it fetches again. A remote lookup answers MISS
+       and never waits for a fetch.
    * - A lookup and an INVALIDATE or MIGRATE of a handle on the lookup's chain
      - If the lookup's response is committed before the change is written,
        it carries the old location and leaves ``lsu_rsp`` (or channel 1)
@@ -387,6 +399,8 @@ seen and both are correct.
    * - A lookup that has taken a hop, and any INVALIDATE or MIGRATE
      - The lookup restarts from its request, whatever handle the message
        names, because the message may change an earlier handle of its chain.
+       A stream of changes that keeps one in flight at all times can
+       therefore hold back lookups that hop for as long as it lasts.
    * - A fetch and an INVALIDATE or MIGRATE of its handle
      - A change is applied when the block takes it from its receive buffer,
        which can be some cycles after it arrived. A fetch sent before that is
@@ -421,9 +435,8 @@ seen and both are correct.
      - Order free. The channels are independent.
    * - Requests from the LSU and from channel 0 in one cycle
      - Order free. The block takes them in turn, and neither starves the
-       other. An LSU lookup that waits in the in-flight table to be issued
-       again takes the LSU's turn, so channel 0 gets at least every second
-       slot that fills, hops and remote lookups leave while both wait.
+       other. An LSU lookup that lost its slot and waits in the in-flight
+       table takes the LSU's turn.
 
 A lookup can be restarted only by a change that is taken while it is in
 flight, so it is restarted at most once for each INVALIDATE or MIGRATE taken
@@ -547,8 +560,10 @@ The hop limit applies as before. A stale entry met at the hop limit is fetched
 too, and the lookup answers HOP_LIMIT if the fetched stub forwards. A chain of
 stale entries therefore takes one fetch for each hop. A hop from a fetched stub
 is taken even while no response place is free, so the lookup does not fetch
-the same stub again. A stub left in memory with an older epoch is fetched
-again by every later lookup that meets it in the directory.
+the same stub again. A lookup that must answer from the fetched stub while no
+response place is free reads the directory again later and fetches the stub
+again if it meets the older entry. A stub left in memory with an older epoch
+is fetched again by every later lookup that meets it in the directory.
 
 Each stale entry adds a fetch and a fill to the lookup's latency. FILLS counts
 the fill and HOPS the hop from the fetched stub. Lookups that meet no older

@@ -99,7 +99,11 @@ any other cycle the slot arbiter gives the slot, in this order of priority, to
 An LSU request that loses the slot in its issue cycle enters the in-flight
 table as a waiting replay. Ranked above channel 0, such replays would keep
 channel 0 out for as long as the LSU streams, because each new request would
-lose its slot to the replay before it. They wait in the LSU's turn instead.
+lose its slot to the replay before it. They wait in the LSU's turn instead, so
+while both wait channel 0 gets every second slot that S, the fills and the
+remote lookups' replays leave. The stage register is loaded in every cycle. An
+access that it held and that did not take the slot stays waiting in the table
+and is read again later.
 
 The in-flight table has one read port, which a fill's first pass takes first,
 then a pending stub fetch for ``odc_chase``, then a replay or a merged access's
@@ -147,12 +151,20 @@ handle and is issued again later.
 Accesses that merged onto the same fetch take the same fill. At the first pass
 each of them waits for a pass of its own, which the table reads in turn with
 its replays and which needs no response place to be read. ``odc_chase`` holds
-the fill until every one of them has been issued, and the next fill waits in
-the receive buffer meanwhile. Such a pass writes nothing and decides as the
-first pass does, so a fill that is not valid answers every merged access
-NO_OBJECT, and in the stale-forward revision each follows the fetched stub
-whatever its epoch. A merged access therefore ends within one fetch, whatever
-later lookups of its handle do.
+the fill while any of them still waits for its pass, and the next fill waits in
+the receive buffer meanwhile. A change that marks one of them restarts it from
+its request instead, and ``rst_n`` drops them all with the fill. Such a pass
+writes nothing and decides as the first pass does, so a fill that is not valid
+answers every merged access NO_OBJECT, and in the stale-forward revision each
+follows the fetched stub whatever its epoch. A merged access therefore ends
+within one fetch, whatever later lookups of its handle do, unless it must
+respond while no response place is free. It then waits at its current handle
+as a first pass does, and its replay reads the directory, so after a fill that
+was not valid it misses and fetches again.
+
+The fetch stops being live at the first pass. A lookup that misses on the
+handle from then on sends a fetch of its own, and one that is in S in the first
+pass's slot is replayed as if the fill had written its set.
 
 Remote lookups take the same path without the bounds and rights check, so an
 object whose limit is 0 answers OK. A remote lookup that misses is answered
@@ -270,13 +282,16 @@ nothing is written. In S the operation drives the second compare port and marks
 matches again, by handle and by hop count, which catches accesses that issued
 or hopped in the two cycles between.
 
-*Merged misses.* A miss in S uses the second compare port to look for a live
-(not stale) fetch outstanding on its handle. If there is one it waits for that
-fill. This keeps a handle from being fetched twice or filled into two ways.
+*Merged misses.* An LSU lookup's miss in S uses the second compare port to
+look for a live (not stale) fetch outstanding on its handle. If there is one it
+waits for that fill. This keeps a handle from being fetched twice or filled
+into two ways. A remote lookup answers MISS even while a fetch of its handle is
+outstanding.
 
 *Stale reads.* An operation in S whose set was written by another operation
 after its read has used stale data. It is replayed from its current handle,
-because a hop's slot cannot be delayed.
+because a hop's slot cannot be delayed. A fill pass uses the fill data, so it
+is never replayed for a stale read.
 
 *Fetches and fills.* Each stub fetch carries its entry index, a generation bit
 and the reset number. A fetch whose entry is marked becomes stale, and its fill
@@ -364,11 +379,17 @@ Crossings
    * - Configuration word (hop limit, epoch, stub node, reset number, valid)
      - ring_clk
      - clk
-     - Held data, toggle through ``odc_sync``, toggle returned when applied
+     - Held data, toggle through ``odc_sync``, toggle returned when applied.
+       A write while a toggle is out is sent with the next toggle, once the
+       last one has come back, and later writes join it. A ring reset leaves
+       the toggle at the returned value.
    * - Counter copies (8 x 32 bits)
      - clk
      - ring_clk
-     - Held snapshot, toggle through ``odc_sync``, refreshed continuously
+     - Held snapshot, toggle through ``odc_sync``, toggle returned when
+       copied, refreshed continuously. The snapshot changes only when the
+       toggle has come back, in a ``clk`` reset too, and the toggle clears
+       only while the ring side is in reset, which copies nothing.
    * - ``clk`` domain in reset
      - clk
      - ring_clk
