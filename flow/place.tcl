@@ -202,7 +202,11 @@ set inner_low [expr {[lindex [lsort -integer [lmap box [dict get $ways [lindex $
 set inner_high [expr {[lindex [lsort -integer [lmap box [dict get $ways [lindex $east_ways 0]] { $box xMax }]] end] - $pull_margin}]
 set pulled 0
 foreach inst [dict get $members requests] {
-    lassign [$inst getLocation] x y
+    # Skip a buffer of the list that timing-driven placement has removed
+    if {[catch {$inst getLocation} location]} {
+        continue
+    }
+    lassign $location x y
     set width [[$inst getMaster] getWidth]
     set height [[$inst getMaster] getHeight]
     if {$x >= $inner_low && $x + $width <= $inner_high} {
