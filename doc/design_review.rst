@@ -7,7 +7,9 @@ worked concrete cases through it by hand, which gave findings R1 to R12, and a
 second review of the plan gave four more cases, S1 to S4. A third review read
 only the requirements and the plan's sections on the spare cell pool and the
 metal-only change, with the change as the ECO stage maps it and a placed
-layout with the pool, and gave findings P1 to P6.
+layout with the pool, and gave findings P1 to P6. A fourth review read only the
+requirements and the plan's changed rules for the slot turns, merged lookups,
+STATUS[0] and the counter snapshot, and gave findings Q1 to Q13.
 
 The fixes below are part of the *Object location directory cache
 specification*. A run marked planned does not exist yet, and "passes" names the
@@ -283,5 +285,130 @@ Spare cell pool
      - low
      - The section says that the ways are not fenced and why.
      - ``make check`` (regions of the placed layout)
+     - fixed in the plan
+
+Slot turns, merged lookups and the crossings
+--------------------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 8 28 20 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - Q1
+     - The LSU streams while channel 0 brings INVALIDATEs back to back. A
+       lookup that hops is marked by a change in every attempt and never
+       finishes.
+     - medium
+     - None in the RTL. Marking every hopped access is what keeps a change
+       from being missed on an earlier handle of a chain. The interface's
+       Ordering section states that such a stream holds back lookups that hop
+       for as long as it lasts.
+     - --
+     - listed in the plan
+   * - Q2
+     - An LSU replay held in the one stage register through channel 0's turn
+       would block the merged passes behind it.
+     - medium
+     - The plan states that the stage register is loaded in every cycle, and
+       that an access it held that did not take the slot is read again later.
+     - ``+test=fills`` and ``+test=invalidate`` (merged passes while channel
+       0 streams)
+     - fixed in the plan
+   * - Q3
+     - The Ordering row gave a fairness bound in slots, which the ports cannot
+       show, and REPLAYS did not say whether a request that lost its slot
+       counts.
+     - low
+     - The slot bound stays in the specification with the S slots named, and
+       REPLAYS counts restarts after a change only.
+     - --
+     - fixed in the plan
+   * - Q4
+     - A merged pass that must respond without a response place is read
+       again as a replay, misses after a fill that was not valid, and fetches
+       again, against "one fetch is sent".
+     - high
+     - The plan states the case: such an access waits at its current handle
+       as a first pass does, and may fetch again. The row says one fetch is
+       sent while it is live.
+     - ``+test=full`` (every response place taken)
+     - fixed in the plan
+   * - Q5
+     - Read literally, the chase unit held the fill until every merged access
+       was issued, which never happens once a change restarts one of them.
+     - high
+     - The fill is held only while a merged access still waits for its pass.
+       A marked one restarts and ``rst_n`` drops them all.
+     - ``+test=fills`` and ``+test=resets``
+     - fixed in the plan
+   * - Q6
+     - "The next fill waits in the receive buffer" contradicted "a fill never
+       waits for a directory slot" and gave no bound.
+     - medium
+     - The interface says that a fill waits only for the passes of the fill
+       before it, which are read in turn with the replays.
+     - ``+test=fills`` (longest wait 180 cycles)
+     - fixed in the plan
+   * - Q7
+     - A miss on the handle in the first pass's slot, or after it, was not
+       stated: it could merge onto a fetch that has already filled.
+     - medium
+     - The fetch stops being live at the first pass. A miss in that slot is
+       replayed as if the fill had written its set, and a later miss fetches.
+     - ``+test=fills``
+     - fixed in the plan
+   * - Q8
+     - The stale-read rule, read literally, replayed a merged pass that meets
+       a write to its set.
+     - low
+     - A fill pass is never replayed for a stale read.
+     - ``+test=fills``
+     - fixed in the plan
+   * - Q9
+     - The Ordering row let a remote lookup merge onto an LSU fetch, which
+       would tie the kept entries to channel 0 credit.
+     - medium
+     - The row names LSU lookups, and remote lookups answer MISS at once.
+     - ``+test=full`` (remote lookups under a full table)
+     - fixed in the plan
+   * - Q10
+     - The configuration crossing's rule for a write while a toggle is out
+       was not stated, and STATUS[0] could read 1 between the return and the
+       next word.
+     - medium
+     - Writes while a toggle is out are sent as one word once it returns, and
+       STATUS[0] stays 0 while one waits.
+     - ``+test=ring`` (2 to 6 writes in consecutive ring cycles)
+     - passes (bench)
+   * - Q11
+     - After a ring reset alone, following an odd number of words, the word
+       sent after the reset flipped the toggle to the value already returned,
+       and STATUS[0] read 1 before the clk domain had the reset values.
+     - high
+     - The toggle takes the returned value during a ring reset.
+     - ``+test=ring`` (STATUS after a ring reset alone)
+     - planned
+   * - Q12
+     - The counter crossing's hold and its behaviour in each reset were not
+       stated, so ``rst_n`` could tear a copy.
+     - medium
+     - The snapshot changes only after its toggle has come back, in a
+       ``clk`` reset too, and the ring side returns every toggle.
+     - ``make ring-bench`` (2,000 ``clk`` resets in the copy window, ring
+       resets and both)
+     - passes
+   * - Q13
+     - "At most 32 ``ring_clk`` cycles old" was not stated around a long
+       ``rst_n`` or right after a ring reset.
+     - low
+     - The interface states both: the copies go on through ``rst_n``, and a
+       counter reads 0 for at most 8 cycles after a ring reset alone.
+     - --
      - fixed in the plan
 
