@@ -192,11 +192,9 @@ foreach way $guided_ways {
 set_dont_touch [get_nets scan_en]
 global_placement -timing_driven -density $place_density
 
-# Pull the stored requests that the placer spread beyond the inner ways back inside,
-# each as far inside the edge as it lay outside, so that they keep their spread
-# instead of piling up on the edge. A fence would shut the way logic and port logic
-# out of the bands, and the replay read-out in the centre keeps nearly all of them
-# within reach anyway.
+# Pull the stored requests that the placer spread beyond the inner ways back to their
+# edge. A fence would shut the way logic and port logic out of the bands, and the
+# replay read-out in the centre keeps nearly all of them within reach anyway.
 set pull_margin [expr {round($request_margin * $dbu)}]
 set inner_low [expr {[lindex [lsort -integer [lmap box [dict get $ways [lindex $west_ways end]] { $box xMin }]] 0] + $pull_margin}]
 set inner_high [expr {[lindex [lsort -integer [lmap box [dict get $ways [lindex $east_ways 0]] { $box xMax }]] end] - $pull_margin}]
@@ -212,11 +210,7 @@ foreach inst [dict get $members requests] {
     if {$x >= $inner_low && $x + $width <= $inner_high} {
         continue
     }
-    if {$x < $inner_low} {
-        set x [expr {min(2 * $inner_low - $x, $inner_high - $width)}]
-    } else {
-        set x [expr {max(2 * ($inner_high - $width) - $x, $inner_low)}]
-    }
+    set x [expr {min(max($x, $inner_low), $inner_high - $width)}]
     if {$y + $height > $row_low - $halo && $y < $row_high + $halo} {
         set y [expr {$y - $row_low < $row_high - $y ? $row_low - $halo - $height : $row_high + $halo}]
     }
