@@ -45,6 +45,20 @@ proc slow_trim_feeds {limit} {
     return $found
 }
 
+# Buffers of the tree builder whose input sees more slew than a limit
+proc slow_tree_buffers {limit} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match clkbuf_* [$inst getName]] || [$inst findITerm A] eq "NULL"} {
+            continue
+        }
+        if {[driver_of [[$inst findITerm A] getNet]] ne "" && [get_property [get_pins [$inst getName]/A] slew_max] > $limit} {
+            lappend found $inst
+        }
+    }
+    return $found
+}
+
 # Count what fails on the extracted wires and in the router's rules
 proc count_failures {reports name} {
     extract_parasitics -ext_model_file $::rules
@@ -61,9 +75,9 @@ proc count_failures {reports name} {
         limits [regexp -all -line {VIOLATED} $text] \
         router [regexp -all -line {^violation type} [read $channel]] \
         spread [expr {max($slow_spread, $fast_spread)}] \
-        feeds [llength [slow_trim_feeds $::clock_slew_limit]]]
+        feeds [expr {[llength [slow_trim_feeds $::clock_slew_limit]] + [llength [slow_tree_buffers $::clock_slew_limit]]}]]
     close $channel
-    puts [format "Eco: %s, setup %.1f ps, hold %.1f ps, %d load limit violations, %d router violations, clock spread %.1f ps late at SS and %.1f ps early at FF, %d trim buffers over the clock slew limit" \
+    puts [format "Eco: %s, setup %.1f ps, hold %.1f ps, %d load limit violations, %d router violations, clock spread %.1f ps late at SS and %.1f ps early at FF, %d trim and tree buffers over the clock slew limit" \
         $name [sta::time_sta_ui [dict get $failures setup]] [sta::time_sta_ui [dict get $failures hold]] \
         [dict get $failures limits] [dict get $failures router] $slow_spread $fast_spread [dict get $failures feeds]]
     return $failures
@@ -134,6 +148,19 @@ while {[fails $failures]} {
             incr moved
         }
         puts "Eco: $moved trim buffers moved toward their drivers"
+
+        # Move each tree buffer whose input sees more slew than the limit halfway to the
+        # driver of its input. Behind the gates of the stored requests, a BUFx24 that
+        # feeds four buffers up to 50 um away left two of them at 62.5 ps (repair-5).
+        set moved 0
+        foreach inst [slow_tree_buffers $clock_slew_limit] {
+            set driver [driver_of [[$inst findITerm A] getNet]]
+            lassign [$inst getLocation] x y
+            lassign [$driver getLocation] driver_x driver_y
+            $inst setLocation [expr {($x + $driver_x) / 2}] [expr {($y + $driver_y) / 2}]
+            incr moved
+        }
+        puts "Eco: $moved tree buffers moved toward their drivers"
         repair_design
         repair_timing -setup -setup_margin $eco_setup_margin
 

@@ -30,7 +30,7 @@ set layout_hold_margin 8
 set layout_least_hold 6
 set layout_clock_spread 34
 set layout_trim_rounds 2
-set layout_repair_rounds 4
+set layout_repair_rounds 6
 set layout_route_calls 4
 
 # Hand-off
