@@ -76,7 +76,7 @@ diff -ruN a/tb/odc_model.sv b/tb/odc_model.sv
 diff -ruN a/tb/odc_tb.sv b/tb/odc_tb.sv
 --- a/tb/odc_tb.sv
 +++ b/tb/odc_tb.sv
-@@ -194,6 +194,9 @@
+@@ -198,6 +198,9 @@
    // while a new configuration crosses, fetches may use either stub node
    bit          config_changing;
  
@@ -86,7 +86,7 @@ diff -ruN a/tb/odc_tb.sv b/tb/odc_tb.sv
    // ------------------------------------------------------------------
    // Reference model and counters
    // ------------------------------------------------------------------
-@@ -1672,8 +1675,8 @@
+@@ -1706,8 +1709,8 @@
        end while (!status[0] && polls < 20);
        if (!status[0])
          fail($sformatf("STATUS[0] still 0 after %0s", reason));
@@ -97,7 +97,7 @@ diff -ruN a/tb/odc_tb.sv b/tb/odc_tb.sv
        if (status[7:4] != reset_number)
          fail($sformatf("STATUS reset number %0d, expected %0d", status[7:4], reset_number));
        if (status[31:8] != '0 || status[3:2] != '0)
-@@ -1683,6 +1686,7 @@
+@@ -1717,6 +1720,7 @@
        cfg_stub_node = ring_stub_node;
        config_changing = 1'b0;
        model.hop_limit = effective_hop_limit(cfg_hop_limit);
@@ -105,7 +105,7 @@ diff -ruN a/tb/odc_tb.sv b/tb/odc_tb.sv
      endtask
  
      task automatic configure(logic [5:0] register_address, logic [31:0] data);
-@@ -3593,9 +3597,9 @@
+@@ -3811,9 +3815,9 @@
        wait_idle("fills with no response place");
        rsp_ready_mode = READY_HIGH;
  
@@ -118,7 +118,7 @@ diff -ruN a/tb/odc_tb.sv b/tb/odc_tb.sv
        phase("hop after an epoch write, places taken");
        begin
          handle_t     chain;
-@@ -3609,10 +3613,11 @@
+@@ -3827,10 +3831,11 @@
          move_object(successor);
          wait_idle("drop its successor from the directory");
          configure(REG_EPOCH, 32'h1);
@@ -131,7 +131,7 @@ diff -ruN a/tb/odc_tb.sv b/tb/odc_tb.sv
          rsp_ready_mode = READY_LOW;
          for (int count = 0; count < RESPONSE_PLACES + SKID_DEPTH + 2; count++)
            lsu_send(good_lookup(hits[count % 12]));
-@@ -3622,11 +3627,16 @@
+@@ -3840,11 +3845,16 @@
          next_cycle(100);
          rsp_ready_mode = READY_HIGH;
          wait_idle("hop after an epoch write");
@@ -152,7 +152,7 @@ diff -ruN a/tb/odc_tb.sv b/tb/odc_tb.sv
        end
  
        phase("full table with channel 1 blocked");
-@@ -4451,6 +4461,237 @@
+@@ -4810,6 +4820,237 @@
        check_counters("random", 1'b0, 1'b0);
      endtask
  
@@ -390,7 +390,7 @@ diff -ruN a/tb/odc_tb.sv b/tb/odc_tb.sv
    endclass
  
    odc_bench bench;
-@@ -4562,6 +4803,7 @@
+@@ -4921,6 +5162,7 @@
      cfg_epoch = '0;
      cfg_stub_node = '0;
      config_changing = 1'b0;
@@ -398,7 +398,7 @@ diff -ruN a/tb/odc_tb.sv b/tb/odc_tb.sv
      count_lookups = 0;
      count_remote = 0;
      count_hits = 0;
-@@ -4659,6 +4901,7 @@
+@@ -5021,6 +5263,7 @@
        "ring":       bench.test_ring();
        "resets":     bench.test_resets();
        "random":     bench.test_random();

@@ -119,6 +119,10 @@ module odc_tb;
   // the return of its acknowledgement
   localparam int STATUS_READS = 32;
 
+  // STATUS reads in every ring cycle after a ring reset: up to 3 cycles of
+  // synchronizer, the word's crossing and its return
+  localparam int RESET_STATUS_READS = 40;
+
   localparam longint NOT_YET = 64'h7fff_ffff_ffff;
 
   localparam int TRACE_DEPTH = 16384;
@@ -220,6 +224,7 @@ module odc_tb;
     bit         timed;
     bit         hit;
     bit         expect_no_object;
+    bit         limit_probe;
   } lookup_t;
 
   typedef enum int {READY_HIGH, READY_TOGGLE, READY_RANDOM, READY_LOW} ready_mode_t;
@@ -246,6 +251,13 @@ module odc_tb;
   int          latency_worst;
   longint      ready_first_cycle;
   longint      response_wait_most;
+
+  // Lookups that may meet either of two hop limits: the cycle in which each
+  // was taken, and whether it answered HOP_LIMIT after probe_old_hops hops
+  longint      probe_accepted[$];
+  bit          probe_old_limit[$];
+  int          probe_old_hops;
+  bit          probe_stop;
 
   // ------------------------------------------------------------------
   // Network partner
@@ -339,6 +351,8 @@ module odc_tb;
 
   logic [47:0] ring_queue[$];
   logic [47:0] ring_answers[$];
+  longint      ring_answer_cycles[$];
+  bit          log_answer_cycles;
   bit          ring_previous_valid;
   logic [47:0] ring_previous_word;
   bit          ring_previous_in_reset;
@@ -385,6 +399,12 @@ module odc_tb;
   // ------------------------------------------------------------------
 
   handle_t pool[$];
+
+  // one set as the block must keep it
+  handle_t way_handle[4];
+  bit      way_held[4];
+  int      way_counter;
+  int      way_replacements;
 
   // cached objects that channel 0 messages name while the LSU streams
   handle_t channel0_changes[$];
@@ -608,6 +628,7 @@ module odc_tb;
       lookup.timed = timed;
       lookup.hit = timed;
       lookup.expect_no_object = 1'b0;
+      lookup.limit_probe = 1'b0;
       return lookup;
     endfunction
 
@@ -619,6 +640,7 @@ module odc_tb;
       lookup.timed = timed;
       lookup.hit = timed;
       lookup.expect_no_object = 1'b0;
+      lookup.limit_probe = 1'b0;
       return lookup;
     endfunction
 
@@ -1186,6 +1208,12 @@ module odc_tb;
                          id, lookup.handle, status, address, home));
         else
           count_faults++;
+      end else if (lookup.limit_probe && status == STATUS_HOP_LIMIT && address == '0 && home == '0) begin
+        probe_accepted.push_back(id_accepted[id]);
+        probe_old_limit.push_back(1'b1);
+        count_faults++;
+        count_hops += probe_old_hops;
+        count_hops_most += probe_old_hops;
       end else if (!model.check_answer(lookup.handle, lookup.offset, lookup.mask, 1'b0, id_accepted[id], cycle, status, address,
                               home)) begin
         fail($sformatf("LSU response id %0d handle %h offset %h mask %h: status %0d address %h home %h, expected %s (stub in memory %h)",
@@ -1195,6 +1223,10 @@ module odc_tb;
           $display("VERSIONS%s", model.describe_versions(lookup.handle));
       end else begin
         count_answer(status);
+        if (lookup.limit_probe) begin
+          probe_accepted.push_back(id_accepted[id]);
+          probe_old_limit.push_back(1'b0);
+        end
         if (lookup.timed && latency != HIT_LATENCY + 2 * model.matched_hops)
           fail($sformatf("lookup id %0d of handle %h with %0d hops answered in cycle %0d, expected cycle %0d",
                          id, lookup.handle, model.matched_hops, latency, HIT_LATENCY + 2 * model.matched_hops));
@@ -1578,6 +1610,8 @@ module odc_tb;
       end
       if (r_ring_valid)
         ring_answers.push_back(r_ring_data);
+      if (r_ring_valid && log_answer_cycles)
+        ring_answer_cycles.push_back(cycle);
 
       // registers return to their reset values once the reset has arrived
       if (!ring_rst_n && ring_cycle >= ring_fall_cycle + 2) begin
@@ -2764,6 +2798,190 @@ module odc_tb;
       end
       check_counters("fills", 1'b0, 1'b0, 4);
       merged_lookups();
+      fill_way_order();
+    endtask
+
+    // ------------------------------------------------------------------
+    // Fill ways in one set
+    // ------------------------------------------------------------------
+
+    // The ways of one set as the block must keep them
+    function automatic bit way_holds(handle_t handle);
+      foreach (way_held[way])
+        if (way_held[way] && way_handle[way] == handle)
+          return 1'b1;
+      return 1'b0;
+    endfunction
+
+    // A fill takes the lowest vacant way, else the counter's way, and the
+    // counter advances only when such a fill replaces a valid entry.
+    function automatic void way_fill(handle_t handle);
+      int way;
+      if (way_holds(handle))
+        return;
+      way = -1;
+      for (int candidate = 3; candidate >= 0; candidate--)
+        if (!way_held[candidate])
+          way = candidate;
+      if (way < 0) begin
+        way = way_counter;
+        way_counter = (way_counter + 1) % 4;
+        way_replacements++;
+      end
+      way_handle[way] = handle;
+      way_held[way] = 1'b1;
+    endfunction
+
+    function automatic string way_text();
+      string text;
+      text = "";
+      foreach (way_held[way])
+        text = {text, way_held[way] ? $sformatf(" %h", way_handle[way]) : " vacant"};
+      return $sformatf("ways%s, counter %0d", text, way_counter);
+    endfunction
+
+    // Seven objects of one set after a clk reset, which clears the
+    // round-robin counter. Each step is a lookup, an INVALIDATE of a held
+    // handle, or two or three misses whose fills are sent in a random order,
+    // some while lookups of the handles that stay held stream into the set
+    // and wait for response places. The block must fetch exactly the handles
+    // that the bench's copy of the set does not hold.
+    task automatic fill_way_order();
+      handle_t handles[$];
+      bit      broken;
+      int      steps;
+      watchdog_limit = cycle + 40000;
+      phase("fill ways after a clk reset");
+      clk_reset("fill ways after a clk reset");
+      for (int count = 0; count < 7; count++)
+        handles.push_back(new_object(97));
+      foreach (way_held[way])
+        way_held[way] = 1'b0;
+      way_counter = 0;
+      way_replacements = 0;
+      broken = 1'b0;
+
+      for (steps = 0; steps < 48 && !broken; steps++) begin
+        handle_t batch[$];
+        handle_t stable[$];
+        handle_t checked[$];
+        int      fetched[$];
+        int      expected[$];
+        handle_t old_handle[4];
+        bit      old_held[4];
+        int      choice;
+        int      held_count;
+        bit      stream;
+
+        // an INVALIDATE frees the way of a held handle
+        held_count = 0;
+        foreach (way_held[way])
+          held_count += int'(way_held[way]);
+        choice = random_range(0, 99);
+        if (choice < 20 && held_count > 0) begin
+          int way;
+          do
+            way = random_range(0, 3);
+          while (!way_held[way]);
+          move_object(way_handle[way]);
+          wait_idle("invalidate a held handle");
+          way_held[way] = 1'b0;
+          continue;
+        end
+
+        // one lookup, or misses of handles that the set does not hold
+        if (choice < 55) begin
+          batch.push_back(handles[random_range(0, handles.size() - 1)]);
+        end else begin
+          foreach (handles[index])
+            if (!way_holds(handles[index]) && batch.size() < 3 && chance(60))
+              batch.push_back(handles[index]);
+          if (batch.size() == 0)
+            continue;
+          for (int position = batch.size() - 1; position > 0; position--) begin
+            handle_t swapped;
+            int      other;
+            other = random_range(0, position);
+            swapped = batch[position];
+            batch[position] = batch[other];
+            batch[other] = swapped;
+          end
+        end
+
+        // the set after these fills, and the handles held throughout
+        old_handle = way_handle;
+        old_held = way_held;
+        foreach (batch[index]) begin
+          checked.push_back(batch[index]);
+          expected.push_back(way_holds(batch[index]) ? 0 : 1);
+        end
+        foreach (batch[index])
+          way_fill(batch[index]);
+        foreach (old_held[way])
+          if (old_held[way] && way_holds(old_handle[way]) && old_handle[way] != batch[0]) begin
+            stable.push_back(old_handle[way]);
+            checked.push_back(old_handle[way]);
+            expected.push_back(0);
+          end
+        foreach (checked[index])
+          fetched.push_back(times_fetched(checked[index]));
+
+        // misses wait until all have fetched, then fill in the drawn order
+        stream = batch.size() > 1 && stable.size() > 0 && chance(50);
+        hold_fills = batch.size() > 1;
+        foreach (batch[index])
+          lsu_send(good_lookup(batch[index]));
+        if (hold_fills) begin
+          int waited;
+          waited = 0;
+          while (fetches.size() < batch.size() && waited < 300) begin
+            next_cycle();
+            waited++;
+          end
+          foreach (batch[position]) begin
+            int index;
+            index = find_fetch(batch[position]);
+            if (index >= 0)
+              release_fetch(index, cycle + 6 * position);
+          end
+          hold_fills = 1'b0;
+        end
+        if (stream) begin
+          rsp_ready_mode = READY_RANDOM;
+          rsp_ready_percent = 30;
+          for (int count = 0; count < 60; count++) begin
+            if (chance(50))
+              lsu_send(good_lookup(pick(stable)));
+            next_cycle();
+          end
+          rsp_ready_mode = READY_HIGH;
+        end
+        wait_idle("lookups in the set");
+
+        foreach (checked[index])
+          if (times_fetched(checked[index]) - fetched[index] != expected[index]) begin
+            fail($sformatf("step %0d: handle %h fetched %0d times, expected %0d; the set should hold %s", steps,
+                           checked[index], times_fetched(checked[index]) - fetched[index], expected[index],
+                           way_text()));
+            broken = 1'b1;
+          end
+
+        // every held handle must hit
+        foreach (way_held[way])
+          if (way_held[way] && !broken) begin
+            int fetched_before;
+            fetched_before = times_fetched(way_handle[way]);
+            lsu_send(good_lookup(way_handle[way]));
+            wait_idle("lookups of the held handles");
+            if (times_fetched(way_handle[way]) != fetched_before) begin
+              fail($sformatf("step %0d: handle %h of way %0d was fetched again; the set should hold %s", steps,
+                             way_handle[way], way, way_text()));
+              broken = 1'b1;
+            end
+          end
+      end
+      note($sformatf("fill ways: %0d steps, %0d fills replaced a valid entry, %s", steps, way_replacements,
+                     way_text()));
     endtask
 
     // ------------------------------------------------------------------
@@ -3957,6 +4175,7 @@ module odc_tb;
       lsu_send(good_lookup(new_chain(2, 120)));
       wait_idle("lookup after both resets");
       configuration_bursts();
+      ring_reset_statuses();
     endtask
 
     // Configuration writes in consecutive ring cycles, then a STATUS read in
@@ -4072,6 +4291,146 @@ module odc_tb;
       configure(REG_HOP_LIMIT, 32'd8);
       configure(REG_EPOCH, 32'd0);
       configure(REG_STUB_NODE, 32'd0);
+    endtask
+
+    // Lookups of a cached chain of three hops, one every third cycle until
+    // probe_stop is set. Under a hop limit of 2 each answers HOP_LIMIT, under
+    // the reset value of 8 it answers OK.
+    task automatic probe_lookups(handle_t chain);
+      lookup_t lookup;
+      while (!probe_stop) begin
+        lookup = good_lookup(chain);
+        lookup.limit_probe = 1'b1;
+        lsu_send(lookup);
+        next_cycle(3);
+      end
+    endtask
+
+    // After writes of HOP_LIMIT, the last of 2, ring_rst_n alone at its
+    // minimum length, then a STATUS read in every ring cycle from the first
+    // one after the release. STATUS[0] must read 0 until the clk domain has
+    // taken the reset values and 1 from then on. The probe lookups show when
+    // it took them: a lookup taken after a read of 1 must not meet the old
+    // limit.
+    //
+    // Reads are dropped until the release has passed the synchronizer, so the
+    // first read that comes back is the node's first cycle out of reset, and
+    // the word is sent no earlier. Its acknowledgement returns through a
+    // two-flop synchronizer, so the two reads after that one must give 0.
+    task automatic ring_reset_status(handle_t chain, int writes, string label);
+      logic [47:0] answers[$];
+      longint      answer_cycles[$];
+      string       reads;
+      int          first_one;
+      bit          fell;
+      int          old_after;
+      int          new_limit;
+      longint      first_old_after;
+      longint      last_old;
+
+      for (int count = 1; count <= writes; count++)
+        configure(REG_HOP_LIMIT, count == writes ? 32'd2 : 32'd5);
+      lsu_send(good_lookup(chain));
+      wait_idle($sformatf("%s, hop limit 2", label));
+
+      // answers of OK are checked against the reset value
+      model.hop_limit = MAX_HOP_LIMIT;
+      probe_old_hops = 2;
+      probe_accepted.delete();
+      probe_old_limit.delete();
+      probe_stop = 1'b0;
+      fork
+        probe_lookups(chain);
+        begin
+          next_cycle(30);
+          next_ring_cycle();
+          ring_rst_n = 1'b0;
+          next_ring_cycle(RING_RST_MIN);
+          ring_answers.delete();
+          ring_answer_cycles.delete();
+          log_answer_cycles = 1'b1;
+          for (int count = 0; count < RESET_STATUS_READS; count++)
+            ring_queue.push_back(ring_word(8'd0, RING_READ, REG_STATUS, 32'h0));
+          ring_rst_n = 1'b1;
+          next_ring_cycle(RESET_STATUS_READS + 4);
+          log_answer_cycles = 1'b0;
+          probe_stop = 1'b1;
+        end
+      join
+      wait_lsu_idle(label);
+      answers = ring_answers;
+      answer_cycles = ring_answer_cycles;
+      ring_answers.delete();
+      ring_answer_cycles.delete();
+
+      reads = "";
+      first_one = -1;
+      fell = 1'b0;
+      foreach (answers[index]) begin
+        reads = {reads, answers[index][0] ? "1" : "0"};
+        if (answers[index][0] && first_one < 0)
+          first_one = index;
+        if (!answers[index][0] && first_one >= 0)
+          fell = 1'b1;
+      end
+      old_after = 0;
+      new_limit = 0;
+      first_old_after = 0;
+      last_old = 0;
+      foreach (probe_accepted[index]) begin
+        if (!probe_old_limit[index])
+          new_limit++;
+        if (probe_old_limit[index])
+          last_old = probe_accepted[index];
+        if (probe_old_limit[index] && first_one >= 0 && probe_accepted[index] >= answer_cycles[first_one] + 2) begin
+          if (old_after == 0)
+            first_old_after = probe_accepted[index];
+          old_after++;
+        end
+      end
+      note($sformatf("%s: STATUS[0] from the first ring cycle after ring_rst_n rose: %s (%0d reads dropped); %0d of %0d lookups met the reset hop limit",
+                     label, reads, RESET_STATUS_READS - answers.size(), new_limit, probe_accepted.size()));
+
+      if (first_one < 0)
+        fail($sformatf("%s: STATUS[0] still 0 %0d ring cycles after ring_rst_n rose (reads %s)", label,
+                       RESET_STATUS_READS, reads));
+      if (fell)
+        fail($sformatf("%s: STATUS[0] reads 1 in cycle %0d and then 0 after ring_rst_n rose; the last lookup that met the old hop limit of 2 was taken in cycle %0d (reads %s)",
+                       label, answer_cycles[first_one], last_old, reads));
+      if (answers.size() >= 3 && (answers[1][0] || answers[2][0]))
+        fail($sformatf("%s: STATUS[0] reads 1 within two ring cycles of the node's first cycle out of reset, before the word sent after the reset can have been acknowledged (reads %s)",
+                       label, reads));
+      if (old_after > 0)
+        fail($sformatf("%s: STATUS[0] read 1 in cycle %0d, before the clk domain took the reset values: %0d lookups taken later met the old hop limit of 2, the first taken in cycle %0d (reads %s)",
+                       label, answer_cycles[first_one], old_after, first_old_after, reads));
+      if (new_limit == 0)
+        fail($sformatf("%s: no lookup met the reset hop limit of 8 within %0d ring cycles of the ring reset", label,
+                       RESET_STATUS_READS));
+      wait_configuration(label);
+      lsu_send(good_lookup(chain));
+      wait_idle($sformatf("%s, reset hop limit", label));
+    endtask
+
+    // Rounds with one and with two words before the ring reset, each from
+    // both resets and straight after the previous round
+    task automatic ring_reset_statuses();
+      handle_t chain;
+      int      writes[4] = '{1, 2, 2, 1};
+      watchdog_limit = cycle + 30000;
+      phase("STATUS[0] after a ring reset alone");
+      foreach (writes[round]) begin
+        string words;
+        words = "two words";
+        if (writes[round] == 1)
+          words = "one word";
+        if (round % 2 == 0) begin
+          both_resets($sformatf("both resets before round %0d", round));
+          chain = new_chain(3, 240 + round);
+          lsu_send(good_lookup(chain));
+          wait_idle("cache the chain of three hops");
+        end
+        ring_reset_status(chain, writes[round], $sformatf("round %0d, %s before the ring reset", round, words));
+      end
     endtask
 
     // ------------------------------------------------------------------
@@ -4593,6 +4952,8 @@ module odc_tb;
     latency_worst = 0;
     ready_first_cycle = 0;
     response_wait_most = 0;
+    probe_old_hops = 0;
+    probe_stop = 1'b1;
     rx_credit[0] = 0;
     rx_credit[1] = 0;
     rx_initial_pulses = 0;
@@ -4631,6 +4992,7 @@ module odc_tb;
     ring_previous_in_reset = 1'b1;
     ring_previous_steady = 1'b0;
     ring_gap_percent = 0;
+    log_answer_cycles = 1'b0;
     trace_lines = 0;
     trace_compare = 1'b0;
     trace_start = NOT_YET;
