@@ -267,7 +267,7 @@ module odc_ring
   // Register reads
   logic applied;
 
-  assign applied = config_valid_seen & config_idle & ~resend_q;
+  assign applied = config_valid_seen & word_valid_q & config_idle & ~resend_q;
 
   always_comb begin
     read_value = '0;
