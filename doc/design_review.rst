@@ -385,15 +385,16 @@ Slot turns, merged lookups and the crossings
      - Writes while a toggle is out are sent as one word once it returns, and
        STATUS[0] stays 0 while one waits.
      - ``+test=ring`` (2 to 6 writes in consecutive ring cycles)
-     - passes (bench)
+     - passes (bench, commit 64812dc)
    * - Q11
      - After a ring reset alone, following an odd number of words, the word
        sent after the reset flipped the toggle to the value already returned,
        and STATUS[0] read 1 before the clk domain had the reset values.
      - high
-     - The toggle takes the returned value during a ring reset.
-     - ``+test=ring`` (STATUS after a ring reset alone)
-     - planned
+     - The toggle takes the returned value during a ring reset, and
+       STATUS[0] also needs the word to have been sent since the reset.
+     - ``+test=ring`` (STATUS after a ring reset alone, four rounds)
+     - passes (bench, commit 64812dc)
    * - Q12
      - The counter crossing's hold and its behaviour in each reset were not
        stated, so ``rst_n`` could tear a copy.
@@ -402,7 +403,7 @@ Slot turns, merged lookups and the crossings
        ``clk`` reset too, and the ring side returns every toggle.
      - ``make ring-bench`` (2,000 ``clk`` resets in the copy window, ring
        resets and both)
-     - passes
+     - passes (commit 64812dc)
    * - Q13
      - "At most 32 ``ring_clk`` cycles old" was not stated around a long
        ``rst_n`` or right after a ring reset.
