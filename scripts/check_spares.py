@@ -78,6 +78,9 @@ def require_file(path):
         raise Stop("missing file", f"no file {path}")
 
 
+# A register copy that repair made: the register's cell name, then a number
+REPAIR_COPY = re.compile(r"\$_[A-Z0-9_]*[A-Z0-9]__\d+$")
+
 # Round halves away from zero as Tcl does, so that the band anchors match the flow's to the unit
 def tcl_round(value):
     return int(math.floor(abs(value) + 0.5)) * (1 if value >= 0 else -1)
@@ -618,9 +621,11 @@ def find_anchors(design, sites, clusters, spare_settings, report):
             cluster.center = (x, y)
 
     # Take the median place of the anchor cells and pins, the upper one of an even count as
-    # the flow does. Spares are left out, since the flow placed the pool before they existed.
+    # the flow does. Spares and the copies of registers that repair makes (a number after
+    # the cell kind, as in f_status_q[3]$_DFF_P__8163) are left out, since the flow placed
+    # the pool before they existed.
     placed = [(name, name.replace("\\", ""), place) for name, (_master, place) in design.components.items()
-              if place is not None and not name.startswith("spare_")]
+              if place is not None and not name.startswith("spare_") and not REPAIR_COPY.search(name)]
     for cluster in clusters:
         if cluster.band:
             continue
