@@ -178,7 +178,7 @@ parasitics, with the functional constraints. The ports' driving cell was left
 out, so your own drivers set the input slews. The models give each clock's
 insertion delay (``min_clock_tree_path`` and ``max_clock_tree_path``), and you
 balance the top's clock tree against it.
-The area in the Liberty models of both revisions' committed views is 18,658.934 µm², that of the block's cells and macros.
+The area in the Liberty models of the base revision's committed views is 19,166.187 µm², that of the block's cells and macros.
 The outline is in the LEF.
 
 Two limits of the models must be kept in mind.
@@ -288,7 +288,7 @@ sign-off compares them with the views that it finds built.
 Spare cells
 -----------
 
-The base layout carries a pool of 1,154 spare cells and 123 tie cells, so that a
+The base layout carries a pool of 1,142 spare cells and 120 tie cells, so that a
 change can be taken in metal alone while every base cell, the fill and the
 lower layers' cells stay as they are. Its kinds are ``INVx1``, ``NAND2x1``,
 ``NOR2x1``, ``AND2x2``, ``OR2x2``, ``XOR2x2``, ``XNOR2x2``, ``AOI21x1``,

@@ -1268,9 +1268,9 @@ by four flops each, since the chains of ``clk`` are cut by height, and the 8
 ``ring_clk`` flops lengthen chain 7. Repair may give a spare flop a stronger
 drive for its scan hop, and every drive counts as the same kind.
 
-The pool has 1,154 cells (1,118 gates and 36 flops) in 77 clusters and
-groups, and 123 tie cells, 130.2 um2 in all, and raises the utilization by
-about 0.4 points (pool-9).
+The pool has 1,142 cells (1,106 gates and 36 flops) in 74 clusters and
+groups, of which 48 are buffer field points, and 120 tie cells, 128.8 um2 in
+all, and raises the utilization by about 0.4 points (run repair-7).
 
 Metal-only change
 -----------------
@@ -1317,9 +1317,7 @@ clock tree, and every metal and via layer that the change leaves untouched.
 RTL freeze
 ==========
 
-The RTL is frozen at commit 6d7b9b9. Its last change built the reset
-synchronizers' test-mode bypass from kit cells, after sign-off's crossings
-check found the raw reset ports reaching registers through the bypass that
-synthesis had merged. From this commit on, an RTL change needs a reason from a
+The RTL is frozen at commit 64812dc. An RTL change needs a reason from a
 report, a review or a failing test, cited in its commit, and must match the
-recorded workload trace in every cycle.
+recorded workload trace in every cycle. The trace was recorded from the RTL of
+commit 80fea4b, and the RTL of 64812dc matches it.
