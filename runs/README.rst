@@ -632,3 +632,80 @@ um2).
      - 0
      - --
      - `Whole sign-off of the base revision with the spare pool <signoff_pool.rst>`_
+
+   * - repair-1
+     - working tree before 9410055
+     - global routing, stopped: R stage into way 1's bounds_ok_q 37.3 ps short of its reserve
+     - -37.3 (against the reserve)
+     - --
+     - -71.4 at FF (before hold repair)
+     - --
+     - not run
+     - --
+     - `RTL repairs after layout <rtl_repair.rst>`_
+
+   * - repair-2
+     - 4c0b66e
+     - detailed routing: 295 violations near (288, 71) um, where the stored requests pile on the inner ways' edge
+     - +12.5 (global routes)
+     - --
+     - --
+     - up to 136% near (288, 71) um
+     - 295
+     - --
+     - `RTL repairs after layout <rtl_repair.rst>`_
+
+   * - repair-3
+     - fcdcfa7
+     - repair stage, stored requests mirrored inside the edge: clk skew 78.2 ps and clock slew 84.2 ps (own check)
+     - +6.9
+     - 0
+     - +8.8 at FF
+     - --
+     - 0
+     - 19,346
+     - `RTL repairs after layout <rtl_repair.rst>`_
+
+   * - repair-3b
+     - fcdcfa7 with the one-chain bounds compare
+     - repair stage, failed after 4 rounds: R stage 3.0 ps short at global routing, -12.0 ps after routing
+     - -12.0
+     - --
+     - --
+     - --
+     - 0
+     - --
+     - `RTL repairs after layout <rtl_repair.rst>`_
+
+   * - repair-4
+     - 4ff448f with the mirrored pull
+     - repair stage: 4,038 trim buffers, clk skew 40.1 ps at SS, clock slew 75.9 ps (own check)
+     - +7.7
+     - 0
+     - +7.9 at FF
+     - --
+     - 0
+     - --
+     - `RTL repairs after layout <rtl_repair.rst>`_
+
+   * - repair-5
+     - d883199
+     - repair stage, clamp to the edge again: skew 37.4/30.6/32.3 ps, three tree buffers at 62.4 to 64.7 ps of slew (own check)
+     - +13.9
+     - 0
+     - +8.4 at FF
+     - --
+     - 0
+     - --
+     - `RTL repairs after layout <rtl_repair.rst>`_
+
+   * - repair-7
+     - 64812dc (RTL frozen there)
+     - repair stage with tree buffers moved: skew 29.7/24.4/26.7 ps, slew 55.1 ps, R stage 141.0 ps, own checks pass but the table's density
+     - +47.5
+     - 0
+     - +8.1 at FF
+     - --
+     - 0
+     - 19,466
+     - `RTL repairs after layout <rtl_repair.rst>`_
