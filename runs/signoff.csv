@@ -1,19 +1,19 @@
 name,figure,value
 odc,bench_lookups_per_kcycle,1000
-odc,cell_area_um2,10566.9
+odc,cell_area_um2,10910.5
 odc,core_area_um2,32527.1
 odc,die_area_um2,33511
 odc,die_aspect,4
-odc,excepted_endpoints,46667
+odc,excepted_endpoints,46906
 odc,exceptions,18
-odc,hold_slack_ns,0.004158
+odc,hold_slack_ns,0.00591
 odc,max_delays_ns,15
 odc,period_ns,1.111
-odc,power_mw,93.7918
-odc,setup_slack_ns,0.064509
-odc,synth_cells,47271
-odc,timed_endpoints,73239
-odc,wire_length_um,806239
+odc,power_mw,94.2103
+odc,setup_slack_ns,0.058508
+odc,synth_cells,48616
+odc,timed_endpoints,73484
+odc,wire_length_um,863190
 odc_eco,bench_lookups_per_kcycle,1000
 odc_eco,cell_area_um2,10403.3
 odc_eco,core_area_um2,32527.1
