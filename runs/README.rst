@@ -709,3 +709,14 @@ um2).
      - 0
      - 19,466
      - `RTL repairs after layout <rtl_repair.rst>`_
+
+   * - base13
+     - 64812dc layout (repair-7), configuration and views of 41ffa50
+     - whole sign-off of the repaired base revision with --record: SIGNOFF PASS, 29 passed, 51 min
+     - +58.5
+     - 0
+     - +5.9 at FF
+     - 0
+     - 0
+     - --
+     - `RTL repairs after layout <rtl_repair.rst>`_
