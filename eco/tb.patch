@@ -105,7 +105,7 @@ diff -ruN a/tb/odc_tb.sv b/tb/odc_tb.sv
      endtask
  
      task automatic configure(logic [5:0] register_address, logic [31:0] data);
-@@ -3811,9 +3815,9 @@
+@@ -3870,9 +3874,9 @@
        wait_idle("fills with no response place");
        rsp_ready_mode = READY_HIGH;
  
@@ -118,7 +118,7 @@ diff -ruN a/tb/odc_tb.sv b/tb/odc_tb.sv
        phase("hop after an epoch write, places taken");
        begin
          handle_t     chain;
-@@ -3827,10 +3831,11 @@
+@@ -3886,10 +3890,11 @@
          move_object(successor);
          wait_idle("drop its successor from the directory");
          configure(REG_EPOCH, 32'h1);
@@ -131,7 +131,7 @@ diff -ruN a/tb/odc_tb.sv b/tb/odc_tb.sv
          rsp_ready_mode = READY_LOW;
          for (int count = 0; count < RESPONSE_PLACES + SKID_DEPTH + 2; count++)
            lsu_send(good_lookup(hits[count % 12]));
-@@ -3840,11 +3845,16 @@
+@@ -3899,11 +3904,16 @@
          next_cycle(100);
          rsp_ready_mode = READY_HIGH;
          wait_idle("hop after an epoch write");
@@ -152,7 +152,7 @@ diff -ruN a/tb/odc_tb.sv b/tb/odc_tb.sv
        end
  
        phase("full table with channel 1 blocked");
-@@ -4810,6 +4820,237 @@
+@@ -4947,6 +4957,237 @@
        check_counters("random", 1'b0, 1'b0);
      endtask
  
@@ -390,7 +390,7 @@ diff -ruN a/tb/odc_tb.sv b/tb/odc_tb.sv
    endclass
  
    odc_bench bench;
-@@ -4921,6 +5162,7 @@
+@@ -5058,6 +5299,7 @@
      cfg_epoch = '0;
      cfg_stub_node = '0;
      config_changing = 1'b0;
@@ -398,7 +398,7 @@ diff -ruN a/tb/odc_tb.sv b/tb/odc_tb.sv
      count_lookups = 0;
      count_remote = 0;
      count_hits = 0;
-@@ -5021,6 +5263,7 @@
+@@ -5158,6 +5400,7 @@
        "ring":       bench.test_ring();
        "resets":     bench.test_resets();
        "random":     bench.test_random();

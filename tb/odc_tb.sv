@@ -2799,6 +2799,7 @@ module odc_tb;
       check_counters("fills", 1'b0, 1'b0, 4);
       merged_lookups();
       fill_way_order();
+      merges_beside_fills();
     endtask
 
     // ------------------------------------------------------------------
@@ -2987,6 +2988,64 @@ module odc_tb;
     // ------------------------------------------------------------------
     // Lookups merged onto a fetch
     // ------------------------------------------------------------------
+
+    // A lookup misses in S in the slot of the first pass of another entry's
+    // fill and merges onto a fetch of its own handle, so it must wait for
+    // that fetch's fill. Its entry has just answered a plain miss, and it is
+    // offered at five delays after the other fill so that one of them meets
+    // the pass. One more held miss each round moves the merge one entry up
+    // the table, from entry 1 to entry 45.
+    task automatic merges_beside_fills();
+      handle_t held[$];
+      watchdog_limit = cycle + 40000;
+      phase("merges in the slot of a fill pass");
+      hold_fills = 1'b1;
+      for (int target = 1; target < LSU_ENTRIES; target++) begin
+        for (int delay = 0; delay < 5; delay++) begin
+          handle_t first;
+          handle_t shared;
+          handle_t plain;
+          int      index;
+          first = new_object(30);
+          shared = new_object(31);
+          plain = new_object(32);
+
+          // hold the other fetch and the shared one, and one more entry each round
+          lsu_send(good_lookup(first));
+          wait_for_fetch(first, index);
+          if (target > 1) begin
+            lsu_send(good_lookup(shared));
+            wait_for_fetch(shared, index);
+          end
+          if (target > 2 && delay == 0) begin
+            held.push_back(new_object(40 + held.size()));
+            lsu_send(good_lookup(held[held.size() - 1]));
+            wait_for_fetch(held[held.size() - 1], index);
+          end
+
+          // answer a plain miss in the entry that the merge will take
+          lsu_send(good_lookup(plain));
+          wait_for_fetch(plain, index);
+          if (target == 1) begin
+            lsu_send(good_lookup(shared));
+            wait_for_fetch(shared, index);
+          end
+          release_fetch(find_fetch(plain), cycle);
+          wait_in_flight(held.size() + 2, "plain miss before a merge");
+
+          // offer the shared handle around the other fill's first pass
+          release_fetch(find_fetch(first), cycle);
+          next_cycle(delay);
+          lsu_send(good_lookup(shared));
+          next_cycle(12);
+          finish_lookups(shared, held.size(), $sformatf("merge beside a fill pass, entry %0d, delay %0d", target,
+                                                        delay));
+        end
+      end
+      hold_fills = 1'b0;
+      release_all_fetches();
+      wait_idle("merges in the slot of a fill pass");
+    endtask
 
     // Offer a lookup of one handle with a chance of percent in each cycle,
     // while every fetch is answered STREAM_FILL_DELAY cycles after it left,
@@ -3990,6 +4049,84 @@ module odc_tb;
       release_all_fetches();
       wait_idle("lookups meeting a change");
       check_counters("full", 1'b0, 1'b0);
+      stale_entries_return();
+    endtask
+
+    // Every entry open to LSU lookups sends a fetch that an INVALIDATE then
+    // makes stale. The lookups answer from their second fetches while the
+    // stale fills are held, which must keep every entry out of use. Once the
+    // stale fills are dropped, the table must take a lookup into each entry
+    // again.
+    task automatic stale_entries_return();
+      handle_t handles[$];
+      longint  changed;
+      longint  first;
+      int      waited;
+      watchdog_limit = cycle + 20000;
+      phase("stale fetches in every entry");
+      hold_fills = 1'b1;
+      for (int count = 0; count < LSU_ENTRIES; count++) begin
+        handles.push_back(new_object(count));
+        lsu_send(good_lookup(handles[count]));
+      end
+
+      // wait for every fetch to leave
+      waited = 0;
+      while (fetches.size() < LSU_ENTRIES && waited < 400) begin
+        next_cycle();
+        waited++;
+      end
+      if (fetches.size() != LSU_ENTRIES)
+        fail($sformatf("%0d STUB_FETCH messages for %0d misses", fetches.size(), LSU_ENTRIES));
+
+      // make every fetch stale, then answer only the second fetches
+      changed = cycle;
+      foreach (handles[index])
+        move_object(handles[index]);
+      wait_for_ack(1000);
+      waited = 0;
+      while (fetches.size() < 2 * LSU_ENTRIES && waited < 400) begin
+        next_cycle();
+        waited++;
+      end
+      if (fetches.size() != 2 * LSU_ENTRIES)
+        fail($sformatf("%0d STUB_FETCH messages after %0d fetches were made stale, expected %0d", fetches.size(),
+                       LSU_ENTRIES, 2 * LSU_ENTRIES));
+      foreach (fetches[index])
+        if (fetches[index].seen > changed)
+          release_fetch(index, cycle + random_range(1, 30));
+      wait_in_flight(0, "lookups after their fetches were made stale", 1000);
+
+      // offer a hit while every stale fill is out
+      first = lsu_accepts;
+      lsu_send(good_lookup(handles[0]));
+      next_cycle(60);
+      if (lsu_accepts != first)
+        fail("a lookup was taken while every entry waited for a stale fill");
+      hold_fills = 1'b0;
+      release_all_fetches();
+      wait_idle("stale fills dropped");
+
+      // take one miss at a time into every entry
+      phase("every entry after stale fills");
+      hold_fills = 1'b1;
+      first = lsu_accepts;
+      for (int count = 0; count < LSU_ENTRIES; count++) begin
+        lsu_send(good_lookup(new_object(count + 50)));
+        waited = 0;
+        while (lsu_accepts - first <= count && waited < 40) begin
+          next_cycle();
+          waited++;
+        end
+        if (lsu_accepts - first <= count) begin
+          fail($sformatf("the table took %0d lookups after its stale fills were dropped, expected %0d",
+                         lsu_accepts - first, LSU_ENTRIES));
+          break;
+        end
+      end
+      hold_fills = 1'b0;
+      release_all_fetches();
+      wait_idle("every entry after stale fills");
     endtask
 
     // ------------------------------------------------------------------
