@@ -81,7 +81,7 @@ diff -ruN a/rtl/odc_ring.sv b/rtl/odc_ring.sv
    // Ring node
    logic [7:0]  position;
    logic [1:0]  op;
-@@ -262,6 +299,26 @@
+@@ -264,6 +301,26 @@
      end
    end
  
@@ -108,7 +108,7 @@ diff -ruN a/rtl/odc_ring.sv b/rtl/odc_ring.sv
    // Register reads
    logic applied;
  
-@@ -279,6 +336,7 @@
+@@ -281,6 +338,7 @@
        read_value[NODE_BITS-1:0] = stub_node_q;
      end else if (address == REGISTER_STATUS) begin
        read_value[0] = applied;
@@ -172,15 +172,19 @@ diff -ruN a/rtl/odc_way.sv b/rtl/odc_way.sv
    logic                  upper_below;
    logic                  upper_equal;
    logic                  lower_below;
-@@ -71,14 +72,18 @@
+@@ -71,14 +72,21 @@
    assign upper_equal = offset[OFFSET_BITS-1:OFFSET_BITS/2] == bounds_word[ADDRESS_BITS-1:ADDRESS_BITS/2];
    assign lower_below = offset[OFFSET_BITS/2-1:0] < bounds_word[ADDRESS_BITS/2-1:0];
  
 -  // Decode the epoch for the stale-forward compare against epoch_q
+-  assign entry_epoch = tag_word[WORD_BITS-1:TAG_EPOCH_LOW];
 +  // Mark a forwarding entry stale when the migration epoch is 1 to 2048
 +  // ahead of its own, modulo 4096. The fill pass skips the check, because a
-+  // stub fetched from memory is followed whatever its epoch.
-   assign entry_epoch = tag_word[WORD_BITS-1:TAG_EPOCH_LOW];
++  // stub fetched from memory is followed whatever its epoch. The epoch is
++  // taken from the read data, since only a fill pass uses fill data, and the
++  // fill data's select would put the access register's fan-out ahead of the
++  // compare.
++  assign entry_epoch = tag_read[WORD_BITS-1:TAG_EPOCH_LOW];
 +  assign epoch_distance = entry_epoch - epoch_q;
 +  assign stale = forward & epoch_distance[EPOCH_BITS-1] & ~fill_pass;
  
