@@ -980,17 +980,21 @@ Epoch compare in R
 
 Each way already registers the ``clk`` copy of the migration epoch beside
 itself (``epoch_q``), for the epoch that a migration writes. In R the way
-subtracts that register from the 12-bit epoch field of the tag word and takes
-the sign bit of the difference. The entry is stale when it forwards, the sign
-bit is set and the operation is not a fill pass. A stale entry clears only the
-way's forward flag. Its holds flag stays set, so S sees a way that holds the
-handle with neither a hit nor a forward.
+subtracts that register from the 12-bit epoch field of the read tag word and
+takes the sign bit of the difference. The entry is stale when it forwards, the
+sign bit is set and the operation is not a fill pass. The epoch is taken from
+the read data and not from the fill-data select, because only a fill pass uses
+fill data and a fill pass skips the check, and the select's access-register
+fan-out left the metal-only change 44.7 ps short into ways 2 and 3 (run record
+"RTL repairs after layout"). A stale entry clears only the way's forward flag.
+Its holds flag stays set, so S sees a way that holds the handle with neither a
+hit nor a forward.
 
 The sign bit of a 12-bit subtractor is a shallower path than the 48-bit tag
 compare, which starts at the same macro outputs and ends at the same flag
 registers. The layout must still confirm that R keeps the 60 ps of setup slack
-that the base revision reserved, because the compare shares the fill-data
-select and the wire from the macro pins with the tag compare.
+that the base revision reserved, because the compare shares the wire from the
+macro pins with the tag compare.
 
 Decision in S
 -------------
