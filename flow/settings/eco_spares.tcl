@@ -31,8 +31,11 @@ set eco_spare_near 12.0
 set eco_spare_buffers {BUFx4_ASAP7_75t_L AND2x2_ASAP7_75t_L OR2x2_ASAP7_75t_L}
 
 # A spare buffer serves a net only if the way through it is at most this many times the
-# straight distance from the driver to the loads
-set eco_spare_detour 1.3
+# straight distance from the driver to the loads. The stale-forward bit crosses 139 um
+# from the select unit to the ring node, west of the buffer field, where the reserve's
+# buffers on the bands lie about 1.35 times off the straight way; at 1.3 its last stage
+# drove the whole crossing and reached 0.33 ns of slew (run eco-metal-12).
+set eco_spare_detour 1.5
 
 # Layers of the ECO's new wires
 set eco_spare_layers M2-M5
