@@ -720,3 +720,36 @@ um2).
      - 0
      - --
      - `RTL repairs after layout <rtl_repair.rst>`_
+
+   * - eco-metal-12
+     - 3b38678 on the layout of repair-7
+     - make eco-layout with the epoch from the read data: 467 spares, 864 nets routed again, 2 load limit violations; equivalence in two steps passes
+     - +8.5 (flow)
+     - 0
+     - +7.8 (flow)
+     - --
+     - 0
+     - --
+     - `Stale-forward change in metal alone <eco_metal.rst>`_
+
+   * - eco13
+     - eco-metal-12, configuration and views of 4a11e3e
+     - whole sign-off of the ECO revision with --record, stopped after electrical failed: 0.3298 ns of slew at spare_ring_node_AND2x2_3 (limit 0.32); frozen 11 of 11, equiv, rtl, slack passed
+     - --
+     - --
+     - --
+     - 0
+     - 0
+     - --
+     - `Stale-forward change in metal alone <eco_metal.rst>`_
+
+   * - eco-metal-13
+     - b1c2f6c on the layout of repair-7
+     - make eco-layout with reserve buffers on the bands: 475 spares, 875 nets routed again, 0 load limit violations, R stage 96.5 ps; equivalence in two steps passes
+     - +11.3 (flow)
+     - 0
+     - +6.4 (flow)
+     - --
+     - 0
+     - --
+     - `Stale-forward change in metal alone <eco_metal.rst>`_

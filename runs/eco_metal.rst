@@ -202,3 +202,43 @@ copy of eco-metal-9 so renamed (``--only rtl,crossings``, its own ``--out``)
 passed rtl 6 of 6 and crossings 11 of 11. The stage now names them so (the
 layout is otherwise that of eco-metal-9: run eco-metal-11), and run eco12 is
 the whole sign-off of that layout.
+
+On the repaired base layout
+---------------------------
+
+The RTL repairs after layout (run record "RTL repairs after layout") gave a
+new base layout, repair-7, with a pool of 1,142 spares, and the metal-only
+stage ran again on it. With the ECO patch as before, the stage bound 522
+spares and both equivalence steps passed, but setup missed by 44.7 ps into
+way 2's ``forward_q`` and by 34.8 ps into way 3's (a scratch build of the
+same inputs but 4,096 patterns for the cone mapping)::
+
+    u_intake.r_access[3]$_SDFF_PP0_/QN ...  rebuffer3913/Y (INVx4)   1066.72
+    _082329_/Y (AO32x1, fill-data select of the epoch)                1132.55
+    ... spare_way2_* chain, spare_buffers_33_BUFx4_1 ...              1626.03
+    g_way[2].u_way.forward_q$_SDFF_PP0_/D                             1642.33
+                                        -44.74   slack (VIOLATED)
+
+The epoch came through the fill-data select, behind the access register's fill
+bit and its fan-out to every way, and ways 2 and 3's ``forward_q`` sit near
+x = 144 um, 80 um west of their clusters. Only a fill pass uses fill data, and
+a fill pass skips the stale check, so commit 3b38678 takes the epoch from the
+read data (the stale flag is the same in every case; the ECO bench passes all
+12 runs).
+
+eco-metal-12 (3b38678) closed at +8.5 ps setup and +7.8 ps hold (flow) with
+both equivalence steps passing, and the whole run eco13 on it passed frozen
+(11 of 11), equiv, rtl, lvs, slack and corners, but failed electrical::
+
+    FAIL  electrical   11 of 13 items passed, 419 s
+            fail slew/func/SS: 2 pins over; worst spare_ring_node_AND2x2_3/A 0.3298 ns (at most 0.32), ...
+
+It was stopped there. The stale-forward bit crosses 139 um from the select
+unit to the ring node, west of the buffer field. The reserve's buffers on the
+bands lay just outside the 1.3 detour that a spare buffer may add, so both
+earlier stages sat in the select cluster and the last one drove the whole
+crossing. With the detour at 1.5 (b1c2f6c) the crossing takes a ``BUFx4`` and an
+``AND2x2`` of the north band's reserve: eco-metal-13 ends with 0 load limit
+violations, setup +11.3 ps and hold +6.4 ps (flow), R stage 96.5 ps against
+the clock, 475 spares used, 875 nets routed again, and both equivalence steps
+passing. Run eco14 is the whole sign-off of that layout.
