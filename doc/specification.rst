@@ -1292,9 +1292,10 @@ the chain and takes the register's loads too. That net carries the
 register's complement, so it takes the register's name with the suffix ``_n``.
 A new net whose loads lie more than 70 um from its driver, and an existing net
 whose new loads lie more than 40 um from its old pins, takes a free spare
-buffer for each such length among those whose path is at most 1.3 times the
+buffer for each such length among those whose path is at most 1.5 times the
 straight distance, or within 12 um of the driver in any direction for the
-first. The first is the one nearest the driving cell or the nearest old pin,
+first. The wider way lets the stale-forward bit's crossing to the ring node
+take the reserve's buffers on the bands, west of the buffer field. The first is the one nearest the driving cell or the nearest old pin,
 so that a weak driver sees only a short wire; each further one is the nearest
 to its share of the way. A new net that a macro drives takes its first buffer
 at its share of the way too, since the macro's output drives far. Nets are
