@@ -14,6 +14,13 @@ MODEL_CFLAGS := -O2 -mcx16
 
 # Each entry names a model, the rules switched off (comma separated) and a
 # phrase of the error that the model must then report (+ for a space).
+#
+# Without RULE_MERGE_LIVE_ONLY a lookup merged onto a stale fetch takes the
+# fill of the next fetch from that entry, which is of another handle, and the
+# search stops there before it reaches the lookup that waits forever. Without
+# RULE_MERGED_TAKE_FILL a merged lookup is issued again from its handle after
+# the fill, meets the fetched forwarding entry older than the epoch, and
+# fetches it again.
 MODEL_COUNTEREXAMPLES := \
   odc_messages:RULE_RESERVED_ENTRIES:deadlock \
   odc_messages:RULE_RESERVED_ENTRIES,HOME_UPDATES:deadlock \
@@ -22,11 +29,12 @@ MODEL_COUNTEREXAMPLES := \
   odc_pipeline:RULE_ISSUE_COMPARE:response+older+than+an+acknowledged+update \
   odc_pipeline:RULE_ACK_AFTER_RESPONSES:acknowledgement+ahead+of+an+earlier+response \
   odc_pipeline:RULE_GENERATION:response+older+than+an+acknowledged+update \
-  odc_pipeline:RULE_MERGE_LIVE_ONLY:every+access+and+update+finishes \
+  odc_pipeline:RULE_MERGE_LIVE_ONLY:fill+for+another+handle \
   odc_pipeline:RULE_MARK_HOPPED:response+older+than+an+acknowledged+update \
   odc_pipeline:RULE_FILL_TAKES_HOP:stub+fetched+again \
   odc_pipeline:RULE_SET_WRITTEN_REPLAY:a+handle+is+in+one+way+at+most \
-  odc_pipeline:RULE_RESET_NUMBER:fill+for+another+handle
+  odc_pipeline:RULE_RESET_NUMBER:fill+for+another+handle \
+  odc_pipeline:RULE_MERGED_TAKE_FILL:stub+fetched+again
 
 .PHONY: model model-counterexamples model-tool
 .PRECIOUS: $(MODEL_BUILD)/%.c

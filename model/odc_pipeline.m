@@ -18,6 +18,7 @@ const
   RULE_FILL_TAKES_HOP: true;
   RULE_ACK_AFTER_RESPONSES: true;
   RULE_RESET_NUMBER: true;
+  RULE_MERGED_TAKE_FILL: true;
 
 type
   Handle: enum { A, B, C };
@@ -69,7 +70,7 @@ type
     status: Status;
   end;
 
-  AccessState: enum { IDLE, BUSY, WAIT_ISSUE, FETCH, MERGED };
+  AccessState: enum { IDLE, BUSY, WAIT_ISSUE, FETCH, MERGED, FILLED };
   FetchState: enum { PENDING, SENT };
   Access: record
     state: AccessState;
@@ -122,6 +123,11 @@ var
   credit: 0..1;
   reset_number: ResetNumber;
   resets_left: 0..1;
+  turn_ch0: boolean;
+
+  -- A fill that has had its first pass is held at the head of the receive
+  -- buffer until each access merged onto its fetch has had a pass of its own.
+  fill_passed: boolean;
 
   responses: array [PlaceIndex] of Response;
   response_count: 0..PLACE_COUNT;
@@ -340,6 +346,8 @@ begin
     clear_stale(e, 1);
   end;
   undefine request;
+  turn_ch0 := false;
+  fill_passed := false;
   credit := 1;
   undefine responses;
   response_count := 0;
@@ -403,6 +411,34 @@ begin
   return false;
 end;
 
+-- A replay waits for its response place, and a merged access's pass needs none.
+function waiting(e: Entry): boolean;
+begin
+  if ift[e].state = WAIT_ISSUE then
+    return ift[e].place | places_free() > 0;
+  end;
+  return ift[e].state = FILLED;
+end;
+
+-- Issue a pass of the held fill. Without a response place the access still
+-- takes its hop, and waits at its handle only when it must respond.
+procedure issue_fill_pass(e: Entry; s: Stub; var r: Op);
+begin
+  if !RULE_FILL_TAKES_HOP & places_free() = 0 then
+    ift[e].state := WAIT_ISSUE;
+    ift[e].place := false;
+  else
+    ift[e].place := places_free() > 0;
+    ift[e].state := BUSY;
+    undefine r;
+    r.kind := FILL_PASS;
+    r.entry := e;
+    r.written := false;
+    r.found.hit := true;
+    r.found.stub := s;
+  end;
+end;
+
 function handle_of(i: 1..3): Handle;
 begin
   switch i
@@ -433,6 +469,10 @@ ruleset presented: 0..3; ready: boolean; victim: Way do
     o: Op;
     g: Generation;
     done: boolean;
+    staged: Entry;
+    staged_pass: boolean;
+    replay_ready: boolean;
+    request_ready: boolean;
   begin
     registered := ift;
     skid_empty := isundefined(request);
@@ -472,8 +512,14 @@ ruleset presented: 0..3; ready: boolean; victim: Way do
       end;
     end;
 
+    -- release the held fill once every merged access has had its pass, else
     -- drop a stale fill without a slot
-    if arrived > 0 then
+    if fill_passed then
+      if !exists m: Entry do ift[m].state = FILLED end then
+        pop_stub();
+        fill_passed := false;
+      end;
+    elsif arrived > 0 then
       f := stubs[0];
       if !fill_live(f) then
         if RULE_RESET_NUMBER & f.reset_number != reset_number then
@@ -507,7 +553,7 @@ ruleset presented: 0..3; ready: boolean; victim: Way do
     end;
 
     -- arbitrate the slot in priority order
-    if !slot_taken & arrived > 0 then
+    if !slot_taken & !fill_passed & arrived > 0 then
       f := stubs[0];
       if fill_live(f) then
         e := f.entry;
@@ -517,32 +563,52 @@ ruleset presented: 0..3; ready: boolean; victim: Way do
         slot_write := true;
         for m: Entry do
           if waits_on(m, e) then
-            ift[m].state := WAIT_ISSUE;
+            if RULE_MERGED_TAKE_FILL then
+              ift[m].state := FILLED;
+              fill_passed := true;
+            else
+              ift[m].state := WAIT_ISSUE;
+            end;
             undefine ift[m].owner;
           end;
         end;
-        if !RULE_FILL_TAKES_HOP & places_free() = 0 then
-          ift[e].state := WAIT_ISSUE;
-          ift[e].place := false;
-        else
-          ift[e].place := places_free() > 0;
-          ift[e].state := BUSY;
-          undefine new_r;
-          new_r.kind := FILL_PASS;
-          new_r.entry := e;
-          new_r.written := false;
-          new_r.found.hit := true;
-          new_r.found.way := ift[e].fill_way;
-          new_r.found.stub := f.stub;
-        end;
+        issue_fill_pass(e, f.stub, new_r);
         undefine ift[e].fetch;
         undefine ift[e].generation;
         undefine ift[e].fill_way;
-        pop_stub();
+        if !fill_passed then
+          pop_stub();
+        end;
       end;
     end;
 
-    if !slot_taken & home = ARRIVED then
+    -- stage the waiting access in the lowest entry
+    done := false;
+    for m: Entry do
+      if !done & waiting(m) then
+        staged := m;
+        done := true;
+      end;
+    end;
+    staged_pass := false;
+    replay_ready := false;
+    if done then
+      staged_pass := ift[staged].state = FILLED;
+      replay_ready := !staged_pass;
+    end;
+
+    -- a staged pass ranks with the fill
+    if !slot_taken & staged_pass then
+      assert stubs[0].handle = ift[staged].current "fill for another handle";
+      issue_fill_pass(staged, stubs[0].stub, new_r);
+      slot_taken := true;
+    end;
+
+    -- take channel 0 and the LSU in turn, a replay ahead of a new request
+    request_ready := !isundefined(request) & places_free() > 0
+                   & exists m: Entry do entry_free(m) end;
+
+    if !slot_taken & home = ARRIVED & (turn_ch0 | !(replay_ready | request_ready)) then
       undefine new_r;
       new_r.kind := UPDATE;
       new_r.written := false;
@@ -550,24 +616,18 @@ ruleset presented: 0..3; ready: boolean; victim: Way do
       home := ISSUED;
       slot_taken := true;
       update_issued := true;
+      turn_ch0 := false;
     end;
 
-    if !slot_taken then
-      done := false;
-      for m: Entry do
-        if !done & ift[m].state = WAIT_ISSUE then
-          if ift[m].place | places_free() > 0 then
-            ift[m].place := true;
-            ift[m].state := BUSY;
-            new_r := make_lookup(m, ift[m].current);
-            slot_taken := true;
-            done := true;
-          end;
-        end;
-      end;
+    if !slot_taken & replay_ready then
+      ift[staged].place := true;
+      ift[staged].state := BUSY;
+      new_r := make_lookup(staged, ift[staged].current);
+      slot_taken := true;
+      turn_ch0 := true;
     end;
 
-    if !slot_taken & !isundefined(request) & places_free() > 0 then
+    if !slot_taken & request_ready then
       done := false;
       for m: Entry do
         if !done & entry_free(m) then
@@ -582,6 +642,7 @@ ruleset presented: 0..3; ready: boolean; victim: Way do
           new_r := make_lookup(m, request);
           undefine request;
           slot_taken := true;
+          turn_ch0 := true;
           done := true;
         end;
       end;
@@ -641,6 +702,11 @@ ruleset presented: 0..3; ready: boolean; victim: Way do
           end;
         else
           -- miss, or a forwarding entry older than the migration epoch
+          -- A line that was fetched for this access, by itself or by the fetch
+          -- that it merged onto, and that it still finds is never fetched again.
+          assert !(o.found.hit & a.fetched[a.current]) "stub fetched again without a change";
+          a.fetched[a.current] := true;
+
           -- The merge compare reads the table as registered at the start of the cycle.
           a.place := false;
           done := false;
@@ -667,9 +733,6 @@ ruleset presented: 0..3; ready: boolean; victim: Way do
             end;
           end;
           if !done then
-            -- A line that this access filled itself and still finds is never fetched again.
-            assert !(o.found.hit & a.fetched[a.current]) "stub fetched again without a change";
-            a.fetched[a.current] := true;
             a.state := FETCH;
             a.fetch := PENDING;
             if o.found.hit then

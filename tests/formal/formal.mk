@@ -28,16 +28,17 @@ entry-proof:
 	@echo "entry_proof: PASS"
 
 RTL_RULES := tests/formal/rtl_rules
-RULE_PROOFS := remote:prove:remote_lsu_entry slot:induct:slot_lsu_first fill_way:induct:fill_way_highest \
-	replay:induct:replay_lowest_first
+RULE_PROOFS := remote:prove:remote_lsu_entry slot:induct:slot_replay_first+slot_lsu_first \
+	fill_way:induct:fill_way_highest+fill_way_every_pass replay:induct:replay_lowest_first
 # The ECO revision fills a miss that met a stale forwarding entry into the way
 # that holds its handle, which the fill way proof's assertions and lemmas rule
 # out, so that proof is not run on it. rule-proof-eco-fill proves the ECO
-# revision's own fill way rule, against a copy whose miss records the vacant
-# ways even when a way holds its handle. The search on that copy does not end
-# within its limit, so the target fails.
+# revision's own fill way rule, against a copy whose merged passes write and a
+# copy whose miss records the vacant ways even when a way holds its handle.
+# The search on the second copy does not end within its limit, so the target
+# fails.
 RULE_PROOFS_ECO := $(filter-out fill_way:%,$(RULE_PROOFS))
-RULE_PROOFS_ECO_FILL := fill_way_eco:induct:fill_way_eco_vacant
+RULE_PROOFS_ECO_FILL := fill_way_eco:induct:fill_way_every_pass+fill_way_eco_vacant
 
 .PHONY: rule-proof rule-proof-eco rule-proof-eco-fill
 
@@ -45,15 +46,16 @@ RULE_PROOFS_ECO_FILL := fill_way_eco:induct:fill_way_eco_vacant
 # remote lookup takes, who gets the directory slot, the way that a fill
 # writes, and the order in which the in-flight table reads waiting replays.
 # Each is proved on a copy with its assertions and the lemmas that the
-# induction needs. The copy that breaks the rule carries the assertions alone,
-# so that the search must fail on the rule itself. rule-proof-eco does the
-# same on the ECO revision's RTL, each copy patched by the ECO first.
+# induction needs. Each copy that breaks the rule (several are joined by +)
+# carries the assertions alone, so that the search must fail on the rule
+# itself. rule-proof-eco does the same on the ECO revision's RTL, each copy
+# patched by the ECO first.
 # $(call rule_proofs,WORK_DIR,RTL_PATCH,NAME,PROOFS)
 define rule_proofs
 	@rm -rf $(1) && mkdir -p $(1)
 	@for proof in $(4); do \
-		rule=$${proof%%:*}; bad=$${proof##*:}; \
-		for design in good bad; do \
+		rule=$${proof%%:*}; bads=$$(echo $${proof##*:} | tr '+' ' '); \
+		for design in good $$bads; do \
 			dir=$(1)/$$rule/$$design; \
 			mkdir -p $$dir && cp -r rtl $(REMOTE_ENTRIES)/top.sv $(REMOTE_ENTRIES)/*.sby $(RTL_RULES)/cells.sv $(RTL_RULES)/induct.sby $$dir/ \
 			$(if $(2),&& patch -s -p1 --fuzz=0 -d $$dir < $(2)) \
@@ -61,20 +63,24 @@ define rule_proofs
 		done; \
 		if [ -f $(RTL_RULES)/$${rule}_lemmas.patch ]; then \
 			patch -s -p1 -d $(1)/$$rule/good < $(RTL_RULES)/$${rule}_lemmas.patch || exit 1; fi; \
-		patch -s -p1 -d $(1)/$$rule/bad < $(RTL_RULES)/$$bad.patch || exit 1; \
+		for bad in $$bads; do \
+			patch -s -p1 -d $(1)/$$rule/$$bad < $(RTL_RULES)/$$bad.patch || exit 1; \
+		done; \
 	done
 	@for proof in $(4); do \
-		rule=$${proof%%:*}; engine=$${proof#*:}; engine=$${engine%%:*}; bad=$${proof##*:}; \
+		rule=$${proof%%:*}; engine=$${proof#*:}; engine=$${engine%%:*}; bads=$$(echo $${proof##*:} | tr '+' ' '); \
 		echo "rule_proof: proving the $$rule rule on the $(3) ($$engine.sby)"; \
 		(cd $(1)/$$rule/good && timeout 1800 sby -f $$engine.sby > $$engine.log 2>&1); \
 		status=$$?; grep 'DONE\|Elapsed clock' $(1)/$$rule/good/$$engine.log; \
 		if [ $$status != 0 ] || ! grep -q 'DONE (PASS, rc=0)' $(1)/$$rule/good/$$engine.log; then \
 			echo "rule_proof: FAIL, the $$rule proof did not pass on the $(3), status $$status"; exit 1; fi; \
-		echo "rule_proof: searching the copy of the $(3) that breaks the $$rule rule ($$bad.patch)"; \
-		(cd $(1)/$$rule/bad && timeout 1800 sby -f bmc.sby > bmc.log 2>&1); \
-		status=$$?; grep 'DONE\|failed assertion' $(1)/$$rule/bad/bmc.log; \
-		if [ $$status != 2 ] || ! grep -q 'DONE (FAIL, rc=2)' $(1)/$$rule/bad/bmc.log; then \
-			echo "rule_proof: FAIL, the search found no counterexample on the $$rule copy of the $(3), status $$status"; exit 1; fi; \
+		for bad in $$bads; do \
+			echo "rule_proof: searching the copy of the $(3) that breaks the $$rule rule ($$bad.patch)"; \
+			(cd $(1)/$$rule/$$bad && timeout 1800 sby -f bmc.sby > bmc.log 2>&1); \
+			status=$$?; grep 'DONE\|failed assertion' $(1)/$$rule/$$bad/bmc.log; \
+			if [ $$status != 2 ] || ! grep -q 'DONE (FAIL, rc=2)' $(1)/$$rule/$$bad/bmc.log; then \
+				echo "rule_proof: FAIL, the search found no counterexample on the $$rule copy $$bad of the $(3), status $$status"; exit 1; fi; \
+		done; \
 	done
 	@echo "rule_proof: PASS on the $(3)"
 endef
