@@ -138,9 +138,9 @@ filled into that way since, and the counter does not advance. A fill waits for
 the slot after an invalidation's or migration update's write, so that it sees a
 way that the write has just freed.
 
-Once both flits of a fill are in the receive buffer, the fill takes the first
-slot that S leaves free, and its buffers are freed without waiting for anything
-else. A dropped fill needs no slot. In this slot, the fill's first pass, the
+Once both flits of a fill are in the receive buffer and ``odc_chase`` holds no
+other fill, the fill is taken and its buffers are freed, and it takes the first
+slot that S leaves free. A dropped fill needs no slot. In this slot, the fill's first pass, the
 fill writes the three macros of the recorded way, unless its tag word is not
 valid. The waiting access then runs through R and S with the fill data in
 place of the read data, and a fill that is not valid ends it with NO_OBJECT.
