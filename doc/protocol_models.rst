@@ -204,9 +204,9 @@ Results
      - state of 572 bits, about 5 s of search and the rest for the liveness
        property
    * - ``odc_pipeline``
-     - 830,391
-     - 14,701,853
-     - 99 to 143 s
+     - 850,699
+     - 15,060,671
+     - about 90 s
      - state of 302 bits, about 22 s of search and the rest for the liveness
        property
 
@@ -246,15 +246,18 @@ specification.
    A fill pass is never replayed for this, because it uses the fill data.
 5. The merge compare in S reads the in-flight table as registered at the start
    of the cycle, and matches live fetches only. A merged access records the
-   owner's entry. It is reissued when the owner's fill is written, and replayed
-   from its original request when the owner's fetch turns stale.
+   owner's entry. At the owner's fill pass it waits for a pass of its own
+   through the same fill, which the chase unit holds until no merged access is
+   left, and it is replayed from its original request when the owner's fetch
+   turns stale.
 6. A marked access keeps its in-flight entry and its response place, if it has
    one, and waits to be reissued from its original request. A new fetch from an
    entry takes the generation that has no stale fetch outstanding, and waits
    while both have one.
 7. The slot goes, in this order, to the S-stage hop or update write, a live fill
-   at the head of the channel-1 buffer, an update from channel 0, the waiting
-   access in the lowest entry, and a new LSU lookup. A fill that is stale or
+   at the head of the channel-1 buffer or a merged access's pass of it, and
+   then to channel 0 and the LSU side in turn, where the LSU side offers the
+   waiting access in the lowest entry before a new LSU lookup. A fill that is stale or
    carries another reset number is dropped at the head of the buffer without a
    slot, one per cycle.
 8. A fill pass reserves a response place at its slot when one is free. Without
@@ -288,8 +291,9 @@ proves them on the RTL itself.
   deciding at the miss let two misses in one set fill the same way (the
   testbench's fills run). The pipeline model, with one waiting miss in its set,
   cannot show that case.
-* Slot order (decision 7). The RTL gives the slot to a waiting access before
-  an update or a new lookup, and takes channel 0 and the LSU in turn.
+* Slot order (decision 7). The RTL also gives a remote lookup's waiting
+  replay the slot before channel 0 and the LSU side, and the model has no
+  remote lookups.
 * Remote lookups (decision 11). The RTL gives a remote lookup only one of the
   two entries kept for channel 0, never an LSU entry.
 
@@ -340,18 +344,21 @@ needed more than the rule, the lemmas are assertions of their own
      - At most one operation gets each slot, and none while the sweep runs or
        an operation in S takes the slot. A fill in the stage register whose
        entry is not marked gets the slot, except the slot after a change's
-       issue or write. Otherwise a waiting access in the stage register gets
-       it when it has its response place (a channel 1 place for a remote
-       lookup). Channel 0 and the LSU get the slot only when neither of these
-       wants it. Channel 0 wants it with a channel 1 place, and in addition a
-       free entry 46 or 47 for a remote lookup, or for a change a last slot
-       that was not another change's issue. The LSU wants it with a request
-       taken in the last cycle and a response place. When both want it, the
-       one that did not get the last slot given to either of them gets it. No
-       slot stays unused while any of these wants it.
-     - k-induction (smtbmc with Yices, depth 3), 11 s
-     - The LSU always goes before channel 0 (``slot_lsu_first.patch``). Fails
-       at step 12 (49 s).
+       issue or write. Otherwise a remote lookup's waiting access in the stage
+       register gets it when it has a channel 1 place. Channel 0 and the LSU
+       side get the slot only when neither of these wants it. Channel 0 wants
+       it with a channel 1 place, and in addition a free entry 46 or 47 for a
+       remote lookup, or for a change a last slot that was not another
+       change's issue. The LSU side wants it with an LSU lookup's waiting
+       access in the stage register and its response place, which goes first,
+       or a request taken in the last cycle and a response place. When both
+       want it, the one that did not get the last slot given to either of them
+       gets it. No slot stays unused while any of these wants it.
+     - k-induction (smtbmc with Yices, depth 3), 7 s
+     - Every staged replay ranks above channel 0, as before the repair
+       (``slot_replay_first.patch``): fails at step 14 (35 s). The LSU always
+       goes before channel 0 (``slot_lsu_first.patch``): fails at step 12
+       (29 s).
    * - Fill way
      - A fill into set 0xA5 writes exactly one way. While the set has a
        vacant way it writes the lowest one, and only when none is vacant does
@@ -359,9 +366,10 @@ needed more than the rule, the lemmas are assertions of their own
        advances at that fill and at no other fill into the set. Two fills into
        one set therefore never write the same way while the first one's entry
        is still valid, unless every way is valid.
-     - k-induction (smtbmc with Yices, depth 3), 58 s
-     - The fill takes the highest vacant way (``fill_way_highest.patch``).
-       Fails at step 20 (65 s).
+     - k-induction (smtbmc with Yices, depth 3), 933 s
+     - The fill takes the highest vacant way (``fill_way_highest.patch``):
+       fails at step 20 (47 s). Every pass of a fill writes, not only its
+       first (``fill_way_every_pass.patch``): fails at step 24 (215 s).
    * - Replay order
      - The table reads the accesses that wait to replay with their response
        place in turn, from the entry after the last one read. For a watched
@@ -376,9 +384,11 @@ needed more than the rule, the lemmas are assertions of their own
        (``replay_lowest_first.patch``). Fails at step 18 (77 s).
 
 The times are the wall clock of each SymbiYosys run in ``make rule-proof``
-(run rule-proof-2, 8 min 31 s in all), one engine thread each, with no other
-run on the machine; the broken copies' times include their builds. The logs
-are ``build/formal/rtl_rules/RULE/good/*.log`` and ``RULE/bad/bmc.log``.
+(24 min 46 s in all, on the RTL of 64812dc), one engine thread each; the
+broken copies' times include their builds. The fill way rule also states that
+only a fill's first pass writes. The logs
+are ``build/formal/rtl_rules/RULE/good/*.log`` and ``RULE/PATCH/bmc.log`` for
+each broken copy.
 
 The replay order proof holds ``scan_en`` at 0, since a scan shift loads the
 read pointer as it loads every register. It is about the read port: whether
@@ -391,6 +401,11 @@ them.
   specification. A scan shift loads every gated register, so a waiting entry's
   handle can change under it. The remote lookup and slot order proofs leave
   ``scan_en`` free.
+* It assumes that no configuration word brings a new reset number while the
+  ``clk`` domain is configured. A first pass granted in the cycle in which the
+  number changes is dropped as it issues, and the lookups merged onto it then
+  take passes that write. A free search reaches that at step 24 with one-cycle
+  ``rst_n`` pulses in test mode, which the interface's reset lengths rule out.
 * It covers the runs in which no hop has found its handle forwarding in two
   ways. The free read data can show that, which the specification rules out,
   and the hop then reads another set than its successor's. Whether a handle
@@ -406,15 +421,15 @@ proof shows that no waiting miss records it.
 ``make rule-proof-eco`` runs the same proofs on the ECO revision's RTL: each
 copy is patched by the ECO's RTL patch first, then by the rule's patches. The
 remote lookup, slot order and replay order proofs pass there, and each
-broken copy fails at the same step as on the base revision (run
-rule-proof-eco, 8 min 6 s, beside run rule-proof-3):
+broken copy fails at the same step as on the base revision (4 min 40 s in
+all, with the ECO patch of 3b38678):
 
 ============  ==============================  ====================================
 Rule          Proof on the ECO revision       Broken copy
 ============  ==============================  ====================================
-Remote        PDR, 30 s                       fails at step 6
-Slot order    k-induction, 13 s               fails at step 12
-Replay order  k-induction, 231 s              fails at step 18
+Remote        PDR, 17 s                       fails at step 6
+Slot order    k-induction, 7 s                fail at steps 14 and 12
+Replay order  k-induction, 112 s              fails at step 18
 ============  ==============================  ====================================
 
 The base revision's fill way proof is not run on the ECO revision, because
@@ -432,21 +447,18 @@ the round-robin counter; any other fill follows the base revision's rule. The
 lemmas are the base proof's, with "a way that hits or forwards holds the
 handle" in place of the equality above, and, for each entry waiting on a fetch
 in the set, its recorded fill ways equal to the ways that held its handle at
-its miss, or else to the vacant ways. The proof passes by k-induction in 112
-s (run rule-proof-eco-fill). The broken copy, whose miss records the vacant
-ways even when a way holds its handle, was not shown to fail: its bounded
-search reached step 27 in its 1800 s limit without a counterexample, and a PDR
-search of the same copy, typed as a session, reached frame 10 in 25 minutes
-without one. The harness starts with the directory empty, so a counterexample
+its miss, or else to the vacant ways. On the RTL of 64812dc and the ECO patch
+of 3b38678 the proof passes by k-induction in 1,159 s, and the broken copy in
+which every pass writes fails at step 24. The broken copy whose miss records
+the vacant ways even when a way holds its handle was not shown to fail: its
+bounded search reached step 26 in its 1800 s limit without a counterexample
+(step 27 on the RTL before the repairs, where a PDR search of the same copy,
+typed as a session, reached frame 10 in 25 minutes without one). The harness starts with the directory empty, so a counterexample
 needs a fill into the set before the miss that meets the stale forwarding
 entry: two misses, fetches and fills, where the base revision's broken copy
 fails at step 20 with one. The target therefore fails, and it stays a listed
 miss: that the branch it adds is ever taken is not shown, so the proof does
 not count as a check of the ECO revision's fill way.
-
-Run rule-proof-3, ``make rule-proof`` after the target was rewritten to serve
-both revisions, passed on the base revision as rule-proof-2 did (9 min 26 s,
-beside rule-proof-eco).
 
 Still unchecked on the RTL are the ownership property in both revisions and,
 until its broken copy is shown to fail, the fill way rule in the ECO
@@ -514,11 +526,12 @@ P3. ``RULE_GENERATION`` in the pipeline model (18 steps)
    acknowledgement leaves. The old fill of F1 arrives, matches the entry of X
    and completes X with the old stub of B. Fixed by the generation bit.
 
-P4. ``RULE_MERGE_LIVE_ONLY`` in the pipeline model (liveness, 27 steps)
+P4. ``RULE_MERGE_LIVE_ONLY`` in the pipeline model (29 steps)
    X looks up A, hops to C and fetches C. A ``MIGRATE`` of A marks X, which has
    hopped, and the fetch of C turns stale. X replays, misses on C again and
-   merges onto its own stale fetch. The stale fill is dropped, and X waits
-   forever.
+   merges onto its own stale fetch, and then takes the fill of the next fetch
+   from that entry, a fill for another handle. Without merged passes the stale
+   fill was dropped and X waited forever (27 steps).
    Fixed by matching live fetches only in the S compare.
 
 P5. ``RULE_MARK_HOPPED`` in the pipeline model (21 steps)
@@ -545,6 +558,14 @@ P7. ``RULE_SET_WRITTEN_REPLAY`` in the pipeline model (13 steps)
 P8. ``RULE_RESET_NUMBER`` in the pipeline model (12 steps)
    The same as M4, cycle by cycle. A fill of A from before the reset matches
    the entry and generation of a later lookup of B.
+
+P9. ``RULE_MERGED_TAKE_FILL`` in the pipeline model (ECO behaviour, 18 steps)
+   X misses on A and fetches, and Y merges onto that fetch. The fetched stub
+   forwards with an epoch older than EPOCH. X follows it in its fill pass.
+   Issued again from its handle after the fill, Y meets the written entry,
+   finds it stale and fetches the same stub again, and so would every merged
+   access of a stream of lookups of A. Fixed by giving each merged access a
+   pass of the fill that it waited for.
 
 With every rule in force, neither model reports an error.
 
