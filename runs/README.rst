@@ -753,3 +753,14 @@ um2).
      - 0
      - --
      - `Stale-forward change in metal alone <eco_metal.rst>`_
+
+   * - eco14
+     - b1c2f6c layout (eco-metal-13), configuration and views of b1c2f6c
+     - whole sign-off of the ECO revision on the repaired base with --record: SIGNOFF PASS, 30 passed, 52 min; frozen 11 of 11, 0 cells added, moved or resized
+     - +39.0
+     - 0
+     - +4.7 at FF
+     - 0
+     - 0
+     - --
+     - `Stale-forward change in metal alone <eco_metal.rst>`_

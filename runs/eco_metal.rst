@@ -242,3 +242,22 @@ crossing. With the detour at 1.5 (b1c2f6c) the crossing takes a ``BUFx4`` and an
 violations, setup +11.3 ps and hold +6.4 ps (flow), R stage 96.5 ps against
 the clock, 475 spares used, 875 nets routed again, and both equivalence steps
 passing. Run eco14 is the whole sign-off of that layout.
+
+Run eco14 (``signoff run signoff/odc_eco.toml --record -j 8 --out
+build/signoff/eco14`` on eco-metal-13, configuration and views of b1c2f6c)
+ended in SIGNOFF PASS with 30 checks passed in 52 minutes::
+
+    PASS  frozen       11 of 11 items passed, 252 s
+    PASS  equiv        6 of 6 items passed, 262 s
+    PASS  electrical   13 of 13 items passed, 451 s
+    PASS  slack        36 of 36 items passed, 453 s
+    PASS  gatesim      24 of 24 items passed, 1108 s
+    PASS  goals        8 of 8 items passed, 0 s
+    SIGNOFF PASS odc_eco: 30 passed; not applicable: antenna, levels, faults, record
+
+Setup +39.0 ps at SS and +310.7 ps at FF, hold +18.0 ps at SS and +4.7 ps at
+FF, shift +702.5 ps, clock skew 30.0 ps and port skew 12.6 ps in sign-off's
+measure, IR 1.16%, power 94.38 mW, mutants 28 of 30 and 20 of 20. The frozen
+check found 0 changes in the base layers, ports, pins, pin order, outline,
+clock tree and M8, M9, V7, V8 and V9, and the goals hold 0 cells added, moved
+or resized. The record check wrote 19 figures to ``runs/signoff.csv``.

@@ -15,7 +15,7 @@ odc,synth_cells,48616
 odc,timed_endpoints,73484
 odc,wire_length_um,863190
 odc_eco,bench_lookups_per_kcycle,1000
-odc_eco,cell_area_um2,10403.3
+odc_eco,cell_area_um2,10910.5
 odc_eco,core_area_um2,32527.1
 odc_eco,die_area_um2,33511
 odc_eco,die_aspect,4
@@ -23,13 +23,13 @@ odc_eco,eco_cells,0
 odc_eco,eco_cells_added,0
 odc_eco,eco_cells_moved,0
 odc_eco,eco_cells_resized,0
-odc_eco,excepted_endpoints,46685
+odc_eco,excepted_endpoints,46924
 odc_eco,exceptions,18
-odc_eco,hold_slack_ns,0.002428
+odc_eco,hold_slack_ns,0.004665
 odc_eco,max_delays_ns,15
 odc_eco,period_ns,1.111
-odc_eco,power_mw,93.1528
-odc_eco,setup_slack_ns,0.025536
-odc_eco,synth_cells,63927
-odc_eco,timed_endpoints,73258
-odc_eco,wire_length_um,823687
+odc_eco,power_mw,94.3843
+odc_eco,setup_slack_ns,0.039011
+odc_eco,synth_cells,66243
+odc_eco,timed_endpoints,73503
+odc_eco,wire_length_um,879955
