@@ -136,6 +136,10 @@ or "flow".
 | `make tb` | The testbench runs in the simulator, outside sign-off |
 | `make ring-bench eco-ring-bench` | The unit bench of the ring node on each revision: the counter snapshot against `clk` and ring resets, timed against the 1,000 ps bound of its crossing |
 
+The first ECO stage, which adds cells (`make eco-layout ECO_STAGE=cells`), built
+the ECO revision of release 1.0 at commit cd9e117 and stays in the tree for it;
+the layouts of release 1.1 do not use it, and neither the build nor CI runs it.
+
 Stages rebuild when the content of their inputs changes. `build/` holds every
 result and can be a link to a cache folder.
 
