@@ -346,9 +346,9 @@ each clock must arrive within the skew budget below at every corner and mode,
 which a project script checks on the final layout. The flow meets it by
 trimming each early leaf with a chain of delay buffers, on the global routes
 toward a target just below the latest register and again on the extracted
-wires toward the median arrival, and repairs hold once, on the final tree (37.7 ps
-at SS, 31.0 ps at TT and 34.7 ps at FF on the layout of commit 965f26f, run
-record "Clock tree to a 40 ps skew budget").
+wires toward the median arrival, and repairs hold once, on the final tree (29.7 ps at SS, 24.4 ps at TT and
+26.7 ps at FF on the layout of commit 64812dc, run record "RTL repairs after
+layout").
 
 Port registers are not clock gated. They sit on branches matched to the rest of
 the tree, because sign-off holds the registers on port paths within 5% of the
