@@ -123,7 +123,9 @@ cluster, and commit af5986d leaves such copies out of the check's anchors.
 
 Not run here: the mirror pull's clock tree was not traced further, and
 repair-6 (c782adf on the RTL of 4ff448f) was stopped after its repair stage
-when the RTL changed again.
+when the RTL changed again. The interface's bound of 8 ``ring_clk`` cycles for a
+counter read after a ring reset alone is derived from the crossing's latencies
+(about 4 cycles) and no bench measures it.
 
 Whole sign-off of the base revision
 -----------------------------------
