@@ -114,6 +114,14 @@ module odc_tb;
   localparam int STREAM_FILL_DELAY = 40;
   localparam int STREAM_WAIT_MOST  = 180;
 
+  // Cycles from the second flit of a fill to its second receive credit. The
+  // flit is registered at the port at the end of its cycle and written into
+  // the receive buffer at the end of the next. The fill is taken in the
+  // cycle after that, since it waits for no slot, neither its own nor those
+  // of the lookups merged onto an earlier fill, and its two credit pulses
+  // are seen in the two cycles that follow.
+  localparam int FILL_CREDIT_WAIT = 4;
+
   // STATUS reads in every ring cycle after back-to-back configuration
   // writes, more than the 16 ring cycles that a write takes to act and
   // the return of its acknowledgement
@@ -344,6 +352,12 @@ module odc_tb;
   // wait of channel 0 messages from arrival to ACK or REMOTE_RSP
   int       channel0_bound;
   longint   channel0_wait_most;
+
+  // cycles of the second flits of fills and of channel 1 receive credits,
+  // kept while log_fills is set
+  bit       log_fills;
+  longint   fill_arrivals[$];
+  longint   fill_credits[$];
 
   // ------------------------------------------------------------------
   // Ring master
@@ -1138,6 +1152,8 @@ module odc_tb;
       for (int channel = 0; channel < 2; channel++)
         if (s_rx_credit[channel]) begin
           rx_credit[channel]++;
+          if (channel == 1 && log_fills)
+            fill_credits.push_back(cycle);
           if (rx_credit[channel] > RX_BUFFERS)
             fail($sformatf("receive credits on channel %0d exceed the %0d buffers", channel, RX_BUFFERS));
         end
@@ -1363,8 +1379,11 @@ module odc_tb;
           if (item.valid_stub && item.reset_number == reset_number)
             count_fills++;
         end
-        ITEM_FILL_SECOND:
+        ITEM_FILL_SECOND: begin
           fill_second_pending = 1'b0;
+          if (log_fills)
+            fill_arrivals.push_back(cycle);
+        end
         default: begin
           if (channel == 1 && item.flit[3:0] == MSG_FILL)
             fill_second_pending = 1'b1;
@@ -2800,6 +2819,7 @@ module odc_tb;
       merged_lookups();
       fill_way_order();
       merges_beside_fills();
+      fill_credits_beside_merges();
     endtask
 
     // ------------------------------------------------------------------
@@ -3045,6 +3065,81 @@ module odc_tb;
       hold_fills = 1'b0;
       release_all_fetches();
       wait_idle("merges in the slot of a fill pass");
+    endtask
+
+    // Eight lookups of one object merge onto its fetch while the LSU offers a
+    // lookup of one of six cached seven-hop chains in every cycle. The hops
+    // take most slots, so the merged lookups wait long for their passes. A
+    // lookup of a second object is taken meanwhile, and the buffers of its
+    // fill, as of every fill, must come back within FILL_CREDIT_WAIT.
+    task automatic fill_credits_beside_merges();
+      handle_t chains[$];
+      handle_t merged;
+      handle_t single;
+      int      pending;
+      int      wait_most;
+      watchdog_limit = cycle + 20000;
+      phase("fill credits beside merged lookups");
+      for (int index = 0; index < 6; index++) begin
+        chains.push_back(new_chain(7, 8 + index * 8));
+        lsu_send(good_lookup(chains[index]));
+      end
+      wait_idle("cache the chains");
+      merged = new_object(60);
+      single = new_object(61);
+      check_credits_home("before the merged lookups");
+
+      // answer every fetch 20 cycles after it leaves
+      fill_delay_min = 20;
+      fill_delay_max = 20;
+      fill_arrivals.delete();
+      fill_credits.delete();
+      log_fills = 1'b1;
+      pending = -1;
+      lsu_send(good_lookup(pick(chains)));
+      for (int count = 0; count < 8; count++)
+        lsu_send(good_lookup(merged));
+      lsu_send(good_lookup(pick(chains)));
+      lsu_send(good_lookup(single));
+      for (int step = 0; step < 800; step++) begin
+        while (lsu_queue.size() < 2)
+          lsu_send(good_lookup(pick(chains)));
+        next_cycle();
+
+        // count the merged lookups left at the second fill
+        if (pending < 0 && fill_arrivals.size() >= 2) begin
+          pending = 0;
+          foreach (id_busy[id])
+            if (id_busy[id] && id_lookup[id].handle == merged)
+              pending++;
+        end
+      end
+      wait_idle("lookups beside merged lookups");
+      log_fills = 1'b0;
+
+      // pair each fill with its two credits, in arrival order
+      wait_most = 0;
+      foreach (fill_arrivals[index]) begin
+        int waited;
+        if (2 * index + 1 >= fill_credits.size()) begin
+          fail($sformatf("fill %0d of the phase returned %0d receive credits", index + 1,
+                         fill_credits.size() - 2 * index));
+          break;
+        end
+        waited = int'(fill_credits[2 * index + 1] - fill_arrivals[index]);
+        $display("FIGURE fill_credit_wait_%0d %0d", index + 1, waited);
+        if (waited > wait_most)
+          wait_most = waited;
+        if (waited > FILL_CREDIT_WAIT)
+          fail($sformatf("fill %0d of the phase returned its receive credits %0d cycles after its second flit, bound %0d",
+                         index + 1, waited, FILL_CREDIT_WAIT));
+      end
+      if (fill_arrivals.size() != 2)
+        fail($sformatf("%0d fills in the phase, expected one for each of the two objects", fill_arrivals.size()));
+      note($sformatf("fill credits beside merged lookups: %0d fetches of the merged object, %0d of its lookups waiting at the second fill, longest credit wait %0d cycles (bound %0d)",
+                     times_fetched(merged), pending, wait_most, FILL_CREDIT_WAIT));
+      fill_delay_min = 8;
+      fill_delay_max = 30;
     endtask
 
     // Offer a lookup of one handle with a chance of percent in each cycle,
@@ -5124,6 +5219,7 @@ module odc_tb;
     home_node = 12'h2A5;
     channel0_bound = 0;
     channel0_wait_most = 0;
+    log_fills = 1'b0;
     ring_previous_valid = 1'b0;
     ring_previous_word = '0;
     ring_previous_in_reset = 1'b1;
