@@ -122,6 +122,16 @@ module odc_tb;
   // are seen in the two cycles that follow.
   localparam int FILL_CREDIT_WAIT = 4;
 
+  // Cycles from the second flit of a fill to the response of the lookup that
+  // fetched it. The fill is taken as above, reads its entry from the
+  // in-flight table into the stage register in the next cycle and issues in
+  // the cycle after, and the response is valid four cycles after the issue,
+  // as for a hit: 8 cycles when nothing competes. Channel 0 takes no change
+  // while the fill waits, but a change taken just before may still write,
+  // and the fill then waits for the slot after that write, three slots after
+  // the change's issue.
+  localparam int FILL_ANSWER_WAIT = 11;
+
   // STATUS reads in every ring cycle after back-to-back configuration
   // writes, more than the 16 ring cycles that a write takes to act and
   // the return of its acknowledgement
@@ -259,6 +269,10 @@ module odc_tb;
   int          latency_worst;
   longint      ready_first_cycle;
   longint      response_wait_most;
+
+  // cycle of each id's latest response, and the id of the latest lookup taken
+  longint      id_answered[256];
+  logic [7:0]  last_taken_id;
 
   // Lookups that may meet either of two hop limits: the cycle in which each
   // was taken, and whether it answered HOP_LIMIT after probe_old_hops hops
@@ -1215,6 +1229,7 @@ module odc_tb;
         return;
       end
       lookup = id_lookup[id];
+      id_answered[id] = cycle;
       latency = int'(cycle - id_accepted[id]);
       if (latency > response_wait_most)
         response_wait_most = latency;
@@ -1288,6 +1303,7 @@ module odc_tb;
         id_busy[lsu_current_id] = 1'b1;
         id_lookup[lsu_current_id] = lsu_current;
         id_accepted[lsu_current_id] = cycle;
+        last_taken_id = lsu_current_id;
         lsu_in_flight++;
         lsu_accepts++;
         count_lookups++;
@@ -3462,6 +3478,7 @@ module odc_tb;
       wait_idle("changes against random traffic");
       check_counters("invalidate", 1'b0, 1'b0, 1);
       channel0_turns();
+      fill_beside_migrations();
     endtask
 
     // ------------------------------------------------------------------
@@ -3570,6 +3587,74 @@ module odc_tb;
       channel0_against_lsu(target, 3000, 10, 60, 12, 1'b1, kinds, CHANNEL0_WAIT_FILLS, 40, "lookups that hop and miss");
       kinds = '{0, 1, 3};
       channel0_against_lsu(target, 3000, 10, 60, 15, 1'b0, kinds, CHANNEL0_WAIT_FILLS, 40, "lookups that miss");
+      fill_delay_min = 8;
+      fill_delay_max = 30;
+    endtask
+
+    // ------------------------------------------------------------------
+    // Fills and hopped lookups against steady changes
+    // ------------------------------------------------------------------
+
+    // Two MIGRATE messages of cached handles always wait to enter channel 0,
+    // and in cycle 200 one lookup misses. Its fill must answer it within
+    // FILL_ANSWER_WAIT, and every MIGRATE must still be acknowledged within
+    // CHANNEL0_WAIT_STREAM.
+    task automatic fill_beside_migrations();
+      handle_t handles[$];
+      handle_t successor;
+      handle_t absent;
+      longint  acks;
+      longint  arrived;
+      longint  answered;
+      int      waited;
+      watchdog_limit = cycle + 20000;
+      phase("fill against a stream of migrations");
+      pool.delete();
+      build_pool(24, 160, "cache the migrated handles");
+      handles = pool;
+      successor = new_object(190);
+      absent = new_object(200);
+
+      // answer the fetch 40 cycles after it leaves
+      fill_delay_min = 40;
+      fill_delay_max = 40;
+      fill_arrivals.delete();
+      log_fills = 1'b1;
+      channel0_wait_most = 0;
+      channel0_bound = CHANNEL0_WAIT_STREAM;
+      acks = count_acks;
+      for (int step = 0; step < 1000; step++) begin
+        while (rx_queue0.size() < 2) begin
+          handle_t handle;
+          handle = handles.pop_front();
+          handles.push_back(handle);
+          migrate(handle, successor);
+        end
+        if (step == 200)
+          lsu_send(good_lookup(absent));
+        next_cycle();
+      end
+      acks = count_acks - acks;
+      wait_idle("fill against a stream of migrations");
+      channel0_bound = 0;
+      log_fills = 1'b0;
+
+      // time the phase's only lookup, the latest one taken
+      answered = id_answered[last_taken_id];
+      if (answered < id_accepted[last_taken_id]) begin
+        fail("no answer to the lookup beside the migrations");
+      end else if (fill_arrivals.size() != 1) begin
+        fail($sformatf("%0d fills in the phase, expected 1", fill_arrivals.size()));
+      end else begin
+        arrived = fill_arrivals[0];
+        waited = int'(answered - arrived);
+        $display("FIGURE fill_answer_wait_beside_migrations %0d", waited);
+        if (waited > FILL_ANSWER_WAIT)
+          fail($sformatf("lookup answered %0d cycles after its fill arrived, beside a stream of migrations, bound %0d",
+                         waited, FILL_ANSWER_WAIT));
+      end
+      note($sformatf("fill against a stream of migrations: %0d MIGRATE messages acknowledged in 1000 cycles, longest wait %0d cycles (bound %0d)",
+                     acks, channel0_wait_most, CHANNEL0_WAIT_STREAM));
       fill_delay_min = 8;
       fill_delay_max = 30;
     endtask
@@ -5168,7 +5253,9 @@ module odc_tb;
       id_busy[id] = 1'b0;
       id_accepted[id] = 0;
       id_lookup[id] = '{default: '0};
+      id_answered[id] = 0;
     end
+    last_taken_id = '0;
     lsu_in_flight = 0;
     next_id = 0;
     lsu_gap_percent = 0;
