@@ -132,6 +132,14 @@ module odc_tb;
   // the change's issue.
   localparam int FILL_ANSWER_WAIT = 11;
 
+  // A lookup of an h-hop chain answers in cycle 5 + 2h. One change can
+  // restart it as late as its last hop. The restarted lookup then waits for
+  // its mark, the change's write slot and its read from the in-flight table
+  // into the stage register, and walks the whole chain again, so it answers
+  // within 2 (5 + 2h) + RESTART_REISSUE cycles. Channel 0 takes no further
+  // change meanwhile.
+  localparam int RESTART_REISSUE = 4;
+
   // STATUS reads in every ring cycle after back-to-back configuration
   // writes, more than the 16 ring cycles that a write takes to act and
   // the return of its acknowledgement
@@ -3479,6 +3487,7 @@ module odc_tb;
       check_counters("invalidate", 1'b0, 1'b0, 1);
       channel0_turns();
       fill_beside_migrations();
+      lookups_beside_invalidations();
     endtask
 
     // ------------------------------------------------------------------
@@ -3657,6 +3666,61 @@ module odc_tb;
                      acks, channel0_wait_most, CHANNEL0_WAIT_STREAM));
       fill_delay_min = 8;
       fill_delay_max = 30;
+    endtask
+
+    // One INVALIDATE of a handle that the block does not hold arrives every
+    // gap cycles, and in cycle 100 the LSU looks up the head of a cached
+    // chain. A change may restart the lookup once, after which channel 0
+    // takes no further change until it has answered. The changes stop once
+    // the lookup has answered and 300 cycles have passed, or after 2000
+    // cycles.
+    task automatic lookup_beside_invalidations(int hops, int gap, string label);
+      handle_t chain;
+      longint  acks;
+      longint  sent;
+      int      bound;
+      int      waited;
+      bit      answered;
+      watchdog_limit = cycle + 20000;
+      chain = new_chain(hops, 20);
+      lsu_send(good_lookup(chain));
+      wait_idle("cache the chain");
+      bound = 2 * (HIT_LATENCY + 2 * hops) + RESTART_REISSUE;
+      channel0_wait_most = 0;
+      acks = count_acks;
+      sent = 0;
+      answered = 1'b0;
+      for (int step = 0; step < 2000 && !(answered && step >= 300); step++) begin
+        if (step % gap == 0) begin
+          move_object(new_object(240));
+          sent++;
+        end
+        if (step == 100)
+          lsu_send(good_lookup(chain));
+        next_cycle();
+        if (step >= 100 && lsu_idle())
+          answered = 1'b1;
+      end
+      wait_idle(label);
+
+      // time the phase's only lookup, the latest one taken
+      waited = int'(id_answered[last_taken_id] - id_accepted[last_taken_id]);
+      if (waited < 0)
+        fail($sformatf("%s: no answer to the lookup of the chain", label));
+      $display("FIGURE restarted_lookup_wait_hops_%0d %0d", hops, waited);
+      if (waited > bound)
+        fail($sformatf("%s: lookup of a %0d-hop chain answered %0d cycles after it was taken, bound %0d", label, hops,
+                       waited, bound));
+      if (count_acks - acks != sent)
+        fail($sformatf("%s: %0d of %0d INVALIDATE messages acknowledged", label, count_acks - acks, sent));
+      note($sformatf("%s: lookup answered after %0d cycles (bound %0d), %0d INVALIDATE messages acknowledged, longest wait %0d cycles",
+                     label, waited, bound, count_acks - acks, channel0_wait_most));
+    endtask
+
+    task automatic lookups_beside_invalidations();
+      phase("hopped lookups against steady invalidations");
+      lookup_beside_invalidations(7, 20, "seven hops, an INVALIDATE every 20 cycles");
+      lookup_beside_invalidations(1, 6, "one hop, an INVALIDATE every 6 cycles");
     endtask
 
     // ------------------------------------------------------------------
