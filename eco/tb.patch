@@ -76,17 +76,63 @@ diff -ruN a/tb/odc_model.sv b/tb/odc_model.sv
 diff -ruN a/tb/odc_tb.sv b/tb/odc_tb.sv
 --- a/tb/odc_tb.sv
 +++ b/tb/odc_tb.sv
-@@ -198,6 +198,9 @@
+@@ -224,6 +224,12 @@
    // while a new configuration crosses, fetches may use either stub node
    bit          config_changing;
  
 +  // a lookup may have met a stale forwarding entry since STATUS[1] was cleared
 +  bit          stale_possible;
 +
++  // cycle of the latest EPOCH write
++  longint      last_epoch_write;
++
    // ------------------------------------------------------------------
    // Reference model and counters
    // ------------------------------------------------------------------
-@@ -1706,8 +1709,8 @@
+@@ -280,6 +286,7 @@
+ 
+   // cycle of each id's latest response, and the id of the latest lookup taken
+   longint      id_answered[256];
++  logic [71:0] id_response[256];
+   logic [7:0]  last_taken_id;
+ 
+   // Lookups that may meet either of two hop limits: the cycle in which each
+@@ -1053,11 +1060,12 @@
+                          fetch.entry, fetch.generation));
+ 
+       // one live fetch of a handle at a time, unless a change taken since
+-      // the first fetch may have made it stale
++      // the first fetch may have made it stale. A lookup taken after an EPOCH
++      // write must not follow a stub fetched before it, so it may fetch again.
+       foreach (fetches[index])
+         if (fetches[index].handle == fetch.handle && fetches[index].resets == clk_resets
+             && fetches[index].seen > last_change_sent && fetches[index].seen > last_ack_cycle
+-            && changes_in_block.size() == 0)
++            && fetches[index].seen > last_epoch_write && changes_in_block.size() == 0)
+           fail($sformatf("second STUB_FETCH of handle %h while the first is outstanding", fetch.handle));
+ 
+       // the home may answer with another handle's stub and tag
+@@ -1238,6 +1246,7 @@
+       end
+       lookup = id_lookup[id];
+       id_answered[id] = cycle;
++      id_response[id] = data;
+       latency = int'(cycle - id_accepted[id]);
+       if (latency > response_wait_most)
+         response_wait_most = latency;
+@@ -1575,7 +1584,10 @@
+       config_changing = 1'b1;
+       case (register_address)
+         REG_HOP_LIMIT: ring_hop_limit = data[3:0];
+-        REG_EPOCH:     ring_epoch = data[11:0];
++        REG_EPOCH: begin
++          ring_epoch = data[11:0];
++          last_epoch_write = cycle;
++        end
+         REG_STUB_NODE: ring_stub_node = data[11:0];
+         default: ;
+       endcase
+@@ -1749,8 +1761,8 @@
        end while (!status[0] && polls < 20);
        if (!status[0])
          fail($sformatf("STATUS[0] still 0 after %0s", reason));
@@ -97,7 +143,7 @@ diff -ruN a/tb/odc_tb.sv b/tb/odc_tb.sv
        if (status[7:4] != reset_number)
          fail($sformatf("STATUS reset number %0d, expected %0d", status[7:4], reset_number));
        if (status[31:8] != '0 || status[3:2] != '0)
-@@ -1717,6 +1720,7 @@
+@@ -1760,6 +1772,7 @@
        cfg_stub_node = ring_stub_node;
        config_changing = 1'b0;
        model.hop_limit = effective_hop_limit(cfg_hop_limit);
@@ -105,7 +151,7 @@ diff -ruN a/tb/odc_tb.sv b/tb/odc_tb.sv
      endtask
  
      task automatic configure(logic [5:0] register_address, logic [31:0] data);
-@@ -3870,9 +3874,9 @@
+@@ -4114,9 +4127,9 @@
        wait_idle("fills with no response place");
        rsp_ready_mode = READY_HIGH;
  
@@ -118,7 +164,7 @@ diff -ruN a/tb/odc_tb.sv b/tb/odc_tb.sv
        phase("hop after an epoch write, places taken");
        begin
          handle_t     chain;
-@@ -3886,10 +3890,11 @@
+@@ -4130,10 +4143,11 @@
          move_object(successor);
          wait_idle("drop its successor from the directory");
          configure(REG_EPOCH, 32'h1);
@@ -131,7 +177,7 @@ diff -ruN a/tb/odc_tb.sv b/tb/odc_tb.sv
          rsp_ready_mode = READY_LOW;
          for (int count = 0; count < RESPONSE_PLACES + SKID_DEPTH + 2; count++)
            lsu_send(good_lookup(hits[count % 12]));
-@@ -3899,11 +3904,16 @@
+@@ -4143,11 +4157,16 @@
          next_cycle(100);
          rsp_ready_mode = READY_HIGH;
          wait_idle("hop after an epoch write");
@@ -152,7 +198,7 @@ diff -ruN a/tb/odc_tb.sv b/tb/odc_tb.sv
        end
  
        phase("full table with channel 1 blocked");
-@@ -4947,6 +4957,237 @@
+@@ -5191,6 +5210,315 @@
        check_counters("random", 1'b0, 1'b0);
      endtask
  
@@ -385,20 +431,107 @@ diff -ruN a/tb/odc_tb.sv b/tb/odc_tb.sv
 +      configure(REG_EPOCH, 32'h0000_0011);
 +      lookup_stream(head, 5, 12000, "lookups of a stale forwarding entry");
 +      expect_stale_bit(1'b1, "lookups of a stale forwarding entry");
++      fetch_across_epoch_writes();
++    endtask
++
++    // Which of two held objects a response points to
++    function automatic string answer_object(logic [7:0] id, handle_t old_target, handle_t new_target);
++      stub_t old_stub;
++      stub_t new_stub;
++      old_stub = model.current_stub(old_target);
++      new_stub = model.current_stub(new_target);
++      if (id_response[id][11:8] != STATUS_OK)
++        return $sformatf("status_%0d", id_response[id][11:8]);
++      if (id_response[id][59:12] == old_stub.base + id_lookup[id].offset && id_response[id][71:60] == old_stub.home)
++        return "old_target";
++      if (id_response[id][59:12] == new_stub.base + id_lookup[id].offset && id_response[id][71:60] == new_stub.home)
++        return "new_target";
++      return "other";
++    endfunction
++
++    // The home rewrites a forwarding stub at a newer epoch, raises EPOCH,
++    // and a lookup of the cached older entry fetches the stub, whose fill is
++    // then held. The object moves on at a third epoch before a second lookup
++    // is taken. The first lookup may answer either object, but the second
++    // must not follow the stub fetched before the last EPOCH write.
++    task automatic fetch_across_epoch_writes();
++      handle_t    old_target;
++      handle_t    new_target;
++      handle_t    head;
++      int         index;
++      logic [7:0] first_id;
++      logic [7:0] second_id;
++      string      first_answer;
++      string      second_answer;
++      watchdog_limit = cycle + 20000;
++      phase("lookup after an epoch write beside an older fetch");
++      clear_stale_bit("clear before the epoch writes");
++      configure(REG_EPOCH, 32'h0000_0100);
++      old_target = new_object(84);
++      new_target = new_object(85);
++      head = new_forward(86, old_target, 12'h100);
++      lsu_send(good_lookup(old_target));
++      lsu_send(good_lookup(new_target));
++      lsu_send(good_lookup(head));
++      wait_idle("cache the objects and the forwarding entry");
++
++      // fetch the stub of epoch 0x110 and hold its fill
++      void'(model.write_stub(head, forward_stub(old_target, 12'h110), cycle));
++      configure(REG_EPOCH, 32'h0000_0110);
++      hold_fills = 1'b1;
++      lsu_send(good_lookup(head));
++      wait_for_fetch(head, index);
++      first_id = last_taken_id;
++
++      // move the object on at epoch 0x120, then take the second lookup
++      void'(model.write_stub(head, forward_stub(new_target, 12'h120), cycle));
++      configure(REG_EPOCH, 32'h0000_0120);
++      next_ring_cycle(20);
++      lsu_send(good_lookup(head));
++      while (lsu_queue.size() > 0 || lsu_presenting)
++        next_cycle();
++      second_id = last_taken_id;
++      next_cycle(12);
++
++      // deliver the held fill, then answer later fetches from memory
++      hold_fills = 1'b0;
++      if (index >= 0)
++        release_fetch(index, cycle);
++      release_all_fetches();
++      wait_idle("lookups beside an older fetch");
++      first_answer = answer_object(first_id, old_target, new_target);
++      second_answer = answer_object(second_id, old_target, new_target);
++      $display("FIGURE epoch_fetch_first_answer %s", first_answer);
++      $display("FIGURE epoch_fetch_second_answer %s", second_answer);
++      if (second_answer != "new_target")
++        fail($sformatf("the lookup taken after EPOCH 0x120 took effect answered %s, expected new_target, which the stub of epoch 0x120 forwards to",
++                       second_answer));
++      note($sformatf("lookup after an epoch write: %0d fetches of the forwarding handle", times_fetched(head)));
++      expect_stale_bit(1'b1, "lookups of an older entry");
++      clear_stale_bit("clear after the epoch writes");
 +    endtask
 +
    endclass
  
    odc_bench bench;
-@@ -5058,6 +5299,7 @@
+@@ -5302,6 +5630,8 @@
      cfg_epoch = '0;
      cfg_stub_node = '0;
      config_changing = 1'b0;
 +    stale_possible = 1'b0;
++    last_epoch_write = 0;
      count_lookups = 0;
      count_remote = 0;
      count_hits = 0;
-@@ -5158,6 +5400,7 @@
+@@ -5318,6 +5648,7 @@
+       id_accepted[id] = 0;
+       id_lookup[id] = '{default: '0};
+       id_answered[id] = 0;
++      id_response[id] = '0;
+     end
+     last_taken_id = '0;
+     lsu_in_flight = 0;
+@@ -5405,6 +5736,7 @@
        "ring":       bench.test_ring();
        "resets":     bench.test_resets();
        "random":     bench.test_random();
