@@ -2631,12 +2631,15 @@ module odc_tb;
       wait_idle("live fill after the stale one");
 
       // A lookup after the change must not wait for the stale fetch. Its
-      // fill is held until every lookup has answered.
+      // fill is held until every lookup has answered. A migration of the
+      // chain's first handle leaves the fetch of its successor live, so the
+      // last variant answers both lookups from that fetch's fill.
       phase("lookups beside a stale fetch");
       for (int variant = 0; variant < 3; variant++) begin
         handle_t first;
         fetch_t  stale;
         int      waited;
+        int      fetched;
         shared = new_object(208 + variant * 2);
         first = shared;
         if (variant > 0) begin
@@ -2657,10 +2660,32 @@ module odc_tb;
           continue;
         end
         stale = fetches[index];
-        if (variant == 2)
+
+        // migrate the first handle while its successor's fetch is out
+        if (variant == 2) begin
+          fetched = times_fetched(shared);
           migrate(first, shared);
-        else
-          move_object(shared);
+          wait_for_ack();
+          lsu_send(good_lookup(first));
+          next_cycle(40);
+          if (times_fetched(shared) != fetched)
+            fail($sformatf("handle %h fetched again after a migration of handle %h, whose lookup waits on its live fetch",
+                           shared, first));
+          if (lsu_in_flight != 2)
+            fail($sformatf("%0d lookups of handle %h wait on the live fetch of its successor, expected 2", lsu_in_flight,
+                           first));
+          hold_fills = 1'b0;
+          release_all_fetches();
+          wait_idle("lookups after the live fill");
+          lsu_send(good_lookup(first, 1'b1));
+          wait_idle("hop to the filled successor");
+          if (times_fetched(shared) != fetched)
+            fail($sformatf("%0d STUB_FETCH messages of handle %h after the migration of handle %h, expected none",
+                           times_fetched(shared) - fetched, shared, first));
+          continue;
+        end
+
+        move_object(shared);
         wait_for_ack();
         lsu_send(good_lookup(first));
 
