@@ -3332,7 +3332,9 @@ module odc_tb;
       check_counters("restart", 1'b0, 1'b0, 1);
 
       // The lookup has hopped from A to B and waits for B's fill when A
-      // migrates to C. B's fill comes after the ACK.
+      // migrates to C. B's fill comes after the ACK. The lookup keeps
+      // waiting for it and restarts only then, so C is fetched after B's
+      // fill and B is not fetched again.
       phase("fetch after a hop, first handle migrated");
       for (int round = 0; round < 2; round++) begin
         handle_t moved_to;
@@ -3353,9 +3355,16 @@ module odc_tb;
         if (changes_in_block.size() != 0 || lsu_in_flight != 1)
           fail("no ACK of the migrated first handle while its hopped lookup waited for a fill");
 
-        // the second round answers the fetch of C only after B's fill
+        // the second round holds B's fill, then answers the fetch of C
         if (round == 1) begin
           int successor_index;
+          next_cycle(40);
+          if (times_fetched(moved_to) != 0)
+            fail($sformatf("STUB_FETCH of the new successor %h while the lookup waits for the fill of %h", moved_to,
+                           middle));
+          index = find_fetch(middle);
+          if (index >= 0)
+            release_fetch(index, cycle);
           wait_for_fetch(moved_to, successor_index);
           if (successor_index >= 0)
             release_fetch(successor_index, cycle + 12);
