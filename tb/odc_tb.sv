@@ -362,6 +362,7 @@ module odc_tb;
   longint   fetch_count;
   longint   last_change_sent;
   longint   last_ack_cycle;
+  longint   last_config_cycle;
   bit       entry_range_reported;
   bit       unknown_reported[9];
 
@@ -1052,12 +1053,12 @@ module odc_tb;
           fail($sformatf("STUB_FETCH reuses entry %0d generation %0d before its fill came back",
                          fetch.entry, fetch.generation));
 
-      // one live fetch of a handle at a time, unless a change taken since
-      // the first fetch may have made it stale
+      // one live fetch of a handle at a time, unless a change or new
+      // configuration values taken since the first fetch may have made it stale
       foreach (fetches[index])
         if (fetches[index].handle == fetch.handle && fetches[index].resets == clk_resets
             && fetches[index].seen > last_change_sent && fetches[index].seen > last_ack_cycle
-            && changes_in_block.size() == 0)
+            && fetches[index].seen > last_config_cycle && changes_in_block.size() == 0)
           fail($sformatf("second STUB_FETCH of handle %h while the first is outstanding", fetch.handle));
 
       // the home may answer with another handle's stub and tag
@@ -1522,6 +1523,10 @@ module odc_tb;
       s_rx_credit = {s_rx_credit[1] === 1'b1, s_rx_credit[0] === 1'b1};
       s_tx_valid = s_tx_valid === 1'b1;
       s_tx_vc = s_tx_vc === 1'b1;
+
+      // note the cycles in which new configuration values may take effect
+      if (config_changing)
+        last_config_cycle = cycle;
       receive_tx_flit();
       check_channel0_waits();
       check_initial_credit_run();
@@ -5397,6 +5402,7 @@ module odc_tb;
     fetch_count = 0;
     last_change_sent = 0;
     last_ack_cycle = 0;
+    last_config_cycle = 0;
     entry_range_reported = 1'b0;
     foreach (unknown_reported[port])
       unknown_reported[port] = 1'b0;
