@@ -9,7 +9,7 @@ diff -ruN a/rtl/odc.sv b/rtl/odc.sv
  
    assign count_event[COUNT_FILLS] = fill_write;
  
-@@ -441,7 +442,8 @@
+@@ -444,7 +445,8 @@
      .rsp_pop           (rsp_pop),
      .count_hit         (count_event[COUNT_HITS]),
      .count_hop         (count_event[COUNT_HOPS]),
@@ -19,14 +19,14 @@ diff -ruN a/rtl/odc.sv b/rtl/odc.sv
    );
  
    odc_chase u_chase (
-@@ -521,6 +523,7 @@
+@@ -522,6 +524,7 @@
      .ring_out_valid      (ring_out_valid),
      .ring_out_data       (ring_out_data),
      .count_event         (count_event),
 +    .stale_forward       (stale_forward),
      .config_valid        (config_valid),
+     .config_change       (config_change),
      .config_hop_limit    (config_hop_limit),
-     .config_epoch        (config_epoch),
 diff -ruN a/rtl/odc_ring.sv b/rtl/odc_ring.sv
 --- a/rtl/odc_ring.sv
 +++ b/rtl/odc_ring.sv
@@ -38,7 +38,7 @@ diff -ruN a/rtl/odc_ring.sv b/rtl/odc_ring.sv
  
    // configuration in the clk domain
    output logic                           config_valid,
-@@ -161,6 +162,42 @@
+@@ -162,6 +163,42 @@
      end
    end
  
@@ -81,7 +81,7 @@ diff -ruN a/rtl/odc_ring.sv b/rtl/odc_ring.sv
    // Ring node
    logic [7:0]  position;
    logic [1:0]  op;
-@@ -264,6 +301,26 @@
+@@ -265,6 +302,26 @@
      end
    end
  
@@ -108,7 +108,7 @@ diff -ruN a/rtl/odc_ring.sv b/rtl/odc_ring.sv
    // Register reads
    logic applied;
  
-@@ -281,6 +338,7 @@
+@@ -282,6 +339,7 @@
        read_value[NODE_BITS-1:0] = stub_node_q;
      end else if (address == REGISTER_STATUS) begin
        read_value[0] = applied;
@@ -131,7 +131,7 @@ diff -ruN a/rtl/odc_select.sv b/rtl/odc_select.sv
  );
  
    localparam int QUEUE_DEPTH = 7;
-@@ -431,4 +434,15 @@
+@@ -436,4 +439,15 @@
    assign count_fault = f_commit & f_lookup & (f_status_q >= STATUS_BOUNDS);
    assign count_hop = hop;
  
@@ -150,7 +150,7 @@ diff -ruN a/rtl/odc_select.sv b/rtl/odc_select.sv
 diff -ruN a/rtl/odc_way.sv b/rtl/odc_way.sv
 --- a/rtl/odc_way.sv
 +++ b/rtl/odc_way.sv
-@@ -38,17 +38,18 @@
+@@ -39,17 +39,18 @@
    output logic [EPOCH_BITS-1:0]    epoch_q
  );
  
@@ -172,18 +172,18 @@ diff -ruN a/rtl/odc_way.sv b/rtl/odc_way.sv
    logic                  upper_below;
    logic                  upper_equal;
    logic                  lower_below;
-@@ -71,14 +72,21 @@
+@@ -72,14 +73,21 @@
    assign upper_equal = offset[OFFSET_BITS-1:OFFSET_BITS/2] == bounds_word[ADDRESS_BITS-1:ADDRESS_BITS/2];
    assign lower_below = offset[OFFSET_BITS/2-1:0] < bounds_word[ADDRESS_BITS/2-1:0];
  
 -  // Decode the epoch for the stale-forward compare against epoch_q
 -  assign entry_epoch = tag_word[WORD_BITS-1:TAG_EPOCH_LOW];
 +  // Mark a forwarding entry stale when the migration epoch is 1 to 2048
-+  // ahead of its own, modulo 4096. The fill pass skips the check, because a
-+  // stub fetched from memory is followed whatever its epoch. The epoch is
-+  // taken from the read data, since only a fill pass uses fill data, and the
-+  // fill data's select would put the access register's fan-out ahead of the
-+  // compare.
++  // ahead of its own, modulo 4096. A fill pass, and a merged lookup's read of
++  // the way that its fill took, skip the check, because a stub fetched from
++  // memory is followed whatever its epoch. The epoch is taken from the read
++  // data, since only a fill pass uses fill data, and the fill data's select
++  // would put the access register's fan-out ahead of the compare.
 +  assign entry_epoch = tag_read[WORD_BITS-1:TAG_EPOCH_LOW];
 +  assign epoch_distance = entry_epoch - epoch_q;
 +  assign stale = forward & epoch_distance[EPOCH_BITS-1] & ~fill_pass;

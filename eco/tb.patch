@@ -76,20 +76,17 @@ diff -ruN a/tb/odc_model.sv b/tb/odc_model.sv
 diff -ruN a/tb/odc_tb.sv b/tb/odc_tb.sv
 --- a/tb/odc_tb.sv
 +++ b/tb/odc_tb.sv
-@@ -224,6 +224,12 @@
+@@ -224,6 +224,9 @@
    // while a new configuration crosses, fetches may use either stub node
    bit          config_changing;
  
 +  // a lookup may have met a stale forwarding entry since STATUS[1] was cleared
 +  bit          stale_possible;
 +
-+  // cycle of the latest EPOCH write
-+  longint      last_epoch_write;
-+
    // ------------------------------------------------------------------
    // Reference model and counters
    // ------------------------------------------------------------------
-@@ -280,6 +286,7 @@
+@@ -280,6 +283,7 @@
  
    // cycle of each id's latest response, and the id of the latest lookup taken
    longint      id_answered[256];
@@ -97,22 +94,7 @@ diff -ruN a/tb/odc_tb.sv b/tb/odc_tb.sv
    logic [7:0]  last_taken_id;
  
    // Lookups that may meet either of two hop limits: the cycle in which each
-@@ -1053,11 +1060,12 @@
-                          fetch.entry, fetch.generation));
- 
-       // one live fetch of a handle at a time, unless a change taken since
--      // the first fetch may have made it stale
-+      // the first fetch may have made it stale. A lookup taken after an EPOCH
-+      // write must not follow a stub fetched before it, so it may fetch again.
-       foreach (fetches[index])
-         if (fetches[index].handle == fetch.handle && fetches[index].resets == clk_resets
-             && fetches[index].seen > last_change_sent && fetches[index].seen > last_ack_cycle
--            && changes_in_block.size() == 0)
-+            && fetches[index].seen > last_epoch_write && changes_in_block.size() == 0)
-           fail($sformatf("second STUB_FETCH of handle %h while the first is outstanding", fetch.handle));
- 
-       // the home may answer with another handle's stub and tag
-@@ -1238,6 +1246,7 @@
+@@ -1239,6 +1243,7 @@
        end
        lookup = id_lookup[id];
        id_answered[id] = cycle;
@@ -120,19 +102,7 @@ diff -ruN a/tb/odc_tb.sv b/tb/odc_tb.sv
        latency = int'(cycle - id_accepted[id]);
        if (latency > response_wait_most)
          response_wait_most = latency;
-@@ -1575,7 +1584,10 @@
-       config_changing = 1'b1;
-       case (register_address)
-         REG_HOP_LIMIT: ring_hop_limit = data[3:0];
--        REG_EPOCH:     ring_epoch = data[11:0];
-+        REG_EPOCH: begin
-+          ring_epoch = data[11:0];
-+          last_epoch_write = cycle;
-+        end
-         REG_STUB_NODE: ring_stub_node = data[11:0];
-         default: ;
-       endcase
-@@ -1749,8 +1761,8 @@
+@@ -1754,8 +1759,8 @@
        end while (!status[0] && polls < 20);
        if (!status[0])
          fail($sformatf("STATUS[0] still 0 after %0s", reason));
@@ -143,7 +113,7 @@ diff -ruN a/tb/odc_tb.sv b/tb/odc_tb.sv
        if (status[7:4] != reset_number)
          fail($sformatf("STATUS reset number %0d, expected %0d", status[7:4], reset_number));
        if (status[31:8] != '0 || status[3:2] != '0)
-@@ -1760,6 +1772,7 @@
+@@ -1765,6 +1770,7 @@
        cfg_stub_node = ring_stub_node;
        config_changing = 1'b0;
        model.hop_limit = effective_hop_limit(cfg_hop_limit);
@@ -151,7 +121,7 @@ diff -ruN a/tb/odc_tb.sv b/tb/odc_tb.sv
      endtask
  
      task automatic configure(logic [5:0] register_address, logic [31:0] data);
-@@ -4114,9 +4127,9 @@
+@@ -4153,9 +4159,9 @@
        wait_idle("fills with no response place");
        rsp_ready_mode = READY_HIGH;
  
@@ -164,7 +134,7 @@ diff -ruN a/tb/odc_tb.sv b/tb/odc_tb.sv
        phase("hop after an epoch write, places taken");
        begin
          handle_t     chain;
-@@ -4130,10 +4143,11 @@
+@@ -4169,10 +4175,11 @@
          move_object(successor);
          wait_idle("drop its successor from the directory");
          configure(REG_EPOCH, 32'h1);
@@ -177,7 +147,7 @@ diff -ruN a/tb/odc_tb.sv b/tb/odc_tb.sv
          rsp_ready_mode = READY_LOW;
          for (int count = 0; count < RESPONSE_PLACES + SKID_DEPTH + 2; count++)
            lsu_send(good_lookup(hits[count % 12]));
-@@ -4143,11 +4157,16 @@
+@@ -4182,11 +4189,16 @@
          next_cycle(100);
          rsp_ready_mode = READY_HIGH;
          wait_idle("hop after an epoch write");
@@ -198,7 +168,7 @@ diff -ruN a/tb/odc_tb.sv b/tb/odc_tb.sv
        end
  
        phase("full table with channel 1 blocked");
-@@ -5191,6 +5210,315 @@
+@@ -5230,6 +5242,315 @@
        check_counters("random", 1'b0, 1'b0);
      endtask
  
@@ -514,16 +484,15 @@ diff -ruN a/tb/odc_tb.sv b/tb/odc_tb.sv
    endclass
  
    odc_bench bench;
-@@ -5302,6 +5630,8 @@
+@@ -5341,6 +5662,7 @@
      cfg_epoch = '0;
      cfg_stub_node = '0;
      config_changing = 1'b0;
 +    stale_possible = 1'b0;
-+    last_epoch_write = 0;
      count_lookups = 0;
      count_remote = 0;
      count_hits = 0;
-@@ -5318,6 +5648,7 @@
+@@ -5357,6 +5679,7 @@
        id_accepted[id] = 0;
        id_lookup[id] = '{default: '0};
        id_answered[id] = 0;
@@ -531,7 +500,7 @@ diff -ruN a/tb/odc_tb.sv b/tb/odc_tb.sv
      end
      last_taken_id = '0;
      lsu_in_flight = 0;
-@@ -5405,6 +5736,7 @@
+@@ -5445,6 +5768,7 @@
        "ring":       bench.test_ring();
        "resets":     bench.test_resets();
        "random":     bench.test_random();

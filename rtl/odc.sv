@@ -68,6 +68,7 @@ module odc
 
   // Configuration
   logic                         config_valid;
+  logic                         config_change;
   logic [HOP_BITS-1:0]          config_hop_limit;
   logic [EPOCH_BITS-1:0]        config_epoch;
   logic [NODE_BITS-1:0]         config_stub_node;
@@ -135,7 +136,7 @@ module odc
   logic                         fill_expected;
   logic                         fill_stale;
   logic                         fill_blocked;
-  logic                         fill_more;
+  logic                         change_hold;
 
   // Ways and select
   logic [WAYS-1:0][WORD_BITS-1:0]  tag_read;
@@ -180,7 +181,6 @@ module odc
   // Chase and network
   logic                            fill_held;
   logic                            fill_request;
-  logic                            fill_first;
   logic [ENTRY_BITS-1:0]           fill_entry;
   logic                            fill_generation;
   logic [WORD_BITS-1:0]            fill_tag;
@@ -230,7 +230,7 @@ module odc
     .hop_access         (hop_access),
     .rsp_place_free     (rsp_place_free),
     .ch1_place_free     (ch1_place_free),
-    .fill_first         (fill_first),
+    .change_hold        (change_hold),
     .fill_tag           (fill_tag),
     .fill_location      (fill_location),
     .fill_bounds        (fill_bounds),
@@ -317,8 +317,10 @@ module odc
     .fill_write         (fill_write),
     .fill_entry         (fill_entry),
     .fill_generation    (fill_generation),
+    .fill_valid         (fill_tag[TAG_VALID]),
     .fetch_request      (fetch_request),
     .stale_clear        (stale_clear),
+    .config_change      (config_change),
     .rsp_place_free     (rsp_place_free),
     .ch1_place_free     (ch1_place_free),
     .match_q            (match_q),
@@ -339,7 +341,7 @@ module odc
     .fill_expected      (fill_expected),
     .fill_stale         (fill_stale),
     .fill_blocked       (fill_blocked),
-    .fill_more          (fill_more)
+    .change_hold        (change_hold)
   );
 
   odc_dir u_dir (
@@ -369,8 +371,9 @@ module odc
       .fill_location   (fill_location),
       .fill_bounds     (fill_bounds),
       .read_valid      (r_valid),
-      .fill_pass       (r_access.fill),
+      .fill_pass       (r_access.fill || r_access.pass || r_access.none),
       .fill_here       (r_access.fill && r_access.fill_way == 2'(way)),
+      .pass_here       (!r_access.none && r_access.fill_way == 2'(way)),
       .tag             (r_access.handle[HANDLE_BITS-1:SET_BITS]),
       .offset          (r_access.offset),
       .mask            (r_access.mask),
@@ -460,7 +463,6 @@ module odc
     .ch1_pop_two      (ch1_pop_two),
     .fill_held        (fill_held),
     .fill_request     (fill_request),
-    .fill_first       (fill_first),
     .fill_entry       (fill_entry),
     .fill_generation  (fill_generation),
     .fill_tag         (fill_tag),
@@ -469,7 +471,6 @@ module odc
     .fill_expected    (fill_expected),
     .fill_stale       (fill_stale),
     .fill_blocked     (fill_blocked),
-    .fill_more        (fill_more),
     .issue_fill       (issue_fill),
     .stale_clear      (stale_clear),
     .fetch_request    (fetch_request),
@@ -522,6 +523,7 @@ module odc
     .ring_out_data       (ring_out_data),
     .count_event         (count_event),
     .config_valid        (config_valid),
+    .config_change       (config_change),
     .config_hop_limit    (config_hop_limit),
     .config_epoch        (config_epoch),
     .config_stub_node    (config_stub_node),

@@ -29,7 +29,6 @@ module odc_chase
   // held fill and its standing in the in-flight table
   output logic                           fill_held,
   output logic                           fill_request,
-  output logic                           fill_first,
   output logic [ENTRY_BITS-1:0]          fill_entry,
   output logic                           fill_generation,
   output logic [WORD_BITS-1:0]           fill_tag,
@@ -38,7 +37,6 @@ module odc_chase
   input  logic                           fill_expected,
   input  logic                           fill_stale,
   input  logic                           fill_blocked,
-  input  logic                           fill_more,
   input  logic                           issue_fill,
   output logic                           stale_clear,
 
@@ -63,7 +61,7 @@ module odc_chase
 
   // Fill register
   logic                         held_q;
-  logic                         passed_q;
+  logic                         issued_q;
   logic [ENTRY_BITS-1:0]        entry_q;
   logic                         generation_q;
   logic [RESET_NUMBER_BITS-1:0] number_q;
@@ -79,11 +77,8 @@ module odc_chase
 
   // Drop a fill of an earlier reset, a stale fetch or no fetch at all. Wait
   // while a change marks the entry, since the fetch becomes stale only then.
-  assign drop = held_q & ~passed_q & ((number_q != reset_number) | (~fill_expected & ~fill_blocked));
-
-  // Hold the fill after its first pass until every lookup merged onto its
-  // fetch has had a pass of its own
-  assign release_fill = drop | (passed_q & ~fill_more);
+  assign drop = held_q & ~issued_q & ((number_q != reset_number) | (~fill_expected & ~fill_blocked));
+  assign release_fill = drop | issued_q;
 
   // Take both flits as soon as the register is free, so that the receive
   // buffers never wait for a slot
@@ -95,18 +90,14 @@ module odc_chase
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       held_q <= 1'b0;
-      passed_q <= 1'b0;
+      issued_q <= 1'b0;
     end else begin
       if (take) begin
         held_q <= 1'b1;
       end else if (release_fill) begin
         held_q <= 1'b0;
       end
-      if (take || release_fill) begin
-        passed_q <= 1'b0;
-      end else if (issue_fill) begin
-        passed_q <= 1'b1;
-      end
+      issued_q <= issue_fill;
     end
   end
 
@@ -126,11 +117,10 @@ module odc_chase
     fill_bounds <= ch1_second[127:64];
   end
 
-  assign fill_held = held_q & ~passed_q;
+  assign fill_held = held_q & ~issued_q;
   assign fill_entry = entry_q;
   assign fill_generation = generation_q;
-  assign fill_request = held_q & ~passed_q & ~issue_fill & (number_q == reset_number) & fill_expected;
-  assign fill_first = ~passed_q;
+  assign fill_request = held_q & ~issued_q & ~issue_fill & (number_q == reset_number) & fill_expected;
   assign stale_clear = drop & (number_q == reset_number) & fill_stale;
 
   // Stub fetch register

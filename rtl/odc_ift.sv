@@ -51,8 +51,12 @@ module odc_ift
   input  logic                            fill_write,
   input  logic [ENTRY_BITS-1:0]           fill_entry,
   input  logic                            fill_generation,
+  input  logic                            fill_valid,
   input  logic                            fetch_request,
   input  logic                            stale_clear,
+
+  // new configuration values in force
+  input  logic                            config_change,
 
   // response places
   input  logic                            rsp_place_free,
@@ -85,7 +89,9 @@ module odc_ift
   output logic                            fill_expected,
   output logic                            fill_stale,
   output logic                            fill_blocked,
-  output logic                            fill_more
+
+  // lookups that a change restarted are walking their chains
+  output logic                            change_hold
 );
 
   localparam int LSU_ENTRIES = IFT_ENTRIES - 2;
@@ -105,7 +111,11 @@ module odc_ift
   logic [IFT_ENTRIES-1:0]                   generation_q;
   logic [IFT_ENTRIES-1:0][1:0]              stale_q;
   logic [IFT_ENTRIES-1:0]                   fill_holds_q;
-  logic [IFT_ENTRIES-1:0]                   filled_q;
+  logic [IFT_ENTRIES-1:0]                   pass_q;
+  logic [IFT_ENTRIES-1:0]                   none_q;
+  logic [IFT_ENTRIES-1:0]                   defer_q;
+  logic [IFT_ENTRIES-1:0]                   restarted_q;
+  logic [IFT_ENTRIES-1:0]                   match_handle_q;
   logic [IFT_ENTRIES-1:0][WAYS-1:0]         fill_ways_q;
   logic [IFT_ENTRIES-1:0][ENTRY_BITS-1:0]   wait_q;
 
@@ -147,9 +157,11 @@ module odc_ift
   logic [IFT_ENTRIES-1:0] f_here;
   logic [IFT_ENTRIES-1:0] fetch_here;
   logic [IFT_ENTRIES-1:0] stale_clear_here;
-  logic [IFT_ENTRIES-1:0] wake;
+  logic [IFT_ENTRIES-1:0] waiting;
   logic [IFT_ENTRIES-1:0] wake_fill;
-  logic [IFT_ENTRIES-1:0] fill_waiting_here;
+  logic [IFT_ENTRIES-1:0] defer_fill;
+  logic [IFT_ENTRIES-1:0] restart_now;
+  logic [IFT_ENTRIES-1:0] defer_now;
   logic                   fetch_load;
 
   for (genvar entry = 0; entry < IFT_ENTRIES; entry++) begin : g_decode
@@ -160,18 +172,24 @@ module odc_ift
     assign fetch_here[entry] = fetch_load & (fetch_entry == ENTRY_BITS'(entry));
     assign stale_clear_here[entry] = stale_clear & (fill_entry == ENTRY_BITS'(entry));
 
-    // A merged entry takes the fill of the fetch that it waits on, in a pass
-    // of its own. Before that fill, a change that marks entries wakes every
-    // merged entry, since their fetch may be stale.
-    assign fill_waiting_here[entry] = (state_q[entry] == STATE_MERGE) & filled_q[entry];
-    assign wake_fill[entry] = (state_q[entry] == STATE_MERGE) & ~filled_q[entry] & issue_fill & (wait_q[entry] == issue_entry);
-    assign wake[entry] = (state_q[entry] == STATE_MERGE) & ~filled_q[entry] & (match_q != '0);
+    // Wake the entries merged onto a fetch when its fill takes its slot
+    assign waiting[entry] = (state_q[entry] == STATE_FETCH) | (state_q[entry] == STATE_MERGE);
+    assign wake_fill[entry] = (state_q[entry] == STATE_MERGE) & issue_fill & (wait_q[entry] == issue_entry);
+
+    // A change that may act on an earlier handle of an access's chain
+    // restarts the access. An access that waits on a fetch of its own
+    // handle keeps the fetch and restarts at the fill instead, so that the
+    // fill is written and the restarted walk finds it.
+    assign defer_fill[entry] = defer_q[entry] & issue_here[entry] & issue_fill;
+    assign restart_now[entry] = match_q[entry] & busy_q[entry] & (~waiting[entry] | match_handle_q[entry]);
+    assign defer_now[entry] = match_q[entry] & busy_q[entry] & waiting[entry] & ~match_handle_q[entry];
   end
 
   // Compare ports
   logic [IFT_ENTRIES-1:0] issue_equal;
   logic [IFT_ENTRIES-1:0] select_equal;
   logic [IFT_ENTRIES-1:0] hopped;
+  logic [IFT_ENTRIES-1:0] match_handle;
   logic [IFT_ENTRIES-1:0] match_d;
   logic [IFT_ENTRIES-1:0] merge_candidate;
   logic [ENTRY_BITS:0]    merge_pick;
@@ -185,13 +203,38 @@ module odc_ift
 
   // A change marks its handle's accesses and every access that has hopped,
   // once at issue and again in S for those that issued or hopped between.
-  assign match_d = busy_q & ~f_here & (({IFT_ENTRIES{change_issue}} & (hopped | issue_equal)) | ({IFT_ENTRIES{s_change}} & (hopped | select_equal)));
+  // New configuration values mark every access, so that none joins a fetch
+  // sent before them.
+  assign match_handle = ({IFT_ENTRIES{change_issue}} & issue_equal) | ({IFT_ENTRIES{s_change}} & select_equal) | {IFT_ENTRIES{config_change}} | defer_fill;
+  assign match_d = busy_q & ~f_here & (match_handle | ({IFT_ENTRIES{change_issue | s_change}} & hopped));
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       match_q <= '0;
+      match_handle_q <= '0;
     end else begin
       match_q <= match_d;
+      match_handle_q <= match_handle;
+    end
+  end
+
+  // Hold changes while accesses that a change restarted walk their chains,
+  // or wait to replay with their response place free. One that waits for a
+  // place holds nothing, so that the LSU's response rate does not set
+  // channel 0's.
+  logic [IFT_ENTRIES-1:0] place_free;
+  logic [IFT_ENTRIES-1:0] walking;
+
+  for (genvar entry = 0; entry < IFT_ENTRIES; entry++) begin : g_walk
+    assign place_free[entry] = (entry >= LSU_ENTRIES) ? ch1_place_free : rsp_place_free;
+    assign walking[entry] = (state_q[entry] == STATE_ACTIVE) | ((state_q[entry] == STATE_READY) & place_free[entry]);
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      change_hold <= 1'b0;
+    end else begin
+      change_hold <= (restarted_q & busy_q & walking) != '0;
     end
   end
 
@@ -207,31 +250,54 @@ module odc_ift
         sent_q[entry] <= 1'b0;
         generation_q[entry] <= 1'b0;
         stale_q[entry] <= '0;
-        filled_q[entry] <= 1'b0;
+        pass_q[entry] <= 1'b0;
+        none_q[entry] <= 1'b0;
+        defer_q[entry] <= 1'b0;
+        restarted_q[entry] <= 1'b0;
       end else begin
         if (stale_clear_here[entry]) begin
           stale_q[entry][fill_generation] <= 1'b0;
         end
-        if (match_q[entry] && busy_q[entry]) begin
+        if (restart_now[entry]) begin
           state_q[entry] <= STATE_READY;
           restart_q[entry] <= 1'b1;
+          restarted_q[entry] <= 1'b1;
+          pass_q[entry] <= 1'b0;
+          none_q[entry] <= 1'b0;
+          defer_q[entry] <= 1'b0;
           if (state_q[entry] == STATE_FETCH && sent_q[entry]) begin
             stale_q[entry][generation_q[entry]] <= 1'b1;
             generation_q[entry] <= ~generation_q[entry];
           end
         end else begin
+          if (defer_now[entry]) begin
+            defer_q[entry] <= 1'b1;
+          end
           if (lsu_alloc_here[entry]) begin
             busy_q[entry] <= 1'b1;
             state_q[entry] <= lsu_alloc_issued ? STATE_ACTIVE : STATE_READY;
             restart_q[entry] <= 1'b0;
+            restarted_q[entry] <= 1'b0;
+            defer_q[entry] <= 1'b0;
           end
           if (issue_here[entry] && (issue_new || issue_staged)) begin
             busy_q[entry] <= 1'b1;
             state_q[entry] <= STATE_ACTIVE;
             restart_q[entry] <= 1'b0;
           end
+          if (issue_here[entry] && issue_new) begin
+            restarted_q[entry] <= 1'b0;
+            defer_q[entry] <= 1'b0;
+          end
+
+          // A hop leaves the fill's way behind
+          if (lsu_alloc_here[entry] || (issue_here[entry] && !issue_staged)) begin
+            pass_q[entry] <= 1'b0;
+            none_q[entry] <= 1'b0;
+          end
           if (s_here[entry] && s_miss) begin
-            filled_q[entry] <= 1'b0;
+            pass_q[entry] <= 1'b0;
+            none_q[entry] <= 1'b0;
             if (merge_pick[ENTRY_BITS]) begin
               state_q[entry] <= STATE_MERGE;
             end else begin
@@ -244,12 +310,25 @@ module odc_ift
           end
           if (f_here[entry]) begin
             busy_q[entry] <= 1'b0;
+            restarted_q[entry] <= 1'b0;
+            pass_q[entry] <= 1'b0;
+            none_q[entry] <= 1'b0;
+            defer_q[entry] <= 1'b0;
           end
-          if (wake[entry]) begin
-            state_q[entry] <= STATE_READY;
-          end
+
+          // A merged entry reads the way that its fill took, or answers
+          // NO_OBJECT after a fill that was not valid. One that a change
+          // marked while it waited restarts from its request.
           if (wake_fill[entry]) begin
-            filled_q[entry] <= 1'b1;
+            state_q[entry] <= STATE_READY;
+            if (defer_q[entry] || defer_now[entry]) begin
+              restart_q[entry] <= 1'b1;
+              restarted_q[entry] <= 1'b1;
+              defer_q[entry] <= 1'b0;
+            end else begin
+              pass_q[entry] <= fill_valid;
+              none_q[entry] <= ~fill_valid;
+            end
           end
           if (fetch_here[entry]) begin
             sent_q[entry] <= 1'b1;
@@ -281,6 +360,9 @@ module odc_ift
         wait_q[entry] <= merge_pick[ENTRY_BITS-1:0];
         fill_holds_q[entry] <= s_fill_holds;
         fill_ways_q[entry] <= s_fill_ways;
+      end else if (wake_fill[entry]) begin
+        fill_holds_q[entry] <= 1'b1;
+        fill_ways_q[entry] <= fill_way_one_hot;
       end else if (way_write && !fill_holds_q[entry] && handle_q[entry][SET_BITS-1:0] == way_write_set) begin
         if (vacate_write) begin
           fill_ways_q[entry] <= fill_ways_q[entry] | way_write_ways;
@@ -426,19 +508,13 @@ module odc_ift
   logic [ENTRY_BITS-1:0]  replay_last_q;
 
   for (genvar entry = 0; entry < IFT_ENTRIES; entry++) begin : g_replay
-    logic place;
     logic staged;
 
-    assign place = (entry >= LSU_ENTRIES) ? ch1_place_free : rsp_place_free;
     assign staged = stage_valid & (stage_access.entry == ENTRY_BITS'(entry));
-    // A merged entry's pass through the held fill is read in turn with the
-    // replays, and needs no response place
-    assign replay_candidate[entry] = busy_q[entry] & ~match_q[entry] & ~staged
-      & (((state_q[entry] == STATE_READY) & place) | fill_waiting_here[entry]);
+    assign replay_candidate[entry] = busy_q[entry] & (state_q[entry] == STATE_READY) & ~match_q[entry] & ~staged & place_free[entry];
   end
 
   assign replay_pick = pick_after(replay_candidate, replay_last_q);
-  assign fill_more = fill_waiting_here != '0;
 
   // Share one read port: fill, then fetch, then replay
   logic                  read_fill;
@@ -476,6 +552,7 @@ module odc_ift
   logic                    read_replace;
   logic                    read_generation;
   logic                    read_pass;
+  logic                    read_none;
 
   always_comb begin
     read_stored = '0;
@@ -486,6 +563,7 @@ module odc_ift
     read_replace = 1'b0;
     read_generation = 1'b0;
     read_pass = 1'b0;
+    read_none = 1'b0;
     for (int entry = 0; entry < LSU_ENTRIES; entry++) begin
       if (read_entry == ENTRY_BITS'(entry)) begin
         read_stored = lsu_request_q[entry];
@@ -499,7 +577,8 @@ module odc_ift
         read_fill_way = fill_way[entry];
         read_replace = fill_replace[entry];
         read_generation = generation_q[entry];
-        read_pass = fill_waiting_here[entry];
+        read_pass = pass_q[entry];
+        read_none = none_q[entry];
       end
     end
   end
@@ -530,7 +609,9 @@ module odc_ift
     read_access.mask = read_request.mask;
     read_access.id = read_request.id;
     read_access.node = read_request.node;
-    read_access.fill = read_fill | (read_replay & read_pass);
+    read_access.fill = read_fill;
+    read_access.pass = read_replay & read_pass;
+    read_access.none = read_replay & read_none;
     read_access.fill_way = read_fill_way;
   end
 

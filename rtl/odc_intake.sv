@@ -48,8 +48,10 @@ module odc_intake
   input  logic                         rsp_place_free,
   input  logic                         ch1_place_free,
 
+  // lookups restarted by a change are walking
+  input  logic                         change_hold,
+
   // fill held by the chase unit
-  input  logic                         fill_first,
   input  logic [WORD_BITS-1:0]         fill_tag,
   input  logic [WORD_BITS-1:0]         fill_location,
   input  logic [WORD_BITS-1:0]         fill_bounds,
@@ -232,6 +234,7 @@ module odc_intake
   logic change_write_last_q;
   logic turn_ch0_q;
   logic slot_open;
+  logic fill_waiting;
   logic fill_ready;
   logic replay_ready;
   logic replay_remote;
@@ -324,9 +327,15 @@ module odc_intake
   // writes between its read and its own write two slots later. Its write
   // blocks fills in the next slot too, because the fill way staged in the
   // same cycle does not yet know of the way that an invalidation freed.
-  assign fill_ready = stage_valid & stage_access.fill & ~stage_blocked & ~change_last_q & ~change_write_last_q;
+  assign fill_waiting = stage_valid & stage_access.fill & ~stage_blocked;
+  assign fill_ready = fill_waiting & ~change_last_q & ~change_write_last_q;
   assign replay_ready = stage_valid & ~stage_access.fill & ~stage_blocked & ((stage_access.kind == KIND_REMOTE) ? ch1_place_free : rsp_place_free);
-  assign ch0_ready = config_valid & ((ch0_lookup & remote_free & ch1_place_free) | (ch0_change & ch1_place_free & ~change_last_q));
+
+  // Take no change while a fill waits, since the slots that a change blocks
+  // would otherwise leave a stream of changes no slot open to the fill. Take
+  // none either while lookups that a change restarted walk their chains, so
+  // that each of them answers before the next change can restart it.
+  assign ch0_ready = config_valid & ((ch0_lookup & remote_free & ch1_place_free) | (ch0_change & ch1_place_free & ~change_last_q & ~fill_waiting & ~change_hold));
   assign lsu_ready = port_valid & rsp_place_free;
 
   // A staged replay of an LSU lookup waits in the LSU's turn, ahead of a new
@@ -344,8 +353,8 @@ module odc_intake
   assign grant_ch0 = take_ch0;
   assign grant_lsu = take_lsu_side & ~replay_lsu;
 
-  // Only a fill's first pass writes; the passes of its merged lookups read it
-  assign fill_writes = grant_fill & fill_first & fill_tag[TAG_VALID];
+  // A fill that is not valid writes nothing
+  assign fill_writes = grant_fill & fill_tag[TAG_VALID];
 
   // Take channel 0 and the LSU in turn
   always_ff @(posedge clk) begin
@@ -462,10 +471,10 @@ module odc_intake
     end
   end
 
-  // Track writes for the stale-read check. A first pass that writes nothing
-  // still ends its fetch, so a miss in S must not merge onto it in the same cycle.
+  // Track writes for the stale-read check. A fill that writes nothing still
+  // ends its fetch, so a miss in S must not merge onto it in the same cycle.
   assign fill_write = fill_writes;
-  assign fill_write_now = grant_fill & fill_first;
+  assign fill_write_now = grant_fill;
   assign fill_write_set = stage_access.handle[SET_BITS-1:0];
 
   always_ff @(posedge clk) begin

@@ -95,6 +95,8 @@ package odc_pkg;
     logic [NODE_BITS-1:0] node;
     logic [HOP_BITS-1:0] hops;
     logic fill;
+    logic pass;
+    logic none;
     logic [1:0] fill_way;
     logic has_place;
   } access_t;

@@ -20,6 +20,7 @@ module odc_ring
 
   // configuration in the clk domain
   output logic                           config_valid,
+  output logic                           config_change,
   output logic [HOP_BITS-1:0]            config_hop_limit,
   output logic [EPOCH_BITS-1:0]          config_epoch,
   output logic [NODE_BITS-1:0]           config_stub_node,
@@ -303,6 +304,16 @@ module odc_ring
     end else if (capture) begin
       config_valid <= 1'b1;
       applied_toggle_q <= config_toggle_seen;
+    end
+  end
+
+  // Mark the first cycle of new values, so that the fetches sent before
+  // them are not joined
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      config_change <= 1'b0;
+    end else begin
+      config_change <= capture;
     end
   end
 

@@ -120,6 +120,7 @@ module odc_select
   // Decision in S
   logic                 s_lookup;
   logic                 s_remote;
+  logic                 s_from_fill;
   logic                 s_kill;
   logic                 live;
   logic                 any_hit;
@@ -155,10 +156,12 @@ module odc_select
   assign hit_bounds_ok = (way_hit & way_bounds_ok) != '0;
   assign hit_rights_ok = (way_hit & way_rights_ok) != '0;
 
-  // A fill pass carries its own data, so only reads can be stale. A hop
-  // decides on the last slot alone, because this slot's owner depends on it.
-  assign stale_last = ~s_access_q.fill & last_write_valid & (last_write_set == s_set);
-  assign stale_now = stale_last | (~s_access_q.fill & fill_write_now & (fill_write_set == s_set));
+  // A fill pass carries its own data, and a lookup after a fill that was not
+  // valid reads nothing, so only other reads can be stale. A hop decides on
+  // the last slot alone, because this slot's owner depends on it.
+  assign s_from_fill = s_access_q.fill | s_access_q.none;
+  assign stale_last = ~s_from_fill & last_write_valid & (last_write_set == s_set);
+  assign stale_now = stale_last | (~s_from_fill & fill_write_now & (fill_write_set == s_set));
 
   assign hop = live & any_forward & hop_allowed & ~stale_last;
   assign decided = live & ~hop;
@@ -166,8 +169,8 @@ module odc_select
   assign limit = decided & ~stale_now & any_forward;
   assign hit = decided & ~stale_now & ~any_forward & any_hit;
   assign miss = decided & ~stale_now & ~any_forward & ~any_hit;
-  assign lsu_miss = miss & ~s_access_q.fill & ~s_remote;
-  assign respond = limit | hit | (miss & (s_access_q.fill | s_remote));
+  assign lsu_miss = miss & ~s_from_fill & ~s_remote;
+  assign respond = limit | hit | (miss & (s_from_fill | s_remote));
   assign wait_place = respond & ~s_access_q.has_place;
   assign commit = respond & s_access_q.has_place;
 
@@ -181,7 +184,7 @@ module odc_select
       status = STATUS_RIGHTS;
     end else if (hit) begin
       status = STATUS_OK;
-    end else if (s_access_q.fill) begin
+    end else if (s_from_fill) begin
       status = STATUS_NO_OBJECT;
     end else begin
       status = STATUS_MISS;
@@ -227,6 +230,8 @@ module odc_select
     hop_access.handle = successor;
     hop_access.hops = s_access_q.hops + 1'b1;
     hop_access.fill = 1'b0;
+    hop_access.pass = 1'b0;
+    hop_access.none = 1'b0;
   end
 
   assign s_handle = s_access_q.handle;

@@ -19,6 +19,7 @@ module odc_way
   input  logic                     read_valid,
   input  logic                     fill_pass,
   input  logic                     fill_here,
+  input  logic                     pass_here,
   input  logic [TAG_BITS-1:0]      tag,
   input  logic [OFFSET_BITS-1:0]   offset,
   input  logic [MASK_BITS-1:0]     mask,
@@ -58,8 +59,8 @@ module odc_way
   assign location_word = fill_here ? fill_location : location_read;
   assign bounds_word = fill_here ? fill_bounds : bounds_read;
 
-  // Hide the other ways on a fill pass
-  assign masked = fill_pass & ~fill_here;
+  // Hide the ways other than the fill's on a pass
+  assign masked = fill_pass & ~pass_here;
 
   // Compare tag and state
   assign holds = read_valid & ~masked & tag_word[TAG_VALID] & (tag_word[TAG_BITS-1:0] == tag);

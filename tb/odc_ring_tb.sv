@@ -35,6 +35,7 @@ module odc_ring_tb;
   logic [COUNTERS-1:0]          count_event;
   logic                         stale_forward;
   logic                         config_valid;
+  logic                         config_change;
   logic [HOP_BITS-1:0]          config_hop_limit;
   logic [EPOCH_BITS-1:0]        config_epoch;
   logic [NODE_BITS-1:0]         config_stub_node;
