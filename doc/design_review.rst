@@ -305,20 +305,21 @@ Slot turns, merged lookups and the crossings
        lookup that hops is marked by a change in every attempt and never
        finishes.
      - medium
-     - None in the RTL. Marking every hopped access is what keeps a change
-       from being missed on an earlier handle of a chain. The interface's
-       Ordering section states that such a stream holds back lookups that hop
-       for as long as it lasts.
-     - --
-     - listed in the plan
+     - Every hopped access is still marked, so that no change is missed on an
+       earlier handle of a chain. Once a change has restarted accesses,
+       channel 0 takes no further change until each of them has answered or
+       waits on a fetch, and an access that waits on a fetch keeps it and
+       restarts when its fill is written.
+     - ``+test=invalidate`` (hopped lookups against steady invalidations)
+     - fixed in the plan
    * - Q2
      - An LSU replay held in the one stage register through channel 0's turn
        would block the merged passes behind it.
      - medium
      - The plan states that the stage register is loaded in every cycle, and
        that an access it held that did not take the slot is read again later.
-     - ``+test=fills`` and ``+test=invalidate`` (merged passes while channel
-       0 streams)
+     - ``+test=fills`` and ``+test=invalidate`` (merged lookups while
+       channel 0 streams)
      - fixed in the plan
    * - Q3
      - The Ordering row gave a fairness bound in slots, which the ports cannot
@@ -334,32 +335,34 @@ Slot turns, merged lookups and the crossings
        again as a replay, misses after a fill that was not valid, and fetches
        again, against "one fetch is sent".
      - high
-     - The plan states the case: such an access waits at its current handle
-       as a first pass does, and may fetch again. The row says one fetch is
-       sent while it is live.
+     - A merged lookup is woken at the fill and replays like any other, only
+       with a response place. It keeps the fill's outcome, so after a fill
+       that was not valid it answers NO_OBJECT and does not fetch again. The
+       row says one fetch is sent while it is live.
      - ``+test=full`` (every response place taken)
      - fixed in the plan
    * - Q5
      - Read literally, the chase unit held the fill until every merged access
        was issued, which never happens once a change restarts one of them.
      - high
-     - The fill is held only while a merged access still waits for its pass.
-       A marked one restarts and ``rst_n`` drops them all.
+     - The fill is no longer held for merged accesses. The chase unit frees
+       it in its own slot, and the merged accesses replay from the table.
      - ``+test=fills`` and ``+test=resets``
      - fixed in the plan
    * - Q6
      - "The next fill waits in the receive buffer" contradicted "a fill never
        waits for a directory slot" and gave no bound.
      - medium
-     - The interface says that a fill waits only for the passes of the fill
-       before it, which are read in turn with the replays.
-     - ``+test=fills`` (longest wait 180 cycles)
+     - A fill's buffers wait only for the slot of the fill before it, and
+       channel 0 takes no change while a fill waits for its slot.
+     - ``+test=fills`` (fill credits beside merged lookups) and
+       ``+test=invalidate`` (fill against a stream of migrations)
      - fixed in the plan
    * - Q7
      - A miss on the handle in the first pass's slot, or after it, was not
        stated: it could merge onto a fetch that has already filled.
      - medium
-     - The fetch stops being live at the first pass. A miss in that slot is
+     - The fetch stops being live in the fill's slot. A miss in that slot is
        replayed as if the fill had written its set, and a later miss fetches.
      - ``+test=fills``
      - fixed in the plan
@@ -367,7 +370,9 @@ Slot turns, merged lookups and the crossings
      - The stale-read rule, read literally, replayed a merged pass that meets
        a write to its set.
      - low
-     - A fill pass is never replayed for a stale read.
+     - A fill pass, and a merged lookup's replay after a fill that was not
+       valid, are never replayed for a stale read. A merged lookup's read of
+       the fill's way after a valid fill is an ordinary read.
      - ``+test=fills``
      - fixed in the plan
    * - Q9

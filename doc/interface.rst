@@ -201,8 +201,7 @@ The network has two virtual channels. Channel 0 carries requests: stub
 fetches going out, and remote lookups, invalidations and migration updates
 coming in. Channel 1 carries responses: fills coming in, and remote lookup
 responses and acknowledgements going out. The block always sinks channel 1,
-so requests never block responses. A fill waits in the receive buffer only
-while the lookups merged onto the fill before it take their passes.
+so requests never block responses.
 
 Transfers are credit based in both directions.
 
@@ -257,16 +256,16 @@ with the handle's stub in a FILL that echoes the fetch's entry, generation and
 reset number. The block writes a fill only if its entry still waits on that
 generation and its reset number is the current one. Any other fill is dropped,
 and its buffers are returned. A fill's buffers are freed when the block takes
-it, which waits for no transmit credit and no directory slot of its own, but
-only for the passes of the lookups that merged onto the fill before it (see
-`Ordering`_).
+the fill, as soon as both flits have arrived and the fill before it has taken
+its directory slot. A fill never waits for a transmit credit or for the slot
+of another access, and channel 0 takes no INVALIDATE or MIGRATE while a fill
+waits for its slot.
 
 Lookups of a handle that already has a fetch outstanding wait for that fetch's
-fill and are answered from it as the first lookup is, so the block never has
-two live fetches of one handle. A fill whose tag word is not valid answers each
-of them NO_OBJECT. A fetch can be
-sent while channel 1 is blocked, and lookups that hit go on while channel 0
-has no credit. Fetches that wait for channel 0 credit leave in an order of the
+fill, so the block never has two live fetches of one handle. When the fill
+takes its slot, each of them reads the directory again (see `Ordering`_). A
+fetch can be sent while channel 1 is blocked, and lookups that hit go on while
+channel 0 has no credit. Fetches that wait for channel 0 credit leave in an order of the
 block's choosing, not in the order of their misses.
 
 Remote lookups
@@ -335,7 +334,7 @@ Address     Register         Access  Reset        Contents
 0x0C        FILLS            R       0            Fills written into the directory
 0x0D        FAULTS           R       0            Responses with status 2 to 5, LSU and remote
 0x0E        INVALIDATIONS    R       0            ACK messages sent
-0x0F        REPLAYS          R       0            Accesses restarted from their request after a change
+0x0F        REPLAYS          R       0            Accesses restarted from their request after a change or a configuration word
 ==========  ===============  ======  ===========  ==========================================
 
 Other addresses read 0. Writes to read-only registers and to other
@@ -383,13 +382,15 @@ seen and both are correct.
      - Order free. Each is answered from the directory as it stands when it
        reads it.
    * - An LSU lookup misses while a live fetch of its handle is outstanding
-     - The lookup waits for that fetch's fill and takes it as the first
-       lookup does, NO_OBJECT for a fill that is not valid. One fetch is
-       sent. The fetch stops being live when its fill is taken, so a later
-       miss sends a fetch of its own. A lookup that must respond while no
-       response place is free reads the directory again later, and after a
-       fill that was not valid it fetches again. A remote lookup answers MISS
-       and never waits for a fetch.
+     - The lookup waits for that fetch's fill. One fetch is sent. When the
+       fill takes its slot, the fetch stops being live, so a later miss sends
+       a fetch of its own, and the waiting lookup reads the directory again
+       in the LSU's turn. After a fill that was not valid it answers
+       NO_OBJECT. After a valid fill it reads only the way that the fill
+       took, and in the stale-forward revision it follows the stub there
+       whatever its epoch. If that way no longer holds its handle, it misses
+       and fetches again. A remote lookup answers MISS and never waits for a
+       fetch.
    * - A lookup and an INVALIDATE or MIGRATE of a handle on the lookup's chain
      - If the lookup's response is committed before the change is written,
        it carries the old location and leaves ``lsu_rsp`` (or channel 1)
@@ -399,15 +400,29 @@ seen and both are correct.
    * - A lookup that has taken a hop, and any INVALIDATE or MIGRATE
      - The lookup restarts from its request, whatever handle the message
        names, because the message may change an earlier handle of its chain.
-       A stream of changes that keeps one in flight at all times can
-       therefore hold back lookups that hop for as long as it lasts.
+       A lookup that waits on a fetch when the message is taken keeps its
+       fetch, the fill is written when it takes its slot, and the lookup then
+       restarts. Once a message has restarted lookups, channel 0 takes no
+       further INVALIDATE or MIGRATE while any of them is issued or waits to
+       be issued again with its response place free, that is until each has
+       answered, waits on a fetch or waits for a response place. A lookup
+       whose chain is held in the directory and whose response place is free
+       therefore answers after one restart at most, however often changes
+       arrive.
    * - A fetch and an INVALIDATE or MIGRATE of its handle
      - A change is applied when the block takes it from its receive buffer,
-       which can be some cycles after it arrived. A fetch sent before that is
-       made stale, and the lookups that waited on it fetch again, so a second
-       fetch of one handle can follow any change taken while the first is out.
-       A stale fetch never leaves after the ACK of the change that made it
-       stale.
+       which can be some cycles after it arrived. A fetch of the message's
+       handle sent before that is made stale, and the lookups that waited on
+       it fetch again, so a second fetch of one handle can follow any change
+       of that handle taken while the first is out. A stale fetch never
+       leaves after the ACK of the change that made it stale. A change of
+       another handle leaves the fetch live.
+   * - A lookup or fetch and a configuration write
+     - When a configuration word reaches the ``clk`` domain, every lookup in
+       flight restarts from its request, and every fetch that is out is made
+       stale. A lookup taken after the new values are in force therefore
+       never takes a stub fetched before them, and a second fetch of a handle
+       can follow the write.
    * - A fill and an INVALIDATE or MIGRATE of its handle
      - If the message is taken before the fill is written, the fetch is
        stale: its fill is dropped, and the waiting lookups restart from their
@@ -436,10 +451,12 @@ seen and both are correct.
    * - Requests from the LSU and from channel 0 in one cycle
      - Order free. The block takes them in turn, and neither starves the
        other. An LSU lookup that lost its slot and waits in the in-flight
-       table takes the LSU's turn.
+       table takes the LSU's turn. An INVALIDATE or MIGRATE at the head of
+       channel 0 also waits while a fill waits for its slot and while
+       lookups that a change restarted walk their chains.
 
-A lookup can be restarted only by a change that is taken while it is in
-flight, so it is restarted at most once for each INVALIDATE or MIGRATE taken
+A lookup can be restarted only by a change or a configuration word that is
+taken while it is in flight, so it is restarted at most once for each of them
 during its life. A lookup whose directory read was overtaken by a write to
 its set is also read again; you see this only as extra latency.
 
@@ -537,8 +554,10 @@ are older, and entries of epoch 0x010, 0x011 and 0x80F are current.
 
 A write to EPOCH takes effect in the ``clk`` domain as any configuration write
 does, so a lookup in flight during the write may compare with either value.
-Write the new stubs to memory before you raise EPOCH past the old entries'
-epochs.
+When the new value is in force, every lookup in flight restarts and every
+fetch that is out is made stale (see `Ordering`_), so a lookup taken after
+that never follows a stub fetched before it. Write the new stubs to memory
+before you raise EPOCH past the old entries' epochs.
 
 Lookups that meet an older entry
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -551,8 +570,9 @@ handle (case 3 of `How a lookup is answered`_).
   way since, and the round-robin counter does not advance. The lookup goes on
   with the fill's entry as in cases 1 and 2.
   A fetched stub is followed whatever its epoch, by the lookup that fetched it
-  and by every lookup that waited on that fetch, so it is fetched once for each
-  time a lookup misses on the old entry while no fetch of the handle is out.
+  and by every lookup that waited on that fetch, which reads the way that the
+  fill took. The stub is therefore fetched once for each time a lookup misses
+  on the old entry while no fetch of the handle is out.
 * A remote lookup answers MISS, as at an absent handle.
 * Either sets STATUS[1].
 

@@ -87,8 +87,7 @@ Only one operation can therefore be in S, and the hop slot cannot be lost. In
 any other cycle the slot arbiter gives the slot, in this order of priority, to
 
 #. the directory sweep after ``rst_n``, while it runs,
-#. a fill whose two flits have both arrived, then a pass of the same fill for
-   each lookup merged onto its fetch,
+#. a fill whose two flits have both arrived,
 #. a remote lookup's replay in the stage register that has its channel 1
    place,
 #. channel 0 (remote lookups, invalidations and migration updates, in arrival
@@ -105,13 +104,24 @@ remote lookups' replays leave. The stage register is loaded in every cycle. An
 access that it held and that did not take the slot stays waiting in the table
 and is read again later.
 
-The in-flight table has one read port, which a fill's first pass takes first,
-then a pending stub fetch for ``odc_chase``, then a replay or a merged access's
-pass for the stage register. Among the accesses waiting to replay whose
-response place is free, and the merged accesses waiting for their pass, it
-reads them in turn, from the entry after the last one read, and not oldest
-first: an access that keeps its place is read before any other is read
-twice.
+Channel 0 is not given the slot for an invalidation or migration update in two
+cases. While a fill waits in the stage register, a change would block the fill
+in the slot after its issue and in the slot after its write, and a stream of
+changes one every third slot would leave the fill no slot at all. While an
+access that a change has restarted walks its chain (it is issued, or waits to
+replay with its response place free), a further change would restart it again,
+and a stream of changes faster than the chain's walk would hold it back for as
+long as it lasts. Both holds end within a bounded number of slots: the fill
+takes the first slot that S leaves free, and a walk ends after at most eight
+hops, at a response, a miss or the hop limit. An access that waits for a
+response place holds nothing, so that the LSU's response rate does not set
+channel 0's.
+
+The in-flight table has one read port, which a fill takes first, then a
+pending stub fetch for ``odc_chase``, then a replay for the stage register.
+Among the accesses waiting to replay whose response place is free, it reads
+them in turn, from the entry after the last one read, and not oldest first: a
+replay that keeps its place is read before any other replay is read twice.
 
 No stage stalls. A lookup is issued only with its response place reserved,
 which is a response queue place (8 places) for an LSU lookup and a channel 1
@@ -139,32 +149,29 @@ the slot after an invalidation's or migration update's write, so that it sees a
 way that the write has just freed.
 
 Once both flits of a fill are in the receive buffer and ``odc_chase`` holds no
-other fill, the fill is taken and its buffers are freed, and it takes the first
-slot that S leaves free. A dropped fill needs no slot. In this slot, the fill's first pass, the
-fill writes the three macros of the recorded way, unless its tag word is not
-valid. The waiting access then runs through R and S with the fill data in
-place of the read data, and a fill that is not valid ends it with NO_OBJECT.
-The access takes its hop in S if the entry forwards, even without a response
-place. If it must respond and has no response place, it waits at its current
-handle and is issued again later.
+other fill, the fill is taken and its buffers are freed. ``odc_chase`` holds one
+fill, and frees it when the fill has taken its slot, so a fill's buffers wait
+only for the slot of the fill before it. The fill takes the first slot that S
+leaves free. A dropped fill needs no slot. In its slot the fill writes the
+three macros of the recorded way, unless its tag word is not valid. The
+waiting access then runs through R and S with the fill data in place of the
+read data, and a fill that is not valid ends it with NO_OBJECT. The access
+takes its hop in S if the entry forwards, even without a response place. If it
+must respond and has no response place, it waits at its current handle and is
+issued again later.
 
-Accesses that merged onto the same fetch take the same fill. At the first pass
-each of them waits for a pass of its own, which the table reads in turn with
-its replays and which needs no response place to be read. ``odc_chase`` holds
-the fill while any of them still waits for its pass, and the next fill waits in
-the receive buffer meanwhile. A change that marks one of them restarts it from
-its request instead, and ``rst_n`` drops them all with the fill. Such a pass
-writes nothing and decides as the first pass does, so a fill that is not valid
-answers every merged access NO_OBJECT, and in the stale-forward revision each
-follows the fetched stub whatever its epoch. A merged access therefore ends
-within one fetch, whatever later lookups of its handle do, unless it must
-respond while no response place is free. It then waits at its current handle
-as a first pass does, and its replay reads the directory, so after a fill that
-was not valid it misses and fetches again.
-
-The fetch stops being live at the first pass. A lookup that misses on the
-handle from then on sends a fetch of its own, and one that is in S in the first
-pass's slot is replayed as if the fill had written its set.
+The fetch stops being live in the fill's slot. A lookup that misses on the
+handle from then on sends a fetch of its own, and one that is in S in the
+fill's slot is replayed as if the fill had written its set. Accesses that
+merged onto the fetch wake in the same slot and wait to replay, in the LSU's
+turn and with a response place, from their current handle. After a fill that
+was not valid the replay reads nothing and answers NO_OBJECT. After a valid
+fill it reads only the way that the fill took, so it finds the filled entry
+unless a later write has replaced it, and then misses and fetches again. In
+the stale-forward revision this read follows the fetched stub whatever its
+epoch, as the fill's own access does. A merged access therefore ends within
+one fetch, whatever later lookups of its handle do, unless its entry is
+replaced before its replay.
 
 Remote lookups take the same path without the bounds and rights check, so an
 object whose limit is 0 answers OK. A remote lookup that misses is answered
@@ -273,7 +280,12 @@ compare it also marks each access whose hop count is above 0, because the
 message may change an earlier handle of that access's chain. The match vector
 is registered at the end of the cycle. From the next cycle on a marked access
 cannot commit a response, issue a hop or write a fill, and it restarts from its
-original request with its hop count at 0.
+original request with its hop count at 0. An access that waits on a fetch and
+is marked only by its hop count keeps the fetch, because the message does not
+name the fetched handle. It restarts when the fill takes its slot, after the
+fill has written the directory, so that the restarted walk finds the entry that
+it missed before. Each restarted access holds channel 0's next invalidation or
+migration update until it answers or waits on a fetch (section Slots).
 
 *Write in S.* The invalidation or migration update reads its set in its issue
 slot and writes it in the slot of its S stage, two cycles later. An access that
@@ -294,9 +306,12 @@ because a hop's slot cannot be delayed. A fill pass uses the fill data, so it
 is never replayed for a stale read.
 
 *Fetches and fills.* Each stub fetch carries its entry index, a generation bit
-and the reset number. A fetch whose entry is marked becomes stale, and its fill
-is dropped. Accesses that wait on a stale fetch are replayed from their
-original requests too. The entry and generation of a stale fetch stay busy
+and the reset number. A fetch whose entry is marked by the fetched handle
+becomes stale, and its fill is dropped. The accesses merged onto it have the
+same handle, so the same compare marks them and they restart from their
+original requests too. A configuration word that reaches the ``clk`` domain
+marks every access, so that no lookup after new values of EPOCH or STUB_NODE
+joins a fetch sent before them. The entry and generation of a stale fetch stay busy
 until its fill has returned and been dropped. A fill is written only when its
 entry still waits on that generation and its reset number is the current one.
 
@@ -315,8 +330,8 @@ misses can fill all other entries while their fetches wait for channel 0
 credit, and remote lookups from another tile still complete, which frees that
 tile's channel 0.
 
-An access is restarted from its request at most once for each invalidation or
-migration update issued during its life. A stale-read replay needs a directory
+An access is restarted from its request at most once for each invalidation,
+migration update or configuration word issued during its life. A stale-read replay needs a directory
 write that landed between the access's read and its select. Stale-read replays
 therefore stop while no fills or channel 0 messages arrive.
 
@@ -969,9 +984,13 @@ the *Interface specification*, section Stale-forward revision.
 The base revision is built for this change. It carries the epoch field in the
 tag word, brings the ``clk`` copy of the migration epoch to each way, keeps
 STATUS[1] reading 0, and already fills into the way that holds the handle. A
-stale-forward miss thus replaces its entry. On the fill's pass the epoch check
-is masked, because a stub fetched from memory is authoritative. Without that
-mask an old stub would be fetched again without end. The fill pass always takes
+stale-forward miss thus replaces its entry. On the fill's pass, and on a merged
+access's read of the way that its fill took, the epoch check is masked, because
+a stub fetched from memory is authoritative. Without that mask an old stub
+would be fetched again without end. The base revision already brings that mask
+to each way, as the signal that hides the other ways on both reads, and drops
+every fetch that is out when new configuration values arrive, so that no
+lookup after an EPOCH write follows a stub fetched before it. The fill pass always takes
 its hop before it waits for a response place. A pass that is issued again then
 starts at the successor and not at the old stub.
 
@@ -982,7 +1001,8 @@ Each way already registers the ``clk`` copy of the migration epoch beside
 itself (``epoch_q``), for the epoch that a migration writes. In R the way
 subtracts that register from the 12-bit epoch field of the read tag word and
 takes the sign bit of the difference. The entry is stale when it forwards, the
-sign bit is set and the operation is not a fill pass. The epoch is taken from
+sign bit is set and the operation is neither a fill pass nor a merged access's
+read of the fill's way. The epoch is taken from
 the read data and not from the fill-data select, because only a fill pass uses
 fill data and a fill pass skips the check, and the select's access-register
 fan-out left the metal-only change 44.7 ps short into ways 2 and 3 (run record
