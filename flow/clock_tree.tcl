@@ -194,9 +194,38 @@ proc repair_clock_slews {roots} {
                 continue
             }
 
-            # Split a split's net only near the limit: a second split puts its leaves two
-            # levels behind, 30 ps later than the rest on pool-8
-            if {[string match clk_split_* [$driver getName]] && $worst <= $::split_again_slew} {
+            # Split a split's net only near the limit, and then beside the split rather than
+            # below it: a second split below puts its leaves two levels behind, 30 ps later
+            # than the rest on pool-8, and one such pair set the clock skew 14 ps over its
+            # budget at lookups-1. A sibling on the split's own input takes the far half of
+            # its loads and keeps them one level down. The same sibling for the nets of the
+            # tree builder's buffers doubled the spread before the trim (lookups-3).
+            if {[string match clk_split_* [$driver getName]]} {
+                if {$worst <= $::split_again_slew} {
+                    continue
+                }
+                set places [lmap iterm [loads_of $net] { list $iterm {*}[lrange [$iterm getAvgXY] 1 2] }]
+                set xs [lmap place $places { lindex $place 1 }]
+                set ys [lmap place $places { lindex $place 2 }]
+                set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+                set places [lsort -integer -index $axis $places]
+                set half [expr {max(1, [llength $places] / 2)}]
+                set group [lrange $places $half end]
+                lassign [$driver getLocation] driver_x driver_y
+                set x [expr {($driver_x + [tcl::mathop::+ {*}[lmap place $group { lindex $place 1 }]] / [llength $group]) / 2}]
+                set y [expr {($driver_y + [tcl::mathop::+ {*}[lmap place $group { lindex $place 2 }]] / [llength $group]) / 2}]
+                set name [unused_name clk_split]
+                set sibling [add_clock_buffer $split_buffer $name $x $y [[$driver findITerm A] getNet]]
+                foreach place $group {
+                    set load [[lindex $place 0] getInst]
+                    set kept [$load isDoNotTouch]
+                    $load setDoNotTouch 0
+                    [lindex $place 0] disconnect
+                    [lindex $place 0] connect $sibling
+                    $load setDoNotTouch $kept
+                }
+                assign_ndr -ndr clock_wide -net $name
+                incr changed
                 continue
             }
 
@@ -301,13 +330,18 @@ proc clock_spreads {root} {
 # latest pin, as at global routing, then gave most standing chains a new one: 2,966 removed
 # and 3,706 added, which failed detailed routing where the stored requests crowd the north-
 # east corner (pool-8). About the median, only the leaves that miss it by more than the
-# tolerance change, and a late leaf's chain is shortened.
+# tolerance change, and a late leaf's chain is shortened. Where leaves that no chain can
+# shorten end more than the skew budget less twice the tolerance after the median, the
+# target rises to that distance before them, so that the early side closes up to the late
+# one (lookups-2 had leaves 33 ps after the median behind a split at a gate's root).
 proc median_trim_targets {root} {
+    global clock_skew_budget trim_tolerance
     lassign [clock_network $root] cells parents pins
     set arrivals [lmap item $pins { corner_arrivals [get_pins [[lindex $item 0] getName /]] }]
     lmap corner {0 1} {
         set values [lsort -real [lmap arrival $arrivals { lindex $arrival $corner }]]
-        lindex $values [expr {[llength $values] / 2}]
+        set median [lindex $values [expr {[llength $values] / 2}]]
+        expr {max($median, [lindex $values end] - $clock_skew_budget + 2 * $trim_tolerance)}
     }
 }
 
@@ -408,6 +442,7 @@ proc trim_clock_tree {root} {
     set branches [lsort -unique [dict values $parents]]
     set added {}
     set removed 0
+    set resized 0
     set changes [dict create "" {0.0 0.0}]
     foreach inst $cells {
         set name [$inst getName]
@@ -441,6 +476,13 @@ proc trim_clock_tree {root} {
             }
         }
         if {[lindex $best 0] eq "keep"} {
+            # A leaf that no chain brings within the tolerance, because its lag lies between
+            # the tolerance and the shortest chain's delay (19.1 ps) or because it ends late,
+            # is sized instead: a weaker leaf ends later and a stronger one earlier, in steps
+            # of a few ps. Such leaves set the clock skew 6 ps over its budget at lookups-2.
+            if {![llength $chain] && [resize_leaf $inst $wanted]} {
+                incr resized
+            }
             continue
         }
 
@@ -465,9 +507,35 @@ proc trim_clock_tree {root} {
         }
         dict set changes $name [lmap change $above delay [lrange $best 1 2] have $standing { expr {$change + $delay - $have} }]
     }
-    puts [format "Clock: %s trimmed toward %.1f ps at the slow corner and %.1f ps at the fast one, steps %s, %d delay buffers added, %d removed" \
-        [$root getName] {*}$trim_targets [join [lmap {master delay} $delays { format %.1f/%.1f {*}$delay }]] [llength $added] $removed]
+    puts [format "Clock: %s trimmed toward %.1f ps at the slow corner and %.1f ps at the fast one, steps %s, %d delay buffers added, %d removed, %d leaves sized" \
+        [$root getName] {*}$trim_targets [join [lmap {master delay} $delays { format %.1f/%.1f {*}$delay }]] [llength $added] $removed $resized]
     return $added
+}
+
+# Size a leaf buffer to the change of arrival wanted at its pins, at the slow and the fast
+# corner at once, within the tree's slew aim. Returns whether the size changed.
+proc resize_leaf {inst wanted} {
+    global clock_driver_sizes trim_fast_weight tree_slew_aim
+    set pin [get_pins [[lindex [loads_of [output_of $inst]] 0] getName /]]
+    set start [corner_arrivals $pin]
+    set original [[$inst getMaster] getName]
+    set best [list $original [expr {max(abs([lindex $wanted 0]), $trim_fast_weight * abs([lindex $wanted 1]))}]]
+    set kept [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    foreach master $clock_driver_sizes {
+        if {$master eq $original} {
+            continue
+        }
+        $inst swapMaster [[ord::get_db] findMaster $master]
+        set change [lmap end [corner_arrivals $pin] begin $start { expr {$end - $begin} }]
+        set cost [expr {max(abs([lindex $wanted 0] - [lindex $change 0]), $trim_fast_weight * abs([lindex $wanted 1] - [lindex $change 1]))}]
+        if {$cost < [lindex $best 1] - 1.0 && [get_property [get_pins [$inst getName]/Y] slew_max] <= $tree_slew_aim} {
+            set best [list $master $cost]
+        }
+    }
+    $inst swapMaster [[ord::get_db] findMaster [lindex $best 0]]
+    $inst setDoNotTouch $kept
+    expr {[lindex $best 0] ne $original}
 }
 
 # Put a buffer between a clock cell and the net that feeds it, and return its name
