@@ -140,6 +140,16 @@ module odc_tb;
   // change meanwhile.
   localparam int RESTART_REISSUE = 4;
 
+  // Hops of the chain looked up in every in-flight entry beside a stream
+  // of INVALIDATE messages
+  localparam int WALK_HOPS = 7;
+
+  // Cycles that a remote lookup takes beyond an LSU lookup of the same
+  // chain, from its arrival to its REMOTE_RSP. The flit passes the port
+  // register, the receive buffer and the channel 0 message register before
+  // it issues, and its response leaves through the channel 1 transmit queue.
+  localparam int REMOTE_EXTRA = 3;
+
   // STATUS reads in every ring cycle after back-to-back configuration
   // writes, more than the 16 ring cycles that a write takes to act and
   // the return of its acknowledgement
@@ -375,6 +385,9 @@ module odc_tb;
   // wait of channel 0 messages from arrival to ACK or REMOTE_RSP
   int       channel0_bound;
   longint   channel0_wait_most;
+
+  // wait of the latest remote lookup of each handle
+  longint   remote_waited[handle_t];
 
   // cycles of the second flits of fills and of channel 1 receive credits,
   // kept while log_fills is set
@@ -1090,6 +1103,7 @@ module odc_tb;
         return;
       end
       channel0_answered(cycle - remote_lookups[key].begun);
+      remote_waited[remote_lookups[key].handle] = cycle - remote_lookups[key].begun;
       if (!model.check_answer(remote_lookups[key].handle, '0, 4'h0, 1'b1, remote_lookups[key].begun, cycle,
                               status, base, home))
         fail($sformatf("REMOTE_RSP for handle %h: status %0d base %h home %h, expected %s",
@@ -1805,6 +1819,12 @@ module odc_tb;
         fail($sformatf("%s: REPLAYS reads %0d, expected at least %0d", label, value, replays_at_least));
       if (exact_hops && replays_at_least == 0 && value != 0)
         fail($sformatf("%s: REPLAYS reads %0d where nothing could restart", label, value));
+    endtask
+
+    // Read one counter once its copy has caught up with the clk domain.
+    task automatic read_counter(logic [5:0] register_address, output logic [31:0] value);
+      next_ring_cycle(COPY_RING_CYCLES + 8);
+      ring_read(register_address, value);
     endtask
 
     // ------------------------------------------------------------------
@@ -3527,6 +3547,8 @@ module odc_tb;
       channel0_turns();
       fill_beside_migrations();
       lookups_beside_invalidations();
+      restarts_in_every_entry();
+      waits_for_places_in_every_entry();
     endtask
 
     // ------------------------------------------------------------------
@@ -3708,18 +3730,65 @@ module odc_tb;
     endtask
 
     // One INVALIDATE of a handle that the block does not hold arrives every
-    // gap cycles, and in cycle 100 the LSU looks up the head of a cached
-    // chain. A change may restart the lookup once, after which channel 0
-    // takes no further change until it has answered. The changes stop once
-    // the lookup has answered and 300 cycles have passed, or after 2000
-    // cycles.
+    // gap cycles, and in cycle lead the chain is looked up, from the LSU or
+    // over channel 0. A lookup of the handle ahead, if one is given, is
+    // offered just before it. A change may restart the chain's lookup
+    // once, after which channel 0 takes no further change until it has
+    // answered. The changes stop once it has answered and least cycles have
+    // passed, or after 2000 cycles. waited is its wait from acceptance or
+    // arrival to its answer, or -1 without an answer.
+    task automatic walk_beside_invalidations(handle_t chain, handle_t ahead, bit remote, int gap, int lead, int least,
+                                             output int waited, output int sent);
+      bit         taken;
+      bit         answered;
+      logic [7:0] id;
+      taken = 1'b0;
+      answered = 1'b0;
+      id = '0;
+      sent = 0;
+      remote_waited.delete(chain);
+      for (int step = 0; step < 2000 && !(answered && step >= least); step++) begin
+        if (step % gap == 0) begin
+          move_object(new_object(240));
+          sent++;
+        end
+        if (step == lead && remote) begin
+          if (ahead != '0)
+            remote_lookup(ahead);
+          remote_lookup(chain);
+        end else if (step == lead) begin
+          if (ahead != '0)
+            lsu_send(good_lookup(ahead));
+          lsu_send(good_lookup(chain));
+        end
+        next_cycle();
+
+        // note the chain's lookup, the last one taken
+        if (step >= lead && !remote && !taken && lsu_queue.size() == 0 && !lsu_presenting) begin
+          taken = 1'b1;
+          id = last_taken_id;
+        end
+        if (step >= lead && remote)
+          answered = remote_lookups.size() == 0;
+        if (taken)
+          answered = !id_busy[id];
+      end
+
+      waited = -1;
+      if (remote && remote_waited.exists(chain))
+        waited = int'(remote_waited[chain]);
+      if (!remote && answered)
+        waited = int'(id_answered[id] - id_accepted[id]);
+    endtask
+
+    // A change may restart the lookup of a cached chain once, after which
+    // channel 0 takes no further change until it has answered.
     task automatic lookup_beside_invalidations(int hops, int gap, string label);
       handle_t chain;
       longint  acks;
-      longint  sent;
+      int      sent;
       int      bound;
       int      waited;
-      bit      answered;
       watchdog_limit = cycle + 20000;
       chain = new_chain(hops, 20);
       lsu_send(good_lookup(chain));
@@ -3727,23 +3796,9 @@ module odc_tb;
       bound = 2 * (HIT_LATENCY + 2 * hops) + RESTART_REISSUE;
       channel0_wait_most = 0;
       acks = count_acks;
-      sent = 0;
-      answered = 1'b0;
-      for (int step = 0; step < 2000 && !(answered && step >= 300); step++) begin
-        if (step % gap == 0) begin
-          move_object(new_object(240));
-          sent++;
-        end
-        if (step == 100)
-          lsu_send(good_lookup(chain));
-        next_cycle();
-        if (step >= 100 && lsu_idle())
-          answered = 1'b1;
-      end
+      walk_beside_invalidations(chain, '0, 1'b0, gap, 100, 300, waited, sent);
       wait_idle(label);
 
-      // time the phase's only lookup, the latest one taken
-      waited = int'(id_answered[last_taken_id] - id_accepted[last_taken_id]);
       if (waited < 0)
         fail($sformatf("%s: no answer to the lookup of the chain", label));
       $display("FIGURE restarted_lookup_wait_hops_%0d %0d", hops, waited);
@@ -3760,6 +3815,176 @@ module odc_tb;
       phase("hopped lookups against steady invalidations");
       lookup_beside_invalidations(7, 20, "seven hops, an INVALIDATE every 20 cycles");
       lookup_beside_invalidations(1, 6, "one hop, an INVALIDATE every 6 cycles");
+    endtask
+
+    // The hold must act in every entry of the in-flight table. LSU lookups
+    // take the lowest free entry, so lookups of fresh objects whose fills
+    // are held keep the entries below busy. Each round offers one more of
+    // them just ahead of the chain's lookup, which then takes the next
+    // entry, up to the last one open to the LSU. Remote lookups of the chain
+    // then take the two channel 0 entries, the second behind a remote
+    // lookup of a cached object that keeps the first one busy. Each lookup
+    // of the chain may be restarted once.
+    task automatic restarts_in_every_entry();
+      handle_t     chain;
+      handle_t     object;
+      logic [31:0] replays_before;
+      logic [31:0] replays_after;
+      int          bound;
+      int          remote_bound;
+      int          waited;
+      int          worst;
+      int          sent;
+      watchdog_limit = cycle + 40000;
+      phase("restarted walks in every in-flight entry");
+      chain = new_chain(WALK_HOPS, 30);
+      object = new_object(60);
+      lsu_send(good_lookup(chain));
+      lsu_send(good_lookup(object));
+      wait_idle("cache the chain and an object");
+      read_counter(REG_REPLAYS, replays_before);
+      bound = 2 * (HIT_LATENCY + 2 * WALK_HOPS) + RESTART_REISSUE;
+      remote_bound = bound + REMOTE_EXTRA;
+
+      // walk in each LSU entry above the held misses
+      hold_fills = 1'b1;
+      worst = 0;
+      for (int entry = 0; entry < LSU_ENTRIES; entry++) begin
+        walk_beside_invalidations(chain, entry == 0 ? '0 : new_object(64 + entry), 1'b0, 20, 20, 80, waited, sent);
+        wait_for_ack();
+        if (waited < 0)
+          fail($sformatf("no answer to the chain's lookup in LSU entry %0d", entry));
+        else if (waited > bound)
+          fail($sformatf("lookup of a %0d-hop chain in LSU entry %0d answered %0d cycles after it was taken, beside an INVALIDATE every 20 cycles, bound %0d",
+                         WALK_HOPS, entry, waited, bound));
+        if (waited > worst)
+          worst = waited;
+      end
+      note($sformatf("chain lookups in LSU entries 0 to %0d: longest wait %0d cycles (bound %0d)", LSU_ENTRIES - 1,
+                     worst, bound));
+      hold_fills = 1'b0;
+      release_all_fetches();
+      wait_idle("fills of the misses that held the entries");
+
+      // walk in both channel 0 entries
+      for (int entry = 0; entry < 2; entry++) begin
+        walk_beside_invalidations(chain, entry == 0 ? '0 : object, 1'b1, 20, 10, 80, waited, sent);
+        wait_idle("remote lookup of the chain");
+        if (waited < 0)
+          fail($sformatf("no REMOTE_RSP to the chain's remote lookup in channel 0 entry %0d", entry));
+        else if (waited > remote_bound)
+          fail($sformatf("remote lookup of a %0d-hop chain in channel 0 entry %0d answered %0d cycles after it arrived, beside an INVALIDATE every 20 cycles, bound %0d",
+                         WALK_HOPS, entry, waited, remote_bound));
+        note($sformatf("remote chain lookup in channel 0 entry %0d: answered after %0d cycles (bound %0d)", entry,
+                       waited, remote_bound));
+      end
+
+      read_counter(REG_REPLAYS, replays_after);
+      note($sformatf("REPLAYS rose by %0d over %0d lookups of the chain", replays_after - replays_before,
+                     LSU_ENTRIES + 2));
+      if (replays_after - replays_before > 32'(LSU_ENTRIES + 2))
+        fail($sformatf("REPLAYS rose by %0d over %0d lookups of the chain, which may restart once each",
+                       replays_after - replays_before, LSU_ENTRIES + 2));
+    endtask
+
+    // A restarted lookup that waits for a response place holds nothing, so
+    // channel 0 goes on taking changes. The lookup of a fresh one-hop chain
+    // is answered by its second fill while all eight response places hold
+    // responses that lsu_rsp_ready keeps back, so it waits at the successor
+    // with no place. An INVALIDATE restarts it, and two more INVALIDATE
+    // messages must then be taken from channel 0, returning every receive
+    // buffer. As above, each round holds one more entry below the lookup by
+    // a miss whose fill is held, and the miss offered just before the lookup
+    // fills the last response place when it is answered.
+    task automatic waits_for_places_in_every_entry();
+      handle_t     object;
+      handle_t     chain;
+      handle_t     ahead;
+      handle_t     successor;
+      logic [31:0] replays_before;
+      logic [31:0] replays_after;
+      int          index;
+      int          waited;
+      int          worst;
+      watchdog_limit = cycle + 60000;
+      phase("restarted lookups waiting for places in every in-flight entry");
+      object = new_object(61);
+      lsu_send(good_lookup(object));
+      wait_idle("cache the object that fills the places");
+      read_counter(REG_REPLAYS, replays_before);
+      hold_fills = 1'b1;
+      worst = 0;
+      for (int entry = 0; entry < LSU_ENTRIES; entry++) begin
+        rsp_ready_mode = READY_LOW;
+
+        // hold back seven responses, then offer the miss and the lookup
+        for (int count = 0; count < RESPONSE_PLACES - 1; count++)
+          lsu_send(good_lookup(object));
+        while (lsu_queue.size() > 0 || lsu_presenting)
+          next_cycle();
+        next_cycle(10);
+        chain = new_chain(1, 150 + 2 * (entry % 50));
+        successor = model.current_stub(chain).successor;
+        if (entry > 0) begin
+          ahead = new_object(64 + entry);
+          lsu_send(good_lookup(ahead));
+        end
+        lsu_send(good_lookup(chain));
+        wait_for_fetch(chain, index);
+
+        // fill the last place with the miss's answer or one more hit
+        if (entry == 0) begin
+          lsu_send(good_lookup(object));
+        end else begin
+          wait_for_fetch(ahead, index);
+          release_fetch(index, cycle);
+        end
+        next_cycle(30);
+
+        // answer both fetches of the chain, the second with no place free
+        release_fetch(find_fetch(chain), cycle);
+        wait_for_fetch(successor, index);
+        release_fetch(index, cycle);
+        next_cycle(30);
+
+        // restart the lookup, then offer two more changes
+        move_object(new_object(240));
+        next_cycle(20);
+        move_object(new_object(240));
+        move_object(new_object(240));
+        waited = 0;
+        while ((rx_queue0.size() > 0 || rx_credit[0] != RX_BUFFERS) && waited < CHANNEL0_WAIT_STREAM) begin
+          next_cycle();
+          waited++;
+        end
+        if (rx_queue0.size() > 0 || rx_credit[0] != RX_BUFFERS)
+          fail($sformatf("%0d of %0d channel 0 receive buffers back %0d cycles after two INVALIDATE messages, while the restarted lookup in LSU entry %0d waits for a response place",
+                         rx_credit[0], RX_BUFFERS, CHANNEL0_WAIT_STREAM, entry));
+        if (waited > worst)
+          worst = waited;
+
+        rsp_ready_mode = READY_HIGH;
+        wait_for_ack();
+        wait_in_flight(entry == 0 ? 0 : entry - 1, "restarted lookup after its place", 200);
+
+        // hold the entry that the miss ahead freed
+        if (entry > 0) begin
+          ahead = new_object(64 + entry);
+          lsu_send(good_lookup(ahead));
+          wait_for_fetch(ahead, index);
+        end
+      end
+      hold_fills = 1'b0;
+      release_all_fetches();
+      wait_idle("fills of the misses that held the entries");
+      note($sformatf("restarted lookups waiting for places in LSU entries 0 to %0d: channel 0 buffers back within %0d cycles",
+                     LSU_ENTRIES - 1, worst));
+
+      read_counter(REG_REPLAYS, replays_after);
+      note($sformatf("REPLAYS rose by %0d over %0d restarted lookups", replays_after - replays_before, LSU_ENTRIES));
+      if (replays_after - replays_before < 32'(LSU_ENTRIES))
+        fail($sformatf("REPLAYS rose by %0d, but each of %0d hopped lookups met an INVALIDATE",
+                       replays_after - replays_before, LSU_ENTRIES));
     endtask
 
     // ------------------------------------------------------------------
