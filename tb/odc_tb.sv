@@ -3407,6 +3407,69 @@ module odc_tb;
           fail($sformatf("%0d STUB_FETCH messages of the new successor, expected 1", times_fetched(moved_to)));
       end
 
+      // A lookup of B waits on its own fetch, and a lookup of A, which
+      // forwards to B, merges onto that fetch after its hop. A MIGRATE of A
+      // to the absent C marks the merged lookup only by its hop count, so it
+      // restarts once, when B's fill takes its slot. Its walk then misses on
+      // C and fetches it, and C's fill must answer it as a fill answers the
+      // lookup that fetched it, with no second restart.
+      phase("merged hopped lookup restarted at a fill");
+      for (int round = 0; round < 2; round++) begin
+        handle_t     moved_to;
+        logic [31:0] replays_before;
+        logic [31:0] replays_after;
+        longint      answered;
+        int          fetched;
+        chain_head = new_chain(1, 64 + round * 3);
+        middle = model.current_stub(chain_head).successor;
+        lsu_send(good_lookup(chain_head));
+        wait_idle("cache the chain");
+        move_object(middle);
+        wait_idle("drop the successor from the directory");
+        read_counter(REG_REPLAYS, replays_before);
+        hold_fills = 1'b1;
+        lsu_send(good_lookup(middle));
+        wait_for_fetch(middle, index);
+        fetched = times_fetched(middle);
+        lsu_send(good_lookup(chain_head));
+        next_cycle(20);
+        moved_to = new_object(66 + round * 3);
+        migrate(chain_head, moved_to);
+        wait_for_ack();
+        if (times_fetched(middle) != fetched || lsu_in_flight != 2)
+          fail("the hopped lookup of the chain did not merge onto the fetch of its successor");
+
+        // answer B's fetch at once, and C's as soon as it is sent
+        index = find_fetch(middle);
+        if (index >= 0)
+          release_fetch(index, cycle);
+        wait_for_fetch(moved_to, index);
+        fill_arrivals.delete();
+        log_fills = 1'b1;
+        if (index >= 0)
+          release_fetch(index, cycle);
+        hold_fills = 1'b0;
+        wait_idle("merged lookup after its restart");
+        log_fills = 1'b0;
+
+        answered = id_answered[last_taken_id];
+        if (fill_arrivals.size() != 1) begin
+          fail($sformatf("%0d fills after the fetch of the new successor, expected 1", fill_arrivals.size()));
+        end else if (answered - fill_arrivals[0] > FILL_ANSWER_WAIT) begin
+          fail($sformatf("restarted lookup answered %0d cycles after the fill of the handle that it fetched, bound %0d",
+                         answered - fill_arrivals[0], FILL_ANSWER_WAIT));
+        end
+        if (times_fetched(moved_to) != 1)
+          fail($sformatf("%0d STUB_FETCH messages of the new successor, expected 1", times_fetched(moved_to)));
+        read_counter(REG_REPLAYS, replays_after);
+        if (replays_after - replays_before != 1)
+          fail($sformatf("REPLAYS rose by %0d for one merged lookup that one MIGRATE restarted, expected 1",
+                         replays_after - replays_before));
+        if (fill_arrivals.size() == 1)
+          note($sformatf("merged lookup restarted at a fill: answered %0d cycles after the fill that it fetched (bound %0d), REPLAYS rose by %0d",
+                         answered - fill_arrivals[0], FILL_ANSWER_WAIT, replays_after - replays_before));
+      end
+
       // Two remote lookups of a 4-hop chain hold both channel 0 entries,
       // and a migration of the chain's first handle meets them after some
       // hops. Both restart from the first handle and answer from the
