@@ -5500,9 +5500,10 @@ module odc_tb;
           end
         end else if (choice < 664) begin
           handle = pick(chains);
-          if (!change_outstanding(handle) && chance(50))
+          if (!change_outstanding(handle) && chance(50)) begin
             hops = random_range(1, 3);
             migrate(handle, new_chain(hops, random_range(0, 255)));
+          end
         end
         if (lsu_queue.size() > 8)
           next_cycle(4);
