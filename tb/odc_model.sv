@@ -252,13 +252,28 @@ package odc_model;
       end
     endfunction
 
-    // A clk reset sweeps the directory and drops every older fill, so only
-    // the newest version of each stub can be seen after it.
-    function void clk_reset(longint now);
-      foreach (newest[handle])
-        retire_versions_before(newest[handle], now);
+    // A clk reset sweeps the directory and drops every older fill. After it
+    // the block can show the newest version of each stub, and the versions
+    // that MIGRATE messages still queued toward it carry, since they write
+    // their successors when they arrive. INVALIDATE messages still queued
+    // stay pending until their ACKs.
+    function void clk_reset(longint now, int carried[$], handle_t invalidating[$]);
+      bit kept[int];
+      foreach (carried[index])
+        kept[carried[index]] = 1'b1;
+      foreach (newest[handle]) begin
+        int index;
+        index = versions[newest[handle]].older;
+        while (index >= 0) begin
+          if (!kept.exists(index) && versions[index].removed == NEVER)
+            versions[index].removed = now;
+          index = versions[index].older;
+        end
+      end
       foreach (invalidate_pending[handle])
         invalidate_pending[handle] = 1'b0;
+      foreach (invalidating[index])
+        invalidate_pending[invalidating[index]] = 1'b1;
       cached_at.delete();
       fetched_since_reset.delete();
       foreach (fetched_in_set[set])

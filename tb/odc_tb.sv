@@ -890,11 +890,22 @@ module odc_tb;
     endfunction
 
     function automatic void clk_reset_begins();
-      int keys[$];
+      int      keys[$];
+      int      carried[$];
+      handle_t invalidating[$];
       clk_resets++;
       partner_in_reset = 1'b1;
       partner_release_cycle = NOT_YET;
-      model.clk_reset(cycle);
+
+      // changes not yet sent reach the block after the reset
+      foreach (rx_queue0[index])
+        if (rx_queue0[index].kind == ITEM_CHANGE) begin
+          if (change_records[rx_queue0[index].key].kind == MSG_MIGRATE)
+            carried.push_back(change_records[rx_queue0[index].key].version);
+          else
+            invalidating.push_back(change_records[rx_queue0[index].key].handle);
+        end
+      model.clk_reset(cycle, carried, invalidating);
 
       // drop everything the block held
       foreach (id_busy[id])
