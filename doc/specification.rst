@@ -1168,7 +1168,11 @@ lay 80 um north of the other two.
 The change was mapped on the base layout by the ECO stage itself (the
 synthesis in the pool's kinds and the cone search of the first ECO): 346
 gates and 9 flops, 380 gates once the shared ones are copied into each
-cluster. The pool's counts below include its buffers. The cone search stops at nets of the layout that carry the
+cluster. The metal-only stage mapped it again on the layout of the RTL of
+4ea652d (run lookups-4): 257 gates and 9 flops, 261 gates with the copies,
+with a different split between kinds, so that way 3 needed 8 ``XOR2x2`` and
+way 0 needed 6 ``NAND2x1`` where the pool held 2 and 3. The pool's counts
+below cover both mappings and include its buffers. The cone search stops at nets of the layout that carry the
 same values on random patterns. Random values never make a tag match, so the
 old input of ``forward_q`` is never matched, and each way's cone also rebuilds
 14 to 43 gates of the tag match and forward logic from the compare's terms. A
@@ -1178,13 +1182,15 @@ net runs between clusters, and the counts include the copies. Each way cluster h
 times its own way's need, kind by kind, and at least two of every kind. A gate
 that finds no free spare of its kind in its cluster takes the nearest free one
 of any cluster, which for ways 2 and 3, whose clusters share one anchor, lies
-in the other's. A first pool that gave every way cluster 1.5 times the largest
+in the other's. A gate of way 3's stale compare that took way 1's spare left
+way 3's flag 31.3 ps short on lookups-4. A first pool that gave every way cluster 1.5 times the largest
 need of any way put 314 spares beside the request table's clock gates, and the
 two base layouts built with it failed to route their clock trim (run record
 *Spare cell pool in the base layout*). The select
 cluster holds 1.5 times its need, at least two of every kind. The ring
 clusters hold twice their need, at least one of every kind, because one more
-gate of a kind in another mapping would empty a small cluster. Each cluster
+gate of a kind in another mapping would empty a small cluster. Each count is
+the larger of those that the two mappings give. Each cluster
 with new registers holds twice as many spare flops. Each way cluster and the
 select cluster also hold two ``BUFx4``.
 
@@ -1201,32 +1207,32 @@ select cluster also hold two ``BUFx4``.
    * - ``way0`` to ``way3``
      - Epoch select, 12-bit subtract and stale gate of one way
      - ``clk``
-     - 61 to 94
-     - 102 to 148
+     - 61 to 94, and 49 to 64
+     - 120 to 150
      - 0, 0
    * - ``select``
      - Stale-forward event
      - ``clk``
-     - 20
+     - 20, and 4
      - 45
      - 1, 2
    * - ``ring_core``
      - Pending and toggle flops, acknowledgement synchronizer
      - ``clk``
-     - 8
-     - 23
+     - 8, and 8
+     - 24
      - 4, 8
    * - ``ring_node``
      - Toggle synchronizer, acknowledgement, sticky bit
      - ``ring_clk``
-     - 10
-     - 27
+     - 10, and 10
+     - 29
      - 4, 8
    * - ``status``
      - STATUS decode into the read-back register
      - ``ring_clk``
-     - 25
-     - 53
+     - 25, and 22
+     - 55
      - 0, 0
    * - ``reserve_south_1`` to ``_9``, ``reserve_north_1`` to ``_9``
      - General reserve
@@ -1292,9 +1298,9 @@ by four flops each, since the chains of ``clk`` are cut by height, and the 8
 ``ring_clk`` flops lengthen chain 7. Repair may give a spare flop a stronger
 drive for its scan hop, and every drive counts as the same kind.
 
-The pool has 1,142 cells (1,106 gates and 36 flops) in 74 clusters and
-groups, of which 48 are buffer field points, and 120 tie cells, 128.8 um2 in
-all, and raises the utilization by about 0.4 points (run repair-7).
+The pool has 1,190 cells (1,154 gates and 36 flops) in 74 clusters and
+groups, of which 48 are buffer field points, and 125 tie cells, and raises the
+utilization by about 0.4 points (run lookups-6).
 
 Metal-only change
 -----------------

@@ -513,11 +513,14 @@ proc trim_clock_tree {root} {
 }
 
 # Size a leaf buffer to the change of arrival wanted at its pins, at the slow and the fast
-# corner at once, within the tree's slew aim. Returns whether the size changed.
+# corner at once, within the tree's slew aim at its output and without raising the slew at
+# its input past that aim: a larger leaf loads the net that feeds it and its neighbours.
+# Returns whether the size changed.
 proc resize_leaf {inst wanted} {
     global clock_driver_sizes trim_fast_weight tree_slew_aim
     set pin [get_pins [[lindex [loads_of [output_of $inst]] 0] getName /]]
     set start [corner_arrivals $pin]
+    set feed_limit [expr {max($tree_slew_aim, [get_property [get_pins [$inst getName]/A] slew_max])}]
     set original [[$inst getMaster] getName]
     set best [list $original [expr {max(abs([lindex $wanted 0]), $trim_fast_weight * abs([lindex $wanted 1]))}]]
     set kept [$inst isDoNotTouch]
@@ -529,7 +532,8 @@ proc resize_leaf {inst wanted} {
         $inst swapMaster [[ord::get_db] findMaster $master]
         set change [lmap end [corner_arrivals $pin] begin $start { expr {$end - $begin} }]
         set cost [expr {max(abs([lindex $wanted 0] - [lindex $change 0]), $trim_fast_weight * abs([lindex $wanted 1] - [lindex $change 1]))}]
-        if {$cost < [lindex $best 1] - 1.0 && [get_property [get_pins [$inst getName]/Y] slew_max] <= $tree_slew_aim} {
+        if {$cost < [lindex $best 1] - 1.0 && [get_property [get_pins [$inst getName]/Y] slew_max] <= $tree_slew_aim
+            && [get_property [get_pins [$inst getName]/A] slew_max] <= $feed_limit} {
             set best [list $master $cost]
         }
     }

@@ -417,6 +417,16 @@ foreach flop $eco_flops {
     dict set members flop:$name [list $master [dict get $cluster flop:$name] \
         [list [list D {*}$d_reference] [list QN {*}$qn_reference]]]
 }
+
+# Report each cluster's need by kind, from which the pool's counts are sized
+set needs {}
+dict for {name value} $members {
+    lassign $value master home
+    dict incr needs $home/[spare_kind $master]
+}
+foreach key [lsort [dict keys $needs]] {
+    puts "Eco: cluster $key needs [dict get $needs $key]"
+}
 proc place_of {name} {
     lassign [$::bound($name) getLocation] x y
     return [list $x $y]
