@@ -1,7 +1,7 @@
 diff -ruN a/rtl/odc.sv b/rtl/odc.sv
 --- a/rtl/odc.sv
 +++ b/rtl/odc.sv
-@@ -196,6 +196,7 @@
+@@ -197,6 +197,7 @@
  
    // Counter events
    logic [COUNTERS-1:0]             count_event;
@@ -9,7 +9,7 @@ diff -ruN a/rtl/odc.sv b/rtl/odc.sv
  
    assign count_event[COUNT_FILLS] = fill_write;
  
-@@ -444,7 +445,8 @@
+@@ -447,7 +448,8 @@
      .rsp_pop           (rsp_pop),
      .count_hit         (count_event[COUNT_HITS]),
      .count_hop         (count_event[COUNT_HOPS]),
@@ -19,7 +19,7 @@ diff -ruN a/rtl/odc.sv b/rtl/odc.sv
    );
  
    odc_chase u_chase (
-@@ -522,6 +524,7 @@
+@@ -525,6 +527,7 @@
      .ring_out_valid      (ring_out_valid),
      .ring_out_data       (ring_out_data),
      .count_event         (count_event),
@@ -119,7 +119,7 @@ diff -ruN a/rtl/odc_ring.sv b/rtl/odc_ring.sv
 diff -ruN a/rtl/odc_select.sv b/rtl/odc_select.sv
 --- a/rtl/odc_select.sv
 +++ b/rtl/odc_select.sv
-@@ -77,7 +77,10 @@
+@@ -78,7 +78,10 @@
    // counter events
    output logic                             count_hit,
    output logic                             count_hop,
@@ -131,7 +131,7 @@ diff -ruN a/rtl/odc_select.sv b/rtl/odc_select.sv
  );
  
    localparam int QUEUE_DEPTH = 7;
-@@ -436,4 +439,15 @@
+@@ -443,4 +446,15 @@
    assign count_fault = f_commit & f_lookup & (f_status_q >= STATUS_BOUNDS);
    assign count_hop = hop;
  

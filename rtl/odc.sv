@@ -166,6 +166,7 @@ module odc
   logic [ENTRY_BITS-1:0]           s_entry;
   logic                            s_miss;
   logic                            s_requeue;
+  logic                            s_pass_miss;
   logic                            s_fill_holds;
   logic [WAYS-1:0]                 s_fill_ways;
   logic [WAYS-1:0]                 s_vacate_ways;
@@ -307,6 +308,7 @@ module odc
     .s_entry            (s_entry),
     .s_miss             (s_miss),
     .s_requeue          (s_requeue),
+    .s_pass_miss        (s_pass_miss),
     .s_fill_holds       (s_fill_holds),
     .s_fill_ways        (s_fill_ways),
     .s_vacate_ways      (s_vacate_ways),
@@ -427,6 +429,7 @@ module odc
     .s_entry           (s_entry),
     .s_miss            (s_miss),
     .s_requeue         (s_requeue),
+    .s_pass_miss       (s_pass_miss),
     .s_fill_holds      (s_fill_holds),
     .s_fill_ways       (s_fill_ways),
     .s_vacate_ways     (s_vacate_ways),

@@ -37,6 +37,7 @@ module odc_ift
   input  logic [ENTRY_BITS-1:0]           s_entry,
   input  logic                            s_miss,
   input  logic                            s_requeue,
+  input  logic                            s_pass_miss,
   input  logic                            s_fill_holds,
   input  logic [WAYS-1:0]                 s_fill_ways,
   input  logic [WAYS-1:0]                 s_vacate_ways,
@@ -307,6 +308,9 @@ module odc_ift
           end
           if (s_here[entry] && s_requeue) begin
             state_q[entry] <= STATE_READY;
+          end
+          if (s_here[entry] && s_pass_miss) begin
+            pass_q[entry] <= 1'b0;
           end
           if (f_here[entry]) begin
             busy_q[entry] <= 1'b0;

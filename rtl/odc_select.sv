@@ -52,6 +52,7 @@ module odc_select
   output logic [ENTRY_BITS-1:0]            s_entry,
   output logic                             s_miss,
   output logic                             s_requeue,
+  output logic                             s_pass_miss,
   output logic                             s_fill_holds,
   output logic [WAYS-1:0]                  s_fill_ways,
   output logic [WAYS-1:0]                  s_vacate_ways,
@@ -136,6 +137,7 @@ module odc_select
   logic                 miss;
   logic                 respond;
   logic                 lsu_miss;
+  logic                 pass_miss;
   logic                 wait_place;
   logic                 commit;
   logic                 hit_bounds_ok;
@@ -169,7 +171,11 @@ module odc_select
   assign limit = decided & ~stale_now & any_forward;
   assign hit = decided & ~stale_now & ~any_forward & any_hit;
   assign miss = decided & ~stale_now & ~any_forward & ~any_hit;
-  assign lsu_miss = miss & ~s_from_fill & ~s_remote;
+  assign lsu_miss = miss & ~s_from_fill & ~s_remote & ~s_access_q.pass;
+
+  // A merged lookup's read of the fill's way that finds no entry of its handle
+  // there hid the other ways, so it reads the whole set again before it fetches
+  assign pass_miss = miss & s_access_q.pass;
   assign respond = limit | hit | (miss & (s_from_fill | s_remote));
   assign wait_place = respond & ~s_access_q.has_place;
   assign commit = respond & s_access_q.has_place;
@@ -237,8 +243,9 @@ module odc_select
   assign s_handle = s_access_q.handle;
   assign s_entry = s_access_q.entry;
   assign s_miss = lsu_miss;
-  assign s_requeue = requeue_stale | wait_place;
-  assign s_event = lsu_miss | requeue_stale | wait_place;
+  assign s_requeue = requeue_stale | wait_place | pass_miss;
+  assign s_pass_miss = pass_miss;
+  assign s_event = lsu_miss | requeue_stale | wait_place | pass_miss;
 
   // Ways that a miss may fill
   assign s_fill_holds = any_holds;
@@ -416,7 +423,7 @@ module odc_select
   assign r_remote = r_access.kind == KIND_REMOTE;
   assign f_remote = f_kind_q == KIND_REMOTE;
   assign r_release = r_kill & r_access.has_place;
-  assign s_release = s_lookup & s_access_q.has_place & (s_kill | lsu_miss | requeue_stale);
+  assign s_release = s_lookup & s_access_q.has_place & (s_kill | lsu_miss | requeue_stale | pass_miss);
   assign f_release = f_kill;
   assign rsp_release = {1'b0, r_release & ~r_remote} + {1'b0, s_release & ~s_remote} + {1'b0, f_release & ~f_remote};
   assign ch1_release = {1'b0, r_release & r_remote} + {1'b0, s_release & s_remote} + {1'b0, f_release & f_remote};
