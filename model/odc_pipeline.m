@@ -119,6 +119,7 @@ var
   ift: array [Entry] of Access;
   stale: array [Entry] of array [Generation] of StaleFetch;
   request: Handle;
+  request_taken: boolean;
   lsu_left: 0..LSU_LOOKUPS;
   credit: 0..1;
   reset_number: ResetNumber;
@@ -346,6 +347,7 @@ begin
     clear_stale(e, 1);
   end;
   undefine request;
+  request_taken := false;
   turn_ch0 := false;
   fill_passed := false;
   credit := 1;
@@ -439,22 +441,12 @@ begin
   end;
 end;
 
-function handle_of(i: 1..3): Handle;
-begin
-  switch i
-  case 1: return A;
-  case 2: return B;
-  else return C;
-  end;
-end;
-
-ruleset presented: 0..3; ready: boolean; victim: Way do
+ruleset victim: Way do
   rule "clock"
     true
   ==>
   var
     registered: array [Entry] of Access;
-    skid_empty: boolean;
     mark_pending: boolean;
     slot_taken: boolean;
     slot_write: boolean;
@@ -475,7 +467,6 @@ ruleset presented: 0..3; ready: boolean; victim: Way do
     request_ready: boolean;
   begin
     registered := ift;
-    skid_empty := isundefined(request);
     mark_pending := false;
     new_r := empty_op();
     new_f := empty_op();
@@ -495,21 +486,6 @@ ruleset presented: 0..3; ready: boolean; victim: Way do
       acked[update.handle] := update.version;
       home := HOME_IDLE;
       undefine update;
-    end;
-
-    -- pop the response port
-    if ready & response_count > 0 then
-      assert !older(responses[0].used) "response older than an acknowledged update";
-      for i: PlaceIndex do
-        if i < PLACE_COUNT - 1 then
-          responses[i] := responses[i + 1];
-        end;
-      end;
-      undefine responses[PLACE_COUNT - 1];
-      response_count := response_count - 1;
-      if home = WRITTEN & ack_wait > 0 then
-        ack_wait := ack_wait - 1;
-      end;
     end;
 
     -- release the held fill once every merged access has had its pass, else
@@ -627,6 +603,7 @@ ruleset presented: 0..3; ready: boolean; victim: Way do
       turn_ch0 := true;
     end;
 
+    request_taken := false;
     if !slot_taken & request_ready then
       done := false;
       for m: Entry do
@@ -641,6 +618,7 @@ ruleset presented: 0..3; ready: boolean; victim: Way do
           end;
           new_r := make_lookup(m, request);
           undefine request;
+          request_taken := true;
           slot_taken := true;
           turn_ch0 := true;
           done := true;
@@ -800,12 +778,36 @@ ruleset presented: 0..3; ready: boolean; victim: Way do
         end;
       end;
     end;
+  end;
+end;
 
-    -- load the request into the skid register
-    if presented > 0 & skid_empty & lsu_left > 0 then
-      request := handle_of(presented);
-      lsu_left := lsu_left - 1;
+-- Load-store unit
+
+-- The skid register takes a request only after a cycle that began with it empty.
+ruleset h: Handle do
+  rule "lsu presents a lookup"
+    isundefined(request) & !request_taken & lsu_left > 0
+  ==>
+  begin
+    request := h;
+    lsu_left := lsu_left - 1;
+  end;
+end;
+
+rule "lsu takes a response"
+  response_count > 0
+==>
+begin
+  assert !older(responses[0].used) "response older than an acknowledged update";
+  for i: PlaceIndex do
+    if i < PLACE_COUNT - 1 then
+      responses[i] := responses[i + 1];
     end;
+  end;
+  undefine responses[PLACE_COUNT - 1];
+  response_count := response_count - 1;
+  if home = WRITTEN & ack_wait > 0 then
+    ack_wait := ack_wait - 1;
   end;
 end;
 
