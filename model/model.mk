@@ -15,12 +15,13 @@ MODEL_CFLAGS := -O2 -mcx16
 # Each entry names a model, the rules switched off (comma separated) and a
 # phrase of the error that the model must then report (+ for a space).
 #
-# Without RULE_MERGE_LIVE_ONLY a lookup merged onto a stale fetch takes the
-# fill of the next fetch from that entry, which is of another handle, and the
-# search stops there before it reaches the lookup that waits forever. Without
-# RULE_MERGED_TAKE_FILL a merged lookup is issued again from its handle after
-# the fill, meets the fetched forwarding entry older than the epoch, and
-# fetches it again.
+# Without RULE_MERGE_LIVE_ONLY a lookup merged onto a stale fetch is woken by
+# the fill of the next fetch from that entry, which is of another handle.
+# Without RULE_MERGED_TAKE_FILL a merged lookup reads the whole set after the
+# fill, meets the fetched forwarding entry older than the epoch, and fetches it
+# again. The last three switches need the stream traffic, whose changes never
+# stop: without them a fill waits for a stream of changes, and a lookup that
+# has hopped is restarted again and again.
 MODEL_COUNTEREXAMPLES := \
   odc_messages:RULE_RESERVED_ENTRIES:deadlock \
   odc_messages:RULE_RESERVED_ENTRIES,HOME_UPDATES:deadlock \
@@ -34,7 +35,12 @@ MODEL_COUNTEREXAMPLES := \
   odc_pipeline:RULE_FILL_TAKES_HOP:stub+fetched+again \
   odc_pipeline:RULE_SET_WRITTEN_REPLAY:a+handle+is+in+one+way+at+most \
   odc_pipeline:RULE_RESET_NUMBER:fill+for+another+handle \
-  odc_pipeline:RULE_MERGED_TAKE_FILL:stub+fetched+again
+  odc_pipeline:RULE_MERGED_TAKE_FILL:stub+fetched+again \
+  odc_pipeline:RULE_WAY_MISS_READS_SET:a+handle+is+in+one+way+at+most \
+  odc_pipeline:RULE_CONFIGURATION_MARK:response+from+a+stub+that+the+epoch+retired \
+  odc_pipeline:RULE_HOLD_FOR_FILL:fill+waits+too+long+for+its+slot \
+  odc_pipeline:RULE_HOLD_FOR_RESTART:lookup+restarted+twice+without+waiting+on+a+fetch \
+  odc_pipeline:RULE_HOPPED_KEEP_FETCH:lookup+waits+on+a+second+fetch
 
 .PHONY: model model-counterexamples model-tool
 .PRECIOUS: $(MODEL_BUILD)/%.c

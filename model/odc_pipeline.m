@@ -9,6 +9,9 @@ const
   STUB_DEPTH: 4;
   FILL_BUFFER: 2;
 
+  -- Most cycles that a fill of the stream traffic may wait for its slot
+  FILL_WAIT_LIMIT: 3;
+
   -- Each rule below, set false, brings back the counterexample that it closes.
   RULE_ISSUE_COMPARE: true;
   RULE_MARK_HOPPED: true;
@@ -19,6 +22,11 @@ const
   RULE_ACK_AFTER_RESPONSES: true;
   RULE_RESET_NUMBER: true;
   RULE_MERGED_TAKE_FILL: true;
+  RULE_HOPPED_KEEP_FETCH: true;
+  RULE_CONFIGURATION_MARK: true;
+  RULE_HOLD_FOR_FILL: true;
+  RULE_HOLD_FOR_RESTART: true;
+  RULE_WAY_MISS_READS_SET: true;
 
 type
   Handle: enum { A, B, C };
@@ -28,9 +36,11 @@ type
   Epoch: 0..1;
   Generation: 0..1;
   ResetNumber: 0..1;
+  Serial: 0..1;
   Hops: 0..HOP_LIMIT;
   Status: enum { OK, HOP_FAULT, NO_OBJECT };
   StubKind: enum { NONE, OBJECT, FORWARD };
+  Traffic: enum { CHANGES, STREAM };
 
   Stub: record
     kind: StubKind;
@@ -61,16 +71,23 @@ type
     version: Version;
   end;
 
+  -- What a replay reads: the set, only the way that its fill took, or nothing
+  -- after a fill that was not valid.
+  Read: enum { READ_SET, READ_FILL_WAY, READ_NOTHING };
+
   OpKind: enum { EMPTY, LOOKUP, FILL_PASS, UPDATE };
   Op: record
     kind: OpKind;
     entry: Entry;
+    read: Read;
+    serial: Serial;
     written: boolean;
+    older_epoch: boolean;
     found: Found;
     status: Status;
   end;
 
-  AccessState: enum { IDLE, BUSY, WAIT_ISSUE, FETCH, MERGED, FILLED };
+  AccessState: enum { IDLE, BUSY, READY, FETCH, MERGED };
   FetchState: enum { PENDING, SENT };
   Access: record
     state: AccessState;
@@ -78,12 +95,20 @@ type
     current: Handle;
     hops: Hops;
     place: boolean;
+    read: Read;
     fetch: FetchState;
     generation: Generation;
     fill_way: Way;
     owner: Entry;
+    deferred: boolean;
+    restarted: boolean;
     used: Versions;
     fetched: array [Handle] of boolean;
+
+    -- stream traffic only (ghost)
+    restarts: 0..1;
+    restart_serial: Serial;
+    waits: 0..1;
   end;
 
   StaleFetch: record
@@ -110,7 +135,9 @@ type
   HomeState: enum { HOME_IDLE, IN_NETWORK, ARRIVED, ISSUED, WRITTEN };
 
 var
+  traffic: Traffic;
   ring_epoch: Epoch;
+  configuration_arrived: boolean;
 
   directory: array [Way] of Line;
   stage_r: Op;
@@ -125,10 +152,9 @@ var
   reset_number: ResetNumber;
   resets_left: 0..1;
   turn_ch0: boolean;
-
-  -- A fill that has had its first pass is held at the head of the receive
-  -- buffer until each access merged onto its fetch has had a pass of its own.
-  fill_passed: boolean;
+  change_issued_last: boolean;
+  change_written_last: boolean;
+  serial: Serial;
 
   responses: array [PlaceIndex] of Response;
   response_count: 0..PLACE_COUNT;
@@ -146,6 +172,15 @@ var
   ack_wait: 0..PLACE_COUNT;
   updates_left: 0..1;
   acked: Versions;
+
+  -- version of A below which no response may be committed once the epoch
+  -- that retired it is in force (ghost)
+  retiring: boolean;
+  retired: Version;
+
+  -- stream traffic only
+  stream_arrived: boolean;
+  fill_wait: 0..FILL_WAIT_LIMIT;
 
 -- Directory
 
@@ -166,15 +201,19 @@ begin
   return f;
 end;
 
-procedure write_line(w: Way; h: Handle; s: Stub);
+function lookup_way(h: Handle; w: Way): Found;
+var f: Found;
 begin
-  if s.kind = NONE then
-    undefine directory[w];
-    directory[w].stub.kind := NONE;
-  else
-    directory[w].tag := h;
-    directory[w].stub := s;
+  undefine f;
+  f.hit := false;
+  if directory[w].stub.kind != NONE then
+    if directory[w].tag = h then
+      f.hit := true;
+      f.way := w;
+      f.stub := directory[w].stub;
+    end;
   end;
+  return f;
 end;
 
 function invalid_way_exists(): boolean;
@@ -238,17 +277,6 @@ begin
   return false;
 end;
 
-function make_lookup(e: Entry; h: Handle): Op;
-var o: Op;
-begin
-  undefine o;
-  o.kind := LOOKUP;
-  o.entry := e;
-  o.written := false;
-  o.found := lookup(h);
-  return o;
-end;
-
 function empty_op(): Op;
 var o: Op;
 begin
@@ -257,19 +285,70 @@ begin
   return o;
 end;
 
+function make_lookup(e: Entry; h: Handle): Op;
+var o: Op;
+begin
+  undefine o;
+  o.kind := LOOKUP;
+  o.entry := e;
+  o.read := READ_SET;
+  o.written := false;
+  o.older_epoch := false;
+  o.found := lookup(h);
+  return o;
+end;
+
+-- Read a replay as its access asks for.
+function make_replay(e: Entry): Op;
+var o: Op;
+begin
+  o := make_lookup(e, ift[e].current);
+  o.read := ift[e].read;
+  switch ift[e].read
+  case READ_FILL_WAY:
+    o.found := lookup_way(ift[e].current, ift[e].fill_way);
+  case READ_NOTHING:
+    undefine o.found;
+    o.found.hit := true;
+    o.found.stub.kind := NONE;
+    o.found.stub.version := ift[e].used[ift[e].current];
+  else
+  end;
+  return o;
+end;
+
+procedure kill_ops(e: Entry);
+begin
+  if stage_r.kind != EMPTY & stage_r.kind != UPDATE then
+    if stage_r.entry = e then stage_r := empty_op(); end;
+  end;
+  if stage_s.kind != EMPTY & stage_s.kind != UPDATE then
+    if stage_s.entry = e then stage_s := empty_op(); end;
+  end;
+  if stage_f.kind != EMPTY then
+    if stage_f.entry = e then stage_f := empty_op(); end;
+  end;
+end;
+
 -- Restart an access from its original request.
 procedure restart(e: Entry);
 begin
   alias a: ift[e] do
+    if a.state = BUSY then
+      kill_ops(e);
+    end;
     if a.state = FETCH then
       if a.fetch = SENT then
         stale[e][a.generation].busy := true;
         stale[e][a.generation].handle := a.current;
       end;
     end;
-    a.state := WAIT_ISSUE;
+    a.state := READY;
     a.current := a.original;
     a.hops := 0;
+    a.read := READ_SET;
+    a.deferred := false;
+    a.restarted := true;
     undefine a.fetch;
     undefine a.generation;
     undefine a.fill_way;
@@ -281,6 +360,33 @@ begin
   end;
 end;
 
+-- Count the restarts of the stream traffic. A change that marks an access
+-- twice, at issue and in S, restarts it once.
+procedure count_restart(e: Entry; s: Serial);
+begin
+  if traffic = STREAM then
+    alias a: ift[e] do
+      if a.restarts = 0 then
+        a.restarts := 1;
+        a.restart_serial := s;
+      elsif a.restart_serial != s then
+        error "lookup restarted twice without waiting on a fetch";
+      end;
+    end;
+  end;
+end;
+
+-- Restart an access that kept its fetch for a mark, now that the fill has
+-- been written.
+procedure restart_at_fill(e: Entry);
+begin
+  ift[e].state := READY;
+  restart(e);
+  if traffic = STREAM then
+    ift[e].restarts := 1;
+  end;
+end;
+
 function waits_on(e: Entry; owner: Entry): boolean;
 begin
   if ift[e].state = MERGED then
@@ -289,44 +395,56 @@ begin
   return false;
 end;
 
--- Mark every access on the handle or past its first hop.
-procedure mark(h: Handle);
-var matched: array [Entry] of boolean;
+function waits_on_fetch(e: Entry): boolean;
+begin
+  return ift[e].state = FETCH | ift[e].state = MERGED;
+end;
+
+-- Mark the accesses of the handle and those past their first hop. One that
+-- waits on a fetch and is marked only for its hop keeps the fetch, and
+-- restarts when the fill has been written.
+procedure mark_change(h: Handle; s: Serial);
 begin
   for e: Entry do
-    matched[e] := false;
     if ift[e].state != IDLE then
-      if ift[e].current = h | (RULE_MARK_HOPPED & ift[e].hops > 0) then
-        matched[e] := true;
+      if ift[e].current = h then
+        count_restart(e, s);
+        restart(e);
+      elsif RULE_MARK_HOPPED & ift[e].hops > 0 then
+        if RULE_HOPPED_KEEP_FETCH & waits_on_fetch(e) then
+          ift[e].deferred := true;
+          if traffic = STREAM then
+            ift[e].restart_serial := s;
+          end;
+        else
+          count_restart(e, s);
+          restart(e);
+        end;
       end;
     end;
   end;
+end;
 
-  -- waiters on a fetch that turns stale replay with it
+procedure mark_all();
+begin
   for e: Entry do
-    if ift[e].state = MERGED then
-      if matched[ift[e].owner] & ift[ift[e].owner].state = FETCH then
-        matched[e] := true;
-      end;
-    end;
-  end;
-
-  for e: Entry do
-    if matched[e] then
-      if ift[e].state = BUSY then
-        if stage_r.kind != EMPTY & stage_r.kind != UPDATE then
-          if stage_r.entry = e then stage_r := empty_op(); end;
-        end;
-        if stage_s.kind != EMPTY & stage_s.kind != UPDATE then
-          if stage_s.entry = e then stage_s := empty_op(); end;
-        end;
-        if stage_f.kind != EMPTY then
-          if stage_f.entry = e then stage_f := empty_op(); end;
-        end;
-      end;
+    if ift[e].state != IDLE then
       restart(e);
     end;
   end;
+end;
+
+-- Hold channel 0 while an access that a change restarted walks its chain.
+function restart_walking(): boolean;
+begin
+  for e: Entry do
+    if ift[e].state = BUSY | ift[e].state = READY then
+      if ift[e].restarted then
+        return true;
+      end;
+    end;
+  end;
+  return false;
 end;
 
 -- Start state
@@ -349,18 +467,22 @@ begin
   undefine request;
   request_taken := false;
   turn_ch0 := false;
-  fill_passed := false;
+  change_issued_last := false;
+  change_written_last := false;
   credit := 1;
   undefine responses;
   response_count := 0;
 end;
 
-startstate
-begin
+ruleset t: Traffic do
+  startstate
+  begin
+    traffic := t;
     ring_epoch := 0;
+    configuration_arrived := false;
     reset_clk_domain();
     reset_number := 0;
-    resets_left := 1;
+    serial := 0;
     lsu_left := LSU_LOOKUPS;
     undefine stubs;
     stub_count := 0;
@@ -377,12 +499,31 @@ begin
     memory[C].kind := OBJECT;
     memory[C].version := 0;
     home := HOME_IDLE;
-    undefine update;
     ack_wait := 0;
-    updates_left := 1;
     for h: Handle do
       acked[h] := 0;
     end;
+    retiring := false;
+    retired := 0;
+    stream_arrived := false;
+    fill_wait := 0;
+
+    -- The stream rewrites the entry of A, held in way 0, without changing it.
+    if t = STREAM then
+      directory[0].tag := A;
+      directory[0].stub := memory[A];
+      update.kind := MIGRATE;
+      update.handle := A;
+      update.successor := B;
+      update.version := 0;
+      updates_left := 0;
+      resets_left := 0;
+    else
+      undefine update;
+      updates_left := 1;
+      resets_left := 1;
+    end;
+  end;
 end;
 
 -- Clock cycle
@@ -413,21 +554,21 @@ begin
   return false;
 end;
 
--- A replay waits for its response place, and a merged access's pass needs none.
+-- A replay waits for its response place.
 function waiting(e: Entry): boolean;
 begin
-  if ift[e].state = WAIT_ISSUE then
+  if ift[e].state = READY then
     return ift[e].place | places_free() > 0;
   end;
-  return ift[e].state = FILLED;
+  return false;
 end;
 
--- Issue a pass of the held fill. Without a response place the access still
--- takes its hop, and waits at its handle only when it must respond.
+-- Issue the fill's pass. Without a response place the access still takes its
+-- hop, and waits at its handle only when it must respond.
 procedure issue_fill_pass(e: Entry; s: Stub; var r: Op);
 begin
   if !RULE_FILL_TAKES_HOP & places_free() = 0 then
-    ift[e].state := WAIT_ISSUE;
+    ift[e].state := READY;
     ift[e].place := false;
   else
     ift[e].place := places_free() > 0;
@@ -435,10 +576,42 @@ begin
     undefine r;
     r.kind := FILL_PASS;
     r.entry := e;
+    r.read := READ_SET;
     r.written := false;
+    r.older_epoch := false;
     r.found.hit := true;
     r.found.stub := s;
   end;
+end;
+
+-- Wake an access merged onto the fill's fetch.
+procedure wake(e: Entry; w: Way; s: Stub);
+begin
+  alias a: ift[e] do
+    if a.deferred then
+      restart_at_fill(e);
+    else
+      a.state := READY;
+      undefine a.owner;
+      if !RULE_MERGED_TAKE_FILL then
+        a.read := READ_SET;
+      elsif s.kind = NONE then
+        a.read := READ_NOTHING;
+        a.used[a.current] := s.version;
+      else
+        a.read := READ_FILL_WAY;
+        a.fill_way := w;
+      end;
+    end;
+  end;
+end;
+
+function change_arrived(): boolean;
+begin
+  if traffic = STREAM then
+    return stream_arrived;
+  end;
+  return home = ARRIVED;
 end;
 
 ruleset victim: Way do
@@ -447,11 +620,17 @@ ruleset victim: Way do
   ==>
   var
     registered: array [Entry] of Access;
-    mark_pending: boolean;
+    hold_for_restart: boolean;
+    fill_waiting: boolean;
+    fill_taken: boolean;
+    configuration_mark: boolean;
+    s_compare: boolean;
+    s_serial: Serial;
     slot_taken: boolean;
     slot_write: boolean;
     s_hop: boolean;
     s_write: boolean;
+    s_stale_forward: boolean;
     update_issued: boolean;
     new_r: Op;
     new_s: Op;
@@ -462,19 +641,23 @@ ruleset victim: Way do
     g: Generation;
     done: boolean;
     staged: Entry;
-    staged_pass: boolean;
     replay_ready: boolean;
     request_ready: boolean;
   begin
     registered := ift;
-    mark_pending := false;
+    hold_for_restart := RULE_HOLD_FOR_RESTART & restart_walking();
+    configuration_mark := configuration_arrived;
+    configuration_arrived := false;
+    s_compare := false;
     new_r := empty_op();
     new_f := empty_op();
     slot_taken := false;
     slot_write := false;
     s_hop := false;
     s_write := false;
+    s_stale_forward := false;
     update_issued := false;
+    fill_taken := false;
 
     -- send the acknowledgement
     if home = WRITTEN & (!RULE_ACK_AFTER_RESPONSES | ack_wait = 0) then
@@ -488,14 +671,8 @@ ruleset victim: Way do
       undefine update;
     end;
 
-    -- release the held fill once every merged access has had its pass, else
     -- drop a stale fill without a slot
-    if fill_passed then
-      if !exists m: Entry do ift[m].state = FILLED end then
-        pop_stub();
-        fill_passed := false;
-      end;
-    elsif arrived > 0 then
+    if arrived > 0 then
       f := stubs[0];
       if !fill_live(f) then
         if RULE_RESET_NUMBER & f.reset_number != reset_number then
@@ -510,13 +687,19 @@ ruleset victim: Way do
         end;
       end;
     end;
+    fill_waiting := false;
+    if arrived > 0 then
+      fill_waiting := fill_live(stubs[0]);
+    end;
 
     -- check whether S takes the slot
     o := stage_s;
     if o.kind = LOOKUP | o.kind = FILL_PASS then
-      if !(o.kind = LOOKUP & RULE_SET_WRITTEN_REPLAY & o.written) & o.found.hit then
-        if o.found.stub.kind = FORWARD & ift[o.entry].hops < HOP_LIMIT then
-          s_hop := !(o.kind = LOOKUP & o.found.stub.epoch < ring_epoch);
+      if !(o.kind = LOOKUP & o.read != READ_NOTHING & RULE_SET_WRITTEN_REPLAY & o.written)
+         & o.found.hit then
+        if o.found.stub.kind = FORWARD then
+          s_stale_forward := o.older_epoch;
+          s_hop := !s_stale_forward & ift[o.entry].hops < HOP_LIMIT;
         end;
       end;
     elsif o.kind = UPDATE then
@@ -528,68 +711,67 @@ ruleset victim: Way do
       slot_write := s_write;
     end;
 
-    -- arbitrate the slot in priority order
-    if !slot_taken & !fill_passed & arrived > 0 then
+    -- A fill waits for the slot after a change's issue and after its write.
+    if !slot_taken & fill_waiting & !change_issued_last & !change_written_last then
       f := stubs[0];
-      if fill_live(f) then
-        e := f.entry;
-        assert f.handle = ift[e].current "fill for another handle";
-        write_line(ift[e].fill_way, f.handle, f.stub);
-        slot_taken := true;
-        slot_write := true;
-        for m: Entry do
-          if waits_on(m, e) then
-            if RULE_MERGED_TAKE_FILL then
-              ift[m].state := FILLED;
-              fill_passed := true;
-            else
-              ift[m].state := WAIT_ISSUE;
-            end;
-            undefine ift[m].owner;
-          end;
+      e := f.entry;
+      assert f.handle = ift[e].current "fill for another handle";
+      if f.stub.kind != NONE then
+        directory[ift[e].fill_way].tag := f.handle;
+        directory[ift[e].fill_way].stub := f.stub;
+      end;
+      slot_taken := true;
+      slot_write := true;
+      fill_taken := true;
+      for m: Entry do
+        if waits_on(m, e) then
+          assert ift[m].current = f.handle "fill for another handle";
+          wake(m, ift[e].fill_way, f.stub);
         end;
+      end;
+
+      -- The mark that the owner kept for its fill kills the pass in the next
+      -- cycle, so the owner restarts here instead.
+      if ift[e].deferred then
+        restart_at_fill(e);
+      else
         issue_fill_pass(e, f.stub, new_r);
         undefine ift[e].fetch;
         undefine ift[e].generation;
         undefine ift[e].fill_way;
-        if !fill_passed then
-          pop_stub();
-        end;
       end;
+      pop_stub();
     end;
 
-    -- stage the waiting access in the lowest entry
-    done := false;
-    for m: Entry do
-      if !done & waiting(m) then
-        staged := m;
-        done := true;
-      end;
-    end;
-    staged_pass := false;
+    -- stage the waiting replay in the lowest entry
     replay_ready := false;
-    if done then
-      staged_pass := ift[staged].state = FILLED;
-      replay_ready := !staged_pass;
-    end;
-
-    -- a staged pass ranks with the fill
-    if !slot_taken & staged_pass then
-      assert stubs[0].handle = ift[staged].current "fill for another handle";
-      issue_fill_pass(staged, stubs[0].stub, new_r);
-      slot_taken := true;
+    for m: Entry do
+      if !replay_ready & waiting(m) then
+        staged := m;
+        replay_ready := true;
+      end;
     end;
 
     -- take channel 0 and the LSU in turn, a replay ahead of a new request
     request_ready := !isundefined(request) & places_free() > 0
                    & exists m: Entry do entry_free(m) end;
 
-    if !slot_taken & home = ARRIVED & (turn_ch0 | !(replay_ready | request_ready)) then
+    if !slot_taken & change_arrived() & !change_issued_last
+       & !(RULE_HOLD_FOR_FILL & fill_waiting) & !hold_for_restart
+       & (turn_ch0 | !(replay_ready | request_ready)) then
+      if traffic = STREAM then
+        serial := 1 - serial;
+      end;
       undefine new_r;
       new_r.kind := UPDATE;
+      new_r.serial := serial;
       new_r.written := false;
       new_r.found := lookup(update.handle);
-      home := ISSUED;
+      if traffic = STREAM then
+        stream_arrived := false;
+      else
+        home := ISSUED;
+      end;
       slot_taken := true;
       update_issued := true;
       turn_ch0 := false;
@@ -598,7 +780,7 @@ ruleset victim: Way do
     if !slot_taken & replay_ready then
       ift[staged].place := true;
       ift[staged].state := BUSY;
-      new_r := make_lookup(staged, ift[staged].current);
+      new_r := make_replay(staged);
       slot_taken := true;
       turn_ch0 := true;
     end;
@@ -613,8 +795,15 @@ ruleset victim: Way do
           ift[m].current := request;
           ift[m].hops := 0;
           ift[m].place := true;
+          ift[m].read := READ_SET;
+          ift[m].deferred := false;
+          ift[m].restarted := false;
           for h: Handle do
             ift[m].fetched[h] := false;
+          end;
+          if traffic = STREAM then
+            ift[m].restarts := 0;
+            ift[m].waits := 0;
           end;
           new_r := make_lookup(m, request);
           undefine request;
@@ -640,6 +829,9 @@ ruleset victim: Way do
     if stage_f.kind != EMPTY then
       e := stage_f.entry;
       assert response_count < PLACE_COUNT "response queue overflow";
+      if !isundefined(ift[e].used[A]) then
+        assert ift[e].used[A] >= retired "response from a stub that the epoch retired";
+      end;
       responses[response_count].status := stage_f.status;
       responses[response_count].used := ift[e].used;
       responses[response_count].before_ack := false;
@@ -652,17 +844,27 @@ ruleset victim: Way do
     if o.kind = LOOKUP | o.kind = FILL_PASS then
       e := o.entry;
       alias a: ift[e] do
-        if o.kind = LOOKUP & RULE_SET_WRITTEN_REPLAY & o.written then
-          a.state := WAIT_ISSUE;
+        if o.kind = LOOKUP & o.read != READ_NOTHING & RULE_SET_WRITTEN_REPLAY & o.written then
+          a.state := READY;
         elsif s_hop then
           a.used[a.current] := o.found.stub.version;
           a.current := o.found.stub.successor;
           a.hops := a.hops + 1;
+          a.read := READ_SET;
           new_r := make_lookup(e, a.current);
-        elsif o.found.hit
-              & !(o.found.stub.kind = FORWARD & a.hops < HOP_LIMIT) then
+        elsif RULE_WAY_MISS_READS_SET & o.kind = LOOKUP & o.read = READ_FILL_WAY
+              & !o.found.hit then
+          -- The read of the fill's way saw no other way, so the miss reads the
+          -- whole set again before it fetches. It no longer finds its own line.
+          a.state := READY;
+          a.read := READ_SET;
+          a.fetched[a.current] := false;
+        elsif o.found.hit & !s_stale_forward then
+          -- A fill pass that must answer without a response place reads the
+          -- set again later, and may fetch an older entry again.
           if !a.place then
-            a.state := WAIT_ISSUE;
+            a.state := READY;
+            a.fetched[a.current] := false;
           else
             a.used[a.current] := o.found.stub.version;
             undefine new_f;
@@ -684,6 +886,12 @@ ruleset victim: Way do
           -- that it merged onto, and that it still finds is never fetched again.
           assert !(o.found.hit & a.fetched[a.current]) "stub fetched again without a change";
           a.fetched[a.current] := true;
+          a.read := READ_SET;
+          if traffic = STREAM then
+            assert a.waits = 0 "lookup waits on a second fetch";
+            a.waits := 1;
+            a.restarts := 0;
+          end;
 
           -- The merge compare reads the table as registered at the start of the cycle.
           a.place := false;
@@ -713,8 +921,11 @@ ruleset victim: Way do
           if !done then
             a.state := FETCH;
             a.fetch := PENDING;
+            -- A read of the fill's way alone finds no vacant way either.
             if o.found.hit then
               a.fill_way := o.found.way;
+            elsif o.read = READ_FILL_WAY then
+              a.fill_way := victim;
             elsif invalid_way_exists() then
               a.fill_way := first_invalid_way();
             else
@@ -738,25 +949,57 @@ ruleset victim: Way do
           directory[o.found.way].stub.version := update.version;
         end;
       end;
-      mark_pending := !RULE_ISSUE_COMPARE;
-      home := WRITTEN;
-      ack_wait := response_count;
-      for i: PlaceIndex do
-        if i < response_count then
-          responses[i].before_ack := true;
+      s_compare := true;
+      s_serial := o.serial;
+      if traffic != STREAM then
+        home := WRITTEN;
+        ack_wait := response_count;
+        for i: PlaceIndex do
+          if i < response_count then
+            responses[i].before_ack := true;
+          end;
         end;
       end;
     end;
 
-    -- advance the stages
+    -- advance the stages, comparing the epoch in R
     new_s := stage_r;
+    if new_s.kind = LOOKUP & new_s.read = READ_SET then
+      if new_s.found.hit then
+        new_s.older_epoch := new_s.found.stub.kind = FORWARD & new_s.found.stub.epoch < ring_epoch;
+      end;
+    end;
     stage_f := new_f;
     stage_s := new_s;
     stage_r := new_r;
 
-    -- apply the issue compare, registered for the next cycle
-    if (update_issued & RULE_ISSUE_COMPARE) | mark_pending then
-      mark(update.handle);
+    -- apply the compares, registered for the next cycle
+    if update_issued & RULE_ISSUE_COMPARE then
+      mark_change(update.handle, serial);
+    end;
+    if s_compare then
+      mark_change(update.handle, s_serial);
+    end;
+    if configuration_mark then
+      if RULE_CONFIGURATION_MARK then
+        mark_all();
+      end;
+      if retiring then
+        retired := 1;
+        retiring := false;
+      end;
+    end;
+    change_issued_last := update_issued;
+    change_written_last := s_write;
+
+    -- count the cycles that a fill of the stream traffic waits
+    if traffic = STREAM then
+      if fill_waiting & !fill_taken then
+        assert fill_wait < FILL_WAIT_LIMIT "fill waits too long for its slot";
+        fill_wait := fill_wait + 1;
+      else
+        fill_wait := 0;
+      end;
     end;
 
     -- send one stub fetch from the table
@@ -786,7 +1029,7 @@ end;
 -- The skid register takes a request only after a cycle that began with it empty.
 ruleset h: Handle do
   rule "lsu presents a lookup"
-    isundefined(request) & !request_taken & lsu_left > 0
+    isundefined(request) & !request_taken & lsu_left > 0 & (traffic != STREAM | h != C)
   ==>
   begin
     request := h;
@@ -885,20 +1128,48 @@ begin
   home := ARRIVED;
 end;
 
+rule "home sends another migration of A"
+  traffic = STREAM & !stream_arrived
+==>
+begin
+  stream_arrived := true;
+end;
+
 rule "clk reset"
   home = HOME_IDLE & resets_left > 0
 ==>
 begin
   reset_clk_domain();
+  configuration_arrived := false;
+  if retiring then
+    retired := 1;
+    retiring := false;
+  end;
   reset_number := (reset_number + 1) % 2;
   resets_left := 0;
 end;
 
 rule "ring advances migration epoch"
-  ring_epoch = 0
+  traffic = CHANGES & ring_epoch = 0
 ==>
 begin
   ring_epoch := 1;
+  configuration_arrived := true;
+end;
+
+-- The home moves A to C in memory and retires the old forwarding entries by
+-- raising the epoch, without sending an update.
+rule "home retires A by the epoch"
+  traffic = CHANGES & ring_epoch = 0 & home = HOME_IDLE & updates_left > 0
+==>
+begin
+  updates_left := 0;
+  memory[A].successor := C;
+  memory[A].epoch := 1;
+  memory[A].version := 1;
+  ring_epoch := 1;
+  configuration_arrived := true;
+  retiring := true;
 end;
 
 -- Properties
@@ -935,6 +1206,7 @@ invariant "a handle is in one way at most"
 function quiet(): boolean;
 begin
   return home = HOME_IDLE
+       & !stream_arrived
        & isundefined(request)
        & forall e: Entry do ift[e].state = IDLE end;
 end;
