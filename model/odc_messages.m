@@ -89,6 +89,8 @@ type
     hops: Hops;
     sent: boolean;
     generation: Generation;
+    deferred: boolean;
+    restarted: boolean;
     used: Versions;
     fetched: array [Handle] of boolean;
   end;
@@ -322,20 +324,43 @@ begin
       a.fetched[h] := false;
     end;
     a.state := WAIT_ISSUE;
+    a.deferred := false;
+    a.restarted := true;
     undefine a.sent;
     undefine a.generation;
   end;
 end;
 
+-- A restarted access holds the next update until it answers or waits on a fetch.
+function restart_walking(t: Tile): boolean;
+begin
+  for e: Entry do
+    if access[t][e].state = WAIT_ISSUE then
+      if access[t][e].restarted then
+        return true;
+      end;
+    end;
+  end;
+  return false;
+end;
+
 -- Invalidation and migration update at a block
 
+-- An access that waits on a fetch and is marked only for its hop keeps the
+-- fetch, and restarts once its fill has been written.
 procedure take_update(t: Tile; m: Message);
 var none: Versions;
 begin
   for e: Entry do
     if access[t][e].state != IDLE then
-      if access[t][e].current = m.handle | access[t][e].hops > 0 then
+      if access[t][e].current = m.handle then
         restart(t, e);
+      elsif access[t][e].hops > 0 then
+        if access[t][e].state = FETCH then
+          access[t][e].deferred := true;
+        else
+          restart(t, e);
+        end;
       end;
     end;
   end;
@@ -381,7 +406,7 @@ begin
     return transmit_count[t] < TRANSMIT_DEPTH
          & exists e: Entry do entry_free(t, e) end;
   case INVALIDATE, MIGRATE:
-    return transmit_count[t] < TRANSMIT_DEPTH;
+    return transmit_count[t] < TRANSMIT_DEPTH & !restart_walking(t);
   else
     return true;
   end;
@@ -467,6 +492,8 @@ ruleset t: Tile; h: Handle do
       a.original := h;
       a.current := h;
       a.hops := 0;
+      a.deferred := false;
+      a.restarted := false;
       for g: Handle do
         a.fetched[g] := false;
       end;
@@ -602,8 +629,13 @@ ruleset t: Tile do
           else
             directory[t][m.handle] := s;
           end;
-          walk(t, a, true, s, outcome, status);
-          settle(t, m.entry, outcome, status);
+          if a.deferred then
+            a.state := WAIT_ISSUE;
+            restart(t, m.entry);
+          else
+            walk(t, a, true, s, outcome, status);
+            settle(t, m.entry, outcome, status);
+          end;
         elsif stale[t][m.entry][m.generation] then
           stale[t][m.entry][m.generation] := false;
         elsif RULE_RESET_NUMBER then
