@@ -90,20 +90,27 @@ A message that a state does not expect is an error: a fill that no entry waits
 for, a remote response or acknowledgement that nobody waits for, and any
 message on the wrong channel or at the wrong node.
 
+An update restarts the accesses at its handle and those that have hopped. An
+access that waits on a fetch of another handle and is marked only for its hop
+keeps the fetch, and restarts once its fill has been written. A block takes no
+update while an access that an update restarted waits to be issued again.
+
 The model leaves out the pipeline and its timing, flits and the four-flit
 buffers, bounds and rights faults, merging of misses (a tile has one LSU entry),
-updates from more than one home, a ring reset, the credit return delay after a
-reset, and a reset while a request to the tile is outstanding (see decision 12
-below). The directory has one entry per handle, so ownership is checked only in
-the pipeline model.
+configuration words, updates from more than one home, a ring reset, the credit
+return delay after a reset, and a reset while a request to the tile is
+outstanding (see decision 12 below). The directory has one entry per handle, so
+ownership is checked only in the pipeline model.
 
 Pipeline model
 --------------
 
 ``model/odc_pipeline.m`` steps one block. Each firing of the rule ``clock`` is
-one clk cycle, with the LSU request, ``lsu_rsp_ready`` and the replacement
-choice as inputs. The network, the home memory and the ring act between cycles,
-so they can take any number of cycles.
+one clk cycle, with the replacement choice as its input. The LSU presents a
+lookup and takes a response between cycles, and the skid register takes a
+lookup only after a cycle that began with it empty. The network, the home
+memory and the ring also act between cycles, so they can take any number of
+cycles.
 
 .. list-table::
    :header-rows: 1
@@ -115,26 +122,42 @@ so they can take any number of cycles.
      - One set of two ways. Handles A, B and C all fall into it.
    * - Stages
      - I (the slot arbiter), R, S and F, one operation each. An operation in S
-       that hops or writes takes the slot of its own cycle.
+       that hops or writes takes the slot of its own cycle. The epoch is
+       compared in R.
    * - In-flight table
      - Two entries with original and current handle, hop count, response
-       place, fetch state, generation bit, fill way and the entry that a merged
-       access waits on, plus the stale flag and handle of each generation.
+       place, fetch state, generation bit, fill way, the entry that a merged
+       access waits on, what its next replay reads (the set, the fill's way or
+       nothing), and flags for a fetch kept for a mark and for a restart,
+       plus the stale flag and handle of each generation.
    * - Compare ports
-     - The issue compare of an update against every current handle and every
-       access that has hopped, registered for the next cycle. The S compare of
-       a miss against live fetches.
+     - The compare of a change against every current handle and every access
+       that has hopped, at its issue and again in S, registered for the next
+       cycle. The S compare of a miss against live fetches.
    * - Response places
      - One place, reserved at issue, released by a miss, and held by a
-       committed response until ``lsu_rsp_ready``.
+       committed response until the LSU takes it.
    * - Channels
      - One channel-0 credit for stub fetches, returned at any time. Fills come
-       back in order into a receive buffer of two fills.
+       back in order into a receive buffer of two fills, and a fill is freed
+       in its slot. A change arrives at the head of channel 0.
    * - Home and ring
-     - Memory holds A forwarding to B, and objects B and C. The home makes one
-       update per run: A migrates to C, B migrates to C, or B is relocated. The
-       ring can raise the migration epoch once, and the clk domain can be reset
-       once.
+     - Memory holds A forwarding to B, and objects B and C.
+
+The start state picks one of two kinds of traffic. In the changes traffic the
+LSU makes two lookups of any handle. The home makes one change: A migrates to
+C, B migrates to C, B is relocated, or A is moved to C in memory and retired by
+raising the migration epoch without an update. The ring can also raise the
+epoch once with memory unchanged, and the clk domain can be reset once. A
+raised epoch reaches the clk domain as a configuration word, which marks every
+access at the end of the cycle in which it arrives.
+
+In the stream traffic the directory starts with A in way 0, the LSU makes two
+lookups of A or B, and the home sends migrations of A to B without end, each of
+which rewrites the entry of A with what it already holds. Every change marks
+the accesses that have hopped and blocks the slots around its write, but no
+stub changes, so the stream checks the bounds on waiting in `Properties`_. It
+has no reset, no epoch change and no acknowledgement.
 
 The hop limit is 1, so a lookup of A after B has migrated to C ends in a
 hop-limit fault. The epoch check of the stale-forward ECO revision is always
@@ -142,10 +165,12 @@ in. The base revision is the same model with the epoch never raised, so both
 revisions are covered by one run.
 
 The model leaves out remote lookups and the reserved entries, the channel-1
-transmit credit (an acknowledgement always leaves), a second update in a run,
-other sets and the other two ways, the 256-cycle sweep (a reset is one step), a
-ring reset, bounds and rights, and out-of-order answers from memory. The LSU
-makes at most two lookups in a run.
+transmit credit (an acknowledgement always leaves), a second change in the
+changes traffic, other sets and the other two ways, the 256-cycle sweep (a
+reset is one step), a ring reset, bounds and rights, and out-of-order answers
+from memory. Memory never holds a stub that is not valid, so the NO_OBJECT
+answer of a merged access after such a fill is in the model but never reached.
+The LSU makes at most two lookups in a run.
 
 Properties
 ----------
@@ -166,6 +191,10 @@ Properties
      - checked when a response leaves ``lsu_rsp`` or a remote response leaves
        channel 1
      - checked when a response leaves ``lsu_rsp``
+   * - Retired stubs: no response committed after a raised epoch is in force
+       uses a stub that the raise retired
+     - not modelled
+     - checked when a response is committed in F
    * - Order: an acknowledgement never leaves before a response committed
        before its write
      - checked against the LSU response. Remote responses share the channel-1
@@ -174,16 +203,23 @@ Properties
    * - Deadlock freedom
      - no state without a move, and every state can reach a state with no
        access, remote lookup or update in flight
-     - every state can reach a state with no access, request or update in
+     - every state can reach a state with no access, request or change in
        flight
    * - Fetch without end
      - an access never fetches the same handle twice between restarts
      - an access never fetches a handle again while it still finds the line
-       that it filled itself
+       that it filled itself, unless it has since waited for a response place
+       or missed at its fill's way
+   * - Bounded waiting
+     - not modelled
+     - in the stream traffic, a fill waits at most 3 cycles for its slot, an
+       access is restarted at most once between two fetches that it waits on,
+       and it waits on one fetch at most
 
 A chain's versions are ghost fields. Each stub in memory carries a version, each
 access records the version of every stub it used, and the home records the
-version that each tile acknowledged.
+version that each tile acknowledged. A change that marks an access at its
+issue and again in S counts as one restart.
 
 Results
 -------
@@ -198,21 +234,21 @@ Results
      - Time
      - Remark
    * - ``odc_messages``
-     - 1,084,289
-     - 3,849,022
-     - 24 to 32 s
-     - state of 572 bits, about 5 s of search and the rest for the liveness
+     - 965,375
+     - 3,347,922
+     - 20 to 22 s
+     - state of 588 bits, about 3 s of search and the rest for the liveness
        property
    * - ``odc_pipeline``
-     - 850,699
-     - 15,060,671
-     - about 90 s
-     - state of 302 bits, about 22 s of search and the rest for the liveness
+     - 3,218,535
+     - 12,079,986
+     - 73 to 80 s
+     - state of 367 bits, about 15 s of search and the rest for the liveness
        property
 
 The times are wall clock for the verifier alone on the 15-core build machine,
 with 4 threads, over several runs while other work shared the machine. Each
-verifier takes a further 11 to 15 s to compile. The state counts repeat exactly
+verifier takes a further 10 to 11 s to compile. The state counts repeat exactly
 from run to run.
 
 Both models were cut down to stay under the time-out. The message model, first
@@ -222,6 +258,15 @@ mixes. Before the reset and the migration of B were added, the pipeline model
 took 1.4 million states and 299 s with three LSU lookups per run, and 1.0
 million states and 189 s with two updates per run, so it was cut to two
 lookups and one update.
+
+The pipeline model first took the LSU request and ``lsu_rsp_ready`` as inputs
+of its clock rule, which then had sixteen instances to try in every state.
+With the marks and holds of the merged-lookup rules that took 426 s for 3.2
+million states, nearly all of it in the liveness check. The LSU now acts in
+rules of its own, which brought the same traffic to 79 s. Splitting the changes
+traffic into separate mixes for the updates and for the epoch took only 0.73
+million states, but lost counterexample P10, which needs a change and a
+configuration word in one run.
 
 Decisions
 ---------
@@ -240,26 +285,36 @@ specification.
    the end of the write cycle. A response committed in the cycle of the write
    counts as committed before it.
 4. The replay of an operation whose set was written after its read applies to
-   lookup passes in S (first issue, reissue and hop). A write in the slot of the
-   S cycle itself (a fill granted in that cycle) counts. The replayed lookup is
-   reissued at its current handle and hop count, and keeps its response place.
-   A fill pass is never replayed for this, because it uses the fill data.
+   lookup passes in S (first issue, reissue, hop, and a merged access's read
+   of its fill's way). A write in the slot of the S cycle itself (a fill
+   granted in that cycle) counts. The replayed lookup is reissued at its
+   current handle and hop count, and keeps its response place and what it
+   reads. A fill pass, and a merged access that answers NO_OBJECT after a fill
+   that was not valid, are never replayed for this, because neither reads the
+   set.
 5. The merge compare in S reads the in-flight table as registered at the start
    of the cycle, and matches live fetches only. A merged access records the
-   owner's entry. At the owner's fill pass it waits for a pass of its own
-   through the same fill, which the chase unit holds until no merged access is
-   left, and it is replayed from its original request when the owner's fetch
-   turns stale.
-6. A marked access keeps its in-flight entry and its response place, if it has
-   one, and waits to be reissued from its original request. A new fetch from an
-   entry takes the generation that has no stale fetch outstanding, and waits
-   while both have one.
-7. The slot goes, in this order, to the S-stage hop or update write, a live fill
-   at the head of the channel-1 buffer or a merged access's pass of it, and
-   then to channel 0 and the LSU side in turn, where the LSU side offers the
-   waiting access in the lowest entry before a new LSU lookup. A fill that is stale or
-   carries another reset number is dropped at the head of the buffer without a
-   slot, one per cycle.
+   owner's entry. In the fill's slot the fetch stops being live, and each
+   merged access waits to replay in the LSU's turn with a response place.
+   After a valid fill it reads only the way that the fill took, with the epoch
+   check off, and after a fill that was not valid it answers NO_OBJECT without
+   a read. If the fill's way no longer holds its handle, it reads the whole set
+   again before it fetches.
+6. A change marks the accesses at its handle and every access that has hopped,
+   at its issue and again in S. A marked access keeps its in-flight entry and
+   its response place, if it has one, and waits to be reissued from its
+   original request. An access that waits on a fetch, its own or one that it
+   merged onto, and is marked only for its hop keeps the fetch. It restarts in
+   the fill's slot, after the fill is written. A new fetch from an entry takes
+   the generation that has no stale fetch outstanding, and waits while both
+   have one.
+7. The slot goes, in this order, to the S-stage hop or update write, a live
+   fill at the head of the channel-1 buffer, and then to channel 0 and the LSU
+   side in turn, where the LSU side offers the waiting access in the lowest
+   entry before a new LSU lookup. The fill waits in the slot after a change's
+   issue and in the slot after its write. A fill that is stale or carries
+   another reset number is dropped at the head of the buffer without a slot,
+   one per cycle.
 8. A fill pass reserves a response place at its slot when one is free. Without
    one it still runs and takes its hop, and waits at its current handle only
    when it must respond.
@@ -277,14 +332,24 @@ specification.
 13. A fill with the current reset number that matches neither a waiting entry
     nor a stale fetch is dropped and its buffers returned. The protocol never
     produces one, so the testbench reports it as an error.
+14. A configuration word that reaches the clk domain marks every access at the
+    end of that cycle, so every fetch that is out turns stale and no response
+    is committed from then on with a stub retired by a raised epoch. The epoch
+    is compared in R, and a forwarding entry older than the epoch is a miss at
+    the hop limit as well.
+15. Channel 0 takes no change in the slot after another change's issue, none
+    while a live fill waits for its slot, and none while an access that a
+    change or configuration word restarted is issued or waits to replay. The
+    hold on a restarted access ends when it answers or waits on a fetch, so it
+    lasts while the LSU holds back responses.
 
 Against the RTL
 ---------------
 
 The RTL was compared with these decisions by reading. It follows them except
-in three places, where the interface specification states what the RTL does.
-The models do not check these three rules of the RTL, so ``make rule-proof``
-proves them on the RTL itself.
+in the places below. In the first three the interface specification states
+what the RTL does, and the models do not check these rules of the RTL, so
+``make rule-proof`` proves them on the RTL itself.
 
 * Fill way (decision 9). The RTL decides the way at the fill, from the ways
   that the miss found vacant and that later tag writes left vacant, because
@@ -296,8 +361,25 @@ proves them on the RTL itself.
   remote lookups.
 * Remote lookups (decision 11). The RTL gives a remote lookup only one of the
   two entries kept for channel 0, never an LSU entry.
+* Miss at the fill's way (decision 5). The specification and the RTL let a
+  merged access whose fill's way no longer holds its handle miss and fetch at
+  once. The read hides the other ways, their holding and vacant flags
+  included, so the miss records no way and its fill takes the round-robin way
+  while the handle may be in another way. The pipeline model shows the handle
+  in two ways (P10). The RTL and the specification need a change here: either
+  the second read of the whole set that the model makes, or a miss that takes
+  the holding and vacant ways from the whole set while only the fill's way can
+  hit.
+* Restart timing (decisions 6 and 15). A mark in the model restarts the access
+  at the end of the cycle of the compare, and the hold on channel 0 acts from
+  the next cycle. The RTL restarts it one cycle later, and its hold acts two
+  cycles after the restart, so a change taken in that gap can mark the access
+  again before its walk begins. The bounds of the stream traffic hold for the
+  model's timing. An owner that kept its fetch restarts in the model at its
+  fill without a pass, where the RTL issues the pass and the mark kills it in
+  the next cycle.
 
-A fourth rule, the order in which the in-flight table reads its waiting
+A further rule, the order in which the in-flight table reads its waiting
 replays, is not a decision of the models. The specification named the oldest
 replay, the RTL reads them in turn, and the specification's section "Slots"
 now states the RTL's order, which ``make rule-proof`` proves as well.
@@ -464,19 +546,28 @@ Still unchecked on the RTL are the ownership property in both revisions and,
 until its broken copy is shown to fail, the fill way rule in the ECO
 revision.
 
-The models do not give a numeric bound on repeated replays. The liveness
-property shows only that every access can still finish. With a replacement
-choice that always evicts the line that a waiting access is about to read, the
-access fetches again after each eviction, so the bound depends on the
-replacement policy.
+The stream traffic of the pipeline model gives the only numeric bounds, for
+its two lookups in one set. With changes that never stop, a fill waits at most
+3 cycles for its slot (the slot after a change's issue, the slot of its write
+and the slot after that), a lookup is restarted at most once between two
+fetches that it waits on, and a lookup of A or B waits on one fetch at most.
+Elsewhere the liveness property shows only that every access can still
+finish. With a replacement choice that always evicts the line that a waiting
+access is about to read, the access fetches again after each eviction, so that
+bound depends on the replacement policy.
 
 Counterexamples
 ---------------
 
 Each counterexample below is what rumur reports with the named rule switched
-off. The search is breadth first, so a safety counterexample is a shortest one.
-The liveness counterexample (P4) is the path to the first state found that can
-no longer finish. A, B and C are handles, and X and Y are accesses.
+off. The search is breadth first, so each counterexample is a shortest one. A,
+B and C are handles, and X and Y are accesses.
+
+Three rules have no switch, because the models still pass without them. In the
+pipeline model's one set, the replay of decision 4 catches every access that
+the compare in S marks. The message model's kept fetch and its hold for a
+restarted access matter only for progress under changes that never stop, and
+its updates end.
 
 M1. ``RULE_RESERVED_ENTRIES`` in the message model (updates mix, 8 steps)
    The LSU of tile 0 looks up A twice, and both misses take an in-flight entry.
@@ -506,50 +597,50 @@ M4. ``RULE_RESET_NUMBER`` in the message model (9 steps)
    generation 0, and is taken as the fill of B. Fixed by dropping fills with another
    reset number.
 
-P1. ``RULE_ISSUE_COMPARE`` in the pipeline model, comparing at the write instead (16 steps)
+P1. ``RULE_ISSUE_COMPARE`` in the pipeline model, comparing in S only (16 steps)
    X misses on B and fetches, and memory answers with B's old stub. The home
    migrates B to C. The ``MIGRATE`` issues and reads the set with B absent.
    The old fill of B is written in the slot of the S cycle of the update, which
-   writes nothing, because its read found no B. The compare at the write kills
+   writes nothing, because its read found no B. The compare in S kills
    the fill pass of X and replays X. The acknowledgement leaves, and X hits the
    old line of B and completes with it. Fixed by the compare at issue, whose
    registered match marks the fetch of X stale, so the fill is dropped.
 
 P2. ``RULE_ACK_AFTER_RESPONSES`` in the pipeline model (13 steps)
    X fills B and commits its response in the S cycle of a ``MIGRATE`` of A.
-   ``lsu_rsp_ready`` stays low, and the acknowledgement leaves in the next cycle
-   ahead of the response. Fixed by the same rule as M3.
+   The LSU holds the response, and the acknowledgement leaves in the next cycle
+   ahead of it. Fixed by the same rule as M3.
 
-P3. ``RULE_GENERATION`` in the pipeline model (18 steps)
+P3. ``RULE_GENERATION`` in the pipeline model (20 steps)
    X misses on B and fetches (F1), and memory answers with B's old stub. A
    ``MIGRATE`` of B marks X and F1 stale. X replays, misses and sends F2, and the
    acknowledgement leaves. The old fill of F1 arrives, matches the entry of X
    and completes X with the old stub of B. Fixed by the generation bit.
 
-P4. ``RULE_MERGE_LIVE_ONLY`` in the pipeline model (29 steps)
-   X looks up A, hops to C and fetches C. A ``MIGRATE`` of A marks X, which has
-   hopped, and the fetch of C turns stale. X replays, misses on C again and
-   merges onto its own stale fetch, and then takes the fill of the next fetch
-   from that entry, a fill for another handle. Without merged passes the stale
-   fill was dropped and X waited forever (27 steps).
-   Fixed by matching live fetches only in the S compare.
+P4. ``RULE_MERGE_LIVE_ONLY`` in the pipeline model (27 steps)
+   X looks up A, fills it and fetches B. The ring raises the epoch, and the
+   configuration word restarts X and turns the fetch of B stale. Y looks up B
+   and merges onto that stale fetch in the entry of X. X replays, finds A older
+   than the epoch and fetches A from the same entry. The stale fill of B is
+   dropped, and the fill of A wakes Y, whose handle is B. Fixed by matching
+   live fetches only in the S compare.
 
-P5. ``RULE_MARK_HOPPED`` in the pipeline model (21 steps)
+P5. ``RULE_MARK_HOPPED`` in the pipeline model (23 steps)
    X fills A (forwarding to B), hops to B and fetches B. A ``MIGRATE`` of A to C
    issues, and X, whose current handle is B, is not marked. The update rewrites
    A and is acknowledged. The fill of B completes X with the old forwarding stub
    of A.
    Fixed by marking every access that has hopped.
 
-P6. ``RULE_FILL_TAKES_HOP`` in the pipeline model (ECO behaviour, 16 steps)
-   X misses on A and fetches. Y looks up B and holds the only response place.
-   The fill of A (forwarding to B, epoch 0) is written, but X has no place, so it
-   waits at A without its hop. The ring raises the migration epoch to 1. X is
-   reissued, finds A older than the epoch and fetches A again, which it can do
-   without end while the places stay taken. Fixed by letting the fill's access
-   always take its hop.
+P6. ``RULE_FILL_TAKES_HOP`` in the pipeline model (ECO behaviour, 18 steps)
+   The ring raises the migration epoch to 1 first. X misses on A and fetches,
+   and Y looks up A and holds the only response place. The fill of A
+   (forwarding to B, epoch 0) is written, but X has no place, so it waits at A
+   without its hop. X is reissued, finds A older than the epoch and fetches A
+   again, which it can do without end while the places stay taken. Fixed by
+   letting the fill's access always take its hop.
 
-P7. ``RULE_SET_WRITTEN_REPLAY`` in the pipeline model (13 steps)
+P7. ``RULE_SET_WRITTEN_REPLAY`` in the pipeline model (14 steps)
    X misses on B and fetches. Y looks up B one cycle later and reads the set
    without B. B's fill is written while Y is in R. In S, Y decides from its old
    read, and the fetch of X is no longer outstanding, so Y fetches B again. The
@@ -559,13 +650,54 @@ P8. ``RULE_RESET_NUMBER`` in the pipeline model (12 steps)
    The same as M4, cycle by cycle. A fill of A from before the reset matches
    the entry and generation of a later lookup of B.
 
-P9. ``RULE_MERGED_TAKE_FILL`` in the pipeline model (ECO behaviour, 18 steps)
-   X misses on A and fetches, and Y merges onto that fetch. The fetched stub
-   forwards with an epoch older than EPOCH. X follows it in its fill pass.
-   Issued again from its handle after the fill, Y meets the written entry,
-   finds it stale and fetches the same stub again, and so would every merged
-   access of a stream of lookups of A. Fixed by giving each merged access a
-   pass of the fill that it waited for.
+P9. ``RULE_MERGED_TAKE_FILL`` in the pipeline model (ECO behaviour, 20 steps)
+   The ring raises the epoch first. X misses on A and fetches, and Y merges
+   onto that fetch. The fetched stub forwards with an epoch older than EPOCH,
+   and X follows it in its fill pass. Woken by the fill, Y reads the whole set,
+   finds the written entry older than the epoch and fetches the same stub
+   again, and so would every merged access of a stream of lookups of A. Fixed
+   by the merged access's read of the fill's way alone, with the epoch check
+   off.
+
+P10. ``RULE_WAY_MISS_READS_SET`` in the pipeline model (62 steps)
+   X looks up A and Y looks up C. X fills A and B into the two ways. The home
+   migrates A to C, and the ring raises the epoch, whose configuration word
+   restarts X. X fetches A again, follows it to C and misses, and Y merges
+   onto its fetch of C. The ``MIGRATE`` marks X for its hop, so X keeps the
+   fetch. The fill of C takes way 0 from A, X restarts, and Y waits to read
+   way 0. X fills A into way 0 again, and then C into way 1. Y reads way 0,
+   finds A there and fetches C, and its fill, which could not see way 1,
+   writes C into way 0. Fixed by reading the whole set again after a miss at
+   the fill's way. The RTL has no such fix yet (see `Against the RTL`_).
+
+P11. ``RULE_CONFIGURATION_MARK`` in the pipeline model (ECO behaviour, 19 steps)
+   X looks up A, which is absent, and fetches A (forwarding to B) and then B.
+   While the fill pass of B is in S, the home moves A to C in memory and
+   retires it by raising the epoch. X commits its response in the next cycle
+   with the stub of A that the raise retired. Fixed by marking every access
+   when a configuration word arrives, which also turns every fetch that is out
+   stale.
+
+P12. ``RULE_HOLD_FOR_FILL`` in the pipeline model (stream traffic, 12 steps)
+   X misses on B and fetches, and migrations of A issue one every third cycle.
+   The fill of B arrives after one of them has issued, and waits in the slot
+   after that issue, in the slot of its write and in the slot after the write,
+   where the next migration issues. The fill can wait this way for as long as
+   the stream lasts, and the search stops at its fourth cycle. Fixed by taking
+   no change while a fill waits.
+
+P13. ``RULE_HOLD_FOR_RESTART`` in the pipeline model (stream traffic, 7 steps)
+   A migration of A issues, and X, a lookup of A issued in the next cycle, is
+   marked by the compare in S and restarted. The next migration issues before
+   X is issued again and restarts it once more, and so can every later one.
+   Fixed by taking no change while an access that a change restarted walks
+   its chain.
+
+P14. ``RULE_HOPPED_KEEP_FETCH`` in the pipeline model (stream traffic, 14 steps)
+   X looks up A, hops to B and misses. A migration of A marks X for its hop.
+   Restarted at once, X drops its fetch, walks from A again, misses on B and
+   waits on a second fetch, and each later migration can do the same. Fixed
+   by keeping the fetch and restarting X when its fill has been written.
 
 With every rule in force, neither model reports an error.
 
@@ -614,8 +746,9 @@ where the models show each one handled.
 Tests for the testbench
 -----------------------
 
-Each case and counterexample becomes a test of the top-level testbench. The
-testbench plays the network partner and the home memory. Location L0 is the old
+Each case above becomes a test of the top-level testbench, and the
+counterexamples P9 to P14 have no test in the table below. The testbench plays
+the network partner and the home memory. Location L0 is the old
 stub of a handle and L1 the new one, and a response with a location means status
 OK with address base plus offset. Unless a test says otherwise, ``lsu_rsp_ready``
 is high, channel-0 and channel-1 credits are returned at once, and the hop
