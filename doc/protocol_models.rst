@@ -361,15 +361,11 @@ what the RTL does, and the models do not check these rules of the RTL, so
   remote lookups.
 * Remote lookups (decision 11). The RTL gives a remote lookup only one of the
   two entries kept for channel 0, never an LSU entry.
-* Miss at the fill's way (decision 5). The specification and the RTL let a
-  merged access whose fill's way no longer holds its handle miss and fetch at
-  once. The read hides the other ways, their holding and vacant flags
-  included, so the miss records no way and its fill takes the round-robin way
-  while the handle may be in another way. The pipeline model shows the handle
-  in two ways (P10). The RTL and the specification need a change here: either
-  the second read of the whole set that the model makes, or a miss that takes
-  the holding and vacant ways from the whole set while only the fill's way can
-  hit.
+* Hold while a response place is missing (decision 15). The RTL's hold
+  leaves out a restarted access that waits to replay while no response place
+  is free, so that the LSU's response rate does not set channel 0's, and the
+  interface states that. The model holds channel 0 for it too, so its bounds
+  do not cover an LSU that holds back its responses.
 * Restart timing (decisions 6 and 15). A mark in the model restarts the access
   at the end of the cycle of the compare, and the hold on channel 0 acts from
   the next cycle. The RTL restarts it one cycle later, and its hold acts two
@@ -668,7 +664,7 @@ P10. ``RULE_WAY_MISS_READS_SET`` in the pipeline model (62 steps)
    way 0. X fills A into way 0 again, and then C into way 1. Y reads way 0,
    finds A there and fetches C, and its fill, which could not see way 1,
    writes C into way 0. Fixed by reading the whole set again after a miss at
-   the fill's way. The RTL has no such fix yet (see `Against the RTL`_).
+   the fill's way, which the RTL does from commit 9a90d59.
 
 P11. ``RULE_CONFIGURATION_MARK`` in the pipeline model (ECO behaviour, 19 steps)
    X looks up A, which is absent, and fetches A (forwarding to B) and then B.
