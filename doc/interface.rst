@@ -388,9 +388,9 @@ seen and both are correct.
        in the LSU's turn. After a fill that was not valid it answers
        NO_OBJECT. After a valid fill it reads only the way that the fill
        took, and in the stale-forward revision it follows the stub there
-       whatever its epoch. If that way no longer holds its handle, it misses
-       and fetches again. A remote lookup answers MISS and never waits for a
-       fetch.
+       whatever its epoch. If that way no longer holds its handle, it reads
+       the whole set again, as a lookup that was never merged, before it may
+       fetch. A remote lookup answers MISS and never waits for a fetch.
    * - A lookup and an INVALIDATE or MIGRATE of a handle on the lookup's chain
      - If the lookup's response is committed before the change is written,
        it carries the old location and leaves ``lsu_rsp`` (or channel 1)

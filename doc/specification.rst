@@ -167,7 +167,10 @@ merged onto the fetch wake in the same slot and wait to replay, in the LSU's
 turn and with a response place, from their current handle. After a fill that
 was not valid the replay reads nothing and answers NO_OBJECT. After a valid
 fill it reads only the way that the fill took, so it finds the filled entry
-unless a later write has replaced it, and then misses and fetches again. In
+unless a later write has replaced it. Such a read hides the other ways, so when
+it finds nothing there the access waits to replay again without it, and reads
+the whole set before it may fetch, since the handle may have been filled into
+another way since. In
 the stale-forward revision this read follows the fetched stub whatever its
 epoch, as the fill's own access does. A merged access therefore ends within
 one fetch, whatever later lookups of its handle do, unless its entry is
