@@ -2903,6 +2903,7 @@ module odc_tb;
       check_counters("fills", 1'b0, 1'b0, 4);
       merged_lookups();
       fill_way_order();
+      replay_after_way_replaced();
       merges_beside_fills();
       fill_credits_beside_merges();
     endtask
@@ -3093,6 +3094,129 @@ module odc_tb;
     // ------------------------------------------------------------------
     // Lookups merged onto a fetch
     // ------------------------------------------------------------------
+
+    // Wait until the fills released so far have left channel 1 and been written.
+    task automatic wait_fills_written(string label);
+      int waited;
+      waited = 0;
+      while (rx_queue1.size() > 0 && waited < 300) begin
+        next_cycle();
+        waited++;
+      end
+      if (rx_queue1.size() > 0)
+        fail($sformatf("%s: %0d fill flits not sent after 300 cycles", label, rx_queue1.size()));
+      next_cycle(20);
+    endtask
+
+    // Lookup Y merges onto the fetch of A by lookup X, and every response
+    // place is taken when the fill writes A into way 0, so Y cannot replay.
+    // A fill of C then replaces way 0, and lookup Z of a chain H to A hops
+    // from its own fill, misses and fetches A into way 1. Hops and misses
+    // need no response place, so all of this happens while Y waits. Y's
+    // replay then finds C in way 0 and must read the whole set again, where
+    // it finds A. The set starts after a clk reset, which clears the
+    // round-robin counter, with D1 to D3 in ways 1 to 3 and way 0 vacant.
+    task automatic replay_after_way_replaced();
+      handle_t target;
+      handle_t replacing;
+      handle_t chain;
+      handle_t object;
+      handle_t vacated;
+      handle_t held[$];
+      handle_t kept[$];
+      int      index;
+      int      fetched;
+      watchdog_limit = cycle + 20000;
+      phase("merged replay after its way was replaced");
+      clk_reset("merged replay after its way was replaced");
+
+      // cache D1 to D3 in ways 1 to 3, and an object in another set
+      vacated = new_object(99);
+      for (int way = 1; way < 4; way++)
+        held.push_back(new_object(99));
+      lsu_send(good_lookup(vacated));
+      wait_idle("fill way 0");
+      foreach (held[position]) begin
+        lsu_send(good_lookup(held[position]));
+        wait_idle("fill ways 1 to 3");
+      end
+      move_object(vacated);
+      wait_idle("vacate way 0");
+      object = new_object(101);
+      lsu_send(good_lookup(object));
+      wait_idle("cache the object in another set");
+
+      // hold the fetches of A, C and H, with Y merged onto the fetch of A
+      target = new_object(99);
+      replacing = new_object(99);
+      chain = fresh_handle(100);
+      void'(model.write_stub(chain, forward_stub(target, ring_epoch), cycle));
+      fetched = times_fetched(target);
+      hold_fills = 1'b1;
+      lsu_send(good_lookup(target));
+      wait_for_fetch(target, index);
+      lsu_send(good_lookup(target));
+      next_cycle(20);
+      if (fetches_of(target) != 1 || lsu_in_flight != 2)
+        fail($sformatf("second lookup of handle %h did not merge: %0d fetches, %0d lookups in flight", target,
+                       fetches_of(target), lsu_in_flight));
+      lsu_send(good_lookup(replacing));
+      wait_for_fetch(replacing, index);
+      lsu_send(good_lookup(chain));
+      wait_for_fetch(chain, index);
+
+      // take every response place with hits
+      rsp_ready_mode = READY_LOW;
+      for (int count = 0; count < RESPONSE_PLACES; count++)
+        lsu_send(good_lookup(object));
+      while (lsu_queue.size() > 0 || lsu_presenting)
+        next_cycle();
+      next_cycle(20);
+
+      // fill A into way 0, then C over it
+      release_fetch(find_fetch(target), cycle);
+      wait_fills_written("fill of A");
+      release_fetch(find_fetch(replacing), cycle);
+      wait_fills_written("fill of C");
+
+      // let Z hop from its fill to A and fetch it into way 1
+      release_fetch(find_fetch(chain), cycle);
+      wait_for_fetch(target, index);
+      if (index >= 0)
+        release_fetch(index, cycle);
+      wait_fills_written("second fill of A");
+      if (lsu_in_flight != RESPONSE_PLACES + 4 || times_fetched(target) - fetched != 2)
+        fail($sformatf("case not reached: %0d lookups in flight, expected %0d, and %0d fetches of handle %h, expected 2",
+                       lsu_in_flight, RESPONSE_PLACES + 4, times_fetched(target) - fetched, target));
+
+      // let Y replay
+      hold_fills = 1'b0;
+      rsp_ready_mode = READY_HIGH;
+      wait_idle("merged replay after its way was replaced");
+      if (times_fetched(target) - fetched != 2)
+        fail($sformatf("handle %h fetched %0d times, expected 2: the merged replay fetched it while another way held it",
+                       target, times_fetched(target) - fetched));
+
+      // check that C, A, D2 and D3 are still held
+      kept = {replacing, target, held[1], held[2]};
+      foreach (kept[position]) begin
+        fetched = times_fetched(kept[position]);
+        lsu_send(good_lookup(kept[position]));
+        wait_idle("lookups of the held handles");
+        if (times_fetched(kept[position]) != fetched)
+          fail($sformatf("handle %h, which the set should still hold, was fetched again", kept[position]));
+      end
+
+      // invalidate A, which must leave no copy behind
+      move_object(target);
+      wait_idle("invalidate A");
+      fetched = times_fetched(target);
+      lsu_send(good_lookup(target));
+      wait_idle("lookup of A after its invalidation");
+      if (times_fetched(target) != fetched + 1)
+        fail($sformatf("lookup of handle %h after its INVALIDATE fetched it %0d times, expected once", target,
+                       times_fetched(target) - fetched));
+    endtask
 
     // A lookup misses in S in the slot of the first pass of another entry's
     // fill and merges onto a fetch of its own handle, so it must wait for
