@@ -382,15 +382,19 @@ proc trim_clock_tree {root} {
         }]
     }
 
-    # the least lag behind each cell, from the pins up
+    # the least and the greatest lag behind each cell, from the pins up
     set lags [dict create]
+    set most_lags [dict create]
     foreach item $pins arrival $arrivals {
         set parent [lindex $item 1]
         set lag [lmap target $trim_targets value $arrival { expr {$target - $value} }]
+        set most $lag
         if {[dict exists $lags $parent]} {
             set lag [lmap old [dict get $lags $parent] new $lag { expr {min($old, $new)} }]
+            set most [lmap old [dict get $most_lags $parent] new $most { expr {max($old, $new)} }]
         }
         dict set lags $parent $lag
+        dict set most_lags $parent $most
     }
     foreach inst [lreverse $cells] {
         set name [$inst getName]
@@ -399,10 +403,13 @@ proc trim_clock_tree {root} {
             continue
         }
         set lag [dict get $lags $name]
+        set most [dict get $most_lags $name]
         if {[dict exists $lags $parent]} {
             set lag [lmap old [dict get $lags $parent] new $lag { expr {min($old, $new)} }]
+            set most [lmap old [dict get $most_lags $parent] new $most { expr {max($old, $new)} }]
         }
         dict set lags $parent $lag
+        dict set most_lags $parent $most
     }
 
     # chains of up to three buffers, with their delays at both corners, as measured on the
@@ -448,6 +455,21 @@ proc trim_clock_tree {root} {
         set name [$inst getName]
         set above [dict get $changes [dict get $parents $name]]
         dict set changes $name $above
+
+        # A branch of the tree builder's whose every pin ends late by more than the
+        # tolerance is sized up, so that its whole subtree ends earlier. No chain can
+        # shorten such a branch: on lookups-7 two leaves of the ring clock ended 30 ps
+        # late behind buffers of its builder that ran up and down the ring region.
+        if {[string match clkbuf_* $name] && [lsearch -sorted -exact $branches $name] >= 0
+            && [dict exists $most_lags $name] && [lindex [dict get $most_lags $name] 0] < -$trim_tolerance} {
+            set wanted [lmap most [dict get $most_lags $name] change $above { expr {$most - $change} }]
+            set change [resize_leaf $inst $wanted]
+            if {[llength $change]} {
+                incr resized
+                dict set changes $name [lmap old $above new $change { expr {$old + $new} }]
+            }
+            continue
+        }
         if {![dict exists $lags $name] || [clock_role $inst] ne "buffer" || [lsearch -sorted -exact $branches $name] >= 0} {
             continue
         }
@@ -480,7 +502,7 @@ proc trim_clock_tree {root} {
             # the tolerance and the shortest chain's delay (19.1 ps) or because it ends late,
             # is sized instead: a weaker leaf ends later and a stronger one earlier, in steps
             # of a few ps. Such leaves set the clock skew 6 ps over its budget at lookups-2.
-            if {![llength $chain] && [resize_leaf $inst $wanted]} {
+            if {![llength $chain] && [llength [resize_leaf $inst $wanted]]} {
                 incr resized
             }
             continue
@@ -512,17 +534,17 @@ proc trim_clock_tree {root} {
     return $added
 }
 
-# Size a leaf buffer to the change of arrival wanted at its pins, at the slow and the fast
+# Size a clock buffer to the change of arrival wanted at its loads, at the slow and the fast
 # corner at once, within the tree's slew aim at its output and without raising the slew at
-# its input past that aim: a larger leaf loads the net that feeds it and its neighbours.
-# Returns whether the size changed.
+# its input past that aim: a larger buffer loads the net that feeds it and its neighbours.
+# Returns the change of arrival at both corners, or nothing where the size stays.
 proc resize_leaf {inst wanted} {
     global clock_driver_sizes trim_fast_weight tree_slew_aim
     set pin [get_pins [[lindex [loads_of [output_of $inst]] 0] getName /]]
     set start [corner_arrivals $pin]
     set feed_limit [expr {max($tree_slew_aim, [get_property [get_pins [$inst getName]/A] slew_max])}]
     set original [[$inst getMaster] getName]
-    set best [list $original [expr {max(abs([lindex $wanted 0]), $trim_fast_weight * abs([lindex $wanted 1]))}]]
+    set best [list $original [expr {max(abs([lindex $wanted 0]), $trim_fast_weight * abs([lindex $wanted 1]))}] {}]
     set kept [$inst isDoNotTouch]
     $inst setDoNotTouch 0
     foreach master $clock_driver_sizes {
@@ -534,12 +556,12 @@ proc resize_leaf {inst wanted} {
         set cost [expr {max(abs([lindex $wanted 0] - [lindex $change 0]), $trim_fast_weight * abs([lindex $wanted 1] - [lindex $change 1]))}]
         if {$cost < [lindex $best 1] - 1.0 && [get_property [get_pins [$inst getName]/Y] slew_max] <= $tree_slew_aim
             && [get_property [get_pins [$inst getName]/A] slew_max] <= $feed_limit} {
-            set best [list $master $cost]
+            set best [list $master $cost $change]
         }
     }
     $inst swapMaster [[ord::get_db] findMaster [lindex $best 0]]
     $inst setDoNotTouch $kept
-    expr {[lindex $best 0] ne $original}
+    lindex $best 2
 }
 
 # Put a buffer between a clock cell and the net that feeds it, and return its name

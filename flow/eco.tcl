@@ -21,6 +21,7 @@ set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 hold_r_reserve
 set clock_root [[$block findBTerm $main_clock] getNet]
+set ring_root [[$block findBTerm $ring_clock] getNet]
 
 # Hold uncertainty of the constraints, to which the hold repair adds its margin
 set channel [open $::env(FLOW_SDC)]
@@ -69,6 +70,9 @@ proc count_failures {reports name} {
     drt::check_drc -output_file $reports/${name}_drc.rpt
     set channel [open $reports/${name}_drc.rpt]
     lassign [clock_spreads $::clock_root] slow_spread fast_spread
+    lassign [clock_spreads $::ring_root] ring_slow_spread ring_fast_spread
+    set slow_spread [expr {max($slow_spread, $ring_slow_spread)}]
+    set fast_spread [expr {max($fast_spread, $ring_fast_spread)}]
     set failures [dict create \
         setup [sta::worst_slack_cmd max] \
         hold [sta::worst_slack_cmd min] \
@@ -114,6 +118,7 @@ proc layout_state {block} {
 set failures [count_failures $reports eco_before]
 set round 0
 set trims 0
+set root_targets [dict create]
 while {[fails $failures]} {
     incr round
     if {$round > $layout_repair_rounds} {
@@ -126,10 +131,19 @@ while {[fails $failures]} {
     # trim the clock tree, or repair timing
     if {[trim_due $failures]} {
         incr trims
-        if {![info exists ::trim_targets]} {
-            set ::trim_targets [median_trim_targets $clock_root]
+        # Trim each clock whose own spread is over the limit. The ring clock's tree, which
+        # nothing trimmed before, left 42.4 ps at SS on lookups-7, where its builder ran
+        # four levels up and down the 89 um ring region.
+        foreach root [list $clock_root $ring_root] {
+            if {[tcl::mathfunc::max {*}[clock_spreads $root]] <= $layout_clock_spread} {
+                continue
+            }
+            if {![dict exists $::root_targets [$root getName]]} {
+                dict set ::root_targets [$root getName] [median_trim_targets $root]
+            }
+            set ::trim_targets [dict get $::root_targets [$root getName]]
+            trim_clock_tree $root
         }
-        trim_clock_tree $clock_root
         foreach inst [$block getInsts] {
             if {[string match clk_trim_* [$inst getName]]} {
                 $inst setDoNotTouch 1
