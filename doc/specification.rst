@@ -1246,7 +1246,8 @@ select cluster also hold two ``BUFx4``.
 
 The buffer field puts four ``BUFx4`` at each point of a 12 um grid over the
 box that the registers read by the cones span: the access register's bits
-that the cones compare (``r_access`` bits 88 and 117 to 135), the fill tag's
+that the cones compare (``r_access`` bits 90 and 119 to 137, the handle's bits
+8 and 37 to 55), the fill tag's
 epoch bits (``fill_tag[63:52]``) and the epoch and hit registers of ways 1 to
 3, 2% of them cut off at each side. Points inside a macro, its 1.5 um halo or
 a pin channel are left out. Each point is a group of its own, with its own tie
