@@ -119,6 +119,8 @@ set failures [count_failures $reports eco_before]
 set round 0
 set trims 0
 set root_targets [dict create]
+set moved_buffers [dict create]
+set narrowed_nets {}
 while {[fails $failures]} {
     incr round
     if {$round > $layout_repair_rounds} {
@@ -166,15 +168,28 @@ while {[fails $failures]} {
         # Move each tree buffer whose input sees more slew than the limit halfway to the
         # driver of its input. Behind the gates of the stored requests, a BUFx24 that
         # feeds four buffers up to 50 um away left two of them at 62.5 ps (repair-5).
+        # A tree buffer that is still over the limit after a move sits on a wide net that
+        # detours round the congestion: on lookups-11 such a net ran 166.8 um to loads 25 and
+        # 35 um from its driver, and moves did not shorten it. Its feed is routed again at
+        # the default width.
         set moved 0
+        set narrowed 0
         foreach inst [slow_tree_buffers $clock_slew_limit] {
-            set driver [driver_of [[$inst findITerm A] getNet]]
+            set feed [[$inst findITerm A] getNet]
+            if {[dict exists $::moved_buffers [$inst getName]] && [$feed getNonDefaultRule] ne "NULL"} {
+                $feed setNonDefaultRule NULL
+                lappend ::narrowed_nets [$feed getName]
+                incr narrowed
+                continue
+            }
+            dict set ::moved_buffers [$inst getName] 1
+            set driver [driver_of $feed]
             lassign [$inst getLocation] x y
             lassign [$driver getLocation] driver_x driver_y
             $inst setLocation [expr {($x + $driver_x) / 2}] [expr {($y + $driver_y) / 2}]
             incr moved
         }
-        puts "Eco: $moved tree buffers moved toward their drivers"
+        puts "Eco: $moved tree buffers moved toward their drivers, $narrowed feeds routed again at the default width"
         repair_design
         repair_timing -setup -setup_margin $eco_setup_margin
 
@@ -206,6 +221,10 @@ while {[fails $failures]} {
 
     # take the wires off every net whose pins changed or moved, and route them again
     set touched {}
+    foreach name $::narrowed_nets {
+        dict set touched $name 1
+    }
+    set ::narrowed_nets {}
     dict for {key value} [layout_state $block] {
         if {[dict exists $old $key] && [dict get $old $key] eq $value} {
             continue
