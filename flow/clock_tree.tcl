@@ -536,13 +536,15 @@ proc trim_clock_tree {root} {
 
 # Size a clock buffer to the change of arrival wanted at its loads, at the slow and the fast
 # corner at once, within the tree's slew aim at its output and without raising the slew at
-# its input past that aim: a larger buffer loads the net that feeds it and its neighbours.
+# any load of the net that feeds it past that aim: a larger buffer loads that net, and on
+# lookups-10 two trim buffers farther along such nets ended over the slew limit.
 # Returns the change of arrival at both corners, or nothing where the size stays.
 proc resize_leaf {inst wanted} {
     global clock_driver_sizes trim_fast_weight tree_slew_aim
     set pin [get_pins [[lindex [loads_of [output_of $inst]] 0] getName /]]
     set start [corner_arrivals $pin]
-    set feed_limit [expr {max($tree_slew_aim, [get_property [get_pins [$inst getName]/A] slew_max])}]
+    set feed_loads [lmap iterm [loads_of [[$inst findITerm A] getNet]] { get_pins [$iterm getName /] }]
+    set feed_limit [expr {max($tree_slew_aim, [feed_slew $feed_loads])}]
     set original [[$inst getMaster] getName]
     set best [list $original [expr {max(abs([lindex $wanted 0]), $trim_fast_weight * abs([lindex $wanted 1]))}] {}]
     set kept [$inst isDoNotTouch]
@@ -555,13 +557,18 @@ proc resize_leaf {inst wanted} {
         set change [lmap end [corner_arrivals $pin] begin $start { expr {$end - $begin} }]
         set cost [expr {max(abs([lindex $wanted 0] - [lindex $change 0]), $trim_fast_weight * abs([lindex $wanted 1] - [lindex $change 1]))}]
         if {$cost < [lindex $best 1] - 1.0 && [get_property [get_pins [$inst getName]/Y] slew_max] <= $tree_slew_aim
-            && [get_property [get_pins [$inst getName]/A] slew_max] <= $feed_limit} {
+            && [feed_slew $feed_loads] <= $feed_limit} {
             set best [list $master $cost $change]
         }
     }
     $inst swapMaster [[ord::get_db] findMaster [lindex $best 0]]
     $inst setDoNotTouch $kept
     lindex $best 2
+}
+
+# Worst slew at a set of pins
+proc feed_slew {pins} {
+    tcl::mathfunc::max 0.0 {*}[lmap pin $pins { get_property $pin slew_max }]
 }
 
 # Put a buffer between a clock cell and the net that feeds it, and return its name
