@@ -178,7 +178,7 @@ parasitics, with the functional constraints. The ports' driving cell was left
 out, so your own drivers set the input slews. The models give each clock's
 insertion delay (``min_clock_tree_path`` and ``max_clock_tree_path``), and you
 balance the top's clock tree against it.
-The area in the Liberty models of both revisions' committed views is 18,930.326 µm², that of the block's cells and macros.
+The area in the Liberty models of both revisions' committed views is 19,139.782 µm², that of the block's cells and macros.
 The outline is in the LEF.
 
 Two limits of the models must be kept in mind.
