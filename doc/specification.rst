@@ -1333,7 +1333,10 @@ taken farthest loads first, and every net takes its first buffer before any
 chain goes on, so that a long net's later buffers never take the ones beside
 another net's driver. A spare
 ``AND2x2`` or ``OR2x2`` with both inputs on the net serves as a buffer too. A
-net with no such spare keeps its wire unbuffered, and the stage names it. A new
+stage that finds no free buffer within 1.5 times the straight distance takes
+the nearest within 2.5 times, since an unbuffered net fails its load limit for
+certain. A net with no such spare keeps its wire unbuffered, and the stage
+names it. A new
 load on an existing net taps that net's buffer tree where it passes nearest.
 
 The changed registers' data inputs move to their new cones. The old cones stay

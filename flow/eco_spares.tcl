@@ -632,7 +632,10 @@ foreach flop $eco_flops {
 # The free spare buffer nearest a point among those that lie on the way from a source to
 # a sink, within eco_spare_detour of the straight distance, or within near um of the
 # source, or NULL
-proc buffer_on_way {source sink x y {near 0.0}} {
+proc buffer_on_way {source sink x y {near 0.0} {detour ""}} {
+    if {$detour eq ""} {
+        set detour $::eco_spare_detour
+    }
     lassign $source sx sy
     lassign $sink tx ty
     set direct [expr {abs($tx - $sx) + abs($ty - $sy)}]
@@ -645,7 +648,7 @@ proc buffer_on_way {source sink x y {near 0.0}} {
         foreach inst $list {
             lassign [$inst getLocation] bx by
             set way [expr {abs($bx - $sx) + abs($by - $sy) + abs($tx - $bx) + abs($ty - $by)}]
-            if {$way > $::eco_spare_detour * $direct && abs($bx - $sx) + abs($by - $sy) > $near * $::dbu} {
+            if {$way > $detour * $direct && abs($bx - $sx) + abs($by - $sy) > $near * $::dbu} {
                 continue
             }
             set distance [expr {abs($bx - $x) + abs($by - $y)}]
@@ -693,6 +696,13 @@ proc buffer_far_loads {net source loads span near_source first last} {
             set spare [buffer_on_way $source [list $lx $ly] $dx $dy $::eco_spare_near]
         } else {
             set spare [buffer_on_way $source [list $lx $ly] [expr {$dx + ($lx - $dx) / $pieces}] [expr {$dy + ($ly - $dy) / $pieces}]]
+        }
+
+        # A stage that finds no free buffer on its way takes one further off it, since a
+        # net left unbuffered fails its load limit for certain: on lookups-12, 18 nets of
+        # 40 to 70 um found none within the detour once the buffer field was spent.
+        if {$spare eq "NULL"} {
+            set spare [buffer_on_way $source [list $lx $ly] [expr {$dx + ($lx - $dx) / $pieces}] [expr {$dy + ($ly - $dy) / $pieces}] 0.0 $::eco_spare_last_detour]
         }
         if {$spare eq "NULL"} {
             puts [format "Eco: %s, new loads %.0f um away, has no free spare buffer on its way" [$net getName] [expr {$span / double($::dbu)}]]

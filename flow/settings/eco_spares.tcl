@@ -37,5 +37,9 @@ set eco_spare_buffers {BUFx4_ASAP7_75t_L AND2x2_ASAP7_75t_L OR2x2_ASAP7_75t_L}
 # drove the whole crossing and reached 0.33 ns of slew (run eco-metal-12).
 set eco_spare_detour 1.5
 
+# A later buffer of a long net that finds none within that detour takes the nearest free
+# one within this many times the straight distance
+set eco_spare_last_detour 2.5
+
 # Layers of the ECO's new wires
 set eco_spare_layers M2-M5
