@@ -1336,7 +1336,9 @@ another net's driver. A spare
 stage that finds no free buffer within 1.5 times the straight distance takes
 the nearest within 2.5 times, since an unbuffered net fails its load limit for
 certain. A net with no such spare keeps its wire unbuffered, and the stage
-names it. A new
+names it. An existing net that a cell of the weakest drive drives counts the
+span of its new loads from that driver rather than from its nearest old pin,
+since the driver carries the whole wire. A new
 load on an existing net taps that net's buffer tree where it passes nearest.
 
 The changed registers' data inputs move to their new cones. The old cones stay

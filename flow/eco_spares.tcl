@@ -776,6 +776,16 @@ dict for {net_name loads} $added_loads {
             set best $distance
         }
     }
+
+    # A driver of the weakest drive carries the whole wire to the new loads, whatever old
+    # pins lie near them, so their span counts from the driver. Two ring nets that an
+    # INVx1 and an AND3x1 drive from the ring region's south end reached 364.7 ps of slew
+    # with the loads that the STATUS logic added near old pins 80 um away (eco-metal-15).
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && [regexp {x1_ASAP7|xp[0-9]+_ASAP7} [[[$iterm getInst] getMaster] getName]]} {
+            set source [pin_xy $iterm]
+        }
+    }
     lappend jobs [list $net $source $loads $eco_spare_tap_span 1]
 }
 set ordered {}
