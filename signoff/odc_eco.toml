@@ -118,7 +118,7 @@ reason = "the counter snapshot is held while its toggle crosses, and the ring si
 [[crossing]]
 scheme = "qualified"
 from = ["u_ring.hop_limit_q", "u_ring.epoch_q", "u_ring.stub_node_q", "u_ring.reset_number_q", "u_ring.word_valid_q"]
-to = ["u_ring.config_hop_limit", "u_ring.config_epoch", "u_ring.config_stub_node", "u_ring.config_reset_number", "u_ring.applied_toggle_q", "u_ring.config_valid", "u_ring.u_config_gate.u_cell.ENA"]
+to = ["u_ring.config_hop_limit", "u_ring.config_epoch", "u_ring.config_stub_node", "u_ring.config_reset_number", "u_ring.applied_toggle_q", "u_ring.config_valid", "u_ring.config_change", "u_ring.u_config_gate.u_cell.ENA"]
 reason = "the configuration word and its valid bit are held in the ring domain while the configuration toggle crosses, and the clk side takes them only once that toggle has arrived"
 
 [[crossing]]
