@@ -471,8 +471,8 @@ diff -ruN a/tb/odc_tb.sv b/tb/odc_tb.sv
 +      wait_idle("lookups beside an older fetch");
 +      first_answer = answer_object(first_id, old_target, new_target);
 +      second_answer = answer_object(second_id, old_target, new_target);
-+      $display("FIGURE epoch_fetch_first_answer %s", first_answer);
-+      $display("FIGURE epoch_fetch_second_answer %s", second_answer);
++      note($sformatf("epoch_fetch_first_answer %s", first_answer));
++      note($sformatf("epoch_fetch_second_answer %s", second_answer));
 +      if (second_answer != "new_target")
 +        fail($sformatf("the lookup taken after EPOCH 0x120 took effect answered %s, expected new_target, which the stub of epoch 0x120 forwards to",
 +                       second_answer));
