@@ -311,7 +311,7 @@ Slot turns, merged lookups and the crossings
        waits on a fetch, and an access that waits on a fetch keeps it and
        restarts when its fill is written.
      - ``+test=invalidate`` (hopped lookups against steady invalidations)
-     - fixed in the plan
+     - passes (bench, commit 0c45715)
    * - Q2
      - An LSU replay held in the one stage register through channel 0's turn
        would block the merged passes behind it.
@@ -357,7 +357,7 @@ Slot turns, merged lookups and the crossings
        channel 0 takes no change while a fill waits for its slot.
      - ``+test=fills`` (fill credits beside merged lookups) and
        ``+test=invalidate`` (fill against a stream of migrations)
-     - fixed in the plan
+     - passes (bench, commit 0c45715)
    * - Q7
      - A miss on the handle in the first pass's slot, or after it, was not
        stated: it could merge onto a fetch that has already filled.

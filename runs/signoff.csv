@@ -1,19 +1,24 @@
 name,figure,value
+odc,bench_fill_answer_wait_beside_migrations,11
+odc,bench_fill_credit_wait_1,4
+odc,bench_fill_credit_wait_2,4
 odc,bench_lookups_per_kcycle,1000
-odc,cell_area_um2,10910.5
+odc,bench_restarted_lookup_wait_hops_1,16
+odc,bench_restarted_lookup_wait_hops_7,27
+odc,cell_area_um2,10884.1
 odc,core_area_um2,32527.1
 odc,die_area_um2,33511
 odc,die_aspect,4
-odc,excepted_endpoints,46906
+odc,excepted_endpoints,47898
 odc,exceptions,18
-odc,hold_slack_ns,0.00591
+odc,hold_slack_ns,0.006817
 odc,max_delays_ns,15
 odc,period_ns,1.111
-odc,power_mw,94.2103
-odc,setup_slack_ns,0.058508
-odc,synth_cells,48616
-odc,timed_endpoints,73484
-odc,wire_length_um,863190
+odc,power_mw,93.902
+odc,setup_slack_ns,0.041562
+odc,synth_cells,48424
+odc,timed_endpoints,74484
+odc,wire_length_um,837836
 odc_eco,bench_lookups_per_kcycle,1000
 odc_eco,cell_area_um2,10910.5
 odc_eco,core_area_um2,32527.1
