@@ -764,3 +764,168 @@ um2).
      - 0
      - --
      - `Stale-forward change in metal alone <eco_metal.rst>`_
+
+   * - lookups-1
+     - 4ea652d RTL, flow of db1a6ff
+     - make eco clock-checks: clk skew 54.4 ps at SS, over the budget; metal-only stage -28.3 ps into way 3's flag
+     - +45.3 (flow)
+     - 0
+     - +8.2 (flow)
+     - --
+     - 0
+     - --
+     - `Fills, merged lookups and change streams <lookup_rules.rst>`_
+
+   * - lookups-2
+     - 4ea652d, sibling for a split's split
+     - clk skew 45.7 ps at SS
+     - +42.0 (flow)
+     - 0
+     - +9.1 (flow)
+     - --
+     - 0
+     - --
+     - `Fills, merged lookups and change streams <lookup_rules.rst>`_
+
+   * - lookups-3
+     - 4ea652d, sibling for every tree net
+     - repair stage failed after six rounds, spread 62.0 ps
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - `Fills, merged lookups and change streams <lookup_rules.rst>`_
+
+   * - lookups-4
+     - 8213d09
+     - clk skew 30.8/30.7/34.2 ps; metal-only stage -31.3 ps into way 3's flag (8 XOR2x2 needed, 2 in the cluster)
+     - +33.0 (flow)
+     - 0
+     - +8.5 (flow)
+     - --
+     - 0
+     - --
+     - `Fills, merged lookups and change streams <lookup_rules.rst>`_
+
+   * - lookups-5
+     - pool sized from both mappings
+     - repair stage failed, 2 trim buffers over the slew limit
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - `Fills, merged lookups and change streams <lookup_rules.rst>`_
+
+   * - lookups-6
+     - d59b345
+     - clk skew 31.7/27.6/27.5 ps; metal-only stage passes (376 spares)
+     - +36.4 (flow)
+     - 0
+     - +7.3 (flow)
+     - --
+     - 0
+     - --
+     - `Fills, merged lookups and change streams <lookup_rules.rst>`_
+
+   * - lookups-7
+     - 9a90d59 RTL, flow of d59b345
+     - ring_clk skew 42.4 ps at SS
+     - +23.7 (flow)
+     - 0
+     - +8.3 (flow)
+     - --
+     - 0
+     - --
+     - `Fills, merged lookups and change streams <lookup_rules.rst>`_
+
+   * - lookups-9
+     - af28617
+     - clocks within budget; metal-only stage fails 43 load limits
+     - +9.5 (flow)
+     - 0
+     - +8.7 (flow)
+     - --
+     - 0
+     - --
+     - `Fills, merged lookups and change streams <lookup_rules.rst>`_
+
+   * - lookups-10, -11
+     - ea5693d, 697834a
+     - repair stage failed, two leaves at 63.9 and 71.8 ps of input slew on detoured feeds
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - `Fills, merged lookups and change streams <lookup_rules.rst>`_
+
+   * - lookups-12
+     - d4b705a, 697834a
+     - clocks within budget; metal-only stage fails 23 load limits
+     - +40.3 (flow)
+     - 0
+     - +7.9 (flow)
+     - --
+     - 0
+     - --
+     - `Fills, merged lookups and change streams <lookup_rules.rst>`_
+
+   * - lookups-13, -14
+     - five field buffers a point; narrow trim feeds
+     - repair stage failed, spread up to 48.6 ps
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - `Fills, merged lookups and change streams <lookup_rules.rst>`_
+
+   * - lookups-15
+     - 697834a (lookups-12 again)
+     - base layout of release 1.1
+     - +40.3 (flow)
+     - 0
+     - +7.9 (flow)
+     - 0
+     - 0
+     - --
+     - `Fills, merged lookups and change streams <lookup_rules.rst>`_
+
+   * - base14
+     - lookups-15, views of 1fd972e
+     - whole sign-off, stopped after crossings failed on config_change
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - `Fills, merged lookups and change streams <lookup_rules.rst>`_
+
+   * - base15
+     - lookups-15, views of 1fd972e, configuration of 0c45715
+     - whole sign-off with --record: SIGNOFF PASS, 29 passed, 63 min
+     - +41.6
+     - 0
+     - +6.8 at FF
+     - 0
+     - 0
+     - --
+     - `Fills, merged lookups and change streams <lookup_rules.rst>`_
+
+   * - eco-metal-16
+     - 59ba7bb on lookups-15
+     - make eco-layout: 553 spares, 919 nets routed again, 18 load limits fail; equivalence in two steps passes
+     - +40.5 (flow)
+     - 0
+     - +2.8 (flow)
+     - --
+     - 0
+     - --
+     - `Fills, merged lookups and change streams <lookup_rules.rst>`_

@@ -11,14 +11,15 @@ and applies invalidations and migration updates from other tiles. The block is
 one flat level in ASAP7 at 900 MHz.
 
 Two revisions are delivered. The base revision's RTL is frozen at commit
-64812dc, which repaired four defects found at the ports after release 1.0 (the
-slot turns of channel 0 and the LSU, lookups merged onto a fill that is not
-written, STATUS[0] after writes in a row and after a ring reset, and the counter
-snapshot during a `clk` reset). The ECO revision adds the stale-forward rule
-(the ECO revision's sections of the specification and interface documents) in
-metal alone, on a pool of spare cells that the base layout carries. Release 1.0
-signs off both revisions of the RTL before the repairs; release 1.1, in
-progress on the main line, adds the spare pool and the metal-only change.
+9a90d59. It frees each fill in its own slot and wakes the lookups merged onto
+its fetch to read the directory again, makes every fetch stale when new
+configuration values arrive, and holds channel 0's next INVALIDATE or MIGRATE
+while a fill waits for its slot and while lookups that a change restarted walk
+their chains. The ECO revision adds the stale-forward rule (the ECO revision's
+sections of the specification and interface documents) in metal alone, on a
+pool of spare cells that the base layout carries. Release 1.0 signs off both
+revisions of an earlier RTL; release 1.1, in progress on the main line, adds
+the spare pool, the metal-only change and the RTL of 9a90d59.
 
 ![Placement by unit, with the twelve macros outlined and the spare cells in black, 366 x 92 um](runs/odc_placement.png)
 
@@ -27,92 +28,109 @@ progress on the main line, adds the spare pool and the metal-only change.
 | Release | Commit | Base revision | ECO revision | Signed off by |
 |---|---|---|---|---|
 | 1.0 | cd9e117 | RTL of 6d7b9b9, no spare cells | stale-forward ECO, 291 cells added and 4 moved | base5, eco5; release run release-main |
-| 1.1, in progress | main | repaired RTL of 64812dc, with 1,142 spare cells and 120 tie cells (repair-7) | the same change in metal alone on that layout (eco-metal-13) | base13; eco14 |
+| 1.1, in progress | main | RTL of 9a90d59, with 1,150 spare cells and 115 tie cells (lookups-15) | the same change in metal alone on that layout (eco-metal-16), **not signed off**: 18 load limits fail | base15 |
 
 ## Targets and results
 
-The base revision is the layout of commit 64812dc (run repair-7). The whole run
-of the sign-off command with `--record` on it, base13, ended in SIGNOFF PASS
-with 29 checks passed, and its own checks pass but for the in-flight table's
-density, which stands in [signoff/pending](signoff/pending). The ECO revision
-takes the stale-forward change in metal alone on that layout's spare cells
-(eco-metal-13). Sign-off's frozen check holds the base layers, ports, pins, pin
-order, outline and clock tree and leaves M8, M9, V7, V8 and V9 unchanged, with
-no cell added, moved or resized. The whole run with `--record` on it, eco14,
-ended in SIGNOFF PASS with 30 checks passed, and its own checks pass but for the
-table's density, as the base revision's. The repairs, the layout runs that led
-to repair-7 and the whole runs are in the run record "RTL repairs after layout"
-([runs/rtl_repair.rst](runs/rtl_repair.rst)). Release 1.0's figures are those of
-its runs base5, eco5 and release-main at cd9e117
-([runs/release_1_0.rst](runs/release_1_0.rst)). Each run is listed in
+The base revision is the layout of the RTL of 9a90d59 with the flow of 697834a
+(run lookups-15). The whole run of the sign-off command with `--record` on it,
+base15, ended in SIGNOFF PASS with 29 checks passed, and its own checks pass but for the in-flight
+table's density, which stands in [signoff/pending](signoff/pending). The ECO
+revision takes the stale-forward change in metal alone on that layout's spare
+cells (eco-metal-16). It keeps the base layers, ports, pins, pin order, outline
+and clock tree, leaves M8, M9, V7, V8 and V9 unchanged, and passes both of its
+equivalence steps and every setup and hold check, but load limits fail on nets
+that the change taps or adds, so it is not signed off: the partial run eco15p
+(lock, rebuilt, frozen, equiv, electrical, parasitics, slack and corners)
+ended in SIGNOFF FAIL on electrical alone, 12 pins over the 320 ps slew limit
+at SS, the worst at 343.9 ps. The four defects that this RTL mends, its
+layout runs lookups-1 to lookups-15 and the ECO runs are in the run record
+"Fills, merged lookups and change streams"
+([runs/lookup_rules.rst](runs/lookup_rules.rst)). The base13 and eco14 runs of
+the earlier RTL of 64812dc are in the run record "RTL repairs after layout"
+([runs/rtl_repair.rst](runs/rtl_repair.rst)), and release 1.0's in
+[runs/release_1_0.rst](runs/release_1_0.rst). Each run is listed in
 [runs/](runs/README.rst). Figures are from sign-off unless they say "own check"
 or "flow".
 
-| Target | Specification | Base revision 1.1 (repair-7) | ECO revision 1.1 (eco-metal-13) | Release 1.0, base and ECO | Run |
+| Target | Specification | Base revision 1.1 (lookups-15) | ECO revision 1.1 (eco-metal-16) | Release 1.0, base and ECO | Run |
 |---|---|---|---|---|---|
-| Clock `clk`, setup | 900 MHz (1.111 ns) at SS, 5% OCV, 35 ps uncertainty | met at every corner, +58.5 ps at SS and +311.5 ps at FF | met at every corner, +39.0 ps at SS and +310.7 ps at FF | +21.3 and +18.9 ps at SS | base13; eco14; base5, eco5 |
-| Hold | met at FF, 8 ps uncertainty | met in both modes, +17.6 ps at SS and +5.9 ps at FF | met in both modes, +18.0 ps at SS and +4.7 ps at FF | +7.1 ps at FF | base13; eco14; base5, eco5 |
-| Shift mode, 100 MHz | met | met at every corner, +703.3 ps at SS | met at every corner, +702.5 ps at SS | +633.7 ps at SS | base13; eco14; base5 |
-| R stage reserve | 60 ps of setup slack from the macros to the ways' flags | 141.0 ps (own check) | 96.5 ps (own check) | 63.4 and 70.1 ps (own check) | repair-7; eco-metal-13; owncheck-main |
-| Size | about 50,000 cells | 48,616 cells synthesized; 48,393 in sign-off's count; 55,173 final logic cells (own check) | 0 cells added, moved or resized; 475 spare cells taken | 50,892 final logic cells; 291 cells added and 4 moved | base13, repair-7; eco-metal-13; base5, eco5 |
-| Spare cells | a pool for a metal-only change | 1,142 cells and 120 tie cells, 128.8 um2, in the clusters and the buffer field of the plan (own check) | 667 free (own check) | -- | repair-7; eco-metal-13 |
-| Metal-only change | every base cell, place and fill kept | -- | base layers, ports, pins, pin order, outline and clock tree kept; M8, M9, V7, V8 and V9 unchanged; 0 cells added, moved or resized; 875 nets routed again by the stage | -- | eco14 |
+| Clock `clk`, setup | 900 MHz (1.111 ns) at SS, 5% OCV, 35 ps uncertainty | met at every corner, +41.6 ps at SS and +285.0 ps at FF | met, +38.8 ps at SS and +284.6 ps at FF | +21.3 and +18.9 ps at SS | base15; eco15p; base5, eco5 |
+| Hold | met at FF, 8 ps uncertainty | met in both modes, +21.0 ps at SS and +6.8 ps at FF | met, +2.7 ps at FF | +7.1 ps at FF | base15; eco15p; base5, eco5 |
+| Shift mode, 100 MHz | met | met at every corner, +675.4 ps at SS | met, +672.0 ps at SS | +633.7 ps at SS | base15; eco15p; base5 |
+| Load limits (slew, capacitance, fanout) | the kit's limits | met (sign-off electrical) | **fail**: 12 pins over the 320 ps slew limit at SS, worst 343.9 ps; 18 in the flow | met | base15; eco15p, eco-metal-16; base5, eco5 |
+| R stage reserve | 60 ps of setup slack from the macros to the ways' flags | 135.6 ps (own check) | 117.2 ps (own check) | 63.4 and 70.1 ps (own check) | lookups-15; eco-metal-16; owncheck-main |
+| Size | about 50,000 cells | 48,424 cells synthesized; 48,235 in sign-off's count; 53,712 final logic cells (own check) | 0 cells added, moved or resized (sign-off frozen, 11 of 11); 553 spare cells taken | 50,892 final logic cells; 291 cells added and 4 moved | lookups-15, base15; eco-metal-16; base5, eco5 |
+| Spare cells | a pool for a metal-only change | 1,150 cells and 115 tie cells in the clusters and the buffer field of the plan (own check) | 597 free (own check) | -- | lookups-15; eco-metal-16 |
 | In-flight table | 24 to 48 entries, nearest the size | 48 | 48 | 48 | synth-size, c75375b |
-| Throughput | 1,000 lookups per 1,000 cycles | 1,000 (`bench_lookups_per_kcycle`) | 1,000 (`bench_lookups_per_kcycle`) | 1,000 | base13; eco14; base5, eco5 |
-| Restructuring | cycle trace equal to the first passing RTL | matched in the bench; the trace was recorded again from the repaired RTL of 80fea4b, since two repairs change it (run record "RTL repairs after layout") | matched in the bench | matched | base13, eco14; base5, eco5 |
-| Coverage | 90% of lines and branches | 100% and 100% | 100% and 100% | 100% and 100% | base13; eco14; base5, eco5 |
-| Mutants | 26 of 30, 14 of 20 | 27 of 30, and 20 of 20 controls (default draw) | 28 of 30, and 20 of 20 controls (default draw) | 27 of 30 and 28 of 30 | base13; eco14; base5, eco5 |
-| Gate simulation | every run on both netlists | 22 of 22; 22 of 22 in the netlist bench (own check) | 24 of 24; 24 of 24 in the netlist bench (own check) | 22 of 22 and 24 of 24 | base13, repair-7; eco14; base5, eco5 |
-| SLVT share | at most 25% of cells | 19.1% of the final cells (own check) | 19.1% (own check) | 4.0% | repair-7; eco-metal-13; owncheck-main |
-| Utilization | 52% at the start | 52.9% at the floorplan of the fixed outline; 59.8% routed, 66,309 placed cells | 59.8% routed, 66,309 placed cells | 57.9% and 58.0% routed | base13, repair-7; eco14; base5, eco5 |
-| Outline | 4:1, long edges north and south, at most 33,520 um2 | 366.12 x 91.53 um die (33,511 um2) | as base (frozen) | as 1.1 | base13; eco14 |
-| DRC, LVS | no class of error beyond a stock block's | both pass | both pass | both pass | base13; eco14; base5, eco5 |
-| Clock skew | 40 ps at every corner (skew budget) | 29.7 ps at SS, 24.4 at TT, 26.7 at FF (own check); 29.6 ps in sign-off's measure | 31.1, 25.8 and 27.0 ps (own check; tree frozen); 30.0 ps in sign-off's measure | 37.7, 31.0 and 34.7 ps (own check) | repair-7, base13; eco-metal-13; owncheck-main |
-| Port register skew | 5% of the period of their mean | 12.3 ps | 12.6 ps | 8.8 and 12.2 ps | base13; eco14; owncheck-main |
-| Clock slew | 60 ps | 55.1 ps at SS (own check); 33.2 ps at TT in sign-off | 55.5 ps at SS (own check); 33.3 ps at TT in sign-off | 51.5 ps | repair-7, base13; eco-metal-13; owncheck-main |
-| Hold buffers | fewer than 2,000 | 1,492 (flow) | none added | 1,512 | repair-7; clock-tree-2 |
-| Power | -- | 94.21 mW at TT (the SRAMs' Liberty power and 4 mW each); 62.92 mW in the own check (logic and 12 macros at 4 mW) | 94.38 mW at TT; 63.02 mW in the own check | 92.88 and 92.98 mW | base13, repair-7; eco14, eco-metal-13; base5, eco5 |
-| Static IR drop | at most 3% per rail, 4 mW a macro | 1.15% worst; 1.11% on VDD and 1.16% on VSS in the own check | 1.16% worst; 1.12% and 1.16% in the own check | 1.41% and 1.42% worst | base13, repair-7; eco14, eco-metal-13; base5, eco5 |
-| In-flight table density (review finding R9) | 49.3% of the central region | **18.6%** (own check, open after three attempts) | **18.6%** (own check) | 14.7% | repair-7; eco-metal-13; owncheck-main |
+| Throughput | 1,000 lookups per 1,000 cycles | 1,000 (`bench_lookups_per_kcycle`) | 1,000 in the bench (`make eco-function`) | 1,000 | base15; make eco-function on a305715; base5, eco5 |
+| Restructuring | cycle trace equal to the first passing RTL | matched in the bench; the trace was recorded again from the RTL of 4ea652d, since the fill's buffers now return in its own slot (run record "Fills, merged lookups and change streams") | matched in the bench | matched | base15; make eco-function on a305715; base5, eco5 |
+| Coverage | 90% of lines and branches | 100% and 100% | 100% and 100% | 100% and 100% | base15; make eco-function on a305715; base5, eco5 |
+| Mutants | 26 of 30, 14 of 20 | 26 of 30, and 19 of 20 controls (default draw); 27 of 30 in the second draw | -- | 27 of 30 and 28 of 30 | base15, ci-mutants; base5, eco5 |
+| Gate simulation | every run on both netlists | 22 of 22; 22 of 22 in the netlist bench (own check) | 24 of 24 in the netlist bench (own check) | 22 of 22 and 24 of 24 | base15, lookups-15; eco-metal-16; base5, eco5 |
+| SLVT share | at most 25% of cells | 9.4% of the final cells (own check) | 9.4% (own check) | 4.0% | lookups-15; eco-metal-16; owncheck-main |
+| Utilization | 52% at the start | 52.99% at the floorplan of the fixed outline; 59.8% routed, 64,615 placed cells | as base | 57.9% and 58.0% routed | lookups-15, base15; base5, eco5 |
+| Outline | 4:1, long edges north and south, at most 33,520 um2 | 366.12 x 91.53 um die (33,511 um2) | as base | as 1.1 | base15 |
+| DRC, LVS | no class of error beyond a stock block's | both pass | -- | both pass | base15; base5, eco5 |
+| Clock skew | 40 ps at every corner (skew budget) | `clk` 26.6 ps at SS, 23.4 at TT, 24.0 at FF, `ring_clk` 24.7, 22.6 and 21.0 ps (own check) | as base (tree frozen), 24.2 ps at FF (own check) | 37.7, 31.0 and 34.7 ps (own check) | lookups-15, base15; eco-metal-16; owncheck-main |
+| Port register skew | 5% of the period of their mean | 9.5 ps at SS, 9.7 ps at FF | -- | 8.8 and 12.2 ps | base15; owncheck-main |
+| Clock slew | 60 ps | 56.9 ps at SS (own check); 43.0 ps at TT in sign-off | 53.5 ps at TT (own check) | 51.5 ps | lookups-15, base15; eco-metal-16; owncheck-main |
+| Hold buffers | fewer than 2,000 | 1,440 (flow) | none added | 1,512 | lookups-15; clock-tree-2 |
+| Power | -- | 93.90 mW at TT (the SRAMs' Liberty power and 4 mW each); 62.70 mW in the own check (logic and 12 macros at 4 mW) | 62.84 mW in the own check | 92.88 and 92.98 mW | base15, lookups-15; eco-metal-16; base5, eco5 |
+| Static IR drop | at most 3% per rail, 4 mW a macro | 1.18% worst; 1.08% on VDD and 1.18% on VSS in the own check | 1.08% and 1.18% in the own check | 1.41% and 1.42% worst | base15, lookups-15; eco-metal-16; base5, eco5 |
+| In-flight table density (review finding R9) | 50.2% of the central region | **16.2%** (own check, open after three attempts) | **16.2%** (own check) | 14.7% | lookups-15; eco-metal-16; owncheck-main |
 
 ## What is open
 
+- The ECO revision is not signed off on the layout of this RTL. Its
+  metal-only change (eco-metal-16) passes both equivalence steps, keeps
+  every base cell, place and fill, and meets setup, but 18 load limits fail:
+  a spare `OR2x2` used as a buffer on a ring net at 346.3 ps of slew, ten base
+  loads of another ring net that an `INVx1` drives from the ring region's
+  south end at 340.5 ps, and the loads of way 1's `epoch_q[10]`, which
+  drives 118 um of new wire, at up to 332.6 ps (limit 320 ps). The spare
+  pool was sized again from the change's mapping on this base, and the stage
+  now takes buffers further off a net's way and counts a weak driver's taps
+  from the driver, but the pool's buffers near those nets run out (run record
+  "Fills, merged lookups and change streams"). The ECO revision signed off
+  as eco14 is the same change on the layout of the earlier RTL of 64812dc,
+  which this RTL replaces.
 - The release run of `make signoff` on a clean checkout, with an empty build
-  folder and home (an item of release 1.1), is not recorded yet: both revisions
-  of the repaired RTL are signed off in the working build (base13, eco14) only.
+  folder and home (an item of release 1.1), is not recorded.
 - In [signoff/pending](signoff/pending): the in-flight table's density
-  (review finding R9, 18.6% on repair-7 against 49.3%). Three attempts missed
+  (review finding R9, 16.2% on lookups-15 against 50.2%). Three attempts missed
   it: fences and regions in the central region overflowed routing, and a strip
   along the north band routed globally but missed setup by 156.7 ps (run record
   "In-flight table and outer ways in placement regions").
-- Mutants survive in both draws: 8, 12 and 23 of the default draw, and 12 and
-  13 of the second draw with 108 of its control set. 8 and 12 were shown by
-  reading to change no output of the base revision; 23 changes no output since
-  every miss records its ways afresh and only its own fill reads them; 13 and
-  108 act only on entries 46 and 47, which take remote lookups alone and never
-  merge or fetch, as `make entry-proof` proves on the RTL.
-- The RTL of the in-flight table, select and chase units was written at the
-  same time as the protocol models, not after them. The pipeline model now
-  gives merged lookups their passes and takes channel 0 and the LSU side in
-  turn (`make model` passes, with 13 switched-off rules each showing its
-  counterexample). Four rules that the models do not check (remote lookup
-  entries, slot order, fill way, replay order) are proved on the RTL of 64812dc
-  by `make rule-proof`, and all but the fill way on the ECO revision by `make
-  rule-proof-eco`, each with failing searches on broken copies. The fill way
-  proof holds `scan_en` at 0, covers runs where no hop meets two forwarding
-  ways, and assumes that no configuration word brings a new reset number while
-  the `clk` domain is configured: one-cycle `rst_n` pulses in test mode reach a
-  merged pass that writes, which the interface's reset lengths rule out (the
-  protocol models document). Not proved on the RTL, in either revision: that a
-  handle is held in one way at most, and that every merged lookup gets its pass.
-- Listed miss: `make rule-proof-eco-fill` fails. The ECO revision's fill way
-  rule passes its induction and its broken copy where every pass writes fails
-  at step 24, but the search on the copy that records vacant ways beside a
-  holding way ended at its 1800 s limit at step 26 without a counterexample, so
-  the ECO revision's fill way counts as not proved.
-- A stream of INVALIDATE or MIGRATE messages that keeps one in flight at all
-  times holds back LSU lookups that hop, since each change restarts them (design
-  review, finding Q1; the interface's Ordering section states it).
+- Mutants survive in both draws: 9, 12, 23 and 26 of the default draw with 98
+  of its control set, and 12, 13 and 14 of the second draw with 90, 91 and 108
+  of its control set. 12 changes only the epoch field that a migration writes,
+  which the base revision never reads. 23 and 13 act only on entries 46 and
+  47, which take remote lookups alone and never merge or fetch, as `make
+  entry-proof` proved on the RTL of 64812dc. 9 loads entry 24's handle register
+  half a cycle early, which by reading changes nothing, since the change's
+  issue compare has already marked that entry. 26 changes an output only when
+  a merged lookup's read of its fill's way is replayed for a stale read after
+  another fill replaced that way and before the handle is fetched again into
+  the round-robin way; no bench phase reaches that order, so it is a listed
+  weakness of the bench. 14 and the control survivors were not analysed.
+- The protocol models follow the rules of 9a90d59 (`make model` passes:
+  965,375 and 3,218,535 states, and all 18 switched-off rules show their
+  counterexamples). The pipeline model's fix for a handle filled into a second
+  way is the RTL's change of 9a90d59. The models do not cover an LSU that
+  holds back its responses, for which the RTL's hold on channel 0 differs
+  (the protocol models document).
+- Listed miss: the proofs on the RTL (`make entry-proof`, `make rule-proof`
+  and `make rule-proof-eco`, each with failing searches on broken copies) were
+  run on the RTL of 64812dc and not on that of 9a90d59. On the present RTL the
+  entry proof's broken copy no longer applies, and the other proofs were not
+  run, so the remote lookup entries, slot order, fill way and replay order
+  rules count as not proved for it. The new rules (a fill's slot, the hold on
+  channel 0, a merged lookup's wait) are checked in the bench and the pipeline
+  model, not proved on the RTL.
+- Listed miss: `make rule-proof-eco-fill` fails (the search on one broken copy
+  ended at its 1800 s limit at step 26 on the RTL of 64812dc), so the ECO
+  revision's fill way counts as not proved.
 
 ## Using the repository
 
@@ -129,8 +147,8 @@ or "flow".
 | `make signoff` | Rebuilds both revisions, runs the whole sign-off on each and every own check on each (scan shift, four-state, netlist bench, table placement, R stage reserve, power and IR drop, clock checks, spare pool, hand-off views), and ends with a tally |
 | `make eco-function eco-tb` | The ECO revision's sources, bench and coverage in sign-off, and its bench in the simulator |
 | `make model` | The protocol models, run outside integration |
-| `make entry-proof` | The proof that entries 46 and 47 take remote lookups alone and never fetch, and the same proof failing on a copy where a remote lookup may miss, outside integration |
-| `make rule-proof` | The proofs of four rules of the RTL (remote lookup entries, slot order, fill way, replay order), each with a failing search on a copy that breaks it, outside integration |
+| `make entry-proof` | The proof that entries 46 and 47 take remote lookups alone and never fetch, and the same proof failing on a copy where a remote lookup may miss, outside integration; last run on the RTL of 64812dc, and its broken copy does not apply to the present RTL |
+| `make rule-proof` | The proofs of four rules of the RTL (remote lookup entries, slot order, fill way, replay order), each with a failing search on a copy that breaks it, outside integration; last run on the RTL of 64812dc |
 | `make rule-proof-eco` | The same proofs on the ECO revision's RTL but the fill way, whose rule differs there, outside integration |
 | `make rule-proof-eco-fill` | The ECO revision's own fill way rule and the search on its broken copy, outside integration; fails at present (the search does not end) |
 | `make tb` | The testbench runs in the simulator, outside sign-off |
