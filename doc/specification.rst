@@ -1302,9 +1302,10 @@ by four flops each, since the chains of ``clk`` are cut by height, and the 8
 ``ring_clk`` flops lengthen chain 7. Repair may give a spare flop a stronger
 drive for its scan hop, and every drive counts as the same kind.
 
-The pool has 1,190 cells (1,154 gates and 36 flops) in 74 clusters and
-groups, of which 48 are buffer field points, and 125 tie cells, and raises the
-utilization by about 0.4 points (run lookups-6).
+The pool has 1,150 cells (1,114 gates and 36 flops) in 64 clusters and
+groups, of which 38 are buffer field points, and 115 tie cells, and raises the
+utilization by about 0.4 points (run lookups-15). The field's box follows the
+placement of the registers that it covers: it held 48 points on lookups-6.
 
 Metal-only change
 -----------------
