@@ -29,10 +29,12 @@ entry-proof:
 
 RTL_RULES := tests/formal/rtl_rules
 # The slot arbiter gives channel 0 no change while a fill waits or
-# change_hold is high (change).
+# change_hold is high (change). A waiting fill gets the slot within 50 cycles
+# (fill_wait).
 RULE_PROOFS := remote:prove:remote_lsu_entry slot:induct:slot_replay_first+slot_lsu_first \
 	fill_way:induct:fill_way_highest+fill_way_every_pass replay:induct:replay_lowest_first \
-	change:induct:change_fill_waits+change_hold_ignored
+	change:induct:change_fill_waits+change_hold_ignored \
+	fill_wait:induct:change_fill_waits+fill_wait_hop_past_limit
 # The ECO revision fills a miss that met a stale forwarding entry into the way
 # that holds its handle, which the fill way proof's assertions and lemmas rule
 # out, so that proof is not run on it. rule-proof-eco-fill proves the ECO
