@@ -28,15 +28,15 @@ entry-proof:
 	@echo "entry_proof: PASS"
 
 RTL_RULES := tests/formal/rtl_rules
-# The slot arbiter gives channel 0 no change while a fill waits or
-# change_hold is high (change). A fill that waits in the stage register gets
-# the slot within 50 cycles (fill_wait). The fill way proof runs last,
-# because it does not pass on this RTL: a merged lookup whose replay misses
-# in the way that its fill took records the vacant ways of that way alone,
-# so its own fill can replace a valid entry while another way of the set is
-# vacant.
+# A merged lookup waits only on a live fetch of its own handle (merge). The
+# slot arbiter gives channel 0 no change while a fill waits or change_hold is
+# high (change). A fill that waits in the stage register gets the slot within
+# 50 cycles (fill_wait). The fill way proof runs last, because it does not
+# pass on this RTL: a merged lookup whose replay misses in the way that its
+# fill took records the vacant ways of that way alone, so its own fill can
+# replace a valid entry while another way of the set is vacant.
 RULE_PROOFS := remote:prove:remote_lsu_entry slot:induct:slot_replay_first+slot_lsu_first \
-	replay:induct:replay_lowest_first \
+	replay:induct:replay_lowest_first merge:induct:merge_keeps_waiting \
 	change:induct:change_fill_waits+change_hold_ignored \
 	fill_wait:induct:change_fill_waits+fill_wait_hop_past_limit \
 	fill_way:induct:fill_way_highest+fill_way_merged_write
@@ -53,12 +53,13 @@ RULE_PROOFS_ECO_FILL := fill_way_eco:induct:fill_way_merged_write+fill_way_eco_v
 
 # Rules of the RTL that the protocol models do not check: which entries a
 # remote lookup takes, who gets the directory slot, the order in which the
-# in-flight table reads waiting replays, when channel 0 is held back, how
-# long a fill waits, and the way that a fill writes. Each is proved on a copy
-# with its assertions and the lemmas that the induction needs. Each copy that
-# breaks the rule (several are joined by +) carries the assertions alone, so
-# that the search must fail on the rule itself. rule-proof-eco does the same
-# on the ECO revision's RTL, each copy patched by the ECO first.
+# in-flight table reads waiting replays, what a merged lookup waits on, when
+# channel 0 is held back, how long a fill waits, and the way that a fill
+# writes. Each is proved on a copy with its assertions and the lemmas that the
+# induction needs. Each copy that breaks the rule (several are joined by +)
+# carries the assertions alone, so that the search must fail on the rule
+# itself. rule-proof-eco does the same on the ECO revision's RTL, each copy
+# patched by the ECO first.
 # $(call rule_proofs,WORK_DIR,RTL_PATCH,NAME,PROOFS)
 define rule_proofs
 	@rm -rf $(1) && mkdir -p $(1)
