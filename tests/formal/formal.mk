@@ -31,10 +31,7 @@ RTL_RULES := tests/formal/rtl_rules
 # A merged lookup waits only on a live fetch of its own handle (merge). The
 # slot arbiter gives channel 0 no change while a fill waits or change_hold is
 # high (change). A fill that waits in the stage register gets the slot within
-# 50 cycles (fill_wait). The fill way proof runs last, because it does not
-# pass on this RTL: a merged lookup whose replay misses in the way that its
-# fill took records the vacant ways of that way alone, so its own fill can
-# replace a valid entry while another way of the set is vacant.
+# 50 cycles (fill_wait).
 RULE_PROOFS := remote:prove:remote_lsu_entry slot:induct:slot_replay_first+slot_lsu_first \
 	replay:induct:replay_lowest_first merge:induct:merge_keeps_waiting \
 	change:induct:change_fill_waits+change_hold_ignored \
@@ -45,7 +42,6 @@ RULE_PROOFS := remote:prove:remote_lsu_entry slot:induct:slot_replay_first+slot_
 # out, so that proof is not run on it. rule-proof-eco-fill proves the ECO
 # revision's own fill way rule, against a copy whose merged replays write and
 # a copy whose miss records the vacant ways even when a way holds its handle.
-# It fails as the base revision's fill way proof does.
 RULE_PROOFS_ECO := $(filter-out fill_way:%,$(RULE_PROOFS))
 RULE_PROOFS_ECO_FILL := fill_way_eco:induct:fill_way_merged_write+fill_way_eco_vacant
 
