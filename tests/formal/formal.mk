@@ -42,6 +42,8 @@ RULE_PROOFS := remote:prove:remote_lsu_entry slot:induct:slot_replay_first+slot_
 # out, so that proof is not run on it. rule-proof-eco-fill proves the ECO
 # revision's own fill way rule, against a copy whose merged replays write and
 # a copy whose miss records the vacant ways even when a way holds its handle.
+# The search on the second copy does not end within its limit, so the target
+# fails.
 RULE_PROOFS_ECO := $(filter-out fill_way:%,$(RULE_PROOFS))
 RULE_PROOFS_ECO_FILL := fill_way_eco:induct:fill_way_merged_write+fill_way_eco_vacant
 
