@@ -107,7 +107,7 @@ or "flow".
   of its control set. 12 changes only the epoch field that a migration writes,
   which the base revision never reads. 23 and 13 act only on entries 46 and
   47, which take remote lookups alone and never merge or fetch, as `make
-  entry-proof` proved on the RTL of 64812dc. 9 loads entry 24's handle register
+  entry-proof` proves on the RTL of 9a90d59. 9 loads entry 24's handle register
   half a cycle early, which by reading changes nothing, since the change's
   issue compare has already marked that entry. 26 changes an output only when
   a merged lookup's read of its fill's way is replayed for a stale read after
@@ -120,16 +120,28 @@ or "flow".
   way is the RTL's change of 9a90d59. The models do not cover an LSU that
   holds back its responses, for which the RTL's hold on channel 0 differs
   (the protocol models document).
-- Listed miss: the proofs on the RTL (`make entry-proof`, `make rule-proof`
-  and `make rule-proof-eco`, each with failing searches on broken copies) were
-  run on the RTL of 64812dc and not on that of 9a90d59. On the present RTL the
-  entry proof's broken copy no longer applies, and the other proofs were not
-  run, so the remote lookup entries, slot order, fill way and replay order
-  rules count as not proved for it. The new rules (a fill's slot, the hold on
-  channel 0, a merged lookup's wait) are checked in the bench and the pipeline
-  model, not proved on the RTL.
+- The proofs on the RTL pass on the RTL of 9a90d59, each with its broken
+  copies failing (`make entry-proof`, `make rule-proof` in about 34 minutes
+  and `make rule-proof-eco` in about 23, run at 8d01f57): the remote lookup
+  entries, slot order, replay order and, on the base revision, fill way rules,
+  and three rules of 9a90d59. Channel 0 is never granted a change while a fill
+  waits unblocked in the stage register or `change_hold` is high; such a fill
+  gets the slot within 50 cycles; a merged entry waits on a busy owner in
+  FETCH with its own handle. The merge rule is proved for one fixed pair of
+  entries only (merged entry 2, owner 1), since with both free the induction
+  ran past 1800 s.
+- Open defect found by the search: a fill whose entry has hopped can be held
+  off for as long as changes keep arriving. Each change marks every hopped
+  entry, at issue and again in S, so with a change every 3 to 4 slots the
+  fill reaches the stage register only in marked cycles, is blocked there, and
+  the hold on channel 0, which looks at an unblocked fill in the stage
+  register, never rises (a 24-cycle trace, no bench phase yet). The interface's
+  bound for a fill against a change stream therefore holds only for fills of
+  entries that have not hopped. Not checked: whether a configuration word
+  every cycle, which also keeps a blocked fill held, is a rate the interface
+  allows.
 - Listed miss: `make rule-proof-eco-fill` fails (the search on one broken copy
-  ended at its 1800 s limit at step 26 on the RTL of 64812dc), so the ECO
+  ended at its 1800 s limit at step 26 again on the RTL of 9a90d59), so the ECO
   revision's fill way counts as not proved.
 
 ## Using the repository
@@ -147,8 +159,8 @@ or "flow".
 | `make signoff` | Rebuilds both revisions, runs the whole sign-off on each and every own check on each (scan shift, four-state, netlist bench, table placement, R stage reserve, power and IR drop, clock checks, spare pool, hand-off views), and ends with a tally |
 | `make eco-function eco-tb` | The ECO revision's sources, bench and coverage in sign-off, and its bench in the simulator |
 | `make model` | The protocol models, run outside integration |
-| `make entry-proof` | The proof that entries 46 and 47 take remote lookups alone and never fetch, and the same proof failing on a copy where a remote lookup may miss, outside integration; last run on the RTL of 64812dc, and its broken copy does not apply to the present RTL |
-| `make rule-proof` | The proofs of four rules of the RTL (remote lookup entries, slot order, fill way, replay order), each with a failing search on a copy that breaks it, outside integration; last run on the RTL of 64812dc |
+| `make entry-proof` | The proof that entries 46 and 47 take remote lookups alone and never fetch, and the same proof failing on a copy where a remote lookup may miss, outside integration |
+| `make rule-proof` | The proofs of rules of the RTL (remote lookup entries, slot order, replay order, merged lookups, the hold on channel 0, a fill's wait, fill way), each with a failing search on a copy that breaks it, outside integration |
 | `make rule-proof-eco` | The same proofs on the ECO revision's RTL but the fill way, whose rule differs there, outside integration |
 | `make rule-proof-eco-fill` | The ECO revision's own fill way rule and the search on its broken copy, outside integration; fails at present (the search does not end) |
 | `make tb` | The testbench runs in the simulator, outside sign-off |
