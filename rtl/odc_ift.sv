@@ -116,6 +116,8 @@ module odc_ift
   logic [IFT_ENTRIES-1:0]                   none_q;
   logic [IFT_ENTRIES-1:0]                   defer_q;
   logic [IFT_ENTRIES-1:0]                   restarted_q;
+  logic [IFT_ENTRIES-1:0]                   closed_q;
+  logic [IFT_ENTRIES-1:0]                   reread_q;
   logic [IFT_ENTRIES-1:0]                   match_handle_q;
   logic [IFT_ENTRIES-1:0][WAYS-1:0]         fill_ways_q;
   logic [IFT_ENTRIES-1:0][ENTRY_BITS-1:0]   wait_q;
@@ -181,7 +183,7 @@ module odc_ift
     // restarts the access. An access that waits on a fetch of its own
     // handle keeps the fetch and restarts at the fill instead, so that the
     // fill is written and the restarted walk finds it.
-    assign defer_fill[entry] = defer_q[entry] & issue_here[entry] & issue_fill;
+    assign defer_fill[entry] = (defer_q[entry] | defer_now[entry]) & issue_here[entry] & issue_fill;
     assign restart_now[entry] = match_q[entry] & busy_q[entry] & (~waiting[entry] | match_handle_q[entry]);
     assign defer_now[entry] = match_q[entry] & busy_q[entry] & waiting[entry] & ~match_handle_q[entry];
   end
@@ -194,6 +196,7 @@ module odc_ift
   logic [IFT_ENTRIES-1:0] match_d;
   logic [IFT_ENTRIES-1:0] merge_candidate;
   logic [ENTRY_BITS:0]    merge_pick;
+  logic                   merge_closed;
 
   for (genvar entry = 0; entry < IFT_ENTRIES; entry++) begin : g_compare
     assign issue_equal[entry] = handle_q[entry] == change_handle;
@@ -204,9 +207,7 @@ module odc_ift
 
   // A change marks its handle's accesses and every access that has hopped,
   // once at issue and again in S for those that issued or hopped between.
-  // New configuration values mark every access, so that none joins a fetch
-  // sent before them.
-  assign match_handle = ({IFT_ENTRIES{change_issue}} & issue_equal) | ({IFT_ENTRIES{s_change}} & select_equal) | {IFT_ENTRIES{config_change}} | defer_fill;
+  assign match_handle = ({IFT_ENTRIES{change_issue}} & issue_equal) | ({IFT_ENTRIES{s_change}} & select_equal) | defer_fill;
   assign match_d = busy_q & ~f_here & (match_handle | ({IFT_ENTRIES{change_issue | s_change}} & hopped));
 
   always_ff @(posedge clk) begin
@@ -241,6 +242,10 @@ module odc_ift
 
   assign merge_pick = pick_after(merge_candidate, '0);
 
+  // A fetch that has left before a configuration word is closed: a miss
+  // that merges onto it keeps it, but reads the directory again at the fill
+  assign merge_closed = (merge_candidate & closed_q) != '0;
+
   // Entry state
   always_ff @(posedge clk) begin
     for (int entry = 0; entry < IFT_ENTRIES; entry++) begin
@@ -255,6 +260,7 @@ module odc_ift
         none_q[entry] <= 1'b0;
         defer_q[entry] <= 1'b0;
         restarted_q[entry] <= 1'b0;
+        reread_q[entry] <= 1'b0;
       end else begin
         if (stale_clear_here[entry]) begin
           stale_q[entry][fill_generation] <= 1'b0;
@@ -299,6 +305,7 @@ module odc_ift
           if (s_here[entry] && s_miss) begin
             pass_q[entry] <= 1'b0;
             none_q[entry] <= 1'b0;
+            reread_q[entry] <= merge_closed;
             if (merge_pick[ENTRY_BITS]) begin
               state_q[entry] <= STATE_MERGE;
             end else begin
@@ -330,14 +337,25 @@ module odc_ift
               restarted_q[entry] <= 1'b1;
               defer_q[entry] <= 1'b0;
             end else begin
-              pass_q[entry] <= fill_valid;
-              none_q[entry] <= ~fill_valid;
+              pass_q[entry] <= fill_valid & ~reread_q[entry];
+              none_q[entry] <= ~fill_valid & ~reread_q[entry];
             end
           end
           if (fetch_here[entry]) begin
             sent_q[entry] <= 1'b1;
           end
         end
+      end
+    end
+  end
+
+  // Close each fetch that has left when new configuration values arrive
+  always_ff @(posedge clk) begin
+    for (int entry = 0; entry < IFT_ENTRIES; entry++) begin
+      if (!reset_n || lsu_alloc_here[entry] || s_here[entry]) begin
+        closed_q[entry] <= 1'b0;
+      end else if (config_change && busy_q[entry] && state_q[entry] == STATE_FETCH && sent_q[entry]) begin
+        closed_q[entry] <= 1'b1;
       end
     end
   end
@@ -667,11 +685,13 @@ module odc_ift
     end
   end
 
+  // A change marks a waiting fill's entry for an earlier handle of its
+  // chain only. The fill is written, and the entry restarts at it.
   always_comb begin
     stage_blocked = 1'b0;
     for (int entry = 0; entry < IFT_ENTRIES; entry++) begin
       if (stage_access.entry == ENTRY_BITS'(entry)) begin
-        stage_blocked = match_q[entry];
+        stage_blocked = match_q[entry] & (~stage_access.fill | match_handle_q[entry]);
       end
     end
   end
@@ -690,6 +710,7 @@ module odc_ift
   logic fill_same_generation;
   logic fill_stale_generation;
   logic fill_match;
+  logic fill_marked;
 
   always_comb begin
     fill_busy = 1'b0;
@@ -698,6 +719,7 @@ module odc_ift
     fill_same_generation = 1'b0;
     fill_stale_generation = 1'b0;
     fill_match = 1'b0;
+    fill_marked = 1'b0;
     for (int entry = 0; entry < IFT_ENTRIES; entry++) begin
       if (fill_index == INDEX_BITS'(entry)) begin
         fill_busy = busy_q[entry];
@@ -705,13 +727,14 @@ module odc_ift
         fill_sent = sent_q[entry];
         fill_same_generation = generation_q[entry] == fill_generation;
         fill_stale_generation = stale_q[entry][fill_generation];
-        fill_match = match_q[entry];
+        fill_match = match_q[entry] & match_handle_q[entry];
+        fill_marked = match_q[entry];
       end
     end
   end
 
   assign fill_expected = fill_held & fill_in_range & fill_busy & fill_waiting & fill_sent & fill_same_generation & ~fill_match;
   assign fill_stale = fill_held & fill_in_range & fill_stale_generation;
-  assign fill_blocked = fill_held & fill_in_range & fill_match;
+  assign fill_blocked = fill_held & fill_in_range & fill_marked;
 
 endmodule
