@@ -334,7 +334,7 @@ Address     Register         Access  Reset        Contents
 0x0C        FILLS            R       0            Fills written into the directory
 0x0D        FAULTS           R       0            Responses with status 2 to 5, LSU and remote
 0x0E        INVALIDATIONS    R       0            ACK messages sent
-0x0F        REPLAYS          R       0            Accesses restarted from their request after a change or a configuration word
+0x0F        REPLAYS          R       0            Accesses restarted from their request after a change
 ==========  ===============  ======  ===========  ==========================================
 
 Other addresses read 0. Writes to read-only registers and to other
@@ -418,11 +418,16 @@ seen and both are correct.
        leaves after the ACK of the change that made it stale. A change of
        another handle leaves the fetch live.
    * - A lookup or fetch and a configuration write
-     - When a configuration word reaches the ``clk`` domain, every lookup in
-       flight restarts from its request, and every fetch that is out is made
-       stale. A lookup taken after the new values are in force therefore
-       never takes a stub fetched before them, and a second fetch of a handle
-       can follow the write.
+     - When a configuration word reaches the ``clk`` domain, each fetch that
+       has left is closed. Its own lookup and the lookups that already wait
+       on it take its fill as before. A lookup that misses on its handle
+       after the word waits for the same fill and then reads the directory
+       again with the new values in force, so a lookup taken after the write
+       never follows a stub fetched before it. No lookup restarts and no
+       fetch is made stale, so each miss is answered by its own fetch however
+       often the ring writes. In the stale-forward revision a lookup that
+       reads the directory again and finds the filled entry older than EPOCH
+       fetches once more.
    * - A fill and an INVALIDATE or MIGRATE of its handle
      - If the message is taken before the fill is written, the fetch is
        stale: its fill is dropped, and the waiting lookups restart from their
@@ -455,10 +460,11 @@ seen and both are correct.
        channel 0 also waits while a fill waits for its slot and while
        lookups that a change restarted walk their chains.
 
-A lookup can be restarted only by a change or a configuration word that is
-taken while it is in flight, so it is restarted at most once for each of them
-during its life. A lookup whose directory read was overtaken by a write to
-its set is also read again; you see this only as extra latency.
+A lookup can be restarted only by a change that is taken while it is in
+flight, so it is restarted at most once for each change during its life. A
+lookup that waited on a fetch closed by a configuration word, and one whose
+directory read was overtaken by a write to its set, read the directory again
+without a restart; you see this only as extra latency.
 
 Resets
 ------
@@ -554,10 +560,11 @@ are older, and entries of epoch 0x010, 0x011 and 0x80F are current.
 
 A write to EPOCH takes effect in the ``clk`` domain as any configuration write
 does, so a lookup in flight during the write may compare with either value.
-When the new value is in force, every lookup in flight restarts and every
-fetch that is out is made stale (see `Ordering`_), so a lookup taken after
-that never follows a stub fetched before it. Write the new stubs to memory
-before you raise EPOCH past the old entries' epochs.
+When the new value is in force, each fetch that has left is closed (see
+`Ordering`_): a lookup that misses after that waits for the fill, reads the
+directory again and compares the filled entry with the new value, so it never
+follows a stub fetched before the write. Write the new stubs to memory before
+you raise EPOCH past the old entries' epochs.
 
 Lookups that meet an older entry
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -570,9 +577,12 @@ handle (case 3 of `How a lookup is answered`_).
   way since, and the round-robin counter does not advance. The lookup goes on
   with the fill's entry as in cases 1 and 2.
   A fetched stub is followed whatever its epoch, by the lookup that fetched it
-  and by every lookup that waited on that fetch, which reads the way that the
-  fill took. The stub is therefore fetched once for each time a lookup misses
-  on the old entry while no fetch of the handle is out.
+  and by every lookup that began to wait on that fetch before a configuration
+  word closed it, which reads the way that the fill took. A lookup that began
+  to wait after that reads the whole set again, and fetches once more if the
+  filled entry is older than EPOCH. The stub is therefore fetched once for each
+  time a lookup misses on the old entry while no fetch of the handle is out,
+  and once more for the lookups that waited on a closed fetch.
 * A remote lookup answers MISS, as at an absent handle.
 * Either sets STATUS[1].
 

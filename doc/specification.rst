@@ -105,7 +105,8 @@ access that it held and that did not take the slot stays waiting in the table
 and is read again later.
 
 Channel 0 is not given the slot for an invalidation or migration update in two
-cases. While a fill waits in the stage register, a change would block the fill
+cases. While a fill waits in the stage register, whether or not its access has
+hopped, a change would block the fill
 in the slot after its issue and in the slot after its write, and a stream of
 changes one every third slot would leave the fill no slot at all. While an
 access that a change has restarted walks its chain (it is issued, or waits to
@@ -172,9 +173,11 @@ it finds nothing there the access waits to replay again without it, and reads
 the whole set before it may fetch, since the handle may have been filled into
 another way since. In
 the stale-forward revision this read follows the fetched stub whatever its
-epoch, as the fill's own access does. A merged access therefore ends within
-one fetch, whatever later lookups of its handle do, unless its entry is
-replaced before its replay.
+epoch, as the fill's own access does. An access that merged onto a fetch
+after a configuration word closed it (see *Fetches and fills* below) instead
+replays as an ordinary read of the whole set. A merged access therefore ends
+within one fetch, or two after a closed one, whatever later lookups of its
+handle do, unless its entry is replaced before its replay.
 
 Remote lookups take the same path without the bounds and rights check, so an
 object whose limit is 0 answers OK. A remote lookup that misses is answered
@@ -282,12 +285,14 @@ including those in R, S and F, using the handle from the message. In the same
 compare it also marks each access whose hop count is above 0, because the
 message may change an earlier handle of that access's chain. The match vector
 is registered at the end of the cycle. From the next cycle on a marked access
-cannot commit a response, issue a hop or write a fill, and it restarts from its
-original request with its hop count at 0. An access that waits on a fetch and
-is marked only by its hop count keeps the fetch, because the message does not
-name the fetched handle. It restarts when the fill takes its slot, after the
-fill has written the directory, so that the restarted walk finds the entry that
-it missed before. Each restarted access holds channel 0's next invalidation or
+cannot commit a response or issue a hop, and it restarts from its original
+request with its hop count at 0. An access that waits on a fetch and is marked
+only by its hop count keeps the fetch, because the message does not name the
+fetched handle, and its fill is not held back by the mark. The access restarts
+when the fill takes its slot, also when the mark arrives in that slot, after
+the fill has written the directory, so that the restarted walk finds the entry
+that it missed before. Only a mark by the fetched handle keeps a fill from its
+slot, and that mark makes the fetch stale. Each restarted access holds channel 0's next invalidation or
 migration update until it answers or waits on a fetch (section Slots).
 
 *Write in S.* The invalidation or migration update reads its set in its issue
@@ -313,8 +318,11 @@ and the reset number. A fetch whose entry is marked by the fetched handle
 becomes stale, and its fill is dropped. The accesses merged onto it have the
 same handle, so the same compare marks them and they restart from their
 original requests too. A configuration word that reaches the ``clk`` domain
-marks every access, so that no lookup after new values of EPOCH or STUB_NODE
-joins a fetch sent before them. The entry and generation of a stale fetch stay busy
+marks no access. It closes each fetch that has left (``closed_q``): the
+fetch stays live for its own access and for those merged onto it before, and a
+miss that merges onto it afterwards records that it must read the directory
+again at the fill (``reread_q``), so that no lookup after new values of EPOCH
+or STUB_NODE takes a stub fetched before them. The entry and generation of a stale fetch stay busy
 until its fill has returned and been dropped. A fill is written only when its
 entry still waits on that generation and its reset number is the current one.
 
@@ -333,8 +341,9 @@ misses can fill all other entries while their fetches wait for channel 0
 credit, and remote lookups from another tile still complete, which frees that
 tile's channel 0.
 
-An access is restarted from its request at most once for each invalidation,
-migration update or configuration word issued during its life. A stale-read replay needs a directory
+An access is restarted from its request at most once for each invalidation
+or migration update issued during its life, and REPLAYS counts these restarts
+as each restarted access is issued again. A stale-read replay needs a directory
 write that landed between the access's read and its select. Stale-read replays
 therefore stop while no fills or channel 0 messages arrive.
 
