@@ -140,6 +140,13 @@ module odc_tb;
   // change meanwhile.
   localparam int RESTART_REISSUE = 4;
 
+  // Cycles from a STUB_FETCH leaving to the response of its lookup, beyond
+  // the memory's delay, while configuration words keep arriving. The fill's
+  // second flit follows its first by a cycle, and its lookup answers within
+  // FILL_ANSWER_WAIT of it. A configuration word taken after the fill's
+  // write may restart the lookup, which then reissues and hits.
+  localparam int CONFIG_MISS_EXTRA = 1 + FILL_ANSWER_WAIT + RESTART_REISSUE + HIT_LATENCY;
+
   // Hops of the chain looked up in every in-flight entry beside a stream
   // of INVALIDATE messages
   localparam int WALK_HOPS = 7;
@@ -2906,6 +2913,7 @@ module odc_tb;
       replay_after_way_replaced();
       merges_beside_fills();
       fill_credits_beside_merges();
+      configuration_writes_beside_misses();
     endtask
 
     // ------------------------------------------------------------------
@@ -3351,6 +3359,97 @@ module odc_tb;
       fill_delay_max = 30;
     endtask
 
+    // HOP_LIMIT is written with the value that it holds once every gap ring
+    // cycles, and each write sends a configuration word to the clk domain,
+    // while one lookup misses and memory answers each fetch delay cycles
+    // after it leaves. The writes go on until the lookup has answered or
+    // 5000 cycles have passed. The miss must be answered by the fill of a
+    // single STUB_FETCH, within delay + CONFIG_MISS_EXTRA of that fetch.
+    task automatic miss_beside_configuration_writes(int delay, int gap);
+      handle_t    handle;
+      string      label;
+      bit         writing;
+      bit         taken;
+      bit         answered;
+      logic [7:0] id;
+      longint     fetch_seen;
+      int         fetched;
+      int         writes;
+      int         bound;
+      int         waited;
+      watchdog_limit = cycle + 20000;
+      label = $sformatf("HOP_LIMIT written every %0d ring cycles, fetches answered after %0d cycles", gap, delay);
+      handle = new_object(124);
+      fill_delay_min = delay;
+      fill_delay_max = delay;
+      fetched = times_fetched(handle);
+      fetch_seen = NOT_YET;
+      bound = delay + CONFIG_MISS_EXTRA;
+      writing = 1'b1;
+      taken = 1'b0;
+      answered = 1'b0;
+      id = '0;
+      writes = 0;
+      fork
+        // rewrite HOP_LIMIT
+        while (writing) begin
+          ring_queue.push_back(ring_word(8'd0, RING_WRITE, REG_HOP_LIMIT, {28'h0, ring_hop_limit}));
+          writes++;
+          next_ring_cycle(gap);
+        end
+
+        // one lookup of the handle, after the first writes
+        begin
+          next_cycle(200);
+          lsu_send(good_lookup(handle));
+          for (int step = 0; step < 5000 && !answered; step++) begin
+            next_cycle();
+            if (!taken && lsu_queue.size() == 0 && !lsu_presenting) begin
+              taken = 1'b1;
+              id = last_taken_id;
+            end
+            if (fetch_seen == NOT_YET && find_fetch(handle) >= 0)
+              fetch_seen = fetches[find_fetch(handle)].seen;
+            if (taken)
+              answered = !id_busy[id];
+          end
+          writing = 1'b0;
+        end
+      join
+      wait_configuration(label);
+      wait_idle(label);
+      fetched = times_fetched(handle) - fetched;
+
+      // answered, from one fetch, in time
+      if (!taken)
+        fail($sformatf("%s: the lookup of handle %h was not taken", label, handle));
+      else if (!answered)
+        fail($sformatf("%s: no answer to the lookup of handle %h within 5000 cycles, %0d writes, %0d STUB_FETCH messages of it",
+                       label, handle, writes, fetched));
+      if (fetched != 1)
+        fail($sformatf("%s: %0d STUB_FETCH messages of handle %h for one lookup, expected 1", label, fetched, handle));
+      if (answered && fetch_seen == NOT_YET) begin
+        fail($sformatf("%s: lookup of handle %h answered, but no STUB_FETCH of it was seen", label, handle));
+      end else if (answered) begin
+        waited = int'(id_answered[id] - fetch_seen);
+        $display("FIGURE config_write_miss_wait_%0d_%0d %0d", delay, gap, waited);
+        if (waited > bound)
+          fail($sformatf("%s: lookup of handle %h answered %0d cycles after its STUB_FETCH left, bound %0d", label,
+                         handle, waited, bound));
+      end
+      note($sformatf("%s: %0d writes, %0d STUB_FETCH messages, lookup %s", label, writes, fetched,
+                     answered ? $sformatf("answered %0d cycles after it was taken", id_answered[id] - id_accepted[id])
+                              : "not answered"));
+      fill_delay_min = 8;
+      fill_delay_max = 30;
+    endtask
+
+    task automatic configuration_writes_beside_misses();
+      phase("miss while the ring writes a configuration register");
+      miss_beside_configuration_writes(100, 10);
+      miss_beside_configuration_writes(300, 20);
+    endtask
+
     // Offer a lookup of one handle with a chance of percent in each cycle,
     // while every fetch is answered STREAM_FILL_DELAY cycles after it left,
     // and hold the longest wait from acceptance to response to the bound.
@@ -3747,6 +3846,7 @@ module odc_tb;
       lookups_beside_invalidations();
       restarts_in_every_entry();
       waits_for_places_in_every_entry();
+      hopped_fills_beside_invalidations();
     endtask
 
     // ------------------------------------------------------------------
@@ -4013,6 +4113,86 @@ module odc_tb;
       phase("hopped lookups against steady invalidations");
       lookup_beside_invalidations(7, 20, "seven hops, an INVALIDATE every 20 cycles");
       lookup_beside_invalidations(1, 6, "one hop, an INVALIDATE every 6 cycles");
+    endtask
+
+    // The chain's forwarding entries are held and its object is not, so the
+    // lookup hops, misses at the object and waits for its fill, which memory
+    // sends 40 cycles after the fetch. One INVALIDATE of an absent handle
+    // arrives every gap cycles, and the lookup is offered in cycle lead of
+    // the stream. Channel 0 takes no change while the fill waits for its
+    // slot, so the fill is written, and the lookup, marked by its hop count,
+    // restarts once and walks the whole chain again. It must answer within
+    // FILL_ANSWER_WAIT + RESTART_REISSUE + HIT_LATENCY + 2 per hop of the
+    // fill's second flit.
+    task automatic hopped_fill_beside_invalidations(int hops, int gap, int lead, string label);
+      handle_t chain;
+      handle_t object;
+      longint  acks;
+      int      sent;
+      int      bound;
+      int      waited;
+      int      fetched;
+      watchdog_limit = cycle + 20000;
+      chain = new_chain(hops, 44);
+      lsu_send(good_lookup(chain));
+      wait_idle("cache the chain");
+
+      // drop the object from the directory
+      object = chain;
+      for (int hop = 0; hop < hops; hop++)
+        object = model.current_stub(object).successor;
+      move_object(object);
+      wait_idle("drop the chain's object from the directory");
+
+      // walk the chain beside the INVALIDATE stream
+      fill_delay_min = 40;
+      fill_delay_max = 40;
+      fill_arrivals.delete();
+      log_fills = 1'b1;
+      fetched = times_fetched(object);
+      bound = FILL_ANSWER_WAIT + RESTART_REISSUE + HIT_LATENCY + 2 * hops;
+      channel0_wait_most = 0;
+      acks = count_acks;
+      walk_beside_invalidations(chain, '0, 1'b0, gap, lead, 300, waited, sent);
+      wait_idle(label);
+      log_fills = 1'b0;
+      fetched = times_fetched(object) - fetched;
+
+      // answered from one fill, in time, every change acknowledged
+      if (waited < 0) begin
+        fail($sformatf("%s: no answer to the lookup of a %0d-hop chain whose object misses, within 2000 cycles of INVALIDATE messages",
+                       label, hops));
+      end else if (fill_arrivals.size() != 1) begin
+        fail($sformatf("%s: %0d fills in the phase, %0d STUB_FETCH messages of the object, expected 1", label,
+                       fill_arrivals.size(), fetched));
+      end else begin
+        waited = int'(id_answered[last_taken_id] - fill_arrivals[0]);
+        $display("FIGURE hopped_fill_answer_wait_hops_%0d_gap_%0d_shift_%0d %0d", hops, gap, lead % gap, waited);
+        if (waited > bound)
+          fail($sformatf("%s: lookup of a %0d-hop chain answered %0d cycles after its fill arrived, bound %0d", label,
+                         hops, waited, bound));
+      end
+      if (count_acks - acks != sent)
+        fail($sformatf("%s: %0d of %0d INVALIDATE messages acknowledged", label, count_acks - acks, sent));
+      note($sformatf("%s: %0d STUB_FETCH messages of the object, %0d INVALIDATE messages acknowledged, longest wait %0d cycles",
+                     label, fetched, count_acks - acks, channel0_wait_most));
+      fill_delay_min = 8;
+      fill_delay_max = 30;
+    endtask
+
+    task automatic hopped_fills_beside_invalidations();
+      phase("fill of a hopped lookup against a stream of invalidations");
+
+      // offer the lookup in each cycle of the stream's period
+      for (int shift = 0; shift < 3; shift++)
+        hopped_fill_beside_invalidations(1, 3, 96 + shift,
+                                         $sformatf("one hop, an INVALIDATE every 3 cycles, lookup %0d cycles after one", shift));
+      for (int shift = 0; shift < 4; shift++)
+        hopped_fill_beside_invalidations(1, 4, 96 + shift,
+                                         $sformatf("one hop, an INVALIDATE every 4 cycles, lookup %0d cycles after one", shift));
+      for (int shift = 0; shift < 3; shift++)
+        hopped_fill_beside_invalidations(3, 3, 96 + shift,
+                                         $sformatf("three hops, an INVALIDATE every 3 cycles, lookup %0d cycles after one", shift));
     endtask
 
     // The hold must act in every entry of the in-flight table. LSU lookups
