@@ -143,9 +143,8 @@ module odc_tb;
   // Cycles from a STUB_FETCH leaving to the response of its lookup, beyond
   // the memory's delay, while configuration words keep arriving. The fill's
   // second flit follows its first by a cycle, and its lookup answers within
-  // FILL_ANSWER_WAIT of it. A configuration word taken after the fill's
-  // write may restart the lookup, which then reissues and hits.
-  localparam int CONFIG_MISS_EXTRA = 1 + FILL_ANSWER_WAIT + RESTART_REISSUE + HIT_LATENCY;
+  // FILL_ANSWER_WAIT of it. A configuration word restarts no lookup.
+  localparam int CONFIG_MISS_EXTRA = 1 + FILL_ANSWER_WAIT;
 
   // Hops of the chain looked up in every in-flight entry beside a stream
   // of INVALIDATE messages
