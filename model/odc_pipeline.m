@@ -6,6 +6,7 @@ const
   PLACE_COUNT: 1;
   HOP_LIMIT: 1;
   LSU_LOOKUPS: 2;
+  FILL_LOOKUPS: 3;
   STUB_DEPTH: 4;
   FILL_BUFFER: 2;
 
@@ -40,7 +41,7 @@ type
   Hops: 0..HOP_LIMIT;
   Status: enum { OK, HOP_FAULT, NO_OBJECT };
   StubKind: enum { NONE, OBJECT, FORWARD };
-  Traffic: enum { CHANGES, STREAM };
+  Traffic: enum { CHANGES, STREAM, FILLS };
 
   Stub: record
     kind: StubKind;
@@ -147,7 +148,7 @@ var
   stale: array [Entry] of array [Generation] of StaleFetch;
   request: Handle;
   request_taken: boolean;
-  lsu_left: 0..LSU_LOOKUPS;
+  lsu_left: 0..FILL_LOOKUPS;
   credit: 0..1;
   reset_number: ResetNumber;
   resets_left: 0..1;
@@ -483,7 +484,7 @@ ruleset t: Traffic do
     reset_clk_domain();
     reset_number := 0;
     serial := 0;
-    lsu_left := LSU_LOOKUPS;
+    lsu_left := (t = FILLS) ? FILL_LOOKUPS : LSU_LOOKUPS;
     undefine stubs;
     stub_count := 0;
     answered := 0;
@@ -521,7 +522,7 @@ ruleset t: Traffic do
     else
       undefine update;
       updates_left := 1;
-      resets_left := 1;
+      resets_left := (t = CHANGES) ? 1 : 0;
     end;
   end;
 end;
@@ -1094,7 +1095,7 @@ begin
 end;
 
 rule "home migrates B to C"
-  home = HOME_IDLE & updates_left > 0
+  traffic = CHANGES & home = HOME_IDLE & updates_left > 0
 ==>
 begin
   memory[B].kind := FORWARD;
@@ -1110,7 +1111,7 @@ begin
 end;
 
 rule "home relocates B"
-  home = HOME_IDLE & updates_left > 0
+  traffic = CHANGES & home = HOME_IDLE & updates_left > 0
 ==>
 begin
   memory[B].version := 1;
