@@ -37,7 +37,7 @@ MODEL_COUNTEREXAMPLES := \
   odc_pipeline:RULE_RESET_NUMBER:fill+for+another+handle \
   odc_pipeline:RULE_MERGED_TAKE_FILL:stub+fetched+again \
   odc_pipeline:RULE_WAY_MISS_READS_SET:a+handle+is+in+one+way+at+most \
-  odc_pipeline:RULE_CONFIGURATION_MARK:response+from+a+stub+that+the+epoch+retired \
+  odc_pipeline:RULE_CLOSED_FETCH_REREAD:response+from+a+stub+that+the+epoch+retired \
   odc_pipeline:RULE_HOLD_FOR_FILL:fill+waits+too+long+for+its+slot \
   odc_pipeline:RULE_HOLD_FOR_RESTART:lookup+restarted+twice+without+waiting+on+a+fetch \
   odc_pipeline:RULE_HOPPED_KEEP_FETCH:lookup+waits+on+a+second+fetch

@@ -24,7 +24,7 @@ const
   RULE_RESET_NUMBER: true;
   RULE_MERGED_TAKE_FILL: true;
   RULE_HOPPED_KEEP_FETCH: true;
-  RULE_CONFIGURATION_MARK: true;
+  RULE_CLOSED_FETCH_REREAD: true;
   RULE_HOLD_FOR_FILL: true;
   RULE_HOLD_FOR_RESTART: true;
   RULE_WAY_MISS_READS_SET: true;
@@ -103,8 +103,13 @@ type
     owner: Entry;
     deferred: boolean;
     restarted: boolean;
+    closed: boolean;
+    reread: boolean;
     used: Versions;
     fetched: array [Handle] of boolean;
+
+    -- taken or restarted after a raised epoch retired the old stub of A (ghost)
+    after_raise: boolean;
 
     -- stream traffic only (ghost)
     restarts: 0..1;
@@ -174,10 +179,8 @@ var
   updates_left: 0..1;
   acked: Versions;
 
-  -- version of A below which no response may be committed once the epoch
-  -- that retired it is in force (ghost)
-  retiring: boolean;
-  retired: Version;
+  -- the old stub of A retired by a raised epoch now in force (ghost)
+  retired: boolean;
 
   -- stream traffic only
   stream_arrived: boolean;
@@ -350,6 +353,9 @@ begin
     a.read := READ_SET;
     a.deferred := false;
     a.restarted := true;
+    a.after_raise := retired;
+    undefine a.closed;
+    undefine a.reread;
     undefine a.fetch;
     undefine a.generation;
     undefine a.fill_way;
@@ -426,15 +432,6 @@ begin
   end;
 end;
 
-procedure mark_all();
-begin
-  for e: Entry do
-    if ift[e].state != IDLE then
-      restart(e);
-    end;
-  end;
-end;
-
 -- Hold channel 0 while an access that a change restarted walks its chain.
 function restart_walking(): boolean;
 begin
@@ -504,8 +501,7 @@ ruleset t: Traffic do
     for h: Handle do
       acked[h] := 0;
     end;
-    retiring := false;
-    retired := 0;
+    retired := false;
     stream_arrived := false;
     fill_wait := 0;
 
@@ -594,7 +590,12 @@ begin
     else
       a.state := READY;
       undefine a.owner;
-      if !RULE_MERGED_TAKE_FILL then
+      -- A lookup that merged after a configuration word closed the fetch reads
+      -- the set as if it had never merged, and meets the new epoch there.
+      if a.reread then
+        a.read := READ_SET;
+        a.fetched[a.current] := false;
+      elsif !RULE_MERGED_TAKE_FILL then
         a.read := READ_SET;
       elsif s.kind = NONE then
         a.read := READ_NOTHING;
@@ -603,6 +604,7 @@ begin
         a.read := READ_FILL_WAY;
         a.fill_way := w;
       end;
+      undefine a.reread;
     end;
   end;
 end;
@@ -737,6 +739,7 @@ ruleset victim: Way do
         restart_at_fill(e);
       else
         issue_fill_pass(e, f.stub, new_r);
+        undefine ift[e].closed;
         undefine ift[e].fetch;
         undefine ift[e].generation;
         undefine ift[e].fill_way;
@@ -799,6 +802,7 @@ ruleset victim: Way do
           ift[m].read := READ_SET;
           ift[m].deferred := false;
           ift[m].restarted := false;
+          ift[m].after_raise := retired;
           for h: Handle do
             ift[m].fetched[h] := false;
           end;
@@ -830,8 +834,8 @@ ruleset victim: Way do
     if stage_f.kind != EMPTY then
       e := stage_f.entry;
       assert response_count < PLACE_COUNT "response queue overflow";
-      if !isundefined(ift[e].used[A]) then
-        assert ift[e].used[A] >= retired "response from a stub that the epoch retired";
+      if ift[e].after_raise & !isundefined(ift[e].used[A]) then
+        assert ift[e].used[A] = 1 "response from a stub that the epoch retired";
       end;
       responses[response_count].status := stage_f.status;
       responses[response_count].used := ift[e].used;
@@ -902,6 +906,7 @@ ruleset victim: Way do
               if registered[m].current = a.current then
                 a.state := MERGED;
                 a.owner := m;
+                a.reread := RULE_CLOSED_FETCH_REREAD & registered[m].closed;
                 done := true;
               end;
             end;
@@ -913,6 +918,7 @@ ruleset victim: Way do
                   if stale[m][k].handle = a.current then
                     a.state := MERGED;
                     a.owner := m;
+                    a.reread := false;
                     done := true;
                   end;
                 end;
@@ -922,6 +928,7 @@ ruleset victim: Way do
           if !done then
             a.state := FETCH;
             a.fetch := PENDING;
+            a.closed := false;
             -- A read of the fill's way alone finds no vacant way either.
             if o.found.hit then
               a.fill_way := o.found.way;
@@ -981,13 +988,15 @@ ruleset victim: Way do
     if s_compare then
       mark_change(update.handle, s_serial);
     end;
+
+    -- close the fetches that have left
     if configuration_mark then
-      if RULE_CONFIGURATION_MARK then
-        mark_all();
-      end;
-      if retiring then
-        retired := 1;
-        retiring := false;
+      for m: Entry do
+        if ift[m].state = FETCH then
+          if ift[m].fetch = SENT then
+            ift[m].closed := true;
+          end;
+        end;
       end;
     end;
     change_issued_last := update_issued;
@@ -1142,10 +1151,6 @@ rule "clk reset"
 begin
   reset_clk_domain();
   configuration_arrived := false;
-  if retiring then
-    retired := 1;
-    retiring := false;
-  end;
   reset_number := (reset_number + 1) % 2;
   resets_left := 0;
 end;
@@ -1170,7 +1175,7 @@ begin
   memory[A].version := 1;
   ring_epoch := 1;
   configuration_arrived := true;
-  retiring := true;
+  retired := true;
 end;
 
 -- Properties
