@@ -19,9 +19,11 @@ MODEL_CFLAGS := -O2 -mcx16
 # the fill of the next fetch from that entry, which is of another handle.
 # Without RULE_MERGED_TAKE_FILL a merged lookup reads the whole set after the
 # fill, meets the fetched forwarding entry older than the epoch, and fetches it
-# again. The last three switches need the stream traffic, whose changes never
-# stop: without them a fill waits for a stream of changes, and a lookup that
-# has hopped is restarted again and again.
+# again. Without RULE_CONFIGURATION_CLOSES each configuration word restarts
+# every lookup, and the configuration traffic, whose words never stop, sends a
+# missing lookup to a second fetch. The last three switches need the stream
+# traffic, whose changes never stop: without them a fill waits for a stream of
+# changes, and a lookup that has hopped is restarted again and again.
 MODEL_COUNTEREXAMPLES := \
   odc_messages:RULE_RESERVED_ENTRIES:deadlock \
   odc_messages:RULE_RESERVED_ENTRIES,HOME_UPDATES:deadlock \
@@ -38,6 +40,7 @@ MODEL_COUNTEREXAMPLES := \
   odc_pipeline:RULE_MERGED_TAKE_FILL:stub+fetched+again \
   odc_pipeline:RULE_WAY_MISS_READS_SET:a+handle+is+in+one+way+at+most \
   odc_pipeline:RULE_CLOSED_FETCH_REREAD:response+from+a+stub+that+the+epoch+retired \
+  odc_pipeline:RULE_CONFIGURATION_CLOSES:lookup+waits+on+a+second+fetch \
   odc_pipeline:RULE_HOLD_FOR_FILL:fill+waits+too+long+for+its+slot \
   odc_pipeline:RULE_HOLD_FOR_RESTART:lookup+restarted+twice+without+waiting+on+a+fetch \
   odc_pipeline:RULE_HOPPED_KEEP_FETCH:lookup+waits+on+a+second+fetch

@@ -24,6 +24,7 @@ const
   RULE_RESET_NUMBER: true;
   RULE_MERGED_TAKE_FILL: true;
   RULE_HOPPED_KEEP_FETCH: true;
+  RULE_CONFIGURATION_CLOSES: true;
   RULE_CLOSED_FETCH_REREAD: true;
   RULE_HOLD_FOR_FILL: true;
   RULE_HOLD_FOR_RESTART: true;
@@ -41,7 +42,7 @@ type
   Hops: 0..HOP_LIMIT;
   Status: enum { OK, HOP_FAULT, NO_OBJECT };
   StubKind: enum { NONE, OBJECT, FORWARD };
-  Traffic: enum { CHANGES, STREAM, FILLS };
+  Traffic: enum { CHANGES, STREAM, FILLS, CONFIGURATION };
 
   Stub: record
     kind: StubKind;
@@ -114,6 +115,8 @@ type
     -- stream traffic only (ghost)
     restarts: 0..1;
     restart_serial: Serial;
+
+    -- stream and configuration traffic only (ghost)
     waits: 0..1;
   end;
 
@@ -367,6 +370,12 @@ begin
   end;
 end;
 
+-- Traffic in which a lookup of A or B waits on one fetch at most
+function one_fetch(): boolean;
+begin
+  return traffic = STREAM | traffic = CONFIGURATION;
+end;
+
 -- Count the restarts of the stream traffic. A change that marks an access
 -- twice, at issue and in S, restarts it once.
 procedure count_restart(e: Entry; s: Serial);
@@ -505,10 +514,14 @@ ruleset t: Traffic do
     stream_arrived := false;
     fill_wait := 0;
 
-    -- The stream rewrites the entry of A, held in way 0, without changing it.
-    if t = STREAM then
+    -- hold A in way 0
+    if t = STREAM | t = CONFIGURATION then
       directory[0].tag := A;
       directory[0].stub := memory[A];
+    end;
+
+    -- The stream rewrites the entry of A without changing it.
+    if t = STREAM then
       update.kind := MIGRATE;
       update.handle := A;
       update.successor := B;
@@ -517,7 +530,7 @@ ruleset t: Traffic do
       resets_left := 0;
     else
       undefine update;
-      updates_left := 1;
+      updates_left := (t = CONFIGURATION) ? 0 : 1;
       resets_left := (t = CHANGES) ? 1 : 0;
     end;
   end;
@@ -808,6 +821,8 @@ ruleset victim: Way do
           end;
           if traffic = STREAM then
             ift[m].restarts := 0;
+          end;
+          if one_fetch() then
             ift[m].waits := 0;
           end;
           new_r := make_lookup(m, request);
@@ -892,9 +907,11 @@ ruleset victim: Way do
           assert !(o.found.hit & a.fetched[a.current]) "stub fetched again without a change";
           a.fetched[a.current] := true;
           a.read := READ_SET;
-          if traffic = STREAM then
+          if one_fetch() then
             assert a.waits = 0 "lookup waits on a second fetch";
             a.waits := 1;
+          end;
+          if traffic = STREAM then
             a.restarts := 0;
           end;
 
@@ -990,7 +1007,7 @@ ruleset victim: Way do
     end;
 
     -- close the fetches that have left
-    if configuration_mark then
+    if configuration_mark & RULE_CONFIGURATION_CLOSES then
       for m: Entry do
         if ift[m].state = FETCH then
           if ift[m].fetch = SENT then
@@ -999,6 +1016,17 @@ ruleset victim: Way do
         end;
       end;
     end;
+
+    -- Without the closed fetches a configuration word restarts every access
+    -- and turns every fetch that has left stale.
+    if configuration_mark & !RULE_CONFIGURATION_CLOSES then
+      for m: Entry do
+        if ift[m].state != IDLE then
+          restart(m);
+        end;
+      end;
+    end;
+
     change_issued_last := update_issued;
     change_written_last := s_write;
 
@@ -1039,7 +1067,7 @@ end;
 -- The skid register takes a request only after a cycle that began with it empty.
 ruleset h: Handle do
   rule "lsu presents a lookup"
-    isundefined(request) & !request_taken & lsu_left > 0 & (traffic != STREAM | h != C)
+    isundefined(request) & !request_taken & lsu_left > 0 & (h != C | !one_fetch())
   ==>
   begin
     request := h;
@@ -1153,6 +1181,14 @@ begin
   configuration_arrived := false;
   reset_number := (reset_number + 1) % 2;
   resets_left := 0;
+end;
+
+-- The ring writes HOP_LIMIT again with the value that it holds.
+rule "ring writes a configuration register"
+  traffic = CONFIGURATION & !configuration_arrived
+==>
+begin
+  configuration_arrived := true;
 end;
 
 rule "ring advances migration epoch"
