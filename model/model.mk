@@ -21,9 +21,10 @@ MODEL_CFLAGS := -O2 -mcx16
 # fill, meets the fetched forwarding entry older than the epoch, and fetches it
 # again. Without RULE_CONFIGURATION_CLOSES each configuration word restarts
 # every lookup, and the configuration traffic, whose words never stop, sends a
-# missing lookup to a second fetch. The last three switches need the stream
+# missing lookup to a second fetch. The last four switches need the stream
 # traffic, whose changes never stop: without them a fill waits for a stream of
-# changes, and a lookup that has hopped is restarted again and again.
+# changes, also when its lookup has hopped, and a lookup that has hopped is
+# restarted again and again.
 MODEL_COUNTEREXAMPLES := \
   odc_messages:RULE_RESERVED_ENTRIES:deadlock \
   odc_messages:RULE_RESERVED_ENTRIES,HOME_UPDATES:deadlock \
@@ -42,6 +43,7 @@ MODEL_COUNTEREXAMPLES := \
   odc_pipeline:RULE_CLOSED_FETCH_REREAD:response+from+a+stub+that+the+epoch+retired \
   odc_pipeline:RULE_CONFIGURATION_CLOSES:lookup+waits+on+a+second+fetch \
   odc_pipeline:RULE_HOLD_FOR_FILL:fill+waits+too+long+for+its+slot \
+  odc_pipeline:RULE_HOPPED_FILL_TAKES_SLOT:fill+waits+too+long+for+its+slot \
   odc_pipeline:RULE_HOLD_FOR_RESTART:lookup+restarted+twice+without+waiting+on+a+fetch \
   odc_pipeline:RULE_HOPPED_KEEP_FETCH:lookup+waits+on+a+second+fetch
 

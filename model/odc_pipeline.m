@@ -27,6 +27,7 @@ const
   RULE_CONFIGURATION_CLOSES: true;
   RULE_CLOSED_FETCH_REREAD: true;
   RULE_HOLD_FOR_FILL: true;
+  RULE_HOPPED_FILL_TAKES_SLOT: true;
   RULE_HOLD_FOR_RESTART: true;
   RULE_WAY_MISS_READS_SET: true;
 
@@ -164,6 +165,10 @@ var
   change_issued_last: boolean;
   change_written_last: boolean;
   serial: Serial;
+
+  -- entries marked in the last cycle for their hop alone, while they waited
+  -- on their own fetch
+  hop_marked: array [Entry] of boolean;
 
   responses: array [PlaceIndex] of Response;
   response_count: 0..PLACE_COUNT;
@@ -429,6 +434,9 @@ begin
       elsif RULE_MARK_HOPPED & ift[e].hops > 0 then
         if RULE_HOPPED_KEEP_FETCH & waits_on_fetch(e) then
           ift[e].deferred := true;
+          if !RULE_HOPPED_FILL_TAKES_SLOT & ift[e].state = FETCH then
+            hop_marked[e] := true;
+          end;
           if traffic = STREAM then
             ift[e].restart_serial := s;
           end;
@@ -476,6 +484,9 @@ begin
   turn_ch0 := false;
   change_issued_last := false;
   change_written_last := false;
+  for e: Entry do
+    hop_marked[e] := false;
+  end;
   credit := 1;
   undefine responses;
   response_count := 0;
@@ -637,8 +648,10 @@ ruleset victim: Way do
   var
     registered: array [Entry] of Access;
     hold_for_restart: boolean;
+    fill_ready: boolean;
     fill_waiting: boolean;
     fill_taken: boolean;
+    fill_held: array [Entry] of boolean;
     configuration_mark: boolean;
     s_compare: boolean;
     s_serial: Serial;
@@ -674,6 +687,10 @@ ruleset victim: Way do
     s_stale_forward := false;
     update_issued := false;
     fill_taken := false;
+    fill_held := hop_marked;
+    for m: Entry do
+      hop_marked[m] := false;
+    end;
 
     -- send the acknowledgement
     if home = WRITTEN & (!RULE_ACK_AFTER_RESPONSES | ack_wait = 0) then
@@ -703,9 +720,18 @@ ruleset victim: Way do
         end;
       end;
     end;
-    fill_waiting := false;
+    fill_ready := false;
     if arrived > 0 then
-      fill_waiting := fill_live(stubs[0]);
+      fill_ready := fill_live(stubs[0]);
+    end;
+
+    -- Without the rule a mark for the hop alone holds the fill for a cycle,
+    -- and the held fill holds no change back.
+    fill_waiting := fill_ready;
+    if fill_ready then
+      if fill_held[stubs[0].entry] then
+        fill_waiting := false;
+      end;
     end;
 
     -- check whether S takes the slot
@@ -1032,7 +1058,7 @@ ruleset victim: Way do
 
     -- count the cycles that a fill of the stream traffic waits
     if traffic = STREAM then
-      if fill_waiting & !fill_taken then
+      if fill_ready & !fill_taken then
         assert fill_wait < FILL_WAIT_LIMIT "fill waits too long for its slot";
         fill_wait := fill_wait + 1;
       else
