@@ -652,7 +652,7 @@ ruleset victim: Way do
     fill_waiting: boolean;
     fill_taken: boolean;
     fill_held: array [Entry] of boolean;
-    configuration_mark: boolean;
+    configuration_word: boolean;
     s_compare: boolean;
     s_serial: Serial;
     slot_taken: boolean;
@@ -675,7 +675,7 @@ ruleset victim: Way do
   begin
     registered := ift;
     hold_for_restart := RULE_HOLD_FOR_RESTART & restart_walking();
-    configuration_mark := configuration_arrived;
+    configuration_word := configuration_arrived;
     configuration_arrived := false;
     s_compare := false;
     new_r := empty_op();
@@ -1033,7 +1033,7 @@ ruleset victim: Way do
     end;
 
     -- close the fetches that have left
-    if configuration_mark & RULE_CONFIGURATION_CLOSES then
+    if configuration_word & RULE_CONFIGURATION_CLOSES then
       for m: Entry do
         if ift[m].state = FETCH then
           if ift[m].fetch = SENT then
@@ -1045,7 +1045,7 @@ ruleset victim: Way do
 
     -- Without the closed fetches a configuration word restarts every access
     -- and turns every fetch that has left stale.
-    if configuration_mark & !RULE_CONFIGURATION_CLOSES then
+    if configuration_word & !RULE_CONFIGURATION_CLOSES then
       for m: Entry do
         if ift[m].state != IDLE then
           restart(m);
