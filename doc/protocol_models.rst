@@ -128,8 +128,10 @@ cycles.
      - Two entries with original and current handle, hop count, response
        place, fetch state, generation bit, fill way, the entry that a merged
        access waits on, what its next replay reads (the set, the fill's way or
-       nothing), and flags for a fetch kept for a mark and for a restart,
-       plus the stale flag and handle of each generation.
+       nothing), and flags for a fetch kept for a mark, for a restart, for a
+       fetch that a configuration word closed and for a merged access that
+       must read the set at the fill, plus the stale flag and handle of each
+       generation.
    * - Compare ports
      - The compare of a change against every current handle and every access
        that has hopped, at its issue and again in S, registered for the next
@@ -144,13 +146,14 @@ cycles.
    * - Home and ring
      - Memory holds A forwarding to B, and objects B and C.
 
-The start state picks one of two kinds of traffic. In the changes traffic the
+The start state picks one of four kinds of traffic. In the changes traffic the
 LSU makes two lookups of any handle. The home makes one change: A migrates to
 C, B migrates to C, B is relocated, or A is moved to C in memory and retired by
 raising the migration epoch without an update. The ring can also raise the
 epoch once with memory unchanged, and the clk domain can be reset once. A
-raised epoch reaches the clk domain as a configuration word, which marks every
-access at the end of the cycle in which it arrives.
+raised epoch reaches the clk domain as a configuration word. The epoch is
+compared with the new value from the next cycle on, and at the end of that
+cycle the word closes each fetch that has left (decision 14).
 
 In the stream traffic the directory starts with A in way 0, the LSU makes two
 lookups of A or B, and the home sends migrations of A to B without end, each of
@@ -158,6 +161,17 @@ which rewrites the entry of A with what it already holds. Every change marks
 the accesses that have hopped and blocks the slots around its write, but no
 stub changes, so the stream checks the bounds on waiting in `Properties`_. It
 has no reset, no epoch change and no acknowledgement.
+
+In the fills traffic the set starts empty, the LSU makes three lookups of any
+handle, and the home migrates A to C once, with no epoch change and no reset.
+The third lookup is what P10 needs. With two lookups and one change, as in the
+changes traffic, that case does not arise.
+
+In the configuration traffic the directory starts with A in way 0, the LSU
+makes two lookups of A or B, and the ring writes HOP_LIMIT with the value that
+it holds, without end and at most once a cycle. There is no change, reset or
+epoch change, so the traffic checks that a miss is answered by one fetch however
+often configuration words arrive.
 
 The hop limit is 1, so a lookup of A after B has migrated to C ends in a
 hop-limit fault. The epoch check of the stale-forward ECO revision is always
@@ -170,7 +184,7 @@ changes traffic, other sets and the other two ways, the 256-cycle sweep (a
 reset is one step), a ring reset, bounds and rights, and out-of-order answers
 from memory. Memory never holds a stub that is not valid, so the NO_OBJECT
 answer of a merged access after such a fill is in the model but never reached.
-The LSU makes at most two lookups in a run.
+The LSU makes at most two lookups in a run, and three in the fills traffic.
 
 Properties
 ----------
@@ -191,8 +205,9 @@ Properties
      - checked when a response leaves ``lsu_rsp`` or a remote response leaves
        channel 1
      - checked when a response leaves ``lsu_rsp``
-   * - Retired stubs: no response committed after a raised epoch is in force
-       uses a stub that the raise retired
+   * - Retired stubs: no lookup taken or restarted after a raised epoch is in
+       force answers with a stub that the raise retired (a lookup in flight
+       during the raise may still use it)
      - not modelled
      - checked when a response is committed in F
    * - Order: an acknowledgement never leaves before a response committed
@@ -208,13 +223,15 @@ Properties
    * - Fetch without end
      - an access never fetches the same handle twice between restarts
      - an access never fetches a handle again while it still finds the line
-       that it filled itself, unless it has since waited for a response place
-       or missed at its fill's way
+       that it filled itself, unless it has since waited for a response place,
+       missed at its fill's way or waited on a fetch that a configuration word
+       closed
    * - Bounded waiting
      - not modelled
-     - in the stream traffic, a fill waits at most 3 cycles for its slot, an
-       access is restarted at most once between two fetches that it waits on,
-       and it waits on one fetch at most
+     - in the stream traffic, a fill waits at most 3 cycles for its slot from
+       its arrival, and an access is restarted at most once between two
+       fetches that it waits on. In the stream and configuration traffic a
+       lookup waits on one fetch at most.
 
 A chain's versions are ghost fields. Each stub in memory carries a version, each
 access records the version of every stub it used, and the home records the
@@ -236,20 +253,21 @@ Results
    * - ``odc_messages``
      - 965,375
      - 3,347,922
-     - 20 to 22 s
+     - 22 to 25 s
      - state of 588 bits, about 3 s of search and the rest for the liveness
        property
    * - ``odc_pipeline``
-     - 3,218,535
-     - 12,079,986
-     - 73 to 80 s
-     - state of 367 bits, about 15 s of search and the rest for the liveness
+     - 1,793,687
+     - 6,663,113
+     - 48 to 52 s
+     - state of 383 bits, about 9 s of search and the rest for the liveness
        property
 
 The times are wall clock for the verifier alone on the 15-core build machine,
 with 4 threads, over several runs while other work shared the machine. Each
-verifier takes a further 10 to 11 s to compile. The state counts repeat exactly
-from run to run.
+verifier takes a further 10 to 18 s to compile. The state counts repeat exactly
+from run to run. Of the pipeline model's states, the fills traffic adds about
+289,000 and the configuration traffic about 1,100.
 
 Both models were cut down to stay under the time-out. The message model, first
 run with both tiles under LSU and remote traffic and every update at once, was
@@ -257,7 +275,9 @@ stopped at 62 million states after 300 s, so its traffic was split into the two
 mixes. Before the reset and the migration of B were added, the pipeline model
 took 1.4 million states and 299 s with three LSU lookups per run, and 1.0
 million states and 189 s with two updates per run, so it was cut to two
-lookups and one update.
+lookups and one update. With three lookups the changes traffic takes 11.4
+million states and 343 s, over the time-out, so the third lookup is kept to the
+fills traffic, which has one change and no reset or epoch change.
 
 The pipeline model first took the LSU request and ``lsu_rsp_ready`` as inputs
 of its clock rule, which then had sixteen instances to try in every state.
@@ -265,8 +285,9 @@ With the marks and holds of the merged-lookup rules that took 426 s for 3.2
 million states, nearly all of it in the liveness check. The LSU now acts in
 rules of its own, which brought the same traffic to 79 s. Splitting the changes
 traffic into separate mixes for the updates and for the epoch took only 0.73
-million states, but lost counterexample P10, which needs a change and a
-configuration word in one run.
+million states, at a time when a configuration word restarted every access,
+but lost counterexample P10, which then needed a change and a configuration
+word in one run. P4 still needs both.
 
 Decisions
 ---------
@@ -332,16 +353,22 @@ specification.
 13. A fill with the current reset number that matches neither a waiting entry
     nor a stale fetch is dropped and its buffers returned. The protocol never
     produces one, so the testbench reports it as an error.
-14. A configuration word that reaches the clk domain marks every access at the
-    end of that cycle, so every fetch that is out turns stale and no response
-    is committed from then on with a stub retired by a raised epoch. The epoch
-    is compared in R, and a forwarding entry older than the epoch is a miss at
-    the hop limit as well.
+14. A configuration word that reaches the clk domain marks no access and
+    restarts nothing. At the end of that cycle it closes each fetch that has
+    left. The fetch's own access and the accesses that merged onto it before
+    take its fill as in decision 5. An access that merges onto a closed fetch
+    waits for the same fill and then reads the whole set with the epoch check
+    on, so no lookup taken or restarted after a raised epoch answers with a
+    stub that the raise retired. The epoch is compared in R, and a forwarding
+    entry older than the epoch is a miss at the hop limit as well.
 15. Channel 0 takes no change in the slot after another change's issue, none
     while a live fill waits for its slot, and none while an access that a
-    change or configuration word restarted is issued or waits to replay. The
-    hold on a restarted access ends when it answers or waits on a fetch, so it
-    lasts while the LSU holds back responses.
+    change restarted is issued or waits to replay. Only a mark by the fetched
+    handle keeps a fill from its slot, and that mark makes the fetch stale. A
+    mark for the hop alone leaves the fill waiting, so the hold also covers
+    the fills of accesses that have hopped. The hold on a restarted access
+    ends when it answers or waits on a fetch, so it lasts while the LSU holds
+    back responses.
 
 Against the RTL
 ---------------
@@ -557,7 +584,7 @@ Counterexamples
 
 Each counterexample below is what rumur reports with the named rule switched
 off. The search is breadth first, so each counterexample is a shortest one. A,
-B and C are handles, and X and Y are accesses.
+B and C are handles, and X, Y and Z are accesses.
 
 Three rules have no switch, because the models still pass without them. In the
 pipeline model's one set, the replay of decision 4 catches every access that
@@ -613,13 +640,13 @@ P3. ``RULE_GENERATION`` in the pipeline model (20 steps)
    acknowledgement leaves. The old fill of F1 arrives, matches the entry of X
    and completes X with the old stub of B. Fixed by the generation bit.
 
-P4. ``RULE_MERGE_LIVE_ONLY`` in the pipeline model (27 steps)
-   X looks up A, fills it and fetches B. The ring raises the epoch, and the
-   configuration word restarts X and turns the fetch of B stale. Y looks up B
-   and merges onto that stale fetch in the entry of X. X replays, finds A older
-   than the epoch and fetches A from the same entry. The stale fill of B is
-   dropped, and the fill of A wakes Y, whose handle is B. Fixed by matching
-   live fetches only in the S compare.
+P4. ``RULE_MERGE_LIVE_ONLY`` in the pipeline model (29 steps)
+   X looks up A, fills it and fetches B. The home migrates B to C, and the
+   ``MIGRATE`` restarts X and turns the fetch of B stale. The ring raises the
+   epoch while X is reissued, so X finds A older than the epoch and fetches A
+   from the same entry. Y looks up B and merges onto the stale fetch of B in
+   the entry of X. The stale fill of B is dropped, and the fill of A wakes Y,
+   whose handle is B. Fixed by matching live fetches only in the S compare.
 
 P5. ``RULE_MARK_HOPPED`` in the pipeline model (23 steps)
    X fills A (forwarding to B), hops to B and fetches B. A ``MIGRATE`` of A to C
@@ -628,13 +655,14 @@ P5. ``RULE_MARK_HOPPED`` in the pipeline model (23 steps)
    of A.
    Fixed by marking every access that has hopped.
 
-P6. ``RULE_FILL_TAKES_HOP`` in the pipeline model (ECO behaviour, 18 steps)
-   The ring raises the migration epoch to 1 first. X misses on A and fetches,
-   and Y looks up A and holds the only response place. The fill of A
-   (forwarding to B, epoch 0) is written, but X has no place, so it waits at A
-   without its hop. X is reissued, finds A older than the epoch and fetches A
-   again, which it can do without end while the places stay taken. Fixed by
-   letting the fill's access always take its hop.
+P6. ``RULE_FILL_TAKES_HOP`` in the pipeline model (ECO behaviour, 17 steps)
+   X misses on A and fetches, and Y looks up A and holds the only response
+   place. The fill of A (forwarding to B, epoch 0) is written while Y is in S,
+   so X has no place and waits at A without its hop, and Y replays because the
+   fill wrote its set. The ring then raises the migration epoch to 1. Y and
+   then X are reissued and find A older than the epoch, and X misses on the
+   stub that it fetched itself, which it can do without end while the places
+   stay taken. Fixed by letting the fill's access always take its hop.
 
 P7. ``RULE_SET_WRITTEN_REPLAY`` in the pipeline model (14 steps)
    X misses on B and fetches. Y looks up B one cycle later and reads the set
@@ -646,33 +674,36 @@ P8. ``RULE_RESET_NUMBER`` in the pipeline model (12 steps)
    The same as M4, cycle by cycle. A fill of A from before the reset matches
    the entry and generation of a later lookup of B.
 
-P9. ``RULE_MERGED_TAKE_FILL`` in the pipeline model (ECO behaviour, 20 steps)
-   The ring raises the epoch first. X misses on A and fetches, and Y merges
-   onto that fetch. The fetched stub forwards with an epoch older than EPOCH,
-   and X follows it in its fill pass. Woken by the fill, Y reads the whole set,
-   finds the written entry older than the epoch and fetches the same stub
-   again, and so would every merged access of a stream of lookups of A. Fixed
-   by the merged access's read of the fill's way alone, with the epoch check
-   off.
+P9. ``RULE_MERGED_TAKE_FILL`` in the pipeline model (ECO behaviour, 19 steps)
+   X misses on A and fetches, and Y merges onto that fetch. The fetched stub
+   forwards with epoch 0, and X follows it in its fill pass. The ring then
+   raises the epoch. Woken by the fill, Y reads the whole set, finds the
+   written entry older than the epoch and fetches the same stub again, and so
+   would every merged access of a stream of lookups of A. Fixed by the merged
+   access's read of the fill's way alone, with the epoch check off.
 
-P10. ``RULE_WAY_MISS_READS_SET`` in the pipeline model (62 steps)
-   X looks up A and Y looks up C. X fills A and B into the two ways. The home
-   migrates A to C, and the ring raises the epoch, whose configuration word
-   restarts X. X fetches A again, follows it to C and misses, and Y merges
-   onto its fetch of C. The ``MIGRATE`` marks X for its hop, so X keeps the
-   fetch. The fill of C takes way 0 from A, X restarts, and Y waits to read
-   way 0. X fills A into way 0 again, and then C into way 1. Y reads way 0,
-   finds A there and fetches C, and its fill, which could not see way 1,
-   writes C into way 0. Fixed by reading the whole set again after a miss at
-   the fill's way, which the RTL does from commit 9a90d59.
+P10. ``RULE_WAY_MISS_READS_SET`` in the pipeline model (fills traffic, 56 steps)
+   X looks up A and Y looks up B, and both misses choose way 0 of the empty
+   set. The home moves A to C in memory. The fill of A takes way 0, and X
+   follows it to C, misses and fetches C for way 1. The fill of B takes way 0
+   from A, and Y answers. Z looks up C. The ``MIGRATE`` of A marks X for its
+   hop, so X keeps the fetch, and Z merges onto it. The fill of C takes way 1,
+   X restarts, and Z waits to read way 1. X misses on A, whose fill takes way 1
+   from C, and then on C, whose fill takes way 0 from B. Z reads way 1, finds
+   A there and fetches C, and its fill, which could not see way 0, writes C
+   into way 1. Fixed by reading the whole set again after a miss at the fill's
+   way, which the RTL does from commit 9a90d59.
 
-P11. ``RULE_CONFIGURATION_MARK`` in the pipeline model (ECO behaviour, 19 steps)
-   X looks up A, which is absent, and fetches A (forwarding to B) and then B.
-   While the fill pass of B is in S, the home moves A to C in memory and
-   retires it by raising the epoch. X commits its response in the next cycle
-   with the stub of A that the raise retired. Fixed by marking every access
-   when a configuration word arrives, which also turns every fetch that is out
-   stale.
+P11. ``RULE_CLOSED_FETCH_REREAD`` in the pipeline model (ECO behaviour, 28 steps)
+   X looks up A, which is absent, and fetches A, and memory answers with A
+   forwarding to B. The home then moves A to C in memory and retires it by
+   raising the epoch. Y looks up A in the first cycle of the new epoch, misses
+   and merges onto the fetch of X, which the configuration word has closed.
+   Y takes the fill as a lookup that merged before the word would: it reads
+   only the fill's way, with the epoch check off, follows the retired stub of
+   A to B and answers with it. Fixed by a read of the whole set at the fill
+   for a lookup that merged onto a closed fetch, which finds A older than the
+   epoch and fetches it again.
 
 P12. ``RULE_HOLD_FOR_FILL`` in the pipeline model (stream traffic, 12 steps)
    X misses on B and fetches, and migrations of A issue one every third cycle.
@@ -694,6 +725,25 @@ P14. ``RULE_HOPPED_KEEP_FETCH`` in the pipeline model (stream traffic, 14 steps)
    Restarted at once, X drops its fetch, walks from A again, misses on B and
    waits on a second fetch, and each later migration can do the same. Fixed
    by keeping the fetch and restarting X when its fill has been written.
+
+P15. ``RULE_CONFIGURATION_CLOSES`` in the pipeline model (configuration traffic, 8 steps)
+   X looks up B, which is absent. A configuration word arrives in the cycle
+   of the miss and restarts X, as every word restarts every access without
+   the rule. X misses again and waits on a second fetch. A word in each round
+   trip of a fill keeps X from its answer for as long as the ring writes.
+   Fixed by closing the fetches that have left, and restarting nothing, at a
+   configuration word.
+
+P16. ``RULE_HOPPED_FILL_TAKES_SLOT`` in the pipeline model (stream traffic, 14 steps)
+   X looks up A, hops to B and misses, and a migration of A that issues in
+   the same cycle marks X for its hop, so X keeps its fetch. The fill of B
+   arrives and waits in the slot after the migration's issue, in the slot of
+   its write and in the slot after the write. Without the rule the mark of
+   the write holds the fill in that last slot and leaves the slot to channel
+   0, where the next migration issues, and its marks do the same again. The
+   search stops at the fill's fourth cycle. Fixed by holding a fill back only
+   for a mark of the fetched handle, so that a waiting fill of an access that
+   has hopped also holds channel 0.
 
 With every rule in force, neither model reports an error.
 
@@ -743,7 +793,10 @@ Tests for the testbench
 -----------------------
 
 Each case above becomes a test of the top-level testbench, and the
-counterexamples P9 to P14 have no test in the table below. The testbench plays
+counterexamples P9 to P16 have no test in the table below. The starvation of
+P15 and P16 is checked on the RTL by the phases "miss while the ring writes a
+configuration register" of the ``fills`` run and "fill of a hopped lookup
+against a stream of invalidations" of the ``invalidate`` run. The testbench plays
 the network partner and the home memory. Location L0 is the old
 stub of a handle and L1 the new one, and a response with a location means status
 OK with address base plus offset. Unless a test says otherwise, ``lsu_rsp_ready``
