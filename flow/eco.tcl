@@ -93,8 +93,12 @@ proc timing_fails {failures} {
         || [dict get $failures limits] || [dict get $failures feeds]}
 }
 
+# A feed routed again at the default width after the last trim moves its subtree's
+# arrivals, so it earns one more trim: on lookups-17 and a second draw of its pool such a
+# feed took the spread at SS from 44.6 to 54.2 ps and from 35.1 to 50.8 ps.
 proc trim_due {failures} {
-    expr {[dict get $failures spread] > $::layout_clock_spread && $::trims < $::layout_trim_rounds}
+    expr {[dict get $failures spread] > $::layout_clock_spread
+        && ($::trims < $::layout_trim_rounds || $::narrowed_since_trim)}
 }
 
 proc fails {failures} {
@@ -121,6 +125,7 @@ set trims 0
 set root_targets [dict create]
 set moved_buffers [dict create]
 set narrowed_nets {}
+set narrowed_since_trim 0
 while {[fails $failures]} {
     incr round
     if {$round > $layout_repair_rounds} {
@@ -133,6 +138,7 @@ while {[fails $failures]} {
     # trim the clock tree, or repair timing
     if {[trim_due $failures]} {
         incr trims
+        set narrowed_since_trim 0
         # Trim each clock whose own spread is over the limit. The ring clock's tree, which
         # nothing trimmed before, left 42.4 ps at SS on lookups-7, where its builder ran
         # four levels up and down the 89 um ring region.
@@ -172,13 +178,31 @@ while {[fails $failures]} {
         # detours round the congestion: on lookups-11 such a net ran 166.8 um to loads 25 and
         # 35 um from its driver, and moves did not shorten it. Its feed is routed again at
         # the default width.
+        # A clock gate (ICGx1) drives no more than a short wire, so a gate whose tree
+        # buffer is over the limit takes the next drive of its kind. On lookups-17 a gate
+        # 6 um from its buffer gave 61.0 ps, and neither three moves of the buffer halfway
+        # to the gate nor moves of the gate beside the buffer left legalization.
         set moved 0
         set narrowed 0
+        set gates 0
         foreach inst [slow_tree_buffers $clock_slew_limit] {
             set feed [[$inst findITerm A] getNet]
+            set driver [driver_of $feed]
+            if {[regexp {^ICGx([0-9]+)(_.*)$} [[$driver getMaster] getName] -> drive suffix]} {
+                set stronger [[ord::get_db] findMaster ICGx[expr {$drive + 1}]$suffix]
+                if {$stronger ne "NULL"} {
+                    set kept [$driver isDoNotTouch]
+                    $driver setDoNotTouch 0
+                    $driver swapMaster $stronger
+                    $driver setDoNotTouch $kept
+                    incr gates
+                    continue
+                }
+            }
             if {[dict exists $::moved_buffers [$inst getName]] && [$feed getNonDefaultRule] ne "NULL"} {
                 $feed setNonDefaultRule NULL
                 lappend ::narrowed_nets [$feed getName]
+                set ::narrowed_since_trim 1
                 incr narrowed
                 continue
             }
@@ -189,7 +213,7 @@ while {[fails $failures]} {
             $inst setLocation [expr {($x + $driver_x) / 2}] [expr {($y + $driver_y) / 2}]
             incr moved
         }
-        puts "Eco: $moved tree buffers moved toward their drivers, $narrowed feeds routed again at the default width"
+        puts "Eco: $moved tree buffers moved toward their drivers, $gates clock gates given a stronger drive, $narrowed feeds routed again at the default width"
         repair_design
         repair_timing -setup -setup_margin $eco_setup_margin
 

@@ -30,7 +30,9 @@ set layout_hold_margin 8
 set layout_least_hold 6
 set layout_clock_spread 34
 set layout_trim_rounds 2
-set layout_repair_rounds 6
+# Rounds of repair on the routed layout: two trims, the moves and hold repair after them,
+# and a third trim after a feed routed again at the default width
+set layout_repair_rounds 8
 set layout_route_calls 4
 
 # Hand-off
