@@ -701,6 +701,12 @@ proc buffer_far_loads {net source loads span near_source first last} {
         # A stage that finds no free buffer on its way takes one further off it, since a
         # net left unbuffered fails its load limit for certain: on lookups-12, 18 nets of
         # 40 to 70 um found none within the detour once the buffer field was spent.
+        # A first buffer that finds none beside a weak source takes the one on the way
+        # nearest the source: on lookups-16 the one nearest the way's first piece lay
+        # beside the loads, and an INVx1 drove 70 um of a ring net to it at 346.8 ps.
+        if {$spare eq "NULL" && $step == 0 && $near_source} {
+            set spare [buffer_on_way $source [list $lx $ly] $dx $dy]
+        }
         if {$spare eq "NULL"} {
             set spare [buffer_on_way $source [list $lx $ly] [expr {$dx + ($lx - $dx) / $pieces}] [expr {$dy + ($ly - $dy) / $pieces}] 0.0 $::eco_spare_last_detour]
         }

@@ -20,8 +20,9 @@ set eco_spare_passes 6
 set eco_spare_buffer_span 70.0
 
 # An existing net whose new loads lie further than this many um from its old pins takes a
-# spare buffer beside the nearest old pin, since its driver was sized for its old loads
-set eco_spare_tap_span 40.0
+# spare buffer beside the nearest old pin, since its driver was sized for its old loads. At
+# 40, a scan flop's QN in way 2 drove new loads 36 um away at 320.7 ps (eco-metal-17).
+set eco_spare_tap_span 30.0
 
 # A net's first spare buffer may lie this many um from its driver or nearest old pin in
 # any direction
