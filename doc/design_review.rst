@@ -308,10 +308,12 @@ Slot turns, merged lookups and the crossings
      - Every hopped access is still marked, so that no change is missed on an
        earlier handle of a chain. Once a change has restarted accesses,
        channel 0 takes no further change until each of them has answered or
-       waits on a fetch, and an access that waits on a fetch keeps it and
-       restarts when its fill is written.
-     - ``+test=invalidate`` (hopped lookups against steady invalidations)
-     - passes (bench, commit 0c45715)
+       waits on a fetch, and an access that waits on a fetch keeps it,
+       its fill takes its slot despite the mark, and the access restarts
+       when the fill is written.
+     - ``+test=invalidate`` (hopped lookups against steady invalidations;
+       fill of a hopped lookup against a stream of invalidations)
+     - passes (bench, commit d56e7ff)
    * - Q2
      - An LSU replay held in the one stage register through channel 0's turn
        would block the merged passes behind it.

@@ -373,9 +373,13 @@ each clock must arrive within the skew budget below at every corner and mode,
 which a project script checks on the final layout. The flow meets it by
 trimming each early leaf with a chain of delay buffers, on the global routes
 toward a target just below the latest register and again on the extracted
-wires toward the median arrival, and repairs hold once, on the final tree (29.7 ps at SS, 24.4 ps at TT and
-26.7 ps at FF on the layout of commit 64812dc, run record "RTL repairs after
-layout").
+wires toward the median arrival, and repairs hold once, on the final tree
+(36.8 ps at SS, 37.7 ps at TT and 38.3 ps at FF on the layout of commit
+964580d, run lookups-18). A tree buffer that still sees more than the clock
+slew limit is moved toward its driver, its feed is routed again at the default
+width if that fails, and a clock gate that drives it takes the next drive of
+its kind (``ICGx2``); a feed routed again after the last trim earns one more
+trim.
 
 Port registers are not clock gated. They sit on branches matched to the rest of
 the tree, because sign-off holds the registers on port paths within 5% of the
@@ -1268,6 +1272,13 @@ failed (run eco-metal-3). With two buffers at each point, 31 nets found no free
 buffer near their driver and 29 load limits failed (run eco-metal-5), so the
 field holds four.
 
+A second field puts two ``BUFx4`` at each point of a 20 um grid over the ring
+region, inside it. The STATUS logic of the change taps ring nets along the
+whole region, and the ring clusters lie at its north end: with buffers only
+there, an ``INVx1`` at the south end drove 70 um of a ring net to its first
+buffer beside the new loads, and its loads reached 346.8 ps of slew (run
+eco-metal-17).
+
 .. list-table::
    :header-rows: 1
    :widths: 30 30 40
@@ -1278,6 +1289,9 @@ field holds four.
    * - ``buffers_1`` onward
      - 12 um over the registers that the cones read
      - Four ``BUFx4`` and one ``TIELOx1`` at each point
+   * - ``ring_buffers_1`` onward
+     - 20 um along the ring region
+     - Two ``BUFx4`` and one ``TIELOx1`` at each point
 
 Each reserve group holds one gate of each logic kind, two ``BUFx4`` and one
 ``SDFHx1``. The groups lie midway between the core edge and the macro row,
@@ -1311,9 +1325,10 @@ by four flops each, since the chains of ``clk`` are cut by height, and the 8
 ``ring_clk`` flops lengthen chain 7. Repair may give a spare flop a stronger
 drive for its scan hop, and every drive counts as the same kind.
 
-The pool has 1,150 cells (1,114 gates and 36 flops) in 64 clusters and
-groups, of which 38 are buffer field points, and 115 tie cells, and raises the
-utilization by about 0.4 points (run lookups-15). The field's box follows the
+The pool has 1,172 cells (1,136 gates and 36 flops) in 72 clusters and
+groups, of which 41 are points of the first buffer field and 5 of the ring
+region's, and 123 tie cells, and raises the utilization by about 0.4 points
+(run lookups-18). The field's box follows the
 placement of the registers that it covers: it held 48 points on lookups-6.
 
 Metal-only change
@@ -1331,7 +1346,7 @@ never drives a long hop. Its output is the spare flop's scan net, which keeps
 the chain and takes the register's loads too. That net carries the
 register's complement, so it takes the register's name with the suffix ``_n``.
 A new net whose loads lie more than 70 um from its driver, and an existing net
-whose new loads lie more than 40 um from its old pins, takes a free spare
+whose new loads lie more than 30 um from its old pins, takes a free spare
 buffer for each such length among those whose path is at most 1.5 times the
 straight distance, or within 12 um of the driver in any direction for the
 first. The wider way lets the stale-forward bit's crossing to the ring node
@@ -1343,9 +1358,11 @@ taken farthest loads first, and every net takes its first buffer before any
 chain goes on, so that a long net's later buffers never take the ones beside
 another net's driver. A spare
 ``AND2x2`` or ``OR2x2`` with both inputs on the net serves as a buffer too. A
-stage that finds no free buffer within 1.5 times the straight distance takes
-the nearest within 2.5 times, since an unbuffered net fails its load limit for
-certain. A net with no such spare keeps its wire unbuffered, and the stage
+first buffer that finds none within 12 um of its driver takes the one
+nearest the driver within 1.5 times the straight distance. A stage that finds
+no free buffer within 1.5 times the straight distance takes the nearest to its
+share of the way within 2.5 times, since an unbuffered net fails its load
+limit for certain. A net with no such spare keeps its wire unbuffered, and the stage
 names it. An existing net that a cell of the weakest drive drives counts the
 span of its new loads from that driver rather than from its nearest old pin,
 since the driver carries the whole wire. A new
