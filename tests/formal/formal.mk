@@ -12,9 +12,9 @@ entry-proof:
 	@rm -rf $(FORMAL)/remote_entries && mkdir -p $(FORMAL)/remote_entries
 	@for design in good bad; do \
 		mkdir -p $(FORMAL)/remote_entries/$$design && cp -r rtl $(REMOTE_ENTRIES)/*.sv $(REMOTE_ENTRIES)/*.sby $(FORMAL)/remote_entries/$$design/ \
-		&& patch -s -p1 -d $(FORMAL)/remote_entries/$$design < $(REMOTE_ENTRIES)/assertions.patch || exit 1; \
+		&& patch -s -p1 --fuzz=0 -d $(FORMAL)/remote_entries/$$design < $(REMOTE_ENTRIES)/assertions.patch || exit 1; \
 	done
-	@patch -s -p1 -d $(FORMAL)/remote_entries/bad < $(REMOTE_ENTRIES)/remote_miss.patch
+	@patch -s -p1 --fuzz=0 -d $(FORMAL)/remote_entries/bad < $(REMOTE_ENTRIES)/remote_miss.patch
 	@echo "entry_proof: proving the remote entries on the RTL"
 	@cd $(FORMAL)/remote_entries/good && timeout 1800 sby -f prove.sby > prove.log 2>&1; \
 		status=$$?; grep 'DONE' prove.log; \
@@ -67,12 +67,12 @@ define rule_proofs
 			dir=$(1)/$$rule/$$design; \
 			mkdir -p $$dir && cp -r rtl $(REMOTE_ENTRIES)/top.sv $(REMOTE_ENTRIES)/*.sby $(RTL_RULES)/cells.sv $(RTL_RULES)/induct.sby $$dir/ \
 			$(if $(2),&& patch -s -p1 --fuzz=0 -d $$dir < $(2)) \
-			&& patch -s -p1 -d $$dir < $(RTL_RULES)/$${rule}_assertions.patch || exit 1; \
+			&& patch -s -p1 --fuzz=0 -d $$dir < $(RTL_RULES)/$${rule}_assertions.patch || exit 1; \
 		done; \
 		if [ -f $(RTL_RULES)/$${rule}_lemmas.patch ]; then \
-			patch -s -p1 -d $(1)/$$rule/good < $(RTL_RULES)/$${rule}_lemmas.patch || exit 1; fi; \
+			patch -s -p1 --fuzz=0 -d $(1)/$$rule/good < $(RTL_RULES)/$${rule}_lemmas.patch || exit 1; fi; \
 		for bad in $$bads; do \
-			patch -s -p1 -d $(1)/$$rule/$$bad < $(RTL_RULES)/$$bad.patch || exit 1; \
+			patch -s -p1 --fuzz=0 -d $(1)/$$rule/$$bad < $(RTL_RULES)/$$bad.patch || exit 1; \
 		done; \
 	done
 	@for proof in $(4); do \
