@@ -31,11 +31,16 @@ RTL_RULES := tests/formal/rtl_rules
 # A merged lookup waits only on a live fetch of its own handle (merge). The
 # slot arbiter gives channel 0 no change while a fill waits or change_hold is
 # high (change). A fill that waits in the stage register gets the slot within
-# 50 cycles (fill_wait).
+# 50 cycles (fill_wait). A fill that the chase unit holds for a live fetch
+# gets it within 51, with at most 3 free slots going to others, also when its
+# lookup has hopped and channel 0 carries changes (fill_take). The copy that
+# blocks such a fill at every mark fails the search on the free slots, since
+# a wait of 52 cycles lies deeper than the search reaches (two steps a cycle).
 RULE_PROOFS := remote:prove:remote_lsu_entry slot:induct:slot_replay_first+slot_lsu_first \
 	replay:induct:replay_lowest_first merge:induct:merge_keeps_waiting \
 	change:induct:change_fill_waits+change_hold_ignored \
 	fill_wait:induct:change_fill_waits+fill_wait_hop_past_limit \
+	fill_take:induct:fill_take_blocked_by_hop_mark \
 	fill_way:induct:fill_way_highest+fill_way_merged_write
 # The ECO revision fills a miss that met a stale forwarding entry into the way
 # that holds its handle, which the fill way proof's assertions and lemmas rule
