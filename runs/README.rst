@@ -929,3 +929,80 @@ um2).
      - 0
      - --
      - `Fills, merged lookups and change streams <lookup_rules.rst>`_
+
+   * - lookups-16
+     - 964580d
+     - make flow eco; own clock checks pass
+     - +24.8 (flow)
+     - 0
+     - +8.0 (flow)
+     - 0
+     - 0
+     - --
+     - `Configuration words and fills of hopped lookups <config_words.rst>`_
+
+   * - eco-metal-17
+     - 964580d on lookups-16
+     - make eco-layout: 17 load limits fail, equivalence in two steps passes
+     - +24.2 (flow)
+     - 0
+     - +7.7 (flow)
+     - --
+     - 0
+     - --
+     - `Configuration words and fills of hopped lookups <config_words.rst>`_
+
+   * - lookups-17d
+     - ring region field and ways' buffers, gate drive
+     - make eco; own clock check fails, clk 48.7 ps at SS
+     - +23.0 (flow)
+     - 0
+     - +8.1 (flow)
+     - 0
+     - 0
+     - --
+     - `Configuration words and fills of hopped lookups <config_words.rst>`_
+
+   * - eco-metal-18
+     - on lookups-17d
+     - make eco-layout: 0 load limits
+     - +23.7 (flow)
+     - 0
+     - +6.8 (flow)
+     - --
+     - 0
+     - --
+     - `Configuration words and fills of hopped lookups <config_words.rst>`_
+
+   * - lookups-18
+     - 8dd4d99
+     - make flow eco; own checks pass but four-state and table density
+     - +38.9 (flow)
+     - 0
+     - +8.5 (flow)
+     - 0
+     - 0
+     - --
+     - `Configuration words and fills of hopped lookups <config_words.rst>`_
+
+   * - eco-metal-19
+     - 8dd4d99 on lookups-18
+     - make eco-layout: 548 spares, 0 load limits, equivalence in two steps passes
+     - +37.2 (flow)
+     - 0
+     - +2.4 (flow)
+     - --
+     - 0
+     - --
+     - `Configuration words and fills of hopped lookups <config_words.rst>`_
+
+   * - base16
+     - lookups-18, views of 2a89b4e
+     - whole sign-off with --record: SIGNOFF PASS, 29 passed, 71 min
+     - +46.7
+     - 0
+     - +4.6 at FF
+     - 0
+     - 0
+     - --
+     - `Configuration words and fills of hopped lookups <config_words.rst>`_
