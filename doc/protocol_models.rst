@@ -410,107 +410,190 @@ now states the RTL's order, which ``make rule-proof`` proves as well.
 Proofs on the RTL
 ~~~~~~~~~~~~~~~~~
 
-``make rule-proof`` works as ``make entry-proof`` does. For each rule it
-patches assertions into a copy of the RTL under ``build/formal/rtl_rules/``
-and proves them with SymbiYosys. It then patches the rule out of a second copy,
-which carries the same assertions without the lemmas, and a bounded search
-(``abc bmc3``, up to 120 steps) must find a counterexample there. The target
-fails on any other outcome, on a time-out (1800 s for each run) and on a
-missing log line. The patches are in ``tests/formal/rtl_rules/``.
+The rules of the RTL that the models leave unchecked are proved on the RTL
+itself with SymbiYosys, outside integration. Each proof runs on a copy of the
+RTL under ``build/formal/`` into which the rule's assertions are patched. Where
+an induction needed more than the rule, the lemmas are assertions of their own
+(``*_lemmas.patch``) and are proved with it. Each rule also has one or two
+broken copies, which carry the rule's assertions without the lemmas and a
+patch that breaks the rule, and a bounded search (``abc bmc3``, up to 120
+steps) must find a counterexample on each of them. A target fails unless every
+proof ends in ``DONE (PASS, rc=0)`` and every search in ``DONE (FAIL, rc=2)``,
+each run within its 1800 s time-out. Every patch is applied with
+``--fuzz=0``, so a patch that no longer matches the RTL stops the target. The
+patches are in ``tests/formal/remote_entries/`` and ``tests/formal/rtl_rules/``,
+and the logs are ``RULE/good/*.log`` and ``RULE/PATCH/bmc.log`` under
+``build/formal/rtl_rules/``, ``rtl_rules_eco/`` and ``rtl_rules_eco_fill/``.
 
-The formal top is that of ``make entry-proof``. Both clocks, ``rst_n``,
+``make entry-proof`` proves by PDR (``abc pdr``) that entries 46 and 47 are
+never in FETCH or MERGE and hold no stale fetch, and that no LSU lookup holds
+either of them in the stage register, R or S. Its broken copy lets a remote
+lookup miss. ``make rule-proof`` proves the eight rules in the table below,
+and ``make rule-proof-eco`` proves all of them but the fill way on the ECO
+revision's RTL.
+
+The formal top is the same for every proof. Both clocks, ``rst_n``,
 ``ring_rst_n``, ``test_mode`` and every data input are free, so a proof also
 covers resets and credits at any time. Every register starts at zero, with
 the block idle and the directory empty as after the sweep. The SRAM model
-reads free data, except that it keeps the valid bit of the four tag words of
-set 0xA5, which only the fill way proof needs. Where a proof by induction
-needed more than the rule, the lemmas are assertions of their own
-(``*_lemmas.patch``) and are proved with it.
+reads free data. In the rule proofs it keeps the valid bit of the four tag
+words of set 0xA5, which only the fill way proofs need. The remote lookup,
+slot order and change proofs leave ``scan_en`` free. The others hold it at 0,
+the functional mode of the interface specification, because a scan shift
+loads every gated register, the read pointer, the handles and the hop limit
+among them.
+
+Except where a figure names another RTL, the figures come from two runs on
+the RTL of 964580d. The run of 821cd97, with the proof files of that commit,
+gave the fill wait and fill take rows (``make rule-proof`` 2,646 s and
+``make rule-proof-eco`` 1,980 s, side by side, with at most 4 solver
+processes). Every other proof and broken copy ended there as in the run of
+8843737, which gave their times (``make entry-proof`` 128 s,
+``make rule-proof`` 2,441 s and ``make rule-proof-eco`` 1,729 s, side by side,
+with at most 5 solver processes). The proof files of those rules are the
+same at both commits. Times are the wall clock of each SymbiYosys run. Every
+proof ended in ``DONE (PASS, rc=0)`` and every broken copy in
+``DONE (FAIL, rc=2)`` on an assertion of its own rule. In ``make entry-proof``
+the proof passed in 40 s and the broken copy failed at step 12 in 85 s.
+
+In the table, k-induction is ``smtbmc`` with Yices at depth 3, and each broken
+copy is named by its patch.
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 50 18 18
+   :widths: 12 52 14 22
 
    * - Rule
      - Property proved
      - Proof
-     - Broken copy
+     - Broken copies
    * - Remote lookups
      - A remote lookup from channel 0 is issued into entry 46 or 47 only, and
        only while that entry is free (not busy and with no stale fetch) and a
        channel 1 transmit place is free. An LSU request is never given entry
-       46 or 47. In the stage register, in R, in S and in F, every remote
-       lookup holds entry 46 or 47, and every LSU lookup a lower entry.
-       That the two entries never fetch is the proof of ``make entry-proof``.
-     - PDR (``abc pdr``), 22 s
-     - The remote lookup takes the LSU's free entry
-       (``remote_lsu_entry.patch``). Fails at step 6 (40 s).
+       46 or 47. In the stage register, R, S and F, every remote lookup holds
+       entry 46 or 47, and every LSU lookup a lower entry.
+     - PDR, 40 s
+     - ``remote_lsu_entry``, where the remote lookup takes the LSU's free
+       entry, fails at step 6 (78 s).
    * - Slot order
      - At most one operation gets each slot, and none while the sweep runs or
        an operation in S takes the slot. A fill in the stage register whose
        entry is not marked gets the slot, except the slot after a change's
-       issue or write. Otherwise a remote lookup's waiting access in the stage
+       issue or write. Otherwise a remote lookup's replay in the stage
        register gets it when it has a channel 1 place. Channel 0 and the LSU
        side get the slot only when neither of these wants it. Channel 0 wants
        it with a channel 1 place, and in addition a free entry 46 or 47 for a
-       remote lookup, or for a change a last slot that was not another
-       change's issue. The LSU side wants it with an LSU lookup's waiting
-       access in the stage register and its response place, which goes first,
-       or a request taken in the last cycle and a response place. When both
-       want it, the one that did not get the last slot given to either of them
+       remote lookup. For a change it also needs a last slot that was not
+       another change's issue, no fill waiting in the stage register and
+       ``change_hold`` low. The LSU side wants it with an LSU lookup's replay
+       in the stage register and its response place, which goes first, or a
+       request taken in the last cycle and a response place. When both want
+       it, the one that did not get the last slot given to either of them
        gets it. No slot stays unused while any of these wants it.
-     - k-induction (smtbmc with Yices, depth 3), 7 s
-     - Every staged replay ranks above channel 0, as before the repair
-       (``slot_replay_first.patch``): fails at step 14 (35 s). The LSU always
-       goes before channel 0 (``slot_lsu_first.patch``): fails at step 12
-       (29 s).
-   * - Fill way
-     - A fill into set 0xA5 writes exactly one way. While the set has a
-       vacant way it writes the lowest one, and only when none is vacant does
-       it write the way that the round-robin counter names. The counter
-       advances at that fill and at no other fill into the set. Two fills into
-       one set therefore never write the same way while the first one's entry
-       is still valid, unless every way is valid.
-     - k-induction (smtbmc with Yices, depth 3), 933 s
-     - The fill takes the highest vacant way (``fill_way_highest.patch``):
-       fails at step 20 (47 s). Every pass of a fill writes, not only its
-       first (``fill_way_every_pass.patch``): fails at step 24 (215 s).
+     - k-induction, 23 s
+     - ``slot_replay_first``, where every staged replay ranks above channel
+       0, fails at step 14 (96 s). ``slot_lsu_first``, where the LSU always
+       goes before channel 0, fails at step 12 (89 s).
    * - Replay order
      - The table reads the accesses that wait to replay with their response
        place in turn, from the entry after the last one read. For a watched
        entry, any one of the 48, chosen at the first clock edge and then held:
        from a cycle in which it waits with its place, and for as long as it
        keeps waiting, no other entry is read twice for replay before it is
-       read. Lemmas: both pointers stay below 48, the read pointer has not
-       passed the watched entry since the watch began, and every entry read
-       since then lies after the start and not after the pointer.
-     - k-induction (smtbmc with Yices, depth 3), 185 s
-     - The table reads the lowest waiting entry first
-       (``replay_lowest_first.patch``). Fails at step 18 (77 s).
+       read. A merged entry that its fill has woken waits as any other does.
+     - k-induction, 273 s
+     - ``replay_lowest_first``, where the table reads the lowest waiting
+       entry first, fails at step 18 (129 s).
+   * - Merge
+     - A merged entry waits on a busy entry in FETCH whose handle is that of
+       the merged entry's own miss. Once that fetch is sent, its generation is
+       not stale, so the fill that the merged entry waits for is written and
+       not dropped. Before it is sent the generation can still be stale from
+       an earlier fetch, whose fill is dropped as it arrives. The lemmas add
+       that the merged entry and its owner compare alike with a change, so
+       that a mark by handle that restarts the owner restarts both.
+     - k-induction, 35 s
+     - ``merge_keeps_waiting``, where a merged entry keeps waiting through a
+       mark by its handle and its owner restarts without it, fails at step 22
+       (163 s).
+   * - Change (the hold on channel 0)
+     - Channel 0 is granted no invalidation or migration update while a fill
+       waits in the stage register or ``change_hold`` is high.
+       ``change_hold`` is high exactly in the cycle after one in which a busy
+       entry that a mark has restarted since its allocation walks its chain
+       (it is issued, or waits to replay with its response place free).
+     - k-induction, 20 s
+     - ``change_fill_waits``, where channel 0 ignores the waiting fill,
+       fails at step 20 (91 s). ``change_hold_ignored``, where it ignores
+       ``change_hold``, fails at step 14 (68 s).
+   * - Fill wait
+     - A fill that waits in the stage register, not blocked by a mark, gets
+       the slot within 50 cycles. While it waits, S takes at most 16 slots in
+       a row (two lookups of at most 8 hops each), and at most 2 free slots go
+       to others, in the slots after a change issued before the fill began to
+       wait. The lemmas bound the hop limit and every hop count at 8.
+     - k-induction, 21 s
+     - ``change_fill_waits`` fails at step 28 (127 s).
+       ``fill_wait_hop_past_limit``, where a lookup may hop once past the hop
+       limit, fails at step 44 (570 s).
+   * - Fill take
+     - A fill that the chase unit holds for a live fetch gets the slot within
+       51 cycles, and at most 3 slots that S leaves free go to others
+       meanwhile. The fetch is live while its entry is busy in FETCH and has
+       sent it in the fill's generation, and the fill is of the current
+       reset. Nothing is assumed about channel 0 or the lookup's hops.
+     - k-induction, 22 s
+     - ``fill_take_blocked_by_hop_mark``, where a mark for an earlier handle
+       of a hopped lookup's chain blocks the fill, fails at step 30 on the
+       free slot count (222 s).
+   * - Fill way
+     - A fill into set 0xA5 writes exactly one way. While the set has a
+       vacant way it writes the lowest one, and only when none is vacant does
+       it write the way that the round-robin counter names. The counter
+       advances at that fill and at no other fill into the set. Only a fill
+       writes, in its own slot, which goes to the staged entry that waits on
+       its own fetch, and it writes unless its tag word is not valid. The
+       replay of a lookup merged onto that fetch writes nothing.
+     - k-induction, 169 s
+     - ``fill_way_highest``, where the fill takes the highest vacant way,
+       fails at step 20 (112 s). ``fill_way_merged_write``, where a merged
+       lookup's replay writes the fill again, fails at step 24 (325 s).
 
-The times are the wall clock of each SymbiYosys run in ``make rule-proof``
-(24 min 46 s in all, on the RTL of 64812dc), one engine thread each; the
-broken copies' times include their builds. The fill way rule also states that
-only a fill's first pass writes. The logs
-are ``build/formal/rtl_rules/RULE/good/*.log`` and ``RULE/PATCH/bmc.log`` for
-each broken copy.
+The replay order proof is about the read port. Whether the replay that is read
+then gets the slot is the slot order proof's.
 
-The replay order proof holds ``scan_en`` at 0, since a scan shift loads the
-read pointer as it loads every register. It is about the read port: whether
-the replay that is read then gets the slot is the slot order proof's.
+The merge proof watches entry 2 waiting on entry 1. The table treats its LSU
+entries alike, which was read in the RTL and is not proved, and entries 46 and
+47 never merge or fetch, so the pair stands for every pair. With the watched
+entry chosen freely, the induction ran past its 1800 s time-out (3ea6c61).
 
-The fill way proof holds under two conditions, and you should read it with
+The live fetch of the fill take rule is the RTL's ``fill_expected`` without
+the mark of the entry's own handle, after which the fetch ends in the next
+cycle. Its bound
+is the fill wait bound plus the cycle in which the fill is read into the
+stage register, and its lemmas restate the fill wait rule and its lemmas. They
+add that a live fill is in the stage register in each cycle after its first
+and waits there unless a change of its own handle marks it, and that such a
+mark comes only with the write of a change issued before, in the first two
+slots of the wait. The broken copy brings back ``stage_blocked`` and
+``fill_match`` of the RTL before 964580d, where a mark for an earlier handle of
+a hopped lookup's chain held the fill. Its search fails on the free slot count,
+because a wait past 51 cycles lies deeper than the 120 steps reach at two
+steps a cycle. The assertions have a proof of their own because in the fill
+wait proof they slowed the search on the hop copy to 1,179 s (1,441 s on the
+ECO revision) against its 1800 s time-out.
+
+The fill way proof holds under three conditions, and you should read it with
 them.
 
-* ``scan_en`` is held at 0, the functional mode of the interface
-  specification. A scan shift loads every gated register, so a waiting entry's
-  handle can change under it. The remote lookup and slot order proofs leave
-  ``scan_en`` free.
-* It assumes that no configuration word brings a new reset number while the
-  ``clk`` domain is configured. A first pass granted in the cycle in which the
-  number changes is dropped as it issues, and the lookups merged onto it then
-  take passes that write. A free search reaches that at step 24 with one-cycle
-  ``rst_n`` pulses in test mode, which the interface's reset lengths rule out.
+* ``scan_en`` is held at 0, since a scan shift can change a waiting entry's
+  handle under it.
+* No configuration word brings a new reset number while the ``clk`` domain is
+  configured. The number changes only in the word that ends a ``clk`` reset,
+  before any lookup. A reset shorter than its minimum length, or one that the
+  test bypass ends between edges, can bring a new number while fills are
+  held, and the interface's reset lengths rule that out.
 * It covers the runs in which no hop has found its handle forwarding in two
   ways. The free read data can show that, which the specification rules out,
   and the hop then reads another set than its successor's. Whether a handle
@@ -518,66 +601,91 @@ them.
   The pipeline model checks it in its one set.
 
 The RTL handles every set alike, which was read in the RTL and is not proved,
-so set 0xA5 stands for all of them. In the
-base revision a miss never finds its handle, so the first choice of decision 9
-(the way that already holds the handle) never applies, and a lemma of the
-proof shows that no waiting miss records it.
+so set 0xA5 stands for all of them. In the base revision a miss never finds
+its handle, so the first choice of decision 9 (the way that already holds the
+handle) never applies, and a lemma of the proof shows that no waiting miss
+records it.
 
-``make rule-proof-eco`` runs the same proofs on the ECO revision's RTL: each
-copy is patched by the ECO's RTL patch first, then by the rule's patches. The
-remote lookup, slot order and replay order proofs pass there, and each
-broken copy fails at the same step as on the base revision (4 min 40 s in
-all, with the ECO patch of 3b38678):
+In ``make rule-proof-eco`` each copy is patched by the ECO's RTL patch first,
+which is unchanged since 9a90d59, and then by the rule's patches. Every proof
+of that target passes, and each of its broken copies fails at the same step as
+on the base revision. The last row is the ECO revision's own fill way rule
+(``make rule-proof-eco-fill``), which was not run on 964580d, although its
+patches apply there.
 
-============  ==============================  ====================================
-Rule          Proof on the ECO revision       Broken copy
-============  ==============================  ====================================
-Remote        PDR, 17 s                       fails at step 6
-Slot order    k-induction, 7 s                fail at steps 14 and 12
-Replay order  k-induction, 112 s              fails at step 18
-============  ==============================  ====================================
+.. list-table::
+   :header-rows: 1
+   :widths: 20 35 45
 
-The base revision's fill way proof is not run on the ECO revision, because
-its rule differs there. A lookup that meets a stale forwarding entry misses
-while a way holds its handle, and its fill writes that way, which the base
-revision's assertions and lemmas rule out. When it was run on the ECO
-revision's RTL while the target was written, the induction failed on the
-lemma that a way holds the handle only when it hits or forwards
-(``way_holds == (way_hit | way_forward)``).
+   * - Rule
+     - Proof on the ECO revision
+     - Broken copies
+   * - Remote lookups
+     - PDR, 41 s
+     - step 6 (81 s)
+   * - Slot order
+     - k-induction, 22 s
+     - steps 14 (93 s) and 12 (88 s)
+   * - Replay order
+     - k-induction, 291 s
+     - step 18 (164 s)
+   * - Merge
+     - k-induction, 33 s
+     - step 22 (159 s)
+   * - Change
+     - k-induction, 23 s
+     - steps 20 (100 s) and 14 (76 s)
+   * - Fill wait
+     - k-induction, 20 s
+     - steps 28 (114 s) and 44 (389 s)
+   * - Fill take
+     - k-induction, 19 s
+     - step 30 (252 s)
+   * - Fill way, the ECO revision's rule
+     - k-induction, 357 s, on the RTL of 9a90d59
+     - On the RTL of 9a90d59, ``fill_way_merged_write`` fails at step 24
+       (289 s), and the search on ``fill_way_eco_vacant`` reached step 26 at
+       its 1800 s time-out without a counterexample.
+
+The base revision's fill way proof is not run on the ECO revision, because its
+rule differs there. A lookup that meets a stale forwarding entry misses while
+a way holds its handle, and its fill writes that way, which the base
+revision's assertions and lemmas rule out. When ``make rule-proof-eco`` was
+added (4ef1feb), the induction failed there on the lemma that a way holds the
+handle only when it hits or forwards (``way_holds == (way_hit | way_forward)``).
 
 ``make rule-proof-eco-fill`` states the ECO revision's rule instead. A fill
 into set 0xA5 whose miss found its handle in a way writes the lowest way that
 held it then, as the ways' own outputs in S showed it, and does not advance
-the round-robin counter; any other fill follows the base revision's rule. The
+the round-robin counter. Any other fill follows the base revision's rule. The
 lemmas are the base proof's, with "a way that hits or forwards holds the
-handle" in place of the equality above, and, for each entry waiting on a fetch
-in the set, its recorded fill ways equal to the ways that held its handle at
-its miss, or else to the vacant ways. On the RTL of 64812dc and the ECO patch
-of 3b38678 the proof passes by k-induction in 1,159 s, and the broken copy in
-which every pass writes fails at step 24. The broken copy whose miss records
-the vacant ways even when a way holds its handle was not shown to fail: its
-bounded search reached step 26 in its 1800 s limit without a counterexample
-(step 27 on the RTL before the repairs, where a PDR search of the same copy,
-typed as a session, reached frame 10 in 25 minutes without one). The harness starts with the directory empty, so a counterexample
+handle" in place of the equality above, and, for each entry waiting on a
+fetch in the set, its recorded fill ways equal to the ways that held its
+handle at its miss, or else to the vacant ways. The figures in the last row
+of the table come from the runs of 044a241 and 8d01f57. The broken copy
+``fill_way_eco_vacant`` records the vacant ways at a miss even when a way holds
+its handle. The harness starts with the directory empty, so a counterexample
 needs a fill into the set before the miss that meets the stale forwarding
-entry: two misses, fetches and fills, where the base revision's broken copy
+entry, which takes two misses, fetches and fills, where ``fill_way_highest``
 fails at step 20 with one. The target therefore fails, and it stays a listed
-miss: that the branch it adds is ever taken is not shown, so the proof does
-not count as a check of the ECO revision's fill way.
+miss. That the branch that the rule adds is ever taken is not shown, so the
+ECO revision's fill way counts as not proved.
 
 Still unchecked on the RTL are the ownership property in both revisions and,
-until its broken copy is shown to fail, the fill way rule in the ECO
-revision.
+until its broken copy is shown to fail, the fill way rule of the ECO revision.
 
-The stream traffic of the pipeline model gives the only numeric bounds, for
-its two lookups in one set. With changes that never stop, a fill waits at most
-3 cycles for its slot (the slot after a change's issue, the slot of its write
-and the slot after that), a lookup is restarted at most once between two
-fetches that it waits on, and a lookup of A or B waits on one fetch at most.
-Elsewhere the liveness property shows only that every access can still
-finish. With a replacement choice that always evicts the line that a waiting
-access is about to read, the access fetches again after each eviction, so that
-bound depends on the replacement policy.
+Apart from the fill wait and fill take bounds above, the numeric bounds come
+from the pipeline model, for its two lookups in one set. In the stream
+traffic, with changes that never stop, a fill waits at most 3 cycles for its
+slot (the slot after a change's issue, the slot of its write and the slot
+after that), a lookup is restarted at most once between two fetches that it
+waits on, and a lookup of A or B waits on one fetch at most. In the
+configuration traffic, where the ring writes ``HOP_LIMIT`` without end, a
+lookup also waits on one fetch at most, so each miss is answered by one fetch
+(see `Properties`_). Elsewhere the liveness property shows only that every
+access can still finish. With a replacement choice that always evicts the line
+that a waiting access is about to read, the access fetches again after each
+eviction, so that bound depends on the replacement policy.
 
 Counterexamples
 ---------------
