@@ -1006,3 +1006,14 @@ um2).
      - 0
      - --
      - `Configuration words and fills of hopped lookups <config_words.rst>`_
+
+   * - eco16
+     - eco-metal-19, views of 2a89b4e
+     - whole sign-off of the ECO revision with --record: SIGNOFF PASS, 30 passed, 81 min
+     - +45.0
+     - 0
+     - +3.5 at FF
+     - 0
+     - 0
+     - --
+     - `Configuration words and fills of hopped lookups <config_words.rst>`_

@@ -122,6 +122,34 @@ wrote 32 figures to ``runs/signoff.csv``, the new bench figures among them.
 Survivors: 9, 12 and 26 of the draw, 98 and 104 of the controls (``fill_match``
 and ``fill_marked`` of entry 0 in the chase unit's judgement of a held fill).
 
+Sign-off of the ECO revision
+----------------------------
+
+Run eco16 (``signoff run signoff/odc_eco.toml --record -j 8 --out
+build/signoff/eco16`` on eco-metal-19, views of 2a89b4e) ended in SIGNOFF PASS
+with 30 checks passed in 81 minutes::
+
+    PASS  equiv        6 of 6 items passed, 357 s
+    PASS  frozen       11 of 11 items passed, 372 s
+    PASS  electrical   13 of 13 items passed, 754 s
+    PASS  slack        36 of 36 items passed, 765 s
+    PASS  gatesim      24 of 24 items passed, 1580 s
+    PASS  mutants      2 of 2 items passed, 1784 s
+    PASS  goals        8 of 8 items passed, 0 s
+    SIGNOFF PASS odc_eco: 30 passed; not applicable: antenna, levels, faults, record
+
+Frozen: no change of the base layers, ports, pins, pin order, outline, clock
+tree, M8, M9, V7, V8 or V9; no cell added, moved or resized. Setup +45.0 ps at
+SS and +306.4 ps at FF, hold +15.1 ps at SS and +3.5 ps at FF, shift +596.7
+ps at SS, worst slew 312.8 ps against 320 ps at SS, port register skew 8.7 and
+13.1 ps, clock slew 28.3 ps at TT, power 94.78 mW, IR drop 1.19%, coverage
+100% of 754 lines and 293 branches, mutants 28 of 30 and 18 of 20 controls.
+The record wrote 36 figures to ``runs/signoff.csv``. Own checks on
+eco-metal-19: spare check, R stage 101.9 ps, clock checks (``clk`` 37.3, 37.7
+and 38.3 ps), scan shift, final cells, power 63.47 mW with 1.09% and 1.19% of
+drop, netlist bench 24 of 24 pass; four-state and table density fail as on
+the base.
+
 Misses on lookups-18
 --------------------
 
