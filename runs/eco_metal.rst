@@ -169,13 +169,13 @@ Equivalence
 -----------
 
 The layout's netlist proved against the changed RTL in one step, as the 1.0
-ECO's was, ended with no answer (eqcheck exit 2, no relation between the
+ECO's was, ended with no answer (the equivalence tool's exit status 2, no relation between the
 registers found) on eco-metal-6 and -7, also with the resets named; on
 eco-metal-6 one compare point, ``ring_out_data[1]``, stayed undecided. On
 eco-metal-7 sign-off's own equivalence (``--only equiv``) passed 6 of 6 items,
 and ``make eco-netlist-bench`` (24 runs, the stale-forward run among them)
 passed. The flow's check now proves in two steps: the synthesis in the spare
-kinds against the changed RTL (eqcheck exit 0), and the layout against that
+kinds against the changed RTL (exit status 0), and the layout against that
 synthesis with each spare flop that took a new register known by the
 register's name (exit 0 on eco-metal-9's netlist, and on that of eco-metal-10,
 the same layout from the stage that also writes the register map).
